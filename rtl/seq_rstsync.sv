@@ -1,0 +1,29 @@
+// ============================================================================
+// seq_rstsync.sv : reset synchronizer, asynchronous assertion
+// ============================================================================
+
+module seq_rstsync (
+  input  logic clk,
+  input  logic arst_n,
+  input  logic test_mode,
+  input  logic test_rst_n,
+  output logic rst_n
+);
+
+  logic stage1;
+  logic stage2;
+
+  always_ff @(posedge clk or negedge arst_n) begin
+    if (!arst_n) begin
+      stage1 <= 1'b0;
+      stage2 <= 1'b0;
+    end else begin
+      stage1 <= 1'b1;
+      stage2 <= stage1;
+    end
+  end
+
+  // Scan tests drive the reset straight from the pin
+  assign rst_n = test_mode ? test_rst_n : stage2;
+
+endmodule

@@ -1,0 +1,38 @@
+# seq_plane: one plane partition, hardened once and placed four times
+kind = "block"
+kit = "ihp-sg13g2"
+
+# Planned size: twice the 16,000-cell estimate of one partition
+cells = 32000
+
+# Static drop: 2.0% of the 3% per rail, the top keeps 1.0%
+[limits]
+ir_drop_pct = 2.0
+
+# Signals on Metal1 to Metal5, grid on Metal5 and TopMetal1
+[routing]
+top_layer = "Metal5"
+top_supply_layer = "TopMetal1"
+
+# Longest bound on a crossing or an asynchronous input
+[timing]
+max_delay_ns = 7.0
+
+# Core clock on port clk: osc_fast rate
+[[timing.clock]]
+name = "clk"
+modes = ["func_fast"]
+period_ns = 7.142
+uncertainty_ns = [0.05, 0.2]
+
+# Core clock on port clk: osc_lp rate, and scan_clk in shift
+[[timing.clock]]
+name = "clk"
+modes = ["func_lp", "scan_shift"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 1.0]
+
+# A 16 KB page per plane: 256 cycles at 8 lanes, 512 at 4
+[[goal]]
+figure = "bench_page_verify_cycles"
+max = 512
