@@ -392,10 +392,13 @@ mux sees the reset through its own two-flop synchronizer in each oscillator
 domain (falling edges) and stops its output. One full oscillator cycle after
 the output has stopped, the core and partition registers are reset
 asynchronously, so that no register that feeds an SRAM changes near a clock
-edge. The delay from the fall of ``rst_n`` to the core reset is at most 4
-cycles of the running oscillator (29 ns at osc_fast, 160 ns at osc_lp), and
-``drive`` reaches 0 within that time. The oscillator that runs must keep running
-until then.
+edge. The delay from the fall of ``rst_n`` to the core reset is four cycles of
+the running oscillator plus gate delays (under 30 ns at osc_fast and 162 ns
+at osc_lp). ``drive`` reaches 0 with it, because the partition's reset
+synchronizer asserts asynchronously.
+The oscillator that runs must keep running until then. At power-up both
+oscillators must run for at least four of their cycles with ``rst_n`` low,
+because the mux flip-flops have no reset of their own.
 
 A core reset empties the queue, sets every plane idle, withdraws every pump
 grant, clears the running total, BUDGET, ERR, the drop counts, the first-half
@@ -403,7 +406,8 @@ flag and the result buffers, and restores two credits per plane. SRAM contents
 survive it.
 
 After ``rst_n`` rises, the mux starts the oscillator that ``osc_sel_lp``
-selects after two falling edges of that oscillator, and the core reset is
+selects after four falling edges of that oscillator (two in the reset
+synchronizer and two in the enable flip-flops), and the core reset is
 released two core cycles after the clock restarts. Each partition releases its
 own registers two cycles after that, and raises ``op_ready``.
 
