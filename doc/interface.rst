@@ -509,7 +509,8 @@ operation ends.
 
 The 96 drive outputs form six groups of 16 bits, group g at bits 16g+15..16g.
 Microcode writes whole groups. Bit 95 is the slice strobe, which the sense
-sequencer drives during a SENSE instruction whatever group 5 holds. Every
+sequencer drives during a SENSE instruction in place of group 5 bit 15. At
+other times bit 95 shows group 5 bit 15. Every
 drive output is 0 after reset, at the end of an operation, and while
 ``test_mode`` is 1. The meaning of groups 0 to 4 and of bits 94..80 belongs to
 the microcode.
@@ -540,13 +541,22 @@ The JMP conditions are 0 always, 1 pass flag set, 2 pass flag clear, 3 loop
 count below trim[bits 15..8] bits 7..0, 4 loop count at or above that value.
 A sum of DRVT or PUMP saturates at all ones. END with status 0 reports 0 if
 the pass flag is set or no SENSE ran in the operation, and 1 otherwise. Any
-other opcode ends the operation with status 3. At the end of every operation
-the pump is released and all drive groups return to 0.
+other opcode ends the operation with status 3. A DRV, DRVT or ADDR to group 6
+or 7 does nothing, and JMP conditions 5 to 15 are never taken. A PUMP while a
+grant is held first releases it. At the end of every operation, also on a
+denial or an undefined opcode, all drive groups return to 0 and then the pump
+is released. The sector totals, the pass flag and the loop count are cleared
+at the start of every operation, so an operation without SENSE reports zero
+totals. An instruction without a trim read takes 3 cycles, one with a trim
+read 4 and one with two trim reads 5.
 
-WAIT counts ticks of the time base from its start. It ends in the first cycle
-in which the count has reached n << s. A drive group written before a WAIT
-and changed after it is therefore held for the waited time, to within one
-core cycle, whatever the rate, also across a clock switch.
+WAIT counts ticks of the time base from the end of the previous instruction,
+so its own fetch counts, and the next instruction is fetched during the wait
+and takes effect at the edge at which the count reaches n << s. A drive group
+written before a WAIT and changed after it is therefore held for the waited
+time, to within one core cycle, whatever the rate, also across a clock
+switch. The shortest hold is 6 cycles with an immediate count and 10 with a
+count from trim, so shorter waits are rounded up to these.
 
 8.3 Sense and fail-bit count
 ----------------------------
