@@ -75,8 +75,9 @@ reg_rdata      out   16    Read data, valid while reg_ack is high after a read
 The bus passes through exactly two dclk register stages. A word presented on
 ``bus_in_*`` at dclk edge k appears on ``bus_out_*`` after dclk edge k+2 and
 stays until edge k+3. The data bits have no reset. The control bits are
-cleared by ``dclk_rst_n`` in both stages, so ``bus_out_ctl`` is 0 from the
-assertion of the reset until two edges after its release.
+cleared by the synchronized dclk reset in both stages, so ``bus_out_ctl`` is
+0 from the assertion of ``dclk_rst_n`` until four dclk edges after its
+release (two in the reset synchronizer and two in the stages).
 
 ============== ===== ===== ==============================================================
 Port           Dir   Width Description
@@ -402,8 +403,8 @@ because the mux flip-flops have no reset of their own.
 
 A core reset empties the queue, sets every plane idle, withdraws every pump
 grant, clears the running total, BUDGET, ERR, the drop counts, the first-half
-flag and the result buffers, and restores two credits per plane. SRAM contents
-survive it.
+flag, LDCTL, LDADDR, LDD0 to LDD2 and the result buffers, and restores two
+credits per plane. SRAM contents survive it.
 
 After ``rst_n`` rises, the mux starts the oscillator that ``osc_sel_lp``
 selects after four falling edges of that oscillator (two in the reset
@@ -414,7 +415,10 @@ own registers two cycles after that, and raises ``op_ready``.
 While the core is in reset, the register port acknowledges only DSTAT. Every
 other access waits until the core reset has been released and then completes
 once. A dclk access in progress when ``rst_n`` falls either completes before
-the core reset or waits and completes after it.
+the core reset or waits and is performed after it, on the cleared registers.
+A window commit performed after the reset therefore finds an empty plane mask
+and writes nothing, and an OPHI finds the first-half flag clear and sets ERR
+bit 0.
 
 6.2 dclk reset (``dclk_rst_n``)
 -------------------------------
