@@ -1,0 +1,319 @@
+.. ==========================================================================
+.. floorplan.rst : floorplan of the partition and the top
+.. ==========================================================================
+
+====================================
+Array Operation Sequencer: Floorplan
+====================================
+
+1. The floorplan
+================
+
+The partition ``seq_plane`` is hardened once and placed four times in
+``seq_top``. Both levels are laid out by the same five stages, listed below.
+Each saves its database and DEF under ``build/<level>/``.
+
+=========== =================================================================
+Stage       Work
+=========== =================================================================
+floorplan   Outline, rows and tracks, macro placement with keep-outs
+scan        Every register swapped for its scan twin
+pins        Pin placement from the written pin orders
+pdn         Power grid, checked for unconnected supply shapes
+place       Global and detailed placement, timing at the slow corner
+=========== =================================================================
+
+The partition then gives the top its abstract (LEF) and a slow timing view.
+A stage is redone only when the content of one of its inputs changes. The
+settings of each level are kept in ``flow/<level>/settings.tcl`` and are
+arranged by stage. Every size below is derived from the netlist by the
+floorplan stage, so the figures given here are those of the trial netlist of
+runs 004_plane_place and 005_top_place (7,554 partition cells, 5,716 top
+cells).
+
+2. Partition
+============
+
+2.1 Core size
+-------------
+
+The core width is set by the south edge, which holds both SRAMs, their inner
+halos and the gap for the link pins. A square core at 52% would be 697 um
+wide and leave a gap of 24 um for 147 pins. The height then follows from the
+utilization target. The derivation is given in the table below.
+
+================================ ================== ===================================================
+Quantity                         Value              Derivation
+================================ ================== ===================================================
+Standard cells after scan swap   174,973 um2        netlist, flops counted as their scan twins
+SRAMs                            77,616 um2         416.64 x 118.78 and 236.80 x 118.78
+Utilization target               52%                cells and macros over the core
+Core width                       773.76 um          416.64 + 236.80 + 2 x 10 + 100, on the site grid
+Core height                      627.48 um          252,589 / 0.52 / 773.76, rounded to 166 rows
+Utilization reached              52.02%             at the start of placement
+Margins                          4.80 and 7.56 um   ten sites east and west, two rows north and south
+Die                              783.36 x 642.60 um core and margins
+================================ ================== ===================================================
+
+The margins are whole sites and rows, so that the cells, the tracks and the
+parent's grid share one origin.
+
+2.2 SRAMs and keep-outs
+-----------------------
+
+Both SRAMs are flipped about the x axis (MX), so that their pin edge faces
+north into the logic, and lie flush with the core edges at their corner. The
+rows are cut around each SRAM, and a placement blockage tied to the instance
+covers the same halo. The placement is given in the table below.
+
+=============== ================================ ============ ============ ===========
+Instance        Macro                            Corner       Side halo    Pin halo
+=============== ================================ ============ ============ ===========
+microcode SRAM  RM_IHPSG13_1P_256x32_c2_bm_bist  south-west   10 um east   15 um north
+trim SRAM       RM_IHPSG13_1P_256x16_c2_bm_bist  south-east   10 um west   15 um north
+=============== ================================ ============ ============ ===========
+
+2.3 Pins
+--------
+
+Signal pins lie on the north and south edges only. The north order is
+written by ``flow/pins.py`` from the package constants into
+``flow/pins/seq_plane_north.txt``, and the pins are spread evenly over the
+core width in that order. The pin sides are listed below.
+
+=============== ====== ========================================== ===================
+Pins            Edge   Place                                      Layer
+=============== ====== ========================================== ===================
+sense[511:0]    north  lanes 0 to 3 west, 4 to 7 east, bit order  Metal2
+drive[95:0]     north  between lanes 3 and 4                      Metal2
+clk             south  middle of the SRAM gap (481.44 um)         Metal2
+all others      south  SRAM gap, 431.44 to 531.76 um              Metal2 and Metal4
+VDD, VSS        --     TopMetal1 straps over the core             TopMetal1
+=============== ====== ========================================== ===================
+
+The 608 north pins stand 1.27 um apart. Because the trim SRAM is narrower
+than the microcode SRAM, the gap and the clock pin lie 90 um east of the
+middle of the south edge.
+
+2.4 Power grid
+--------------
+
+The rails are joined to TopMetal1 straps by stacked vias, and the straps are
+the partition's supply pins, which the parent reaches from TopMetal2. Metal5
+stripes cross the Metal4 supply pins of both SRAMs. The grid is listed below.
+
+================ ========== ========= ========= =========================================
+Layer            Width      Pitch     Offset    Use
+================ ========== ========= ========= =========================================
+Metal1           0.44 um    row       --        rails
+TopMetal1        3.0 um     50 um     10 um     straps over the whole core, supply pins
+Metal5           2.0 um     20 um     4 um      over each SRAM, joined to Metal4 and TopMetal1
+================ ========== ========= ========= =========================================
+
+At a 20 um pitch the VDD! region of each SRAM, which is only 38.8 um tall,
+is crossed by two or more VDD stripes. The static drop of this grid has not
+been analysed yet.
+
+3. Top
+======
+
+3.1 Outline
+-----------
+
+The core is the row of four partitions over the strip. Its size follows from
+the partition's abstract, as the table below shows.
+
+================================ =================== ================================================
+Quantity                         Value               Derivation
+================================ =================== ================================================
+Partition                        783.36 x 642.60 um  abstract of the placed partition
+Channel                          20.16 um            42 sites, so partitions stay on the track grid
+Core width                       3193.92 um          4 x 783.36 + 3 x 20.16
+Strip height                     272.16 um           72 rows
+Core height                      914.76 um           642.60 + 272.16
+Die                              3203.52 x 929.88 um same margins as the partition
+Aspect ratio                     3.45 : 1            die width over height
+================================ =================== ================================================
+
+The partition's width is set by its south edge (section 2.1), which makes
+the outline somewhat longer than the planned 3:1.
+
+3.2 Partitions and strip
+------------------------
+
+The partitions are placed unflipped along the north edge, ``u_plane0`` at
+the west end, each with its top edge on the core's. No rows remain in the
+channels or within 10.08 um below the partitions, so the channels stay
+plain. The partitions close every layer from Metal1 to TopMetal1 over their
+area, so no signal of the top, the bus included, can cross them.
+
+The strip SRAMs lie against the south edge, flipped (MX) with their pin edge
+facing north, either side of a 160 um gap in the middle of the strip. Their
+keep-outs are those of section 2.2. The placement is given in the table below.
+
+=============== ================================ ===================== ==========
+Instance        Macro                            Lower-left corner     Side
+=============== ================================ ===================== ==========
+queue SRAM      RM_IHPSG13_1P_256x32_c2_bm_bist  1105.12, 7.56 um      west of the gap
+profile SRAM    RM_IHPSG13_1P_256x48_c2_bm_bist  1681.76, 7.56 um      east of the gap
+=============== ================================ ===================== ==========
+
+The dclk zone is a placement region from the west core edge to 304.80 um,
+over the height of the strip. It holds both bus stages, the dclk reset
+synchronizer, the dclk test mux and every register on dclk (203 cells).
+
+3.3 Pins
+--------
+
+Each plane's array pins stand straight above the partition's own pins, on the
+same layer and track. The bus order is written by ``flow/pins.py`` into
+``flow/pins/seq_top_bus.txt``. The pin sides are listed below.
+
+================================ ====== ===================================== ============
+Pins                             Edge   Place                                 Layer
+================================ ====== ===================================== ============
+pl<p>_sense, pl<p>_drive         north  over u_plane<p>'s sense and drive     Metal2
+bus_in_data, bus_in_ctl          west   7.56 to 187.56 um, 2.5 um apart       Metal3
+bus_out_data, bus_out_ctl        east   at the height of the same bus_in bit  Metal3
+reg_*, dclk, dclk_rst_n          west   192.56 to 269.64 um                   Metal3
+pump_*, osc_*, rst_n, scan, test south  SRAM gap, 1531.76 to 1671.76 um       Metal2, Metal4
+VDD, VSS                         --     TopMetal2 stripes over the core       TopMetal2
+================================ ====== ===================================== ============
+
+3.4 Power grid
+--------------
+
+TopMetal2 runs horizontally like the rails, so vertical TopMetal1 straps in
+the strip join the two (design review finding R14). One pair of TopMetal1
+straps runs up each channel. Without it the stripes over the partitions
+formed a second part of each supply net, joined to the strip only through
+the parent's feed (run 002_top_grid). The grid is listed below.
+
+================ ========== ========= ========= =========================================
+Layer            Width      Pitch     Offset    Use
+================ ========== ========= ========= =========================================
+Metal1           0.44 um    row       --        rails in the strip
+TopMetal1        3.0 um     50 um     10 um     straps in the strip
+TopMetal1        3.0 um     803.52 um mid-chan. one pair per channel, 4 um apart
+TopMetal2        6.0 um     40 um     10 um     stripes over the whole core, supply pins
+Metal5           2.0 um     20 um     4 um      over each strip SRAM
+================ ========== ========= ========= =========================================
+
+The partitions' TopMetal1 pins are joined to the TopMetal2 stripes by vias
+alone. The static drop has not been analysed yet.
+
+4. Scan flops
+=============
+
+After the floorplan every register is rebuilt as the kit's scan flop of the
+same drive and outputs, keeping its name and placement group.
+``sg13g2_dfrbp_1`` and ``_2`` become ``sg13g2_sdfrbp_1`` and ``_2``, and
+``sg13g2_dfrbpq_1`` and ``_2``, which have Q alone, become
+``sg13g2_sdfrbpq_1`` and ``_2``. SCE is tied to ``scan_en``. SCD is tied to
+the flop's own Q as a placeholder until the chains are stitched by location
+after global placement. The clock mux's own flops in ``u_clkmux`` stay plain.
+The counts are given below.
+
+========== ============ ========== =====================
+Level      Scan flops   Plain      Scan area added
+========== ============ ========== =====================
+seq_plane  1,910        0          27,746 um2 (18.8%)
+seq_top    1,258        10         18,318 um2 (17.8%)
+========== ============ ========== =====================
+
+The core of section 2.1 is sized after this swap.
+
+5. Placement
+============
+
+Placement is timing-driven with the func_fast constraints at the slow
+corner (1.08 V, 125 C), with 5% OCV from the constraints, ideal clocks, scan
+flops and clock gates. The results are listed below. The top's figures rest
+on the partition's abstract and its timing view from placement, so they are
+estimates.
+
+=========== =============== ========= ======= ========== ========== ================= ==============
+Level       Run             WNS       TNS     Hold WNS   Overflow   Cell area         Utilization
+=========== =============== ========= ======= ========== ========== ================= ==============
+seq_plane   004_plane_place +0.357 ns 0       -0.478 ns  0          181,885 um2       52.02% / 53.45%
+seq_top     005_top_place   +0.197 ns 0       -0.605 ns  0          150,024 um2       --
+=========== =============== ========= ======= ========== ========== ================= ==============
+
+The utilization is given at the start and at the end of placement. The
+negative hold slack is that of SRAM data inputs (0.76 ns of hold) under ideal
+clocks. It is left to hold repair after the clock tree.
+
+The worst paths at placement are listed below.
+
+=========== ==================================================== ===========
+Level       Path                                                 Slack
+=========== ==================================================== ===========
+seq_plane   u_engine.trim_q[7] to u_engine.level_sum_q[23]       +0.357 ns
+seq_plane   microcode SRAM read to u_engine.microcode_q[22]      +1.177 ns
+seq_top     u_pumparb.granted[2] to u_pumparb.headroom[16]       +0.197 ns
+seq_top     profile SRAM read to u_pumparb.profile_q[24]         +0.430 ns
+seq_top     bus to bus_out_data[24] (dclk)                       +3.034 ns
+=========== ==================================================== ===========
+
+No timing repair runs before the clock tree. The partition's worst path
+loses 2.27 ns in its first four stages, where size-1 cells drive the wire
+from the trim SRAM's corner to the engine (run 004_plane_place).
+
+6. Checks
+=========
+
+The flow stops on any of the faults listed below.
+
+=================================== ==========================================================
+Fault                               Where it is found
+=================================== ==========================================================
+Unconstrained endpoint              floorplan and place stages, by the timer's setup check;
+                                    an endpoint bounded only by set_max_delay counts as timed
+Constraint that matches nothing     any warning while the constraints are read
+Illegal macro placement             floorplan and place stages: outside the core, off the
+                                    manufacturing grid, overlapping, or not fixed
+Unconnected supply                  pdn stage (floorplan check) and place stage (all cells)
+Illegal cell placement              place stage
+=================================== ==========================================================
+
+At the top, ``scan_out[3:0]`` are listed as untimed in the settings. They
+end at the partitions' ``scan_out``, which are tied to 0 until the chains are
+stitched, so no arc of the timing view reaches them. A listed endpoint that
+becomes timed also stops the flow.
+
+``flow/check_floorplan.py`` then holds the placed DEF of each level and the
+flow's settings to the floorplan and scan targets. Its checks are listed
+below.
+
+=================== ======================================================================
+Check               Rule
+=================== ======================================================================
+utilization         52% within 1 point at the start of placement (partition)
+keep-outs           blockage tied to each SRAM, no row and no cell in its halo
+macros              orientation MX, fixed, on the manufacturing grid, at their corner or gap
+pins                every signal pin on its edge and in its span, orders as written
+clock pin           in the middle of the SRAM gap (partition)
+sense lanes         each lane's sense flops under its pins, within 60 um of the north edge
+partitions          fixed, unflipped, in order along the north edge (top)
+channels            20.16 to 30 um wide, no cell above the strip (top)
+dclk zone           bus, dclk reset and test mux cells inside the zone (top)
+scan                no plain register but the clock mux's, SCE on scan_en, SCD tied
+routing layers      signal layers end at the specification's top layer, supply pins on
+                    its supply layer
+=================== ======================================================================
+
+7. Open points
+==============
+
+The following points are known and not yet resolved:
+
+* The static drop of both grids has not been analysed.
+* The partition's abstract closes Metal2 over its north and south pins as
+  well. Global routing reaches them, but detailed routing has not been run
+  against it.
+* At the top, 124 vias between TopMetal1 and TopMetal2 are not made, 64
+  where the strip's straps end under the partitions' halo and 60 where the
+  northmost TopMetal2 stripe overlaps the partitions' straps by 0.42 um only.
+  The grid passes its connection check without them.
+* The scan chains are not stitched, so scan shift timing and the top's
+  ``scan_out[3:0]`` are untimed.

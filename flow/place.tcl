@@ -1,0 +1,80 @@
+# ==========================================================================
+# place.tcl : global and detailed placement with timing at the slow corner
+# ==========================================================================
+
+source $::env(FLOW_DIR)/common.tcl
+
+load_stage 4_pdn
+read_constraints
+check_constraints $build_dir/5_place.check_setup.rpt
+set_routing_layers -signal $SIGNAL_LAYERS
+set_dont_use $DONT_USE_CELLS
+
+# Cells, taps and macros over the core, and the standard cells alone
+proc utilization {} {
+  set block [ord::get_db_block]
+  set area 0.0
+  set cells 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] in {CORE_SPACER CORE_WELLTAP}} {
+      continue
+    }
+    set size [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+    set area [expr {$area + $size}]
+    if {![$master isBlock]} {
+      set cells [expr {$cells + $size}]
+    }
+  }
+  set core [$block getCoreArea]
+  return [list $area [expr {$area / ([microns [$core dx]] * [microns [$core dy]])}] $cells]
+}
+
+lassign [utilization] start_area start_utilization start_cells
+
+# --------------------------------------------------------------------------
+# Placement
+# --------------------------------------------------------------------------
+global_placement -timing_driven -density $PLACE_DENSITY
+estimate_parasitics -placement
+repair_design
+detailed_placement
+check_placement -verbose -report_file_name $build_dir/5_place.check_placement.rpt
+check_macros
+
+global_connect
+foreach net {VDD VSS} {
+  check_power_grid -net $net -error_file $build_dir/5_place.$net.rpt
+}
+
+# --------------------------------------------------------------------------
+# Timing
+# --------------------------------------------------------------------------
+estimate_parasitics -placement
+report_checks -path_delay max -group_path_count 20 -sort_by_slack \
+  -fields {slew capacitance fanout} -digits 3 > $build_dir/5_place.setup.rpt
+report_checks -path_delay min -group_path_count 10 -sort_by_slack -digits 3 > $build_dir/5_place.hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_dir/5_place.limits.rpt
+report_worst_slack -max -digits 3 > $build_dir/5_place.slack.rpt
+report_tns -digits 3 >> $build_dir/5_place.slack.rpt
+report_worst_slack -min -digits 3 >> $build_dir/5_place.slack.rpt
+
+save_stage 5_place
+write_verilog $build_dir/5_place.v
+
+# --------------------------------------------------------------------------
+# Congestion
+# --------------------------------------------------------------------------
+
+# A trial global route, not kept, gives the placement's congestion
+global_route -allow_congestion -verbose -congestion_report_file $build_dir/5_place.congestion.rpt
+
+lassign [utilization] placed_area placed_utilization placed_cells
+set metrics [open $build_dir/5_place.metrics w]
+puts $metrics [format "start_cell_area_um2  %.1f" $start_cells]
+puts $metrics [format "start_area_um2       %.1f" $start_area]
+puts $metrics [format "start_utilization    %.4f" $start_utilization]
+puts $metrics [format "placed_cell_area_um2 %.1f" $placed_cells]
+puts $metrics [format "placed_area_um2      %.1f" $placed_area]
+puts $metrics [format "placed_utilization   %.4f" $placed_utilization]
+close $metrics

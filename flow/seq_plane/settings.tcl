@@ -1,0 +1,82 @@
+# ==========================================================================
+# settings.tcl : layout settings of the plane partition
+# ==========================================================================
+
+# --------------------------------------------------------------------------
+# Libraries
+# --------------------------------------------------------------------------
+set MACRO_CELLS         {RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist}
+set DONT_USE_CELLS      {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+
+# --------------------------------------------------------------------------
+# Floorplan
+# --------------------------------------------------------------------------
+# Cells after the scan swap plus both SRAMs, over the core. The core is
+# square unless the south edge needs more width for both SRAMs, their side
+# halos and a gap for the 147 link, clock and test pins.
+set CORE_UTILIZATION    0.52
+set SOUTH_PIN_GAP       100.0
+
+# Margins: two rows south and north, ten sites west and east
+set CORE_MARGIN_Y       7.56
+set CORE_MARGIN_X       4.80
+
+# Microcode SRAM south-west, trim SRAM south-east, pin edge turned north
+set MACRO_PLACEMENT {
+  RM_IHPSG13_1P_256x32_c2_bm_bist  south_west  MX
+  RM_IHPSG13_1P_256x16_c2_bm_bist  south_east  MX
+}
+
+# Keep-out beside an SRAM and above its pin edge, where hold buffers and
+# the router's access to 180 pins need room
+set MACRO_HALO_SIDE     10.0
+set MACRO_HALO_PINS     15.0
+
+# --------------------------------------------------------------------------
+# Scan
+# --------------------------------------------------------------------------
+set SCAN_MAP {
+  sg13g2_dfrbp_1    sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2    sg13g2_sdfrbp_2
+  sg13g2_dfrbpq_1   sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2   sg13g2_sdfrbpq_2
+}
+set SCAN_ENABLE_PORT    scan_en
+set SCAN_EXCLUDE        {}
+
+# --------------------------------------------------------------------------
+# Pins
+# --------------------------------------------------------------------------
+set PIN_LAYER_VERTICAL   Metal2
+set PIN_LAYER_HORIZONTAL Metal3
+set SOUTH_PIN_LAYERS    {Metal2 Metal4}
+set NORTH_PIN_FILE      seq_plane_north.txt
+set CLOCK_PORT          clk
+
+# --------------------------------------------------------------------------
+# Power grid
+# --------------------------------------------------------------------------
+set RAIL_WIDTH          0.44
+set STRAP_LAYER         TopMetal1
+set STRAP_WIDTH         3.0
+set STRAP_PITCH         50.0
+set STRAP_OFFSET        10.0
+set SUPPLY_PIN_LAYERS   {TopMetal1}
+
+# Metal5 over the SRAMs: at a 20 um pitch each supply region of the macro
+# (VDD! is only 38.8 um tall) is crossed by two or more stripes of its net
+set MACRO_STRIPE_LAYER  Metal5
+set MACRO_STRIPE_WIDTH  2.0
+set MACRO_STRIPE_PITCH  20.0
+set MACRO_STRIPE_OFFSET 4.0
+
+# --------------------------------------------------------------------------
+# Placement and routing
+# --------------------------------------------------------------------------
+set SIGNAL_LAYERS       Metal2-Metal5
+set TOP_SIGNAL_LAYER    Metal5
+set PLACE_DENSITY       0.60
+
+# Depth below the core's north edge within which every lane's sense flops
+# must lie, about eight rows of flops
+set SENSE_BAND          60.0
