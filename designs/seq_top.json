@@ -1,0 +1,109 @@
+{
+  "top": "seq_top",
+  "files": [
+    "rtl/seq_pkg.sv",
+    "rtl/seq_sync.sv",
+    "rtl/seq_rstsync.sv",
+    "rtl/seq_clkgate.sv",
+    "rtl/seq_ckand2.sv",
+    "rtl/seq_ckor2.sv",
+    "rtl/seq_ckmux2.sv",
+    "rtl/seq_sram_256x32.sv",
+    "rtl/seq_sram_256x16.sv",
+    "rtl/seq_sram_256x48.sv",
+    "rtl/seq_plane_if.sv",
+    "rtl/seq_engine.sv",
+    "rtl/seq_fbc.sv",
+    "rtl/seq_plane.sv",
+    "rtl/seq_clkmux.sv",
+    "rtl/seq_regport.sv",
+    "rtl/seq_regfile.sv",
+    "rtl/seq_opq.sv",
+    "rtl/seq_dispatch.sv",
+    "rtl/seq_pumparb.sv",
+    "rtl/seq_buspipe.sv",
+    "rtl/seq_top.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "osc_fast",
+      "period_ns": 7.142,
+      "target_ns": 7.142
+    },
+    {
+      "port": "osc_lp",
+      "period_ns": 40.0,
+      "target_ns": 40.0
+    },
+    {
+      "port": "dclk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    },
+    {
+      "port": "scan_clk",
+      "period_ns": 40.0,
+      "target_ns": 40.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "dclk_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "seq_top_tb",
+    "files": [
+      "tb/seq_top_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=reset",
+      "+test=reset_lp",
+      "+test=dclk_reset",
+      "+test=arbiter",
+      "+test=rings",
+      "+test=readout",
+      "+test=spacing",
+      "+test=profile",
+      "+test=switch",
+      "+test=testmode"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/seq_model.py",
+  "macros": [
+    "RM_IHPSG13_1P_256x32_c2_bm_bist",
+    "RM_IHPSG13_1P_256x16_c2_bm_bist",
+    "RM_IHPSG13_1P_256x48_c2_bm_bist",
+    "seq_plane"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/seq_top/settings.tcl",
+    "sdc": [
+      "constraints/seq_top_func_fast.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_page_verify_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,307 @@
+.. ==========================================================================
+.. specification.rst : sequencer specification and plan
+.. ==========================================================================
+
+=======================================
+Array Operation Sequencer: Specification
+=======================================
+
+1. The design
+=============
+
+The sequencer controls the four planes of a NAND flash die. It takes
+operations from the I/O block over a register port, queues them in one ring
+per plane, dispatches each to its plane, grants the shared charge pumps and
+regulators by current and ramp demand, and counts fail bits during verify. It
+is built in IHP SG13G2 and runs at 140 MHz (7.142 ns) on the fast oscillator,
+or at 25 MHz on the low-current oscillator when the package current is capped.
+
+The block has two levels. ``seq_plane`` holds one plane's microcoded engine
+and fail-bit counter, and is hardened once and placed four times as
+``u_plane0`` to ``u_plane3``. ``seq_top`` holds the register port, the
+operation queue and dispatcher, the pump arbiter, the clock mux, the reset
+synchronizers and the pass-through bus pipeline.
+
+Every port, register, format and outcome that verification needs is given in
+*Array Operation Sequencer: Interfaces*. This document gives the structure,
+clocking, resets, floorplan and budgets.
+
+2. Units
+========
+
+The units are listed below with their level and memories. Every SRAM, clock
+gate, clock mux cell and synchronizer is instantiated through a wrapper.
+
+============== ====== ===================== ===================================================
+Module         Level  Memory                Function
+============== ====== ===================== ===================================================
+seq_engine     plane  256x32 microcode,     Steps read, incremental-step program with verify
+                      256x16 trim           and erase with verify; drives 96 outputs
+seq_fbc        plane  none                  Counts a 512-bit slice per cycle in FBC_LANES lanes
+                                            of 64 bits, keeps 16 sector totals
+seq_plane_if   plane  none                  Registers every partition port; op, status, pump
+                                            and configuration links; result buffer
+seq_regport    top    none                  Four-phase port on dclk, register file and load
+                                            windows in the core domain
+seq_opq        top    256x32                Four rings of 64 operations
+seq_dispatch   top    none                  Ring heads to planes, round-robin, two credits each
+seq_pumparb    top    256x48 profile        Grants pumps and regulators under the budget
+seq_clkmux     top    none                  Glitch-free selection of osc_fast or osc_lp
+seq_buspipe    top    none                  Two dclk stages on the 72-bit pass-through bus
+============== ====== ===================== ===================================================
+
+The sizing parameter ``FBC_LANES`` is set in ``seq_pkg`` and never overridden
+at an instance, because the partition is hardened. It is 8, so a page of
+256 slices verifies in 256 cycles. The value 4 halves the counter and
+doubles the page time to 512 cycles. The cell counts of both values are
+recorded in the run records.
+
+3. Memories
+===========
+
+All ten SRAMs are the kit's single-port macros with a one-cycle read. The read
+access is about 5.3 ns at the slow corner, so every SRAM output goes straight
+into a flip-flop, and logic that uses the word runs in the next cycle. The
+inputs need about 0.85 ns of hold at the fast corner, so hold buffers on SRAM
+inputs are expected. A_DLY is tied high and the BIST inputs are tied off.
+
+================================== ===== ============ ============================
+Macro                              Count Size (um)    Use
+================================== ===== ============ ============================
+RM_IHPSG13_1P_256x32_c2_bm_bist    4     416.6x118.8  Microcode, one per plane
+RM_IHPSG13_1P_256x16_c2_bm_bist    4     236.8x118.8  Trim, one per plane
+RM_IHPSG13_1P_256x32_c2_bm_bist    1     416.6x118.8  Operation queue
+RM_IHPSG13_1P_256x48_c2_bm_bist    1     596.5x118.8  Pump profile
+================================== ===== ============ ============================
+
+4. Clocks and modes
+===================
+
+4.1 Clocks
+----------
+
+The clocks are listed below. Port names equal SDC clock names. The partition's
+clock port is ``clk`` and its SDC clock is ``core_clk``.
+
+========= ====== ===================== =============== ===============
+Clock     Edge   Frequency             Setup uncert.   Hold uncert.
+========= ====== ===================== =============== ===============
+osc_fast  south  140 MHz               0.2 ns          0.05 ns
+osc_lp    south  25 MHz, asynchronous  1.0 ns          0.05 ns
+dclk      west   100 MHz, asynchronous 0.3 ns          0.05 ns
+scan_clk  south  25 MHz, shift only    1.0 ns          0.05 ns
+========= ====== ===================== =============== ===============
+
+osc_fast and osc_lp meet in ``seq_clkmux``, a cross-coupled pair. Each side
+has exactly two enable flip-flops on the falling edge of its own oscillator.
+The first takes its own select and the inverse of the other side's enable.
+The output is the OR of each oscillator ANDed with its enable, built from
+kit cells behind wrappers so that synthesis keeps the structure. The output
+therefore changes only while both clocks are low. A switch takes at most two
+falling edges of the old clock to stop it and two of the new clock to start
+it, plus the synchronizer of the select, which is within about 114 ns and
+inside four osc_lp cycles (160 ns). Behind the mux a test mux selects
+scan_clk when ``test_mode`` is 1, and its output is the root of the core
+tree. dclk has its own test mux at the west edge.
+
+The mux flip-flops are clocked by the raw oscillators, are not scanned and
+are kept out of tree balancing. They are placed beside their gates. A
+late-balanced enable flop would change its enable inside the next high phase
+of its gate and cut a pulse, which no functional mode would time if the
+enables were held by case analysis. Each functional mode therefore selects
+its rate by stopping the unused oscillator at the output of its AND gate, and
+the clock-gating checks on both AND gates stay timed.
+
+The engine's timers and the arbiter's ramp counters count ticks of 1/700 us:
+5 per osc_fast cycle and 28 per osc_lp cycle, from the registered rate bit
+``rate_lp``. A width held in trim keeps its duration across a switch.
+
+4.2 Modes
+---------
+
+Three modes are timed on one routed database. Their names are used in every
+SDC and sign-off configuration.
+
+========== =========================== ====================================== ===============================
+Mode       Core clock                  Held                                   Port delays
+========== =========================== ====================================== ===============================
+func_fast  osc_fast through the mux    test_mode 0, scan_en 0, osc_lp stopped as specified
+func_lp    osc_lp through the mux      test_mode 0, scan_en 0, osc_fast       north and south scaled to 40 ns
+                                       stopped
+scan_shift scan_clk on both trees      test_mode 1, scan_en 1                 scan ports only
+========== =========================== ====================================== ===============================
+
+Asynchronous clock groups are not used. Every crossing keeps a
+``set_max_delay -ignore_clock_latency`` of at most 7.0 ns with a false hold
+path. The crossings are the register port (dclk to core and back, a
+four-phase level handshake with held data, and the flush level of Section
+5.2), the mux select and the cross-coupled enables, the rate bit, and the two
+reset inputs.
+
+5. Resets
+=========
+
+5.1 Core reset
+--------------
+
+``rst_n`` resets the core domain, the clock mux and every plane. An
+asynchronous reset that reached the core registers while the clock still ran
+could change an SRAM's address, data or enable inside its setup or hold window
+and corrupt a word that is promised to survive. The reset is therefore
+ordered:
+
+1. ``rst_n`` clears the pump output registers at once.
+2. Each side of the clock mux sees ``rst_n`` through its own two-flop
+   falling-edge synchronizer and drops its enable, so the output stops low and
+   no phase is cut.
+3. A *quiet* flip-flop on each side is set one full oscillator cycle after its
+   enable has fallen, by when the last pulse has left a tree of 5.1 ns. A side
+   that was already off is already quiet.
+4. With ``rst_n`` low and both sides quiet, the core reset is asserted
+   asynchronously. No clock edge reaches the core while it asserts.
+
+Release runs the other way. ``rst_n`` rising releases the core reset's
+asynchronous input at once while the clock is still stopped. The mux enables
+the selected oscillator after two falling edges, and the core reset
+synchronizer, clocked by the mux output, releases two core cycles later. Each
+plane resynchronizes the core reset at its own port and releases two cycles
+after that.
+
+The oscillator that runs must keep running for the four cycles of this
+sequence. The drive outputs reach 0 with the plane's reset, within that time.
+
+5.2 dclk reset
+--------------
+
+``dclk_rst_n`` resets the register port's dclk side and the bus control bits.
+A reset shorter than the synchronizer depth could leave a request in the
+core's first synchronizer stage, which the core would act on after the dclk
+side had seen busy low and raised a new request. The dclk side therefore
+starts a flush when its reset ends: a level that crosses through the same
+synchronizer depth as the request and is echoed back. New requests are
+accepted only once the echo has risen, the flush has been withdrawn, the echo
+has fallen and the core's busy level reads 0. A request already seen by the
+core completes once with the held data and its result is discarded.
+
+5.3 Half operations
+-------------------
+
+An operation is written as two register writes. The first half is kept with a
+flag that a core reset and every push clear. A second half without the flag
+pushes nothing and sets an error bit, so a core reset between the halves
+never queues an operation built from a reset value.
+
+6. Pump arbitration
+===================
+
+The arbiter reads a phase's demand, resources and ramp time from the profile
+SRAM, and grants at most one request per cycle under the rules of the
+interface document. The grant path is pipelined as follows, with edge 0 the
+edge at which the plane's request flip-flop rises.
+
+====== ====================================================================
+Edge   Action
+====== ====================================================================
+0      Plane request rises; a rotating four-way select drives the SRAM address
+1      Profile SRAM captures the address
+2      Profile word registered, straight from the SRAM output
+3      One-cycle decision writes the grant register
+4      The plane's grant flip-flop captures it
+====== ====================================================================
+
+The decision compares each pending demand with a registered signed headroom,
+one bit wider than the budget, checks ramp overlap and resource sharing,
+selects by rotating priority with an urgent rule that bounds every wait, and
+updates the headroom with one subtraction after the select. Releases and
+budget writes are applied as deltas one cycle later. The pump link carries
+the trim level that the phase needs, because incremental-step program raises
+it every loop and two planes in the same phase can need different levels.
+The arbiter keeps it with the grant, compares it for sharing and drives
+``pump_trim`` from it.
+
+7. Timing plan
+==============
+
+The pipeline is set by the paths below.
+
+================== ==================================================================
+Path               Plan
+================== ==================================================================
+SRAM read          Address registered, SRAM, output flip-flop, logic in the next cycle
+Pump grant         Section 6
+Lane counting      Pipelined 64-bit adder tree per lane, lane sum, sector accumulate
+Top to plane links Registered at the plane's pins and at the top's logic, up to about
+                   1.8 mm of wire in one cycle
+Bus pipeline       Both stages at the west edge; the run to the east ports has about
+                   5 ns of the 10 ns period
+================== ==================================================================
+
+Port budgets of both levels, their derivation and the drivers and loads of
+every port are given in *Array Operation Sequencer: Constraints*. Long paths
+are fixed in the RTL until placed slack at the slow corner, with scan
+flip-flops, clock gates, OCV and uncertainty, is within about 5% of the
+period.
+
+8. Floorplan
+============
+
+The outline is a rectangle of about 3:1, long east to west. The four
+partitions sit in a row along the north edge, plane p under its own plane of
+the array, with 20 um channels between them. A strip south of them holds the
+top's logic, its two SRAMs, the bus pipeline, the clock spine and the links.
+Each partition's core is sized so that standard cells and macros fill 52% of
+it at the start of placement. The derived sizes are given in *Array Operation
+Sequencer: Floorplan*.
+
+Inside a partition the sense flip-flops line the north edge in lane order and
+each lane's counter lies under its 64 pins. The 96 drive pins sit in the
+middle of the north edge between lanes 3 and 4. The microcode SRAM sits in the
+south-west corner and the trim SRAM in the south-east corner, both flipped so
+that their pin edge faces north into the logic. The link, clock and scan pins
+sit on the south edge between them.
+
+In the strip, the dclk zone at the west end holds the register port's dclk
+side, both bus stages and the dclk test mux, so the dclk tree stays small. The
+bus runs east along the strip with no further register and never crosses a
+partition. The core-domain units sit in the middle of the strip, where every
+partition's link pins are within about 1.8 mm. The strip SRAMs sit against the
+south edge with their pin edge facing north.
+
+Partitions route signals on Metal1 to Metal5 and carry their grid on Metal5
+and TopMetal1, with Metal5 stripes across every SRAM's Metal4 supply pins. The
+top routes signals up to TopMetal1, and TopMetal2 carries its power, joined to
+the rows by vertical TopMetal1 straps in the strip. The static drop limit of
+3% per rail is shared as 2.0% inside the partition and 1.0% at the top.
+
+9. Clock trees
+==============
+
+The core tree starts at the osc_fast port, passes the mux and the test mux,
+and runs as a balanced spine along the strip with one tap to each partition's
+``clk`` pin at the middle of its south edge. Its insertion is at most 5.1 ns
+and its skew at most 0.7 ns over every register and SRAM of all four
+partitions and the top, in both rate modes. The budget is split as below.
+
+========================================= =========
+Part                                      Budget
+========================================= =========
+Partition's own tree, insertion           1.5 ns
+Skew inside a partition                   0.3 ns
+Skew between partition pins and top sinks 0.15 ns
+OCV                                       0.25 ns
+========================================= =========
+
+The top balances its own registers and SRAMs to the partition pin arrival plus
+the partition's latency from its timing view at each corner. The dclk tree
+stays in the west zone, with at most 2.7 ns of insertion and 0.6 ns of skew.
+
+10. Test
+========
+
+Every register is scanned except the clock mux's own flip-flops, which lie
+upstream of the test mux. Each partition has four chains and the top eight.
+Chains 0 to 3 pass through one chain of every plane in turn, chains 4 to 6
+hold the top's core registers and chain 7 its dclk registers. No chain mixes
+clock domains or ends on a synchronizer's first stage. Clock gates are the
+kit's integrated gates, open in shift. While ``test_mode`` is 1 the pump and
+drive outputs are 0, so shifting never reaches the pumps or the array.
