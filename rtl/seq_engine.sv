@@ -251,21 +251,42 @@ module seq_engine
   // Trim operands
   // ==========================================================================
 
-  logic [15:0] base_q;
-  logic [23:0] product_q;
-  logic [15:0] step;
-  logic [15:0] addend;
-  logic [24:0] operand_sum;
-  logic [15:0] level16;
-  logic [7:0]  level8;
-  logic [7:0]  loop_q;
-  logic        operand_go;
-  logic [3:0]  operand_stage_q;
-  logic        operand_started_q;
-  logic        operand_ready_q;
+  logic [15:0]      base_q;
+  logic [15:0]      trim_word;
+  logic [7:0][23:0] product_row;
+  logic [5:0][23:0] tree_sum;
+  logic [5:0][23:0] tree_carry;
+  logic [23:0]      product_sum_q;
+  logic [23:0]      product_carry_q;
+  logic [23:0]      base_sum;
+  logic [23:0]      base_carry;
+  logic [8:0]       low_sum;
+  logic [8:0]       middle_sum;
+  logic [8:0]       middle_sum_plus;
+  logic [7:0]       high_sum;
+  logic [7:0]       high_sum_plus;
+  logic [7:0]       level_low_q;
+  logic             level_low_carry_q;
+  logic [8:0]       level_middle_q;
+  logic [8:0]       level_middle_plus_q;
+  logic [7:0]       level_high_q;
+  logic [7:0]       level_high_plus_q;
+  logic [8:0]       level_middle;
+  logic [7:0]       level_high;
+  logic [23:0]      level_sum;
+  logic [15:0]      level16;
+  logic [7:0]       level8;
+  logic [7:0]       loop_q;
+  logic             operand_go;
+  logic [3:0]       operand_stage_q;
+  logic             operand_started_q;
+  logic             operand_ready_q;
+  logic             base_arrival;
+  logic             operand_pump_q;
+  logic             operand_pair_q;
 
-  // Trim word A arrives in trim_q three cycles after its issue, and word A+1
-  // one cycle later
+  // The first trim word arrives in trim_q three cycles after its issue, and
+  // the second one cycle later
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       operand_stage_q   <= '0;
@@ -285,32 +306,101 @@ module seq_engine
     end
   end
 
+  // A pair reads its step (word A+1) ahead of its base (word A), so that the
+  // loop x step product has a cycle of its own before the base arrives
   always_comb begin
     trim_issue   = operand_go || (operand_stage_q[0] && operand_pair);
-    trim_address = operand_go ? operand_address : operand_address + 8'd1;
+    trim_address = (operand_pair && !operand_stage_q[0]) ? operand_address + 8'd1 : operand_address;
+  end
+
+  // Operand decode one cycle behind microcode_q, which holds still from
+  // the decode of an instruction to its execution
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      operand_pump_q <= 1'b0;
+      operand_pair_q <= 1'b0;
+    end else begin
+      operand_pump_q <= (opcode == OP_PUMP);
+      operand_pair_q <= operand_pair;
+    end
   end
 
   // PUMP uses the low byte of both trim words
-  assign step        = (opcode == OP_PUMP) ? {8'h00, trim_q[7:0]} : trim_q;
-  assign addend      = (opcode == OP_PUMP) ? {8'h00, base_q[7:0]} : base_q;
-  assign operand_sum = {9'd0, addend} + {1'b0, product_q};
-  assign level16     = (|operand_sum[24:16]) ? 16'hFFFF : operand_sum[15:0];
-  assign level8      = (|operand_sum[24:8]) ? 8'hFF : operand_sum[7:0];
+  assign trim_word    = operand_pump_q ? {8'h00, trim_q[7:0]} : trim_q;
+  assign base_arrival = operand_pair_q ? operand_stage_q[3] : operand_stage_q[2];
+
+  // Carry-save adder of three rows
+  function automatic logic [47:0] carry_save(input logic [23:0] a, input logic [23:0] b, input logic [23:0] c);
+    logic [23:0] sum;
+    logic [23:0] carry;
+    sum   = a ^ b ^ c;
+    carry = ((a & b) | (a & c) | (b & c)) << 1;
+    return {carry, sum};
+  endfunction
+
+  // Base + loop x step is kept in carry-save form until the base arrives.
+  // Its carries are then resolved in three bytes, the upper two both with
+  // and without a carry from below, and the execute cycle picks them.
+  // Synthesis builds any adder as slowly as the clock allows, so only short
+  // carry chains keep the margin that layout needs. Carries out of bit 23
+  // are dropped, which is exact because the total fits in 24 bits.
+  always_comb begin
+    for (int i = 0; i < 8; i++) begin
+      product_row[i] = loop_q[i] ? ({8'd0, trim_word} << i) : 24'd0;
+    end
+    {tree_carry[0], tree_sum[0]} = carry_save(product_row[0], product_row[1], product_row[2]);
+    {tree_carry[1], tree_sum[1]} = carry_save(product_row[3], product_row[4], product_row[5]);
+    {tree_carry[2], tree_sum[2]} = carry_save(tree_sum[0], tree_carry[0], tree_sum[1]);
+    {tree_carry[3], tree_sum[3]} = carry_save(tree_carry[1], product_row[6], product_row[7]);
+    {tree_carry[4], tree_sum[4]} = carry_save(tree_sum[2], tree_carry[2], tree_sum[3]);
+    {tree_carry[5], tree_sum[5]} = carry_save(tree_sum[4], tree_carry[4], tree_carry[3]);
+  end
+
+  assign {base_carry, base_sum} = carry_save(product_sum_q, product_carry_q, {8'd0, trim_word});
+  assign low_sum                = {1'b0, base_sum[7:0]} + {1'b0, base_carry[7:0]};
+  assign middle_sum             = {1'b0, base_sum[15:8]} + {1'b0, base_carry[15:8]};
+  assign middle_sum_plus        = {1'b0, base_sum[15:8]} + {1'b0, base_carry[15:8]} + 9'd1;
+  assign high_sum               = base_sum[23:16] + base_carry[23:16];
+  assign high_sum_plus          = base_sum[23:16] + base_carry[23:16] + 8'd1;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      base_q    <= '0;
-      product_q <= '0;
+      base_q              <= '0;
+      product_sum_q       <= '0;
+      product_carry_q     <= '0;
+      level_low_q         <= '0;
+      level_low_carry_q   <= 1'b0;
+      level_middle_q      <= '0;
+      level_middle_plus_q <= '0;
+      level_high_q        <= '0;
+      level_high_plus_q   <= '0;
     end else begin
-      if (operand_stage_q[2]) begin
-        base_q    <= trim_q;
-        product_q <= '0;
+      if (operand_stage_q[1]) begin
+        product_sum_q   <= '0;
+        product_carry_q <= '0;
+      end else if (operand_stage_q[2] && operand_pair_q) begin
+        product_sum_q   <= tree_sum[5];
+        product_carry_q <= tree_carry[5];
       end
-      if (operand_stage_q[3] && operand_pair) begin
-        product_q <= loop_q * step;
+      if (base_arrival) begin
+        base_q              <= trim_q;
+        level_low_q         <= low_sum[7:0];
+        level_low_carry_q   <= low_sum[8];
+        level_middle_q      <= middle_sum;
+        level_middle_plus_q <= middle_sum_plus;
+        level_high_q        <= high_sum;
+        level_high_plus_q   <= high_sum_plus;
       end
     end
   end
+
+  assign level_middle = level_low_carry_q ? level_middle_plus_q : level_middle_q;
+  assign level_high   = level_middle[8] ? level_high_plus_q : level_high_q;
+  assign level_sum    = {level_high, level_middle[7:0], level_low_q};
+
+  // Sums of DRVT and PUMP saturate at all ones
+  assign level16 = (|level_sum[23:16]) ? 16'hFFFF : level_sum[15:0];
+  assign level8  = (|level_sum[23:8]) ? 8'hFF : level_sum[7:0];
 
   assign fbc_limit = base_q;
 
@@ -324,8 +414,13 @@ module seq_engine
   logic        elapsed_clear;
   logic [30:0] wait_target_d;
   logic [30:0] wait_target_q;
-  logic        load_wait_target;
-  logic [31:0] remaining_q;
+  logic [12:0] setup_low;
+  logic [12:0] run_low;
+  logic [11:0] remaining_low_q;
+  logic [18:0] remaining_high_q;
+  logic        remaining_borrow_q;
+  logic        remaining_negative_q;
+  logic        high_zero;
   logic        wait_done;
 
   assign tick        = rate_lp ? 5'(TICKS_LP) : 5'(TICKS_FAST);
@@ -347,22 +442,38 @@ module seq_engine
 
   assign wait_target_d = (microcode_q[27] ? {15'd0, base_q} : {15'd0, immediate}) << shift;
 
+  // The remaining count is 4096 x (remaining_high_q - remaining_borrow_q)
+  // + remaining_low_q. A borrow out of the low part reaches the high part
+  // one cycle late, so that no carry runs through all 31 bits in one cycle.
+  assign setup_low = {1'b0, wait_target_q[11:0]} - {3'd0, elapsed_q} - {8'd0, tick};
+  assign run_low   = {1'b0, remaining_low_q} - {8'd0, tick};
+  assign high_zero = remaining_borrow_q ? (remaining_high_q == 19'd1) : (remaining_high_q == '0);
+
   // The remaining count is checked against the coming cycle's ticks, so that
   // the instruction after the WAIT acts at the edge where the count is reached
-  assign wait_done = remaining_q[31] | (remaining_q <= {27'd0, tick});
+  assign wait_done = remaining_negative_q | (high_zero && (remaining_low_q <= {7'd0, tick}));
 
+  // The target is taken every cycle and read only in S_WAIT_SETUP, which
+  // always follows the WAIT's own execute cycle. A load enable would put the
+  // wait_done decision in front of all 31 bits.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      wait_target_q <= '0;
-      remaining_q   <= '0;
+      wait_target_q        <= '0;
+      remaining_low_q      <= '0;
+      remaining_high_q     <= '0;
+      remaining_borrow_q   <= 1'b0;
+      remaining_negative_q <= 1'b0;
     end else begin
-      if (load_wait_target) begin
-        wait_target_q <= wait_target_d;
-      end
+      wait_target_q <= wait_target_d;
       if (state_q == S_WAIT_SETUP) begin
-        remaining_q <= {1'b0, wait_target_q} - {22'd0, elapsed_q} - {27'd0, tick};
+        remaining_low_q      <= setup_low[11:0];
+        remaining_high_q     <= wait_target_q[30:12];
+        remaining_borrow_q   <= setup_low[12];
+        remaining_negative_q <= setup_low[12] && (wait_target_q[30:12] == '0);
       end else if ((state_q == S_WAIT_RUN) && !wait_done) begin
-        remaining_q <= remaining_q - {27'd0, tick};
+        remaining_low_q    <= run_low[11:0];
+        remaining_high_q   <= remaining_high_q - {18'd0, remaining_borrow_q};
+        remaining_borrow_q <= run_low[12];
       end
     end
   end
@@ -453,14 +564,12 @@ module seq_engine
     fetch_issue      = 1'b0;
     fetch_address    = jump_taken ? target : pc_q + 8'd1;
     operand_go       = 1'b0;
-    load_wait_target = 1'b0;
     load_level       = 1'b0;
     elapsed_clear    = wait_release;
     op_begin         = 1'b0;
     end_operation    = 1'b0;
     end_status       = STATUS_BAD;
     drive_enable     = 1'b0;
-    drive_data       = immediate;
     loop_update      = 1'b0;
     pass_update      = 1'b0;
     pump_raise       = 1'b0;
@@ -566,9 +675,6 @@ module seq_engine
           fetch_address = pc_q + 8'd1;
           elapsed_clear = 1'b1;
           state_d       = S_EXEC;
-          if (opcode == OP_ADDR) begin
-            drive_data = row_field;
-          end
         end
         OP_DRVT, OP_PUMP, OP_SENSE: begin
           operand_go = 1'b1;
@@ -579,10 +685,9 @@ module seq_engine
             operand_go = 1'b1;
             state_d    = S_OPERAND;
           end else begin
-            load_wait_target = 1'b1;
-            fetch_issue      = 1'b1;
-            fetch_address    = pc_q + 8'd1;
-            state_d          = S_WAIT_SETUP;
+            fetch_issue   = 1'b1;
+            fetch_address = pc_q + 8'd1;
+            state_d       = S_WAIT_SETUP;
           end
         end
         OP_PREL: begin
@@ -616,22 +721,20 @@ module seq_engine
       endcase
     end
 
-    // Instructions with their trim operands in base_q and product_q
+    // Instructions with their trim operands in base_q and level_sum
     if (exec_operand) begin
       unique case (opcode)
         OP_DRVT: begin
           drive_enable  = 1'b1;
-          drive_data    = level16;
           fetch_issue   = 1'b1;
           fetch_address = pc_q + 8'd1;
           elapsed_clear = 1'b1;
           state_d       = S_EXEC;
         end
         OP_WAIT: begin
-          load_wait_target = 1'b1;
-          fetch_issue      = 1'b1;
-          fetch_address    = pc_q + 8'd1;
-          state_d          = S_WAIT_SETUP;
+          fetch_issue   = 1'b1;
+          fetch_address = pc_q + 8'd1;
+          state_d       = S_WAIT_SETUP;
         end
         OP_PUMP: begin
           load_level      = 1'b1;
@@ -705,6 +808,17 @@ module seq_engine
     for (int g = 0; g < DRIVE_GROUPS; g++) begin
       drive_write[g] = drive_enable && (group == 3'(g));
     end
+  end
+
+  // Drive data follows the opcode alone and is 0 for every opcode that
+  // writes no group, so that the group registers also take it on a clear
+  always_comb begin
+    unique case (opcode)
+      OP_DRV:  drive_data = immediate;
+      OP_DRVT: drive_data = level16;
+      OP_ADDR: drive_data = row_field;
+      default: drive_data = '0;
+    endcase
   end
 
   assign drive_clear   = end_operation;

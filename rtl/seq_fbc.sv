@@ -164,30 +164,47 @@ module seq_fbc
   // Sector accumulate
   // ==========================================================================
 
+  logic                    start_q;
+  logic                    reset_q;
   logic [UNIT_BITS-1:0]    unit_q;
   logic [SECTOR_BITS-1:0]  accumulator_q;
   logic [SECTOR_INDEX-1:0] sector_q;
   logic                    sector_done_q;
-  logic                    first_unit;
+  logic                    first_unit_q;
   logic                    last_unit;
 
-  assign first_unit = (unit_q[OFFSET_BITS-1:0] == '0);
-  assign last_unit  = (unit_q[OFFSET_BITS-1:0] == '1);
+  assign last_unit = (unit_q[OFFSET_BITS-1:0] == '1);
+
+  // Clear and start reach the counter and the totals one cycle late, to keep
+  // the engine's decode off their wide fan-out. The first count of a page
+  // arrives eight cycles after start.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      start_q <= 1'b0;
+      reset_q <= 1'b0;
+    end else begin
+      start_q <= start;
+      reset_q <= clear | start;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       unit_q        <= '0;
+      first_unit_q  <= 1'b1;
       accumulator_q <= '0;
       sector_q      <= '0;
       sector_done_q <= 1'b0;
     end else begin
       sector_done_q <= valid3_q && last_unit;
-      if (start) begin
-        unit_q <= '0;
+      if (start_q) begin
+        unit_q       <= '0;
+        first_unit_q <= 1'b1;
       end else if (valid3_q) begin
         unit_q        <= unit_q + UNIT_BITS'(1);
+        first_unit_q  <= last_unit;
         sector_q      <= unit_q[UNIT_BITS-1 -: SECTOR_INDEX];
-        accumulator_q <= (first_unit ? '0 : accumulator_q) + SECTOR_BITS'(pass_count_q);
+        accumulator_q <= (first_unit_q ? '0 : accumulator_q) + SECTOR_BITS'(pass_count_q);
       end
     end
   end
@@ -199,13 +216,11 @@ module seq_fbc
   logic [15:0]              limit_q;
   logic                     over_q;
   logic                     done_q;
-  logic                     totals_reset;
   logic [SECTORS-1:0]       total_load;
   logic [SECTORS-1:0]       total_clk;
   logic [SECTOR_BITS-1:0]   total_value;
 
-  assign totals_reset = clear | start;
-  assign total_value  = totals_reset ? '0 : accumulator_q;
+  assign total_value = reset_q ? '0 : accumulator_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -217,7 +232,7 @@ module seq_fbc
       if (start) begin
         limit_q <= limit;
       end
-      if (totals_reset) begin
+      if (reset_q) begin
         over_q <= 1'b0;
       end else if (sector_done_q && ({2'b00, accumulator_q} > limit_q)) begin
         over_q <= 1'b1;
@@ -226,7 +241,7 @@ module seq_fbc
   end
 
   for (genvar s = 0; s < SECTORS; s++) begin : g_total
-    assign total_load[s] = totals_reset | (sector_done_q && (sector_q == SECTOR_INDEX'(s)));
+    assign total_load[s] = reset_q | (sector_done_q && (sector_q == SECTOR_INDEX'(s)));
 
     seq_clkgate u_gate (
       .clk    (clk),
@@ -254,6 +269,9 @@ module seq_fbc
   // ==========================================================================
   // Assertions
   // ==========================================================================
+
+  a_first_unit: assert property (@(posedge clk) disable iff (!rst_n)
+    first_unit_q == (unit_q[OFFSET_BITS-1:0] == '0));
 
   a_start_when_drained: assert property (@(posedge clk) disable iff (!rst_n)
     start |-> !(|strobe_delay_q) && !(|pass_valid_q) && !valid1_q && !valid2_q && !valid3_q && !sector_done_q);

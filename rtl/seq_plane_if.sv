@@ -388,6 +388,8 @@ module seq_plane_if
   logic                          strobe_q;
   logic [DRIVE_BITS-1:0]         drive_q;
 
+  // A clear loads every group from drive_data, which the engine holds at 0
+  // with drive_clear, so that the clear stays off the data pins
   for (genvar g = 0; g < DRIVE_GROUPS; g++) begin : g_group
     seq_clkgate u_gate (
       .clk    (clk),
@@ -402,7 +404,7 @@ module seq_plane_if
       if (!rst_n) begin
         bits_q <= '0;
       end else begin
-        bits_q <= drive_clear ? 16'd0 : drive_data;
+        bits_q <= drive_data;
       end
     end
 
@@ -469,6 +471,9 @@ module seq_plane_if
 
   a_grant_after_request: assert property (@(posedge clk) disable iff (!rst_n)
     $rose(pump_grant_q) |-> pump_req_q);
+
+  a_clear_data_zero: assert property (@(posedge clk) disable iff (!rst_n)
+    drive_clear |-> (drive_write == '0) && (drive_data == '0));
 
   a_drive_idle_clear: assert property (@(posedge clk) disable iff (!rst_n)
     (slot_count_q == 2'd0) |-> (drive_q == '0));
