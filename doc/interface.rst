@@ -397,7 +397,9 @@ edge. The delay from the fall of ``rst_n`` to the core reset is four cycles of
 the running oscillator plus gate delays (under 30 ns at osc_fast and 162 ns
 at osc_lp). ``drive`` reaches 0 with it, because the partition's reset
 synchronizer asserts asynchronously.
-The oscillator that runs must keep running until then. At power-up both
+The oscillator that runs must keep running until then. At power-up, while
+both sides of the mux first settle, the core reset can take up to 160 ns
+even at osc_fast. At power-up both
 oscillators must run for at least four of their cycles with ``rst_n`` low,
 because the mux flip-flops have no reset of their own.
 

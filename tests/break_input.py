@@ -1,0 +1,62 @@
+#!/usr/bin/env python3
+# ============================================================================
+# break_input.py : bad inputs for the self-test of the checks
+# ============================================================================
+
+import re
+import sys
+from pathlib import Path
+
+
+def drop_reset(source, signal, target):
+    """Copy of an RTL file without the reset assignment of one register."""
+    lines = Path(source).read_text().splitlines(keepends=True)
+    assignment = re.compile(rf"^\s*{re.escape(signal)}\s*<=")
+    in_reset = False
+    for index, line in enumerate(lines):
+        if re.search(r"if\s*\(\s*!\s*\w*rst_n\s*\)", line):
+            in_reset = True
+        elif in_reset and re.match(r"^\s*end\b", line):
+            in_reset = False
+        elif in_reset and assignment.match(line):
+            del lines[index]
+            Path(target).write_text("".join(lines))
+            print(f"break_input: {target}: reset of {signal} removed (line {index + 1} of {source})")
+            return 0
+    print(f"break_input: no reset assignment of {signal} in {source}")
+    return 1
+
+
+def drop_flop(source, chain, target):
+    """Copy of a chain order file with the middle flop of one chain left out."""
+    lines = Path(source).read_text().splitlines(keepends=True)
+    members = []
+    current = None
+    for index, line in enumerate(lines):
+        match = re.match(r"#\s*chain\s+(\d+)\b", line)
+        if match:
+            current = int(match.group(1))
+        elif current == chain and line.strip():
+            members.append(index)
+    if not members:
+        print(f"break_input: chain {chain} has no flops in {source}")
+        return 1
+    dropped = members[len(members) // 2]
+    name = lines[dropped].strip()
+    del lines[dropped]
+    Path(target).write_text("".join(lines))
+    print(f"break_input: {target}: {name} left out of chain {chain} ({len(members) - 1} flops)")
+    return 0
+
+
+def main():
+    if len(sys.argv) != 5 or sys.argv[1] not in ("reset", "chain"):
+        sys.exit("usage: break_input.py reset RTL SIGNAL OUT | chain CHAIN_FILE CHAIN OUT")
+    kind, source, what, target = sys.argv[1:]
+    if kind == "reset":
+        return drop_reset(source, what, target)
+    return drop_flop(source, int(what), target)
+
+
+if __name__ == "__main__":
+    sys.exit(main())
