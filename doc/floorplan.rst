@@ -10,8 +10,10 @@ Array Operation Sequencer: Floorplan
 ================
 
 The partition ``seq_plane`` is hardened once and placed four times in
-``seq_top``. Both levels are laid out by the same five stages, listed below.
-Each saves its database and DEF under ``build/<level>/``.
+``seq_top``. Both levels are laid out through placement by the same five
+stages, listed below. Each saves its database and DEF under
+``build/<level>/``. The stages from scan stitching to the GDS are described
+in Array Operation Sequencer: Back End.
 
 =========== =================================================================
 Stage       Work
@@ -23,7 +25,8 @@ pdn         Power grid, checked for unconnected supply shapes
 place       Global and detailed placement, timing at the slow corner
 =========== =================================================================
 
-The partition then gives the top its abstract (LEF) and a slow timing view.
+The partition gives the top its abstract (LEF) and a timing view at each
+corner.
 A stage is redone only when the content of one of its inputs changes. The
 settings of each level are kept in ``flow/<level>/settings.tcl`` and are
 arranged by stage. Every size below is derived from the netlist by the
@@ -315,5 +318,6 @@ The following points are known and not yet resolved:
   where the strip's straps end under the partitions' halo and 60 where the
   northmost TopMetal2 stripe overlaps the partitions' straps by 0.42 um only.
   The grid passes its connection check without them.
-* The scan chains are not stitched, so scan shift timing and the top's
-  ``scan_out[3:0]`` are untimed.
+* The top's own scan chains are not stitched yet, so its scan shift timing
+  is incomplete. The partition's chains are stitched (Array Operation
+  Sequencer: Back End, section 2).

@@ -1,8 +1,12 @@
 # ==========================================================================
-# abstract.tcl : abstract and slow timing view of the partition
+# abstract.tcl : abstract and timing view of the partition at one corner
 # ==========================================================================
 
 source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOW_DIR)/corners.tcl
+
+set corner $::env(VIEW_CORNER)
+set stage  $::env(VIEW_STAGE)
 
 # --------------------------------------------------------------------------
 # Constraints without drivers
@@ -13,7 +17,7 @@ source $::env(FLOW_DIR)/common.tcl
 # the level's SDC files without their set_driving_cell lines. VIEW_SDC is
 # the constraints' own switch for views.
 set ::env(VIEW_SDC) 1
-set view_dir $build_dir/view_sdc
+set view_dir $build_dir/view_sdc_$corner
 file mkdir $view_dir
 foreach path [glob [file dirname $::env(SDC)]/${level}*.sdc] {
   set channel [open $path]
@@ -35,9 +39,21 @@ foreach path [glob [file dirname $::env(SDC)]/${level}*.sdc] {
 }
 set ::env(SDC) $view_dir/[file tail $::env(SDC)]
 
-load_stage 5_place
-read_constraints
-estimate_parasitics -placement
+# --------------------------------------------------------------------------
+# Design at one corner
+# --------------------------------------------------------------------------
+
+# Each corner is written in a session of its own, because with several
+# corners loaded every view would get the slow corner's clock to output
+load_stage_corners $stage [list $corner]
+if {$stage eq "10_finish"} {
+  set ::clock_tree_built 1
+  read_constraints
+  read_spef $build_dir/final.spef
+} else {
+  read_constraints
+  estimate_parasitics -placement
+}
 
 # --------------------------------------------------------------------------
 # Views
@@ -45,5 +61,7 @@ estimate_parasitics -placement
 
 # Every layer that the partition uses is closed over the whole die, so that
 # the parent routes around it and never across
-write_abstract_lef -bloat_occupied_layers $build_dir/$level.lef
-write_timing_model -library_name ${level}_slow $build_dir/${level}_slow.lib
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $build_dir/$level.lef
+}
+write_timing_model -library_name ${level}_$corner $build_dir/${level}_$corner.lib

@@ -1,9 +1,8 @@
 # ==========================================================================
-# picture.tcl : picture of a placed level
+# picture.tcl : picture of a level from its DEF
 # ==========================================================================
 
 set level     $::env(LEVEL)
-set build_dir $::env(BUILD_DIR)
 set platform  $::env(PLATFORM_DIR)
 source $::env(FLOW_DIR)/$level/settings.tcl
 
@@ -15,10 +14,10 @@ foreach cell $MACRO_CELLS {
 foreach lef [split [string trim $::env(BLOCK_LEFS)]] {
   read_lef $lef
 }
-read_def $build_dir/5_place.def
+read_def $::env(PICTURE_DEF)
 
 # The grid is hidden, so that the cells and pins show
 save_image -resolution 1.0 \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
-  [file normalize $build_dir/placed.png]
+  [file normalize $::env(PICTURE)]

@@ -4,3 +4,11 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,commit
 003_top_dclk_zone,seq_top,place,0.146,0.000,-0.662,not read,not run,not read,uncommitted flow
 004_plane_place,seq_plane,place,0.357,0.000,-0.478,0,not run,181885,uncommitted flow on 1bbcba8
 005_top_place,seq_top,place,0.197,0.000,-0.605,0,not run,150024,uncommitted flow on 1bbcba8
+007_plane_tree_skew,seq_plane,route,0.486,0.000,0.070,not read,0,not read,uncommitted flow on d67d231
+008_plane_port_buffers,seq_plane,sign-off timing,0.631,0.000,0.081,0,not run,209166,uncommitted flow on 64fb193
+009_plane_route,seq_plane,finish,0.554,0.000,0.084,0,0,209166,uncommitted flow on 64fb193
+010_backend_checks,seq_plane,checks,not run,not run,not run,not run,not run,not run,uncommitted flow on 64fb193
+011_top_clock_tree,seq_top,cts,0.035,0.000,-0.643,not run,not run,not read,uncommitted flow on 64fb193
+012_top_flat_timing,seq_top,cts and flat timing,0.511,0.000,0.175,not run,not run,not read,uncommitted flow on 64fb193
+013_flat_timing_checks,seq_top,checks,not run,not run,not run,not run,not run,not run,uncommitted flow on 64fb193
+016_plane_signoff,seq_plane,sign-off,0.631,0.000,0.081,0,0,209166,uncommitted flow on 64fb193

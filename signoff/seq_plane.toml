@@ -38,6 +38,11 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
 
+# The profile SRAM is the top's; the partition is tested where it stands in
+# the top's bench, which instantiates it
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+
 # ----------------------------------------------------------------------------
 # Port budgets, in every mode
 # ----------------------------------------------------------------------------

@@ -44,6 +44,19 @@ set SCAN_MAP {
 set SCAN_ENABLE_PORT    scan_en
 set SCAN_EXCLUDE        {}
 
+# Four chains of the one core clock, stitched by location after placement
+set SCAN_CHAINS {
+  scan_in[0]  scan_out[0]  core_clk
+  scan_in[1]  scan_out[1]  core_clk
+  scan_in[2]  scan_out[2]  core_clk
+  scan_in[3]  scan_out[3]  core_clk
+}
+set PORT_BUFFER         sg13g2_buf_2
+
+# The reset synchronizer's stages are stitched in a row, first then second,
+# so that no chain ends on the first stage and its output feeds nothing else
+set SCAN_SYNC_STAGES    {u_rstsync.stage1* u_rstsync.stage2*}
+
 # --------------------------------------------------------------------------
 # Pins
 # --------------------------------------------------------------------------
@@ -80,3 +93,50 @@ set PLACE_DENSITY       0.60
 # Depth below the core's north edge within which every lane's sense flops
 # must lie, about eight rows of flops
 set SENSE_BAND          60.0
+
+# --------------------------------------------------------------------------
+# Clock tree
+# --------------------------------------------------------------------------
+
+# The cells' fanout limit of 8 binds the tree too, so leaf clusters hold
+# eight sinks at most
+set CTS_BUFFERS          {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+set CTS_ROOT_BUFFER      sg13g2_buf_16
+set CTS_CLUSTER_SIZE     8
+set CTS_CLUSTER_DIAMETER 50
+
+# The partition's own share of the core tree: insertion and skew over every
+# register and SRAM clock pin at the slow corner, without derates
+set TREE_INSERTION_LIMIT 1.5
+set TREE_SKEW_LIMIT      0.3
+
+# --------------------------------------------------------------------------
+# Timing repair
+# --------------------------------------------------------------------------
+
+# Hold margin for the SRAM data and address inputs, whose hold is up to
+# 0.76 ns at the slow corner and moves most between estimate and extraction
+set SETUP_MARGIN        0.1
+set HOLD_MARGIN         0.1
+
+# --------------------------------------------------------------------------
+# Routing
+# --------------------------------------------------------------------------
+
+# Global route capacity kept back on each layer, most on Metal2 and Metal3
+# where the rows' pin access crowds the detailed router
+set ROUTING_ADJUSTMENTS {
+  Metal2        0.65
+  Metal3        0.5
+  Metal4-Metal5 0.15
+}
+set ANTENNA_DIODE       sg13g2_antennanp
+set ANTENNA_MARGIN      20
+set INPUT_DIODES        1
+
+# --------------------------------------------------------------------------
+# Finish
+# --------------------------------------------------------------------------
+
+# Plain fill cells only, because the kit's decap cells break rule M1.b
+set FILL_CELLS          {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

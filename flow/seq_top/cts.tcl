@@ -19,7 +19,6 @@ set MUX_FLOPS_PER_SIDE     5
 set PARTITION_TREE_BUDGET  1.5
 
 set CLOCK_FANOUT           8
-set TREE_MAX_SKEW          0.10
 set ROOT_BUFFER            sg13g2_buf_8
 set DELAY_CELL             sg13g2_dlygate4sd3_1
 set DELAY_BUFFER           sg13g2_buf_2
@@ -305,7 +304,8 @@ set gated_nets {}
 foreach gate [concat [clock_gates_on [$block findNet $top_net]] [clock_gates_on $dclk_root]] {
   lappend gated_nets [[[$gate findITerm GCLK] getNet] getName]
 }
-set tree_options [list -sink_clustering_size $CLOCK_FANOUT -max_skew $TREE_MAX_SKEW]
+# The skew bound is among the tree builder's own options from the tool set-up
+set tree_options [concat [list -sink_clustering_size $CLOCK_FANOUT] $::env(TREE_OPTIONS)]
 if {[llength $gated_nets] > 0} {
   clock_tree_synthesis -clk_nets $gated_nets {*}$tree_options
 }

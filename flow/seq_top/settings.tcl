@@ -60,9 +60,8 @@ set SCAN_EXCLUDE        {u_clkmux.*}
 # Constraints
 # --------------------------------------------------------------------------
 
-# Chains 0 to 3 end at the partitions' scan_out, which are tied to 0 inside
-# them until the chains are stitched, so no arc of the view reaches them
-set UNTIMED_ENDPOINTS   {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}
+# Every endpoint is timed now that the partition's chains are stitched
+set UNTIMED_ENDPOINTS   {}
 
 # --------------------------------------------------------------------------
 # Pins

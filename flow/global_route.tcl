@@ -1,0 +1,118 @@
+# ==========================================================================
+# global_route.tcl : input diodes, global route and repair on its wires
+# ==========================================================================
+
+source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOW_DIR)/corners.tcl
+
+load_stage_corners 7_cts {slow fast}
+set ::clock_tree_built 1
+read_constraints
+set_routing_layers -signal $SIGNAL_LAYERS
+set_dont_use $DONT_USE_CELLS
+
+set block [ord::get_db_block]
+set db    [ord::get_db]
+
+# --------------------------------------------------------------------------
+# Input diodes
+# --------------------------------------------------------------------------
+
+# The parent's wires end on these pins, and the abstract that it routes
+# against states no gate area, so its antenna check never sees them. Every
+# input that reaches a gate therefore gets a diode beside its first load.
+set diode_master [$db findMaster $ANTENNA_DIODE]
+set diodes 0
+if {$INPUT_DIODES} {
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set load NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        set load $iterm
+        break
+      }
+    }
+    if {$load eq "NULL"} {
+      continue
+    }
+    set diode [odb::dbInst_create $block $diode_master "input_diode_$diodes"]
+    [$diode findITerm A] connect $net
+    lassign [[$load getInst] getLocation] x y
+    $diode setLocation $x $y
+    $diode setPlacementStatus PLACED
+    incr diodes
+  }
+  global_connect
+  detailed_placement
+}
+puts "flow: $diodes input diodes"
+
+# --------------------------------------------------------------------------
+# Global route
+# --------------------------------------------------------------------------
+
+foreach {layers adjustment} $ROUTING_ADJUSTMENTS {
+  set_global_routing_layer_adjustment $layers $adjustment
+}
+
+# The router writes the congestion report only where overflow is left, so
+# an old report is removed first and any marker in it at the end fails
+set congestion $build_dir/8_global_route.congestion.rpt
+file delete -force $congestion
+global_route -congestion_report_file $congestion -verbose
+
+# --------------------------------------------------------------------------
+# Repair on global routes
+# --------------------------------------------------------------------------
+estimate_parasitics -global_routing
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $congestion
+
+repair_timing -setup -hold -setup_margin $SETUP_MARGIN -hold_margin $HOLD_MARGIN
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $congestion
+
+read_constraints_from $::env(SHIFT_SDC)
+estimate_parasitics -global_routing
+repair_timing -hold -hold_margin $HOLD_MARGIN
+read_constraints_from $::env(SDC)
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $congestion
+
+# --------------------------------------------------------------------------
+# Antennas
+# --------------------------------------------------------------------------
+repair_antennas $ANTENNA_DIODE -ratio_margin $ANTENNA_MARGIN
+check_placement -verbose -report_file_name $build_dir/8_global_route.check_placement.rpt
+check_macros
+set antenna_nets [check_antennas -report_file $build_dir/8_global_route.antenna.rpt]
+
+# --------------------------------------------------------------------------
+# Reports
+# --------------------------------------------------------------------------
+set overflow [expr {[file exists $congestion] ? [count_markers $congestion] : 0}]
+
+estimate_parasitics -global_routing
+set metrics [open $build_dir/8_global_route.metrics w]
+puts $metrics [format "%-24s %9d" input_diodes $diodes]
+puts $metrics [format "%-24s %9d" overflow_markers $overflow]
+puts $metrics [format "%-24s %9d" antenna_violations $antenna_nets]
+close $metrics
+report_corners 8_global_route {slow fast}
+save_stage 8_global_route
+report_tree 8_global_route {slow fast}
+
+if {$overflow > 0 || $antenna_nets > 0} {
+  error "$overflow overflow markers in $congestion and $antenna_nets antenna violations after global route"
+}
