@@ -410,7 +410,9 @@ credits per plane. SRAM contents survive it.
 
 After ``rst_n`` rises, the mux starts the oscillator that ``osc_sel_lp``
 selects after four falling edges of that oscillator (two in the reset
-synchronizer and two in the enable flip-flops), and the core reset is
+synchronizer and two in the enable flip-flops). Its first rising edge
+therefore comes at most four and a half periods after ``rst_n`` rises (33 ns
+at osc_fast, 181 ns at osc_lp, with 1 ns for the gates), and the core reset is
 released two core cycles after the clock restarts. Each partition releases its
 own registers two cycles after that, and raises ``op_ready``.
 
@@ -576,7 +578,7 @@ page takes 512 cycles.
 
 A bit of ``sense`` that is 1 is a failing bit. Slices 16s to 16s+15 belong
 to sector s. The counter keeps 16 sector totals of 14 bits, cleared at the
-start of each SENSE. The pass flag is set when every total is at or below the
+start of each SENSE and of each operation. The pass flag is set when every total is at or below the
 pass limit. The SENSE instruction ends once the last slice has been counted
 and compared.
 

@@ -2,9 +2,9 @@
 .. specification.rst : sequencer specification and plan
 .. ==========================================================================
 
-=======================================
+========================================
 Array Operation Sequencer: Specification
-=======================================
+========================================
 
 1. The design
 =============

@@ -832,13 +832,13 @@ module seq_engine
   // Assertions
   // ==========================================================================
 
-  a_cfg_when_idle: assert property (@(posedge clk) disable iff (!rst_n)
+  a_cfg_when_idle: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     cfg_access |-> (state_q == S_IDLE) && !op_pending);
 
-  a_raise_when_free: assert property (@(posedge clk) disable iff (!rst_n)
+  a_raise_when_free: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     pump_raise |-> !pump_request && !pump_granted && !pump_denied);
 
-  a_fetch_or_trim_alone: assert property (@(posedge clk) disable iff (!rst_n)
+  a_fetch_or_trim_alone: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(cfg_access && (fetch_issue || trim_issue)));
 
 endmodule

@@ -270,10 +270,10 @@ module seq_fbc
   // Assertions
   // ==========================================================================
 
-  a_first_unit: assert property (@(posedge clk) disable iff (!rst_n)
+  a_first_unit: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     first_unit_q == (unit_q[OFFSET_BITS-1:0] == '0));
 
-  a_start_when_drained: assert property (@(posedge clk) disable iff (!rst_n)
+  a_start_when_drained: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     start |-> !(|strobe_delay_q) && !(|pass_valid_q) && !valid1_q && !valid2_q && !valid3_q && !sector_done_q);
 
 endmodule

@@ -460,22 +460,22 @@ module seq_plane_if
   // Assertions
   // ==========================================================================
 
-  a_two_slots: assert property (@(posedge clk) disable iff (!rst_n)
+  a_two_slots: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     slot_count_q <= 2'd2);
 
-  a_result_write_allowed: assert property (@(posedge clk) disable iff (!rst_n)
+  a_result_write_allowed: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     result_write |-> !st_full_q && (slot_count_q != 2'd0));
 
-  a_raise_when_low: assert property (@(posedge clk) disable iff (!rst_n)
+  a_raise_when_low: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     pump_raise |-> !pump_req_q && !pump_grant_q && !pump_deny_q);
 
-  a_grant_after_request: assert property (@(posedge clk) disable iff (!rst_n)
+  a_grant_after_request: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     $rose(pump_grant_q) |-> pump_req_q);
 
-  a_clear_data_zero: assert property (@(posedge clk) disable iff (!rst_n)
+  a_clear_data_zero: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     drive_clear |-> (drive_write == '0) && (drive_data == '0));
 
-  a_drive_idle_clear: assert property (@(posedge clk) disable iff (!rst_n)
+  a_drive_idle_clear: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     (slot_count_q == 2'd0) |-> (drive_q == '0));
 
 endmodule

@@ -466,7 +466,7 @@ module seq_pumparb
   for (genvar plane = 0; plane < PLANES; plane++) begin : g_check
 
     // Grant register at edge 3 for a lone request that nothing blocks
-    grant_latency: assert property (@(posedge clk) disable iff (!rst_n)
+    grant_latency: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
       $past(!req[plane], 3)
       && $past(lookup_new == (4'b0001 << plane) && lookup_sent == 4'b0000 && pending == 4'b0000, 2)
       && !over_budget[plane] && fits[plane] && shares_ok[plane]
@@ -475,30 +475,30 @@ module seq_pumparb
 
     // Two grants make a request urgent and at most three more urgent
     // requests lie ahead of it in rotating order, so five is the bound.
-    grant_wait_bound: assert property (@(posedge clk) disable iff (!rst_n)
+    grant_wait_bound: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
       wait_grants[plane] <= 3'd5);
 
     for (genvar other = plane + 1; other < PLANES; other++) begin : g_pair
-      shared_trim: assert property (@(posedge clk) disable iff (!rst_n)
+      shared_trim: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
         granted[plane] && granted[other] && |(held_resources[plane] & held_resources[other])
         |-> held_trim[plane] == held_trim[other]);
     end
 
   end
 
-  total_sum: assert property (@(posedge clk) disable iff (!rst_n)
+  total_sum: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     held_total == 18'(total));
 
-  headroom_sum: assert property (@(posedge clk) disable iff (!rst_n)
+  headroom_sum: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     $signed({headroom[16], headroom}) == $signed({2'b00, budget}) - $signed({2'b00, total}));
 
-  headroom_range: assert property (@(posedge clk) disable iff (!rst_n)
+  headroom_range: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     headroom_next[18:16] == 3'b000 || headroom_next[18:16] == 3'b111);
 
-  total_in_budget: assert property (@(posedge clk) disable iff (!rst_n)
+  total_in_budget: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     grant_any |=> total <= $past(budget));
 
-  ramp_no_overlap: assert property (@(posedge clk) disable iff (!rst_n)
+  ramp_no_overlap: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     grant_any && grant_turns_on |-> ramp_idle);
 
   // verilator lint_on SYNCASYNCNET

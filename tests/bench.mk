@@ -1,0 +1,109 @@
+# ============================================================================
+# bench.mk : testbench runs, clock switch bench and case generation
+# ============================================================================
+
+BENCH_BUILD   := build/tb
+BENCH_RUNS    := workload reset reset_lp dclk_reset arbiter rings readout spacing profile switch testmode
+BENCH_PERIOD  := 7.142
+BENCH_SEED    ?= 1
+CLKMUX_BUILD  := build/clkmux
+CLKMUX_SEEDS  := 1 2 3
+
+KIT_SRAM_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+KIT_CELL_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+
+# The design's own file list, then the bench
+BENCH_RTL    = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/seq_top.json"))["files"]))')
+BENCH_FILES := tb/seq_top_tb.sv
+BENCH_MODELS := $(foreach size,256x16 256x32 256x48,$(KIT_SRAM_MODELS)/RM_IHPSG13_1P_$(size)_c2_bm_bist.v) \
+                $(KIT_SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+                $(KIT_CELL_MODELS)/sg13g2_udp.v \
+                $(KIT_CELL_MODELS)/sg13g2_stdcell.v
+CLKMUX_FILES := rtl/seq_clkmux.sv rtl/seq_ckand2.sv rtl/seq_ckor2.sv tests/clkmux_tb.sv
+
+VERILATOR_BUILD := $(BENCH_BUILD)/verilator
+VERILATOR_FLAGS := --binary --timing -j 2 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+                   -Wno-SPECIFYIGN -DFUNCTIONAL -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O0 OPT_GLOBAL=-O1"
+
+.PHONY: bench bench-verilator clkmux cases
+
+# A run passes when its last BENCH line is BENCH PASS and the simulator
+# exits 0, which it does not after a failed assertion.
+define judge_run
+	if [ $$status -eq 0 ] && [ "$$(grep '^BENCH ' $(1) | tail -1)" = "BENCH PASS" ]; then \
+	  printf '%-12s PASS %s\n' $$run "$$(grep '^FIGURE' $(1) | tr '\n' ' ')"; \
+	else \
+	  printf '%-12s FAIL exit %s, %s; first failure: %s\n' $$run $$status "$$(grep '^BENCH ' $(1) | tail -1)" \
+	    "$$(grep -m1 'BENCH FAIL\|ERROR\|%Error' $(1))"; failed=1; \
+	fi
+endef
+
+# ----------------------------------------------------------------------------
+# Testbench in the simulator
+# ----------------------------------------------------------------------------
+
+$(BENCH_BUILD)/files.f: designs/seq_top.json tests/bench.mk
+	mkdir -p $(BENCH_BUILD)
+	printf '%s\n' $(BENCH_RTL) $(BENCH_FILES) > $@
+	printf -- '$(BENCH_LIBRARY) %s\n' $(BENCH_MODELS) >> $@
+
+bench: $(BENCH_BUILD)/files.f
+	@failed=0; \
+	for run in $(BENCH_RUNS); do \
+	  log=$(BENCH_BUILD)/$$run.log; \
+	  $(call bench_sim,$(BENCH_BUILD)/files.f,seq_top_tb,$(BENCH_SEED),+test=$$run +period_ns=$(BENCH_PERIOD),$$log); \
+	  status=$$?; \
+	  $(call judge_run,$$log); \
+	done; \
+	exit $$failed
+
+# ----------------------------------------------------------------------------
+# Testbench in Verilator, as sign-off builds it
+# ----------------------------------------------------------------------------
+
+$(VERILATOR_BUILD)/seq_top_tb: $(BENCH_FILES) $(BENCH_RTL) tests/bench.mk
+	mkdir -p $(VERILATOR_BUILD)
+	verilator $(VERILATOR_FLAGS) --top-module seq_top_tb --Mdir $(VERILATOR_BUILD) -o seq_top_tb \
+	  $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_FILES) > $(VERILATOR_BUILD)/build.log 2>&1 \
+	  || { grep '%Error' $(VERILATOR_BUILD)/build.log | head -20; exit 1; }
+
+bench-verilator: $(VERILATOR_BUILD)/seq_top_tb
+	@failed=0; total=0; \
+	for run in $(BENCH_RUNS); do \
+	  log=$(VERILATOR_BUILD)/$$run.log; \
+	  start=$$(date +%s.%N); \
+	  $(VERILATOR_BUILD)/seq_top_tb +test=$$run +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
+	  status=$$?; \
+	  seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+	  total=$$(echo "$$total + $$seconds" | bc); \
+	  printf '%6.2f s  ' $$seconds; \
+	  $(call judge_run,$$log); \
+	done; \
+	printf 'total %.2f s for %d runs\n' $$total $(words $(BENCH_RUNS)); \
+	exit $$failed
+
+# ----------------------------------------------------------------------------
+# Clock switch bench and its record
+# ----------------------------------------------------------------------------
+
+clkmux:
+	@mkdir -p $(CLKMUX_BUILD)
+	@printf '%s\n' $(CLKMUX_FILES) > $(CLKMUX_BUILD)/files.f
+	@printf -- '$(BENCH_LIBRARY) %s\n' $(KIT_CELL_MODELS)/sg13g2_udp.v $(KIT_CELL_MODELS)/sg13g2_stdcell.v >> $(CLKMUX_BUILD)/files.f
+	@failed=0; : > $(CLKMUX_BUILD)/record.txt; \
+	for seed in $(CLKMUX_SEEDS); do \
+	  log=$(CLKMUX_BUILD)/seed$$seed.log; \
+	  $(call clkmux_sim,$(CLKMUX_BUILD)/files.f,clkmux_tb,$$seed,,$$log); \
+	  status=$$?; \
+	  { echo "Seed $$seed"; grep -m3 '^FAIL' $$log; grep -E '^ |^Clock switch|^CLKMUX' $$log; echo; } >> $(CLKMUX_BUILD)/record.txt; \
+	  grep -q '^CLKMUX PASS' $$log && [ $$status -eq 0 ] || failed=1; \
+	done; \
+	cat $(CLKMUX_BUILD)/record.txt; \
+	exit $$failed
+
+# ----------------------------------------------------------------------------
+# Cases from the reference model
+# ----------------------------------------------------------------------------
+
+cases:
+	python3 model/gen_cases.py --out tests/cases
