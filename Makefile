@@ -14,7 +14,7 @@ include flow/timing.mk
 
 SIGNOFF_CORES ?= 8
 
-.PHONY: help ci signoff-early signoff-bench
+.PHONY: help ci signoff signoff-early signoff-bench signoff-full own-checks handoff
 
 help:
 	@echo "make synth        synthesis of both levels"
@@ -22,6 +22,8 @@ help:
 	@echo "make bench        testbench runs in the simulator"
 	@echo "make clkmux       clock-switch bench and its record"
 	@echo "make cases        regenerate tests/cases from the model"
+	@echo "make signoff      every level from the sources to GDS, sign-off and own checks"
+	@echo "make handoff      GDS, LEF, Liberty, netlists, SPEF and SDC of both levels"
 	@echo "make ci           what CI runs (.ci/run)"
 
 # ----------------------------------------------------------------------------
@@ -38,3 +40,45 @@ signoff-early: seq_plane-place synth-seq_top
 
 ci:
 	.ci/run
+
+# ----------------------------------------------------------------------------
+# Sign-off of every level, then the project's own checks
+# ----------------------------------------------------------------------------
+
+# One whole sign-off run at a time: the partition first, since the top's
+# levels check reads its report
+signoff-full: seq_plane-layout seq_top-layout
+	signoff run signoff/seq_plane.toml -j $(SIGNOFF_CORES) --out build/signoff/seq_plane
+	signoff run signoff/seq_top.toml -j $(SIGNOFF_CORES) --out build/signoff/seq_top
+
+own-checks: seq_plane-layout seq_top-layout
+	$(MAKE) seq_plane-check-floorplan seq_top-check-floorplan
+	$(MAKE) scan-shift fourstate fourstate-netlist clkmux
+	$(MAKE) flat-timing
+
+signoff: signoff-full own-checks
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+HANDOFF := build/handoff
+TOP_VIEWS := $(foreach corner,slow typ fast,$(LAYOUT_BUILD)/seq_top/seq_top_$(corner).lib) $(LAYOUT_BUILD)/seq_top/seq_top.lef
+
+$(TOP_VIEWS) &: $(LAYOUT_BUILD)/seq_top/10_finish.odb flow/abstract.tcl
+	$(call run_layout,seq_top,abstract_slow,flow/abstract.tcl,VIEW_CORNER=slow VIEW_STAGE=10_finish)
+	$(call run_layout,seq_top,abstract_typ,flow/abstract.tcl,VIEW_CORNER=typ VIEW_STAGE=10_finish)
+	$(call run_layout,seq_top,abstract_fast,flow/abstract.tcl,VIEW_CORNER=fast VIEW_STAGE=10_finish)
+
+handoff: seq_plane-layout seq_top-layout $(TOP_VIEWS) clkmux
+	rm -rf $(HANDOFF)
+	for level in seq_plane seq_top; do \
+	  mkdir -p $(HANDOFF)/$$level; \
+	  cp $(LAYOUT_BUILD)/$$level/final.gds $(LAYOUT_BUILD)/$$level/final.v $(LAYOUT_BUILD)/$$level/final.spef \
+	     $(LAYOUT_BUILD)/$$level/$$level.lef $(LAYOUT_BUILD)/$$level/$${level}_*.lib $(HANDOFF)/$$level/; \
+	  cp constraints/$${level}.sdc constraints/$${level}_func_fast.sdc constraints/$${level}_func_lp.sdc \
+	     constraints/$${level}_scan_shift.sdc $(HANDOFF)/$$level/; \
+	done
+	cp $(PIN_ORDERS) $(HANDOFF)/
+	cp build/clkmux/record.txt $(HANDOFF)/clock_switch_record.txt
+	ls -l $(HANDOFF) $(HANDOFF)/*
