@@ -556,7 +556,7 @@ denial or an undefined opcode, all drive groups return to 0 and then the pump
 is released. The sector totals, the pass flag and the loop count are cleared
 at the start of every operation, so an operation without SENSE reports zero
 totals. An instruction without a trim read takes 3 cycles, one with a trim
-read 4 and one with two trim reads 5.
+read 7 and one with two trim reads 8.
 
 WAIT counts ticks of the time base from the end of the previous instruction,
 so its own fetch counts, and the next instruction is fetched during the wait

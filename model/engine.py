@@ -3,7 +3,8 @@
 # =============================================================================
 
 from microcode import (NOP, DRV, DRVT, WAIT, PUMP, PREL, SENSE, LOOP, JMP,
-                       END, ADDR, ALWAYS, PASS, FAIL, LOOP_BELOW, LOOP_AT)
+                       END, ADDR, ALWAYS, PASS, FAIL, LOOP_BELOW, LOOP_AT,
+                       GROUP_PULSE, GROUP_MARK)
 import sense
 
 STATUS_PASS = 0
@@ -13,6 +14,11 @@ STATUS_BAD = 3
 
 TICK_NS = 1000.0 / 700.0
 STEP_LIMIT = 100000
+GROUPS = 6
+
+# Events that the testbench sees at the drive and pump pins, in order
+EVENT_SNAPSHOT = 1      # groups 2, 1, 0 when the marker or pulse group rises
+EVENT_GRANT = 2         # resource mask and trim level of a visible grant
 
 
 def op_word(plane, kind, tag, row):
@@ -39,22 +45,34 @@ class Plane:
         self.sense_number = 64 * epoch
         self.totals = [0] * sense.SECTORS
         self.loop = 0
-        self.pulses = []
+        self.events = []
 
     def fetch_trim(self, address):
         return self.trim.get(address & 0xFF, 0)
 
     def run(self, kind, tag, row, budget):
-        """Execute one operation and return its 18 result words."""
+        """Execute one operation and return its 18 result words.
+
+        The pin events of the operation are left in self.events.
+        """
         # Totals belong to the operation: one without SENSE reports zeros
         self.totals = [0] * sense.SECTORS
+        self.events = []
         pc = kind
         passed = False
         sensed = False
         status = None
-        pulse_start = None
-        groups = [0] * 6
+        groups = [0] * GROUPS
         elapsed = 0
+
+        def write_group(group, value):
+            if group >= GROUPS:
+                return
+            rises = ((group == GROUP_MARK and value not in (0, groups[group]))
+                     or (group == GROUP_PULSE and groups[group] == 0 and value != 0))
+            groups[group] = value
+            if rises:
+                self.events.append((EVENT_SNAPSHOT, groups[2] << 32 | groups[1] << 16 | groups[0]))
 
         for _ in range(STEP_LIMIT):
             word = self.microcode.get(pc & 0xFF, 0)
@@ -67,21 +85,26 @@ class Plane:
             if opcode == NOP:
                 pass
             elif opcode == DRV:
-                groups[group] = word & 0xFFFF
+                write_group(group, word & 0xFFFF)
             elif opcode == DRVT:
                 value = self.fetch_trim(low)
                 if step:
                     value += self.loop * self.fetch_trim(low + 1)
-                groups[group] = saturate(value, 16)
+                write_group(group, saturate(value, 16))
             elif opcode == WAIT:
                 count = self.fetch_trim(low) if (word >> 27) & 1 else word & 0xFFFF
                 elapsed += count << ((word >> 20) & 0xF)
             elif opcode == PUMP:
                 phase = (word >> 16) & 0xFF
-                demand = self.profile.get(phase, (0, 0, 0, 0))[0]
+                demand, resources = self.profile.get(phase, (0, 0, 0, 0))[:2]
+                level = self.fetch_trim(low) & 0xFF
+                if step:
+                    level += self.loop * (self.fetch_trim(low + 1) & 0xFF)
                 if demand > budget:
                     status = STATUS_DENIED
                     break
+                if resources:
+                    self.events.append((EVENT_GRANT, resources << 8 | saturate(level, 8)))
             elif opcode == PREL:
                 pass
             elif opcode == SENSE:
@@ -98,9 +121,7 @@ class Plane:
                 limit = self.fetch_trim((word >> 8) & 0xFF) & 0xFF
                 taken = {ALWAYS: True, PASS: passed, FAIL: not passed,
                          LOOP_BELOW: self.loop < limit,
-                         LOOP_AT: self.loop >= limit}.get(cond)
-                if taken is None:
-                    raise ValueError(f"JMP condition {cond} is not defined")
+                         LOOP_AT: self.loop >= limit}.get(cond, False)
                 if taken:
                     pc = low
             elif opcode == END:
@@ -109,7 +130,7 @@ class Plane:
                     status = STATUS_FAIL
                 break
             elif opcode == ADDR:
-                groups[group] = (row >> 16) & 0xF if step else row & 0xFFFF
+                write_group(group, (row >> 16) & 0xF if step else row & 0xFFFF)
             else:
                 status = STATUS_BAD
                 break

@@ -35,6 +35,11 @@ T_READ_SETTLE = 0x0F
 T_READ_BIAS = 0x10
 T_HOLD_PUMP = 0x11
 T_HOLD_WIDTH = 0x12
+T_SAT_LIMIT = 0x13
+T_BIG_DRIVE = 0x14      # and its loop step at 0x15
+T_BIG_PUMP = 0x16       # and its loop step at 0x17
+T_CHURN_PUMP = 0x18
+T_CHURN_LOOPS = 0x19
 
 ERASE_SHIFT = 2
 
@@ -49,11 +54,16 @@ TRIM = {
     T_ERASE_LIMIT: 16,
     0x0A: 0x0080, 0x0B: 0x0008,
     T_READ_PUMP: 0x0020,
-    0x0D: 0x0100, 0x0E: 0x0010,
+    0x0D: 0x01F0, 0x0E: 0x4030,
     T_READ_SETTLE: 35,
     T_READ_BIAS: 0x0200,
     T_HOLD_PUMP: 0x0030,
     T_HOLD_WIDTH: 700,
+    T_SAT_LIMIT: 0x00FF,
+    0x14: 0x0123, 0x15: 0x00F3,
+    0x16: 0x0010, 0x17: 0x0003,
+    T_CHURN_PUMP: 0x0022,
+    T_CHURN_LOOPS: 100,
 }
 
 # -----------------------------------------------------------------------------
@@ -66,14 +76,20 @@ PH_ERASE = 0x30
 PH_HUGE = 0x40
 PH_HOLD = 0x50
 PH_SMALL = 0x51
+PH_CHURN = 0x52
+PH_TRAP = 0x00
 
+# Phase 0 is no phase of the microcode. Its demand exceeds every budget, so
+# a request that the engine raises without a PUMP sets ERR bit 2.
 PROFILE = {
+    PH_TRAP: (0xFFFF, 0x00, 0, 0x66),
     PH_READ: (10, 0x10, 30, 0x5A),
     PH_PROGRAM: (40, 0x03, 140, 0x11),
     PH_ERASE: (75, 0x0C, 280, 0x22),
     PH_HUGE: (1024, 0x20, 10, 0x33),
     PH_HOLD: (60, 0x40, 50, 0x44),
     PH_SMALL: (30, 0x80, 50, 0x55),
+    PH_CHURN: (1, 0x00, 0, 0x77),
 }
 
 READ, PROGRAM, ERASE, SPECIAL = range(4)
@@ -82,7 +98,8 @@ READ, PROGRAM, ERASE, SPECIAL = range(4)
 NONE, MANDATORY, OPTIONAL, NEVER = range(4)
 
 # params.hex words
-P_FLAGS, P_BUDGET, P_PROGRAM_TICKS, P_ERASE_TICKS, P_R2_BOUND, P_SEED, P_RING_FREE, P_RING_DROPS = range(8)
+(P_FLAGS, P_BUDGET, P_PROGRAM_TICKS, P_ERASE_TICKS, P_R2_BOUND, P_SEED, P_RING_FREE, P_RING_DROPS,
+ P_TRACE_EPOCH, P_TRACE_PLANES) = range(10)
 FLAG_CONSTANT_SENSE = 1
 FLAG_START_LP = 2
 
@@ -164,14 +181,57 @@ def standard_image():
         if image.word(loop) != mc.drv(mc.GROUP_MARK, mc.MARK_PUMP) or image.word(done) != mc.end(0):
             raise ValueError("microcode jump targets are misplaced")
 
-    image.place(0x60, [
-        mc.loop_clear(),
-        mc.drv(mc.GROUP_SPARE, 0x0005),
-        mc.nop(),
-        mc.drv(mc.GROUP_SPARE, 0),
-        mc.end(5),
-    ])
+    image.place(0x60, special_routine(0x60))
     return image
+
+
+def special_routine(base, long=False):
+    """Kind 3: spare group values, spaced by a JMP without a trim read and
+    by one with a trim read. The long form adds a saturating loop count, a
+    large DRVT and a stepped PUMP, and ends without PREL."""
+    words = [
+        mc.loop_clear(),
+        mc.drv(mc.GROUP_SPARE, mc.SPARE_FIRST),
+        None,
+        mc.drv(mc.GROUP_SPARE, mc.SPARE_SECOND),
+        None,
+        mc.drv(mc.GROUP_SPARE, mc.SPARE_THIRD),
+    ]
+    if long:
+        loop = base + len(words)
+        words += [
+            mc.loop_inc(),
+            mc.loop_inc(),
+            mc.jmp(loop, mc.LOOP_BELOW, T_SAT_LIMIT),
+            mc.drvt(mc.GROUP_BIAS, T_BIG_DRIVE, step=True),
+            mc.drv(mc.GROUP_MARK, mc.MARK_CHECK),
+            mc.drv(mc.GROUP_MARK, mc.MARK_PUMP),
+            mc.pump(PH_READ, T_BIG_PUMP, step=True),
+        ]
+    words += [mc.drv(mc.GROUP_SPARE, 0), mc.end(5)]
+    wrong = base + len(words)
+    words += [mc.end(8)]
+    words[2] = mc.jmp(wrong, mc.NEVER)
+    words[4] = mc.jmp(wrong, mc.LOOP_AT, T_PROG_LOOPS)
+    return words
+
+
+def churn_routine(base):
+    """Kind 3 of the profile run: pump lookups in quick succession."""
+    loop = base + 1
+    return [
+        mc.loop_clear(),
+        mc.pump(PH_CHURN, T_CHURN_PUMP),
+        mc.prel(),
+        mc.loop_inc(),
+        mc.jmp(loop, mc.LOOP_BELOW, T_CHURN_LOOPS),
+        mc.end(0),
+    ]
+
+
+def replace_routine(image, base, words):
+    image.words = {a: w for a, w in image.words.items() if not base <= a < base + 0x20}
+    image.place(base, words)
 
 
 def hold_routine(phase):
@@ -220,9 +280,16 @@ class Run:
         self.r2_bound = 0
         self.ring_free = 0
         self.ring_drops = 0
+        self.trace = True
+        self.trace_epoch = 0
+        self.trim_writes = []                   # (group, mask, address, value) before that group
 
     def set_trim(self, mask, address, value):
         self.trim.append((mask, address, value))
+
+    def write_trim(self, group, mask, address, value):
+        """A trim word that the bench writes before pushing a group."""
+        self.trim_writes.append((group, mask, address, value))
 
     def trim_of(self, plane):
         table = {}
@@ -273,9 +340,23 @@ class Run:
         for plane, density in enumerate(densities):
             self.senses[plane][0] = sense.descriptor(self.rng.randrange(1 << 23), density)
 
-    # Expected results per tag
+    # Planes whose pin events the bench follows: every executed operation
+    # from the trace epoch on must be mandatory
+    def trace_planes(self):
+        if not self.trace:
+            return 0
+        mask = 0
+        for plane in range(4):
+            if all(op["flag"] in (MANDATORY, NEVER) for op in self.ops
+                   if op["plane"] == plane and op["epoch"] >= self.trace_epoch):
+                mask |= 1 << plane
+        return mask
+
+    # Expected results per tag, and pin events per plane
     def expect(self):
         results = {}
+        self.events = [[] for _ in range(4)]
+        traced = self.trace_planes()
         for plane in range(4):
             model = Plane(plane, self.microcode_of(plane), self.trim_of(plane),
                           self.profile, self.senses[plane], self.constant)
@@ -290,9 +371,14 @@ class Run:
                 if op["flag"] == NEVER:
                     results[op["tag"]] = (NEVER, order, [0] * regmap.RESULT_WORDS)
                     continue
+                for group, mask, address, value in self.trim_writes:
+                    if mask >> plane & 1 and op["group"] >= group:
+                        model.trim[address] = value
                 words = model.run(op["kind"], op["tag"], op["row"], op["budget"])
                 results[op["tag"]] = (op["flag"], order, words)
                 order += 1
+                if traced >> plane & 1 and op["epoch"] >= self.trace_epoch:
+                    self.events[plane] += model.events
         return results
 
 
@@ -303,7 +389,13 @@ class Run:
 def run_workload():
     run = Run("workload", 101)
     run.random_senses()
-    pattern = [PROGRAM, READ, PROGRAM, ERASE, READ, PROGRAM, READ, SPECIAL]
+    # Pages on which only the last sector fails
+    for plane in range(4):
+        for number in (3, 10):
+            run.senses[plane][number] = sense.descriptor(run.rng.randrange(1 << 23), sense.LAST_SECTOR)
+    replace_routine(run.image, 0x60, special_routine(0x60, long=True))
+    # Every plane runs another operation after its kind 3
+    pattern = [PROGRAM, READ, PROGRAM, ERASE, READ, PROGRAM, READ, SPECIAL, READ]
     for index in range(len(pattern)):
         for plane in range(4):
             run.op(0, plane, pattern[(index + plane) % len(pattern)])
@@ -313,6 +405,7 @@ def run_workload():
 def run_reset(name, seed, start_lp):
     run = Run(name, seed, start_lp=start_lp)
     run.random_senses()
+    run.trace_epoch = 2
     # Long operations, so that each reset lands in mid-traffic
     for plane in range(4):
         run.op(0, plane, ERASE, OPTIONAL, epoch=0)
@@ -352,9 +445,7 @@ def run_arbiter():
     run.set_trim(0x2, T_HOLD_WIDTH, 4200)
     run.set_trim(0x4, T_HOLD_WIDTH, 700)
 
-    routine = hold_routine(PH_HOLD)
-    run.image.words = {a: w for a, w in run.image.words.items() if not 0x60 <= a < 0x70}
-    run.image.place(0x60, routine)
+    replace_routine(run.image, 0x60, hold_routine(PH_HOLD))
     run.overrides.append((0x4, 0x62, mc.pump(PH_SMALL, T_HOLD_PUMP)))
     run.overrides.append((0x8, 0x62, mc.pump(PH_HUGE, T_HOLD_PUMP)))
 
@@ -368,6 +459,7 @@ def run_arbiter():
     run.op(3, 1, PROGRAM)
     run.op(4, 0, PROGRAM)
     run.op(4, 1, PROGRAM)
+    run.write_trim(4, 0x2, T_PROG_PUMP, TRIM[T_PROG_PUMP])
     # Budget lowered below the total
     run.op(5, 0, SPECIAL, budget=100)
     run.op(5, 1, SPECIAL, budget=100)
@@ -396,6 +488,12 @@ def run_rings():
         run.op(2, 0, SPECIAL, NEVER)
     for plane in (1, 2, 3):
         run.op(3, plane, READ)
+    # Rings 1 to 3 filled with one operation each, pushed repeatedly: the
+    # plane keeps one result unread, one operation waiting and one
+    # buffered, so 67 pushes land and the next is dropped. A core reset
+    # then empties them, and none may be read.
+    for plane in (1, 2, 3):
+        run.op(3 + plane, plane, SPECIAL, NEVER, epoch=0)
 
     # Ring 0 while plane 0 holds the erase and one buffered operation
     model = Sequencer()
@@ -406,7 +504,7 @@ def run_rings():
             model.dispatch()
     run.ring_free = model.read(regmap.RFREE)
     run.ring_drops = model.read(regmap.RDROP)
-    dropped = [op["tag"] for op in run.ops if op["flag"] == NEVER]
+    dropped = [op["tag"] for op in run.ops if op["flag"] == NEVER and op["group"] == 2]
     if run.ring_drops != len(dropped) or not model.read(regmap.ERR) & regmap.ERR_DROPPED:
         raise ValueError("rings: the model drops a different number of pushes")
     return run
@@ -437,11 +535,20 @@ def run_spacing():
 def run_profile():
     run = Run("profile", 808)
     run.random_senses()
+    replace_routine(run.image, 0x60, churn_routine(0x60))
     for plane in range(4):
         run.op(0, plane, PROGRAM)
         run.op(0, plane, READ)
         run.op(0, plane, PROGRAM)
     run.op(1, 1, PROGRAM)
+    # Every plane busy for the refusals, then pump lookups in quick
+    # succession for the profile commits
+    for plane in range(4):
+        run.op(2, plane, ERASE)
+        run.op(2, plane, PROGRAM)
+        run.op(2, plane, ERASE)
+    for plane in range(4):
+        run.op(3, plane, SPECIAL)
     # Demand and ramp rewritten under traffic; masks stay fixed
     for step in range(24):
         demand, resources, ramp, spare = PROFILE[PH_PROGRAM]
@@ -470,6 +577,8 @@ def run_switch():
 
 def run_testmode():
     run = Run("testmode", 1010, constant=True)
+    # Test mode forces the drive pins to 0 and back outside any clock edge
+    run.trace = False
     run.constant_senses([1, 1, 1, 1])
     for plane in range(4):
         run.op(0, plane, PROGRAM, OPTIONAL, epoch=0)
@@ -522,6 +631,11 @@ def write_run(run, folder):
     write_hex(os.path.join(folder, "ops.hex"), 40, [len(ops)] + ops)
 
     results = run.expect()
+    trace = []
+    for plane in range(4):
+        trace += [plane << 52 | kind << 48 | value for kind, value in run.events[plane]]
+    write_hex(os.path.join(folder, "trace.hex"), 56, [len(trace)] + trace)
+
     expect = []
     for tag in range(256):
         flag, order, words = results.get(tag, (NONE, 0, [0] * regmap.RESULT_WORDS))
@@ -531,7 +645,8 @@ def write_run(run, folder):
     flags = (FLAG_CONSTANT_SENSE if run.constant else 0) | (FLAG_START_LP if run.start_lp else 0)
     trim0 = run.trim_of(0)
     params = [flags, run.budget, trim0[T_PROG_WIDTH], trim0[T_ERASE_WIDTH] << ERASE_SHIFT,
-              run.r2_bound, run.seed, run.ring_free, run.ring_drops]
+              run.r2_bound, run.seed, run.ring_free, run.ring_drops,
+              run.trace_epoch, run.trace_planes()]
     write_hex(os.path.join(folder, "params.hex"), 32, params)
     return results
 
@@ -542,7 +657,9 @@ def summary(run, results):
         if flag in (MANDATORY, OPTIONAL):
             statuses[words[0] & 0xF] = statuses.get(words[0] & 0xF, 0) + 1
     listed = ", ".join(f"{s}:{n}" for s, n in sorted(statuses.items()))
-    return f"{run.name:<12} {len(run.ops):>4} ops   status counts {listed}"
+    events = sum(len(plane) for plane in run.events)
+    return (f"{run.name:<12} {len(run.ops):>4} ops   status counts {listed:<28} "
+            f"{events:>4} pin events, planes 0x{run.trace_planes():x}")
 
 
 def main():

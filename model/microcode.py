@@ -4,8 +4,9 @@
 
 NOP, DRV, DRVT, WAIT, PUMP, PREL, SENSE, LOOP, JMP, END, ADDR = range(11)
 
-# JMP conditions
+# JMP conditions; codes 5 to 15 are never taken
 ALWAYS, PASS, FAIL, LOOP_BELOW, LOOP_AT = range(5)
+NEVER = 12
 
 # Drive groups written by the routines below
 GROUP_ROW_LOW = 0
@@ -23,6 +24,12 @@ ERASE_PULSE = 0x4002
 MARK_PUMP = 0x0001
 MARK_VERDICT = 0x0002
 MARK_HOLD = 0x0003
+MARK_CHECK = 0x0004
+
+# Values of the spare group, whose bit 15 shows on drive bit 95
+SPARE_FIRST = 0x8005
+SPARE_SECOND = 0x8006
+SPARE_THIRD = 0x8007
 
 
 def nop():

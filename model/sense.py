@@ -11,6 +11,7 @@ SLICE_BITS = 512
 SLICES_PER_PAGE = 256
 SECTORS = 16
 
+LAST_SECTOR = 253
 DENSE_RANDOM = 254
 ALL_ONES = 255
 MAX_POSITIONS = 200
@@ -27,7 +28,7 @@ def mix32(value):
 
 
 def descriptor(seed, density):
-    if not (density <= MAX_POSITIONS or density in (DENSE_RANDOM, ALL_ONES)):
+    if not (density <= MAX_POSITIONS or density in (LAST_SECTOR, DENSE_RANDOM, ALL_ONES)):
         raise ValueError(f"density code {density} is not defined")
     return (seed & 0xFFFFFF) << 8 | density
 
@@ -38,6 +39,8 @@ def slice_bits(desc, index):
     density = desc & 0xFF
     if density == ALL_ONES:
         return (1 << SLICE_BITS) - 1
+    if density == LAST_SECTOR:
+        return (1 << SLICE_BITS) - 1 if index >= SLICES_PER_PAGE - SLICES_PER_PAGE // SECTORS else 0
     if density == DENSE_RANDOM:
         value = 0
         for word in range(16):

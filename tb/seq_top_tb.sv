@@ -21,6 +21,15 @@ module seq_top_tb;
   localparam logic [15:0] ERASE_PULSE   = 16'h4002;
   localparam logic [15:0] MARK_PUMP     = 16'h0001;
   localparam logic [15:0] MARK_VERDICT  = 16'h0002;
+  localparam logic [15:0] SPARE_FIRST   = 16'h8005;
+  localparam logic [15:0] SPARE_SECOND  = 16'h8006;
+  localparam logic [15:0] SPARE_THIRD   = 16'h8007;
+
+  // Spacing of the spare values: a JMP without a trim read and a DRV, then
+  // a JMP with one and a DRV. The trim read adds four cycles, as in the
+  // shortest WAIT holds of the interface document (6 and 10 cycles).
+  localparam int SPARE_SECOND_CYCLES = 6;
+  localparam int SPARE_THIRD_CYCLES  = 10;
 
   // Registers
   localparam logic [7:0] A_ID       = 8'h00;
@@ -66,6 +75,11 @@ module seq_top_tb;
   localparam int P_R2_BOUND      = 4;
   localparam int P_RING_FREE     = 6;
   localparam int P_RING_DROPS    = 7;
+  localparam int P_TRACE_EPOCH   = 8;
+  localparam int P_TRACE_PLANES  = 9;
+
+  localparam int EVENT_SNAPSHOT = 1;
+  localparam int EVENT_GRANT    = 2;
 
   // Pin ramp of the pump model per resource, in ns
   localparam real PIN_RAMP_NS = 250.0;
@@ -190,6 +204,7 @@ module seq_top_tb;
   logic [39:0] ops_list     [0:511];
   logic [15:0] expect_mem   [0:5119];
   logic [31:0] params       [0:15];
+  logic [55:0] trace_list   [0:2047];
 
   // Arrays start at all ones, which no case file holds at the checked
   // entries, so that a missing or short file stops the run.
@@ -204,6 +219,8 @@ module seq_top_tb;
     ops_list[0] = '1;
     expect_mem[5119] = '1;
     params[7] = '1;
+    params[P_TRACE_PLANES] = '1;
+    trace_list[0] = '1;
     $readmemh({folder, "ucode.hex"}, ucode_list);
     $readmemh({folder, "trim.hex"}, trim_list);
     $readmemh({folder, "profile.hex"}, profile_list);
@@ -212,10 +229,13 @@ module seq_top_tb;
     $readmemh({folder, "ops.hex"}, ops_list);
     $readmemh({folder, "expect.hex"}, expect_mem);
     $readmemh({folder, "params.hex"}, params);
+    $readmemh({folder, "trace.hex"}, trace_list);
     if (ucode_list[0] > 511 || trim_list[0] > 511 || profile_list[0] > 255 || update_list[0] > 255 ||
         ops_list[0] > 511 || sense_desc[1023] === '1 || expect_mem[5119] === '1 || params[7] === '1 ||
-        $isunknown({ucode_list[0], trim_list[0], ops_list[0], params[7]}))
+        params[P_TRACE_PLANES] > 15 || trace_list[0] > 2047 ||
+        $isunknown({ucode_list[0], trim_list[0], ops_list[0], params[7], params[P_TRACE_PLANES], trace_list[0]}))
       fail_now({"case files missing or incomplete in ", folder});
+    trace_index();
   endtask
 
   function automatic int expect_flag(input int tag);
@@ -283,6 +303,9 @@ module seq_top_tb;
     bits = '0;
     if (density == 255) begin
       bits = '1;
+    end else if (density == 253) begin
+      if (index >= SLICES_PER_PAGE - SLICES_PER_PAGE / SECTORS)
+        bits = '1;
     end else if (density == 254) begin
       for (int word = 0; word < 16; word++)
         bits[word * 32 +: 32] = mix32({8'h00, seed} ^ mix32(32'h10000 | (index << 4) | word));
@@ -346,7 +369,8 @@ module seq_top_tb;
 
   task automatic array_step(input int p);
     logic strobe;
-    strobe = drive[p][95];
+    // Bit 95 is the strobe only while group 5 holds no spare value
+    strobe = drive[p][95] & (drive[p][94:80] == 15'd0);
 
     // The bench may sample on the wrong oscillator while a switch runs
     if (switch_active) begin
@@ -734,16 +758,187 @@ module seq_top_tb;
   always @(drive[3][63:48]) pulse_event(3);
 
   // ==========================================================================
+  // Pin events against the model
+  // ==========================================================================
+
+  int  trace_slot [4][1024];
+  int  trace_count [4];
+  int  trace_next [4];
+  bit  trace_broken [4];
+  int  trace_checked = 0;
+  logic [7:0] grant_mask_last [4];
+
+  task automatic trace_index();
+    int p;
+    for (int q = 0; q < 4; q++) begin
+      trace_count[q] = 0;
+      trace_next[q] = 0;
+      trace_broken[q] = 1'b0;
+      grant_mask_last[q] = '0;
+    end
+    for (int i = 1; i <= int'(trace_list[0]); i++) begin
+      p = int'(trace_list[i][53:52]);
+      if (trace_count[p] == 1024)
+        fail_now("more than 1024 pin events for one plane");
+      trace_slot[p][trace_count[p]] = i;
+      trace_count[p]++;
+    end
+  endtask
+
+  // Events are followed from the reset that the case names, on the planes
+  // whose operations from then on all complete
+  function automatic bit trace_on(input int p);
+    return armed && reset_count == int'(params[P_TRACE_EPOCH]) && params[P_TRACE_PLANES][p] && !trace_broken[p];
+  endfunction
+
+  task automatic trace_event(input int p, input int kind, input logic [47:0] value);
+    logic [55:0] entry;
+    if (!trace_on(p))
+      return;
+    if (trace_next[p] >= trace_count[p]) begin
+      fail($sformatf("plane %0d pin event %0d (kind %0d, 0x%012h) beyond the %0d that the model gives",
+                     p, trace_next[p], kind, value, trace_count[p]));
+      trace_broken[p] = 1'b1;
+      return;
+    end
+    entry = trace_list[trace_slot[p][trace_next[p]]];
+    if (int'(entry[51:48]) != kind || entry[47:0] !== value) begin
+      fail($sformatf("plane %0d pin event %0d is kind %0d 0x%012h, the model gives kind %0d 0x%012h",
+                     p, trace_next[p], kind, value, entry[51:48], entry[47:0]));
+      trace_broken[p] = 1'b1;
+    end
+    trace_next[p]++;
+    trace_checked++;
+  endtask
+
+  // A grant shows as the first route bit of a plane; every resource that it
+  // holds runs at one trim level
+  task automatic grant_step();
+    logic [7:0] mask;
+    logic [7:0] level;
+    for (int p = 0; p < 4; p++) begin
+      mask = held_mask(p);
+      if (grant_mask_last[p] == 0 && mask != 0) begin
+        level = '0;
+        for (int r = 7; r >= 0; r--)
+          if (mask[r]) level = pump_trim[8 * r +: 8];
+        for (int r = 0; r < 8; r++)
+          if (mask[r] && pump_trim[8 * r +: 8] != level)
+            fail($sformatf("plane %0d holds resources 0x%02h at different trims", p, mask));
+        trace_event(p, EVENT_GRANT, {32'd0, mask, level});
+      end
+      grant_mask_last[p] = mask;
+    end
+  endtask
+
+  // ==========================================================================
+  // Drive and pump pins between clock edges
+  // ==========================================================================
+
+  // Outputs come from flops of the core clock, so every change falls on a
+  // rising edge of the running oscillator. Changes from the resets, test
+  // mode and clock switches are left out.
+  real test_mode_changed = -1.0e9;
+  int  edge_checked = 0;
+  always @(test_mode) test_mode_changed = $realtime;
+
+  function automatic bit edge_judged();
+    return armed && rst_n && !test_mode && !switch_active && $realtime - test_mode_changed > 1.0;
+  endfunction
+
+  task automatic edge_check(input string what);
+    if (!edge_judged())
+      return;
+    edge_checked++;
+    if ((array_lp ? osc_lp : osc_fast) !== 1'b1)
+      fail($sformatf("%s changed while %s is low", what, array_lp ? "osc_lp" : "osc_fast"));
+  endtask
+
+  logic [15:0] spare_last [4];
+  logic [15:0] mark_seen [4];
+  logic [15:0] pulse_seen [4];
+  longint      spare_cycle [4];
+  int          spare_switch [4];
+  int          spare_checked = 0;
+
+  initial begin
+    for (int p = 0; p < 4; p++) begin
+      spare_last[p] = '0;
+      mark_seen[p] = '0;
+      pulse_seen[p] = '0;
+      spare_cycle[p] = 0;
+      spare_switch[p] = 0;
+    end
+  end
+
+  // Group 5 bit 15 shows on bit 95 outside SENSE, in the same cycle as the
+  // other bits of the group
+  task automatic spare_step(input int p);
+    logic [15:0] value;
+    int expected;
+    value = drive[p][95:80];
+    if (value[14:0] == spare_last[p][14:0])
+      return;
+    if (value[14:0] == SPARE_FIRST[14:0] || value[14:0] == SPARE_SECOND[14:0] || value[14:0] == SPARE_THIRD[14:0]) begin
+      spare_checked++;
+      if (value[15] !== 1'b1)
+        fail($sformatf("plane %0d drive bit 95 is %b while group 5 takes 0x%04h", p, value[15], value[14:0] | 16'h8000));
+      expected = (value[14:0] == SPARE_SECOND[14:0]) ? SPARE_SECOND_CYCLES :
+                 (value[14:0] == SPARE_THIRD[14:0]) ? SPARE_THIRD_CYCLES : 0;
+      if (expected != 0 && spare_switch[p] == switch_count && !switch_active && cycle - spare_cycle[p] != expected)
+        fail($sformatf("plane %0d group 5 took 0x%04h %0d cycles after the previous value, expected %0d",
+                       p, value, cycle - spare_cycle[p], expected));
+    end
+    spare_last[p] = value;
+    spare_cycle[p] = cycle;
+    spare_switch[p] = switch_count;
+  endtask
+
+  // Groups 0 to 2 as the marker group takes a new value or a pulse starts
+  task automatic drive_step(input int p);
+    logic [15:0] mark;
+    logic [15:0] pulse;
+    if ($isunknown(drive[p]))
+      return;
+    edge_check($sformatf("plane %0d drive", p));
+    if (!armed || !rst_n || test_mode) begin
+      mark_seen[p] = '0;
+      pulse_seen[p] = '0;
+      spare_last[p] = '0;
+      return;
+    end
+    spare_step(p);
+    mark = drive[p][79:64];
+    pulse = drive[p][63:48];
+    if ((mark != 0 && mark != mark_seen[p]) || (pulse_seen[p] == 0 && pulse != 0))
+      trace_event(p, EVENT_SNAPSHOT, drive[p][47:0]);
+    mark_seen[p] = mark;
+    pulse_seen[p] = pulse;
+  endtask
+
+  // Judged a little after the change, when the group flops behind their
+  // clock gates have settled in the same edge
+  always @(drive[0]) begin #(0.1); drive_step(0); end
+  always @(drive[1]) begin #(0.1); drive_step(1); end
+  always @(drive[2]) begin #(0.1); drive_step(2); end
+  always @(drive[3]) begin #(0.1); drive_step(3); end
+  always @(pump_en or pump_route or pump_trim) begin #(0.1); edge_check("pump outputs"); end
+
+  // ==========================================================================
   // Core-cycle sampling
   // ==========================================================================
 
   task automatic core_sample();
     cycle++;
-    if (!armed || test_mode || !rst_n)
+    if (!armed || test_mode || !rst_n) begin
+      for (int p = 0; p < 4; p++)
+        grant_mask_last[p] = '0;
       return;
+    end
     for (int p = 0; p < 4; p++)
       array_step(p);
     pump_step();
+    grant_step();
   endtask
 
   always @(posedge osc_fast) begin
@@ -780,8 +975,18 @@ module seq_top_tb;
     end
   end
 
+  // The control stages clear as the reset is asserted, not at the next edge
   bit dclk_reset_seen = 1'b1;
-  always @(negedge dclk_rst_n) dclk_reset_seen = 1'b1;
+  int bus_ctl_at_reset = 0;
+  always @(negedge dclk_rst_n) begin
+    dclk_reset_seen = 1'b1;
+    #(0.2);
+    if (armed) begin
+      bus_ctl_at_reset++;
+      if (bus_out_ctl !== 8'h00)
+        fail($sformatf("bus_out_ctl %02h just after dclk_rst_n fell", bus_out_ctl));
+    end
+  end
 
   task automatic bus_edge();
     bit reset_now;
@@ -902,6 +1107,9 @@ module seq_top_tb;
     wait (!port_pending);
     rdata = port_rdata;
     port_lock = 1'b0;
+    // Every partition leaves its reset at the same edge
+    if (!we && addr == A_PLSTAT && armed && rdata[11:8] != 4'h0 && rdata[11:8] != 4'hF)
+      fail($sformatf("PLSTAT 0x%04h: some planes ready before others", rdata));
   endtask
 
   task automatic reg_write(input logic [7:0] addr, input logic [15:0] data);
@@ -1247,6 +1455,17 @@ module seq_top_tb;
     end
   endtask
 
+  task automatic wait_planes_busy(input real limit_us);
+    logic [15:0] status;
+    real start;
+    start = $realtime;
+    do begin
+      reg_read(A_PLSTAT, status);
+      if ($realtime - start > limit_us * 1000.0)
+        fail_now($sformatf("not every plane busy, PLSTAT 0x%04h", status));
+    end while (status[3:0] != 4'hF);
+  endtask
+
   task automatic wait_planes_idle(input real limit_us);
     logic [15:0] status;
     real start;
@@ -1262,6 +1481,7 @@ module seq_top_tb;
   task automatic check_idle(input string what);
     logic [15:0] data;
     expect_reg(A_PLSTAT, 16'h0F00, 16'h0FFF, {what, " PLSTAT"});
+    expect_reg(A_ERR, 16'h0000, 16'hFFFF, {what, " ERR"});
     for (int p = 0; p < 4; p++)
       expect_reg(A_RFREE + 8'(p), 16'd64, 16'hFFFF, {what, " RFREE"});
     expect_reg(A_TOTAL, 16'h0000, 16'hFFFF, {what, " TOTAL"});
@@ -1284,6 +1504,10 @@ module seq_top_tb;
       fail($sformatf("only %0d bus words checked", bus_checked));
     if (results_checked == 0)
       fail("no result checked");
+    for (int p = 0; p < 4; p++)
+      if (params[P_TRACE_PLANES][p] && !trace_broken[p] && trace_next[p] != trace_count[p])
+        fail($sformatf("plane %0d showed %0d of the %0d pin events that the model gives",
+                       p, trace_next[p], trace_count[p]));
   endtask
 
   task automatic finish_run();
@@ -1291,6 +1515,8 @@ module seq_top_tb;
     $display("%s: %0d results, %0d pulses (%0d across a switch), %0d turn-ons, %0d budget samples, %0d bus words, %0d pages checked",
              test_name, results_checked, pulses_checked, pulses_across_switch, turn_ons_checked,
              budget_checks, bus_checked, pages_measured);
+    $display("%s: %0d pin events, %0d spare values, %0d output changes at a clock edge, %0d bus resets",
+             test_name, trace_checked, spare_checked, edge_checked, bus_ctl_at_reset);
     if (pulses_checked > 0)
       $display("%s: largest pulse error %0.1f ns, %0.1f ns across a switch", test_name,
                worst_pulse_error, worst_switch_error);
@@ -1422,6 +1648,7 @@ module seq_top_tb;
     load_images();
     write_budget(int'(params[P_BUDGET]));
     push_group(0);
+    expect_reg(A_PLSTAT, 16'h000F, 16'h000F, "every plane busy with its queue");
     drain(1'b1, 1500.0);
     check_idle("workload end");
 
@@ -1445,6 +1672,7 @@ module seq_top_tb;
   // Core reset in mid-traffic, at either rate, with the first-half case
   task automatic run_reset();
     logic [15:0] data;
+    logic [15:0] status;
     logic [31:0] half_op;
     real released;
     real completed;
@@ -1462,8 +1690,10 @@ module seq_top_tb;
     expect_reg(A_DSTAT, 16'h0001, 16'h0001, "DSTAT in reset");
     fork
       begin
-        reg_read(A_ID, data);
+        reg_read(A_PLSTAT, status);
         completed = $realtime;
+        $display("reset: PLSTAT 0x%04h read in the first cycles after the release", status);
+        reg_read(A_ID, data);
       end
       begin
         hold_core_reset(array_lp ? 1500.0 : 600.0);
@@ -1472,7 +1702,7 @@ module seq_top_tb;
       end
     join
     if (data !== ID_VALUE)
-      fail($sformatf("ID read across the reset returned 0x%04h", data));
+      fail($sformatf("ID read after the reset returned 0x%04h", data));
     if (completed < released)
       fail("register read acknowledged while the core was in reset");
 
@@ -1566,6 +1796,14 @@ module seq_top_tb;
     reg_write(A_BUDGET, 16'd321);
     budget_now = 321;
     expect_reg(A_BUDGET, 16'd321, 16'hFFFF, "BUDGET written after the dclk reset");
+
+    // A result read keeps the core busy for about nine cycles, longer than
+    // the flush takes, so the next write must wait for the core
+    for (int delay = 9; delay <= 19; delay += 2) begin
+      dclk_reset_hit(1'b0, A_RESULT, 16'h0000, delay);
+      reg_write(A_LDADDR, 16'(delay));
+      expect_reg(A_LDADDR, 16'(delay), 16'h00FF, "LDADDR written after a stale result read");
+    end
 
     // Stale push, then a push in the first cycle
     for (int group = 1; group <= 4; group++) begin
@@ -1761,6 +1999,29 @@ module seq_top_tb;
         fail_now("ring 0 not drained");
     end
     drain(1'b0, 200.0);
+
+    // Rings 1 to 3 full behind an unread result, one drop each
+    for (int p = 1; p < 4; p++) begin
+      logic [31:0] filler;
+      filler = op_of(find_op(3 + p, 0));
+      for (int i = 0; i < RING_DEPTH + 4; i++)
+        push_op(filler);
+      expect_reg(A_RFREE + 8'(p), 16'd0, 16'hFFFF, $sformatf("RFREE%0d when full", p));
+      expect_reg(A_RDROP + 8'(p), 16'd1, 16'hFFFF, $sformatf("RDROP%0d after a drop", p));
+      expect_reg(A_ERR, ERR_DROPPED, 16'hFFFF, $sformatf("ERR after a drop at ring %0d", p));
+      reg_write(A_ERR, ERR_DROPPED);
+    end
+    expect_reg(A_PLSTAT, 16'h00EE, 16'h00FF, "planes 1 to 3 busy and full");
+
+    // A core reset empties the rings; none of their operations is read
+    assert_core_reset();
+    hold_core_reset(300.0);
+    release_core_reset();
+    wait_ready();
+    for (int p = 0; p < 4; p++) begin
+      expect_reg(A_RFREE + 8'(p), 16'd64, 16'hFFFF, "RFREE after the reset");
+      expect_reg(A_RDROP + 8'(p), 16'd0, 16'hFFFF, "RDROP after the reset");
+    end
     check_idle("rings end");
     finish_run();
   endtask
@@ -1983,6 +2244,57 @@ module seq_top_tb;
     read_window(TARGET_TRIM, 4'h2, 8'hF0, word);
     if (word[15:0] !== 16'h1111) fail($sformatf("plane 1 trim 0xF0 reads 0x%04h after a refusal", word[15:0]));
     expect_reg(A_ERR, 16'h0000, 16'hFFFF, "ERR after reading idle planes");
+
+    // Refusals by each busy plane, aimed at known words
+    reg_write(A_LDCTL, {8'h00, 4'hF, 4'(TARGET_MICROCODE)});
+    reg_write(A_LDADDR, 16'h00F4);
+    reg_write(A_LDD0, 16'h00F4);
+    reg_write(A_LDD1, 16'h0BAD);
+    reg_write(A_LDCTL, {8'h00, 4'hF, 4'(TARGET_TRIM)});
+    reg_write(A_LDADDR, 16'h00F4);
+    reg_write(A_LDD0, 16'h4321);
+    push_group(2);
+    wait_planes_busy(200.0);
+    for (int p = 0; p < 4; p++) begin
+      reg_write(A_LDCTL, {8'h00, 4'(1 << p), 4'(TARGET_MICROCODE)});
+      reg_write(A_LDADDR, 16'h00F4);
+      reg_write(A_LDD0, 16'h1234);
+      reg_write(A_LDD1, 16'h5678);
+      expect_reg(A_ERR, ERR_REFUSED, 16'hFFFF, $sformatf("ERR after a microcode write to busy plane %0d", p));
+      reg_write(A_ERR, ERR_REFUSED);
+      reg_write(A_LDCTL, {8'h00, 4'(1 << p), 4'(TARGET_TRIM)});
+      reg_write(A_LDADDR, 16'h00F4);
+      reg_write(A_LDD0, 16'h3333);
+      expect_reg(A_ERR, ERR_REFUSED, 16'hFFFF, $sformatf("ERR after a trim write to busy plane %0d", p));
+      reg_write(A_ERR, ERR_REFUSED);
+    end
+    expect_reg(A_PLSTAT, 16'h000F, 16'h000F, "every plane busy through the refusals");
+    drain(1'b1, 500.0);
+    for (int p = 0; p < 4; p++) begin
+      read_window(TARGET_MICROCODE, 4'(1 << p), 8'hF4, word);
+      if (word[31:0] !== 32'h0BAD00F4)
+        fail($sformatf("plane %0d microcode 0xF4 reads 0x%08h after a refusal", p, word[31:0]));
+      read_window(TARGET_TRIM, 4'(1 << p), 8'hF4, word);
+      if (word[15:0] !== 16'h4321)
+        fail($sformatf("plane %0d trim 0xF4 reads 0x%04h after a refusal", p, word[15:0]));
+    end
+
+    // Profile commits while every plane requests a pump every few cycles.
+    // Each commit must wait for a cycle without a lookup.
+    push_group(3);
+    reg_write(A_LDCTL, 16'(TARGET_PROFILE));
+    reg_write(A_LDADDR, 16'h0080);
+    reg_write(A_LDD0, 16'h7000);
+    reg_write(A_LDD1, 16'h3C00);
+    for (int i = 0; i < 64; i++)
+      reg_write(A_LDD2, 16'hA500 + 16'(i));
+    expect_reg(A_PLSTAT, 16'h000F, 16'h000F, "every plane still requesting after the commits");
+    drain(1'b1, 500.0);
+    for (int i = 0; i < 64; i++) begin
+      reg_write(A_LDADDR, 16'h0080 + 16'(i));
+      expect_reg(A_LDD0, 16'h7000, 16'hFFFF, $sformatf("profile 0x%02h demand", 8'h80 + 8'(i)));
+      expect_reg(A_LDD2, 16'hA500 + 16'(i), 16'hFFFF, $sformatf("profile 0x%02h bits 47..32", 8'h80 + 8'(i)));
+    end
     check_idle("profile end");
     finish_run();
   endtask
@@ -2040,6 +2352,7 @@ module seq_top_tb;
   endtask
 
   task automatic run_testmode();
+    logic [15:0] status;
     start_run();
     load_images();
     write_budget(int'(params[P_BUDGET]));
@@ -2055,6 +2368,14 @@ module seq_top_tb;
     bus_settle = 4;
     bus_on_scan = 1'b1;
     safe_outputs_for(3000.0);
+
+    // Both sides of the register port run on scan_clk
+    port_timeout = 400;
+    fork
+      expect_reg(A_ID, ID_VALUE, 16'hFFFF, "ID read in test mode");
+      safe_outputs_for(1000.0);
+    join
+    port_timeout = 20000;
 
     // Shift
     scan_en = 1'b1;
@@ -2074,10 +2395,19 @@ module seq_top_tb;
     bus_settle = 4;
     bus_on_scan = 1'b0;
 
-    // The state after test mode is cleared by a core reset
+    // The state after test mode is cleared by a core reset. A PLSTAT read
+    // raised in reset lands in the first cycles after it.
     assert_core_reset();
-    hold_core_reset(300.0);
-    release_core_reset();
+    fork
+      begin
+        reg_read(A_PLSTAT, status);
+        $display("testmode: PLSTAT 0x%04h read in the first cycles after the release", status);
+      end
+      begin
+        hold_core_reset(300.0);
+        release_core_reset();
+      end
+    join
     wait_ready();
     load_images();
     write_budget(int'(params[P_BUDGET]));

@@ -22,7 +22,8 @@ BENCH_MODELS := $(foreach size,256x16 256x32 256x48,$(KIT_SRAM_MODELS)/RM_IHPSG1
 CLKMUX_FILES := rtl/seq_clkmux.sv rtl/seq_ckand2.sv rtl/seq_ckor2.sv tests/clkmux_tb.sv
 
 VERILATOR_BUILD := $(BENCH_BUILD)/verilator
-VERILATOR_FLAGS := --binary --timing -j 2 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+VERILATOR_JOBS  ?= 2
+VERILATOR_FLAGS := --binary --timing -j $(VERILATOR_JOBS) --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
                    -Wno-SPECIFYIGN -DFUNCTIONAL -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O0 OPT_GLOBAL=-O1"
 
 .PHONY: bench bench-verilator clkmux cases
