@@ -100,14 +100,14 @@ module seq_top_tb;
   logic          osc_fast = 1'b0;
   logic          osc_lp = 1'b0;
   logic          osc_sel_lp = 1'b0;
-  logic          rst_n = 1'b0;
+  logic          rst_n = 1'b1;
   logic          scan_clk = 1'b0;
   logic          test_mode = 1'b0;
   logic          scan_en = 1'b0;
   logic [7:0]    scan_in = '0;
   logic [7:0]    scan_out;
   logic          dclk = 1'b0;
-  logic          dclk_rst_n = 1'b0;
+  logic          dclk_rst_n = 1'b1;
   logic          reg_req = 1'b0;
   logic          reg_we = 1'b0;
   logic [7:0]    reg_addr = '0;
@@ -1553,9 +1553,12 @@ module seq_top_tb;
     if (constant_sense)
       constant_array();
 
+    // Both resets fall before the first clock edge, so their asynchronous
+    // assertion acts on whatever state the flops powered up in
+    #(0.5);
     rst_n = 1'b0;
     dclk_rst_n = 1'b0;
-    #(300.0);
+    #(299.5);
     if ({pump_en, pump_route, pump_trim} !== '0)
       fail("pump outputs not 0 in the first reset");
     for (int p = 0; p < 4; p++)
