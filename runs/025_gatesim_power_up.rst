@@ -1,10 +1,10 @@
 .. ==========================================================================
-.. 020_gatesim_power_up.rst : gate-level runs from random starts
+.. 025_gatesim_power_up.rst : gate-level runs from random starts
 .. ==========================================================================
 
-=================================================
-Run 020_gatesim_power_up: gate-level power-up
-=================================================
+=============================================
+Run 025_gatesim_power_up: gate-level power-up
+=============================================
 
 The whole sign-off run of the partition (build/signoff/seq_plane, after
 commit 724ad9c) passed every check but gatesim and record. Every gate-level
