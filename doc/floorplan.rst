@@ -123,19 +123,21 @@ been analysed yet.
 3.1 Outline
 -----------
 
-The core is the row of four partitions over the strip. Its size follows from
-the partition's abstract, as the table below shows.
+The core is the row of four partitions over the strip, with a band of rows
+above the partitions for the array ports' buffers. Its size follows from
+the partition's abstract, as the table below shows (run 018_top_route).
 
 ================================ =================== ================================================
 Quantity                         Value               Derivation
 ================================ =================== ================================================
-Partition                        783.36 x 642.60 um  abstract of the placed partition
+Partition                        783.36 x 653.94 um  abstract of the finished partition
 Channel                          20.16 um            42 sites, so partitions stay on the track grid
 Core width                       3193.92 um          4 x 783.36 + 3 x 20.16
 Strip height                     272.16 um           72 rows
-Core height                      914.76 um           642.60 + 272.16
-Die                              3203.52 x 929.88 um same margins as the partition
-Aspect ratio                     3.45 : 1            die width over height
+Port buffer band                 30.24 um            8 rows, over one empty row pitch of 3.78 um
+Core height                      960.12 um           653.94 + 272.16 + 9 x 3.78
+Die                              3203.52 x 975.24 um same margins as the partition
+Aspect ratio                     3.28 : 1            die width over height
 ================================ =================== ================================================
 
 The partition's width is set by its south edge (section 2.1), which makes
@@ -145,10 +147,22 @@ the outline somewhat longer than the planned 3:1.
 ------------------------
 
 The partitions are placed unflipped along the north edge, ``u_plane0`` at
-the west end, each with its top edge on the core's. No rows remain in the
-channels or within 10.08 um below the partitions, so the channels stay
-plain. The partitions close every layer from Metal1 to TopMetal1 over their
-area, so no signal of the top, the bus included, can cross them.
+the west end, each with its bottom edge on the top of the strip. No rows
+remain in the channels or within 10.08 um below the partitions, so the
+channels stay plain. The partitions close every layer from Metal1 to
+TopMetal1 over their area, so no signal of the top, the bus included, can
+cross them.
+
+Sign-off asks for a buffer at every port, and a top port buffer in the strip
+would put 650 um of wire and a detour through a channel on each of the 2,432
+array nets. The band of eight full-width rows over the partitions takes
+these buffers instead, each a few micrometres from its port and its
+partition pin. Each partition's 783 um of band hold 608 buffers, 512 input
+diodes and 608 partition diodes, about 3,100 um of row, so the band is under
+half full. The band starts one row pitch above the partitions, because a
+rail on their edge would short to their Metal1 obstruction. A soft placement
+blockage keeps global placement out of the band, and the stitch stage lifts
+it before the port buffers go in.
 
 The strip SRAMs lie against the south edge, flipped (MX) with their pin edge
 facing north, either side of a 160 um gap in the middle of the strip. Their
@@ -169,7 +183,11 @@ synchronizer, the dclk test mux and every register on dclk (203 cells).
 --------
 
 Each plane's array pins stand straight above the partition's own pins, on the
-same layer and track. The bus order is written by ``flow/pins.py`` into
+same layer and track, so that the port, its buffer in the band and the
+partition pin lie in one column. The partition's abstract closes Metal2 over
+its pins as well, and the router reached every one of them with no marker
+(run 018_top_route). Sign-off's routing check found no open (run
+020_top_signoff). The bus order is written by ``flow/pins.py`` into
 ``flow/pins/seq_top_bus.txt``. The pin sides are listed below.
 
 ================================ ====== ===================================== ============
@@ -195,15 +213,16 @@ the parent's feed (run 002_top_grid). The grid is listed below.
 ================ ========== ========= ========= =========================================
 Layer            Width      Pitch     Offset    Use
 ================ ========== ========= ========= =========================================
-Metal1           0.44 um    row       --        rails in the strip
-TopMetal1        3.0 um     50 um     10 um     straps in the strip
+Metal1           0.44 um    row       --        rails in the strip and the band
+TopMetal1        3.0 um     50 um     10 um     straps in the strip and the band
 TopMetal1        3.0 um     803.52 um mid-chan. one pair per channel, 4 um apart
 TopMetal2        6.0 um     40 um     10 um     stripes over the whole core, supply pins
 Metal5           2.0 um     20 um     4 um      over each strip SRAM
 ================ ========== ========= ========= =========================================
 
 The partitions' TopMetal1 pins are joined to the TopMetal2 stripes by vias
-alone. The static drop has not been analysed yet.
+alone. The band's straps meet the TopMetal2 stripe at 937.56 um, which lies
+inside the band. The static drop has not been analysed yet.
 
 4. Scan flops
 =============
@@ -240,11 +259,19 @@ Level       Run             WNS       TNS     Hold WNS   Overflow   Cell area   
 =========== =============== ========= ======= ========== ========== ================= ==============
 seq_plane   004_plane_place +0.357 ns 0       -0.478 ns  0          181,885 um2       52.02% / 53.45%
 seq_top     005_top_place   +0.197 ns 0       -0.605 ns  0          150,024 um2       --
+seq_top     018_top_route   +0.241 ns 0       -0.680 ns  1          153,794 um2       74.70% / 75.76%
 =========== =============== ========= ======= ========== ========== ================= ==============
 
-The utilization is given at the start and at the end of placement. The
+The utilization is given at the start and at the end of placement, at the
+top with the partitions and SRAMs counted. The overflow is that of the
+trial global route without the layer adjustments of the route stages. The
 negative hold slack is that of SRAM data inputs (0.76 ns of hold) under ideal
 clocks. It is left to hold repair after the clock tree.
+
+The top of run 018_top_route is placed at a target density of 0.35, against
+0.50 for run 005_top_place. At 0.50 the arbiter and register file filled the
+strip above the profile SRAM to about half, and global routing kept one to
+seven gcell edges over capacity there, whatever the layer adjustments.
 
 The worst paths at placement are listed below.
 
@@ -257,6 +284,11 @@ seq_top     u_pumparb.granted[2] to u_pumparb.headroom[16]       +0.197 ns
 seq_top     profile SRAM read to u_pumparb.profile_q[24]         +0.430 ns
 seq_top     bus to bus_out_data[24] (dclk)                       +3.034 ns
 =========== ==================================================== ===========
+
+At the top of run 018_top_route, the worst paths at placement are the
+register port's access address into the register file's read data
+(``u_regport.acc_addr[6]`` to ``u_regfile.acc_rdata[7]``, +0.241 ns), the
+profile SRAM read (+0.304 ns) and the arbiter's decision (+0.419 ns).
 
 No timing repair runs before the clock tree. The partition's worst path
 loses 2.27 ns in its first four stages, where size-1 cells drive the wire
@@ -279,10 +311,10 @@ Unconnected supply                  pdn stage (floorplan check) and place stage 
 Illegal cell placement              place stage
 =================================== ==========================================================
 
-At the top, ``scan_out[3:0]`` are listed as untimed in the settings. They
-end at the partitions' ``scan_out``, which are tied to 0 until the chains are
-stitched, so no arc of the timing view reaches them. A listed endpoint that
-becomes timed also stops the flow.
+The settings may list endpoints that are known to be untimed, each with its
+reason. A listed endpoint that becomes timed also stops the flow. Neither
+level lists one, since the finished partition's chains reach its
+``scan_out`` and the top's ``scan_out[3:0]`` through its timing view.
 
 ``flow/check_floorplan.py`` then holds the placed DEF of each level and the
 flow's settings to the floorplan and scan targets. Its checks are listed
@@ -298,7 +330,9 @@ pins                every signal pin on its edge and in its span, orders as writ
 clock pin           in the middle of the SRAM gap (partition)
 sense lanes         each lane's sense flops under its pins, within 60 um of the north edge
 partitions          fixed, unflipped, in order along the north edge (top)
-channels            20.16 to 30 um wide, no cell above the strip (top)
+channels            20.16 to 30 um wide, no cell above the strip before the port buffers (top)
+band rows           eight full-width rows one row pitch over the partitions, no other
+                    row above the strip's partition halo (top)
 dclk zone           bus, dclk reset and test mux cells inside the zone (top)
 scan                no plain register but the clock mux's, SCE on scan_en, SCD tied
 routing layers      signal layers end at the specification's top layer, supply pins on
@@ -311,13 +345,9 @@ routing layers      signal layers end at the specification's top layer, supply p
 The following points are known and not yet resolved:
 
 * The static drop of both grids has not been analysed.
-* The partition's abstract closes Metal2 over its north and south pins as
-  well. Global routing reaches them, but detailed routing has not been run
-  against it.
-* At the top, 124 vias between TopMetal1 and TopMetal2 are not made, 64
-  where the strip's straps end under the partitions' halo and 60 where the
-  northmost TopMetal2 stripe overlaps the partitions' straps by 0.42 um only.
-  The grid passes its connection check without them.
-* The top's own scan chains are not stitched yet, so its scan shift timing
-  is incomplete. The partition's chains are stitched (Array Operation
-  Sequencer: Back End, section 2).
+* At the top, 65 vias between TopMetal1 and TopMetal2 are not made, 64
+  where the strip's straps end under the partitions' halo and one at the
+  gap under the band (run 018_top_route). The grid passes its connection
+  check without them.
+* The band rows over the partitions are checked at placement, when they
+  must be empty, and not again once the port buffers and diodes are in.

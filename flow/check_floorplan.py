@@ -567,10 +567,22 @@ def check_top(checker, start, placed):
     pins_halo = checker.number("MACRO_HALO_PINS")
     components = placed.design["components"]
 
+    # Strip rows end below the partition halo. The band of port buffer rows
+    # lies over the partitions, one row pitch above their edge, full width.
+    row_height = round(checker.number("ROW_HEIGHT") * dbu)
+    band_rows = int(checker.number("NORTH_BAND_ROWS"))
+    band_bottom = core[3] - band_rows * row_height
     checker.check_rows(placed)
-    high_rows = [r for r in placed.design["rows"] if r[2] + round(3.78 * dbu) > strip_top - halo]
+    high_rows = [r for r in placed.design["rows"]
+                 if r[2] + row_height > strip_top - halo and r[2] < band_bottom]
     checker.result("strip rows", not high_rows,
-                   f"{len(high_rows)} rows above the strip's partition halo")
+                   f"{len(high_rows)} rows above the strip's partition halo and under the band")
+    band = [r for r in placed.design["rows"] if r[2] >= band_bottom]
+    full = [r for r in band if r[1] == core[0] and r[1] + r[3] * r[4] == core[2]]
+    checker.result("band rows", len(band) == len(full) == band_rows
+                   and sorted(r[2] for r in band) == [band_bottom + i * row_height for i in range(band_rows)],
+                   f"{len(band)} rows over the partitions from {placed.um(band_bottom):.2f} um, "
+                   f"{len(full)} of full width")
 
     # Partitions in a row along the north edge, plane p at place p from the west
     names = settings["PARTITIONS"]
@@ -583,7 +595,8 @@ def check_top(checker, start, placed):
         boxes.append(box)
         checker.result(f"partition {name}",
                        component["master"] == settings["PARTITION_CELL"][0] and component["orient"] == "N"
-                       and component["status"] == "FIXED" and box[3] == core[3] and box[1] == strip_top
+                       and component["status"] == "FIXED" and box[3] == band_bottom - row_height
+                       and box[1] == strip_top
                        and (index > 0 or box[0] == core[0]) and (index < len(names) - 1 or box[2] == core[2]),
                        f"{component['status']} {component['orient']} at ({placed.um(box[0]):.2f}, "
                        f"{placed.um(box[1]):.2f}) um")
@@ -595,7 +608,7 @@ def check_top(checker, start, placed):
     checker.result("channels", all(checker.number("CHANNEL_WIDTH") - 0.01 <= c <= limit for c in channels)
                    and not cells_over,
                    f"widths {', '.join(f'{c:.2f}' for c in channels)} um (at most {limit:.0f}), "
-                   f"{len(cells_over)} cells above the strip")
+                   f"{len(cells_over)} cells above the strip, the band included, before the port buffers")
 
     # Strip SRAMs against the south edge, either side of the pin gap
     entries = settings["MACRO_PLACEMENT"]

@@ -12,35 +12,67 @@ from check_floorplan import Fault, Layout, read_def, read_lef_cells, read_settin
 
 ROOT = Path(__file__).resolve().parent.parent
 
-# Cells that a repair may put on a chain link without breaking it
+# Cells that a repair may put on a chain link without breaking it: buffers
+# and delay cells, and inverters in pairs
 PASS_THROUGH = re.compile(r"sg13g2_(buf_\d+|dlygate4sd\d_1)$")
+INVERTER = re.compile(r"sg13g2_inv_\d+$")
+DIODE = re.compile(r"sg13g2_antennanp$")
 
 # Chains of one clock may differ by one flop, and one more where a
 # synchronizer pair could not be split
 BALANCE = 2
 
 
-def successors(layout, net, outputs, seen):
-    """Scan inputs and scan output ports behind a net, through buffers and delay cells."""
-    found, nets = [], [net]
+def behind(layout, net, seen):
+    """Loads behind a net through buffers, delay cells and inverters, each with
+    the number of inversions on the way; diodes are left out."""
+    found, nets = [], [(net, 0)]
     while nets:
-        current = nets.pop()
+        current, inversions = nets.pop()
         if current in seen:
             raise Fault(f"net {current} is reached twice")
         seen.add(current)
         for inst, pin in layout.design["nets"].get(current, []):
             if inst == "PIN":
-                if pin in outputs:
-                    found.append(("PIN", pin))
+                found.append(("PIN", pin, inversions))
                 continue
             master = layout.design["components"][inst]["master"]
+            if DIODE.match(master):
+                continue
             if PASS_THROUGH.match(master) and pin == "A":
-                after = layout.pin_net.get((inst, "X"))
-                if after is not None:
-                    nets.append(after)
-            elif pin == "SCD":
-                found.append((inst, pin))
+                after, step = layout.pin_net.get((inst, "X")), 0
+            elif INVERTER.match(master) and pin == "A":
+                after, step = layout.pin_net.get((inst, "Y")), 1
+            else:
+                found.append((inst, pin, inversions))
+                continue
+            if after is not None:
+                nets.append((after, inversions + step))
     return found
+
+
+def upright(found):
+    """Fails on a load that is reached through an odd number of inverters."""
+    for inst, pin, inversions in found:
+        if inversions % 2:
+            raise Fault(f"{inst}/{pin} is reached through {inversions} inverters")
+    return [(inst, pin) for inst, pin, inversions in found]
+
+
+def successors(layout, net, outputs, seen):
+    """Scan inputs and scan output ports behind a net."""
+    chain = [(inst, pin, inversions) for inst, pin, inversions in behind(layout, net, seen)
+             if pin == "SCD" or (inst == "PIN" and pin in outputs)]
+    return upright(chain)
+
+
+def link_ends(layout, net):
+    """Inputs and output ports behind a net."""
+    ends = [(inst, pin, inversions) for inst, pin, inversions in behind(layout, net, set())
+            if (inst == "PIN" and layout.design["pins"].get(pin, {}).get("direction") == "OUTPUT")
+            or (inst != "PIN" and layout.cells[layout.design["components"][inst]["master"]]["pins"]
+                .get(pin, "INPUT") == "INPUT")]
+    return upright(ends)
 
 
 def read_chain_file(path):
@@ -73,6 +105,8 @@ def main():
         settings = read_settings(ROOT / "flow" / level / "settings.tcl")
         lefs = [platform / "lef" / "sg13g2_stdcell.lef"]
         lefs += [sram / "lef" / f"{cell}.lef" for cell in settings["MACRO_CELLS"]]
+        for cell in settings.get("PARTITION_CELL", []):
+            lefs.append(def_path.resolve().parent.parent / cell / f"{cell}.lef")
         layout = Layout(read_def(def_path), read_lef_cells(lefs))
         components = layout.design["components"]
         twins = set(settings["SCAN_MAP"][1::2])
@@ -111,8 +145,35 @@ def main():
 
         for fault in faults:
             print(f"      {fault}")
-        result("chains closed", not faults,
+        chains_closed = not faults
+        faults, traced_through = [], []
+        result("chains closed", chains_closed,
                f"{len(traced)} chains, {sum(len(chain[3]) for chain in traced)} flops traced")
+
+        # ------------------------------------------------------------------
+        # Chains through the partitions, wired in the RTL
+        # ------------------------------------------------------------------
+        partitions = settings.get("PARTITIONS", [])
+        for chain in settings.get("PARTITION_CHAINS", []):
+            stops = [(partition, f"scan_in[{chain}]") for partition in partitions]
+            stops.append(("PIN", f"scan_out[{chain}]"))
+            net = layout.pin_net.get(("PIN", f"scan_in[{chain}]"))
+            reached = []
+            for stop in stops:
+                found = link_ends(layout, net) if net is not None else []
+                if found != [stop]:
+                    faults.append(f"scan_in[{chain}]: reaches {found[:4]} after {reached or 'the port'}, "
+                                  f"not {stop[0]}/{stop[1]}")
+                    break
+                reached.append(stop[0])
+                net = layout.pin_net.get((stop[0], f"scan_out[{chain}]"))
+            else:
+                traced_through.append(chain)
+        for fault in faults:
+            print(f"      {fault}")
+        if "PARTITION_CHAINS" in settings:
+            result("partition chains", not faults,
+                   f"{len(traced_through)} chains through {', '.join(partitions)}")
 
         # ------------------------------------------------------------------
         # Every scan flop on exactly one chain

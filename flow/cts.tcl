@@ -43,7 +43,7 @@ set ::clock_tree_built 1
 read_constraints_from $::env(SDC)
 estimate_parasitics -placement
 
-repair_design
+repair_design {*}[design_margins]
 repair_timing -setup -hold -setup_margin $SETUP_MARGIN -hold_margin $HOLD_MARGIN
 
 # Scan shift has the same tree and hold checks on every chain link, which

@@ -23,6 +23,19 @@ set db    [ord::get_db]
 # input that reaches a gate therefore gets a diode beside its first load.
 set diode_master [$db findMaster $ANTENNA_DIODE]
 set diodes 0
+
+# A net kept dont_touch takes its diode too. The flag is lifted only while
+# the diode is connected, because the database refuses the connection.
+proc place_diode {master name net location} {
+  set diode [odb::dbInst_create [ord::get_db_block] $master $name]
+  set kept [$net isDoNotTouch]
+  $net setDoNotTouch 0
+  [$diode findITerm A] connect $net
+  $net setDoNotTouch $kept
+  $diode setLocation {*}$location
+  $diode setPlacementStatus PLACED
+}
+
 if {$INPUT_DIODES} {
   foreach bterm [$block getBTerms] {
     if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] in {POWER GROUND}} {
@@ -42,17 +55,52 @@ if {$INPUT_DIODES} {
     if {$load eq "NULL"} {
       continue
     }
-    set diode [odb::dbInst_create $block $diode_master "input_diode_$diodes"]
-    [$diode findITerm A] connect $net
-    lassign [[$load getInst] getLocation] x y
-    $diode setLocation $x $y
-    $diode setPlacementStatus PLACED
+    place_diode $diode_master "input_diode_$diodes" $net [[$load getInst] getLocation]
     incr diodes
   }
+}
+puts "flow: $diodes input diodes"
+
+# A partition's abstract states no antenna areas either, so a wire of the
+# parent that ends on a partition pin is not seen by its check. Every
+# partition input that the parent drives gets a diode beside the pin, and
+# every gate that a partition output drives gets one beside the gate.
+set partition_diodes 0
+if {[info exists PARTITION_DIODES] && $PARTITION_DIODES} {
+  foreach inst [block_instances] {
+    if {[[$inst getMaster] getName] ne $PARTITION_CELL} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ni {SIGNAL CLOCK}} {
+        continue
+      }
+      set places {}
+      if {[$iterm isInputSignal]} {
+        set box [$iterm getBBox]
+        lappend places [list [expr {([$box xMin] + [$box xMax]) / 2}] [$box yMin]]
+      } elseif {[$iterm isOutputSignal]} {
+        foreach load [$net getITerms] {
+          if {[$load isInputSignal] && ![[[$load getInst] getMaster] isBlock]} {
+            lappend places [[$load getInst] getLocation]
+          }
+        }
+      }
+      foreach place $places {
+        place_diode $diode_master "partition_diode_$partition_diodes" $net $place
+        incr partition_diodes
+      }
+    }
+  }
+}
+if {[info exists PARTITION_DIODES]} {
+  puts "flow: $partition_diodes partition diodes"
+}
+if {$diodes + $partition_diodes > 0} {
   global_connect
   detailed_placement
 }
-puts "flow: $diodes input diodes"
 
 # --------------------------------------------------------------------------
 # Global route
@@ -72,7 +120,7 @@ global_route -congestion_report_file $congestion -verbose
 # Repair on global routes
 # --------------------------------------------------------------------------
 estimate_parasitics -global_routing
-repair_design
+repair_design {*}[design_margins]
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion
@@ -106,6 +154,9 @@ set overflow [expr {[file exists $congestion] ? [count_markers $congestion] : 0}
 estimate_parasitics -global_routing
 set metrics [open $build_dir/8_global_route.metrics w]
 puts $metrics [format "%-24s %9d" input_diodes $diodes]
+if {[info exists PARTITION_DIODES]} {
+  puts $metrics [format "%-24s %9d" partition_diodes $partition_diodes]
+}
 puts $metrics [format "%-24s %9d" overflow_markers $overflow]
 puts $metrics [format "%-24s %9d" antenna_violations $antenna_nets]
 close $metrics

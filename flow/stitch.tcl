@@ -27,7 +27,7 @@ proc port_centre {name} {
 # Flops of each clock
 # --------------------------------------------------------------------------
 array set scan_twin $SCAN_MAP
-set twins [lsort -unique [array get scan_twin]]
+set twins [lsort -unique [lmap {plain twin} $SCAN_MAP {set twin}]]
 
 set chains {}
 foreach {scan_in scan_out clock} $SCAN_CHAINS {
@@ -329,8 +329,35 @@ close $chain_file
 # --------------------------------------------------------------------------
 
 # Every port that switches meets a buffer and no logic, the scan ports
-# included, which is why this follows the stitching
+# included, which is why this follows the stitching. Soft blockages that
+# kept global placement out of rows meant for these buffers are lifted
+# first, because the legalizer heeds them too.
+foreach blockage [$block getBlockages] {
+  if {[$blockage isSoft] && [$blockage getInstance] eq "NULL"} {
+    odb::dbBlockage_destroy $blockage
+  }
+}
 buffer_ports -inputs -outputs -buffer_cell $PORT_BUFFER
+
+# A level may keep its port buffers from later repairs, which can take a
+# port buffer out while rebuffering the net behind it
+if {[info exists KEEP_PORT_BUFFERS] && $KEEP_PORT_BUFFERS} {
+  set kept 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [$bterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] getName] eq $PORT_BUFFER} {
+        $inst setDoNotTouch 1
+        incr kept
+      }
+    }
+  }
+  puts "flow: $kept port buffers kept dont_touch"
+}
 
 # --------------------------------------------------------------------------
 # Check and legalize
@@ -373,6 +400,55 @@ foreach {head tail} $sync_links {
     }
   }
   $link setDoNotTouch 1
+}
+
+# Chains that pass the partitions run from their scan input through
+# buffers to the same chain of each partition in turn, and on to their
+# scan output
+proc link_ends {net} {
+  set ends {}
+  set pending [list $net]
+  while {[llength $pending] > 0} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "OUTPUT"} {
+        lappend ends [$bterm getName]
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[regexp {^sg13g2_buf_\d+$} [[$inst getMaster] getName]]} {
+        lappend pending [[$inst findITerm X] getNet]
+      } else {
+        lappend ends "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  return $ends
+}
+
+if {[info exists PARTITION_CHAINS]} {
+  foreach chain $PARTITION_CHAINS {
+    set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    set expected [lmap partition $PARTITIONS {string cat $partition "/scan_in\[$chain\]"}]
+    lappend expected "scan_out\[$chain\]"
+    foreach stop $expected {
+      set ends [expr {$net eq "NULL" ? {} : [link_ends $net]}]
+      if {$ends ne [list $stop]} {
+        error "partition chain $chain reaches {$ends} where $stop was expected"
+      }
+      lassign [split $stop /] partition
+      if {$partition ne $stop} {
+        set net [[[$block findInst $partition] findITerm "scan_out\[$chain\]"] getNet]
+      }
+    }
+    puts $report [format "%-6s %-12s %-12s through %s" - "scan_in\[$chain\]" "scan_out\[$chain\]" \
+      [join $PARTITIONS {, }]]
+  }
 }
 
 detailed_placement

@@ -20,9 +20,15 @@ set PARTITION_TREE_BUDGET  1.5
 
 set CLOCK_FANOUT           8
 set ROOT_BUFFER            sg13g2_buf_8
+set TRUNK_BUFFER           sg13g2_buf_8
+set TRUNK_SEGMENT          210.0
 set DELAY_CELL             sg13g2_dlygate4sd3_1
 set DELAY_BUFFER           sg13g2_buf_2
-set BALANCE_TOLERANCE      0.05
+
+# Largest offset between the top's sinks and the partitions' registers,
+# and the least hold slack of the array ports, after the balance
+set BALANCE_LIMIT          0.15
+set ARRAY_HOLD_MARGIN      0.0
 set MAX_DELAY_STAGES       24
 set MUX_FLOP_REACH         30.0
 set MUX_FLOP_LATENCY       0.25
@@ -38,41 +44,38 @@ if {$block eq "NULL" || [llength [all_clocks]] == 0} {
 # Clock arrivals
 # --------------------------------------------------------------------------
 
-# Corner names as the timer has them: a single default corner, or those
-# that define_corners gave
+# The cts stage defines the slow and the fast corner. The trees are
+# balanced at both and reported at both.
 set scenes [lmap scene [sta::corners] {$scene name}]
-if {"slow" in $scenes} {
-  set balance_scene slow
-} elseif {[llength $scenes] == 1} {
-  set balance_scene [lindex $scenes 0]
-} else {
-  error "no slow corner among $scenes"
+if {"slow" ni $scenes || "fast" ni $scenes} {
+  error "the tree script needs a slow and a fast corner, found $scenes"
 }
 
-# Clock arrival at a pin as {late early} in one corner, from the propagated
-# clock's own paths that start at the given edge. The enables of the mux's
-# AND gates also carry data arrivals into the core tree, which
-# get_property would count.
+# Clock arrival at a pin as {late early} in one corner, from the rising
+# transition that the given clock edge causes there. The timer's path
+# iterator holds one corner only in a session of several, so the arrival
+# is read from its report. Data arrivals that the mux enables carry into
+# the core tree start at the falling edge and stand on a line of their own.
 proc clock_arrival {pin clock scene {edge ^}} {
-  set late {}
-  set early {}
-  foreach vertex [sta::Pin_vertices $pin] {
-    foreach {min_max found} {max late min early} {
-      set paths [sta::Vertex_path_iterator $vertex rise $min_max]
-      while {[sta::VertexPathIterator_has_next $paths]} {
-        set path [sta::VertexPathIterator_next $paths]
-        set tag [sta::Path_tag $path]
-        if {[lindex $tag 1] eq $scene && [string match "* $clock $edge (clock prop)*" $tag]} {
-          lappend $found [expr {[sta::Path_arrival $path] * 1e9}]
-        }
-      }
-      sta::VertexPathIterator_finish $paths
-    }
+  with_output_to_variable text {
+    report_arrival -scene $scene -digits 5 $pin
   }
-  if {[llength $late] == 0 || [llength $early] == 0} {
+  set pattern [format {\(%s %s\) r ([-\d.]+):([-\d.]+)} $clock [string map {^ \\^} $edge]]
+  if {![regexp $pattern $text -> early late]} {
     error "no propagated $clock arrives at [get_full_name $pin] in corner $scene"
   }
-  return [list [tcl::mathfunc::max {*}$late] [tcl::mathfunc::min {*}$early]]
+  return [list $late $early]
+}
+
+# Rising slew at a pin in one corner
+proc pin_slew {pin scene} {
+  with_output_to_variable text {
+    report_slews -scenes $scene -digits 5 $pin
+  }
+  if {![regexp {\^ ([\d.]+):([\d.]+)} $text -> least greatest]} {
+    error "no slew at [get_full_name $pin] in corner $scene"
+  }
+  return $greatest
 }
 
 # {late_min late_max early_min late_mean} over pins
@@ -114,71 +117,8 @@ proc core_sink_pins {partition_cell clock} {
 }
 
 # --------------------------------------------------------------------------
-# Partition latency
+# Partition views
 # --------------------------------------------------------------------------
-
-# The latest clock tree path of the partition's view at the given input
-# slew, from its one-dimensional or scalar table. A view written before
-# the partition's tree gives 0.
-proc view_tree_latency {library cell slew} {
-  set channel [open $library]
-  set text [read $channel]
-  close $channel
-  set start [string first "cell (\"$cell\")" $text]
-  if {$start < 0} {
-    set start [string first "cell ($cell)" $text]
-  }
-  set pin [expr {$start < 0 ? -1 : [string first {pin("clk")} $text $start]}]
-  if {$pin < 0} {
-    error "$library: no clock pin of $cell"
-  }
-  set arc [string first max_clock_tree_path $text $pin]
-  set next [string first "pin(" $text [expr {$pin + 1}]]
-  if {$arc < 0 || ($next > 0 && $arc > $next)} {
-    error "$library: clock pin of $cell has no max_clock_tree_path"
-  }
-  if {![regexp {cell_rise\s*\(\s*(\w+)\s*\)\s*\{([^\}]*)\}} [string range $text $arc end] -> template body]} {
-    error "$library: max_clock_tree_path of $cell has no cell_rise table"
-  }
-  set numbers {}
-  foreach kind {index_1 values} {
-    set source $body
-    if {$kind eq "index_1" && ![regexp {index_1} $body] && $template ne "scalar"} {
-      set pattern [string map [list TEMPLATE $template] {lu_table_template\s*\(\s*TEMPLATE\s*\)\s*\{([^\}]*)\}}]
-      if {![regexp $pattern $text -> source]} {
-        error "$library: no table template $template"
-      }
-    }
-    if {[regexp {index_2} $source]} {
-      error "$library: max_clock_tree_path of $cell is not a one-dimensional table"
-    }
-    set list {}
-    if {[regexp [string map [list KIND $kind] {KIND\s*\(\s*"([^"]*)"}] $source -> list]} {
-      set list [lmap value [split $list ,] {string trim $value}]
-    }
-    foreach value $list {
-      if {![string is double -strict $value]} {
-        error "$library: max_clock_tree_path $kind value '$value' is not a number"
-      }
-    }
-    lappend numbers $list
-  }
-  lassign $numbers slews latencies
-  if {[llength $latencies] == 1} {
-    return [lindex $latencies 0]
-  }
-  if {[llength $slews] != [llength $latencies] || [llength $slews] < 2} {
-    error "$library: max_clock_tree_path of $cell has [llength $slews] slews for [llength $latencies] values"
-  }
-  set index 0
-  while {$index < [llength $slews] - 2 && $slew > [lindex $slews [expr {$index + 1}]]} {
-    incr index
-  }
-  lassign [lrange $slews $index [expr {$index + 1}]] x0 x1
-  lassign [lrange $latencies $index [expr {$index + 1}]] y0 y1
-  return [expr {$y0 + ($y1 - $y0) * ($slew - $x0) / ($x1 - $x0)}]
-}
-
 set view_library {}
 foreach library [split [string trim $::env(BLOCK_LIBS)]] {
   if {[string match ${::PARTITION_CELL}_slow.lib [file tail $library]]} {
@@ -187,6 +127,9 @@ foreach library [split [string trim $::env(BLOCK_LIBS)]] {
 }
 if {$view_library eq ""} {
   error "no slow timing view of $::PARTITION_CELL among BLOCK_LIBS"
+}
+foreach scene $scenes {
+  dict set view_libraries $scene [block_library $view_library $scene]
 }
 
 # --------------------------------------------------------------------------
@@ -278,8 +221,81 @@ set partition_root [insert_buffer -buffer_cell $ROOT_BUFFER -load_pins $partitio
   -location $root_location -buffer_name clk_part_root -net_name clk_part]
 set top_root [insert_buffer -buffer_cell $ROOT_BUFFER -load_pins $top_pins \
   -location $root_location -buffer_name clk_top_root -net_name clk_top]
-set partition_net [get_full_name [get_nets -of_objects [get_pins [get_full_name $partition_root]/X]]]
-set top_net       [get_full_name [get_nets -of_objects [get_pins [get_full_name $top_root]/X]]]
+set top_net [get_full_name [get_nets -of_objects [get_pins [get_full_name $top_root]/X]]]
+
+# --------------------------------------------------------------------------
+# Partition trunk
+# --------------------------------------------------------------------------
+
+# The partition trunk is an H in the top row of the strip: a buffer at the
+# middle of the four clk pins, one at the middle of each pair and one at
+# each pin, with repeaters so that no wire is longer than TRUNK_SEGMENT.
+# Every pin then sees the same cells and wire lengths, and the trunk's
+# delay is mostly that of cells, which scales with the corner like the
+# top's own tree. The tree builder's trunk gave the nearest partition its
+# clock 0.06 ns before the farthest at both corners.
+if {[llength $partition_pins] != 4} {
+  error "the partition trunk is an H for four partitions, found [llength $partition_pins]"
+}
+set placed_pins {}
+foreach pin $partition_pins {
+  lassign [split $pin /] inst_name term_name
+  set box [[[$block findInst $inst_name] findITerm $term_name] getBBox]
+  lappend placed_pins [list $pin [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [$box yMin]]]
+}
+set placed_pins [lsort -real -index 1 $placed_pins]
+set trunk_y [expr {[tcl::mathfunc::min {*}[lmap entry $placed_pins {lindex $entry 2}]] - $::PARTITION_HALO - 3.78}]
+set trunk_cells [list $partition_root]
+
+proc middle_x {entries} {
+  return [expr {[tcl::mathop::+ {*}[lmap entry $entries {lindex $entry 1}]] / [llength $entries]}]
+}
+
+# Repeaters from a driver's place to the given input pin, the one nearest
+# the pin first; returns the input pin that the driver is to reach
+proc repeat_towards {pin from to name} {
+  global TRUNK_BUFFER TRUNK_SEGMENT trunk_cells
+  lassign $from x0 y0
+  lassign $to x1 y1
+  set count [expr {int(ceil((abs($x1 - $x0) + abs($y1 - $y0)) / $TRUNK_SEGMENT)) - 1}]
+  for {set step $count} {$step >= 1} {incr step -1} {
+    set share [expr {double($step) / ($count + 1)}]
+    set inst [insert_buffer -buffer_cell $TRUNK_BUFFER -load_pins [list $pin] \
+      -location [list [expr {$x0 + $share * ($x1 - $x0)}] [expr {$y0 + $share * ($y1 - $y0)}]] \
+      -buffer_name $name -net_name $name]
+    lappend trunk_cells $inst
+    set pin "[get_full_name $inst]/A"
+  }
+  return $pin
+}
+
+set middle [list [middle_x $placed_pins] $trunk_y]
+set branch_inputs {}
+foreach {side pairs} [list west [lrange $placed_pins 0 1] east [lrange $placed_pins 2 3]] {
+  set branch [list [middle_x $pairs] $trunk_y]
+  set leaf_inputs {}
+  foreach entry $pairs {
+    set leaf [insert_buffer -buffer_cell $TRUNK_BUFFER -load_pins [list [lindex $entry 0]] \
+      -location [list [lindex $entry 1] $trunk_y] -buffer_name clk_part_leaf -net_name clk_part_leaf]
+    lappend trunk_cells $leaf
+    lappend leaf_inputs [repeat_towards "[get_full_name $leaf]/A" $branch \
+      [list [lindex $entry 1] $trunk_y] clk_part_$side]
+  }
+  set branch_cell [insert_buffer -buffer_cell $TRUNK_BUFFER -load_pins $leaf_inputs \
+    -location $branch -buffer_name clk_part_$side -net_name clk_part_$side]
+  lappend trunk_cells $branch_cell
+  lappend branch_inputs [repeat_towards "[get_full_name $branch_cell]/A" $middle $branch clk_part_$side]
+}
+set middle_cell [insert_buffer -buffer_cell $TRUNK_BUFFER -load_pins $branch_inputs \
+  -location $middle -buffer_name clk_part_middle -net_name clk_part_middle]
+lappend trunk_cells $middle_cell
+repeat_towards "[get_full_name $middle_cell]/A" $root_location $middle clk_part_root
+puts "flow: partition trunk of [llength $trunk_cells] buffers"
+foreach inst $trunk_cells {
+  set cell [get_cells [get_full_name $inst]]
+  set_dont_touch $cell
+  set_dont_touch [get_nets -of_objects [get_pins [get_full_name $cell]/X]]
+}
 
 # --------------------------------------------------------------------------
 # Trees
@@ -309,60 +325,128 @@ set tree_options [concat [list -sink_clustering_size $CLOCK_FANOUT] $::env(TREE_
 if {[llength $gated_nets] > 0} {
   clock_tree_synthesis -clk_nets $gated_nets {*}$tree_options
 }
-clock_tree_synthesis -clk_nets [list $top_net $partition_net [$dclk_root getName]] {*}$tree_options
+clock_tree_synthesis -clk_nets [list $top_net [$dclk_root getName]] {*}$tree_options
 estimate_parasitics -placement
 
 # --------------------------------------------------------------------------
 # Top trunk delay
 # --------------------------------------------------------------------------
 lassign [core_sink_pins $::PARTITION_CELL $CORE_CLOCK] partition_sinks top_sinks
-set partition_slew 0.0
-foreach pin $partition_sinks {
-  set partition_slew [expr {max($partition_slew, [get_property $pin slew_max_rise])}]
+
+# Trial routes give the parasitics of the balance. On placement estimates
+# the top's own sinks came 0.05 ns (fast) to 0.15 ns (slow) earlier against
+# the partitions' registers than on the extracted wires.
+foreach {layers adjustment} $::ROUTING_ADJUSTMENTS {
+  set_global_routing_layer_adjustment $layers $adjustment
 }
-set view_latency [view_tree_latency $view_library $::PARTITION_CELL $partition_slew]
-if {$view_latency > 0.0} {
-  set partition_latency $view_latency
-  puts [format "flow: partition clock tree %.3f ns by its view at %.3f ns slew" $view_latency $partition_slew]
-} else {
-  set partition_latency $PARTITION_TREE_BUDGET
-  puts [format "flow: partition view has no clock tree, balancing to the budget of %.3f ns" $partition_latency]
+proc trial_parasitics {} {
+  global_route -allow_congestion
+  estimate_parasitics -global_routing
 }
 
-# The top's own sinks must arrive with the partitions' registers, one
-# partition tree after the clk pins. Delay cells and then buffers go in
-# front of the top trunk, each measured as it is added. Both scale with
-# the corner like the partition's buffer tree (0.41 to 0.44 of the slow
-# delay at the fast corner).
-proc balance_error {partition top clock scene latency} {
-  estimate_parasitics -placement
-  set partition_mean [lindex [group_arrivals $partition $clock $scene] 3]
-  set top_mean [lindex [group_arrivals $top $clock $scene] 3]
-  return [expr {$partition_mean + $latency - $top_mean}]
+# The partitions' registers at each corner: their clk pins plus the clock
+# tree path of that corner's view, at the pins' slew there
+proc partition_latency {partition libraries scene cell} {
+  set slew 0.0
+  foreach pin $partition {
+    set slew [expr {max($slew, [pin_slew $pin $scene])}]
+  }
+  return [list [view_tree_latency [dict get $libraries $scene] $cell $slew] $slew]
+}
+
+# By how much the top's sinks lead the partitions' registers, by their
+# mean late arrival at each corner
+proc balance_error {partition top clock scenes libraries cell} {
+  set shortfall {}
+  foreach scene $scenes {
+    lassign [partition_latency $partition $libraries $scene $cell] latency
+    if {$latency <= 0.0} {
+      set latency $::PARTITION_TREE_BUDGET
+    }
+    set partition_mean [lindex [group_arrivals $partition $clock $scene] 3]
+    set top_mean [lindex [group_arrivals $top $clock $scene] 3]
+    dict set shortfall $scene [expr {$partition_mean + $latency - $top_mean}]
+  }
+  return $shortfall
+}
+
+# The array ports join the partition pins without a buffer of the top, so
+# their hold cannot be repaired here. The sense inputs change at the top's
+# mean clock arrival (input -min 0) and need the top's sinks no earlier than
+# the partitions' sense registers, while the drive outputs count from the
+# same mean (output -min 0) and need them no later than the drive
+# registers. Worst hold slack of each group at each corner, with the
+# constraints read again at the present tree.
+proc worst_hold {scene option pattern} {
+  with_output_to_variable text {
+    report_checks -path_delay min -scenes $scene $option [get_ports $pattern] -format end -digits 4
+  }
+  if {![regexp {(-?[\d.]+)\s+\((MET|VIOLATED)\)\s*$} [string trim $text] -> slack]} {
+    error "no hold check $option $pattern at $scene"
+  }
+  return $slack
+}
+proc array_hold {scenes} {
+  trial_parasitics
+  set ::clock_tree_built 1
+  read_constraints_from $::env(SDC)
+  set holds {}
+  foreach scene $scenes {
+    dict set holds $scene sense [worst_hold $scene -from pl*_sense*]
+    dict set holds $scene drive [worst_hold $scene -to pl*_drive*]
+  }
+  return $holds
+}
+
+# The window is narrowest at the fast corner, so its middle is sought
+# there: drive slack less sense slack, which every delay stage lowers
+proc window_offset {holds} {
+  return [expr {[dict get $holds fast drive] - [dict get $holds fast sense]}]
+}
+proc hold_text {holds} {
+  return [join [lmap {scene groups} $holds {
+    format "%s sense %.3f drive %.3f" $scene [dict get $groups sense] [dict get $groups drive]
+  }] ", "]
+}
+proc balance_text {shortfall} {
+  return [join [lmap {scene value} $shortfall {format "%s %.3f" $scene $value}] ", "]
+}
+
+foreach scene $scenes {
+  lassign [partition_latency $partition_sinks $view_libraries $scene $::PARTITION_CELL] latency slew
+  if {$latency > 0.0} {
+    puts [format "flow: partition clock tree %.3f ns by its %s view at %.3f ns slew" $latency $scene $slew]
+  } else {
+    puts [format "flow: %s view has no clock tree, balancing to the budget of %.3f ns" $scene $PARTITION_TREE_BUDGET]
+  }
+  dict set view_latency $scene $latency
 }
 
 set delay_cells {}
-set shortfall [balance_error $partition_sinks $top_sinks $CORE_CLOCK $balance_scene $partition_latency]
-puts [format "flow: top sinks %.3f ns early before the delay" $shortfall]
-if {$shortfall < -$BALANCE_TOLERANCE} {
-  error [format "top sinks arrive %.3f ns after the partitions' registers, with no delay to take out" \
-    [expr {-$shortfall}]]
-}
+set holds [array_hold $scenes]
+set offset [window_offset $holds]
+puts "flow: array port hold before the delay: [hold_text $holds]"
 
-# A stage that overshoots is taken out again and the next finer cell goes
-# on. remove_buffers is given exactly one existing instance, because with
-# no match it would strip every buffer of the design.
-foreach cell [list $DELAY_CELL $DELAY_BUFFER] {
-  while {$shortfall > $BALANCE_TOLERANCE} {
+# Delay cells and then buffers go in front of the top trunk, each measured
+# as it is added. A delay cell that passes the middle of the window is taken
+# out again and the finer cell goes on. The last buffer stays where it
+# leaves the offset smaller than before. remove_buffers is given exactly
+# one existing instance, because with no match it would strip every buffer
+# of the design.
+set cells [list $DELAY_CELL $DELAY_BUFFER]
+foreach cell $cells {
+  while {$offset > 0.0} {
     if {[llength $delay_cells] >= $MAX_DELAY_STAGES} {
-      error [format "top trunk still %.3f ns early after %d delay stages" $shortfall $MAX_DELAY_STAGES]
+      error "array port hold still off its middle after $MAX_DELAY_STAGES delay stages ([hold_text $holds])"
     }
     set stage [insert_buffer -buffer_cell $cell -load_pins [list [get_full_name $top_root]/A] \
       -location $root_location -buffer_name clk_top_delay -net_name clk_top_delay]
-    set next [balance_error $partition_sinks $top_sinks $CORE_CLOCK $balance_scene $partition_latency]
-    if {$next >= -$BALANCE_TOLERANCE} {
+    set next_holds [array_hold $scenes]
+    set next [window_offset $next_holds]
+    if {$next >= 0.0 || ($cell eq [lindex $cells end] && -$next < $offset)} {
       lappend delay_cells $stage
-      set shortfall $next
+      set holds $next_holds
+      set offset $next
       continue
     }
     set overshoot [get_cells [get_full_name $stage]]
@@ -370,18 +454,54 @@ foreach cell [list $DELAY_CELL $DELAY_BUFFER] {
       error "cannot find the delay stage just inserted"
     }
     remove_buffers $overshoot
-    set shortfall [balance_error $partition_sinks $top_sinks $CORE_CLOCK $balance_scene $partition_latency]
+    set holds [array_hold $scenes]
+    set offset [window_offset $holds]
     break
   }
 }
-if {$shortfall < -$BALANCE_TOLERANCE} {
-  error [format "top sinks %.3f ns late after the delay" [expr {-$shortfall}]]
-}
-puts [format "flow: %d delay stages, top sinks %.3f ns off the partitions' registers" \
-  [llength $delay_cells] $shortfall]
-foreach inst [concat $delay_cells [list $partition_root $top_root]] {
+set shortfall [balance_error $partition_sinks $top_sinks $CORE_CLOCK $scenes $view_libraries $::PARTITION_CELL]
+puts "flow: [llength $delay_cells] delay stages, array port hold [hold_text $holds]"
+puts "flow: top sinks early by [balance_text $shortfall] ns"
+foreach inst [concat $delay_cells [list $top_root]] {
   set_dont_touch [get_cells [get_full_name $inst]]
 }
+
+# --------------------------------------------------------------------------
+# Array nets
+# --------------------------------------------------------------------------
+
+# The array nets, from each port through its buffer to the partition pin,
+# keep their cells from here on. Their hold is set by the balance above,
+# on top of what each partition closed at its own pins, and is measured
+# there on trial routes. Repair with the stage's hold margin on placement
+# estimates put one or two buffers on nearly every sense input.
+set array_nets 0
+foreach name $::PARTITIONS {
+  foreach iterm [[$block findInst $name] getITerms] {
+    if {![regexp {^(sense|drive)\[} [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set net [$iterm getNet]
+    set nets [list $net]
+    foreach other [$net getITerms] {
+      set buffer [$other getInst]
+      if {[[$buffer getMaster] getName] eq $::PORT_BUFFER} {
+        foreach pin {A X} {
+          lappend nets [[$buffer findITerm $pin] getNet]
+        }
+      }
+    }
+    set nets [lsort -unique $nets]
+    if {[llength $nets] != 2 || [llength [concat {*}[lmap n $nets {$n getBTerms}]]] != 1} {
+      error "array pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName] does not reach its port through one buffer"
+    }
+    foreach net $nets {
+      $net setDoNotTouch 1
+      incr array_nets
+    }
+  }
+}
+puts "flow: $array_nets array nets kept dont_touch"
 
 # --------------------------------------------------------------------------
 # dclk zone
@@ -427,6 +547,20 @@ check_placement -verbose -report_file_name $::build_dir/7_cts.check_placement_tr
 # Checks
 # --------------------------------------------------------------------------
 set faults {}
+
+# Top sinks against the partitions' registers, and the array ports' hold
+dict for {scene value} $shortfall {
+  if {abs($value) > $BALANCE_LIMIT} {
+    lappend faults [format "top sinks %.3f ns off the partitions' registers at %s" [expr {-$value}] $scene]
+  }
+}
+dict for {scene groups} $holds {
+  dict for {group slack} $groups {
+    if {$slack < $ARRAY_HOLD_MARGIN} {
+      lappend faults [format "array %s hold slack %.3f ns at %s" $group $slack $scene]
+    }
+  }
+}
 
 # Mux flops and inverters beside their gates, oscillator nets unbuffered
 foreach entry $mux_cells {
@@ -560,43 +694,47 @@ proc group_line {channel name pins clock scene offset root {edge ^}} {
   return [list [expr {$early_min + $offset}] [expr {$late_max + $offset}]]
 }
 
-# With several corners loaded the timer keeps paths of the worst one
-# only, so the groups are given at the slow corner. The flat timing gives
-# every corner.
 set report [open $::build_dir/7_cts.clock_groups.rpt w]
 puts $report "Clock tree of $::level by sink group, func_fast, placement parasitics (ns)"
-puts $report [format "Corner %s, balanced to a partition tree of %.3f ns (%s)" $balance_scene \
-  $partition_latency [expr {$view_latency > 0.0 ? "timing view" : "budget, view without a tree"}]]
-puts $report [format "Top trunk delay: %d stages, top sinks %.3f ns off the partitions' registers" \
-  [llength $delay_cells] $shortfall]
+puts $report [format "Top trunk delay: %d stages, top sinks early by %s" [llength $delay_cells] \
+  [balance_text $shortfall]]
+puts $report "Array port hold on trial routes: [hold_text $holds]"
 set core_root_pin [get_pins $CORE_ROOT_PIN]
 set dclk_root_pin [get_pins $DCLK_ROOT_PIN]
-set scene $balance_scene
-puts $report ""
-puts $report [format "%-30s %6s %10s %10s %8s" Group Sinks "Late min" "Insertion" Skew]
-group_line $report "core: partition clk pins" $partition_sinks $CORE_CLOCK $scene 0.0 $core_root_pin
-lassign [group_line $report [format "core: partition, +%.3f ns" $partition_latency] $partition_sinks \
-  $CORE_CLOCK $scene $partition_latency $core_root_pin] partition_early partition_late
-foreach {kind label} {plain "core: top registers" gated "core: gated top registers" sram "core: top SRAMs"} {
-  if {[dict exists $groups $kind]} {
-    group_line $report $label [dict get $groups $kind] $CORE_CLOCK $scene 0.0 $core_root_pin
+foreach scene $scenes {
+  set latency [dict get $view_latency $scene]
+  if {$latency <= 0.0} {
+    set latency $PARTITION_TREE_BUDGET
   }
-}
-lassign [group_line $report "core: all top sinks" $top_sinks $CORE_CLOCK $scene 0.0 $core_root_pin] \
-  top_early top_late
-lassign [clock_arrival $core_root_pin $CORE_CLOCK $scene] root_late root_early
-set early [expr {min($partition_early, $top_early)}]
-set late  [expr {max($partition_late, $top_late)}]
-puts $report [format "%-30s %6d %10s %10.3f %8.3f" "core: estimated over all" \
-  [expr {[llength $partition_sinks] + [llength $top_sinks]}] "" $late \
-  [expr {$late - $early - ($root_late - $root_early)}]]
-group_line $report "dclk: registers" $dclk_sinks dclk $scene 0.0 $dclk_root_pin
-foreach clock {osc_fast osc_lp} {
-  set half [expr {-[get_property [get_clocks $clock] period] / 2}]
-  set mux_late [lindex [group_line $report "$clock: mux flops" [dict get $mux_sinks $clock] \
-    $clock $scene $half "" v] 1]
-  if {$mux_late > $MUX_FLOP_LATENCY} {
-    lappend faults [format "%s mux flops clocked %.3f ns after the oscillator edge" $clock $mux_late]
+  puts $report ""
+  puts $report [format "Corner %s, partition tree %.3f ns (%s)" $scene $latency \
+    [expr {[dict get $view_latency $scene] > 0.0 ? "timing view" : "budget, view without a tree"}]]
+  puts $report [format "%-30s %6s %10s %10s %8s" Group Sinks "Late min" "Insertion" Skew]
+  group_line $report "core: partition clk pins" $partition_sinks $CORE_CLOCK $scene 0.0 $core_root_pin
+  lassign [group_line $report [format "core: partition, +%.3f ns" $latency] $partition_sinks \
+    $CORE_CLOCK $scene $latency $core_root_pin] partition_early partition_late
+  foreach {kind label} {plain "core: top registers" gated "core: gated top registers" sram "core: top SRAMs"} {
+    if {[dict exists $groups $kind]} {
+      group_line $report $label [dict get $groups $kind] $CORE_CLOCK $scene 0.0 $core_root_pin
+    }
+  }
+  lassign [group_line $report "core: all top sinks" $top_sinks $CORE_CLOCK $scene 0.0 $core_root_pin] \
+    top_early top_late
+  lassign [clock_arrival $core_root_pin $CORE_CLOCK $scene] root_late root_early
+  set early [expr {min($partition_early, $top_early)}]
+  set late  [expr {max($partition_late, $top_late)}]
+  puts $report [format "%-30s %6d %10s %10.3f %8.3f" "core: estimated over all" \
+    [expr {[llength $partition_sinks] + [llength $top_sinks]}] "" $late \
+    [expr {$late - $early - ($root_late - $root_early)}]]
+  group_line $report "dclk: registers" $dclk_sinks dclk $scene 0.0 $dclk_root_pin
+  foreach clock {osc_fast osc_lp} {
+    set half [expr {-[get_property [get_clocks $clock] period] / 2}]
+    set mux_late [lindex [group_line $report "$clock: mux flops" [dict get $mux_sinks $clock] \
+      $clock $scene $half "" v] 1]
+    if {$mux_late > $MUX_FLOP_LATENCY} {
+      lappend faults [format "%s mux flops clocked %.3f ns after the oscillator edge at %s" \
+        $clock $mux_late $scene]
+    }
   }
 }
 puts $report ""

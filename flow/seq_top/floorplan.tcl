@@ -14,15 +14,17 @@ check_constraints $build_dir/1_floorplan.check_setup.rpt
 # Outline
 # --------------------------------------------------------------------------
 
-# The core is the row of partitions over the strip
+# The core is the row of partitions over the strip, with the band of port
+# buffer rows above them
 set db         [ord::get_db]
 set partition  [$db findMaster $PARTITION_CELL]
 set part_width  [microns [$partition getWidth]]
 set part_height [microns [$partition getHeight]]
 set count       [llength $PARTITIONS]
+set band_height [expr {($NORTH_BAND_ROWS + 1) * $ROW_HEIGHT}]
 
 set core_width  [expr {$count * $part_width + ($count - 1) * $CHANNEL_WIDTH}]
-set core_height [expr {$part_height + $STRIP_HEIGHT}]
+set core_height [expr {$part_height + $STRIP_HEIGHT + $band_height}]
 set die_width   [expr {$core_width + 2 * $CORE_MARGIN_X}]
 set die_height  [expr {$core_height + 2 * $CORE_MARGIN_Y}]
 puts [format "flow: partition %.2f x %.2f um, die %.2f x %.2f um (%.2f:1)" \
@@ -44,6 +46,7 @@ set core_lly [expr {$CORE_MARGIN_Y}]
 set core_urx [expr {$CORE_MARGIN_X + $core_width}]
 set core_ury [expr {$CORE_MARGIN_Y + $core_height}]
 set strip_top [expr {$core_lly + $STRIP_HEIGHT}]
+set band_bottom [expr {$core_ury - $NORTH_BAND_ROWS * $ROW_HEIGHT}]
 
 # --------------------------------------------------------------------------
 # Partitions
@@ -111,6 +114,28 @@ foreach row [$block getRows] {
     odb::dbRow_destroy $row
   }
 }
+
+# --------------------------------------------------------------------------
+# Port buffer band
+# --------------------------------------------------------------------------
+
+# Full rows over the partitions, flipped in turn as in the strip, for the
+# array ports' buffers and diodes. A soft blockage keeps global placement
+# out of them, and the legalizer puts the port buffers there after the
+# stitch stage has added them.
+set site [[lindex [$block getRows] 0] getSite]
+set site_width [$site getWidth]
+set sites [expr {[dbu $core_width] / $site_width}]
+for {set index 0} {$index < $NORTH_BAND_ROWS} {incr index} {
+  set y [expr {$band_bottom + $index * $ROW_HEIGHT}]
+  set row_number [expr {round(($y - $core_lly) / $ROW_HEIGHT)}]
+  set orientation [expr {$row_number % 2 == 0 ? "R0" : "MX"}]
+  odb::dbRow_create $block "ROW_band_$index" $site [dbu $core_llx] [dbu $y] $orientation \
+    HORIZONTAL $sites $site_width
+}
+set band [odb::dbBlockage_create $block [dbu $core_llx] [dbu $band_bottom] [dbu $core_urx] [dbu $core_ury]]
+$band setSoft
+puts [format "flow: %d band rows from %.2f to %.2f um" $NORTH_BAND_ROWS $band_bottom $core_ury]
 
 # --------------------------------------------------------------------------
 # dclk zone

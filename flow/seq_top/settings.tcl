@@ -26,6 +26,13 @@ set PARTITION_HALO      10.08
 # Strip under the partitions, 72 rows
 set STRIP_HEIGHT        272.16
 
+# Rows over the partitions for the array ports' buffers and diodes. Each
+# partition's 783 um take 608 buffers, 512 input diodes and 608 partition
+# diodes (about 3,100 um of row), so eight rows are under half full. One
+# empty row pitch under them keeps their rail off the partitions' edge.
+set NORTH_BAND_ROWS     8
+set ROW_HEIGHT          3.78
+
 # Queue SRAM west and profile SRAM east of the south pin gap, in the middle
 # of the strip, pin edge turned north
 set MACRO_PLACEMENT {
@@ -55,6 +62,40 @@ set SCAN_ENABLE_PORT    scan_en
 
 # The clock mux's own flops lie upstream of the test mux and stay plain
 set SCAN_EXCLUDE        {u_clkmux.*}
+
+# Chains 4 to 6 take the core registers and chain 7 the dclk registers,
+# stitched by location after placement
+set SCAN_CHAINS {
+  scan_in[4]  scan_out[4]  osc_fast
+  scan_in[5]  scan_out[5]  osc_fast
+  scan_in[6]  scan_out[6]  osc_fast
+  scan_in[7]  scan_out[7]  dclk
+}
+
+# Chains 0 to 3 are wired in the RTL through the same chain of each
+# partition in turn, and the stitch stage only traces them
+set PARTITION_CHAINS    {0 1 2 3}
+
+# Each synchronizer's second stage is stitched straight after its first
+set SCAN_SYNC_STAGES {
+  u_core_rstsync.stage1*               u_core_rstsync.stage2*
+  u_dclk_rstsync.stage1*               u_dclk_rstsync.stage2*
+  u_sync_rate.stage1*                  u_sync_rate.q*
+  u_sync_sel_lp.stage1*                u_sync_sel_lp.q*
+  u_regport.u_sync_req.stage1*         u_regport.u_sync_req.q*
+  u_regport.u_sync_flush.stage1*       u_regport.u_sync_flush.q*
+  u_regport.u_sync_done.stage1*        u_regport.u_sync_done.q*
+  u_regport.u_sync_busy.stage1*        u_regport.u_sync_busy.q*
+  u_regport.u_sync_flush_echo.stage1*  u_regport.u_sync_flush_echo.q*
+  u_regport.u_sync_core_alive.stage1*  u_regport.u_sync_core_alive.q*
+}
+
+set PORT_BUFFER         sg13g2_buf_2
+
+# Repairs took the buffer off dclk_rst_n while rebuffering behind it, so
+# the port buffers are kept dont_touch
+set KEEP_PORT_BUFFERS   1
+
 
 # --------------------------------------------------------------------------
 # Constraints
@@ -100,4 +141,65 @@ set MACRO_STRIPE_OFFSET 4.0
 # Placement and routing
 # --------------------------------------------------------------------------
 set SIGNAL_LAYERS       Metal2-TopMetal1
-set PLACE_DENSITY       0.50
+set PLACE_DENSITY       0.35
+
+# --------------------------------------------------------------------------
+# Clock tree
+# --------------------------------------------------------------------------
+
+# The trees are built by the top's own script. Limits by clock, with their
+# root and the derates of the constraints, over every register and SRAM
+# clock pin, the partitions' registers taken as their clk pins plus the
+# view's clock tree path.
+set TREE_LIMITS {
+  osc_fast  u_core_testmux.u_mux/X  5.1  0.7
+  dclk      u_dclk_testmux.u_mux/X  2.7  0.6
+}
+
+# --------------------------------------------------------------------------
+# Timing repair
+# --------------------------------------------------------------------------
+
+# Sign-off times the slow corner with 1.12 times the flow's wire R and C.
+# On the strip's long links, where weak repair cells drive up to 1 mm, that
+# took 0.53 ns from a path that the flow's extraction left at +0.33 ns, so
+# the setup margin is wider than the partition's. The hold margin is for
+# the data and address inputs of both strip SRAMs, as in the partition.
+set SETUP_MARGIN        0.4
+set HOLD_MARGIN         0.1
+
+# The same maximum RC took a repair buffer on a 1.8 mm net from under the
+# 300 fF limit to 320 fF, so repair_design keeps 15% of each limit
+set CAP_MARGIN          15
+
+# --------------------------------------------------------------------------
+# Routing
+# --------------------------------------------------------------------------
+# Global route capacity kept back on each layer. The strip's rows are far
+# emptier than the partition's, and its links and bus run east to west over
+# the arbiter, so the horizontal Metal3 and Metal5 keep back much less.
+# Metal2 keeps back a little less for the pins at the corners of the
+# profile SRAM.
+set ROUTING_ADJUSTMENTS {
+  Metal2          0.5
+  Metal3          0.1
+  Metal4          0.1
+  Metal5          0.05
+  TopMetal1       0.15
+}
+set ANTENNA_DIODE       sg13g2_antennanp
+set ANTENNA_MARGIN      20
+set INPUT_DIODES        1
+
+# The partition's abstract states no antenna areas, so the top's check
+# cannot see a wire that ends on a partition pin. A diode goes beside each
+# partition input that the top drives and beside each top gate that a
+# partition output drives.
+set PARTITION_DIODES    1
+
+# --------------------------------------------------------------------------
+# Finish
+# --------------------------------------------------------------------------
+
+# Plain fill cells only, because the kit's decap cells break rule M1.b
+set FILL_CELLS          {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
