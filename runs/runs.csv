@@ -12,3 +12,5 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,commit
 012_top_flat_timing,seq_top,cts and flat timing,0.511,0.000,0.175,not run,not run,not read,uncommitted flow on 64fb193
 013_flat_timing_checks,seq_top,checks,not run,not run,not run,not run,not run,not run,uncommitted flow on 64fb193
 016_plane_signoff,seq_plane,sign-off,0.631,0.000,0.081,0,0,209166,uncommitted flow on 64fb193
+022_whole_signoff,seq_plane,sign-off,0.631,0.000,0.081,0,0,209166,724ad9c with flow of 340626b
+022_whole_signoff,seq_top,sign-off,0.347,0.000,0.064,0,3072,not read,724ad9c with flow of 340626b
