@@ -2,9 +2,9 @@
 .. 021_top_backend_checks.rst : the top's back-end checks on bad inputs
 .. ==========================================================================
 
-================================================
+=================================================
 Run 021_top_backend_checks: top, checks that fail
-================================================
+=================================================
 
 Each check that the top's back end added was given one bad input and seen
 to fail, with the reason that it was written for. The cases ran on copies of
