@@ -19,6 +19,9 @@ each level's whole sign-off run still lists open items (below and in
 the whole sign-off runs of both levels ran on the RTL and bench of commit
 724ad9c and the flow committed in 340626b (run 022_whole_signoff).
 
+RTL freeze is declared at commit 82ee77d (run 026_rtl_freeze); later RTL
+changes need a reason from a report, a review or a failing test.
+
 ## Targets and results
 
 Each figure names the run that gave it. Runs are listed with their commit in
