@@ -442,6 +442,9 @@ func_lp   slow    2.931 ns  0.462 ns  0.971 ns  0.116 ns  0.451 ns +1.736 ns +0.
 func_lp   fast    1.258 ns  0.216 ns  0.411 ns  0.054 ns  0.159 ns +3.098 ns +0.069 ns
 ========= ======= ========= ========= ========= ========= ======== ========= =========
 
+Sign-off's own figures of the top are in runs 019_top_signoff_timing and
+022_whole_signoff.
+
 8. Checks
 =========
 

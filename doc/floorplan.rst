@@ -187,7 +187,7 @@ same layer and track, so that the port, its buffer in the band and the
 partition pin lie in one column. The partition's abstract closes Metal2 over
 its pins as well, and the router reached every one of them with no marker
 (run 018_top_route). Sign-off's routing check found no open (run
-020_top_signoff). The bus order is written by ``flow/pins.py`` into
+022_whole_signoff). The bus order is written by ``flow/pins.py`` into
 ``flow/pins/seq_top_bus.txt``. The pin sides are listed below.
 
 ================================ ====== ===================================== ============
@@ -222,7 +222,9 @@ Metal5           2.0 um     20 um     4 um      over each strip SRAM
 
 The partitions' TopMetal1 pins are joined to the TopMetal2 stripes by vias
 alone. The band's straps meet the TopMetal2 stripe at 937.56 um, which lies
-inside the band. The static drop has not been analysed yet.
+inside the band. Sign-off found a static drop of 0.04% on each supply at the
+workload's 10.9 mW, fed over the 24 TopMetal2 pin shapes of each net (run
+022_whole_signoff).
 
 4. Scan flops
 =============
@@ -344,7 +346,8 @@ routing layers      signal layers end at the specification's top layer, supply p
 
 The following points are known and not yet resolved:
 
-* The static drop of both grids has not been analysed.
+* The static drop has been analysed by sign-off at the top only, with the
+  partitions' current taken from their Liberty views.
 * At the top, 65 vias between TopMetal1 and TopMetal2 are not made, 64
   where the strip's straps end under the partitions' halo and one at the
   gap under the band (run 018_top_route). The grid passes its connection

@@ -71,4 +71,4 @@ comes from the flow's timing of the same layout: +0.114 ns for the sense
 inputs and +0.096 ns for the drive outputs at the fast corner. The flow
 times that corner with the nominal rules and sign-off with minimum RC. The
 checks of the other groups were left to the whole run (run
-020_top_signoff).
+022_whole_signoff).
