@@ -2,9 +2,9 @@
 .. 018_top_route.rst : top from the floorplan to GDS
 .. ==========================================================================
 
-===============================
+=============================
 Run 018_top_route: top to GDS
-===============================
+=============================
 
 The top was rebuilt from the floorplan to ``final.gds`` on the finished
 partition's abstract and views (the layout of run 009_plane_route) and the
@@ -100,6 +100,8 @@ the fast corner is a bus input, and the worst sense input follows at
 +0.074 ns. The partition was read from its flow extraction, since no
 sign-off run of it lies under ``build/signoff/seq_plane``.
 
-The static drop, the strict antenna deck of the hardened block's nets and
-any run of the stages with another thread count were not done. The picture
+A second pass from the floorplan, after a change of comments in the top's
+settings, gave byte-identical DEF files at every stage and the same GDS,
+netlist and extraction. The strict antenna deck of the hardened block's
+nets and a run of the stages with another thread count were not done. The picture
 ``build/seq_top/final.png`` was drawn from the final DEF.

@@ -42,6 +42,9 @@ reset (run 025_gatesim_power_up). The partition's gate-level result above
 predates the bench's reset edge of commit ced7a6c, after which only seed 3
 failed. The top's lvs waits for a partition run with no open item, and its
 levels check for a partition run on the same GDS that passes. The off-grid
-pin markers lie along y = 372.46 um at the top's strip edge and have not
-been traced. Every figure of the targets table in the README that names
+pin markers lie inside the partitions' trim SRAMs, in the kit's own layout,
+which the top's run did not take as a black box while the partition had no
+run of its own. A rerun of drc, lvs and levels after the partition's run
+(run 023_top_decks) found both decks clean at the top, and levels open on
+the partition's open items. Every figure of the targets table in the README that names
 this run comes from these two reports.

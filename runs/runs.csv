@@ -12,8 +12,10 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,commit
 012_top_flat_timing,seq_top,cts and flat timing,0.511,0.000,0.175,not run,not run,not read,uncommitted flow on 64fb193
 013_flat_timing_checks,seq_top,checks,not run,not run,not run,not run,not run,not run,uncommitted flow on 64fb193
 016_plane_signoff,seq_plane,sign-off,0.631,0.000,0.081,0,0,209166,uncommitted flow on 64fb193
+017_top_sense_hold,seq_top,cts without repair,not read,not read,-0.562,not run,not run,not read,flow of 340626b
+018_top_route,seq_top,finish,0.728,0.000,0.074,0,0,207593,flow of 340626b
+019_top_signoff_timing,seq_top,sign-off timing,0.347,0.000,0.064,not run,not run,not read,flow of 340626b
+021_top_backend_checks,seq_top,checks,not run,not run,not run,not run,not run,not run,flow of 340626b
 022_whole_signoff,seq_plane,sign-off,0.631,0.000,0.081,0,0,209166,724ad9c with flow of 340626b
 022_whole_signoff,seq_top,sign-off,0.347,0.000,0.064,0,3072,not read,724ad9c with flow of 340626b
-017_top_sense_hold,seq_top,cts without repair,not read,not read,-0.562,not run,not run,not read,uncommitted flow on 9492ce1
-018_top_route,seq_top,finish,0.728,0.000,0.074,0,0,207593,uncommitted flow on 9492ce1
-019_top_signoff_timing,seq_top,sign-off timing,0.347,0.000,0.064,not run,not run,not read,uncommitted flow on 9492ce1
+023_top_decks,seq_top,sign-off drc and lvs,not run,not run,not run,not run,0,not read,flow of 340626b

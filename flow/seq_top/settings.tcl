@@ -96,7 +96,6 @@ set PORT_BUFFER         sg13g2_buf_2
 # the port buffers are kept dont_touch
 set KEEP_PORT_BUFFERS   1
 
-
 # --------------------------------------------------------------------------
 # Constraints
 # --------------------------------------------------------------------------
@@ -141,6 +140,10 @@ set MACRO_STRIPE_OFFSET 4.0
 # Placement and routing
 # --------------------------------------------------------------------------
 set SIGNAL_LAYERS       Metal2-TopMetal1
+
+# At 0.50 the arbiter and register file filled the strip over the profile
+# SRAM to about half, and global routing kept one to seven edges over
+# capacity there
 set PLACE_DENSITY       0.35
 
 # --------------------------------------------------------------------------

@@ -47,17 +47,19 @@ installed `signoff` command's.
 | Cells, partition / top's own | 16,000 / 12,000 estimated | 7,782 / 5,716 synthesized, 11,069 / 16,968 placed | runs 000_trial_counts, 022_whole_signoff |
 | Mutants, all / control | 85% / 70% | partition 100% / 100%, top 96.7% / 95% | CI function checks (build/signoff/*_mut2) |
 | Coverage, lines / branches | 90% / 90% | 99.3% / 99.1% (partition), 99.2% / 98.9% (top) | CI function checks (build/signoff/*_mut2) |
-| DRC and LVS | clean | partition clean; top 3072 off-grid pin markers, LVS of the partition inside not judged | run 022_whole_signoff |
+| DRC and LVS | clean | clean at both levels | runs 022_whole_signoff, 023_top_decks |
 
 ## Open items
 
 * Gate-level runs from one of three random starts (partition) and two (top)
   fail on an RTL assertion in the power-up window of the ordered core
   reset (run 025_gatesim_power_up).
-* The top's GDS shows 3072 markers of rule metal1_pin_Offgrid, not yet
-  traced, so its drc fails and its lvs cannot judge the partition inside.
-* The top's levels check needs a clean whole run of the partition on the
-  same GDS; the figures record (`runs/signoff.csv`) is not written yet.
+* The top's levels check stays open while the partition's own whole run
+  lists open items; the figures record (`runs/signoff.csv`) is not written
+  yet.
+* `doc/clocking.rst` still describes the trial tree of run 012; the final
+  tree (symmetric partition trunk, balance at the fast corner) is described
+  in runs 017_top_sense_hold and 018_top_route.
 * The design holds under half of the estimated 76,000 cells with
   `FBC_LANES` at 8, neither padded nor cut (run 000_trial_counts).
 * Not run: a scan shift simulation of the top's stitched chains, a
