@@ -47,9 +47,13 @@ ci:
 
 # One whole sign-off run at a time: the partition first, since the top's
 # levels check reads its report
+# SIGNOFF_RECORD=--record renews runs/signoff.csv after a change that moves
+# the main figures
+SIGNOFF_RECORD ?=
+
 signoff-full: seq_plane-layout seq_top-layout
-	signoff run signoff/seq_plane.toml -j $(SIGNOFF_CORES) --out build/signoff/seq_plane
-	signoff run signoff/seq_top.toml -j $(SIGNOFF_CORES) --out build/signoff/seq_top
+	signoff run signoff/seq_plane.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) --out build/signoff/seq_plane
+	signoff run signoff/seq_top.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) --out build/signoff/seq_top
 
 own-checks: seq_plane-layout seq_top-layout
 	$(MAKE) seq_plane-check-floorplan seq_top-check-floorplan

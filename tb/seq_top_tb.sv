@@ -996,6 +996,10 @@ module seq_top_tb;
     for (int i = 3; i > 0; i--)
       bus_reset_history[i] = bus_reset_history[i - 1];
     bus_reset_history[0] = reset_now;
+    // In a scanned netlist the two bus stages shift with scan_en, so the
+    // word at the output is valid again two edges after the shift
+    if (scan_en)
+      bus_settle = 2;
     if (bus_settle > 0) begin
       bus_settle--;
     end else begin
@@ -1568,6 +1572,7 @@ module seq_top_tb;
     dclk_rst_n = 1'b1;
     #(41.3);
     rst_n = 1'b1;
+    $asserton(0, dut);
     array_restart();
     budget_now = 0;
     armed = 1'b1;
@@ -2380,7 +2385,9 @@ module seq_top_tb;
     join
     port_timeout = 20000;
 
-    // Shift
+    // Shift. A scanned netlist loads arbitrary values into every register,
+    // so the design's assertions stay off until the resets have acted.
+    $assertoff(0, dut);
     scan_en = 1'b1;
     fork
       begin
@@ -2394,13 +2401,19 @@ module seq_top_tb;
     join
     scan_en = 1'b0;
     safe_outputs_for(400.0);
+
+    // Both resets are asserted before test mode ends, so that the state
+    // left by the shift never reaches an output. A PLSTAT read raised in
+    // the core reset lands in the first cycles after it.
+    dclk_rst_n = 1'b0;
+    assert_core_reset();
     test_mode = 1'b0;
     bus_settle = 4;
     bus_on_scan = 1'b0;
-
-    // The state after test mode is cleared by a core reset. A PLSTAT read
-    // raised in reset lands in the first cycles after it.
-    assert_core_reset();
+    repeat (3) dclk_cycle();
+    #(2.3);
+    dclk_rst_n = 1'b1;
+    ack_last = 1'b0;
     fork
       begin
         reg_read(A_PLSTAT, status);
@@ -2409,6 +2422,7 @@ module seq_top_tb;
       begin
         hold_core_reset(300.0);
         release_core_reset();
+        $asserton(0, dut);
       end
     join
     wait_ready();
@@ -2425,6 +2439,11 @@ module seq_top_tb;
   // ==========================================================================
 
   real watchdog_ns = 6.0e6;
+
+  // The design's assertions start once the first reset has acted. Until the
+  // ordered core reset asserts, the clock mux can pass a few core edges to
+  // registers that still hold their power-up state.
+  initial $assertoff(0, dut);
 
   initial begin
     if ($value$plusargs("test=%s", test_name) == 0)

@@ -14,7 +14,9 @@ CHAINS = {"seq_plane": 4, "seq_top": 8}
 PARTITION_CHAINS = 4
 PARTITION_COPIES = 4
 
-HEADING = re.compile(r"#\s*chain\s+(\d+)\b")
+# The chain is named by its scan_in port; the stitch counts its own chains
+# from 0, so at the top its chain 0 is scan_in[4]
+HEADING = re.compile(r"#\s*chain\s+\d+:\s*scan_in\[(\d+)\]\s")
 INSTANCE = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$.\[\]]*)\s*\(", re.S)
 MODULE = re.compile(r"^\s*module\s+([A-Za-z_][\w$]*)", re.M)
 
