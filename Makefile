@@ -58,7 +58,7 @@ signoff-full: seq_plane-layout seq_top-layout
 own-checks: seq_plane-layout seq_top-layout
 	$(MAKE) seq_plane-check-floorplan seq_top-check-floorplan
 	$(MAKE) scan-shift fourstate fourstate-netlist clkmux
-	$(MAKE) flat-timing
+	$(MAKE) flat-timing clock-targets
 
 signoff: signoff-full own-checks
 
