@@ -150,3 +150,51 @@ says so.
      - The pump link carries no trim, so two planes at different loop voltages share a pump
      - Trim level added to the pump link, kept with the grant and compared for sharing
      - Bench run ``arbiter`` (R17 case)
+
+2. Later changes
+================
+
+The changes made to the plan after these findings were reviewed the same way:
+the trim level on the pump link, the flush after a dclk reset, the ordered
+core reset with its power-up window, the band of port buffers along the
+north edge of the top, and the stopped unused oscillator in each functional
+mode. The flush, the buffer band and the mux gating held up under the cases
+worked. The review of the power-up window judged an RTL variant in which
+each unit held its assertions off until its reset had acted; the testbench
+now holds the design's assertions off until the first reset has been
+released, which covers the same window. The findings are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 27
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - L1
+     - serious
+     - A program phase needs a stepping program pump and a fixed-level shared regulator together; one trim per request gives the regulator the pump's level, and two planes at different loop counts cannot share it
+     - Open in this sign-off. A mask of fixed-level resources in profile bits 47..40 is planned for the next RTL revision; the signed-off RTL keeps one trim for every resource of a phase
+     - Not built in the signed-off RTL (bench run ``arbiter`` case planned)
+   * - L2
+     - minor
+     - An urgent request refused only on trim holds back every other plane for the holder's whole pulse
+     - No change: the urgent rule bounds waiting by grants, as R2 requires; the stall is stated in the interface's grant rules
+     - None (stated behaviour)
+   * - L3
+     - serious
+     - An ``rst_n`` pulse shorter than the mux sequence (about 25 ns at osc_fast, 120 ns at osc_lp) drops the pump outputs but resets nothing, and the pump registers then leave reset straight from the pin
+     - Minimum ``rst_n`` low time of 240 ns stated in the interface and integration notes
+     - Bench runs ``reset``, ``reset_lp`` and ``testmode`` hold ``rst_n`` low for 300 ns; a shorter pulse is not tested
+   * - L4
+     - minor
+     - A reset during a switch from osc_lp to osc_fast reaches the core after up to 40 ns, against the 30 ns stated for osc_fast
+     - Bound restated: one more osc_lp cycle while CLKSTAT bit 2 is set
+     - Not tested (no bench run resets during a switch)
+   * - L5
+     - minor
+     - From power-up until the first core reset the drive outputs show the registers' random state
+     - Stated in the interface: ``drive`` is undefined until the first core reset has acted, while the pump outputs are already 0. Clearing ``drive`` from the pin would need a new partition port and is not done
+     - Four-state simulation judges ``drive`` from 400 ns into the first reset

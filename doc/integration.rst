@@ -42,7 +42,11 @@ scan_clk is used only with ``test_mode`` at 1.
 =========
 
 ``rst_n`` and ``dclk_rst_n`` may be asserted at any time without regard to
-their clocks, and each may be asserted alone. After a dclk reset the register
+their clocks, and each may be asserted alone. ``rst_n`` must stay low for at
+least 240 ns, so that the ordered core reset has asserted before it rises.
+After test mode both resets are asserted while ``test_mode`` is still 1 and
+released after it has fallen, because shifting leaves every scanned register
+in an arbitrary state. After a dclk reset the register
 port waits for its flush to complete before it acknowledges a new access, so
 the I/O block may raise a request in the first cycle after the reset and
 simply waits for its acknowledge. SRAM contents survive a core reset, so the

@@ -396,12 +396,21 @@ asynchronously, so that no register that feeds an SRAM changes near a clock
 edge. The delay from the fall of ``rst_n`` to the core reset is four cycles of
 the running oscillator plus gate delays (under 30 ns at osc_fast and 162 ns
 at osc_lp). ``drive`` reaches 0 with it, because the partition's reset
-synchronizer asserts asynchronously.
-The oscillator that runs must keep running until then. At power-up, while
+synchronizer asserts asynchronously. While a switch is in progress
+(CLKSTAT bit 2) the side that is stopping may take one more osc_lp cycle to
+become quiet, so the delay can reach 40 ns at osc_fast.
+The oscillator that runs must keep running until then. ``rst_n`` must stay
+low for at least 240 ns (six osc_lp periods). A shorter pulse can end before
+the core reset has asserted and then leaves the core state unchanged while
+the pump outputs have dropped, so it is outside this specification. At power-up, while
 both sides of the mux first settle, the core reset can take up to 160 ns
 even at osc_fast. At power-up both
 oscillators must run for at least four of their cycles with ``rst_n`` low,
-because the mux flip-flops have no reset of their own.
+because the mux flip-flops have no reset of their own. Until that first core
+reset has acted, the core and partition registers hold their power-up state
+and the mux may pass a few core clock edges to them, so ``drive`` is
+undefined in that window. The pump outputs are 0 from the fall of ``rst_n``,
+so nothing in that window reaches a pump.
 
 A core reset empties the queue, sets every plane idle, withdraws every pump
 grant, clears the running total, BUDGET, ERR, the drop counts, the first-half
@@ -474,7 +483,10 @@ following hold:
 At most one request is granted per cycle. The order starts after the last
 granted plane and rotates. A pending request that has seen two other requests
 granted since it became pending is *urgent*. While any request is urgent, only
-the first urgent request in rotating order may be granted. A request whose
+the first urgent request in rotating order may be granted. An urgent request
+that waits for a resource held at another trim level therefore holds back
+every other request until that resource is released, for as long as the
+holder's pulse lasts. A request whose
 demand exceeds BUDGET is denied at once and its operation ends with status 2.
 
 A grant subtracts the demand from the headroom in the same update. A release

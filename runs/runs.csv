@@ -19,3 +19,5 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,commit
 022_whole_signoff,seq_plane,sign-off,0.631,0.000,0.081,0,0,209166,724ad9c with flow of 340626b
 022_whole_signoff,seq_top,sign-off,0.347,0.000,0.064,0,3072,not read,724ad9c with flow of 340626b
 023_top_decks,seq_top,sign-off drc and lvs,not run,not run,not run,not run,0,not read,flow of 340626b
+027_gatesim_fixes,seq_plane,gatesim,not run,not run,not run,not run,not run,not run,5488b79
+027_gatesim_fixes,seq_top,gatesim and scan shift,not run,not run,not run,not run,not run,not run,5488b79
