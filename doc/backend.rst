@@ -209,7 +209,7 @@ and the trunk's delay is mostly that of cells, so it scales with the corner
 like the top's own tree. The tree builder's trunk had given ``u_plane3`` its
 clock 0.06 ns before ``u_plane0`` at both corners (run
 017_top_sense_hold). The H has 19 buffers, and the four partitions' flat
-insertion lies within 0.016 ns (run 018_top_route).
+insertion lies within 0.017 ns (run 018_top_route).
 
 The top trunk's delay is chosen by the hold of the array ports. Their nets
 reach the partition pins through the port buffer alone, and the partition

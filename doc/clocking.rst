@@ -10,28 +10,40 @@ Array Operation Sequencer: Clock Trees
 ==================
 
 The core clock enters at ``osc_fast`` or ``osc_lp`` on the south edge and
-passes the glitch-free mux ``u_clkmux``: one AND gate per oscillator
-(``u_gate_fast``, ``u_gate_lp``) and the OR gate ``u_merge``. The test mux
-``u_core_testmux`` follows, which selects ``scan_clk`` while ``test_mode`` is
-1, and its output is the root of the core tree. The root drives two trunks.
-The partition trunk reaches the ``clk`` pin in the middle of each
-partition's south edge. The top trunk passes a short chain of delay stages
-and then fans out to the top's own registers, clock gates and both strip
-SRAMs. dclk enters on the west edge and passes its own test mux
-``u_dclk_testmux`` into a tree that stays in the dclk zone. The trees are
-listed below.
+passes the glitch-free mux ``u_clkmux``, which has one AND gate per
+oscillator (``u_gate_fast``, ``u_gate_lp``) and the OR gate ``u_merge``. The
+test mux ``u_core_testmux`` follows and selects ``scan_clk`` while
+``test_mode`` is 1. Its output ``u_core_testmux.u_mux/X`` is the root of the
+core tree, which two buffers split next to the test mux. The partition
+trunk is an H of buffers that reaches the ``clk`` pin in the middle of each
+partition's south edge, and each partition clocks its own registers and
+SRAMs by its own tree behind that pin. The top tree passes a few delay
+stages and then fans out to the top's own registers, clock gates and both
+strip SRAMs. dclk enters on the west edge and passes its own test mux
+``u_dclk_testmux`` into a tree that stays in the dclk zone. The five
+flip-flops of each mux side are clocked straight from their oscillator and
+belong to no tree.
+
+The trees of the final layout are listed below, with the counts of run
+018_top_route.
 
 ================ =============================== ========================================== ========
 Tree             Root                            Sinks                                      Count
 ================ =============================== ========================================== ========
 Partition trunk  ``clk_part_root*`` (buffer)     ``u_plane0`` to ``u_plane3`` ``clk``       4
-Top trunk        ``clk_top_root*`` (buffer)      top registers and SRAMs, 7 clock gates     1,058
+Partition tree   ``clk`` pin of each partition   registers and SRAMs of the partition       1,945
+Top tree         ``clk_top_root*`` (buffer)      839 registers, 217 registers behind 7      1,058
+                                                 clock gates, 2 SRAMs
 dclk             ``u_dclk_testmux.u_mux/X``      register port dclk side, bus pipeline      202
 Mux flip-flops   ``osc_fast``, ``osc_lp`` ports  5 per side, through one inverter each      10
 ================ =============================== ========================================== ========
 
-The sink counts are those of run 011_top_clock_tree. In scan_shift
-``scan_clk`` reaches both test muxes and drives the same two trees.
+The core clock thus reaches 8,838 register and SRAM clock pins in the flat
+design (run 018_top_route). In scan_shift ``scan_clk`` reaches both test
+muxes and drives the core and dclk trees, while the mux flip-flops stay on
+the oscillators. The trial tree of runs 011_top_clock_tree and
+012_top_flat_timing had the tree builder's partition trunk and is not
+described here.
 
 2. Targets and budgets
 ======================
@@ -56,23 +68,26 @@ The core skew is split as 0.3 ns inside a partition, 0.15 ns between the
 partition pins and the top's sinks and 0.25 ns for OCV. The partition's own
 tree is budgeted at 1.5 ns of insertion (design review finding R12), which
 leaves 3.6 ns of the 5.1 ns to the top from the port to the partition pins.
-The mux and the test mux take 0.50 ns of that at the slow corner and the
-partition trunk 0.61 ns (run 011_top_clock_tree), so the budget holds with
-2.5 ns to spare.
+The finished partition's tree has 1.067 ns of insertion at the slow corner
+without derates (run 009_plane_route). At the top, the mux and the test mux
+take about 0.50 ns at the slow corner, and the partition pins are reached
+at 1.899 ns on placement estimates (run 018_top_route), so that share of
+the budget holds with 1.7 ns to spare.
 
 Insertion is the latest late arrival over the sinks. Skew is the latest late
 arrival less the earliest early arrival, less the difference of late and
 early arrival at the tree's root pin (``u_core_testmux.u_mux/X`` or
-``u_dclk_testmux.u_mux/X``). Both figures carry the 5% derates of the constraints,
-so the skew holds the OCV of every path below the root.
+``u_dclk_testmux.u_mux/X``). Both figures carry the 5% derates of the
+constraints, so the skew holds the OCV of every path below the root.
 
 3. Core tree
 ============
 
-The top's tree is built by ``flow/seq_top/cts.tcl``, which the cts stage
-sources after scan stitching with the func_fast constraints loaded. It ends
-with the trees built and the placement legal, and the stage repairs timing
-after it.
+The top's trees are built by ``flow/seq_top/cts.tcl``, which the cts stage
+(``flow/cts.tcl``) sources after scan stitching, with the slow and fast
+corners and the func_fast constraints loaded. The script ends with the
+trees built, the top tree's delay chosen and the placement legal. The stage
+then repairs timing (section 3.5).
 
 3.1 Oscillator mux
 ------------------
@@ -81,70 +96,158 @@ The five flip-flops of each mux side (reset synchronizer, enable pair and
 quiet flag) are clocked on the falling edge of their own oscillator,
 through an inverter that synthesis added. They are kept out of every tree
 and placed beside their AND gate, straight on the oscillator net (design
-review finding S1). If they were
-balanced with the core tree, an enable would change about 2 ns after the
-falling edge at its gate and could cut the next high phase. The script
-therefore moves each flip-flop and its inverter onto its gate and
-legalizes, and marks the oscillator nets and the inverter outputs
-dont_touch so that no later repair buffers them.
+review finding S1). If they were balanced with the core tree, an enable
+would change about 2 ns after the falling edge at its gate and could cut
+the next high phase. The script therefore moves each flip-flop and its
+inverter onto its gate and legalizes, and marks the oscillator nets and the
+inverter outputs dont_touch so that no later repair buffers them. The tree
+builder is given only the nets behind the test muxes, so it never sees the
+oscillator nets. The constraints clock the mux flip-flops by their own
+oscillator in every mode, scan_shift included (*Array Operation Sequencer:
+Constraints*, section 1.1).
+
+In run 018_top_route the ``osc_fast`` flip-flops were clocked 0.160 ns after
+the oscillator's falling edge at the slow corner and 0.070 ns at the fast
+one, and the ``osc_lp`` flip-flops 0.150 ns and 0.066 ns, against the
+script's limit of 0.25 ns.
 
 The gating checks on both AND gates stay timed in each functional mode,
 because the constraints stop the unused oscillator at its AND gate output
 and not at the enable. The flat timing reports these checks (section 5.2).
 
-3.2 Trunks and trees
---------------------
+3.2 Root split and partition trunk
+----------------------------------
 
-The root net is split by two buffers (``sg13g2_buf_8``) next to the test
-mux, one for the four partition pins and one for every other core sink.
-The tree builder is given only the nets behind the test muxes, so it never
-sees the oscillator nets. It runs twice. The first pass builds the trees
-behind the clock gates of the top trunk and of dclk. The second builds the
-top trunk, the partition trunk and the dclk tree, and counts the time
-behind each gate, so that the gated registers are balanced against the
-rest. Both passes cluster at most 8 sinks and bound the skew at 0.10 ns.
+The root net is split by two ``sg13g2_buf_8`` cells next to the test mux,
+``clk_part_root`` for the four partition pins and ``clk_top_root`` for every
+other core sink. The partition trunk is then built as an H in the top row of
+the strip, of ``sg13g2_buf_8`` cells: one at the middle of the four ``clk``
+pins, one at the middle of each pair and one below each pin, with
+repeaters so that no wire is longer than 210 um. Every pin sees the same
+cells and wire lengths, and the trunk's delay is mostly that of cells, so
+it scales with the corner like the top tree does. The trunk's cells and
+nets are kept dont_touch. The trunk has 19 buffers, ``clk_part_root``
+included, and the four partition copies' flat insertion lies within
+0.017 ns of each other at the slow corner and 0.008 ns at the fast one (run
+018_top_route). The tree builder's trunk of the trial tree had given
+``u_plane3`` its clock 0.063 ns before ``u_plane0`` (run
+017_top_sense_hold).
 
-3.3 Balance to the partition
+3.3 Top and dclk trees
+----------------------
+
+The tree builder runs twice. The first pass builds the branches behind the
+clock gates of the top tree and of dclk. The second builds the top tree
+from ``clk_top_root`` and the dclk tree from its test mux, and counts the
+time behind each gate, so that the gated registers are balanced against
+the rest. Both passes cluster at most 8 sinks, and the skew bound of
+0.10 ns is an option of the tree builder set in the tool set-up
+(``tools/``). In run 018_top_route the first pass built eight gated
+branches, seven on the top tree and one on dclk, and no clock net of the
+329 from the clock ports to the register pins drove more than 8 pins.
+
+3.4 Balance to the partition
 ----------------------------
 
 The top's sinks must arrive together with the partitions' registers, that
 is one partition tree after the partition pins. The script reads that
-latency from the ``max_clock_tree_path`` table of the partition's slow view
-at the slew of the partition pins. A view written before the partition has
-a tree gives 0, and the budget of 1.5 ns is used instead
-(``PARTITION_TREE_BUDGET``).
+latency at each corner from the ``max_clock_tree_path`` table of that
+corner's partition view, at the largest slew of the four partition pins.
+The views of the finished partition gave 0.977 ns at 0.066 ns of slew at
+the slow corner and 0.423 ns at 0.029 ns at the fast one (run
+018_top_route). A view written before the partition has a tree gives 0,
+and the budget of 1.5 ns is used instead (``PARTITION_TREE_BUDGET``).
 
-The script then compares the mean late arrival of the top's sinks with the
-mean arrival of the partition pins plus that latency, at the slow corner,
-and adds delay in front of ``clk_top_root*``. Delay cells
-(``sg13g2_dlygate4sd3_1``, about 0.57 ns) go first and buffers
-(``sg13g2_buf_2``, about 0.10 ns) follow, each measured as it is added, and
-a stage that overshoots by more than 0.05 ns is taken out again. Both cells
-keep 0.41 to 0.44 of their slow delay at the fast corner, as the
-partition's buffer tree does, so the balance holds there as well. The flat
-timing checks it at both corners.
+The delay in front of ``clk_top_root`` is chosen by the array ports, whose
+nets reach the partition pins through their port buffer alone. The sense
+inputs change at the top's mean clock arrival (input ``-min`` 0), so they
+need the top's sinks no earlier than the partitions' sense registers. The
+drive outputs count from the same mean (output ``-min`` 0), so they need
+the top's sinks no later than the drive registers. The window between the
+two is narrowest at the fast corner. The script reads the worst sense and
+drive hold slack at both corners on a trial global route, with the
+constraints read again at the present tree, and adds delay cells
+(``sg13g2_dlygate4sd3_1``) and then buffers (``sg13g2_buf_2``) in front of
+``clk_top_root`` until the sense slack at the fast corner reaches the drive
+slack. A delay cell that passes the middle of the window is taken out
+again and the finer buffer goes on. The last buffer stays only if it
+leaves the two slacks closer than before. Each stage is measured on a new
+trial route.
 
-With several corners loaded the timer keeps the paths of the slow corner
-only, so the script balances and reports at the slow corner. Data arrivals
-that the mux enables carry into the tree are left out of every figure.
+The script then compares, at each corner, the mean late arrival of the
+top's sinks with the mean arrival of the partition pins plus the view's
+latency. It stops the stage if the two differ by more than 0.15 ns at
+either corner, or if an array port is left with negative hold slack. The
+tree script's figures of run 018_top_route, on trial routes, are given
+below.
 
-3.4 Checks
+========================================== ================ ================
+Figure (ns)                                Before the delay After the delay
+========================================== ================ ================
+Delay stages                               0                6
+Sense hold, slow / fast                    -0.683 / -0.322  +0.322 / +0.111
+Drive hold, slow / fast                    +1.456 / +0.565  +0.366 / +0.101
+Top sinks after the partitions, slow       not read         0.081
+Top sinks after the partitions, fast       not read         0.047
+========================================== ================ ================
+
+The six stages are one ``sg13g2_dlygate4sd3_1`` and five ``sg13g2_buf_2``
+(run 018_top_route). The delay stages and ``clk_top_root`` are kept
+dont_touch. Data arrivals that the mux enables carry into the tree are left
+out of every figure.
+
+3.5 Array nets and hold repair
+------------------------------
+
+The array nets, from each port through its buffer to the partition pin, are
+kept dont_touch once the delay is set (4,864 nets in run 018_top_route), so
+that no repair pads them and their hold is that of the balance. The trial
+tree was balanced at the slow corner alone and left the sense inputs with
++0.011 ns of flat hold at the fast corner before repair, and the cts stage
+of run 012_top_flat_timing put about 2,000 hold buffers on them (run
+017_top_sense_hold). The H trunk, the delay chosen at the fast corner and
+the kept array nets came out of that run.
+
+After the script the cts stage reads the constraints again, because the
+port budgets count from the mean clock arrival at the built tree, and
+repairs setup and hold at both corners with the top's margins (0.4 ns for
+setup, 0.1 ns for hold, the latter set for the SRAM data and address
+inputs). It then reads the scan_shift constraints for a hold repair alone
+and returns to func_fast. In run 018_top_route the cts stage added 170 hold
+buffers in func_fast and 28 in scan_shift, and the global route stage 409
+more. The final layout holds 607 hold buffers (run 018_top_route), none of
+them on a sense input (run 017_top_sense_hold).
+
+3.6 Checks
 ----------
 
 The script stops the stage on any of the faults below, after writing
-``7_cts.clock_groups.rpt`` with insertion and skew for each sink group.
+``7_cts.clock_groups.rpt`` with insertion and skew for each sink group at
+both corners. The last column names the run in which each check was seen to
+fail on a bad input.
 
-=========================================================== ==========================
-Fault                                                       Seen to fail (run)
-=========================================================== ==========================
-A mux flip-flop not clocked through an inverter on its port 013_flat_timing_checks
-A mux flip-flop or inverter over 30 um from its gate        013_flat_timing_checks
-Mux flip-flops clocked over 0.25 ns after the oscillator    013_flat_timing_checks
-A clock net with more than 8 loads                          013_flat_timing_checks
-Partition view without a clock tree path                    013_flat_timing_checks
-A dclk tree cell outside the dclk zone                      not shown
-Top sinks still early after 24 delay stages, or late        not shown
-=========================================================== ==========================
+================================================================= ============================
+Fault                                                             Seen to fail (run)
+================================================================= ============================
+A mux flip-flop not clocked through an inverter on its port       013_flat_timing_checks
+Other than five mux flip-flops on a side                          not shown
+An oscillator net driving a cell other than its gate or inverters not shown
+A mux flip-flop or inverter over 30 um from its gate              013_flat_timing_checks
+Mux flip-flops clocked over 0.25 ns after the oscillator edge     013_flat_timing_checks
+A clock net with more than 8 loads                                013_flat_timing_checks
+Partition view without a clock tree path table                    013_flat_timing_checks,
+                                                                  021_top_backend_checks
+Array port hold off the middle of its window after 24 stages      not shown
+Top sinks more than 0.15 ns off the partitions' registers         021_top_backend_checks
+Array port with negative hold slack on trial routes               021_top_backend_checks
+Array pin that does not reach its port through one buffer         not shown
+A dclk tree cell outside the dclk zone                            not shown
+================================================================= ============================
+
+The cases of run 013_flat_timing_checks ran on the script of the trial
+tree, whose mux and fanout checks are unchanged. From the cts stage on,
+every stage also holds each clock to its limits at both corners
+(*Array Operation Sequencer: Back End*, section 3.3).
 
 4. dclk tree
 ============
@@ -153,7 +256,15 @@ The dclk tree is built in the same passes as the core tree. Its buffers,
 those behind the register port's clock gate included, join the placement
 group of the dclk zone, so that every later legalization keeps them in the
 west zone. The script checks that the test mux and every tree cell lie in
-the zone.
+the zone. The flat figures of run 018_top_route were the same in func_fast
+and func_lp and are listed below.
+
+=============== ============ ============ ============
+Figure          Slow         Fast         Target
+=============== ============ ============ ============
+dclk insertion  0.971 ns     0.411 ns     2.7 ns
+dclk skew       0.116 ns     0.054 ns     0.6 ns
+=============== ============ ============ ============
 
 5. Flat timing
 ==============
@@ -187,7 +298,7 @@ constant or drives nothing.
 One session runs for each mode (func_fast, func_lp) and corner (slow, fast),
 with the top's constraints of that mode and propagated clocks. It writes the
 figures below to ``build/flat_timing/<mode>_<corner>.txt``, with the worst
-paths beside them.
+paths and the clock latencies beside them.
 
 ======================= =========================================================
 Figure                  Content
@@ -208,7 +319,7 @@ Setup and hold          worst and total negative slack across the hierarchy
 ``build/flat_timing/report.txt``. It fails on a missing file, a line it
 cannot parse, a figure that is not a number, a clock group without sinks,
 a missing gating check, an unannotated net or any figure past its target.
-The make targets are listed below.
+The make targets are listed below. ``make signoff`` runs both.
 
 =================== ==================================================================
 Target              Judges
@@ -223,50 +334,77 @@ Target              Judges
 6. Measured figures
 ===================
 
-The figures below come from the placed top of run 005_top_place with its
-tree built by the script, the top's parasitics estimated from placement,
-and the finished partition with its own extraction. Run 011_top_clock_tree
-gives the tree without timing repair, and run 012_top_flat_timing the same
-tree after the repair of the cts stage. The clock figures at each mode and corner are
-given below (run 012_top_flat_timing).
+The figures below come from the flat timing of the final layout of run
+018_top_route, with the flow's extraction of the top and of the finished
+partition under all four instances. No sign-off run of the partition
+existed then, so the partition was read from its flow extraction. Every
+target was met in both modes at both corners. The clock figures are given
+below.
 
 ========= ======= ========= ========= ========= ========= ============
 Mode      Corner  Core ins  Core skew dclk ins  dclk skew Gating slack
 ========= ======= ========= ========= ========= ========= ============
-func_fast slow    2.140 ns  0.306 ns  0.933 ns  0.113 ns  0.454 ns
-func_fast fast    0.977 ns  0.188 ns  0.414 ns  0.060 ns  0.159 ns
-func_lp   slow    2.131 ns  0.306 ns  0.933 ns  0.113 ns  0.454 ns
-func_lp   fast    0.973 ns  0.188 ns  0.414 ns  0.060 ns  0.159 ns
+func_fast slow    2.929 ns  0.462 ns  0.971 ns  0.116 ns  0.451 ns
+func_fast fast    1.258 ns  0.216 ns  0.411 ns  0.054 ns  0.159 ns
+func_lp   slow    2.931 ns  0.462 ns  0.971 ns  0.116 ns  0.451 ns
+func_lp   fast    1.258 ns  0.216 ns  0.411 ns  0.054 ns  0.159 ns
 ========= ======= ========= ========= ========= ========= ============
 
-At the slow corner the top's sinks arrive by 2.092 ns and the partitions'
-registers by 2.120 to 2.140 ns, and at the fast corner by 0.939 ns and 0.953
-to 0.977 ns, so the balance made at the slow corner holds at the fast one.
-With sign-off's extraction of the partition in place of the flow's, the
-core skew was 0.347 ns at the slow corner and 0.198 ns at the fast one.
-Balanced instead to the budget of 1.5 ns, the same top's sinks came 0.57 ns
-after the partitions' registers and the core skew was 0.845 ns at the slow
-corner (run 011_top_clock_tree).
+The core figures by owner in func_fast are given below (run 018_top_route).
+Those of func_lp differ by less than 0.003 ns.
 
-7. Open points
-==============
+=========== ======= =========== =========== =========== ===========
+Owner       Sinks   Ins slow    Skew slow   Ins fast    Skew fast
+=========== ======= =========== =========== =========== ===========
+top         1,058   2.929 ns    0.343 ns    1.258 ns    0.160 ns
+u_plane0    1,945   2.802 ns    0.323 ns    1.191 ns    0.144 ns
+u_plane1    1,945   2.806 ns    0.324 ns    1.193 ns    0.144 ns
+u_plane2    1,945   2.789 ns    0.322 ns    1.185 ns    0.144 ns
+u_plane3    1,945   2.790 ns    0.322 ns    1.186 ns    0.144 ns
+=========== ======= =========== =========== =========== ===========
 
-* The top was placed against an earlier abstract of the partition. The
-  figures above are to be taken again on a top laid out with the finished
-  partition's views.
-* The top's figures rest on placement estimates, not on extraction. Run
-  012_top_flat_timing gave the stage setup and hold margins that the top's
-  settings do not hold yet.
-* The cts stage's own tree report counts the partitions' clk pins as sinks,
-  which arrive one partition tree early, so its skew figure is not the
-  target's. The flat timing is.
-* Whether sign-off's check of registers on port paths takes the partitions'
-  clk pins with or without the view's clock tree path has not been checked.
-  Without it they lie about 1 ns before the mean arrival.
-* The cts stage put about 2,000 hold buffers on the ``pl<p>_sense`` inputs
-  (run 012_top_flat_timing), which reach the partitions' registers with an
-  input delay of 0 at the mean clock arrival.
-* The dclk zone check and the delay limit of section 3.4 have not been
-  seen to fail on a bad input.
-* ``scan_clk`` through both trees in scan_shift is not measured by the flat
-  timing.
+The top's insertion is 0.12 ns (slow) and 0.07 ns (fast) above that of the
+partitions (run 018_top_route). The lowest gating slack is the hold check of
+``u_gate_lp`` at the fast corner. The array ports keep +0.114 ns of hold at
+the sense inputs and +0.096 ns at the drive outputs at the fast corner on
+the partition's view, and the worst sense input keeps +0.074 ns in the flat
+timing. The worst flat hold slack is +0.180 ns at the slow corner and
++0.069 ns at the fast one (both run 018_top_route).
+
+The flow's own tree report after the route and finish stages gives a core
+skew of 0.414 ns at the slow corner (run 018_top_route). It takes each
+partition as its ``clk`` pin plus the view's clock tree path, so it does not
+see the spread inside a partition, and the flat figure is the one that
+holds the target. Sign-off's timing groups passed on the final layout, the
+clocks check among them, with a worst setup slack of +0.347 ns and a worst
+hold slack of +0.064 ns. Its check of registers on port paths found them
+within 0.095 ns of the core clock's mean arrival in the functional modes
+(run 019_top_signoff_timing).
+
+7. Not measured
+===============
+
+The following is not measured or not yet shown:
+
+* ``scan_clk`` through both trees in scan_shift is not timed by the flat
+  timing. Sign-off found the dclk registers 0.84 ns before the mean of
+  ``scan_clk`` at the slow corner, within the 1.2 ns it allows (run
+  019_top_signoff_timing).
+* The flat figures rest on the flow's extraction, with one set of rules at
+  both corners, for the top and the partition. No flat timing of the final
+  layout on sign-off's extraction is recorded.
+* Sign-off times the partition by its views, so the core targets over all
+  8,838 sinks are measured by the flat timing alone.
+* The tree script balances and checks under the func_fast constraints only.
+  func_lp is measured by the flat timing.
+* The balance rests on trial global routes inside the tree script. These
+  are not kept, and the global route stage routes afresh.
+* The hold of the array ports rests on the balance alone, with about
+  0.1 ns to spare at the fast corner (run 018_top_route). Sign-off does not list it on its own
+  (run 019_top_signoff_timing).
+* Which pins sign-off takes for the partitions' registers in its figure of
+  registers on port paths has not been read from its report.
+* The distance of each mux flip-flop from its gate is checked but not
+  written to the report.
+* The checks of section 3.6 marked "not shown" have not been seen to fail
+  on a bad input.
