@@ -188,10 +188,14 @@ seq_plane-layout: seq_plane-abstract
 $(PIN_ORDERS) &: flow/pins.py rtl/seq_pkg.sv rtl/seq_top.sv
 	python3 flow/pins.py
 
-# Synthesis runs only when a netlist is missing; a newer one is picked up by
-# the content stamp of the floorplan stage
-$(NETLIST_seq_plane):
+# Synthesis is redone when its sources, script or constraints change in
+# content. The stamp lies beside the level's folder, which synthesis empties.
+build/synth/%.inputs: layout-force
+	@mkdir -p $(@D)
+	@python3 flow/stamp.py $@ tools/synth.tcl constraints/$*_func_fast.sdc $(call design_files,$*)
+
+$(NETLIST_seq_plane): build/synth/seq_plane.inputs
 	$(MAKE) synth-seq_plane
 
-$(NETLIST_seq_top):
+$(NETLIST_seq_top): build/synth/seq_top.inputs
 	$(MAKE) synth-seq_top
