@@ -21,3 +21,5 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,commit
 023_top_decks,seq_top,sign-off drc and lvs,not run,not run,not run,not run,0,not read,flow of 340626b
 027_gatesim_fixes,seq_plane,gatesim,not run,not run,not run,not run,not run,not run,5488b79
 027_gatesim_fixes,seq_top,gatesim and scan shift,not run,not run,not run,not run,not run,not run,5488b79
+028_clean_signoff,seq_plane,sign-off from a clean checkout,0.631,0.000,0.081,0,0,209166,2bacf15
+028_clean_signoff,seq_top,sign-off from a clean checkout,0.347,0.000,0.064,0,0,207593,2bacf15

@@ -12,12 +12,16 @@ bus pipeline in a strip below them.
 
 ![Routed top with its four partitions](doc/img/seq_top_routed.png)
 
-**Status: not signed off.** Both levels reach GDS with
-every timing, layout and equivalence check of the sign-off passing, but
-each level's whole sign-off run still lists open items (below and in
-`signoff/pending`). Figures are from the commits named in `runs/runs.csv`;
-the whole sign-off runs of both levels ran on the RTL and bench of commit
-724ad9c and the flow committed in 340626b (run 022_whole_signoff).
+**Status: the partition `seq_plane` is signed off (SIGNOFF PASS); the top
+`seq_top` is open on one item of the sign-off command itself.** Both levels
+were rebuilt from a clean checkout of commit 2bacf15 by `make signoff`, which
+synthesized, laid out and signed off both levels in all three modes and ran
+the project's own checks (run 028_clean_signoff). The top passes every
+check but gatesim, where the command simulates the partitions' RTL from a
+random start without a power-on event; that item stands in
+`signoff/pending` as a 'tool:' row, and the four-state simulation stands in
+for it (run 027_gatesim_fixes). Figures are from the runs named below and
+their commits in `runs/runs.csv`.
 
 RTL freeze is declared at commit 82ee77d (run 026_rtl_freeze); later RTL
 changes need a reason from a report, a review or a failing test.
@@ -30,40 +34,43 @@ installed `signoff` command's.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock, partition (slow corner, 5% OCV, setup uncertainty 0.2 ns) | 7.142 ns | setup +0.631 ns, hold +0.081 ns (fast), all 60 slack items pass | run 022_whole_signoff |
-| Clock, top with four partitions | 7.142 ns | setup +0.347 ns, hold +0.064 ns, all slack items pass | run 022_whole_signoff |
-| Core tree insertion, all partitions and the top, both rates | 5.1 ns | 2.93 ns slow, 1.26 ns fast | flat timing (`make flat-timing`), run 018_top_route |
-| Core tree skew | 0.7 ns | 0.462 ns slow, 0.216 ns fast | flat timing, run 018_top_route |
-| dclk tree insertion / skew | 2.7 / 0.6 ns | 0.971 / 0.116 ns | flat timing, run 018_top_route |
-| Partition tree budget | 1.5 ns | 1.067 ns, skew 0.083 ns | run 022_whole_signoff |
+| Clock, partition (slow corner, 5% OCV, setup uncertainty 0.2 ns) | 7.142 ns | setup +0.631 ns, hold +0.081 ns (fast), all 60 slack items pass | run 028_clean_signoff |
+| Clock, top with four partitions | 7.142 ns | setup +0.347 ns, hold +0.064 ns, all slack items pass | run 028_clean_signoff |
+| Core tree insertion, all partitions and the top, both rates | 5.1 ns | 3.06 ns slow, 1.35 ns fast | flat timing on the sign-off's extraction, run 028_clean_signoff |
+| Core tree skew | 0.7 ns | 0.501 ns slow, 0.291 ns fast | flat timing, run 028_clean_signoff |
+| dclk tree insertion / skew | 2.7 / 0.6 ns | 0.992 / 0.119 ns | flat timing, run 028_clean_signoff |
+| Partition tree budget | 1.5 ns | 1.067 ns, skew 0.083 ns | run 028_clean_signoff |
 | Utilization at the start of placement | 52% | 52.02% | run 009_plane_route |
 | Channels between partitions | 30 um | 20.16 um | run 005_top_place |
-| Outline | about 3:1 | 3203.5 x 975.2 um (3.3:1) | run 022_whole_signoff |
-| Static IR drop, partition / top | 2.0% / 1.0% | 0.035% / 0.042% | run 022_whole_signoff |
+| Outline | about 3:1 | 3203.5 x 975.2 um (3.3:1) | run 028_clean_signoff |
+| Static IR drop, partition / top | 2.0% / 1.0% | 0.035% / 0.042% | run 028_clean_signoff |
 | Page verify | 512 cycles | 256 cycles, verdict 12 cycles after the last slice | sign-off bench, workload run |
 | Request to grant | 4 cycles | 4 (grant register at edge 3), RTL assertion | bench and RTL assertion |
 | Clock switch pulses | 3.571 ns | 3.571 ns minimum over 3 x 80 switches | `make clkmux` |
-| Clock switch restart | 160 ns | 112.7 ns | `make clkmux` |
-| Cells, partition / top's own | 16,000 / 12,000 estimated | 7,782 / 5,716 synthesized, 11,069 / 16,968 placed | runs 000_trial_counts, 022_whole_signoff |
-| Mutants, all / control | 85% / 70% | partition 100% / 100%, top 96.7% / 95% | CI function checks (build/signoff/*_mut2) |
+| Clock switch restart | 160 ns | 110.0 ns | `make clkmux`, run 028_clean_signoff |
+| Cells, partition / top's own | 16,000 / 12,000 estimated | 7,782 / 5,716 synthesized, 11,069 / 16,968 placed | runs 000_trial_counts, 028_clean_signoff |
+| Mutants, all / control | 85% / 70% | partition 100% / 100%, top 96.7% / 95% | run 028_clean_signoff |
 | Coverage, lines / branches | 90% / 90% | 99.3% / 99.1% (partition), 99.2% / 98.9% (top) | CI function checks (build/signoff/*_mut2) |
-| DRC and LVS | clean | clean at both levels | runs 022_whole_signoff, 023_top_decks |
+| DRC and LVS | clean | clean at both levels | run 028_clean_signoff |
+| Scan shift, every chain | shifts end to end | 4 chains (partition), 8 chains (top) | runs 027_gatesim_fixes, 028_clean_signoff |
 
 ## Open items
 
-* Gate-level runs from one of three random starts (partition) and two (top)
-  fail on an RTL assertion in the power-up window of the ordered core
-  reset (run 025_gatesim_power_up).
-* The top's levels check stays open while the partition's own whole run
-  lists open items; the figures record (`runs/signoff.csv`) is not written
-  yet.
-* `doc/clocking.rst` still describes the trial tree of run 012; the final
-  tree (symmetric partition trunk, balance at the fast corner) is described
-  in runs 017_top_sense_hold and 018_top_route.
+* Gate-level runs of the synthesized top from seed 3 fail because the
+  sign-off command simulates the partitions' RTL without a power-on event
+  (pending 'tool:' row, run 027_gatesim_fixes); the four-state simulation
+  from X stands in.
+* Review finding L1 (serious, doc/design_review.rst): a phase runs every
+  resource at the request's trim, so a fixed-level regulator shared with a
+  stepping pump gets the pump's level. A fix (a fixed-level mask in the
+  profile word) is not in the signed-off RTL.
+* Review findings L3 to L5 are answered in the specification (a minimum
+  `rst_n` width of 240 ns, the reset delay during a clock switch, `drive`
+  undefined before the first reset); L4 and the sub-minimum pulse are not
+  tested.
 * The design holds under half of the estimated 76,000 cells with
   `FBC_LANES` at 8, neither padded nor cut (run 000_trial_counts).
-* Not run: a scan shift simulation of the top's stitched chains, a
-  second review of the architecture changes made since the plan.
+* Not measured: IR drop at the real pads (the sources are the block pins).
 
 ## Layout of the repository
 
@@ -90,7 +97,7 @@ folder. `make help` lists the targets:
 | `make synth` | Synthesis of both levels |
 | `make layout` | Both levels from the floorplan to GDS, the partition first |
 | `make bench`, `make clkmux` | Testbench runs and the clock-switch bench with its record |
-| `make signoff` | Every level from the sources to GDS, the sign-off of both levels, and the project's own checks (floorplan, scan shift, four-state, clock switch, flat timing) |
+| `make signoff` | Every level from the sources to GDS, the sign-off of both levels, and the project's own checks (floorplan, scan shift, four-state, clock switch, flat timing and clock tree targets); `SIGNOFF_RECORD=--record` renews `runs/signoff.csv` |
 | `make handoff` | GDS, LEF, Liberty per corner, netlists, SPEF, SDC per mode, pin orders and the switch record in `build/handoff/` |
 
 `.ci/run` is what CI runs on every landing, in about ten minutes: the
