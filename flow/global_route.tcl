@@ -111,9 +111,15 @@ foreach {layers adjustment} $ROUTING_ADJUSTMENTS {
 }
 
 # The router writes the congestion report only where overflow is left, so
-# an old report is removed first and any marker in it at the end fails
+# an old report is removed first and any marker in it at the end fails.
+# The trial routes of the top's tree stage leave their markers in the
+# database, where the router would report them again as this stage's.
 set congestion $build_dir/8_global_route.congestion.rpt
 file delete -force $congestion
+set old_markers [[ord::get_db_block] findMarkerCategory "Global route"]
+if {$old_markers ne "NULL"} {
+  odb::dbMarkerCategory_destroy $old_markers
+}
 global_route -congestion_report_file $congestion -verbose
 
 # --------------------------------------------------------------------------
