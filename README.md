@@ -63,7 +63,10 @@ installed `signoff` command's.
 * Review finding L1 (serious, doc/design_review.rst): a phase runs every
   resource at the request's trim, so a fixed-level regulator shared with a
   stepping pump gets the pump's level. A fix (a fixed-level mask in the
-  profile word) is not in the signed-off RTL.
+  profile word) passes the function checks of both levels, but the top's
+  layout with it has not closed yet (a track of global-route overflow above
+  the profile SRAM and one sign-off setup path at -0.166 ns), so it is not
+  in the signed-off RTL.
 * Review findings L3 to L5 are answered in the specification (a minimum
   `rst_n` width of 240 ns, the reset delay during a clock switch, `drive`
   undefined before the first reset); L4 and the sub-minimum pulse are not
