@@ -176,7 +176,7 @@ released, which covers the same window. The findings are listed below.
    * - L1
      - serious
      - A program phase needs a stepping program pump and a fixed-level shared regulator together; one trim per request gives the regulator the pump's level, and two planes at different loop counts cannot share it
-     - Open in this sign-off. A mask of fixed-level resources in profile bits 47..40 passes the function checks of both levels, but the top's layout with it has not closed (a track of overflow above the profile SRAM); the signed-off RTL keeps one trim for every resource of a phase
+     - Open in this sign-off. A mask of fixed-level resources in profile bits 47..40 passes the function checks of both levels, but the top's layout with it has not closed (run 029_fixed_mask_layout); the signed-off RTL keeps one trim for every resource of a phase
      - Not built in the signed-off RTL (bench run ``arbiter`` case planned)
    * - L2
      - minor

@@ -65,8 +65,8 @@ installed `signoff` command's.
   stepping pump gets the pump's level. A fix (a fixed-level mask in the
   profile word) passes the function checks of both levels, but the top's
   layout with it has not closed yet (a track of global-route overflow above
-  the profile SRAM and one sign-off setup path at -0.166 ns), so it is not
-  in the signed-off RTL.
+  the profile SRAM and one sign-off setup path at -0.166 ns, run
+  029_fixed_mask_layout), so it is not in the signed-off RTL.
 * Review findings L3 to L5 are answered in the specification (a minimum
   `rst_n` width of 240 ns, the reset delay during a clock switch, `drive`
   undefined before the first reset); L4 and the sub-minimum pulse are not
