@@ -83,6 +83,7 @@ module seq_pumparb
   logic [7:0]  held_resources [PLANES];
   logic [15:0] held_ramp      [PLANES];
   logic [7:0]  held_trim      [PLANES];
+  logic [7:0]  held_fixed     [PLANES];
 
   // Budget bookkeeping
   logic signed [16:0] headroom;
@@ -172,8 +173,8 @@ module seq_pumparb
   // ==========================================================================
 
   // Trim is stable from the rise of req, so it is taken with the lookup.
-  // Demand, resources and ramp are taken from the capture register one
-  // cycle after it loads, and stay until the plane's next lookup.
+  // The profile fields are taken from the capture register one cycle after
+  // it loads, and stay until the plane's next lookup.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int plane = 0; plane < PLANES; plane++) begin
@@ -181,6 +182,7 @@ module seq_pumparb
         held_resources[plane] <= 8'h00;
         held_ramp[plane]      <= 16'h0;
         held_trim[plane]      <= 8'h00;
+        held_fixed[plane]     <= 8'h00;
       end
     end else begin
       for (int plane = 0; plane < PLANES; plane++) begin
@@ -191,6 +193,7 @@ module seq_pumparb
           held_demand[plane]    <= profile_q[15:0];
           held_resources[plane] <= profile_q[23:16];
           held_ramp[plane]      <= profile_q[39:24];
+          held_fixed[plane]     <= profile_q[47:40];
         end
       end
     end
@@ -203,6 +206,11 @@ module seq_pumparb
   logic [15:0] candidate_demand    [PLANES];
   logic [7:0]  candidate_resources [PLANES];
   logic [15:0] candidate_ramp      [PLANES];
+  logic [7:0]  candidate_fixed     [PLANES];
+  logic [7:0]  stepping_resources  [PLANES];
+  logic [7:0]  fixed_resources     [PLANES];
+  logic [3:0]  trim_zero;
+  logic [3:0]  conflict            [PLANES];
   logic [7:0]  resources_on;
   logic        ramp_idle;
   logic [3:0]  fits;
@@ -224,6 +232,7 @@ module seq_pumparb
       candidate_demand[plane]    = fresh[plane] ? profile_q[15:0]  : held_demand[plane];
       candidate_resources[plane] = fresh[plane] ? profile_q[23:16] : held_resources[plane];
       candidate_ramp[plane]      = fresh[plane] ? profile_q[39:24] : held_ramp[plane];
+      candidate_fixed[plane]     = fresh[plane] ? profile_q[47:40] : held_fixed[plane];
     end
   end
 
@@ -236,21 +245,41 @@ module seq_pumparb
 
   assign ramp_idle = (ramp_timer == 16'h0) & (pump_ramp_q == 8'h00);
 
+  // Resources split by level kind
+  always_comb begin
+    for (int plane = 0; plane < PLANES; plane++) begin
+      stepping_resources[plane] = candidate_resources[plane] & ~candidate_fixed[plane];
+      fixed_resources[plane]    = candidate_resources[plane] & candidate_fixed[plane];
+      trim_zero[plane]          = held_trim[plane] == 8'h00;
+    end
+  end
+
+  // Trim conflicts per pair of planes. A holder is never fresh, so its
+  // candidate copy is its held copy and one check serves both directions.
+  // The effective trim of a fixed resource is 0, so a fixed side matches a
+  // stepping side only when that side's trim is 0.
+  always_comb begin
+    for (int plane = 0; plane < PLANES; plane++) begin
+      conflict[plane] = 4'b0000;
+    end
+    for (int plane = 0; plane < PLANES; plane++) begin
+      for (int other = plane + 1; other < PLANES; other++) begin
+        conflict[plane][other] = (|(stepping_resources[plane] & stepping_resources[other])
+                                  && held_trim[plane] != held_trim[other])
+                              || (|(stepping_resources[plane] & fixed_resources[other]) && !trim_zero[plane])
+                              || (|(fixed_resources[plane] & stepping_resources[other]) && !trim_zero[other]);
+        conflict[other][plane] = conflict[plane][other];
+      end
+    end
+  end
+
   // Checks per pending request
   always_comb begin
     for (int plane = 0; plane < PLANES; plane++) begin
       fits[plane]        = headroom >= $signed({1'b0, candidate_demand[plane]});
       over_budget[plane] = candidate_demand[plane] > budget;
       turns_on[plane]    = |(candidate_resources[plane] & ~resources_on);
-      shares_ok[plane]   = 1'b1;
-      for (int other = 0; other < PLANES; other++) begin
-        if (other != plane
-            && granted[other]
-            && |(candidate_resources[plane] & held_resources[other])
-            && held_trim[other] != held_trim[plane]) begin
-          shares_ok[plane] = 1'b0;
-        end
-      end
+      shares_ok[plane]   = ~|(conflict[plane] & granted);
     end
   end
 
@@ -399,8 +428,17 @@ module seq_pumparb
   logic [31:0] route_next;
   logic [7:0]  enable_next;
   logic [63:0] trim_next;
+  logic [63:0] effective_trim [PLANES];
 
   assign pump_rst_n = rst_n & pin_rst_n;
+
+  always_comb begin
+    for (int plane = 0; plane < PLANES; plane++) begin
+      for (int resource = 0; resource < RESOURCES; resource++) begin
+        effective_trim[plane][8*resource +: 8] = {8{~held_fixed[plane][resource]}} & held_trim[plane];
+      end
+    end
+  end
 
   always_comb begin
     trim_next = 64'h0;
@@ -408,7 +446,8 @@ module seq_pumparb
       for (int plane = 0; plane < PLANES; plane++) begin
         route_next[4*resource + plane] = granted[plane] & held_resources[plane][resource];
         trim_next[8*resource +: 8] = trim_next[8*resource +: 8]
-                                   | ({8{route_next[4*resource + plane]}} & held_trim[plane]);
+                                   | ({8{route_next[4*resource + plane]}}
+                                      & effective_trim[plane][8*resource +: 8]);
       end
       enable_next[resource] = |route_next[4*resource +: 4];
     end
@@ -478,12 +517,34 @@ module seq_pumparb
     grant_wait_bound: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
       wait_grants[plane] <= 3'd5);
 
+    // The pairwise trim check reads a holder's candidate copy
+    holder_not_fresh: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+      granted[plane] |-> !fresh[plane]);
+
     for (genvar other = plane + 1; other < PLANES; other++) begin : g_pair
-      shared_trim: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-        granted[plane] && granted[other] && |(held_resources[plane] & held_resources[other])
-        |-> held_trim[plane] == held_trim[other]);
+      for (genvar resource = 0; resource < RESOURCES; resource++) begin : g_resource
+        shared_trim: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+          granted[plane] && granted[other]
+          && held_resources[plane][resource] && held_resources[other][resource]
+          |-> effective_trim[plane][8*resource +: 8] == effective_trim[other][8*resource +: 8]);
+      end
     end
 
+  end
+
+  // A resource whose every holder runs it at its fixed level shows trim 0
+  for (genvar resource = 0; resource < RESOURCES; resource++) begin : g_fixed
+    logic [3:0] fixed_route;
+
+    always_comb begin
+      for (int plane = 0; plane < PLANES; plane++) begin
+        fixed_route[plane] = route_next[4*resource + plane] & held_fixed[plane][resource];
+      end
+    end
+
+    fixed_trim_zero: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+      enable_next[resource] && fixed_route == route_next[4*resource +: 4]
+      |=> pump_trim_q[8*resource +: 8] == 8'h00);
   end
 
   total_sum: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
