@@ -9,13 +9,18 @@ TICKS_LP = 28
 
 
 class Request:
-    def __init__(self, plane, demand, resources, trim, ramp):
+    def __init__(self, plane, demand, resources, trim, ramp, fixed=0):
         self.plane = plane
         self.demand = demand
         self.resources = resources
         self.trim = trim
         self.ramp = ramp
+        self.fixed = fixed
         self.others_granted = 0
+
+    def trim_for(self, resource):
+        """Effective trim: 0 for a resource that the phase runs at its fixed level."""
+        return 0 if self.fixed >> resource & 1 else self.trim
 
 
 class Arbiter:
@@ -44,8 +49,17 @@ class Arbiter:
     def trim_of(self, resource):
         for held in self.holders.values():
             if held.resources >> resource & 1:
-                return held.trim
+                return held.trim_for(resource)
         return None
+
+    def pump_trim(self):
+        """pump_trim per resource, 0 for a resource that is off."""
+        return [self.trim_of(r) or 0 for r in range(RESOURCES)]
+
+    def pump_route(self):
+        """Mask of the holding planes per resource."""
+        return [sum(1 << plane for plane, held in self.holders.items() if held.resources >> r & 1)
+                for r in range(RESOURCES)]
 
     def fits(self, request):
         if request.demand > self.headroom():
@@ -56,7 +70,7 @@ class Arbiter:
         for resource in range(RESOURCES):
             if request.resources >> resource & 1:
                 trim = self.trim_of(resource)
-                if trim is not None and trim != request.trim:
+                if trim is not None and trim != request.trim_for(resource):
                     return False
         return True
 

@@ -18,7 +18,7 @@ GROUPS = 6
 
 # Events that the testbench sees at the drive and pump pins, in order
 EVENT_SNAPSHOT = 1      # groups 2, 1, 0 when the marker or pulse group rises
-EVENT_GRANT = 2         # resource mask and trim level of a visible grant
+EVENT_GRANT = 2         # held resources at trim 0, resource mask and trim level
 
 
 def op_word(plane, kind, tag, row):
@@ -29,6 +29,16 @@ def saturate(value, bits):
     return min(value, (1 << bits) - 1)
 
 
+def grant_event(resources, fixed, level):
+    """A grant as the pins show it: the held resources at trim 0, the mask,
+    and the one trim level of the others (0 if none steps)."""
+    fixed &= resources
+    if resources == fixed:
+        level = 0
+    zero = resources if level == 0 else fixed
+    return zero << 16 | resources << 8 | level
+
+
 class Plane:
     """One partition as seen at its result buffer and drive outputs."""
 
@@ -36,7 +46,7 @@ class Plane:
         self.number = number
         self.microcode = microcode      # address -> 32-bit word
         self.trim = trim                # address -> 16-bit word
-        self.profile = profile          # phase -> (demand, resources, ramp, spare)
+        self.profile = profile          # phase -> (demand, resources, ramp, fixed)
         self.senses = senses            # sense number -> descriptor
         self.constant_sense = constant_sense
         self.reset(0)
@@ -96,7 +106,7 @@ class Plane:
                 elapsed += count << ((word >> 20) & 0xF)
             elif opcode == PUMP:
                 phase = (word >> 16) & 0xFF
-                demand, resources = self.profile.get(phase, (0, 0, 0, 0))[:2]
+                demand, resources, _, fixed = self.profile.get(phase, (0, 0, 0, 0))
                 level = self.fetch_trim(low) & 0xFF
                 if step:
                     level += self.loop * (self.fetch_trim(low + 1) & 0xFF)
@@ -104,7 +114,7 @@ class Plane:
                     status = STATUS_DENIED
                     break
                 if resources:
-                    self.events.append((EVENT_GRANT, resources << 8 | saturate(level, 8)))
+                    self.events.append((EVENT_GRANT, grant_event(resources, fixed, saturate(level, 8))))
             elif opcode == PREL:
                 pass
             elif opcode == SENSE:

@@ -40,6 +40,7 @@ T_BIG_DRIVE = 0x14      # and its loop step at 0x15
 T_BIG_PUMP = 0x16       # and its loop step at 0x17
 T_CHURN_PUMP = 0x18
 T_CHURN_LOOPS = 0x19
+T_PAIR_PUMP = 0x1A
 
 ERASE_SHIFT = 2
 
@@ -67,11 +68,13 @@ TRIM = {
 }
 
 # -----------------------------------------------------------------------------
-# Profile phases: demand, resource mask, ramp ticks, spare
+# Profile phases: demand, resource mask, ramp ticks, fixed mask
 # -----------------------------------------------------------------------------
 
 PH_READ = 0x10
 PH_PROGRAM = 0x20
+PH_PAIR_0 = 0x21
+PH_PAIR_1 = 0x22
 PH_ERASE = 0x30
 PH_HUGE = 0x40
 PH_HOLD = 0x50
@@ -79,20 +82,32 @@ PH_SMALL = 0x51
 PH_CHURN = 0x52
 PH_TRAP = 0x00
 
+# Resource 4 is the pass regulator: reads ask for it at their own trim, the
+# pair phases of planes 0 and 1 at its fixed level next to their own pumps
+# (resources 0 and 1).
+REGULATOR = 4
+
 # Phase 0 is no phase of the microcode. Its demand exceeds every budget, so
-# a request that the engine raises without a PUMP sets ERR bit 2.
+# a request that the engine raises without a PUMP sets ERR bit 2. Its fixed
+# mask is all ones, which every run reads back and no grant sees.
+# The fixed bit of PH_SMALL names resource 6, outside its own mask, which
+# plane 1 holds at trim 0x30 when plane 2 is granted PH_SMALL in the arbiter
+# run. It must have no effect.
 PROFILE = {
-    PH_TRAP: (0xFFFF, 0x00, 0, 0x66),
-    PH_READ: (10, 0x10, 30, 0x5A),
-    PH_PROGRAM: (40, 0x03, 140, 0x11),
-    PH_ERASE: (75, 0x0C, 280, 0x22),
-    PH_HUGE: (1024, 0x20, 10, 0x33),
-    PH_HOLD: (60, 0x40, 50, 0x44),
-    PH_SMALL: (30, 0x80, 50, 0x55),
-    PH_CHURN: (1, 0x00, 0, 0x77),
+    PH_TRAP: (0xFFFF, 0x00, 0, 0xFF),
+    PH_READ: (10, 0x10, 30, 0x00),
+    PH_PROGRAM: (40, 0x03, 140, 0x00),
+    PH_PAIR_0: (20, 0x01 | 1 << REGULATOR, 140, 1 << REGULATOR),
+    PH_PAIR_1: (20, 0x02 | 1 << REGULATOR, 140, 1 << REGULATOR),
+    PH_ERASE: (75, 0x0C, 280, 0x00),
+    PH_HUGE: (1024, 0x20, 10, 0x00),
+    PH_HOLD: (60, 0x40, 50, 0x00),
+    PH_SMALL: (30, 0x80, 50, 0x40),
+    PH_CHURN: (1, 0x00, 0, 0x00),
 }
 
 READ, PROGRAM, ERASE, SPECIAL = range(4)
+PAIR = ERASE            # kind of the pair phases in the arbiter run
 
 # Expectation flags per tag
 NONE, MANDATORY, OPTIONAL, NEVER = range(4)
@@ -107,8 +122,8 @@ ALL_PLANES = 0xF
 
 
 def profile_word(entry):
-    demand, resources, ramp, spare = entry
-    return spare << 40 | ramp << 24 | resources << 16 | demand
+    demand, resources, ramp, fixed = entry
+    return fixed << 40 | ramp << 24 | resources << 16 | demand
 
 
 # -----------------------------------------------------------------------------
@@ -234,11 +249,11 @@ def replace_routine(image, base, words):
     image.place(base, words)
 
 
-def hold_routine(phase):
+def hold_routine(phase, pump=T_HOLD_PUMP):
     return [
         mc.loop_clear(),
         mc.drv(mc.GROUP_MARK, mc.MARK_PUMP),
-        mc.pump(phase, T_HOLD_PUMP),
+        mc.pump(phase, pump),
         mc.drv(mc.GROUP_MARK, mc.MARK_HOLD),
         mc.wait_trim(T_HOLD_WIDTH),
         mc.prel(),
@@ -273,7 +288,8 @@ class Run:
         self.overrides = []                     # (mask, address, word)
         self.trim = [(ALL_PLANES, a, v) for a, v in sorted(TRIM.items())]
         self.profile = dict(PROFILE)
-        self.profile_updates = []               # (phase, word) written under traffic
+        self.profile_updates = []               # (phase, entry) written under traffic
+        self.update_group = None                # or written before that group
         self.senses = [dict() for _ in range(4)]
         self.ops = []                           # dicts in push order
         self.next_tag = 1
@@ -358,8 +374,9 @@ class Run:
         self.events = [[] for _ in range(4)]
         traced = self.trace_planes()
         for plane in range(4):
+            profile = dict(self.profile)
             model = Plane(plane, self.microcode_of(plane), self.trim_of(plane),
-                          self.profile, self.senses[plane], self.constant)
+                          profile, self.senses[plane], self.constant)
             epoch = 0
             order = 0
             for op in self.ops:
@@ -374,6 +391,8 @@ class Run:
                 for group, mask, address, value in self.trim_writes:
                     if mask >> plane & 1 and op["group"] >= group:
                         model.trim[address] = value
+                if self.update_group is not None and op["group"] >= self.update_group:
+                    profile.update(self.profile_updates)
                 words = model.run(op["kind"], op["tag"], op["row"], op["budget"])
                 results[op["tag"]] = (op["flag"], order, words)
                 order += 1
@@ -449,6 +468,13 @@ def run_arbiter():
     run.overrides.append((0x4, 0x62, mc.pump(PH_SMALL, T_HOLD_PUMP)))
     run.overrides.append((0x8, 0x62, mc.pump(PH_HUGE, T_HOLD_PUMP)))
 
+    # Planes 0 and 1 never erase here: their kind 2 holds a pair phase
+    run.image.place(0x80, hold_routine(PH_PAIR_0, T_PAIR_PUMP))
+    run.overrides.append((0x2, 0x82, mc.pump(PH_PAIR_1, T_PAIR_PUMP)))
+    run.overrides.append((0x3, ERASE, mc.jmp(0x80)))
+    run.set_trim(0x1, T_PAIR_PUMP, 0x44)
+    run.set_trim(0x2, T_PAIR_PUMP, 0x4C)
+
     # Grant latency without contention
     run.op(0, 0, READ)
     run.op(1, 3, READ)
@@ -469,11 +495,51 @@ def run_arbiter():
         run.op(7, plane, PROGRAM, budget=100)
         run.op(7, plane, PROGRAM, budget=100)
     run.op(8, 3, ERASE, budget=100)
+    # Own pumps at different trims beside the fixed-level regulator, which a
+    # read then asks for at its own trim. The pair again with the fixed bit
+    # cleared must not share the regulator.
+    run.op(9, 0, PAIR, budget=100)
+    run.op(9, 1, PAIR, budget=100)
+    run.op(10, 3, READ, budget=100)
+    run.op(11, 0, PAIR, budget=100)
+    run.op(11, 1, PAIR, budget=100)
+    for phase in (PH_PAIR_0, PH_PAIR_1):
+        run.profile_updates.append((phase, PROFILE[phase][:3] + (0,)))
+    run.update_group = 11
+    pair_check(run)
 
     # Wait bound for the erase: two other grants, then the holders release
     width_cycles = -(-2800 // arbiter.TICKS_FAST)
     run.r2_bound = 3 * width_cycles + 2 * 300
     return run
+
+
+def pair_check(run):
+    """The model's arbiter on the pair: with the fixed bit both planes hold
+    the regulator at trim 0 and a read waits for it, without it the second
+    plane waits."""
+    def request(plane, phase, fixed):
+        demand, resources, ramp, _ = PROFILE[phase]
+        return arbiter.Request(plane, demand, resources, run.trim_of(plane)[T_PAIR_PUMP], ramp, fixed)
+
+    for fixed in (PROFILE[PH_PAIR_0][3], 0):
+        model = arbiter.Arbiter(100)
+        model.request(request(0, PH_PAIR_0, fixed))
+        model.request(request(1, PH_PAIR_1, fixed))
+        for _ in range(100):
+            model.step()
+        route = model.pump_route()
+        trims = model.pump_trim()
+        if fixed:
+            model.request(arbiter.Request(3, *PROFILE[PH_READ][:2], TRIM[T_READ_PUMP], 0))
+            for _ in range(100):
+                model.step()
+            shared = (route[REGULATOR] == 0x3 and trims[REGULATOR] == 0 and 3 not in model.holders
+                      and trims[0] == run.trim_of(0)[T_PAIR_PUMP] and trims[1] == run.trim_of(1)[T_PAIR_PUMP])
+            if not shared:
+                raise ValueError(f"arbiter: the fixed pair gives route {route} and trims {trims}")
+        elif route[REGULATOR] not in (0x1, 0x2) or len(model.holders) != 1:
+            raise ValueError(f"arbiter: the pair without the fixed bit gives route {route}")
 
 
 def run_rings():
@@ -549,17 +615,19 @@ def run_profile():
         run.op(2, plane, ERASE)
     for plane in range(4):
         run.op(3, plane, SPECIAL)
-    # Demand and ramp rewritten under traffic; masks stay fixed
+    # Demand and ramp rewritten under traffic. The resource masks stay, and
+    # the fixed masks change only outside them, so that every lookup keeps
+    # its effective trims whichever word it meets.
     for step in range(24):
-        demand, resources, ramp, spare = PROFILE[PH_PROGRAM]
+        demand, resources, ramp, fixed = PROFILE[PH_PROGRAM]
         if step % 2 == 0:
             demand, ramp = 46, 100
-        entry = (demand, resources, ramp, (spare + step) & 0xFF)
-        run.profile_updates.append((PH_PROGRAM, profile_word(entry)))
+        outside = (0x5A + 7 * step) & ~resources & 0xFF
+        run.profile_updates.append((PH_PROGRAM, (demand, resources, ramp, fixed | outside)))
         if step % 6 == 3:
-            demand, resources, ramp, spare = PROFILE[PH_READ]
-            entry = (12, resources, 20, (spare + step) & 0xFF)
-            run.profile_updates.append((PH_READ, profile_word(entry)))
+            demand, resources, ramp, fixed = PROFILE[PH_READ]
+            outside = (0xA5 + 7 * step) & ~resources & 0xFF
+            run.profile_updates.append((PH_READ, (12, resources, 20, fixed | outside)))
     return run
 
 
@@ -618,7 +686,7 @@ def write_run(run, folder):
     profile = [a << 48 | profile_word(e) for a, e in sorted(run.profile.items())]
     write_hex(os.path.join(folder, "profile.hex"), 56, [len(profile)] + profile)
 
-    updates = [a << 48 | w for a, w in run.profile_updates]
+    updates = [a << 48 | profile_word(e) for a, e in run.profile_updates]
     write_hex(os.path.join(folder, "updates.hex"), 56, [len(updates)] + updates)
 
     descriptors = []

@@ -145,8 +145,8 @@ class Sequencer:
     def window_read(self):
         target = self.ldctl & 3
         if target == rm.TARGET_PROFILE:
-            demand, resources, ramp, spare = self.profile.get(self.ldaddr, (0, 0, 0, 0))
-            word = spare << 40 | ramp << 24 | resources << 16 | demand
+            demand, resources, ramp, fixed = self.profile.get(self.ldaddr, (0, 0, 0, 0))
+            word = fixed << 40 | ramp << 24 | resources << 16 | demand
         else:
             planes = self.targets()
             if not planes:

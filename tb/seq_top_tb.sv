@@ -93,6 +93,11 @@ module seq_top_tb;
   localparam int R4_START_BOUND_CYCLES = 40;
   localparam int R19_GRANT_BOUND_CYCLES = 20;
 
+  // Pair phases of the arbiter run: plane p's own pump is resource p, and
+  // both share the pass regulator at its fixed level
+  localparam logic [7:0] T_PAIR_PUMP = 8'h1A;
+  localparam int REGULATOR = 4;
+
   // ==========================================================================
   // Design under test
   // ==========================================================================
@@ -500,6 +505,17 @@ module seq_top_tb;
   bit  shared_seen = 1'b0;
   int  distinct_holds [2];
   logic [7:0] trim_of_plane [4];
+  logic [7:0] fixed_of_mask [256];
+  logic [31:0] route_last = '0;
+  logic [63:0] trim_last = '0;
+
+  // Pair phases beside the fixed-level regulator
+  bit  pair_mode = 1'b0;
+  bit  pair_exclusive_mode = 1'b0;
+  int  pair_together = 0;
+  int  read_waits = 0;
+  int  pair_alone [2];
+  logic [7:0] pair_trim [2];
 
   // Budget lowered below the total
   bit  headroom_watch = 1'b0;
@@ -509,6 +525,7 @@ module seq_top_tb;
       demand_low[m] = -1;
       demand_high[m] = -1;
       ramp_low[m] = 0;
+      fixed_of_mask[m] = '0;
     end
     for (int p = 0; p < 4; p++) begin
       mark_wait[p] = 1'b0;
@@ -521,6 +538,10 @@ module seq_top_tb;
       max_resource_seen[r] = 0;
     distinct_holds[0] = 0;
     distinct_holds[1] = 0;
+    pair_alone[0] = 0;
+    pair_alone[1] = 0;
+    pair_trim[0] = '0;
+    pair_trim[1] = '0;
   end
 
   function automatic logic [3:0] route_of(input int r);
@@ -537,6 +558,11 @@ module seq_top_tb;
     for (int r = 0; r < 8; r++)
       mask[r] = pump_route[4 * r + p];
     return mask;
+  endfunction
+
+  // Trim that resource r shows for a holder of a resource mask at a level
+  function automatic logic [7:0] effective_trim(input logic [7:0] mask, input int r, input logic [7:0] level);
+    return fixed_of_mask[mask][r] ? 8'h00 : level;
   endfunction
 
   task automatic note_profile(input logic [7:0] phase, input logic [47:0] word);
@@ -656,21 +682,64 @@ module seq_top_tb;
       if (distinct_trim_mode) begin
         if ((routed(r, 0) && routed(r, 1)))
           fail($sformatf("resource %0d shared by planes 0 and 1 at different trims", r));
-        if (routed(r, 0) && pump_trim[8 * r +: 8] != trim_of_plane[0])
+        if (routed(r, 0) && pump_trim[8 * r +: 8] != effective_trim(held_mask(0), r, trim_of_plane[0]))
           fail($sformatf("resource %0d trim 0x%02h while plane 0 holds it at 0x%02h",
-                         r, pump_trim[8 * r +: 8], trim_of_plane[0]));
-        if (routed(r, 1) && pump_trim[8 * r +: 8] != trim_of_plane[1])
+                         r, pump_trim[8 * r +: 8], effective_trim(held_mask(0), r, trim_of_plane[0])));
+        if (routed(r, 1) && pump_trim[8 * r +: 8] != effective_trim(held_mask(1), r, trim_of_plane[1]))
           fail($sformatf("resource %0d trim 0x%02h while plane 1 holds it at 0x%02h",
-                         r, pump_trim[8 * r +: 8], trim_of_plane[1]));
+                         r, pump_trim[8 * r +: 8], effective_trim(held_mask(1), r, trim_of_plane[1])));
         if (route_of(r) == 4'b0001) distinct_holds[0]++;
         if (route_of(r) == 4'b0010) distinct_holds[1]++;
       end
       if (share_mode && (routed(r, 0) && routed(r, 1))) begin
         shared_seen = 1'b1;
-        if (pump_trim[8 * r +: 8] != trim_of_plane[0])
+        if (pump_trim[8 * r +: 8] != effective_trim(held_mask(0), r, trim_of_plane[0]))
           fail($sformatf("shared resource %0d at trim 0x%02h", r, pump_trim[8 * r +: 8]));
       end
     end
+
+    // Planes 0 and 1 on their own pumps with the regulator at trim 0, and a
+    // read that asks for the regulator at its own trim
+    if (pair_mode) begin
+      if (routed(REGULATOR, 0) && routed(REGULATOR, 1)) begin
+        pair_together++;
+        if (pump_trim[8 * REGULATOR +: 8] != 8'h00)
+          fail($sformatf("regulator at trim 0x%02h while planes 0 and 1 hold it at its fixed level",
+                         pump_trim[8 * REGULATOR +: 8]));
+        for (int p = 0; p < 2; p++)
+          if (!routed(p, p) || pump_trim[8 * p +: 8] != pair_trim[p])
+            fail($sformatf("plane %0d pump route 0x%0h trim 0x%02h beside the shared regulator, expected trim 0x%02h",
+                           p, route_of(p), pump_trim[8 * p +: 8], pair_trim[p]));
+      end
+      if (routed(REGULATOR, 3) && (routed(REGULATOR, 0) || routed(REGULATOR, 1)))
+        fail($sformatf("plane 3 shares the regulator at trim 0x%02h with its fixed-level holders",
+                       pump_trim[8 * REGULATOR +: 8]));
+      if (mark_wait[3] && (routed(REGULATOR, 0) || routed(REGULATOR, 1)))
+        read_waits++;
+    end
+
+    // The same pair without the fixed bit: one holder at a time
+    if (pair_exclusive_mode) begin
+      if (routed(REGULATOR, 0) && routed(REGULATOR, 1))
+        fail($sformatf("planes 0 and 1 share the regulator at trim 0x%02h without the fixed bit",
+                       pump_trim[8 * REGULATOR +: 8]));
+      for (int p = 0; p < 2; p++) begin
+        if (route_of(REGULATOR) == 4'(1 << p)) begin
+          pair_alone[p]++;
+          if (pump_trim[8 * REGULATOR +: 8] != pair_trim[p])
+            fail($sformatf("regulator at trim 0x%02h while plane %0d holds it at 0x%02h",
+                           pump_trim[8 * REGULATOR +: 8], p, pair_trim[p]));
+        end
+      end
+    end
+
+    // A holder keeps its effective trim for as long as it holds
+    for (int r = 0; r < 8; r++)
+      if ((route_of(r) & route_last[4 * r +: 4]) != 0 && pump_trim[8 * r +: 8] != trim_last[8 * r +: 8])
+        fail($sformatf("resource %0d trim went from 0x%02h to 0x%02h while planes 0x%0h held it",
+                       r, trim_last[8 * r +: 8], pump_trim[8 * r +: 8], route_of(r) & route_last[4 * r +: 4]));
+    route_last = pump_route;
+    trim_last = pump_trim;
 
     if (headroom_watch && routed(6, 0) && routed(6, 1) && routed(7, 2))
       fail("plane 2 granted while planes 0 and 1 hold more than the lowered BUDGET");
@@ -811,21 +880,28 @@ module seq_top_tb;
     trace_checked++;
   endtask
 
-  // A grant shows as the first route bit of a plane; every resource that it
-  // holds runs at one trim level
+  // A grant shows as the first route bit of a plane. Its resources at trim
+  // 0 are those at their fixed level, and all others run at one trim level.
   task automatic grant_step();
     logic [7:0] mask;
+    logic [7:0] zero;
     logic [7:0] level;
+    logic [7:0] trim;
     for (int p = 0; p < 4; p++) begin
       mask = held_mask(p);
       if (grant_mask_last[p] == 0 && mask != 0) begin
+        zero = '0;
         level = '0;
-        for (int r = 7; r >= 0; r--)
-          if (mask[r]) level = pump_trim[8 * r +: 8];
-        for (int r = 0; r < 8; r++)
-          if (mask[r] && pump_trim[8 * r +: 8] != level)
+        for (int r = 0; r < 8; r++) begin
+          trim = pump_trim[8 * r +: 8];
+          if (mask[r] && trim == 8'h00)
+            zero[r] = 1'b1;
+          else if (mask[r] && level == 8'h00)
+            level = trim;
+          else if (mask[r] && trim != level)
             fail($sformatf("plane %0d holds resources 0x%02h at different trims", p, mask));
-        trace_event(p, EVENT_GRANT, {32'd0, mask, level});
+        end
+        trace_event(p, EVENT_GRANT, {24'd0, zero, mask, level});
       end
       grant_mask_last[p] = mask;
     end
@@ -933,6 +1009,7 @@ module seq_top_tb;
     if (!armed || test_mode || !rst_n) begin
       for (int p = 0; p < 4; p++)
         grant_mask_last[p] = '0;
+      route_last = '0;
       return;
     end
     for (int p = 0; p < 4; p++)
@@ -1213,6 +1290,8 @@ module seq_top_tb;
       next_address = {1'b0, address + 8'd1};
       if (mask[0] && address == 8'h01) trim_of_plane[0] = value[7:0];
       if (mask[1] && address == 8'h01) trim_of_plane[1] = value[7:0];
+      if (mask[0] && address == T_PAIR_PUMP) pair_trim[0] = value[7:0];
+      if (mask[1] && address == T_PAIR_PUMP) pair_trim[1] = value[7:0];
     end
   endtask
 
@@ -1223,6 +1302,7 @@ module seq_top_tb;
     reg_write(A_LDD1, word[31:16]);
     reg_write(A_LDD2, word[47:32]);
     note_profile(phase, word);
+    fixed_of_mask[word[23:16]] = word[47:40] & word[23:16];
   endtask
 
   task automatic load_profile();
@@ -1942,6 +2022,38 @@ module seq_top_tb;
     $display("arbiter: erase waited %0d cycles for its grant, bound %0d", grant_latency[3], params[P_R2_BOUND]);
     if (grant_latency[3] < 0 || grant_latency[3] > int'(params[P_R2_BOUND]))
       fail($sformatf("erase waited %0d cycles, bound %0d", grant_latency[3], params[P_R2_BOUND]));
+
+    // Own pumps at different trims beside the regulator at its fixed level.
+    // Both holds end within 12 us, so the wait sees any overlap.
+    pair_mode = 1'b1;
+    push_group(9);
+    begin
+      real start;
+      start = $realtime;
+      while (pair_together == 0 && $realtime - start < 12000.0)
+        dclk_cycle();
+    end
+    if (pair_together == 0)
+      fail("planes 0 and 1 never held the fixed-level regulator together");
+
+    // A read then asks for the regulator at its own trim
+    push_group(10);
+    drain(1'b1, 600.0);
+    pair_mode = 1'b0;
+    $display("arbiter: planes 0 and 1 shared the fixed-level regulator for %0d cycles, the read waited %0d cycles for it",
+             pair_together, read_waits);
+    if (read_waits == 0)
+      fail("the read never met the fixed-level holders of the regulator");
+
+    // The same pair with the fixed bit cleared
+    for (int i = 1; i <= int'(update_list[0]); i++)
+      write_profile(update_list[i][55:48], update_list[i][47:0]);
+    pair_exclusive_mode = 1'b1;
+    push_group(11);
+    drain(1'b1, 600.0);
+    pair_exclusive_mode = 1'b0;
+    if (pair_alone[0] == 0 || pair_alone[1] == 0)
+      fail("planes 0 and 1 did not both hold the regulator without the fixed bit");
     check_idle("arbiter end");
     finish_run();
   endtask
