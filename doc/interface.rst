@@ -113,7 +113,7 @@ Port           Dir   Width Description
 ============== ===== ===== ==============================================================
 pump_en        out   8     Bit r: resource r is on
 pump_route     out   32    Bits 4r+3..4r: mask of the planes that resource r serves
-pump_trim      out   64    Bits 8r+7..8r: trim level of resource r
+pump_trim      out   64    Bits 8r+7..8r: effective trim of resource r (Section 7.1)
 pump_ramp      in    8     Bit r: resource r is still ramping
 pump_ok        in    8     Bit r: resource r is in regulation (status only)
 ============== ===== ===== ==============================================================
@@ -196,7 +196,7 @@ Port           Dir   Width Description
 ============== ===== ===== ==============================================================
 pump_req       out   1     Request level
 pump_phase     out   8     Operation phase: the profile SRAM address
-pump_trim      out   8     Trim level that the phase needs
+pump_trim      out   8     Trim level of the phase's resources that are not fixed
 pump_grant     in    1     Granted level
 pump_deny      in    1     Denied level: the demand exceeds the whole budget
 ============== ===== ===== ==============================================================
@@ -455,8 +455,18 @@ Bits    Field     Meaning
 15..0   demand    Current that the phase draws, in budget units
 23..16  resources Mask of the resources that the phase needs
 39..24  ramp      Ramp time in ticks for a resource that this grant turns on
-47..40  spare     Stored and read back, otherwise unused
+47..40  fixed     Mask of the resources that the phase runs at their fixed level
 ======= ========= =================================================================
+
+A phase can need a resource whose level steps with the operation (a program
+pump) together with one whose level does not (a pass-voltage regulator). The
+request's trim level applies only to the resources in ``resources`` that are
+not in ``fixed``. For a resource in ``fixed`` the request's effective trim is
+0, which stands for the level that the resource takes from its own setting,
+so a request at trim level 0 asks for that same level. A ``fixed`` bit of a
+resource outside ``resources`` has no effect. The arbiter keeps the mask and
+the trim level of each grant until its release, so a profile write reaches a
+plane's next request. A resource that is off shows trim 0.
 
 7.2 Grant rules
 ---------------
@@ -468,8 +478,9 @@ following hold:
 * its demand is at most the headroom;
 * it turns on no resource, or no ramp is running (the ramp timer is 0 and
   ``pump_ramp`` reads 0);
-* every resource that it needs and that is already on runs at the same trim
-  level as the request.
+* every resource that it needs and that is already on runs at the request's
+  effective trim for that resource (its trim level, or 0 for a resource in
+  ``fixed``).
 
 At most one request is granted per cycle. The order starts after the last
 granted plane and rotates. A pending request that has seen two other requests
@@ -485,7 +496,7 @@ until releases bring it back above the demand.
 
 A grant that turns on a resource loads the ramp timer with the profile's ramp
 time, and the timer counts down by 5 or 28 ticks per core cycle.
-``pump_trim`` of a resource is the trim level of the requests that hold it,
+``pump_trim`` of a resource is the effective trim of the requests that hold it,
 ``pump_route`` the mask of those planes, and ``pump_en`` is 1 while any plane
 holds it.
 
