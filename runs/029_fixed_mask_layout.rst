@@ -34,8 +34,8 @@ scan_shift left -0.010 ns on a sense input.
 Attempt                                        Overflow    Sign-off setup
 ============================================= =========== ================
 RTL change alone                               8 tracks    not run
-Metal5 stripes at 40 um                        0 (stale)   -0.166 ns
-plus taller pin halo (reverted)                0 (stale)   not run
+Metal5 stripes at 40 um                        0           -0.166 ns
+plus taller pin halo (reverted)                not judged  not run
 plus buf_1 barred                              8 tracks    not run
 plus Metal3 at 0.05                            1 track     not run
 ============================================= =========== ================
@@ -43,4 +43,7 @@ plus Metal3 at 0.05                            1 track     not run
 The band above the profile SRAM carries the pump outputs and the links of
 the eastern partitions, and it is the limit. What remains to try is to give
 the arbiter rows beside the south pins (a wider pin gap or the SRAMs moved
-apart), and an ECO of the last paths on the routed database.
+apart), and an ECO of the last paths on the routed database. The attempt
+with the taller halo ran before the stage cleared old markers, so its
+overflow was not judged. Incremental routes after repair can still leave
+an earlier route's marker in the report, which fails the stage safely.
