@@ -10,6 +10,9 @@ set ::clock_tree_built 1
 read_constraints
 set_routing_layers -signal $SIGNAL_LAYERS
 set_dont_use $DONT_USE_CELLS
+if {[info exists ROUTE_DONT_USE]} {
+  set_dont_use $ROUTE_DONT_USE
+}
 
 set block [ord::get_db_block]
 set db    [ord::get_db]

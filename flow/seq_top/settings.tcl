@@ -7,10 +7,14 @@
 # --------------------------------------------------------------------------
 set MACRO_CELLS         {RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist}
 set PARTITION_CELL      seq_plane
+set DONT_USE_CELLS      {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+
 # Repair buffers of the weakest size drove strip links of up to 1 mm. At
 # sign-off's 1.12 times the wire RC one of them missed the 300 fF limit and
-# a chain of them cost 0.49 ns on the worst path, so repair starts at buf_2.
-set DONT_USE_CELLS      {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_buf_1}
+# a chain of them cost 0.49 ns on the worst path, so repair on the global
+# routes starts at buf_2. Barred from placement on, buf_1 moved the arbiter
+# enough to overflow the band above the profile SRAM.
+set ROUTE_DONT_USE      {sg13g2_buf_1}
 
 # --------------------------------------------------------------------------
 # Floorplan
@@ -186,14 +190,12 @@ set CAP_MARGIN          15
 # --------------------------------------------------------------------------
 # Global route capacity kept back on each layer. The strip's rows are far
 # emptier than the partition's, and its links and bus run east to west over
-# the arbiter, so the horizontal Metal3 and Metal5 keep back much less. The
-# band above the profile SRAM, which carries the pump outputs to the south
-# pin gap, overflowed by a track with Metal3 at 0.1.
+# the arbiter, so the horizontal Metal3 and Metal5 keep back much less.
 # Metal2 keeps back a little less for the pins at the corners of the
 # profile SRAM.
 set ROUTING_ADJUSTMENTS {
   Metal2          0.5
-  Metal3          0.05
+  Metal3          0.1
   Metal4          0.1
   Metal5          0.05
   TopMetal1       0.15
