@@ -9,6 +9,13 @@ set MACRO_CELLS         {RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x48_c2
 set PARTITION_CELL      seq_plane
 set DONT_USE_CELLS      {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
+# Repair buffers of the weakest size drove strip links of up to 1 mm. At
+# sign-off's 1.12 times the wire RC one of them missed the 300 fF limit and
+# a chain of them cost 0.49 ns on the worst path, so repair on the global
+# routes starts at buf_2. Barred from placement on, buf_1 moved the arbiter
+# enough to overflow the band above the profile SRAM.
+set ROUTE_DONT_USE      {sg13g2_buf_1}
+
 # --------------------------------------------------------------------------
 # Floorplan
 # --------------------------------------------------------------------------
@@ -131,9 +138,12 @@ set TOP_STRIPE_PITCH    40.0
 set TOP_STRIPE_OFFSET   10.0
 set SUPPLY_PIN_LAYERS   {TopMetal2}
 
+# Stripes over the strip SRAMs. At a 20 um pitch they took a fifth of the
+# Metal5 tracks over the profile SRAM, which the arbiter's pump outputs
+# cross to the south pin gap, and global routing overflowed there.
 set MACRO_STRIPE_LAYER  Metal5
 set MACRO_STRIPE_WIDTH  2.0
-set MACRO_STRIPE_PITCH  20.0
+set MACRO_STRIPE_PITCH  40.0
 set MACRO_STRIPE_OFFSET 4.0
 
 # --------------------------------------------------------------------------
