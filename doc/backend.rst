@@ -282,6 +282,13 @@ Capacitance        15%       the same maximum RC took a repair buffer on a 1.8 m
                              from under the 300 fF limit to 320 fF
 ================== ========= ===========================================================
 
+Repair on the global routes and after detailed routing does not use
+sg13g2_buf_1 at the top. Chains of it on strip links of up to 1 mm cost
+0.49 ns on one path at sign-off's wire RC, and one of them drove 312.8 fF
+against the 300 fF limit. Barred from placement on, it moved the arbiter
+enough to overflow the band above the profile SRAM, so placement and the
+tree stage keep it (run 029_fixed_mask_layout).
+
 5. Routing
 ==========
 

@@ -176,8 +176,8 @@ released, which covers the same window. The findings are listed below.
    * - L1
      - serious
      - A program phase needs a stepping program pump and a fixed-level shared regulator together; one trim per request gives the regulator the pump's level, and two planes at different loop counts cannot share it
-     - Open in this sign-off. A mask of fixed-level resources in profile bits 47..40 passes the function checks of both levels, but the top's layout with it has not closed (run 029_fixed_mask_layout); the signed-off RTL keeps one trim for every resource of a phase
-     - Not built in the signed-off RTL (bench run ``arbiter`` case planned)
+     - Profile bits 47..40 name the phase's fixed-level resources, whose effective trim is 0; sharing compares effective trims per resource
+     - Bench run ``arbiter`` (two planes at different trims share a fixed-level regulator, a read waits for it, and without the mask they take it in turn); RTL assertions ``shared_trim`` and ``fixed_trim_zero``
    * - L2
      - minor
      - An urgent request refused only on trim holds back every other plane for the holder's whole pulse

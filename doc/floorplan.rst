@@ -217,11 +217,14 @@ Metal1           0.44 um    row       --        rails in the strip and the band
 TopMetal1        3.0 um     50 um     10 um     straps in the strip and the band
 TopMetal1        3.0 um     803.52 um mid-chan. one pair per channel, 4 um apart
 TopMetal2        6.0 um     40 um     10 um     stripes over the whole core, supply pins
-Metal5           2.0 um     20 um     4 um      over each strip SRAM
+Metal5           2.0 um     40 um     4 um      over each strip SRAM
 ================ ========== ========= ========= =========================================
 
-The partitions' TopMetal1 pins are joined to the TopMetal2 stripes by vias
-alone. The band's straps meet the TopMetal2 stripe at 937.56 um, which lies
+The Metal5 stripes over the strip SRAMs have twice the partition's pitch.
+At 20 um they took a fifth of the Metal5 tracks over the profile SRAM,
+which the arbiter's pump outputs cross to the south pin gap, and global
+routing overflowed there (run 029_fixed_mask_layout). The partitions'
+TopMetal1 pins are joined to the TopMetal2 stripes by vias alone. The band's straps meet the TopMetal2 stripe at 937.56 um, which lies
 inside the band. Sign-off found a static drop of 0.04% on each supply at the
 workload's 10.9 mW, fed over the 24 TopMetal2 pin shapes of each net (run
 022_whole_signoff).
