@@ -24,3 +24,5 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,commit
 028_clean_signoff,seq_plane,sign-off from a clean checkout,0.631,0.000,0.081,0,0,209166,2bacf15
 028_clean_signoff,seq_top,sign-off from a clean checkout,0.347,0.000,0.064,0,0,207593,2bacf15
 029_fixed_mask_layout,seq_top,layout with the fixed-level mask,-0.166 to slack pass,not read,0.042,0 (last pass),0,217661,RTL of 3a2b606 with the flows of the record; last pass 537bbec
+030_fixed_mask_signoff,seq_plane,sign-off from a clean checkout,0.631,0.000,0.081,0,0,209166,d41685f
+030_fixed_mask_signoff,seq_top,sign-off from a clean checkout,0.062,0.000,0.026,0,0,217661,d41685f
