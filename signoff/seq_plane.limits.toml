@@ -32,7 +32,12 @@ modes = ["func_lp", "scan_shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 1.0]
 
-# A 16 KB page per plane: 256 cycles at 8 lanes, 512 at 4
+# A 16 KB page per plane in 256 cycles, with FBC_LANES at 8
 [[goal]]
 figure = "bench_page_verify_cycles"
-max = 512
+max = 256
+
+# Outline at RTL freeze: 783.36 x 653.94 um, 52% at the start of placement
+[[goal]]
+figure = "die_area_um2"
+max = 512300

@@ -94,7 +94,13 @@ name = "bus_out_*"
 modes = ["func_fast", "func_lp"]
 output_ns = [0.0, 4.0]
 
-# A 16 KB page per plane: 256 cycles at 8 lanes, 512 at 4
+# A 16 KB page per plane in 256 cycles, with FBC_LANES at 8
 [[goal]]
 figure = "bench_page_verify_cycles"
-max = 512
+max = 256
+
+# Outline at RTL freeze: 3203.52 x 975.24 um, four partitions at 52% with
+# 20.16 um channels over the strip
+[[goal]]
+figure = "die_area_um2"
+max = 3124300
