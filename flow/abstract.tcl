@@ -49,7 +49,7 @@ load_stage_corners $stage [list $corner]
 if {$stage eq "10_finish"} {
   set ::clock_tree_built 1
   read_constraints
-  read_spef $build_dir/final.spef
+  read_spef $build_dir/final_$corner.spef
 } else {
   read_constraints
   estimate_parasitics -placement

@@ -32,6 +32,7 @@ proc read_libraries {} {
 
 proc load_stage {name} {
   global build_dir
+  set ::session_corners {}
   read_libraries
   read_db $build_dir/$name.odb
 }
@@ -55,6 +56,80 @@ proc read_constraints {} {
   read_sdc $::env(SDC)
   puts "flow: constraints end"
   source $platform/setRC.tcl
+  scale_wire_rc
+}
+
+# --------------------------------------------------------------------------
+# Wire capacitance by corner
+# --------------------------------------------------------------------------
+
+# Sign-off extracts with the kit's rules and scales the capacitance of the
+# whole extraction by corner, the resistance not. The estimates and the
+# extraction here are scaled alike, so that repair works against the slack
+# that sign-off will read.
+set CAP_SCALE {slow 1.12 typ 1.00 fast 0.88}
+
+proc cap_scale {corner} {
+  global CAP_SCALE
+  if {![dict exists $CAP_SCALE $corner]} {
+    error "no capacitance scale for corner $corner"
+  }
+  return [dict get $CAP_SCALE $corner]
+}
+
+# The platform's layer and wire values, read again and set for each corner
+# of the session. A session of one library corner (empty list) is slow.
+proc scale_wire_rc {} {
+  global platform
+  set corners [expr {[info exists ::session_corners] ? $::session_corners : {}}]
+  set channel [open $platform/setRC.tcl]
+  set lines [split [read $channel] \n]
+  close $channel
+  set count 0
+  foreach line $lines {
+    if {![regexp {^\s*(set_layer_rc|set_wire_rc)\s+(.*-capacitance\s+(\S+).*)$} $line -> command arguments capacitance]} {
+      continue
+    }
+    if {![string is double -strict $capacitance]} {
+      error "setRC.tcl: capacitance '$capacitance' is not a number"
+    }
+    foreach corner [expr {$corners eq {} ? {slow} : $corners}] {
+      set scaled [expr {$capacitance * [cap_scale $corner]}]
+      set options [regsub -- {-capacitance\s+\S+} $arguments "-capacitance $scaled"]
+      if {[llength $corners] > 1} {
+        lappend options -corner $corner
+      }
+      $command {*}$options
+    }
+    incr count
+  }
+  if {$count == 0} {
+    error "no wire values with a capacitance in $platform/setRC.tcl"
+  }
+}
+
+# The extraction written as NAME.spef, and one copy for each corner with
+# sign-off's capacitance unit, NAME_CORNER.spef, read for that corner
+proc read_scaled_spef {name corners} {
+  global build_dir
+  set channel [open $build_dir/$name.spef]
+  set text [read $channel]
+  close $channel
+  foreach corner {slow typ fast} {
+    if {[regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT [cap_scale $corner] PF" scaled] != 1} {
+      error "$build_dir/$name.spef: no '*C_UNIT 1 PF' line"
+    }
+    set channel [open $build_dir/${name}_$corner.spef w]
+    puts -nonewline $channel $scaled
+    close $channel
+  }
+  foreach corner $corners {
+    if {[llength $corners] > 1} {
+      read_spef -corner $corner $build_dir/${name}_$corner.spef
+    } else {
+      read_spef $build_dir/${name}_$corner.spef
+    }
+  }
 }
 
 # An endpoint that check_setup calls unconstrained but that has a finite

@@ -34,6 +34,7 @@ proc block_library {path corner} {
 # With one corner no corner is defined, as for a timing view.
 proc load_stage_corners {name corners} {
   global platform sram_dir build_dir MACRO_CELLS
+  set ::session_corners $corners
   if {[llength $corners] > 1} {
     define_corners {*}$corners
   }

@@ -57,7 +57,8 @@ write_verilog $build_dir/final.v
 
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build_dir/final.spef
-read_spef $build_dir/final.spef
+read_scaled_spef final {slow fast}
+read_constraints_from $::env(SDC)
 
 file delete -force $build_dir/10_finish.metrics
 set metrics [open $build_dir/10_finish.metrics w]

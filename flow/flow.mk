@@ -199,3 +199,22 @@ $(NETLIST_seq_plane): build/synth/seq_plane.inputs
 
 $(NETLIST_seq_top): build/synth/seq_top.inputs
 	$(MAKE) synth-seq_top
+
+# ----------------------------------------------------------------------------
+# Flow against sign-off
+# ----------------------------------------------------------------------------
+CORRELATION_MODES := func_fast func_lp scan_shift
+
+# $(1) level, $(2) corner; the flow's final slack in each mode, one corner
+# a session, on the extraction scaled for that corner
+define correlation_session
+$(LAYOUT_BUILD)/$(1)/correlation_$(2).txt: $(LAYOUT_BUILD)/$(1)/10_finish.odb flow/correlation.tcl
+	$$(call run_layout,$(1),correlation_$(2),flow/correlation.tcl,VIEW_CORNER=$(2) \
+	  CORRELATION_SPEF=$(LAYOUT_BUILD)/$(1)/final_$(2).spef CORRELATION_OUT=$$@ MODES="$(CORRELATION_MODES)")
+endef
+$(foreach level,$(LEVELS),$(foreach corner,slow fast,$(eval $(call correlation_session,$(level),$(corner)))))
+
+.PHONY: correlation
+correlation: $(foreach level,$(LEVELS),$(foreach corner,slow fast,$(LAYOUT_BUILD)/$(level)/correlation_$(corner).txt))
+	python3 flow/correlation.py $(foreach level,$(LEVELS),--level $(level)=$(LAYOUT_BUILD)/$(level),build/signoff/$(level)) \
+	  --out $(LAYOUT_BUILD)/correlation.rst

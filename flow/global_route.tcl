@@ -118,11 +118,17 @@ foreach {layers adjustment} $ROUTING_ADJUSTMENTS {
 # The trial routes of the top's tree stage leave their markers in the
 # database, where the router would report them again as this stage's.
 set congestion $build_dir/8_global_route.congestion.rpt
-file delete -force $congestion
-set old_markers [[ord::get_db_block] findMarkerCategory "Global route"]
-if {$old_markers ne "NULL"} {
-  odb::dbMarkerCategory_destroy $old_markers
+# An incremental route reports the markers of earlier routes again, also
+# where their overflow is gone, so they are cleared ahead of each route
+proc clear_congestion {} {
+  global congestion
+  file delete -force $congestion
+  set markers [[ord::get_db_block] findMarkerCategory "Global route"]
+  if {$markers ne "NULL"} {
+    odb::dbMarkerCategory_destroy $markers
+  }
 }
+clear_congestion
 global_route -congestion_report_file $congestion -verbose
 
 # --------------------------------------------------------------------------
@@ -132,11 +138,13 @@ estimate_parasitics -global_routing
 repair_design {*}[design_margins]
 global_route -start_incremental
 detailed_placement
+clear_congestion
 global_route -end_incremental -congestion_report_file $congestion
 
 repair_timing -setup -hold -setup_margin $SETUP_MARGIN -hold_margin $HOLD_MARGIN
 global_route -start_incremental
 detailed_placement
+clear_congestion
 global_route -end_incremental -congestion_report_file $congestion
 
 read_constraints_from $::env(SHIFT_SDC)
@@ -145,6 +153,7 @@ repair_timing -hold -hold_margin $HOLD_MARGIN
 read_constraints_from $::env(SDC)
 global_route -start_incremental
 detailed_placement
+clear_congestion
 global_route -end_incremental -congestion_report_file $congestion
 
 # --------------------------------------------------------------------------

@@ -30,32 +30,56 @@ proc extract {} {
   global platform build_dir
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
   write_spef $build_dir/9_route.spef
-  read_spef $build_dir/9_route.spef
+  read_scaled_spef 9_route {slow fast}
+
+  # The port budgets follow the tree's mean arrival, measured again on the
+  # extracted wires
+  read_constraints_from $::env(SDC)
 }
 extract
 
-proc worst_slack_at_corners {} {
+proc stage_slack {side} {
   set worst {}
   foreach corner {slow fast} {
-    lappend worst [sta::worst_slack -max -scene $corner] [sta::worst_slack -min -scene $corner]
+    lappend worst [sta::worst_slack -$side -scene $corner]
   }
   return [tcl::mathfunc::min {*}$worst]
 }
 
-# A miss on the extracted wires gets one round of repair. Cells that the
-# repair adds or moves lose the wires of their nets, which the router then
-# draws again.
-set worst [worst_slack_at_corners]
-puts [format "flow: worst slack on extracted wires %.3f ns" $worst]
-if {$worst < 0} {
+proc limit_violations {} {
+  with_output_to_variable text {
+    report_check_types -max_slew -max_capacitance -max_fanout -violators
+  }
+  return [regexp -all -line {VIOLATED} $text]
+}
+
+# The extraction is scaled by corner as sign-off scales it, so slack under
+# the level's hand-off margins or a broken limit here is one at sign-off
+# too. It gets one round of repair to the margins of the global routes.
+# Cells that the repair adds or moves lose the wires of their nets, which
+# the router then draws again.
+# Hold in scan shift, whose paths are repaired on their own
+proc shift_hold {} {
+  read_constraints_from $::env(SHIFT_SDC)
+  set hold [stage_slack min]
+  read_constraints_from $::env(SDC)
+  return $hold
+}
+
+set setup [stage_slack max]
+set hold  [tcl::mathfunc::min [stage_slack min] [shift_hold]]
+set limits [limit_violations]
+puts [format "flow: on extracted wires setup %.3f ns, hold %.3f ns, %d limit violations" $setup $hold $limits]
+if {$setup < $ROUTE_SETUP_MARGIN || $hold < $ROUTE_HOLD_MARGIN || $limits > 0} {
   set block [ord::get_db_block]
   foreach inst [$block getInsts] {
     set placed([$inst getName]) [list [$inst getLocation] [[$inst getMaster] getName]]
   }
   global_route -start_incremental
-  repair_timing -setup -hold
+  repair_design {*}[design_margins]
+  repair_timing -setup -hold -setup_margin $SETUP_MARGIN -hold_margin $HOLD_MARGIN
   read_constraints_from $::env(SHIFT_SDC)
-  repair_timing -hold
+  repair_timing -hold -hold_margin $HOLD_MARGIN
   read_constraints_from $::env(SDC)
   detailed_placement
   set touched 0
@@ -79,8 +103,8 @@ if {$worst < 0} {
     -top_routing_layer    $top_layer \
     -verbose 1
   extract
-  puts [format "flow: repair on extracted wires redrew %d nets, worst slack %.3f ns" \
-    $touched [worst_slack_at_corners]]
+  puts [format "flow: repair on extracted wires redrew %d nets, setup %.3f ns, hold %.3f ns" \
+    $touched [stage_slack max] [tcl::mathfunc::min [stage_slack min] [shift_hold]]]
 }
 
 drt::check_drc -output_file $build_dir/9_route.drc.rpt

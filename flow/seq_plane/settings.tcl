@@ -119,6 +119,11 @@ set TREE_SKEW_LIMIT      0.3
 set SETUP_MARGIN        0.1
 set HOLD_MARGIN         0.1
 
+# Margins on the extracted wires, which read as sign-off reads them. Slack
+# under them gets a round of repair after detailed routing.
+set ROUTE_SETUP_MARGIN  0.10
+set ROUTE_HOLD_MARGIN   0.05
+
 # --------------------------------------------------------------------------
 # Routing
 # --------------------------------------------------------------------------
