@@ -168,5 +168,32 @@ foreach cell [get_cells -quiet [all_registers -clock $DCLK_ZONE_CLOCK -cells]] {
 }
 puts "flow: $members cells in the dclk zone"
 
+# --------------------------------------------------------------------------
+# Register file zone
+# --------------------------------------------------------------------------
+if {[llength $REGFILE_ZONE_X] == 2} {
+lassign $REGFILE_ZONE_X zone_west zone_east
+set zone [odb::dbRegion_create $block regfile_zone]
+
+# Other cells may stand in the zone too, the trunks and clock mux among them
+$zone setRegionType INCLUSIVE
+odb::dbBox_create $zone [dbu [expr {$core_llx + $zone_west}]] [dbu $core_lly] \
+  [dbu [expr {$core_llx + $zone_east}]] [dbu [expr {$strip_top - $PARTITION_HALO - $REGFILE_ZONE_GAP}]]
+set group [odb::dbGroup_create $zone regfile_zone]
+set members 0
+foreach inst [$block getInsts] {
+  foreach pattern $REGFILE_ZONE_CELLS {
+    if {[string match $pattern [$inst getName]] && [$inst getGroup] eq "NULL"} {
+      $group addInst $inst
+      incr members
+    }
+  }
+}
+if {$members == 0} {
+  error "no cells match the register file zone's patterns $REGFILE_ZONE_CELLS"
+}
+puts "flow: $members cells in the register file zone"
+}
+
 check_macros
 save_stage 1_floorplan

@@ -56,6 +56,15 @@ set DCLK_ZONE_WIDTH     300.0
 set DCLK_ZONE_CELLS     {u_buspipe.* u_dclk_testmux.* u_dclk_rstsync.*}
 set DCLK_ZONE_CLOCK     dclk
 
+# Register file zone over the queue SRAM, between the register port and
+# the profile SRAM. Left free, the read data registers of all four planes,
+# the load window and its read multiplexer gathered at the east end beside
+# the arbiter, 2 mm from the read data register and the state machine, and
+# each of their bits crossed the strip twice.
+set REGFILE_ZONE_X      {800.0 1500.0}
+set REGFILE_ZONE_GAP    15.12
+set REGFILE_ZONE_CELLS  {u_regfile.*}
+
 # --------------------------------------------------------------------------
 # Scan
 # --------------------------------------------------------------------------
@@ -180,6 +189,11 @@ set TREE_LIMITS {
 # the data and address inputs of both strip SRAMs, as in the partition.
 set SETUP_MARGIN        0.4
 set HOLD_MARGIN         0.1
+
+# Margins on the extracted wires, which read as sign-off reads them. Slack
+# under them gets a round of repair after detailed routing.
+set ROUTE_SETUP_MARGIN  0.30
+set ROUTE_HOLD_MARGIN   0.05
 
 # The same maximum RC took a repair buffer on a 1.8 mm net from under the
 # 300 fF limit to 320 fF, so repair_design keeps 15% of each limit
