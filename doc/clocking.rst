@@ -381,7 +381,115 @@ hold slack of +0.064 ns. Its check of registers on port paths found them
 within 0.095 ns of the core clock's mean arrival in the functional modes
 (run 019_top_signoff_timing).
 
-7. Not measured
+Sign-off also reports a figure ``clock_skew_ns`` for the top, 2.645 ns in
+run 030_fixed_mask_signoff. It is not the core skew of section 2 and no
+limit file names it. It is the spread of late arrival over the register
+clock pins of the main clock in func_fast at the slow corner. Its early end
+is ``u_clkmux.fast_en`` at 0.133 ns, one of the five osc_fast flip-flops of
+the mux that are clocked straight from the port (section 3.1), and its late
+end is ``u_regfile.g_rdata[2].captured[30]`` at 2.778 ns. The other 1,088
+registers of the top span 0.169 ns. The partitions' registers and the SRAMs
+are not among its sinks (run 033_noticed_items).
+
+7. Reset through the oscillator mux
+===================================
+
+7.1 Assertion delay
+-------------------
+
+The core reset is asserted in the order of the specification (*Array
+Operation Sequencer: Specification*, section 5.1), and its delay follows
+from the five flip-flops of the running side. With ``rst_n`` falling at
+t0 and T the period of the running oscillator, the next falling edge comes
+at t0 + d, where 0 < d <= T. The edges that follow are listed below.
+
+====== ============== ===========================================================
+Edge   Time           Action on the running side
+====== ============== ===========================================================
+1      t0 + d         First reset synchronizer stage takes the low ``rst_n``
+2      t0 + d + T     Second stage low
+3      t0 + d + 2T    Both enable flip-flops cleared, the output stops low
+4      t0 + d + 3T    Quiet flip-flop set, one full cycle after the enable fell
+====== ============== ===========================================================
+
+The side that is off has been quiet since its last switch, so the core
+reset asserts at edge 4, through the gate that combines ``rst_n`` with both
+quiet flags. The delay is 3T + d, above three periods and at most four:
+28.568 ns at osc_fast and 160 ns at osc_lp. The interface document adds the
+delays of the flip-flop, the clock inverter and the gate, and states 30 ns
+and 162 ns (*Array Operation Sequencer: Interfaces*, section 6.1). The
+clock switch bench judges these two figures. It simulates the RTL without
+delays, so its largest delay approaches 4T whenever ``rst_n`` falls just
+after a falling edge, and it also prints that delay in osc_fast periods,
+which cannot exceed four.
+
+7.2 Reset during a switch
+-------------------------
+
+During a switch to osc_fast the stopping osc_lp side sets its quiet flag
+one osc_lp cycle after its second enable flip-flop fell. A reset that falls
+just after that edge waits for the flag, so the delay can reach 40 ns while
+the rate is osc_fast, as the interface document states. Before that edge
+the output still runs on osc_lp, and the 162 ns of osc_lp apply.
+
+During a switch to osc_lp the starting side can have set its first enable
+flip-flop when ``rst_n`` falls. Its second enable flip-flop still sees the
+reset synchronizer high for up to two edges, so the side starts after the
+fall. Its quiet flag falls at the starting edge and releases the input of
+the core reset, up to two osc_lp pulses pass, and the reset asserts again
+one cycle after the side has stopped, up to 160 ns after the fall. Two
+pulses would release a two-flop reset synchronizer that only waits for its
+input, while ``rst_n`` is still low, against the release order of the
+interface document. The core reset synchronizer therefore takes ``rst_n``
+as the value that its first stage loads, so that it releases only after
+``rst_n`` rises, however often its input rises before. The input of the
+synchronizer can still rise during such a reset, and the bench records how
+often (6 to 12 times a seed in run 034_reset_release), but the core stays in
+reset.
+
+7.3 Width of rst_n
+------------------
+
+``rst_n`` must stay low for at least 240 ns, which covers the 160 ns of the
+slowest sequence with a margin of two osc_lp periods. For a shorter pulse
+the interface document promises nothing. The bench applies 32 such pulses,
+of 1 to 239 ns at both rates, and records without judgement how many
+asserted the core reset, the shortest that did, the longest that did not
+and the shortest pulse at the core reset's input.
+
+7.4 Bench limits
+----------------
+
+The clock switch bench holds ``seq_clkmux`` and the core reset synchronizer
+``seq_rstsync``, clocked by the mux output. The rate and whether a switch is
+in progress are taken at the fall of ``rst_n``: the rate from the osc_lp
+enable of the mux, and the switch from the select against the oscillator
+that the output last ran on, until two cycles of the new clock after its
+restart (the window of CLKSTAT bit 2). The reset limits are listed below.
+
+============================================== =================================
+Quantity                                       Limit
+============================================== =================================
+``rst_n`` fall to core reset, osc_fast         30 ns
+``rst_n`` fall to core reset, osc_lp           162 ns
+The same during a switch, osc_fast             40 ns
+The same during a switch, osc_lp               162 ns
+Core reset release                             only after ``rst_n`` rises, at
+                                               the second core clock edge after
+                                               the restart
+Restart after ``rst_n`` rises                  33 ns at osc_fast, 181 ns at
+                                               osc_lp
+``rst_n`` pulse of 240 ns or more              core in reset when it ends
+``clk_out`` edge before the core reset asserts none within 5.1 ns
+``rst_n`` pulse under 240 ns                   recorded, not judged
+============================================== =================================
+
+Every judged reset is between 240 and 640 ns long: 24 at random phase after
+switches, 16 of 240 to 250 ns at both rates, 40 during switches (each way in
+turn, falling 0 to 130 ns after the select changes) and two after the short
+pulses.
+
+8. Not measured
 ===============
 
 The following is not measured or not yet shown:
@@ -390,9 +498,9 @@ The following is not measured or not yet shown:
   timing. Sign-off found the dclk registers 0.84 ns before the mean of
   ``scan_clk`` at the slow corner, within the 1.2 ns it allows (run
   019_top_signoff_timing).
-* The flat figures rest on the flow's extraction, with one set of rules at
-  both corners, for the top and the partition. No flat timing of the final
-  layout on sign-off's extraction is recorded.
+* The figures of section 6 rest on the flow's extraction, with one set of
+  rules at both corners, for the top and the partition. The flat timing on
+  sign-off's extraction is recorded for run 030_fixed_mask_signoff only.
 * Sign-off times the partition by its views, so the core targets over all
   8,838 sinks are measured by the flat timing alone.
 * The tree script balances and checks under the func_fast constraints only.
@@ -408,3 +516,9 @@ The following is not measured or not yet shown:
   written to the report.
 * The checks of section 3.6 marked "not shown" have not been seen to fail
   on a bad input.
+* The clock switch bench simulates the mux without gate delays, so the
+  margins of 1.4 ns and 2 ns between four periods and the reset limits of
+  section 7.1 are not exercised.
+* The reset release during a switch to osc_lp (section 7.2) is seen in the
+  bench only. It has not been simulated in the top-level testbench or on a
+  netlist.

@@ -44,6 +44,7 @@ module seq_plane
   seq_rstsync u_rstsync (
     .clk       (clk),
     .arst_n    (rst_n),
+    .release_n (1'b1),
     .test_mode (test_mode),
     .test_rst_n(rst_n),
     .rst_n     (plane_rst_n)

@@ -5,6 +5,7 @@
 module seq_rstsync (
   input  logic clk,
   input  logic arst_n,
+  input  logic release_n,
   input  logic test_mode,
   input  logic test_rst_n,
   output logic rst_n
@@ -18,7 +19,7 @@ module seq_rstsync (
       stage1 <= 1'b0;
       stage2 <= 1'b0;
     end else begin
-      stage1 <= 1'b1;
+      stage1 <= release_n;
       stage2 <= stage1;
     end
   end

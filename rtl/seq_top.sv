@@ -137,9 +137,13 @@ module seq_top
     .clk (core_clk)
   );
 
+  // The mux can let its reset output rise again while rst_n is low, when
+  // rst_n falls just as a clock switch starts the new side. The release
+  // therefore also waits for rst_n itself.
   seq_rstsync u_core_rstsync (
     .clk       (core_clk),
     .arst_n    (core_arst_n),
+    .release_n (rst_n),
     .test_mode (test_mode),
     .test_rst_n(rst_n),
     .rst_n     (core_rst_n)
@@ -175,6 +179,7 @@ module seq_top
   seq_rstsync u_dclk_rstsync (
     .clk       (io_clk),
     .arst_n    (dclk_rst_n),
+    .release_n (1'b1),
     .test_mode (test_mode),
     .test_rst_n(dclk_rst_n),
     .rst_n     (io_rst_n)

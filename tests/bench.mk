@@ -19,7 +19,7 @@ BENCH_MODELS := $(foreach size,256x16 256x32 256x48,$(KIT_SRAM_MODELS)/RM_IHPSG1
                 $(KIT_SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
                 $(KIT_CELL_MODELS)/sg13g2_udp.v \
                 $(KIT_CELL_MODELS)/sg13g2_stdcell.v
-CLKMUX_FILES := rtl/seq_clkmux.sv rtl/seq_ckand2.sv rtl/seq_ckor2.sv tests/clkmux_tb.sv
+CLKMUX_FILES := rtl/seq_clkmux.sv rtl/seq_ckand2.sv rtl/seq_ckor2.sv rtl/seq_rstsync.sv tests/clkmux_tb.sv
 
 VERILATOR_BUILD := $(BENCH_BUILD)/verilator
 VERILATOR_JOBS  ?= 2

@@ -1,5 +1,5 @@
 // ============================================================================
-// clkmux_tb.sv : clock switch bench of the oscillator mux
+// clkmux_tb.sv : clock switch and reset bench of the oscillator mux
 // ============================================================================
 
 `timescale 1ns/1ps
@@ -15,6 +15,18 @@ module clkmux_tb;
   localparam int  SWITCHES_EACH_WAY = 40;
   localparam int  RESETS = 24;
   localparam int  RAPID_TOGGLES = 6;
+  localparam int  SWITCH_RESETS = 40;
+  localparam int  MIN_WIDTH_RESETS = 16;
+  localparam int  SHORT_PULSES = 32;
+
+  // Core reset timing of the interface document, gate delays included
+  localparam real RESET_DELAY_FAST = 30.0;
+  localparam real RESET_DELAY_LP = 162.0;
+  localparam real RESET_DELAY_SWITCH_FAST = 40.0;
+  localparam real RESTART_AFTER_RESET_FAST = 33.0;
+  localparam real RESTART_AFTER_RESET_LP = 181.0;
+  localparam real MIN_RESET_WIDTH = 240.0;
+  localparam int  RELEASE_EDGES = 2;
 
   logic osc_fast = 1'b0;
   logic osc_lp = 1'b0;
@@ -23,6 +35,7 @@ module clkmux_tb;
   logic clk_out;
   logic core_arst_n;
   logic lp_enabled;
+  logic core_rst_n;
 
   seq_clkmux dut (
     .osc_fast    (osc_fast),
@@ -32,6 +45,16 @@ module clkmux_tb;
     .clk_out     (clk_out),
     .core_arst_n (core_arst_n),
     .lp_enabled  (lp_enabled)
+  );
+
+  // The core's own reset synchronizer, clocked by the mux output as in the top
+  seq_rstsync u_core_rstsync (
+    .clk        (clk_out),
+    .arst_n     (core_arst_n),
+    .release_n  (rst_n),
+    .test_mode  (1'b0),
+    .test_rst_n (1'b1),
+    .rst_n      (core_rst_n)
   );
 
   // ==========================================================================
@@ -67,15 +90,35 @@ module clkmux_tb;
   always @(negedge osc_lp) lp_fall = $realtime;
 
   // ==========================================================================
+  // Judgement
+  // ==========================================================================
+
+  // Pulses of rst_n shorter than the minimum are outside the specification.
+  // While judged is low every finding is printed as a note and not counted.
+  int    errors = 0;
+  int    notes = 0;
+  bit    judged = 1'b1;
+  string phase = "start";
+
+  task automatic fail(input string message);
+    if (judged) begin
+      errors++;
+      $display("FAIL at %0.3f ns (%s): %s", $realtime, phase, message);
+    end else begin
+      notes++;
+      $display("NOTE at %0.3f ns (%s): %s, not judged", $realtime, phase, message);
+    end
+  endtask
+
+  // ==========================================================================
   // Output monitor
   // ==========================================================================
 
-  int  errors = 0;
-  string phase = "start";
   bit  armed = 1'b0;
   real last_edge = -1.0;
   real min_high = 1.0e9;
   real min_low = 1.0e9;
+  real min_pulse_unjudged = 1.0e9;
   int  pulses = 0;
 
   bit  restart_pending = 1'b0;
@@ -87,17 +130,13 @@ module clkmux_tb;
   int  restarts_fast = 0;
   bit  running_lp = 1'b0;
   bit  rapid = 1'b0;
+  bit  mid_reset = 1'b0;
   bit  after_reset = 1'b0;
   bit  last_source_lp = 1'b0;
   real last_source_change = 0.0;
   real max_restart_rapid = 0.0;
   real max_reset_restart_lp = 0.0;
   real max_reset_restart_fast = 0.0;
-
-  task automatic fail(input string message);
-    errors++;
-    $display("FAIL at %0.3f ns (%s): %s", $realtime, phase, message);
-  endtask
 
   always @(clk_out) begin
     #(0.0001);
@@ -107,15 +146,15 @@ module clkmux_tb;
       bit  on_lp;
       if (last_edge >= 0.0) begin
         width = $realtime - 0.0001 - last_edge;
-        if (clk_out == 1'b0) begin
+        if (!judged) begin
+          if (width < min_pulse_unjudged) min_pulse_unjudged = width;
+        end else if (clk_out == 1'b0) begin
           if (width < min_high) min_high = width;
-          if (width < MIN_PULSE - EPSILON)
-            fail($sformatf("high pulse of %0.3f ns", width));
         end else begin
           if (width < min_low) min_low = width;
-          if (width < MIN_PULSE - EPSILON)
-            fail($sformatf("low pulse of %0.3f ns", width));
         end
+        if (width < MIN_PULSE - EPSILON)
+          fail($sformatf("%s pulse of %0.3f ns", clk_out ? "low" : "high", width));
         pulses++;
       end
       last_edge = $realtime - 0.0001;
@@ -144,7 +183,7 @@ module clkmux_tb;
           last_source_lp = on_lp;
           last_source_change = last_edge;
         end
-        if (restart_pending && rapid) begin
+        if (restart_pending && (rapid || mid_reset)) begin
           running_lp = on_lp;
         end else if (restart_pending && after_reset && !from_target) begin
           fail($sformatf("restart after the reset on osc_%s, osc_sel_lp selects the other", on_lp ? "lp" : "fast"));
@@ -154,19 +193,24 @@ module clkmux_tb;
           real delay;
           real limit;
           delay = last_edge - restart_from;
-          limit = after_reset ? 4.5 * (restart_to_lp ? PERIOD_LP : PERIOD_FAST) + 1.0 : RESTART_LIMIT;
+          if (after_reset)
+            limit = restart_to_lp ? RESTART_AFTER_RESET_LP : RESTART_AFTER_RESET_FAST;
+          else
+            limit = RESTART_LIMIT;
           if (delay > limit + EPSILON)
             fail($sformatf("restart on %s after %0.1f ns, limit %0.1f ns",
                            restart_to_lp ? "osc_lp" : "osc_fast", delay, limit));
-          if (after_reset) begin
-            if (restart_to_lp && delay > max_reset_restart_lp) max_reset_restart_lp = delay;
-            if (!restart_to_lp && delay > max_reset_restart_fast) max_reset_restart_fast = delay;
-          end else if (restart_to_lp) begin
-            restarts_lp++;
-            if (delay > max_restart_lp) max_restart_lp = delay;
-          end else begin
-            restarts_fast++;
-            if (delay > max_restart_fast) max_restart_fast = delay;
+          if (judged) begin
+            if (after_reset) begin
+              if (restart_to_lp && delay > max_reset_restart_lp) max_reset_restart_lp = delay;
+              if (!restart_to_lp && delay > max_reset_restart_fast) max_reset_restart_fast = delay;
+            end else if (restart_to_lp) begin
+              restarts_lp++;
+              if (delay > max_restart_lp) max_restart_lp = delay;
+            end else begin
+              restarts_fast++;
+              if (delay > max_restart_fast) max_restart_fast = delay;
+            end
           end
           restart_pending = 1'b0;
           running_lp = restart_to_lp;
@@ -182,32 +226,106 @@ module clkmux_tb;
   // ==========================================================================
 
   real rst_fall = 0.0;
+  bit  fall_lp = 1'b0;
+  bit  fall_switching = 1'b0;
+  bit  core_reset_seen = 1'b0;
+  real core_input_fall = 0.0;
+  int  edges_since_rise = 0;
+
   real max_reset_fast = 0.0;
   real max_reset_lp = 0.0;
+  real max_reset_switch_fast = 0.0;
+  real max_reset_switch_lp = 0.0;
+  int  resets_switch_fast = 0;
+  int  resets_switch_lp = 0;
   real min_quiet = 1.0e9;
-  int  resets_done = 0;
+  real last_assert = 0.0;
+  real max_lasting_switch_fast = 0.0;
+  int  core_releases_low = 0;
+  int  input_releases_low = 0;
+  int  edges_in_reset = 0;
+  int  wide_without_reset = 0;
+
+  // A switch is in progress while the select differs from the oscillator
+  // that the output last ran on, and for two cycles of the new clock after
+  // its restart, as CLKSTAT bit 2 shows it in the core
+  always @(negedge rst_n) begin
+    rst_fall = $realtime;
+    fall_lp = lp_enabled;
+    fall_switching = (sel_lp != last_source_lp)
+                     || ($realtime - last_source_change < 2.0 * (last_source_lp ? PERIOD_LP : PERIOD_FAST));
+    core_reset_seen = 1'b0;
+    last_assert = 0.0;
+  end
+
+  always @(posedge rst_n) edges_since_rise = 0;
+
+  always @(posedge clk_out) begin
+    if (rst_n)
+      edges_since_rise++;
+    else if (armed && core_reset_seen && judged)
+      edges_in_reset++;
+  end
 
   always @(negedge core_arst_n) begin
+    core_input_fall = $realtime;
     if (armed) begin
       real quiet;
-      real delay;
       quiet = $realtime - last_edge;
-      if (quiet < min_quiet) min_quiet = quiet;
+      if (judged && quiet < min_quiet) min_quiet = quiet;
       if (quiet < QUIET_BEFORE_RESET)
         fail($sformatf("core reset %0.2f ns after an output edge", quiet));
       if (clk_out !== 1'b0)
         fail("core reset asserted while the output is high");
-      delay = $realtime - rst_fall;
-      if (running_lp) begin
-        if (delay > max_reset_lp) max_reset_lp = delay;
-        if (delay > 4.0 * PERIOD_LP + EPSILON)
-          fail($sformatf("core reset %0.1f ns after rst_n fell on osc_lp", delay));
-      end else begin
-        if (delay > max_reset_fast) max_reset_fast = delay;
-        if (delay > 4.0 * PERIOD_FAST + EPSILON)
-          fail($sformatf("core reset %0.1f ns after rst_n fell on osc_fast", delay));
+      if (!rst_n)
+        last_assert = $realtime - rst_fall;
+      if (!rst_n && !core_reset_seen) begin
+        real delay;
+        real limit;
+        core_reset_seen = 1'b1;
+        delay = $realtime - rst_fall;
+        if (fall_lp)
+          limit = RESET_DELAY_LP;
+        else
+          limit = fall_switching ? RESET_DELAY_SWITCH_FAST : RESET_DELAY_FAST;
+        if (delay > limit + EPSILON)
+          fail($sformatf("core reset %0.3f ns after rst_n fell at osc_%s%s, limit %0.1f ns", delay,
+                         fall_lp ? "lp" : "fast", fall_switching ? " during a switch" : "", limit));
+        if (judged) begin
+          if (fall_switching && fall_lp) begin
+            resets_switch_lp++;
+            if (delay > max_reset_switch_lp) max_reset_switch_lp = delay;
+          end else if (fall_switching) begin
+            resets_switch_fast++;
+            if (delay > max_reset_switch_fast) max_reset_switch_fast = delay;
+          end else if (fall_lp) begin
+            if (delay > max_reset_lp) max_reset_lp = delay;
+          end else begin
+            if (delay > max_reset_fast) max_reset_fast = delay;
+          end
+        end
       end
     end
+  end
+
+  // The interface releases the core reset only after rst_n rises, at the
+  // second core clock edge after the restart
+  always @(posedge core_rst_n) begin
+    if (armed && !rst_n) begin
+      if (judged) core_releases_low++;
+      fail($sformatf("core reset released %0.1f ns after rst_n fell, rst_n still low", $realtime - rst_fall));
+    end else if (armed && edges_since_rise != RELEASE_EDGES) begin
+      fail($sformatf("core reset released at core clock edge %0d after rst_n rose", edges_since_rise));
+    end
+  end
+
+  // Recorded only: the synchronizer's input may rise while rst_n is low
+  real min_core_pulse_unjudged = 1.0e9;
+
+  always @(posedge core_arst_n) begin
+    if (armed && !rst_n && judged) input_releases_low++;
+    if (armed && !judged && $realtime - core_input_fall < min_core_pulse_unjudged)
+      min_core_pulse_unjudged = $realtime - core_input_fall;
   end
 
   // ==========================================================================
@@ -217,6 +335,10 @@ module clkmux_tb;
   task automatic random_wait(input int low_ps, input int high_ps);
     #((low_ps + ($urandom % (high_ps - low_ps))) / 1000.0);
   endtask
+
+  function automatic real random_width(input int low_ps, input int high_ps);
+    return (low_ps + ($urandom % (high_ps - low_ps))) / 1000.0;
+  endfunction
 
   task automatic switch_to(input bit to_lp);
     phase = to_lp ? "switch to osc_lp" : "switch to osc_fast";
@@ -242,17 +364,18 @@ module clkmux_tb;
       fail($sformatf("lp_enabled %0b after the switch", lp_enabled));
   endtask
 
-  task automatic reset_pulse(input bit change_select);
-    phase = change_select ? "reset with a select change" : "reset";
-    rst_fall = $realtime;
-    rst_n = 1'b0;
-    random_wait(200000, 600000);
-    if (core_arst_n !== 1'b0)
-      fail("core_arst_n not asserted during rst_n");
-    if (change_select)
-      sel_lp = ~sel_lp;
-    random_wait(1000, 40000);
+  real min_width_judged = 1.0e9;
+
+  task automatic release_reset(input real width);
+    if (!core_reset_seen || core_rst_n !== 1'b0) begin
+      if (judged) wide_without_reset++;
+      fail($sformatf("rst_n pulse of %0.1f ns ended with the core out of reset", width));
+    end
+    if (judged && fall_switching && !fall_lp && last_assert > max_lasting_switch_fast)
+      max_lasting_switch_fast = last_assert;
+    if (judged && width < min_width_judged) min_width_judged = width;
     rst_n = 1'b1;
+    mid_reset = 1'b0;
     after_reset = 1'b1;
     restart_pending = 1'b1;
     restart_to_lp = sel_lp;
@@ -264,21 +387,91 @@ module clkmux_tb;
     if (restart_pending)
       fail("no restart after the reset");
     after_reset = 1'b0;
-    resets_done++;
+  endtask
+
+  int resets_done = 0;
+
+  task automatic reset_pulse(input bit change_select, input int low_ps, input int high_ps);
+    real width;
+    phase = change_select ? "reset with a select change" : "reset";
+    width = random_width(low_ps, high_ps);
+    rst_n = 1'b0;
+    if (change_select) begin
+      real ahead;
+      ahead = random_width(1000, 40000);
+      #(width - ahead);
+      sel_lp = ~sel_lp;
+      #(ahead);
+    end else begin
+      #(width);
+    end
+    release_reset(width);
+  endtask
+
+  // rst_n falls between the select change and 130 ns after it, which
+  // covers the restart of either direction
+  int switch_resets_done = 0;
+
+  task automatic switch_reset(input bit to_lp);
+    real width;
+    phase = to_lp ? "reset during a switch to osc_lp" : "reset during a switch to osc_fast";
+    sel_lp = to_lp;
+    restart_pending = 1'b1;
+    restart_to_lp = to_lp;
+    restart_from = $realtime;
+    mid_reset = 1'b1;
+    random_wait(1, 130000);
+    width = random_width(240000, 400000);
+    rst_n = 1'b0;
+    #(width);
+    release_reset(width);
+    switch_resets_done++;
+  endtask
+
+  // Not judged: the interface promises nothing for these pulses
+  int  short_done = 0;
+  int  short_reset = 0;
+  real short_min_reset = 1.0e9;
+  real short_max_kept = 0.0;
+
+  task automatic short_pulse();
+    real width;
+    phase = "rst_n pulse under the minimum";
+    width = random_width(1000, 239000);
+    restart_pending = 1'b1;
+    restart_to_lp = sel_lp;
+    mid_reset = 1'b1;
+    rst_n = 1'b0;
+    #(width);
+    rst_n = 1'b1;
+    if (core_reset_seen) begin
+      short_reset++;
+      if (width < short_min_reset) short_min_reset = width;
+    end else if (width > short_max_kept) begin
+      short_max_kept = width;
+    end
+    random_wait(600000, 900000);
+    if (last_source_lp != sel_lp)
+      fail($sformatf("output left on osc_%s, osc_sel_lp selects the other", last_source_lp ? "lp" : "fast"));
+    restart_pending = 1'b0;
+    mid_reset = 1'b0;
+    short_done++;
   endtask
 
   int to_lp_count = 0;
   int to_fast_count = 0;
+  int min_width_done = 0;
 
   initial begin
     sel_lp = 1'b0;
     rst_n = 1'b0;
-    #(200.0);
+    #(300.0);
     rst_n = 1'b1;
     #(300.0);
     armed = 1'b1;
     running_lp = 1'b0;
 
+    // Switches, with a reset after every fourth
     for (int i = 0; i < 2 * SWITCHES_EACH_WAY; i++) begin
       if (sel_lp) begin
         switch_to(1'b0);
@@ -288,14 +481,31 @@ module clkmux_tb;
         to_lp_count++;
       end
       if (i % 4 == 3 && resets_done < RESETS) begin
-        reset_pulse(1'b0);
+        reset_pulse(1'b0, 240000, 640000);
+        resets_done++;
         random_wait(1000, 100000);
       end
     end
 
     // Resets with a select change while the clock is stopped
     while (resets_done < RESETS) begin
-      reset_pulse(1'b1);
+      reset_pulse(1'b1, 240000, 640000);
+      resets_done++;
+      random_wait(1000, 100000);
+    end
+
+    // Resets during a switch, each way in turn
+    for (int i = 0; i < SWITCH_RESETS; i++) begin
+      switch_reset(~sel_lp);
+      random_wait(1000, 100000);
+    end
+
+    // Pulses of the minimum width at both rates
+    for (int i = 0; i < MIN_WIDTH_RESETS; i++) begin
+      if (i == MIN_WIDTH_RESETS / 2)
+        switch_to(~sel_lp);
+      reset_pulse(1'b0, 240000, 250000);
+      min_width_done++;
       random_wait(1000, 100000);
     end
 
@@ -309,27 +519,63 @@ module clkmux_tb;
     end
     rapid = 1'b0;
 
+    // Pulses under the minimum at both rates, each half followed by a full
+    // reset and a switch, which are judged again
+    for (int i = 0; i < SHORT_PULSES; i++) begin
+      judged = 1'b0;
+      short_pulse();
+      random_wait(1000, 100000);
+      if (i % (SHORT_PULSES / 2) == SHORT_PULSES / 2 - 1) begin
+        judged = 1'b1;
+        reset_pulse(1'b0, 240000, 640000);
+        resets_done++;
+        switch_to(~sel_lp);
+      end
+    end
+
     $display("");
     $display("Clock switch bench: osc_fast offset %0.3f ns, osc_lp offset %0.3f ns", fast_offset, lp_offset);
-    $display("  Quantity                                   Measured      Limit");
-    $display("  switches to osc_lp                       %10d %10d", to_lp_count, SWITCHES_EACH_WAY);
-    $display("  switches to osc_fast                     %10d %10d", to_fast_count, SWITCHES_EACH_WAY);
-    $display("  resets at random phase                   %10d          -", resets_done);
-    $display("  select toggled again within 60 ns        %10d          -", RAPID_TOGGLES);
-    $display("  output pulses measured                   %10d          -", pulses);
-    $display("  minimum high pulse (ns)                  %10.3f %10.3f", min_high, MIN_PULSE);
-    $display("  minimum low pulse (ns)                   %10.3f %10.3f", min_low, MIN_PULSE);
-    $display("  maximum restart on osc_lp (ns)           %10.1f %10.1f", max_restart_lp, RESTART_LIMIT);
-    $display("  maximum restart on osc_fast (ns)         %10.1f %10.1f", max_restart_fast, RESTART_LIMIT);
-    $display("  maximum restart after a toggle back (ns) %10.1f %10.1f", max_restart_rapid, RESTART_LIMIT);
-    $display("  maximum restart after reset, lp (ns)     %10.1f %10.1f", max_reset_restart_lp, 4.5 * PERIOD_LP + 1.0);
-    $display("  maximum restart after reset, fast (ns)   %10.1f %10.1f", max_reset_restart_fast, 4.5 * PERIOD_FAST + 1.0);
-    $display("  maximum rst_n to core reset, fast (ns)   %10.1f %10.1f", max_reset_fast, 4.0 * PERIOD_FAST);
-    $display("  maximum rst_n to core reset, lp (ns)     %10.1f %10.1f", max_reset_lp, 4.0 * PERIOD_LP);
-    $display("  minimum quiet before core reset (ns)     %10.2f %10.2f", min_quiet, QUIET_BEFORE_RESET);
-    if (to_lp_count < SWITCHES_EACH_WAY || to_fast_count < SWITCHES_EACH_WAY || resets_done < RESETS)
-      fail("fewer switches or resets than planned");
-    if (restarts_lp == 0 || restarts_fast == 0 || max_reset_fast == 0.0 || max_reset_lp == 0.0)
+    $display("  Quantity                                         Measured      Limit");
+    $display("  switches to osc_lp                             %10d %10d", to_lp_count, SWITCHES_EACH_WAY);
+    $display("  switches to osc_fast                           %10d %10d", to_fast_count, SWITCHES_EACH_WAY);
+    $display("  resets of 240 to 640 ns at random phase        %10d          -", resets_done);
+    $display("  resets of 240 to 250 ns at random phase        %10d          -", min_width_done);
+    $display("  resets during a switch                         %10d          -", switch_resets_done);
+    $display("  of which in progress, osc_fast / osc_lp        %5d /%3d          -", resets_switch_fast, resets_switch_lp);
+    $display("  select toggled again within 60 ns              %10d          -", RAPID_TOGGLES);
+    $display("  output pulses measured                         %10d          -", pulses);
+    $display("  minimum high pulse (ns)                        %10.3f %10.3f", min_high, MIN_PULSE);
+    $display("  minimum low pulse (ns)                         %10.3f %10.3f", min_low, MIN_PULSE);
+    $display("  maximum restart on osc_lp (ns)                 %10.1f %10.1f", max_restart_lp, RESTART_LIMIT);
+    $display("  maximum restart on osc_fast (ns)               %10.1f %10.1f", max_restart_fast, RESTART_LIMIT);
+    $display("  maximum restart after a toggle back (ns)       %10.1f %10.1f", max_restart_rapid, RESTART_LIMIT);
+    $display("  maximum restart after reset, lp (ns)           %10.1f %10.1f", max_reset_restart_lp, RESTART_AFTER_RESET_LP);
+    $display("  maximum restart after reset, fast (ns)         %10.3f %10.3f", max_reset_restart_fast, RESTART_AFTER_RESET_FAST);
+    $display("  maximum rst_n to core reset, fast (ns)         %10.3f %10.3f", max_reset_fast, RESET_DELAY_FAST);
+    $display("  the same in osc_fast periods                   %10.3f          -", max_reset_fast / PERIOD_FAST);
+    $display("  maximum rst_n to core reset, lp (ns)           %10.3f %10.3f", max_reset_lp, RESET_DELAY_LP);
+    $display("  maximum rst_n to core reset in a switch, fast  %10.3f %10.3f", max_reset_switch_fast, RESET_DELAY_SWITCH_FAST);
+    $display("  maximum rst_n to core reset in a switch, lp    %10.3f %10.3f", max_reset_switch_lp, RESET_DELAY_LP);
+    $display("  the same to its last assertion, fast           %10.3f          -", max_lasting_switch_fast);
+    $display("  minimum quiet before core reset (ns)           %10.2f %10.2f", min_quiet, QUIET_BEFORE_RESET);
+    $display("  shortest rst_n pulse judged (ns)               %10.1f %10.1f", min_width_judged, MIN_RESET_WIDTH);
+    $display("  rst_n pulses that ended outside the core reset %10d %10d", wide_without_reset, 0);
+    $display("  core reset released while rst_n is low         %10d %10d", core_releases_low, 0);
+    $display("  core reset input released while rst_n is low   %10d          -", input_releases_low);
+    $display("  core clock edges after the core reset, rst_n low %8d          -", edges_in_reset);
+    $display("  Pulses under 240 ns, not judged");
+    $display("  pulses of 1 to 239 ns                          %10d          -", short_done);
+    $display("  pulses that asserted the core reset            %10d          -", short_reset);
+    $display("  shortest pulse that asserted it (ns)           %10.1f          -", short_min_reset);
+    $display("  longest pulse that did not (ns)                %10.1f          -", short_max_kept);
+    $display("  shortest core reset input pulse (ns)           %10.3f          -", min_core_pulse_unjudged);
+    $display("  minimum output pulse (ns)                      %10.3f          -", min_pulse_unjudged);
+    $display("  notes                                          %10d          -", notes);
+    if (to_lp_count < SWITCHES_EACH_WAY || to_fast_count < SWITCHES_EACH_WAY || resets_done < RESETS
+        || switch_resets_done < SWITCH_RESETS || min_width_done < MIN_WIDTH_RESETS || short_done < SHORT_PULSES)
+      fail("fewer switches, resets or pulses than planned");
+    if (restarts_lp == 0 || restarts_fast == 0 || max_reset_fast == 0.0 || max_reset_lp == 0.0
+        || resets_switch_fast == 0 || resets_switch_lp == 0)
       fail("a measurement never ran");
     if (errors == 0)
       $display("CLKMUX PASS");
@@ -340,6 +586,7 @@ module clkmux_tb;
 
   initial begin
     #(1.0e6);
+    judged = 1'b1;
     fail("watchdog");
     $display("CLKMUX FAIL %0d errors", errors);
     $finish;
