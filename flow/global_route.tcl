@@ -134,6 +134,25 @@ global_route -congestion_report_file $congestion -verbose
 # --------------------------------------------------------------------------
 # Repair on global routes
 # --------------------------------------------------------------------------
+
+# Inputs whose hold the parent needs wider than the budget are repaired as
+# if their data came this much before the mean clock arrival. The padding
+# holds for this stage's repairs only and is never written to a view.
+proc pad_input_hold {} {
+  global INPUT_HOLD_PADDING
+  if {![info exists INPUT_HOLD_PADDING]} {
+    return
+  }
+  lassign $INPUT_HOLD_PADDING pattern clock padding
+  set ports [get_ports -quiet $pattern]
+  if {[llength $ports] == 0} {
+    error "no port matches the hold padding pattern $pattern"
+  }
+  set_input_delay {*}[at_mean_arrival $clock] -min [expr {-$padding}] $ports
+  puts "flow: hold of [llength $ports] inputs $pattern padded by $padding ns"
+}
+pad_input_hold
+
 estimate_parasitics -global_routing
 repair_design {*}[design_margins]
 global_route -start_incremental
@@ -148,6 +167,7 @@ clear_congestion
 global_route -end_incremental -congestion_report_file $congestion
 
 read_constraints_from $::env(SHIFT_SDC)
+pad_input_hold
 estimate_parasitics -global_routing
 repair_timing -hold -hold_margin $HOLD_MARGIN
 read_constraints_from $::env(SDC)
@@ -155,6 +175,14 @@ global_route -start_incremental
 detailed_placement
 clear_congestion
 global_route -end_incremental -congestion_report_file $congestion
+
+# An incremental route reroutes only near the nets that changed, with few
+# passes. Where it leaves overflow, the repaired netlist is routed afresh.
+if {[file exists $congestion] && [count_markers $congestion] > 0} {
+  puts "flow: [count_markers $congestion] overflow markers after the incremental routes, routing afresh"
+  clear_congestion
+  global_route -congestion_report_file $congestion -verbose
+}
 
 # --------------------------------------------------------------------------
 # Antennas

@@ -119,6 +119,13 @@ set TREE_SKEW_LIMIT      0.3
 set SETUP_MARGIN        0.1
 set HOLD_MARGIN         0.1
 
+# The top's sense ports see the partition's sense inputs through the long
+# clock trunk with its derates, and their hold window there was 0.06 ns
+# narrower than here. In scan shift, sign-off read -0.006 ns on them. Hold
+# repair here therefore pads the sense inputs by 0.08 ns (port pattern,
+# clock, padding), on top of the margin.
+set INPUT_HOLD_PADDING  {sense* core_clk 0.08}
+
 # Margins on the extracted wires, which read as sign-off reads them. Slack
 # under them gets a round of repair after detailed routing.
 set ROUTE_SETUP_MARGIN  0.10

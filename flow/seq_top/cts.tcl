@@ -460,6 +460,25 @@ foreach cell $cells {
   }
 }
 set shortfall [balance_error $partition_sinks $top_sinks $CORE_CLOCK $scenes $view_libraries $::PARTITION_CELL]
+
+# The balance against the partitions' registers is a limit and the window's
+# middle only an aim, so while the top's sinks still lead by more than the
+# limit at some corner, buffer stages go on as long as the drive side keeps
+# hold slack
+proc leads_by {shortfall} {
+  return [tcl::mathfunc::max {*}[dict values $shortfall]]
+}
+while {[leads_by $shortfall] > $BALANCE_LIMIT} {
+  if {[llength $delay_cells] >= $MAX_DELAY_STAGES} {
+    error "top sinks still lead by [balance_text $shortfall] after $MAX_DELAY_STAGES delay stages"
+  }
+  set stage [insert_buffer -buffer_cell $DELAY_BUFFER -load_pins [list [get_full_name $top_root]/A] \
+    -location $root_location -buffer_name clk_top_delay -net_name clk_top_delay]
+  lappend delay_cells $stage
+  set holds [array_hold $scenes]
+  set shortfall [balance_error $partition_sinks $top_sinks $CORE_CLOCK $scenes $view_libraries $::PARTITION_CELL]
+  puts "flow: a buffer stage for the balance, top sinks early by [balance_text $shortfall] ns, array port hold [hold_text $holds]"
+}
 puts "flow: [llength $delay_cells] delay stages, array port hold [hold_text $holds]"
 puts "flow: top sinks early by [balance_text $shortfall] ns"
 foreach inst [concat $delay_cells [list $top_root]] {
@@ -538,6 +557,45 @@ foreach inst $dclk_tree {
   if {[$inst getGroup] eq "NULL"} {
     $zone_group addInst $inst
   }
+}
+
+# The register file zone keeps other cells out, so the buffers that clock
+# only its registers join its group too. Left outside, they stood in the
+# rows above it, and its leaf nets grew by 0.3 ns from placement to global
+# routing estimates.
+set regfile_group [$block findGroup regfile_zone]
+if {$regfile_group ne "NULL"} {
+  set joined 0
+  set changed 1
+  while {$changed} {
+    set changed 0
+    foreach inst [$block getInsts] {
+      if {![string match clkbuf_* [$inst getName]] || [$inst getGroup] ne "NULL"} {
+        continue
+      }
+      set sinks 0
+      set inside 0
+      foreach output [$inst getITerms] {
+        if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+          continue
+        }
+        foreach iterm [[$output getNet] getITerms] {
+          if {[$iterm isInputSignal]} {
+            incr sinks
+            if {[[$iterm getInst] getGroup] eq $regfile_group} {
+              incr inside
+            }
+          }
+        }
+      }
+      if {$sinks > 0 && $inside == $sinks} {
+        $regfile_group addInst $inst
+        incr joined
+        set changed 1
+      }
+    }
+  }
+  puts "flow: $joined clock buffers join the register file zone"
 }
 
 detailed_placement

@@ -75,7 +75,7 @@ foreach {cell side orientation} $MACRO_PLACEMENT {
     default  { error "unknown macro side $side" }
   }
   set x [expr {0.005 * round($x / 0.005)}]
-  place_macro -macro_name [$inst getName] -location [list $x $core_lly] \
+  place_macro -macro_name [$inst getName] -location [list $x [expr {$core_lly + $SRAM_LIFT}]] \
     -orientation $orientation -exact
   $inst setPlacementStatus LOCKED
 }

@@ -47,6 +47,13 @@ set MACRO_PLACEMENT {
   RM_IHPSG13_1P_256x48_c2_bm_bist  gap_east  MX
 }
 set SOUTH_PIN_GAP       160.0
+
+# At the core's edge the SRAMs' pins, 0.26 um tall at their edge 126.34 um
+# up, fell in a row of the 7.2 um global routing cells whose vertical edges
+# lie mostly over the SRAM, and the few tracks left there overflowed with
+# the pin nets. One row higher the pins' middle is 0.39 um above a cell
+# boundary, and the pins stay on the horizontal tracks.
+set SRAM_LIFT           3.78
 set MACRO_HALO_SIDE     10.0
 set MACRO_HALO_PINS     15.0
 
