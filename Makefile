@@ -11,10 +11,11 @@ include tests/bench.mk
 include tests/checks.mk
 include flow/flow.mk
 include flow/timing.mk
+include flow/handoff.mk
 
 SIGNOFF_CORES ?= 8
 
-.PHONY: help ci signoff signoff-early signoff-bench signoff-full own-checks handoff
+.PHONY: help ci signoff signoff-early signoff-bench signoff-full own-checks
 
 help:
 	@echo "make synth        synthesis of both levels"
@@ -24,6 +25,7 @@ help:
 	@echo "make cases        regenerate tests/cases from the model"
 	@echo "make signoff      every level from the sources to GDS, sign-off and own checks"
 	@echo "make handoff      GDS, LEF, Liberty, netlists, SPEF and SDC of both levels"
+	@echo "make handoff-readback  the hand-off folder read back against sign-off"
 	@echo "make ci           what CI runs (.ci/run)"
 
 # ----------------------------------------------------------------------------
@@ -61,28 +63,3 @@ own-checks: seq_plane-layout seq_top-layout
 	$(MAKE) flat-timing clock-targets
 
 signoff: signoff-full own-checks
-
-# ----------------------------------------------------------------------------
-# Hand-off views
-# ----------------------------------------------------------------------------
-
-HANDOFF := build/handoff
-TOP_VIEWS := $(foreach corner,slow typ fast,$(LAYOUT_BUILD)/seq_top/seq_top_$(corner).lib) $(LAYOUT_BUILD)/seq_top/seq_top.lef
-
-$(TOP_VIEWS) &: $(LAYOUT_BUILD)/seq_top/10_finish.odb flow/abstract.tcl
-	$(call run_layout,seq_top,abstract_slow,flow/abstract.tcl,VIEW_CORNER=slow VIEW_STAGE=10_finish)
-	$(call run_layout,seq_top,abstract_typ,flow/abstract.tcl,VIEW_CORNER=typ VIEW_STAGE=10_finish)
-	$(call run_layout,seq_top,abstract_fast,flow/abstract.tcl,VIEW_CORNER=fast VIEW_STAGE=10_finish)
-
-handoff: seq_plane-layout seq_top-layout $(TOP_VIEWS) clkmux
-	rm -rf $(HANDOFF)
-	for level in seq_plane seq_top; do \
-	  mkdir -p $(HANDOFF)/$$level; \
-	  cp $(LAYOUT_BUILD)/$$level/final.gds $(LAYOUT_BUILD)/$$level/final.v $(LAYOUT_BUILD)/$$level/final.spef \
-	     $(LAYOUT_BUILD)/$$level/$$level.lef $(LAYOUT_BUILD)/$$level/$${level}_*.lib $(HANDOFF)/$$level/; \
-	  cp constraints/$${level}.sdc constraints/$${level}_func_fast.sdc constraints/$${level}_func_lp.sdc \
-	     constraints/$${level}_scan_shift.sdc $(HANDOFF)/$$level/; \
-	done
-	cp $(PIN_ORDERS) $(HANDOFF)/
-	cp build/clkmux/record.txt $(HANDOFF)/clock_switch_record.txt
-	ls -l $(HANDOFF) $(HANDOFF)/*

@@ -6,67 +6,382 @@
 Array Operation Sequencer: Integration
 ========================================
 
-1. Hand-off views
+1. The block
+============
+
+``seq_top`` is a hard block in IHP SG13G2 that sequences the four planes of
+the NAND array. It holds four copies of the partition ``seq_plane``
+(``u_plane0`` to ``u_plane3``) in a row along its north edge, and its own
+logic, two SRAMs and the pass-through bus pipeline in a strip below them.
+The chip places ``seq_top`` alone. The partition is delivered for reference
+and for the top's timing, where its Liberty view stands for it.
+
+The outline and placement are given below.
+
+==================== ======================================================
+Item                 Value
+==================== ======================================================
+Outline              3203.52 x 975.24 um, origin at the lower-left corner
+Orientation          R0 (N) only, north edge towards the array
+Partitions           783.36 x 653.94 um each, lower edge at y = 279.72 um
+Partition west edges 4.80, 808.32, 1611.84 and 2415.36 um, plane 0 first
+Routing blockage     Metal1 to TopMetal2 over the whole outline
+==================== ======================================================
+
+The abstract closes every layer over the whole outline, so the chip reaches
+the block only at its pins and routes nothing across it. A mirrored or
+rotated placement would reverse the north pin order of Section 3 and is not
+supported.
+
+2. Hand-off views
 =================
 
-The block is delivered as the top ``seq_top`` with its four partitions
-already placed inside it. The Makefile builds the views below from the
-repository. None of them is committed, since each is rebuilt from the
-sources.
+``make handoff`` writes the views into ``build/handoff/``, and its
+``README.txt`` lists every file with its size and SHA-256 digest. The views
+are listed below. Each level has its own folder.
 
-=================== ================================================ ===============
-View                Content                                          Levels
-=================== ================================================ ===============
-GDS                 Layout, partitions merged into the top           seq_plane, seq_top
-LEF                 Abstract with pins, obstructions and supplies    seq_plane, seq_top
-Liberty             Timing view at the slow, typical and fast corner seq_plane, seq_top
-Netlist             Final Verilog netlist                            seq_plane, seq_top
-SPEF                Parasitics at each corner                        seq_plane, seq_top
-SDC                 Constraints of func_fast, func_lp and scan_shift seq_plane, seq_top
-Pin order           North edge and pass-through edge orders          seq_plane, seq_top
-=================== ================================================ ===============
+=================================== ============================================================
+File                                Content
+=================================== ============================================================
+``<level>.gds``                     Layout, with the partitions and SRAMs merged into the top
+``<level>.lef``                     Abstract with outline, pins, obstructions and supply pins
+``<level>.v``                       Routed netlist
+``<level>_<corner>.lib``            Timing view at the slow, typ or fast corner
+``<level>_<corner>.spef``           Parasitics at that corner
+``<level>_<mode>_<corner>.sdc``     Constraints of one mode with that corner's clock arrivals
+``pins/*.txt``                      Pin orders of Section 3
+``clock_switch_record.txt``         Clock switch bench record of every seed
+=================================== ============================================================
 
-2. Clocks
-=========
+The corners are listed below. The SPEF of each corner is one extraction
+with its capacitance scaled in the ``*C_UNIT`` line, and resistance is not
+scaled. The block was laid out and signed off with revision 0.1.3 of the
+kit's standard cell Liberty, and the chip must time it with that revision
+(Section 7).
 
-osc_fast and osc_lp enter on the south edge and must both run until a switch
-of ``osc_sel_lp`` has completed, which CLKSTAT bit 2 shows. The oscillator
-that runs must keep running for four of its cycles after ``rst_n`` falls,
-because the mux stops the core clock before the core reset is applied. At
-power-up both oscillators must run for four of their cycles with ``rst_n``
-low, since the mux flip-flops take their state from the synchronized reset.
-dclk enters on the west edge and is asynchronous to both oscillators.
-scan_clk is used only with ``test_mode`` at 1.
+====== ================ ================ ==================
+Corner Cells            SRAMs            SPEF capacitance
+====== ================ ================ ==================
+slow   slow_1p08V_125C  slow_1p08V_125C  x1.12
+typ    typ_1p20V_25C    typ_1p20V_25C    x1.00
+fast   fast_1p32V_m40C  fast_1p32V_m55C  x0.88
+====== ================ ================ ==================
 
-3. Resets
-=========
+``make handoff-readback`` reads the folder back with open tools and the
+kit's cell and SRAM Liberty only. It compares the top's LEF and GDS in
+outline, pin names and pin shapes, loads every Liberty view, times both
+levels in every mode at every corner from the delivered netlist, SPEF,
+Liberty and SDC, and compares the worst setup and hold slack with
+sign-off's within 10 ps. The results of the read-back are given in
+Section 8.
 
-``rst_n`` and ``dclk_rst_n`` may be asserted at any time without regard to
-their clocks, and each may be asserted alone. ``rst_n`` must stay low for at
-least 240 ns, so that the ordered core reset has asserted before it rises.
-After test mode both resets are asserted while ``test_mode`` is still 1 and
-released after it has fallen, because shifting leaves every scanned register
-in an arbitrary state. After a dclk reset the register
-port waits for its flush to complete before it acknowledges a new access, so
-the I/O block may raise a request in the first cycle after the reset and
-simply waits for its acknowledge. SRAM contents survive a core reset, so the
-microcode, trim and profile tables need to be loaded only at power-on.
+3. Pins and pin orders
+======================
 
-4. Edges and neighbours
-=======================
+The pin edges of the top are listed below.
 
-Each plane's sense and drive pins lie on the north edge directly over its
-partition, in the order given by the pin order file. The pass-through bus
-enters on the west edge and leaves on the east edge, in the order of its pin
-file, and passes exactly two dclk register stages. The I/O block counts on
-that latency. The pump and regulator pins lie on the south edge. The bus,
-the clock spine and the grant nets share the southern strip, and nothing of
-the neighbouring blocks may route over the partitions.
+===================================== ====== ========================================== =========
+Pins                                  Edge   Place                                      Layer
+===================================== ====== ========================================== =========
+``pl<p>_sense``, ``pl<p>_drive``      north  over ``u_plane<p>``, in the north order    Metal2
+``bus_in_data``, ``bus_in_ctl``       west   y = 8.82 to 186.48 um, in the bus order    Metal3
+``bus_out_data``, ``bus_out_ctl``     east   at the height of the same ``bus_in`` bit   Metal3
+``reg_*``, ``dclk``, ``dclk_rst_n``   west   above the bus, y = 192.78 um and up        Metal3
+pumps, oscillators, resets, test      south  gap between the strip SRAMs, x = 1531.76   Metal2,
+                                             to 1671.76 um                              Metal4
+``VDD``, ``VSS``                      --     TopMetal2 stripes over the core            TopMetal2
+===================================== ====== ========================================== =========
 
-5. Power
+Each array pin is 0.20 x 0.72 um and stands on the north edge straight above
+the partition's own pin, on the same track. The pins lie 0.96 or 1.44 um
+apart (1.27 um on average), and each plane's 96 drive pins sit in the middle
+of its group, between sense lanes 3 and 4.
+
+The pin orders are written from the RTL by ``flow/pins.py``, and the
+floorplan check holds the placed pins to them. They are listed below.
+
+======================== ======================================================================
+File                     Order
+======================== ======================================================================
+``seq_top_north.txt``    North edge of the top, west to east: plane 0's group, then planes 1,
+                         2 and 3. Each group is ``sense[0:255]``, ``drive[0:95]``,
+                         ``sense[256:511]``
+``seq_top_bus.txt``      West and east bus pins, south to north, the same bit at the same
+                         height on both edges
+``seq_plane_north.txt``  North edge of the partition, west to east, in the same order
+======================== ======================================================================
+
+The wiring of each array plane must follow ``seq_top_north.txt``, so that
+sense line and drive line k of plane p meet pin k of that plane's group
+without crossing. The I/O block and the column data path must follow
+``seq_top_bus.txt``. The partition's own order is given for reference.
+
+The x ranges of each plane's group are listed below.
+
+===== ======================== ========================
+Plane Group                    Drive pins
+===== ======================== ========================
+0     10.08 to 782.88 um       336.00 to 456.96 um
+1     813.60 to 1586.40 um     1139.52 to 1260.48 um
+2     1617.12 to 2389.92 um    1943.04 to 2064.00 um
+3     2420.64 to 3193.44 um    2746.56 to 2867.52 um
+===== ======================== ========================
+
+4. Power
 ========
 
-The top's grid is on TopMetal2 and the block is fed from it. The static drop
-limit of 3% per rail is shared as 1.0% at the top and 2.0% inside each
-partition, so the supply at the block's TopMetal2 pins must be within the
-chip's own share of the remaining budget.
+``VDD`` and ``VSS`` are the block's supply pins. Each is 24 horizontal
+TopMetal2 stripes, 6.0 um wide at a pitch of 40 um, across the core from
+x = 4.80 to 3198.72 um. The abstract blocks every layer elsewhere over the
+outline, so the chip's grid must connect on the stripes' own shapes.
+Signals of the block stay at or below TopMetal1.
+
+The specification's static drop limit of 3% per rail is given in full to
+the block, as 2.0% inside each partition and 1.0% at the top, both measured
+from the TopMetal2 pins. No share of it is left to the chip's grid, whose
+drop to the pins adds to the block's. The figures are given below (run
+030_fixed_mask_signoff, at the workload's power).
+
+============ ========= ===========
+Level        Limit     Static drop
+============ ========= ===========
+seq_plane    2.0%      0.035%
+seq_top      1.0%      0.060%
+============ ========= ===========
+
+The top's figure takes the partitions' current from their Liberty views, and
+the sources are the block pins, not the chip's pads.
+
+5. Clocks and constraints
+=========================
+
+5.1 Clocks and modes
+--------------------
+
+The clocks are listed below. Each is created on the port of its own name.
+
+========== ====== ========= =============== ==================================
+Clock      Edge   Period    Uncertainty     Use
+========== ====== ========= =============== ==================================
+osc_fast   south  7.142 ns  0.2 / 0.05 ns   Core clock in func_fast
+osc_lp     south  40 ns     1.0 / 0.05 ns   Core clock in func_lp
+dclk       west   10 ns     0.3 / 0.05 ns   Register port and bus, asynchronous
+scan_clk   south  40 ns     1.0 / 0.05 ns   Both trees in scan_shift
+========== ====== ========= =============== ==================================
+
+The uncertainty is given as setup and hold. Both oscillators are timed as
+running in every mode, because the clock mux keeps its own flip-flops on
+them.
+
+Each mode has one SDC per corner. The modes are listed below.
+
+============ ============================ =============================================
+Mode         Files                        Held
+============ ============================ =============================================
+func_fast    ``seq_top_func_fast_*.sdc``  test_mode 0, scan_en 0, osc_lp stopped at its
+                                          mux gate
+func_lp      ``seq_top_func_lp_*.sdc``    test_mode 0, scan_en 0, osc_fast stopped at
+                                          its mux gate
+scan_shift   ``seq_top_scan_shift_*.sdc`` test_mode 1, scan_en 1
+============ ============================ =============================================
+
+Every SDC stands alone. It holds the clocks as propagated, the 5% derates
+early and late on cells and nets, the case analysis, the drivers and loads,
+the port delays as numbers, and every exception with its reason as a
+comment. Crossings and the asynchronous inputs ``rst_n``, ``dclk_rst_n`` and
+``osc_sel_lp`` are bounded by ``set_max_delay 7.0 -ignore_clock_latency``
+with no hold check. Sign-off times recovery, removal and clock gating checks
+besides setup and hold, with on-chip variation, and a timer that reads the
+SDC must enable them to reproduce its figures.
+
+5.2 Port budgets
+----------------
+
+The port budgets of the top are listed below. North and south budgets are
+fractions of the core period, and every ``-min`` delay is 0.
+
+===================================== ===== ======== ========== ========== ==========
+Ports                                 Dir   Budget   func_fast  func_lp    scan_shift
+===================================== ===== ======== ========== ========== ==========
+``pl<p>_sense``                       in    44.8%    3.200 ns   17.920 ns  17.920 ns
+``pl<p>_drive``                       out   40.6%    2.900 ns   16.240 ns  16.240 ns
+``pump_ramp``, ``pump_ok``            in    44.8%    3.200 ns   17.920 ns  17.920 ns
+``pump_en``, ``pump_route``,          out   44.8%    3.200 ns   17.920 ns  17.920 ns
+``pump_trim``
+``reg_req``, ``reg_we``,              in    4.5 ns   4.500 ns   4.500 ns   4.500 ns
+``reg_addr``, ``reg_wdata``
+``reg_ack``, ``reg_rdata``            out   4.5 ns   4.500 ns   4.500 ns   4.500 ns
+``bus_in_data``, ``bus_in_ctl``       in    5.0 ns   5.000 ns   5.000 ns   5.000 ns
+``bus_out_data``, ``bus_out_ctl``     out   4.0 ns   4.000 ns   4.000 ns   4.000 ns
+``scan_in[6:0]``, ``scan_out[6:0]``   both  50%      3.571 ns   20.000 ns  20.000 ns
+``scan_in[7]``, ``scan_out[7]``       both  50%      5.000 ns   5.000 ns   20.000 ns
+===================================== ===== ======== ========== ========== ==========
+
+North and south ports are on the core clock of the mode, the register port,
+the bus and chain 7 on dclk, and in scan_shift every port is on scan_clk.
+
+Every budget counts from the mean clock arrival at the top's own registers,
+without the partitions' registers, the SRAMs and the clock gates. The SDC
+of each corner adds that arrival to every input delay and takes it from
+every output delay, the late arrival in ``-max`` delays and the early one in
+``-min`` delays, and lists the register whose arrival it uses. The arrivals
+are given below as early / late (run 032_handoff_readback, flow
+extraction).
+
+========== ===================== ===================== =====================
+Clock      slow                  typ                   fast
+========== ===================== ===================== =====================
+osc_fast   2.523 / 2.794 ns      1.567 / 1.737 ns      1.038 / 1.150 ns
+osc_lp     2.508 / 2.782 ns      1.558 / 1.730 ns      1.033 / 1.145 ns
+dclk       0.854 / 0.951 ns      0.527 / 0.590 ns      0.342 / 0.381 ns
+scan_clk   2.602 / 2.881 ns      1.595 / 1.768 ns      1.042 / 1.154 ns
+========== ===================== ===================== =====================
+
+A sense bit presented at the port 3.2 ns after the osc_fast edge as the
+registers see it is therefore given as an input delay of 5.994 ns at the
+slow corner. The partition's SDCs count from the arrival at its own
+registers behind its ``clk`` pin in the same way.
+
+6. Sequences
+============
+
+6.1 Power-on
+------------
+
+The block needs the steps below at power-up, in this order.
+
+==== ======================================================== ==========================
+Step Condition                                                Minimum
+==== ======================================================== ==========================
+1    ``rst_n`` and ``dclk_rst_n`` low as the supply comes up  --
+2    osc_fast and osc_lp running with ``rst_n`` low           4 cycles of each, 160 ns
+3    ``rst_n`` low in all                                     240 ns
+4    Core reset asserted after the fall of ``rst_n``          up to 160 ns, also at osc_fast
+5    ``rst_n`` and ``dclk_rst_n`` released                    after steps 2 to 4
+==== ======================================================== ==========================
+
+The mux flip-flops have no reset of their own and settle only from the
+running oscillators. Until the first core reset has acted, the core and
+partition registers hold their power-up state and ``drive`` is undefined.
+The pump outputs are 0 from the fall of ``rst_n``. The SRAM contents are
+undefined until the I/O block loads the microcode, trim and profile tables.
+They survive every later reset.
+
+6.2 Reset
+---------
+
+The reset times are listed below. The measured figures are the clock
+switch bench's (run 030_fixed_mask_signoff, three seeds).
+
+============================================== ================== ==========
+Quantity                                       Limit              Measured
+============================================== ================== ==========
+``rst_n`` low                                  at least 240 ns    --
+``rst_n`` fall to core reset, osc_fast         30 ns              28.6 ns
+``rst_n`` fall to core reset, osc_lp           162 ns             146.9 ns
+``rst_n`` fall to core reset during a switch   40 ns at osc_fast  --
+``rst_n`` rise to first core edge, osc_fast    33.1 ns            32.1 ns
+``rst_n`` rise to first core edge, osc_lp      181 ns             178.3 ns
+============================================== ================== ==========
+
+The oscillator that runs must keep running until the core reset has
+asserted. The core reset is released two core cycles after the first edge,
+and each partition two cycles later, when PLSTAT bits 11 to 8 rise. While
+the core is in reset the register port acknowledges only DSTAT.
+
+``dclk_rst_n`` may be asserted at any time. The register port then flushes
+the core side, and ``reg_req`` may be raised in the first dclk cycle after
+the release. The access is acknowledged once the flush is complete.
+``bus_out_ctl`` is 0 from the assertion of ``dclk_rst_n`` until four dclk
+edges after its release.
+
+6.3 Clock switch
+----------------
+
+``osc_sel_lp`` may change at any time. Both oscillators must run until the
+switch is complete, which CLKSTAT bit 2 shows. The limits are listed below
+with the bench figures (run 030_fixed_mask_signoff, 40 switches each way
+per seed).
+
+============================================ ========== ==========
+Quantity                                     Limit      Measured
+============================================ ========== ==========
+Shortest high or low pulse at the mux output 3.571 ns   3.571 ns
+Restart after a change of ``osc_sel_lp``     160 ns     112.7 ns
+``rate_lp`` after the restart                2 cycles   --
+============================================ ========== ==========
+
+6.4 Test mode
+-------------
+
+Scan shift runs on ``scan_clk`` at 40 ns with ``test_mode`` and ``scan_en``
+held at 1. The core and dclk trees then run on ``scan_clk``, while the clock
+mux stays on the oscillators. While ``test_mode`` is 1 the drive and pump
+outputs are 0. The test muxes are not glitch-free,
+so the registers hold no defined state once test mode has been entered.
+Both resets must be asserted while ``test_mode`` is still 1 and released
+after it has fallen, with ``rst_n`` low for at least 240 ns and the
+selected oscillator running, as in Section 6.2.
+
+The top's chains are listed below.
+
+========= ============================================ =========
+Chain     Registers                                    Domain
+========= ============================================ =========
+0 to 3    chain n of each partition in turn            core
+4 to 6    the top's core registers                     core
+7         the top's dclk registers                     dclk
+========= ============================================ =========
+
+7. Estimates and open items
+===========================
+
+The following figures rest on an estimate:
+
+* The top's sign-off timing takes each partition as its Liberty view, so
+  its slack leaves out the paths inside the partitions, which the
+  partition's own sign-off covers. Flat timing of the four copies and the
+  top on sign-off's extraction gave a setup slack of +0.045 ns at the slow
+  corner against +0.062 ns from the view, and the difference was not
+  traced (run 030_fixed_mask_signoff).
+* The top's static drop and power take the partitions' current from their
+  Liberty views.
+
+Every SRAM has slow, typical and fast views, so no figure rests on a
+typical-only view.
+
+The block meets its timing with revision 0.1.3 of the kit's standard cell
+Liberty only. Timed with revision 0.1.4, whose input capacitances differ,
+on sign-off's extraction, the top's worst slacks are listed below (run
+032_handoff_readback).
+
+====================== ============ ============ ==============================================
+Check                  Rev. 0.1.3   Rev. 0.1.4   Worst path with revision 0.1.4
+====================== ============ ============ ==============================================
+Setup, slow corner     +0.062 ns    -0.008 ns    ``u_regfile.ldd1[2]`` to ``acc_rdata[2]``
+Hold, fast corner      +0.026 ns    -0.040 ns    scan data input of
+                                                 ``u_regfile.g_rdata[2].captured[30]``
+====================== ============ ============ ==============================================
+
+The partition keeps positive slack with revision 0.1.4 (+0.613 ns setup,
++0.072 ns hold), but its timing views were written with revision 0.1.3.
+
+The partition is signed off. The top is not. Its one open item is the
+row ``seq_top:gatesim`` in ``signoff/pending``: the sign-off command
+simulates the partitions as RTL from random start states with no power-on
+event, and from seed 3 the drive registers keep their random values through
+the first reset. The four-state simulation from unknown states stands in
+for it (run 030_fixed_mask_signoff).
+
+8. Read-back
+============
+
+The read-back of run 032_handoff_readback found the LEF and GDS of both
+levels in agreement, every Liberty view loadable, and every delivered SDC
+free of warnings. Timed on the same parasitics, every endpoint slack under
+the delivered SDC lies within 0.05 ps of the project's own constraints.
+Against sign-off's figures, 8 of 36 worst slacks differ by more than the
+10 ps tolerance, by up to 47.7 ps. The delivered SPEF is the layout flow's
+extraction, which has 1.7% more wire capacitance at the top and 5.4% more
+in the partition than sign-off's extraction from the same rules. On
+sign-off's extraction every figure agrees to 0.1 ps.

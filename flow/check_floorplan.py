@@ -15,6 +15,7 @@ ROOT = Path(__file__).resolve().parent.parent
 # DEF orientation names of the macro orientations used in the settings
 ORIENT = {"R0": "N", "R180": "S", "MX": "FS", "MY": "FN"}
 SCAN_PINS = ("SCD", "SCE")
+TOP_NORTH_PIN_FILE = "seq_top_north.txt"
 UTILIZATION_TOLERANCE = 0.01
 
 
@@ -610,14 +611,16 @@ def check_top(checker, start, placed):
                    f"widths {', '.join(f'{c:.2f}' for c in channels)} um (at most {limit:.0f}), "
                    f"{len(cells_over)} cells above the strip, the band included, before the port buffers")
 
-    # Strip SRAMs against the south edge, either side of the pin gap
+    # Strip SRAMs at the south edge, lifted to the routing grid, either side
+    # of the pin gap
     entries = settings["MACRO_PLACEMENT"]
+    lift = round(checker.number("SRAM_LIFT") * dbu)
     cells = {entries[i]: entries[i + 1:i + 3] for i in range(0, len(entries), 3)}
     srams = [m for m in checker.macros(placed) if components[m]["master"] in cells]
     middle = (core[0] + core[2]) / 2
     gap = round(checker.number("SOUTH_PIN_GAP") * dbu)
-    anchors = {"gap_west": lambda box, c: box[1] == c[1] and abs(box[2] - (middle - gap / 2)) <= 10,
-               "gap_east": lambda box, c: box[1] == c[1] and abs(box[0] - (middle + gap / 2)) <= 10}
+    anchors = {"gap_west": lambda box, c: box[1] == c[1] + lift and abs(box[2] - (middle - gap / 2)) <= 10,
+               "gap_east": lambda box, c: box[1] == c[1] + lift and abs(box[0] - (middle + gap / 2)) <= 10}
     for master, (where, orient) in cells.items():
         found = [m for m in srams if components[m]["master"] == master]
         if len(found) != 1:
@@ -648,6 +651,17 @@ def check_top(checker, start, placed):
     checker.result("north pins", count == len(ports) > 0 and not misplaced,
                    f"{count} of {len(ports)} array pins checked, {len(misplaced)} not over their partition pin"
                    f"{': ' + misplaced[0] if misplaced else ''}")
+
+    # The same pins west to east in the written order that the planes' own
+    # wiring follows
+    north = [line[0] for line in read_pin_file(ROOT / "flow" / "pins" / TOP_NORTH_PIN_FILE)]
+    centre_x = lambda port: (pin_box(placed, port)[0] + pin_box(placed, port)[2]) / 2
+    listed = set(north) == set(ports) and len(north) == len(ports)
+    ordered = listed and all(centre_x(a) < centre_x(b) for a, b in zip(north, north[1:]))
+    broken = next((f"{a} / {b}" for a, b in zip(north, north[1:]) if centre_x(a) >= centre_x(b)), "")
+    checker.result("north order", listed and ordered,
+                   f"{len(north)} pins in {TOP_NORTH_PIN_FILE}, {len(ports)} placed, "
+                   f"order {'kept' if ordered else 'BROKEN' + (' at ' + broken if broken else '')}")
 
     # Bus in on the west and out on the east edge, in the written order, inside the strip
     bus = read_pin_file(ROOT / "flow" / "pins" / settings["BUS_PIN_FILE"][0])

@@ -46,7 +46,7 @@ def write(path, title, source, lines):
     print(f"pins.py: wrote {path.relative_to(ROOT)} ({len(lines)} pins)")
 
 
-def plane_north():
+def plane_order():
     constants = package_constants(ROOT / "rtl" / "seq_pkg.sv")
     lanes = constants["FBC_LANES"]
     lane_bits = constants["LANE_BITS"]
@@ -62,8 +62,30 @@ def plane_north():
         if lane == lanes // 2:
             order += bits("drive", drive_bits)
         order += bits("sense", slice_bits)[lane * lane_bits:(lane + 1) * lane_bits]
+    return order
+
+
+def plane_north():
     write(PINS / "seq_plane_north.txt", "seq_plane north edge, west to east",
-          "rtl/seq_pkg.sv", order)
+          "rtl/seq_pkg.sv", plane_order())
+
+
+def top_north():
+    planes = package_constants(ROOT / "rtl" / "seq_pkg.sv")["PLANES"]
+    widths = port_widths(ROOT / "rtl" / "seq_top.sv", "seq_top")
+
+    # Plane p's array pins stand over partition u_plane<p>, plane 0 at the
+    # west end, each group in the partition's own order
+    order = []
+    for plane in range(planes):
+        for pin in plane_order():
+            name, index = pin[:-1].split("[")
+            port = f"pl{plane}_{name}"
+            if int(index) >= widths.get(port, 0):
+                sys.exit(f"pins.py: {port}[{index}] is not a port of seq_top")
+            order.append(f"{port}[{index}]")
+    write(PINS / "seq_top_north.txt", "seq_top north edge, west to east",
+          "rtl/seq_pkg.sv and rtl/seq_top.sv", order)
 
 
 def top_bus():
@@ -83,4 +105,5 @@ def top_bus():
 if __name__ == "__main__":
     PINS.mkdir(exist_ok=True)
     plane_north()
+    top_north()
     top_bus()

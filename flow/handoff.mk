@@ -1,0 +1,152 @@
+# ============================================================================
+# handoff.mk : hand-off views of both levels and their read-back
+# ============================================================================
+
+HANDOFF         := build/handoff
+HANDOFF_WORK    := build/handoff_work
+HANDOFF_JOBS    := 4
+HANDOFF_LEVELS  := seq_plane seq_top
+HANDOFF_MODES   := func_fast func_lp scan_shift
+HANDOFF_CORNERS := slow typ fast
+HANDOFF_TIMER   ?= openroad
+READBACK_TIMER  ?= sta
+CLKMUX_RECORD   := build/clkmux/record.txt
+
+# Liberty name endings of the cells and the SRAMs at each corner
+HANDOFF_CELL_CORNER_slow := slow_1p08V_125C
+HANDOFF_CELL_CORNER_typ  := typ_1p20V_25C
+HANDOFF_CELL_CORNER_fast := fast_1p32V_m40C
+HANDOFF_SRAM_CORNER_slow := slow_1p08V_125C
+HANDOFF_SRAM_CORNER_typ  := typ_1p20V_25C
+HANDOFF_SRAM_CORNER_fast := fast_1p32V_m55C
+
+HANDOFF_SRAMS_seq_plane := RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist
+HANDOFF_SRAMS_seq_top   := RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist
+HANDOFF_BLOCKS_seq_top  := seq_plane
+
+HANDOFF_PIN_ORDERS := $(PIN_ORDERS) flow/pins/seq_top_north.txt
+
+.PHONY: handoff handoff-files handoff-readback
+
+# ----------------------------------------------------------------------------
+# Top views
+# ----------------------------------------------------------------------------
+TOP_VIEWS := $(foreach corner,slow typ fast,$(LAYOUT_BUILD)/seq_top/seq_top_$(corner).lib) \
+             $(LAYOUT_BUILD)/seq_top/seq_top.lef
+
+$(TOP_VIEWS) &: $(LAYOUT_BUILD)/seq_top/10_finish.odb flow/abstract.tcl
+	$(call run_layout,seq_top,abstract_slow,flow/abstract.tcl,VIEW_CORNER=slow VIEW_STAGE=10_finish)
+	$(call run_layout,seq_top,abstract_typ,flow/abstract.tcl,VIEW_CORNER=typ VIEW_STAGE=10_finish)
+	$(call run_layout,seq_top,abstract_fast,flow/abstract.tcl,VIEW_CORNER=fast VIEW_STAGE=10_finish)
+
+# ----------------------------------------------------------------------------
+# Files copied as built
+# ----------------------------------------------------------------------------
+
+# $(1) level
+define handoff_copies
+$(HANDOFF)/$(1)/$(1).gds: $(LAYOUT_BUILD)/$(1)/final.gds
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(HANDOFF)/$(1)/$(1).v: $(LAYOUT_BUILD)/$(1)/10_finish.odb
+	@mkdir -p $$(@D)
+	cp $(LAYOUT_BUILD)/$(1)/final.v $$@
+
+$(HANDOFF)/$(1)/$(1).lef: $(LAYOUT_BUILD)/$(1)/$(1).lef
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(HANDOFF)/$(1)/$(1)_%.lib: $(LAYOUT_BUILD)/$(1)/$(1)_%.lib
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(HANDOFF_WORK)/$(1).spef: $(LAYOUT_BUILD)/$(1)/10_finish.odb flow/handoff_spef.tcl \
+    $(foreach block,$(HANDOFF_BLOCKS_$(1)),$(LAYOUT_BUILD)/$(block)/$(block).lef)
+	@mkdir -p $$(@D)
+	HANDOFF_THREADS=$(HANDOFF_JOBS) HANDOFF_LEFS="$$(call handoff_lefs,$(1))" HANDOFF_DEF=$(LAYOUT_BUILD)/$(1)/final.def \
+	HANDOFF_RULES=$(PLATFORM_DIR)/rcx_patterns.rules HANDOFF_SPEF_OUT=$$@ \
+	$(HANDOFF_TIMER) -no_init -exit flow/handoff_spef.tcl > $(HANDOFF_WORK)/$(1).spef.log 2>&1 \
+	  || { tail -20 $(HANDOFF_WORK)/$(1).spef.log; rm -f $$@; exit 1; }
+	grep -q '^\*C_UNIT 1 PF$$$$' $$@ || { echo "$$@: no '*C_UNIT 1 PF' line"; rm -f $$@; exit 1; }
+
+# Each corner's copy takes sign-off's capacitance scale in its unit
+$(HANDOFF)/$(1)/$(1)_%.spef: $(HANDOFF_WORK)/$(1).spef
+	@mkdir -p $$(@D)
+	sed 's/^\*C_UNIT 1 PF$$$$/*C_UNIT $$(HANDOFF_CAP_SCALE_$$*) PF/' $$< > $$@
+endef
+
+# Sign-off's capacitance scale of each corner, as in the layout flow
+HANDOFF_CAP_SCALE_slow := 1.12
+HANDOFF_CAP_SCALE_typ  := 1.00
+HANDOFF_CAP_SCALE_fast := 0.88
+
+$(HANDOFF)/pins/%.txt: flow/pins/%.txt
+	@mkdir -p $(@D)
+	cp $< $@
+
+flow/pins/seq_top_north.txt: flow/pins.py rtl/seq_pkg.sv rtl/seq_top.sv
+	python3 flow/pins.py
+
+$(HANDOFF)/clock_switch_record.txt: $(CLKMUX_RECORD)
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(CLKMUX_RECORD): $(CLKMUX_FILES)
+	$(MAKE) clkmux
+
+# ----------------------------------------------------------------------------
+# Stand-alone constraints
+# ----------------------------------------------------------------------------
+
+# $(1) level, $(2) corner
+handoff_lefs = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+  $(foreach cell,$(HANDOFF_SRAMS_$(1)),$(SRAM_DIR)/lef/$(cell).lef) \
+  $(foreach block,$(HANDOFF_BLOCKS_$(1)),$(LAYOUT_BUILD)/$(block)/$(block).lef)
+handoff_libs = $(PLATFORM_DIR)/lib/sg13g2_stdcell_$(HANDOFF_CELL_CORNER_$(2)).lib \
+  $(foreach cell,$(HANDOFF_SRAMS_$(1)),$(SRAM_DIR)/lib/$(cell)_$(HANDOFF_SRAM_CORNER_$(2)).lib) \
+  $(foreach block,$(HANDOFF_BLOCKS_$(1)),$(LAYOUT_BUILD)/$(block)/$(block)_$(2).lib)
+
+# The project's mode SDC is read in a timing session of the routed level at
+# one corner, and written out with the clock arrivals as numbers
+# $(1) level, $(2) mode, $(3) corner
+define handoff_sdc
+$(HANDOFF)/$(1)/$(1)_$(2)_$(3).sdc: constraints/$(1).sdc constraints/$(1)_$(2).sdc flow/handoff_sdc.tcl \
+    $(LAYOUT_BUILD)/$(1)/10_finish.odb $(HANDOFF)/$(1)/$(1)_$(3).spef \
+    $(foreach block,$(HANDOFF_BLOCKS_$(1)),$(LAYOUT_BUILD)/$(block)/$(block).lef $(LAYOUT_BUILD)/$(block)/$(block)_$(3).lib)
+	@mkdir -p $$(@D) $(HANDOFF_WORK)
+	HANDOFF_LEVEL=$(1) HANDOFF_MODE=$(2) HANDOFF_CORNER=$(3) HANDOFF_SDC=$$@ \
+	HANDOFF_WORK=$(HANDOFF_WORK)/$(1)_$(2)_$(3) HANDOFF_THREADS=1 \
+	HANDOFF_NETLIST=$(LAYOUT_BUILD)/$(1)/final.v HANDOFF_SPEF=$(HANDOFF)/$(1)/$(1)_$(3).spef \
+	HANDOFF_LEFS="$(call handoff_lefs,$(1))" HANDOFF_LIBS="$(call handoff_libs,$(1),$(3))" \
+	$(HANDOFF_TIMER) -no_init -exit flow/handoff_sdc.tcl > $(HANDOFF_WORK)/$(1)_$(2)_$(3).log 2>&1 \
+	  || { tail -20 $(HANDOFF_WORK)/$(1)_$(2)_$(3).log; rm -f $$@; exit 1; }
+	python3 flow/check_log.py $(HANDOFF_WORK)/$(1)_$(2)_$(3).log || { rm -f $$@; exit 1; }
+endef
+
+$(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_copies,$(level))))
+$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+  $(eval $(call handoff_sdc,$(level),$(mode),$(corner))))))
+
+# ----------------------------------------------------------------------------
+# Folder and read-back
+# ----------------------------------------------------------------------------
+HANDOFF_FILES := \
+  $(foreach level,$(HANDOFF_LEVELS),\
+    $(HANDOFF)/$(level)/$(level).gds $(HANDOFF)/$(level)/$(level).lef $(HANDOFF)/$(level)/$(level).v \
+    $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(level)/$(level)_$(corner).lib $(HANDOFF)/$(level)/$(level)_$(corner).spef) \
+    $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(level)/$(level)_$(mode)_$(corner).sdc))) \
+  $(patsubst flow/pins/%,$(HANDOFF)/pins/%,$(HANDOFF_PIN_ORDERS)) \
+  $(HANDOFF)/clock_switch_record.txt
+
+handoff-files: $(HANDOFF_FILES)
+
+# The views are made one after another and the constraints side by side
+handoff: $(PLANE_VIEWS) $(TOP_VIEWS) $(HANDOFF_PIN_ORDERS) $(CLKMUX_RECORD)
+	$(MAKE) -j $(HANDOFF_JOBS) handoff-files
+	$(KLAYOUT_PYTHON) flow/readback.py list $(HANDOFF) --cells $(PLATFORM_DIR)/lib
+
+handoff-readback:
+	$(KLAYOUT_PYTHON) flow/readback.py check $(HANDOFF) --signoff build/signoff \
+	  --cells $(PLATFORM_DIR)/lib --srams $(SRAM_DIR)/lib --work $(HANDOFF_WORK)/readback \
+	  --timer $(READBACK_TIMER) --jobs $(HANDOFF_JOBS) --reference $(HANDOFF_WORK)
