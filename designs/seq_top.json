@@ -80,7 +80,8 @@
       "+test=spacing",
       "+test=profile",
       "+test=switch",
-      "+test=testmode"
+      "+test=testmode",
+      "+test=fixed_level"
     ]
   },
   "spec": "doc/specification.rst",

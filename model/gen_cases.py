@@ -41,6 +41,7 @@ T_BIG_PUMP = 0x16       # and its loop step at 0x17
 T_CHURN_PUMP = 0x18
 T_CHURN_LOOPS = 0x19
 T_PAIR_PUMP = 0x1A
+T_FIXED_PUMP = 0x1B
 
 ERASE_SHIFT = 2
 
@@ -80,12 +81,19 @@ PH_HUGE = 0x40
 PH_HOLD = 0x50
 PH_SMALL = 0x51
 PH_CHURN = 0x52
+PH_FIXED_REG = 0x60
+PH_STEP_REG = 0x61
+PH_ALL_FIXED = 0x62
+PH_REWRITE_A = 0x63
+PH_REWRITE_B = 0x64
+PH_PROGRAM_FIXED = 0x65
 PH_TRAP = 0x00
 
 # Resource 4 is the pass regulator: reads ask for it at their own trim, the
 # pair phases of planes 0 and 1 at its fixed level next to their own pumps
 # (resources 0 and 1).
 REGULATOR = 4
+SECOND_REGULATOR = 5
 
 # Phase 0 is no phase of the microcode. Its demand exceeds every budget, so
 # a request that the engine raises without a PUMP sets ERR bit 2. Its fixed
@@ -106,6 +114,18 @@ PROFILE = {
     PH_CHURN: (1, 0x00, 0, 0x00),
 }
 
+# Phases of the fixed_level run. The regulators are resources 4 and 5, and
+# the program pair runs resource 1 at its fixed level beside pump 0.
+REGULATORS = 1 << REGULATOR | 1 << SECOND_REGULATOR
+FIXED_PROFILE = {
+    PH_FIXED_REG: (10, 1 << REGULATOR, 30, 1 << REGULATOR),
+    PH_STEP_REG: (10, 1 << REGULATOR, 30, 0x00),
+    PH_ALL_FIXED: (20, REGULATORS, 30, REGULATORS),
+    PH_REWRITE_A: (10, 1 << REGULATOR, 30, 1 << REGULATOR),
+    PH_REWRITE_B: (10, 1 << SECOND_REGULATOR, 30, 0x00),
+    PH_PROGRAM_FIXED: (40, 0x03, 140, 0x02),
+}
+
 READ, PROGRAM, ERASE, SPECIAL = range(4)
 PAIR = ERASE            # kind of the pair phases in the arbiter run
 
@@ -114,7 +134,9 @@ NONE, MANDATORY, OPTIONAL, NEVER = range(4)
 
 # params.hex words
 (P_FLAGS, P_BUDGET, P_PROGRAM_TICKS, P_ERASE_TICKS, P_R2_BOUND, P_SEED, P_RING_FREE, P_RING_DROPS,
- P_TRACE_EPOCH, P_TRACE_PLANES) = range(10)
+ P_TRACE_EPOCH, P_TRACE_PLANES, P_SCENARIOS) = range(11)
+P_SCENARIO_BASE = 16
+PARAM_WORDS = 32
 FLAG_CONSTANT_SENSE = 1
 FLAG_START_LP = 2
 
@@ -288,8 +310,7 @@ class Run:
         self.overrides = []                     # (mask, address, word)
         self.trim = [(ALL_PLANES, a, v) for a, v in sorted(TRIM.items())]
         self.profile = dict(PROFILE)
-        self.profile_updates = []               # (phase, entry) written under traffic
-        self.update_group = None                # or written before that group
+        self.profile_updates = []               # (group, phase, entry); group None: under traffic
         self.senses = [dict() for _ in range(4)]
         self.ops = []                           # dicts in push order
         self.next_tag = 1
@@ -299,6 +320,7 @@ class Run:
         self.trace = True
         self.trace_epoch = 0
         self.trim_writes = []                   # (group, mask, address, value) before that group
+        self.scenarios = []                     # fixed_level cases, see scenario_word
 
     def set_trim(self, mask, address, value):
         self.trim.append((mask, address, value))
@@ -307,12 +329,30 @@ class Run:
         """A trim word that the bench writes before pushing a group."""
         self.trim_writes.append((group, mask, address, value))
 
-    def trim_of(self, plane):
+    def update_profile(self, group, phase, entry):
+        """A profile word that the bench writes before pushing a group, or
+        under traffic (group None), which the model leaves out."""
+        self.profile_updates.append((group, phase, entry))
+
+    def trim_of(self, plane, group=None):
+        """Trim of a plane as loaded, or as an operation of the group finds it."""
         table = {}
         for mask, address, value in self.trim:
             if mask >> plane & 1:
                 table[address] = value
+        if group is not None:
+            for first, mask, address, value in self.trim_writes:
+                if mask >> plane & 1 and group >= first:
+                    table[address] = value
         return table
+
+    def profile_of(self, group):
+        """Profile as an operation of the group finds it."""
+        profile = dict(self.profile)
+        for first, phase, entry in self.profile_updates:
+            if first is not None and group >= first:
+                profile[phase] = entry
+        return profile
 
     def microcode_of(self, plane):
         table = dict(self.image.entries())
@@ -388,11 +428,8 @@ class Run:
                 if op["flag"] == NEVER:
                     results[op["tag"]] = (NEVER, order, [0] * regmap.RESULT_WORDS)
                     continue
-                for group, mask, address, value in self.trim_writes:
-                    if mask >> plane & 1 and op["group"] >= group:
-                        model.trim[address] = value
-                if self.update_group is not None and op["group"] >= self.update_group:
-                    profile.update(self.profile_updates)
+                model.trim.update(self.trim_of(plane, op["group"]))
+                profile.update(self.profile_of(op["group"]))
                 words = model.run(op["kind"], op["tag"], op["row"], op["budget"])
                 results[op["tag"]] = (op["flag"], order, words)
                 order += 1
@@ -504,8 +541,7 @@ def run_arbiter():
     run.op(11, 0, PAIR, budget=100)
     run.op(11, 1, PAIR, budget=100)
     for phase in (PH_PAIR_0, PH_PAIR_1):
-        run.profile_updates.append((phase, PROFILE[phase][:3] + (0,)))
-    run.update_group = 11
+        run.update_profile(11, phase, PROFILE[phase][:3] + (0,))
     pair_check(run)
 
     # Wait bound for the erase: two other grants, then the holders release
@@ -540,6 +576,143 @@ def pair_check(run):
                 raise ValueError(f"arbiter: the fixed pair gives route {route} and trims {trims}")
         elif route[REGULATOR] not in (0x1, 0x2) or len(model.holders) != 1:
             raise ValueError(f"arbiter: the pair without the fixed bit gives route {route}")
+
+
+# -----------------------------------------------------------------------------
+# Fixed-level cases
+# -----------------------------------------------------------------------------
+
+# Bench checks that run beside a case: none, the fixed pair, and the
+# distinct-trim and same-trim checks of planes 0 and 1
+MODE_PLAIN, MODE_PAIR, MODE_DISTINCT, MODE_SHARE = range(4)
+
+HOLD_PUMP_OFFSET = 2
+
+
+def fixed_image():
+    image = mc.Image()
+    image.vectors([0x20, 0x40, 0x60, 0x80])
+    image.place(0x20, hold_routine(PH_FIXED_REG, T_FIXED_PUMP))
+    image.place(0x40, hold_routine(PH_REWRITE_A, T_FIXED_PUMP))
+    image.place(0x60, hold_routine(PH_PAIR_0, T_PAIR_PUMP))
+    image.place(0x80, hold_routine(PH_PROGRAM_FIXED, T_PROG_PUMP))
+    return image
+
+
+def pump_of(run, plane, kind):
+    """Phase and trim address of the first PUMP in a plane's routine."""
+    code = run.microcode_of(plane)
+    vector = code.get(kind, 0)
+    address = vector & 0xFF if vector >> 28 == mc.JMP else kind
+    for _ in range(32):
+        word = code.get(address, 0)
+        if word >> 28 == mc.PUMP:
+            return word >> 16 & 0xFF, word & 0xFF
+        address = (address + 1) & 0xFF
+    raise ValueError(f"{run.name}: plane {plane} kind {kind} has no PUMP")
+
+
+def scenario_request(run, plane, kind, group):
+    phase, trim_address = pump_of(run, plane, kind)
+    demand, resources, ramp, fixed = run.profile_of(group)[phase]
+    level = run.trim_of(plane, group).get(trim_address, 0) & 0xFF
+    return arbiter.Request(plane, demand, resources, level, ramp, fixed)
+
+
+def plane_mask(planes):
+    return sum(1 << plane for plane in planes)
+
+
+def scenario(run, resource, holders, requests, shares, mode=MODE_PLAIN):
+    """Holders are pushed as one group and granted, then the requests as
+    the next group, one after the other. The model's arbiter decides which
+    requests share the resource with the holders and which wait; shares
+    names the planes that the case is meant to let share."""
+    group = 2 * len(run.scenarios)
+    for plane, kind in holders:
+        run.op(group, plane, kind)
+    for plane, kind in requests:
+        run.op(group + 1, plane, kind)
+
+    model = arbiter.Arbiter(run.budget)
+    for plane, kind in holders:
+        model.request(scenario_request(run, plane, kind, group))
+        for _ in range(20):
+            model.step(run.start_lp)
+    if set(model.holders) != {plane for plane, _ in holders}:
+        raise ValueError(f"{run.name}: holders of group {group} not all granted")
+    level = model.pump_trim()[resource]
+    for plane, kind in requests:
+        if not model.request(scenario_request(run, plane, kind, group + 1)):
+            raise ValueError(f"{run.name}: plane {plane} denied in group {group + 1}")
+        for _ in range(20):
+            model.step(run.start_lp)
+    sharers = {plane for plane, _ in requests if plane in model.holders}
+    waiters = {plane for plane, _ in requests if plane in model.pending}
+    if sharers != set(shares) or sharers | waiters != {plane for plane, _ in requests}:
+        raise ValueError(f"{run.name}: group {group + 1} shares {sorted(sharers)} and waits "
+                         f"{sorted(waiters)}, the case means {sorted(shares)} to share")
+    if any(not model.holders[plane].resources >> resource & 1 for plane in sharers):
+        raise ValueError(f"{run.name}: a sharer of group {group + 1} does not need resource {resource}")
+    run.scenarios.append(dict(resource=resource, holders=plane_mask(p for p, _ in holders),
+                              sharers=plane_mask(sharers), waiters=plane_mask(waiters),
+                              level=level, mode=mode))
+
+
+def scenario_word(run, case):
+    return (case["resource"] | case["holders"] << 4 | case["sharers"] << 8 | case["waiters"] << 12
+            | case["level"] << 16 | case["mode"] << 24)
+
+
+def run_fixed_level():
+    run = Run("fixed_level", 1111, constant=True, start_lp=True)
+    run.constant_senses([0, 0, 0, 0])
+    run.image = fixed_image()
+    run.profile = {phase: PROFILE[phase] for phase in (PH_TRAP, PH_READ, PH_PAIR_0, PH_PAIR_1)}
+    run.profile.update(FIXED_PROFILE)
+
+    # Kinds per plane: 0 FIXED_REG, STEP_REG on planes 1 and 2; 1 REWRITE_A,
+    # REWRITE_B on planes 2 and 3; 2 the pair, ALL_FIXED on plane 2 and
+    # FIXED_REG on plane 3; 3 the program pair, a read phase on plane 3
+    run.overrides += [
+        (0x6, 0x20 + HOLD_PUMP_OFFSET, mc.pump(PH_STEP_REG, T_FIXED_PUMP)),
+        (0xC, 0x40 + HOLD_PUMP_OFFSET, mc.pump(PH_REWRITE_B, T_FIXED_PUMP)),
+        (0x2, 0x60 + HOLD_PUMP_OFFSET, mc.pump(PH_PAIR_1, T_PAIR_PUMP)),
+        (0x4, 0x60 + HOLD_PUMP_OFFSET, mc.pump(PH_ALL_FIXED, T_FIXED_PUMP)),
+        (0x8, 0x60 + HOLD_PUMP_OFFSET, mc.pump(PH_FIXED_REG, T_FIXED_PUMP)),
+        (0x8, 0x80 + HOLD_PUMP_OFFSET, mc.pump(PH_READ, T_READ_PUMP)),
+    ]
+    run.set_trim(ALL_PLANES, T_HOLD_WIDTH, 7000)
+    run.set_trim(ALL_PLANES, T_FIXED_PUMP, 0x30)
+    run.set_trim(0x2, T_FIXED_PUMP, 0x00)
+    run.set_trim(0x1, T_PAIR_PUMP, 0x44)
+    run.set_trim(0x2, T_PAIR_PUMP, 0x4C)
+    run.set_trim(0x2, T_PROG_PUMP, 0x48)
+
+    # A fixed holder of the regulator: a stepping request at trim 0 shares
+    # it, one at trim 0x30 waits (groups 0 and 1)
+    scenario(run, REGULATOR, [(0, 0)], [(1, 0), (2, 0)], shares=[1])
+    # A phase with both regulators fixed, held by plane 2: a stepping
+    # request at trim 0 from a lower plane and a fixed one share (2, 3)
+    scenario(run, REGULATOR, [(2, 2)], [(1, 0), (3, 2)], shares=[1, 3])
+    # The same with plane 1 at trim 0x30, which waits (4, 5)
+    run.write_trim(4, 0x2, T_FIXED_PUMP, 0x30)
+    scenario(run, REGULATOR, [(2, 2)], [(1, 0), (3, 2)], shares=[3])
+    # Fixed masks rewritten while held: the holders keep their levels and
+    # the next requests take the new masks, so both wait (6 to 9)
+    run.update_profile(7, PH_REWRITE_A, FIXED_PROFILE[PH_REWRITE_A][:3] + (0x00,))
+    scenario(run, REGULATOR, [(0, 1)], [(1, 1)], shares=[])
+    run.update_profile(9, PH_REWRITE_B, FIXED_PROFILE[PH_REWRITE_B][:3] + (1 << SECOND_REGULATOR,))
+    scenario(run, SECOND_REGULATOR, [(2, 1)], [(3, 1)], shares=[])
+    # The fixed pair of the arbiter run at osc_lp, and a read that waits
+    # for the regulator (10, 11)
+    scenario(run, REGULATOR, [(0, 2), (1, 2)], [(3, 3)], shares=[], mode=MODE_PAIR)
+    # Program pumps 0 and 1 with resource 1 fixed: at different trims the
+    # second plane waits, at the same trim both share (12 to 15)
+    scenario(run, 1, [(0, 3)], [(1, 3)], shares=[], mode=MODE_DISTINCT)
+    run.write_trim(15, 0x2, T_PROG_PUMP, TRIM[T_PROG_PUMP])
+    scenario(run, 1, [(0, 3)], [(1, 3)], shares=[1], mode=MODE_SHARE)
+    return run
 
 
 def run_rings():
@@ -623,11 +796,11 @@ def run_profile():
         if step % 2 == 0:
             demand, ramp = 46, 100
         outside = (0x5A + 7 * step) & ~resources & 0xFF
-        run.profile_updates.append((PH_PROGRAM, (demand, resources, ramp, fixed | outside)))
+        run.update_profile(None, PH_PROGRAM, (demand, resources, ramp, fixed | outside))
         if step % 6 == 3:
             demand, resources, ramp, fixed = PROFILE[PH_READ]
             outside = (0xA5 + 7 * step) & ~resources & 0xFF
-            run.profile_updates.append((PH_READ, (12, resources, 20, fixed | outside)))
+            run.update_profile(None, PH_READ, (12, resources, 20, fixed | outside))
     return run
 
 
@@ -658,7 +831,7 @@ def run_testmode():
 def all_runs():
     return [run_workload(), run_reset("reset", 202, False), run_reset("reset_lp", 212, True),
             run_dclk_reset(), run_arbiter(), run_rings(), run_readout(), run_spacing(),
-            run_profile(), run_switch(), run_testmode()]
+            run_profile(), run_switch(), run_testmode(), run_fixed_level()]
 
 
 # -----------------------------------------------------------------------------
@@ -671,6 +844,13 @@ def write_hex(path, width, words):
         handle.write(HEADER + "\n")
         for word in words:
             handle.write(f"{word:0{digits}x}\n")
+
+
+def update_word(group, target, mask, address, value):
+    """{group, target, plane mask, address, 48-bit word}; group 0xFF is a
+    profile word written under traffic."""
+    group = 0xFF if group is None else group
+    return group << 64 | target << 60 | mask << 56 | address << 48 | value
 
 
 def write_run(run, folder):
@@ -686,8 +866,9 @@ def write_run(run, folder):
     profile = [a << 48 | profile_word(e) for a, e in sorted(run.profile.items())]
     write_hex(os.path.join(folder, "profile.hex"), 56, [len(profile)] + profile)
 
-    updates = [a << 48 | profile_word(e) for a, e in run.profile_updates]
-    write_hex(os.path.join(folder, "updates.hex"), 56, [len(updates)] + updates)
+    updates = [update_word(g, regmap.TARGET_TRIM, m, a, v) for g, m, a, v in run.trim_writes]
+    updates += [update_word(g, regmap.TARGET_PROFILE, 0, a, profile_word(e)) for g, a, e in run.profile_updates]
+    write_hex(os.path.join(folder, "updates.hex"), 72, [len(updates)] + updates)
 
     descriptors = []
     for plane in range(4):
@@ -714,7 +895,12 @@ def write_run(run, folder):
     trim0 = run.trim_of(0)
     params = [flags, run.budget, trim0[T_PROG_WIDTH], trim0[T_ERASE_WIDTH] << ERASE_SHIFT,
               run.r2_bound, run.seed, run.ring_free, run.ring_drops,
-              run.trace_epoch, run.trace_planes()]
+              run.trace_epoch, run.trace_planes(), len(run.scenarios)]
+    params += [0] * (P_SCENARIO_BASE - len(params))
+    params += [scenario_word(run, s) for s in run.scenarios]
+    if len(params) > PARAM_WORDS:
+        raise ValueError(f"{run.name}: more than {PARAM_WORDS - P_SCENARIO_BASE} scenarios")
+    params += [0] * (PARAM_WORDS - len(params))
     write_hex(os.path.join(folder, "params.hex"), 32, params)
     return results
 

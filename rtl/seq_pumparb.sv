@@ -521,6 +521,11 @@ module seq_pumparb
     holder_not_fresh: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
       granted[plane] |-> !fresh[plane]);
 
+    // grant_now reads pending alone, which follows req one cycle late, so
+    // this holds only while a plane drops req after its answer
+    grant_needs_request: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+      grant_now[plane] |-> req[plane]);
+
     for (genvar other = plane + 1; other < PLANES; other++) begin : g_pair
       for (genvar resource = 0; resource < RESOURCES; resource++) begin : g_resource
         shared_trim: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)

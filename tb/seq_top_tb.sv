@@ -77,6 +77,14 @@ module seq_top_tb;
   localparam int P_RING_DROPS    = 7;
   localparam int P_TRACE_EPOCH   = 8;
   localparam int P_TRACE_PLANES  = 9;
+  localparam int P_SCENARIOS     = 10;
+  localparam int P_SCENARIO_BASE = 16;
+
+  localparam int UPDATE_UNDER_TRAFFIC = 8'hFF;
+
+  localparam int MODE_PAIR     = 1;
+  localparam int MODE_DISTINCT = 2;
+  localparam int MODE_SHARE    = 3;
 
   localparam int EVENT_SNAPSHOT = 1;
   localparam int EVENT_GRANT    = 2;
@@ -204,11 +212,11 @@ module seq_top_tb;
   logic [43:0] ucode_list   [0:511];
   logic [27:0] trim_list    [0:511];
   logic [55:0] profile_list [0:255];
-  logic [55:0] update_list  [0:255];
+  logic [71:0] update_list  [0:255];
   logic [31:0] sense_desc   [0:1023];
   logic [39:0] ops_list     [0:511];
   logic [15:0] expect_mem   [0:5119];
-  logic [31:0] params       [0:15];
+  logic [31:0] params       [0:31];
   logic [55:0] trace_list   [0:2047];
 
   // Arrays start at all ones, which no case file holds at the checked
@@ -520,6 +528,18 @@ module seq_top_tb;
   // Budget lowered below the total
   bit  headroom_watch = 1'b0;
 
+  // One resource in a fixed-level case: its holders, the requests that the
+  // model lets share it and those that it has wait
+  bit         scenario_on = 1'b0;
+  int         scenario_resource = 0;
+  logic [3:0] scenario_holders = '0;
+  logic [3:0] scenario_sharers = '0;
+  logic [3:0] scenario_waiters = '0;
+  logic [7:0] scenario_level = '0;
+  int         scenario_shared [4];
+  int         scenario_waited [4];
+  int         scenario_held [4];
+
   initial begin
     for (int m = 0; m < 256; m++) begin
       demand_low[m] = -1;
@@ -745,6 +765,33 @@ module seq_top_tb;
       fail("plane 2 granted while planes 0 and 1 hold more than the lowered BUDGET");
   endtask
 
+  task automatic scenario_step();
+    logic [3:0] route;
+    logic [7:0] level;
+    bit         holding;
+    if (!scenario_on)
+      return;
+    route = route_of(scenario_resource);
+    level = pump_trim[8 * scenario_resource +: 8];
+    holding = (route & scenario_holders) != 0;
+    if (holding && level != scenario_level)
+      fail($sformatf("resource %0d at trim 0x%02h while planes 0x%0h hold it, the model gives 0x%02h",
+                     scenario_resource, level, route, scenario_level));
+    for (int p = 0; p < 4; p++) begin
+      if (route[p])
+        scenario_held[p]++;
+      if (scenario_sharers[p] && route[p] && holding)
+        scenario_shared[p]++;
+      if (scenario_waiters[p]) begin
+        if (route[p] && (route & ~scenario_waiters) != 0)
+          fail($sformatf("plane %0d holds resource %0d beside planes 0x%0h, the model has it wait",
+                         p, scenario_resource, route & ~scenario_waiters));
+        if (!route[p] && holding && drive[p][79:64] === MARK_PUMP)
+          scenario_waited[p]++;
+      end
+    end
+  endtask
+
   // ==========================================================================
   // Drive monitor: pulse widths in time
   // ==========================================================================
@@ -890,6 +937,11 @@ module seq_top_tb;
     for (int p = 0; p < 4; p++) begin
       mask = held_mask(p);
       if (grant_mask_last[p] == 0 && mask != 0) begin
+        // The case microcode writes MARK_PUMP just before every PUMP, and
+        // the grant reaches the pins before the next instruction runs
+        if (drive[p][79:64] !== MARK_PUMP)
+          fail($sformatf("plane %0d granted resources 0x%02h with marker 0x%04h, not at a pump request",
+                         p, mask, drive[p][79:64]));
         zero = '0;
         level = '0;
         for (int r = 0; r < 8; r++) begin
@@ -1015,6 +1067,7 @@ module seq_top_tb;
     for (int p = 0; p < 4; p++)
       array_step(p);
     pump_step();
+    scenario_step();
     grant_step();
   endtask
 
@@ -1268,6 +1321,14 @@ module seq_top_tb;
     end
   endtask
 
+  // Pump trims of planes 0 and 1 that the sharing checks expect
+  task automatic note_trim(input logic [3:0] mask, input logic [7:0] address, input logic [15:0] value);
+    if (mask[0] && address == 8'h01) trim_of_plane[0] = value[7:0];
+    if (mask[1] && address == 8'h01) trim_of_plane[1] = value[7:0];
+    if (mask[0] && address == T_PAIR_PUMP) pair_trim[0] = value[7:0];
+    if (mask[1] && address == T_PAIR_PUMP) pair_trim[1] = value[7:0];
+  endtask
+
   task automatic load_trim();
     int count;
     logic [3:0]  mask;
@@ -1288,10 +1349,7 @@ module seq_top_tb;
         reg_write(A_LDADDR, {8'h00, address});
       reg_write(A_LDD0, value);
       next_address = {1'b0, address + 8'd1};
-      if (mask[0] && address == 8'h01) trim_of_plane[0] = value[7:0];
-      if (mask[1] && address == 8'h01) trim_of_plane[1] = value[7:0];
-      if (mask[0] && address == T_PAIR_PUMP) pair_trim[0] = value[7:0];
-      if (mask[1] && address == T_PAIR_PUMP) pair_trim[1] = value[7:0];
+      note_trim(mask, address, value);
     end
   endtask
 
@@ -1310,9 +1368,32 @@ module seq_top_tb;
     count = int'(profile_list[0]);
     for (int i = 1; i <= count; i++)
       write_profile(profile_list[i][55:48], profile_list[i][47:0]);
-    // Updates under traffic widen the demand range of their masks
+    // Later profile words widen the demand range of their masks
     for (int i = 1; i <= int'(update_list[0]); i++)
-      note_profile(update_list[i][55:48], update_list[i][47:0]);
+      if (update_list[i][63:60] == 4'(TARGET_PROFILE))
+        note_profile(update_list[i][55:48], update_list[i][47:0]);
+  endtask
+
+  // Trim and profile words that the case writes before pushing a group
+  task automatic apply_updates(input int group);
+    logic [7:0]  when;
+    logic [3:0]  target;
+    logic [3:0]  mask;
+    logic [7:0]  address;
+    logic [47:0] word;
+    for (int i = 1; i <= int'(update_list[0]); i++) begin
+      {when, target, mask, address, word} = update_list[i];
+      if (int'(when) != group)
+        continue;
+      if (target == 4'(TARGET_TRIM)) begin
+        reg_write(A_LDCTL, {8'h00, mask, 4'(TARGET_TRIM)});
+        reg_write(A_LDADDR, {8'h00, address});
+        reg_write(A_LDD0, word[15:0]);
+        note_trim(mask, address, word[15:0]);
+      end else begin
+        write_profile(address, word);
+      end
+    end
   endtask
 
   task automatic read_window(input int target, input logic [3:0] mask, input logic [7:0] address,
@@ -1965,10 +2046,9 @@ module seq_top_tb;
       fail("planes 0 and 1 did not both hold the program resources");
 
     // Same trim: sharing is allowed
-    reg_write(A_LDCTL, {8'h00, 4'h2, 4'(TARGET_TRIM)});
-    reg_write(A_LDADDR, 16'h0001);
-    reg_write(A_LDD0, {8'h00, trim_of_plane[0]});
-    trim_of_plane[1] = trim_of_plane[0];
+    apply_updates(4);
+    if (trim_of_plane[1] != trim_of_plane[0])
+      fail_now("the case gives plane 1 another program trim than plane 0");
     share_mode = 1'b1;
     push_group(4);
     drain(1'b1, 600.0);
@@ -2046,8 +2126,7 @@ module seq_top_tb;
       fail("the read never met the fixed-level holders of the regulator");
 
     // The same pair with the fixed bit cleared
-    for (int i = 1; i <= int'(update_list[0]); i++)
-      write_profile(update_list[i][55:48], update_list[i][47:0]);
+    apply_updates(11);
     pair_exclusive_mode = 1'b1;
     push_group(11);
     drain(1'b1, 600.0);
@@ -2055,6 +2134,86 @@ module seq_top_tb;
     if (pair_alone[0] == 0 || pair_alone[1] == 0)
       fail("planes 0 and 1 did not both hold the regulator without the fixed bit");
     check_idle("arbiter end");
+    finish_run();
+  endtask
+
+  // Each case pushes its holders as group 2s and waits for their grant,
+  // writes the case's updates, then pushes the requests as group 2s+1.
+  task automatic run_fixed_level();
+    logic [31:0] word;
+    int          mode;
+    real         start;
+
+    start_run();
+    load_images();
+    write_budget(int'(params[P_BUDGET]));
+    if (params[P_SCENARIOS] == 0)
+      fail_now("no fixed-level cases in the case files");
+
+    for (int s = 0; s < int'(params[P_SCENARIOS]); s++) begin
+      word = params[P_SCENARIO_BASE + s];
+      scenario_resource = int'(word[2:0]);
+      scenario_holders = word[7:4];
+      scenario_sharers = word[11:8];
+      scenario_waiters = word[15:12];
+      scenario_level = word[23:16];
+      mode = int'(word[27:24]);
+      for (int p = 0; p < 4; p++) begin
+        scenario_shared[p] = 0;
+        scenario_waited[p] = 0;
+        scenario_held[p] = 0;
+      end
+      pair_mode = (mode == MODE_PAIR);
+      distinct_trim_mode = (mode == MODE_DISTINCT);
+      share_mode = (mode == MODE_SHARE);
+
+      // Holders first
+      apply_updates(2 * s);
+      push_group(2 * s);
+      start = $realtime;
+      while ((route_of(scenario_resource) & scenario_holders) != scenario_holders) begin
+        dclk_cycle();
+        if ($realtime - start > 100000.0)
+          fail_now($sformatf("case %0d: planes 0x%0h never held resource %0d together",
+                             s, scenario_holders, scenario_resource));
+      end
+      scenario_on = 1'b1;
+
+      // Then the requests, while the holders still hold
+      apply_updates(2 * s + 1);
+      if ((route_of(scenario_resource) & scenario_holders) != scenario_holders)
+        fail($sformatf("case %0d: the holders released before the requests; the case is void", s));
+      push_group(2 * s + 1);
+      drain(1'b1, 400.0);
+      scenario_on = 1'b0;
+      pair_mode = 1'b0;
+      distinct_trim_mode = 1'b0;
+      share_mode = 1'b0;
+
+      for (int p = 0; p < 4; p++) begin
+        if (scenario_sharers[p] && scenario_shared[p] == 0)
+          fail($sformatf("case %0d: plane %0d never held resource %0d beside its holders, the model has it share",
+                         s, p, scenario_resource));
+        if (scenario_waiters[p] && scenario_waited[p] == 0)
+          fail($sformatf("case %0d: plane %0d never waited for the holders of resource %0d; the case is void",
+                         s, p, scenario_resource));
+        if ((scenario_sharers[p] || scenario_waiters[p]) && scenario_held[p] == 0)
+          fail($sformatf("case %0d: plane %0d never held resource %0d", s, p, scenario_resource));
+      end
+      $display("fixed_level: case %0d, resource %0d at trim 0x%02h: planes 0x%0h shared %0d cycles, planes 0x%0h waited %0d cycles",
+               s, scenario_resource, scenario_level, scenario_sharers,
+               scenario_shared[0] + scenario_shared[1] + scenario_shared[2] + scenario_shared[3],
+               scenario_waiters, scenario_waited[0] + scenario_waited[1] + scenario_waited[2] + scenario_waited[3]);
+    end
+
+    // Mode checks that need the whole run
+    if (pair_together == 0 || read_waits == 0)
+      fail("the fixed pair never shared the regulator or the read never waited for it");
+    if (distinct_holds[0] == 0 || distinct_holds[1] == 0)
+      fail("planes 0 and 1 did not both hold the program pumps at different trims");
+    if (!shared_seen)
+      fail("planes 0 and 1 never shared the program pumps at the same trim");
+    check_idle("fixed_level end");
     finish_run();
   endtask
 
@@ -2297,6 +2456,8 @@ module seq_top_tb;
     next_update = 1;
     start = $realtime;
     while (mandatory_left() > 1 || next_update <= int'(update_list[0])) begin
+      if (next_update <= int'(update_list[0]) && update_list[next_update][71:64] != 8'(UPDATE_UNDER_TRAFFIC))
+        fail_now("the profile run's updates are not all written under traffic");
       if (next_update <= int'(update_list[0])) begin
         write_profile(update_list[next_update][55:48], update_list[next_update][47:0]);
         last_update[update_list[next_update][55:48]] = update_list[next_update][47:0];
@@ -2563,7 +2724,7 @@ module seq_top_tb;
     debug = $test$plusargs("debug");
     case (test_name)
       "workload", "reset", "reset_lp", "dclk_reset", "arbiter", "rings",
-      "readout", "spacing", "profile", "switch", "testmode": ;
+      "readout", "spacing", "profile", "switch", "testmode", "fixed_level": ;
       default: fail_now({"unknown test ", test_name});
     endcase
   end
@@ -2579,6 +2740,7 @@ module seq_top_tb;
   initial begin #(0.1); if (test_name == "profile") run_profile(); end
   initial begin #(0.1); if (test_name == "switch") run_switch(); end
   initial begin #(0.1); if (test_name == "testmode") run_testmode(); end
+  initial begin #(0.1); if (test_name == "fixed_level") run_fixed_level(); end
 
   initial begin
     #(watchdog_ns);

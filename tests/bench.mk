@@ -3,7 +3,7 @@
 # ============================================================================
 
 BENCH_BUILD   := build/tb
-BENCH_RUNS    := workload reset reset_lp dclk_reset arbiter rings readout spacing profile switch testmode
+BENCH_RUNS    := workload reset reset_lp dclk_reset arbiter rings readout spacing profile switch testmode fixed_level
 BENCH_PERIOD  := 7.142
 BENCH_SEED    ?= 1
 CLKMUX_BUILD  := build/clkmux
