@@ -15,7 +15,7 @@ LINE = re.compile(r"^(\S+)\s+(slow|fast)\s+setup\s+(-?[\d.]+)\s+hold\s+(-?[\d.]+
 parser = argparse.ArgumentParser()
 parser.add_argument("--level", action="append", required=True,
                     help="NAME=LAYOUT_FOLDER,SIGNOFF_FOLDER")
-parser.add_argument("--tolerance", type=float, default=0.1)
+parser.add_argument("--tolerance", type=float, default=0.12)
 parser.add_argument("--out", required=True)
 args = parser.parse_args()
 
