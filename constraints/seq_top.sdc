@@ -146,9 +146,10 @@ set_output_delay {*}$data -min 0.0                         [get_ports {scan_out[
 set_max_delay 7.0 -ignore_clock_latency -from [get_ports osc_sel_lp]
 set_false_path -hold -from [get_ports osc_sel_lp]
 
-# rst_n enters the mux's falling-edge reset synchronizers, clears the pump
-# outputs at once, and in test_mode bypasses u_core_rstsync. It is bounded
-# to 7.0 ns from the pin and has no hold check.
+# rst_n enters the mux's falling-edge reset synchronizers and the first
+# stage of u_core_rstsync, clears the pump outputs at once, and in
+# test_mode bypasses u_core_rstsync. It is bounded to 7.0 ns from the pin
+# and has no hold check.
 set_max_delay 7.0 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 

@@ -21,8 +21,10 @@ Stage           Work
 stitch          Scan chains in placement order, a buffer at every port
 cts             Clock tree, then setup and hold repair at the slow and fast corner
 global route    Input diodes, global route, repair on its wires, antenna repair
-route           Detailed route, timing on extracted wires, one repair round if needed
+route           Detailed route, timing on extracted wires, one repair round below
+                the hand-off margins
 finish          Filler cells, final checks, ``final.def``, ``final.odb``, ``final.spef``
+                and its copy for each corner
 =============== ==================================================================
 
 The make targets are listed below. Each is named after the level, for
@@ -43,21 +45,29 @@ Target                     Result
 ``<level>-layout``         GDS and picture, and for the partition its views
 ========================== ========================================================
 
+``make correlation`` times the final database of both levels in every mode
+at the slow and fast corner and tabulates the flow's worst slack against
+sign-off's in ``build/correlation.rst`` (section 7). It needs sign-off's
+report of each level in ``build/signoff/<level>``.
+
 Every stage after placement times the design at the slow and the fast
-corner together. The views are written one corner at a time. The Liberty
-files of each corner are given below.
+corner together. The views and the correlation are timed one corner a
+session. The Liberty files and the capacitance factor of each corner are
+given below.
 
-======== ============================== ==============================
-Corner   Standard cells                 SRAMs
-======== ============================== ==============================
-slow     ``slow_1p08V_125C``            ``slow_1p08V_125C``
-typ      ``typ_1p20V_25C``              ``typ_1p20V_25C``
-fast     ``fast_1p32V_m40C``            ``fast_1p32V_m55C``
-======== ============================== ==============================
+======== ============================== ============================== ============
+Corner   Standard cells                 SRAMs                          Capacitance
+======== ============================== ============================== ============
+slow     ``slow_1p08V_125C``            ``slow_1p08V_125C``            1.12
+typ      ``typ_1p20V_25C``              ``typ_1p20V_25C``              1.00
+fast     ``fast_1p32V_m40C``            ``fast_1p32V_m55C``            0.88
+======== ============================== ============================== ============
 
-The extraction uses the flow platform's single set of rules, so the slow
-corner is not timed with maximum RC nor the fast one with minimum RC.
-Sign-off does that, which is why the flow repairs with margins.
+Sign-off extracts with the kit's rules and scales the capacitance of the
+whole extraction by corner, while the resistance stays at its nominal
+value. The flow scales the wire capacitance in the same way, in its
+estimates and in its extraction (section 4.1), so that repair works
+against the slack that sign-off will read.
 
 The top runs the same stage scripts with its own settings. Its clock trees
 are built by its own tree script inside the cts stage, which then repairs
@@ -76,16 +86,16 @@ and the chains take the strips in the order of their ports along the south
 edge. Within a strip the order starts at ``scan_in[i]`` with the nearest
 flop, goes on to the nearest flop not yet taken, and is then improved by
 reversing segments (2-opt) with both ports held fixed. Distances are
-Manhattan distances between cell centres. The chains as stitched by run
-009_plane_route are given below.
+Manhattan distances between cell centres. The chains of the layouts of run
+036_top_margin are given below.
 
 ======= ============ ============= ====== ====================
 Chain   Input        Output        Flops  Wire estimate
 ======= ============ ============= ====== ====================
-0       scan_in[0]   scan_out[0]   485    6,856 um
-1       scan_in[1]   scan_out[1]   486    6,066 um
-2       scan_in[2]   scan_out[2]   486    6,217 um
-3       scan_in[3]   scan_out[3]   486    6,238 um
+0       scan_in[0]   scan_out[0]   485    7,197 um
+1       scan_in[1]   scan_out[1]   486    5,983 um
+2       scan_in[2]   scan_out[2]   486    6,213 um
+3       scan_in[3]   scan_out[3]   486    6,097 um
 ======= ============ ============= ====== ====================
 
 The order is written to ``build/seq_plane/6_stitch.chains``, one flop a
@@ -98,16 +108,16 @@ same way. Chains 0 to 3 are wired in the RTL through the same chain of each
 partition in turn. The stitch stage traces each of them from ``scan_in[i]``
 through buffers to ``u_plane0`` up to ``u_plane3`` and on to
 ``scan_out[i]``, and ``flow/check_scan.py`` traces them again in the final
-DEF. The top's chains of run 018_top_route are given below.
+DEF. The top's chains of the layouts of run 036_top_margin are given below.
 
 ======= ============ ============= ========= ======= =====================
 Chain   Input        Output        Clock     Flops   Wire estimate
 ======= ============ ============= ========= ======= =====================
 0 to 3  scan_in[i]   scan_out[i]   core      --      through the partitions
-4       scan_in[4]   scan_out[4]   core      352     8,147 um
-5       scan_in[5]   scan_out[5]   core      352     6,747 um
-6       scan_in[6]   scan_out[6]   core      352     8,450 um
-7       scan_in[7]   scan_out[7]   dclk      202     5,251 um
+4       scan_in[4]   scan_out[4]   core      363     9,088 um
+5       scan_in[5]   scan_out[5]   core      362     8,305 um
+6       scan_in[6]   scan_out[6]   core      363     7,773 um
+7       scan_in[7]   scan_out[7]   dclk      202     5,374 um
 ======= ============ ============= ========= ======= =====================
 
 Timing repair at the top rebuilt some chain links shared with logic into
@@ -141,7 +151,7 @@ to ``scan_en`` in the RTL.
 At the top, the buffers of the 2,432 array ports go into the band of rows
 over the partitions (Array Operation Sequencer: Floorplan, section 3.2). The
 soft blockage that kept global placement out of the band is lifted first,
-because the legalizer heeds it too. The top's 2,761 port buffers are then
+because the legalizer heeds it too. The top's port buffers are then
 kept dont_touch, because a later repair took the buffer off ``dclk_rst_n``
 while rebuffering the net behind it (run 019_top_signoff_timing).
 
@@ -178,27 +188,26 @@ the limits of section 3.2 and stops beyond them.
 
 Insertion is the latest clock arrival at a register or SRAM clock pin, and
 skew is the spread of these arrivals, both without the 5% derates. The
-figures of run 009_plane_route after routing are given below, against the
-budgets of the architecture plan (section on clock trees), which the
-settings hold as ``TREE_INSERTION_LIMIT`` and ``TREE_SKEW_LIMIT``.
+figures of the finish stage of the partition of run 036_top_margin are
+given below, against the budgets of *Array Operation Sequencer:
+Specification*, section 9, which the settings hold as
+``TREE_INSERTION_LIMIT`` and ``TREE_SKEW_LIMIT``.
 
 =============== ============ ============ ============
 Quantity        Slow         Fast         Budget
 =============== ============ ============ ============
-Insertion       1.067 ns     0.457 ns     1.5 ns
-Skew            0.109 ns     0.053 ns     0.3 ns
-Skew, flops     0.081 ns     0.042 ns
+Insertion       1.153 ns     0.467 ns     1.5 ns
+Skew            0.183 ns     0.092 ns     0.3 ns
 =============== ============ ============ ============
 
-The tree has 662 buffers in up to six levels for 1,945 sinks (1,943 flops
-and two SRAMs). The largest slew at a register pin is 83 ps at the slow
-corner.
+The tree has 640 buffers and inverters and 37 clock gates for 1,945 sinks
+(1,943 flops and two SRAMs).
 
 3.3 Top
 -------
 
 The top's trees are built by ``flow/seq_top/cts.tcl``, whose structure is
-described in Array Operation Sequencer: Clock Trees. Three parts of it are
+described in Array Operation Sequencer: Clock Trees. Four parts of it are
 set by the back end and are described here.
 
 The partition trunk is an H of ``sg13g2_buf_8`` cells in the top row of the
@@ -213,52 +222,104 @@ insertion lies within 0.017 ns (run 018_top_route).
 
 The top trunk's delay is chosen by the hold of the array ports. Their nets
 reach the partition pins through the port buffer alone, and the partition
-closed their hold at its own pins with 0.09 ns (sense) and 0.13 ns (drive)
-to spare at the fast corner. The sense inputs need the top's sinks no
+closes their hold at its own pins. The sense inputs need the top's sinks no
 earlier than the partitions' registers, and the drive outputs need them no
-later. Delay cells and buffers go in front of the top trunk until the worst
-sense and drive hold slacks are closest at the fast corner, where their
-window is narrowest. Each stage is measured on trial global routes with the
-constraints read again, since placement estimates put the top's sinks 0.05
-to 0.15 ns earlier against the partitions than extraction did. The script
-stops the stage if the top's sinks end more than 0.15 ns off the partitions'
-registers at either corner, or if an array port keeps negative hold.
+later. Delay cells and then buffers go in front of the top trunk until the
+worst sense and drive hold slacks are closest at the fast corner, where
+their window is narrowest. Each stage is measured on trial global routes
+with the constraints read again, since placement estimates put the top's
+sinks 0.05 to 0.15 ns earlier against the partitions than extraction did.
+
+The centre of the window is an aim, and the balance of 0.15 ns between the
+top's sinks and the partitions' registers is a limit. While the top's sinks
+still lead the partitions' registers by more than 0.15 ns at either corner
+after the centring, one ``sg13g2_buf_2`` stage after another goes in front
+of the top trunk. The script stops the stage if 24 stages in all do not
+suffice, if the top's sinks end more than 0.15 ns off the partitions'
+registers at either corner, or if an array port keeps negative hold. In run
+036_top_margin the top trunk took three stages, one of them for the
+balance, and the top's sinks ended 0.082 ns early at the slow corner and
+0.007 ns late at the fast one. The array ports' hold on the trial routes
+was then +0.174 ns (sense) and +0.136 ns (drive) at the fast corner.
+
+The partition pads the hold of its sense inputs in its own repair
+(section 4.4), so the window that the top's balance must hit is 0.31 ns
+wide at the fast corner instead of 0.23 ns.
 
 The array nets, from each port through its buffer to the partition pin,
 are kept dont_touch from then on, so that no repair pads them. Their hold
 is that of the balance, which the flat timing and sign-off check.
 
+The register file zone (*Array Operation Sequencer: Floorplan*, section
+3.2) keeps every other cell out, so the tree's buffers would stand in the
+rows above it and lengthen its leaf nets. Once the trees are built, every
+clock buffer whose loads all lie in the zone joins the zone's group, and
+the rule is applied again until no buffer joins. Left outside, these
+buffers grew the zone's leaf nets by 0.3 ns from placement to global
+routing, and the core skew reached 0.729 ns at the global route against
+the 0.7 ns limit (run 036_top_margin). In that run 47 buffers joined.
+
 Every stage from the tree on holds each clock of the top to its limits at
 both corners (``TREE_LIMITS``), with the constraints' derates, as the flat
 timing measures it. Each partition's registers are taken as its ``clk`` pin
 plus the clock tree path of that corner's view at the pin's slew. The
-figures of run 018_top_route after the finish stage are given below.
+figures of the finish stage of run 036_top_margin are given below.
 
 =================== ========== ========== ========== ========== ============
 Clock               Insertion  Skew       Insertion  Skew       Limits
                     slow       slow       fast       fast
 =================== ========== ========== ========== ========== ============
-osc_fast (core)     2.929 ns   0.414 ns   1.257 ns   0.194 ns   5.1 / 0.7 ns
-dclk                0.971 ns   0.116 ns   0.412 ns   0.054 ns   2.7 / 0.6 ns
+osc_fast (core)     2.896 ns   0.443 ns   1.173 ns   0.179 ns   5.1 / 0.7 ns
+dclk                0.850 ns   0.104 ns   0.351 ns   0.056 ns   2.7 / 0.6 ns
 =================== ========== ========== ========== ========== ============
 
 4. Timing repair
 ================
 
+4.1 Parasitics by corner
+------------------------
+
+Every session that reads the constraints sets the platform's layer and
+wire values again, with each capacitance multiplied by the factor of its
+corner (section 1) and set for that corner alone. A session that names no
+corner takes the slow factor. The resistance is left at the platform's
+value.
+
+After detailed routing and in the finish stage, the extraction is written
+at nominal capacitance as ``9_route.spef`` or ``final.spef``, and a copy
+for each corner (for example ``final_slow.spef``, ``final_typ.spef`` and
+``final_fast.spef``) is written beside it with the SPEF unit line changed
+to the corner's factor, as sign-off writes its own (``*C_UNIT 1.12 PF`` at
+the slow corner). Each corner reads its own copy. The stage stops if the
+platform's file holds no capacitance, if a corner has no factor or if the
+SPEF has no ``*C_UNIT 1 PF`` line. The constraints are read again once the
+extraction is loaded, because the port budgets count from the tree's mean
+arrival on the extracted wires.
+
+4.2 Repair margins
+------------------
+
 Once the tree is built, the constraints are read again with
 ``::clock_tree_built`` set, because the port budgets count from the mean
 clock arrival at the registers. Repair then runs at both corners at once,
-after the tree, after global routing and, if any corner misses, once on the
-extracted wires after detailed routing. The margins are listed below.
+after the tree and after global routing, with the margins below.
 
-============== ========= ===========================================================
-Margin         Value     Reason
-============== ========= ===========================================================
-Setup          0.1 ns    estimates differ from extraction at sign-off
-Hold           0.1 ns    the SRAM data inputs need up to 0.76 ns of hold at the slow
-                         corner, and their hold moves most between estimate and
-                         extraction
-============== ========= ===========================================================
+============== ========= ========= ===========================================================
+Margin         seq_plane seq_top   Reason
+============== ========= ========= ===========================================================
+Setup          0.1 ns    0.4 ns    estimates on global routes differ from the extraction. At
+                                   the top, weak repair cells on strip links of up to 1 mm
+                                   lost 0.53 ns to sign-off (run 019_top_signoff_timing)
+Hold           0.1 ns    0.1 ns    the SRAM data inputs need up to 0.76 ns of hold at the
+                                   slow corner, and their hold moves most between estimate
+                                   and extraction
+Capacitance    none      15%       a repair buffer on a 1.8 mm net went from under the 300 fF
+                                   limit to 320 fF at sign-off (run 019_top_signoff_timing)
+============== ========= ========= ===========================================================
+
+The top's setup and capacitance margins were set while the flow still
+estimated and extracted at nominal capacitance. They have not been derived
+again since the flow reads sign-off's capacitance.
 
 The scan_shift constraints are read over the functional ones for a second
 hold repair, since the chain links are timed only with ``scan_en`` at 1.
@@ -266,28 +327,58 @@ The mode files share one file and differ only in their values, so the
 second read replaces every functional constraint. The clocks are deleted
 before each read, because the timer warns of a clock defined anew and any
 warning while reading stops the stage. func_lp has the same hold checks as
-func_fast and is not repaired separately.
-
-The top repairs with the margins below. The array nets take no repair
-(section 3.3).
-
-================== ========= ===========================================================
-Margin             Value     Reason
-================== ========= ===========================================================
-Setup              0.4 ns    sign-off times the slow corner with 1.12 times the flow's
-                             wire R and C, which took 0.53 ns from a link whose weak
-                             repair cells drive up to 1 mm (run 019_top_signoff_timing)
-Hold               0.1 ns    as in the partition, for the inputs of both strip SRAMs
-Capacitance        15%       the same maximum RC took a repair buffer on a 1.8 mm net
-                             from under the 300 fF limit to 320 fF
-================== ========= ===========================================================
+func_fast and is not repaired separately. The top's array nets take no
+repair (section 3.3).
 
 Repair on the global routes and after detailed routing does not use
 sg13g2_buf_1 at the top. Chains of it on strip links of up to 1 mm cost
-0.49 ns on one path at sign-off's wire RC, and one of them drove 312.8 fF
-against the 300 fF limit. Barred from placement on, it moved the arbiter
-enough to overflow the band above the profile SRAM, so placement and the
-tree stage keep it (run 029_fixed_mask_layout).
+0.49 ns on one path at sign-off's capacitance, and one of them drove
+312.8 fF against the 300 fF limit. Barred from placement on, it moved the
+arbiter enough to overflow the band above the profile SRAM, so placement
+and the tree stage keep it (run 029_fixed_mask_layout).
+
+4.3 Repair on extracted wires
+-----------------------------
+
+Because the extraction carries sign-off's capacitance, slack on it is the
+slack that sign-off will read, within the gaps of section 7. After detailed
+routing the route stage reads the worst setup and hold slack at both
+corners in func_fast, the worst hold in scan_shift, and every slew,
+capacitance and fanout violation. It compares them with the level's
+hand-off margins, listed below.
+
+============== ========= =========
+Margin         seq_plane seq_top
+============== ========= =========
+Setup          0.10 ns   0.30 ns
+Hold           0.05 ns   0.05 ns
+============== ========= =========
+
+Slack under either margin, or any violation, gets one round of electrical
+and timing repair with the margins of section 4.2, in func_fast and then
+for scan_shift hold. Cells that the repair adds or moves lose the wires of
+their nets, which are routed again, and the design is extracted again. The
+round is not repeated, and slack that stays under the hand-off margins
+after it is printed but does not stop the stage. In the layouts of run 036_top_margin
+the partition read +0.544 ns setup and +0.085 ns hold and took no round.
+The top read -0.124 ns setup, and its round redrew 75 nets and left
++0.472 ns setup and +0.107 ns hold.
+
+4.4 Sense input hold padding
+----------------------------
+
+The top's sense ports reach the partition's sense registers through the
+long clock trunk and its derates, so their hold window at the top is
+0.06 ns narrower than at the partition's own pins. In scan shift, whose
+port budgets follow scan_clk's mean arrival over the dclk registers too,
+sign-off read -0.006 ns on them before the padding (run 036_top_margin).
+The partition's hold repair in the global route stage therefore treats its
+512 ``sense`` inputs as if their data came 0.08 ns before the mean clock
+arrival (``INPUT_HOLD_PADDING``), in func_fast and in scan_shift, on top of
+the hold margin. The padding holds for these repairs alone. It is never
+written to a timing view, and the delivered constraints are unchanged. The
+route stage's round of section 4.3 does not apply it. The stage stops if
+the pattern matches no port.
 
 5. Routing
 ==========
@@ -312,12 +403,28 @@ global routing ``repair_antennas`` runs with a ratio margin of 20%. The
 route stage stops if the router's rule check finds any marker or the
 antenna check any violation.
 
+The global route stage routes the whole design once and then routes
+incrementally after each of its three repairs. An incremental route
+reports the congestion markers of earlier routes again, also where their
+overflow is gone, so the stage removes the marker category and the
+congestion report before every route. The top's tree stage leaves the
+markers of its trial routes in the database as well. An incremental route
+reroutes only near the nets that changed, with few passes. Where overflow
+remains after the last one, the repaired netlist is routed afresh. The
+stage stops on any overflow marker that is left after that. In run
+035_flow_correlation an earlier route's marker (capacity 27, usage 28, at
+x = 1505 um, y = 180 um) had failed the top's stage, and the same netlist
+routed with the category cleared reported none.
+
 The top routes signals on Metal2 to TopMetal1, and its grid takes
 TopMetal2. Its rows are far emptier than the partition's, and its links and
 bus run east to west over the arbiter, so it keeps back less, as listed
 below. With the partition's values, 307 gcell edges of Metal3 and Metal5
 overflowed above the profile SRAM, and at 0.2 on Metal3 and 0.1 above one
-to seven edges still did (run 018_top_route).
+to seven edges still did (run 018_top_route). The strip SRAMs stand one
+row above the core edge so that their pins do not fall in a row of global
+routing cells that lies mostly over the SRAM (*Array Operation Sequencer:
+Floorplan*, section 3.2).
 
 ============== ==========
 Layers         Kept back
@@ -333,8 +440,8 @@ The top's own abstract has the same blind spot at the partitions' pins.
 Besides a diode at each input port's first load, it puts one beside every
 partition input that the top drives and beside every gate that a partition
 output drives, because the partition's own metal on these nets is unseen
-as well. Nets kept dont_touch take their diodes too. Run
-018_top_route has 2,179 input diodes and 3,028 partition diodes.
+as well. Nets kept dont_touch take their diodes too. The top of run
+036_top_margin has 2,179 input diodes and 3,024 partition diodes.
 
 6. Finish, GDS and views
 ========================
@@ -345,8 +452,9 @@ as well. Nets kept dont_touch take their diodes too. Run
 Filler cells are ``sg13g2_fill_8``, ``_4``, ``_2`` and ``_1``. The kit's
 decap cells break rule M1.b and are not used. The finish stage then checks
 the placement, the supply connections, the macro clock pins and the rules
-again, and writes ``final.def``, ``final.odb``, ``final.v`` and
-``final.spef``. Sign-off writes its own final netlist from the DEF.
+again, and writes ``final.def``, ``final.odb``, ``final.v``,
+``final.spef`` and the corner copies of section 4.1. Sign-off writes its
+own final netlist from the DEF.
 
 6.2 GDS
 -------
@@ -373,84 +481,57 @@ session of its own, because with several corners loaded each view would get
 the slow corner's clock to output. The views are written from copies of
 the SDC files without their ``set_driving_cell`` lines, since a driver on
 the clock port would be folded into every arc. They come from the finished
-partition and its extracted parasitics. ``PLANE_VIEW_STAGE=5_place`` writes
-them from the placed partition instead, so that the top can start early.
+partition and the copy of its extraction for the view's own corner.
+``PLANE_VIEW_STAGE=5_place`` writes them from the placed partition
+instead, so that the top can start early.
+
+The flow's own extraction reads 1.7% (top) and 5.4% (partition) more net
+capacitance than OpenROAD's from the same rules (run 032_handoff_readback).
+The hand-off therefore carries an extraction of the final DEF by OpenROAD,
+scaled by corner in the same way, as described in *Array Operation
+Sequencer: Integration*, section 2.
 
 7. Results
 ==========
 
-The partition on the netlist of run 009_plane_route is summarized below.
-Slack is that of the flow's own timing, on the flow's extraction, in
-func_fast.
+The layouts of both levels at commit 44af9d9 (runs 035_flow_correlation
+and 036_top_margin) are summarized below. The flow's slack is its final
+timing on its own extraction, scaled by corner, one corner a session as
+``make correlation`` reads it. Sign-off's slack is that of ``signoff run
+--only slack`` on the same layouts. The top's figures rest on the finished
+partition's views.
 
 =================================== ==================== ====================
-Quantity                            Slow                 Fast
+Quantity                            seq_plane            seq_top
 =================================== ==================== ====================
-Setup WNS                           +0.554 ns            +0.955 ns
-Hold WNS                            +0.218 ns            +0.084 ns
+Setup, slow corner, flow            +0.567 ns            +0.472 ns
+Setup, slow corner, sign-off        +0.630 ns            +0.441 ns
+Hold, fast corner, flow             +0.085 ns            +0.109 ns
+Hold, fast corner, sign-off         +0.083 ns            +0.096 ns
+Scan shift hold, fast, flow         not read             +0.083 ns
+Scan shift hold, fast, sign-off     not read             +0.100 ns
 TNS                                 0                    0
+Standard cells after finish         209,681 um2          226,655 um2
+Utilization at the end              58.1%                78.1%
+Placed cells                        10,983               18,673
+Global route overflow               0                    0
+Router markers, antenna violations  0, 0                 0, 0
 =================================== ==================== ====================
 
-The other figures of the same run are listed below.
+Setup and hold are those of func_fast unless the row names scan shift.
+The utilization counts the cells, diodes and SRAMs, and at the top the
+partitions. ``make correlation`` holds every figure of the flow to
+sign-off's within 0.12 ns. On these layouts every hold figure agreed
+within 0.02 ns and every setup figure under 2 ns of slack within 0.07 ns.
+The largest gap, 0.115 ns, is the top's setup at the fast corner with
+2.4 ns of slack. The partition's setup reads 0.06 ns low in the flow, on
+its pump output ports, whose budget counts from the register nearest the
+mean clock arrival, and the two sessions pick different registers
+(run 035_flow_correlation).
 
-=================================== ==========================================
-Quantity                            Value
-=================================== ==========================================
-Standard cells after finish         205,900 um2, 10,469 cells
-Input diodes                        600 cells, 3,266 um2
-Utilization at the end              58.0% (cells, diodes and SRAMs)
-Global route overflow               0
-Router markers, antenna violations  0, 0
-Wire length, vias                   422,063 um, 75,553
-=================================== ==========================================
-
-Sign-off's own figures are in runs 008_plane_port_buffers and
-016_plane_signoff.
-
-The top of run 018_top_route is summarized below, on the finished
-partition's views, with the flow's own timing and extraction in func_fast.
-
-=================================== ==================== ====================
-Quantity                            Slow                 Fast
-=================================== ==================== ====================
-Setup WNS                           +0.728 ns            +2.549 ns
-Hold WNS                            +0.180 ns            +0.074 ns
-TNS                                 0                    0
-Array inputs (sense), worst hold    +0.339 ns            +0.114 ns
-Array outputs (drive), worst hold   +0.341 ns            +0.096 ns
-=================================== ==================== ====================
-
-The other figures of the same run are listed below.
-
-=================================== ==========================================
-Quantity                            Value
-=================================== ==========================================
-Standard cells after finish         207,593 um2
-Port buffers                        2,761, of them 2,432 in the band
-Diodes                              2,179 at input ports, 3,028 at partitions
-Hold buffers                        607 (198 after the tree, 409 after global
-                                    route)
-Utilization at the end              77.5% (cells, partitions and SRAMs)
-Global route overflow               0
-Router markers, antenna violations  0, 0
-Wire length, vias                   1,456,582 um, 97,490
-=================================== ==========================================
-
-The flat timing of the same layout with the finished partition under all
-four instances (``make flat-timing``) is given below. It passed every
-target.
-
-========= ======= ========= ========= ========= ========= ======== ========= =========
-Mode      Corner  Core ins  Core skew dclk ins  dclk skew Gating   Setup WNS Hold WNS
-========= ======= ========= ========= ========= ========= ======== ========= =========
-func_fast slow    2.929 ns  0.462 ns  0.971 ns  0.116 ns  0.451 ns +0.728 ns +0.180 ns
-func_fast fast    1.258 ns  0.216 ns  0.411 ns  0.054 ns  0.159 ns +2.441 ns +0.069 ns
-func_lp   slow    2.931 ns  0.462 ns  0.971 ns  0.116 ns  0.451 ns +1.736 ns +0.180 ns
-func_lp   fast    1.258 ns  0.216 ns  0.411 ns  0.054 ns  0.159 ns +3.098 ns +0.069 ns
-========= ======= ========= ========= ========= ========= ======== ========= =========
-
-Sign-off's own figures of the top are in runs 019_top_signoff_timing and
-022_whole_signoff.
+Flat timing (``make flat-timing``) has not been run on these layouts. Its
+last figures are those of run 030_fixed_mask_signoff, on the earlier
+layout.
 
 8. Checks
 =========
@@ -499,6 +580,31 @@ Array port with negative hold on    cts stage (tree script)            yes
 trial routes
 Array pin that does not reach its   cts stage (tree script)            no
 port through one buffer
+Top sinks still ahead of the        cts stage (tree script)            no
+partitions' registers after 24
+delay stages
+Register file zone pattern that     floorplan stage                    no
+matches no cell
+=================================== ================================== ============
+
+The capacitance scale, the sense input padding and the correlation add the
+checks listed below.
+
+=================================== ================================== ============
+Fault                               Where it is found                  Seen to fail
+=================================== ================================== ============
+Corner without a capacitance        every stage that reads the         no
+factor, or no capacitance in the    constraints
+platform's wire values
+Extraction without a                route and finish stages            no
+``*C_UNIT 1 PF`` line
+Hold padding pattern that matches   global route stage (partition)     no
+no port
+Gap over 0.12 ns between the        ``make correlation``               yes, on the
+flow's final slack and sign-off's                                      layout of run
+in any mode and corner                                                 030 (run 035)
+Missing layout or sign-off report,  ``make correlation``               no
+missing figure, unreadable line
 =================================== ================================== ============
 
 9. Open points
@@ -506,15 +612,36 @@ port through one buffer
 
 The following points are known and not yet resolved:
 
-* The flow times with one set of extraction rules at both corners. At the
-  top this is covered by a setup margin of 0.4 ns and a capacitance margin
-  of 15%, derived from one path and one net of run 019_top_signoff_timing.
+* The top's repair margins on estimates (setup 0.4 ns, capacitance 15%)
+  were derived from one path and one net of run 019_top_signoff_timing,
+  while the flow still timed at nominal capacitance, and have not been
+  derived again.
+* The flow's extraction reads 1.7% (top) and 5.4% (partition) more net
+  capacitance than OpenROAD's from the same rules (run
+  032_handoff_readback). The cause has not been traced.
+* The route stage repairs once. Slack that stays under the hand-off
+  margins after that round is printed and does not stop the stage, so a
+  miss there shows only in ``make correlation`` and sign-off.
+* The sense input padding applies to the global route stage's repairs
+  only, not to the round on extracted wires.
+* The largest correlation gap of the current layouts, 0.115 ns, lies close
+  to the 0.12 ns tolerance, at a figure with 2.4 ns of slack.
+* The partition's timing views omit its wire from each input pin to the
+  first cell, which cost a few picoseconds on top nets that end on
+  partition pins (run 035_flow_correlation).
 * The static drop has not been analysed by the flow.
-* The hold of the array ports rests on the balance of the trees alone, with
-  about 0.1 ns to spare at the fast corner on the flow's extraction. Sign-off
-  checks it only among all hold paths.
+* The hold of the array ports rests on the balance of the trees and the
+  partition's sense padding, with +0.100 ns on the sense ports in scan
+  shift at sign-off (run 036_top_margin). Sign-off checks it only among
+  all hold paths.
 * The array ports' diodes and the partition diodes beside the partition
   pins have not been checked by the kit's antenna deck with the partition's
   own metal counted.
 * The cts stage's balance rests on trial global routes inside the tree
   script. These are not kept, and the global route stage routes afresh.
+* Flat timing has not been run on the layouts of commit 44af9d9.
+* After its round of repair the top's route stage printed +0.107 ns as its
+  worst hold over func_fast and scan shift, where ``make correlation``
+  reads +0.083 ns in scan shift at the fast corner on the final database,
+  the figure that the stage printed before the round. The difference has
+  not been traced.

@@ -260,7 +260,9 @@ seq_plane  ``rst_n``                      any          Core reset, released by `
 seq_top    ``osc_sel_lp``                 any          First enable flop of each mux side and
                                                        ``u_sync_sel_lp``
 seq_top    ``rst_n``                      any          Mux reset synchronizers, pump output clear,
-                                                       core reset and its test bypass
+                                                       core reset and its test bypass, and the
+                                                       first stage of ``u_core_rstsync``, which
+                                                       loads ``rst_n``
 seq_top    ``dclk_rst_n``                 any          ``u_dclk_rstsync`` and its test bypass
 seq_top    ``osc_fast``                   ``osc_lp``   Cross-coupled mux enables, and in func_lp
                                                        the quiet flag into the core reset

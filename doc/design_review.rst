@@ -73,8 +73,8 @@ says so.
    * - R10
      - serious
      - Top-side request register: grant at edge 5 or 6
-     - lane request drives the profile address;   R grant register at edge 3, plane at edge 4
-     - L assertion in the arbiter; bench run ``arbiter`` at the ports
+     - Plane request drives the profile address; grant register at edge 3, plane at edge 4
+     - RTL assertion in the arbiter; bench run ``arbiter`` at the ports
    * - R11
      - serious
      - Second bus stage at the east end: dclk insertion 3.4 to 3.6 ns
@@ -177,7 +177,7 @@ released, which covers the same window. The findings are listed below.
      - serious
      - A program phase needs a stepping program pump and a fixed-level shared regulator together; one trim per request gives the regulator the pump's level, and two planes at different loop counts cannot share it
      - Profile bits 47..40 name the phase's fixed-level resources, whose effective trim is 0; sharing compares effective trims per resource
-     - Bench run ``arbiter`` (two planes at different trims share a fixed-level regulator, a read waits for it, and without the mask they take it in turn); RTL assertions ``shared_trim`` and ``fixed_trim_zero``
+     - Bench run ``arbiter`` (two planes at different trims share a fixed-level regulator, a read waits for it, and without the mask they take it in turn); bench run ``fixed_level`` (eight cases from the model at osc_lp, run 031_owed_tests); RTL assertions ``shared_trim`` and ``fixed_trim_zero``
    * - L2
      - minor
      - An urgent request refused only on trim holds back every other plane for the holder's whole pulse
@@ -187,12 +187,12 @@ released, which covers the same window. The findings are listed below.
      - serious
      - An ``rst_n`` pulse shorter than the mux sequence (about 25 ns at osc_fast, 120 ns at osc_lp) drops the pump outputs but resets nothing, and the pump registers then leave reset straight from the pin
      - Minimum ``rst_n`` low time of 240 ns stated in the interface and integration notes
-     - Bench runs ``reset``, ``reset_lp`` and ``testmode`` hold ``rst_n`` low for 300 ns; a shorter pulse is not tested
+     - Clock switch bench (run 033_noticed_items), where every pulse of 240 ns or more must end with the core in reset, and 32 pulses of 1 to 239 ns per seed are recorded but not judged. Bench runs ``reset``, ``reset_lp`` and ``testmode`` hold ``rst_n`` low for 300 ns
    * - L4
      - minor
      - A reset during a switch from osc_lp to osc_fast reaches the core after up to 40 ns, against the 30 ns stated for osc_fast
-     - Bound restated: one more osc_lp cycle while CLKSTAT bit 2 is set
-     - Not tested (no bench run resets during a switch)
+     - Bound restated: one more osc_lp cycle while CLKSTAT bit 2 is set. The core reset synchronizer loads ``rst_n`` into its first stage, so the core stays in reset until ``rst_n`` rises, also when a switch to osc_lp passes clock pulses after the fall
+     - Clock switch bench, which resets 40 times during switches and judges the assertion delay and the release. Closed for the release order by run 034_reset_release. The longer assertion delay during a switch stays as the interface document states it. The top-level testbench does not reset during a switch
    * - L5
      - minor
      - From power-up until the first core reset the drive outputs show the registers' random state

@@ -26,13 +26,11 @@ place       Global and detailed placement, timing at the slow corner
 =========== =================================================================
 
 The partition gives the top its abstract (LEF) and a timing view at each
-corner.
-A stage is redone only when the content of one of its inputs changes. The
+corner. A stage is redone only when the content of one of its inputs changes. The
 settings of each level are kept in ``flow/<level>/settings.tcl`` and are
 arranged by stage. Every size below is derived from the netlist by the
-floorplan stage, so the figures given here are those of the trial netlist of
-runs 004_plane_place and 005_top_place (7,554 partition cells, 5,716 top
-cells).
+floorplan stage. The figures given here are those of the layouts of run
+036_top_margin (commit 44af9d9).
 
 2. Partition
 ============
@@ -41,21 +39,21 @@ cells).
 -------------
 
 The core width is set by the south edge, which holds both SRAMs, their inner
-halos and the gap for the link pins. A square core at 52% would be 697 um
-wide and leave a gap of 24 um for 147 pins. The height then follows from the
+halos and the gap for the link pins. A square core at 52% would be about
+703 um wide and leave a gap of 29 um for 147 pins. The height then follows from the
 utilization target. The derivation is given in the table below.
 
 ================================ ================== ===================================================
 Quantity                         Value              Derivation
 ================================ ================== ===================================================
-Standard cells after scan swap   174,973 um2        netlist, flops counted as their scan twins
+Standard cells after scan swap   179,034 um2        netlist, flops counted as their scan twins
 SRAMs                            77,616 um2         416.64 x 118.78 and 236.80 x 118.78
 Utilization target               52%                cells and macros over the core
 Core width                       773.76 um          416.64 + 236.80 + 2 x 10 + 100, on the site grid
-Core height                      627.48 um          252,589 / 0.52 / 773.76, rounded to 166 rows
-Utilization reached              52.02%             at the start of placement
+Core height                      638.82 um          256,650 / 0.52 / 773.76 = 637.86, rounded up to 169 rows
+Utilization reached              51.92%             at the start of placement
 Margins                          4.80 and 7.56 um   ten sites east and west, two rows north and south
-Die                              783.36 x 642.60 um core and margins
+Die                              783.36 x 653.94 um core and margins
 ================================ ================== ===================================================
 
 The margins are whole sites and rows, so that the cells, the tracks and the
@@ -125,7 +123,8 @@ been analysed yet.
 
 The core is the row of four partitions over the strip, with a band of rows
 above the partitions for the array ports' buffers. Its size follows from
-the partition's abstract, as the table below shows (run 018_top_route).
+the partition's abstract, as the table below shows for the layouts of run
+036_top_margin.
 
 ================================ =================== ================================================
 Quantity                         Value               Derivation
@@ -164,20 +163,46 @@ rail on their edge would short to their Metal1 obstruction. A soft placement
 blockage keeps global placement out of the band, and the stitch stage lifts
 it before the port buffers go in.
 
-The strip SRAMs lie against the south edge, flipped (MX) with their pin edge
-facing north, either side of a 160 um gap in the middle of the strip. Their
-keep-outs are those of section 2.2. The placement is given in the table below.
+The strip SRAMs are flipped (MX) with their pin edge facing north, either
+side of a 160 um gap in the middle of the strip, and stand one row
+(3.78 um) above the south edge of the core. Their keep-outs are those of
+section 2.2. The placement is given in the table below.
 
 =============== ================================ ===================== ==========
 Instance        Macro                            Lower-left corner     Side
 =============== ================================ ===================== ==========
-queue SRAM      RM_IHPSG13_1P_256x32_c2_bm_bist  1105.12, 7.56 um      west of the gap
-profile SRAM    RM_IHPSG13_1P_256x48_c2_bm_bist  1681.76, 7.56 um      east of the gap
+queue SRAM      RM_IHPSG13_1P_256x32_c2_bm_bist  1105.12, 11.34 um     west of the gap
+profile SRAM    RM_IHPSG13_1P_256x48_c2_bm_bist  1681.76, 11.34 um     east of the gap
 =============== ================================ ===================== ==========
+
+The lift is set by the 7.2 um cells of the global router, which start at
+the die's origin. The SRAM pins are 0.26 um tall at the pin edge. At the
+core edge they lay between 126.08 and 126.34 um, in a row of routing cells whose vertical edges lie mostly over
+the SRAM and keep one or two tracks, and the pin nets overflowed there.
+One row up they lie between 129.86 and 130.12 um, so their middle is
+0.39 um above the cell boundary at 129.60 um, and the pins stay on the
+Metal3 tracks. A lift of 3.36 um left the middle 0.03 um under the boundary
+and one marker in place (run 036_top_margin).
 
 The dclk zone is a placement region from the west core edge to 304.80 um,
 over the height of the strip. It holds both bus stages, the dclk reset
-synchronizer, the dclk test mux and every register on dclk (203 cells).
+synchronizer, the dclk test mux and every register on dclk (203 cells at
+the floorplan stage).
+
+The register file zone is a second placement region, from 800 to 1500 um
+of the core in x (804.80 to 1504.80 um of the die), west of and over the
+queue SRAM, between the register port and the profile SRAM. It runs from
+the south core edge to 254.52 um, 15.12 um under the lower edge of the
+partition halo (269.64 um), which leaves the top rows of the strip to
+the partition clock trunk. It holds the 276 registers of ``u_regfile``,
+among them the read data registers of all four planes and the load window.
+Left free, these gathered beside the arbiter at the east end of the strip,
+2 mm from the register file's read data register, and each of their bits
+crossed the strip twice (run 036_top_margin). The region is declared
+inclusive, but the placer keeps every other cell out of it, so the clock
+buffers that clock only its registers join its group once the tree is
+built (*Array Operation Sequencer: Back End*, section 3.3). In the layouts
+of run 036_top_margin the zone holds 449 cells, 47 of them clock buffers.
 
 3.3 Pins
 --------
@@ -187,8 +212,12 @@ same layer and track, so that the port, its buffer in the band and the
 partition pin lie in one column. The partition's abstract closes Metal2 over
 its pins as well, and the router reached every one of them with no marker
 (run 018_top_route). Sign-off's routing check found no open (run
-022_whole_signoff). The bus order is written by ``flow/pins.py`` into
-``flow/pins/seq_top_bus.txt``. The pin sides are listed below.
+022_whole_signoff). The array pins' order, plane 0 at the west end, is
+written by ``flow/pins.py`` from the partition's order into
+``flow/pins/seq_top_north.txt``, and the floorplan check holds the placed
+pins to it (run 032_handoff_readback). The bus order is written by
+``flow/pins.py`` into ``flow/pins/seq_top_bus.txt``. The pin sides are
+listed below.
 
 ================================ ====== ===================================== ============
 Pins                             Edge   Place                                 Layer
@@ -241,12 +270,12 @@ the flop's own Q as a placeholder until the chains are stitched by location
 after global placement. The clock mux's own flops in ``u_clkmux`` stay plain.
 The counts are given below.
 
-========== ============ ========== =====================
-Level      Scan flops   Plain      Scan area added
-========== ============ ========== =====================
-seq_plane  1,910        0          27,746 um2 (18.8%)
-seq_top    1,258        10         18,318 um2 (17.8%)
-========== ============ ========== =====================
+========== ============ ==========
+Level      Scan flops   Plain
+========== ============ ==========
+seq_plane  1,943        0
+seq_top    1,290        10
+========== ============ ==========
 
 The core of section 2.1 is sized after this swap.
 
@@ -254,50 +283,48 @@ The core of section 2.1 is sized after this swap.
 ============
 
 Placement is timing-driven with the func_fast constraints at the slow
-corner (1.08 V, 125 C), with 5% OCV from the constraints, ideal clocks, scan
-flops and clock gates. The results are listed below. The top's figures rest
-on the partition's abstract and its timing view from placement, so they are
-estimates.
+corner (1.08 V, 125 C), with the wire capacitance that sign-off uses there
+(1.12 times nominal), 5% OCV from the constraints, ideal clocks, scan flops
+and clock gates. Only the electrical repair (slew, capacitance, fanout and
+wire length) runs at placement. Timing repair starts after the clock tree.
+The results of the layouts of run 036_top_margin are listed below. The
+top's figures rest on the partition's abstract and its timing view, so
+they are estimates.
 
-=========== =============== ========= ======= ========== ========== ================= ==============
-Level       Run             WNS       TNS     Hold WNS   Overflow   Cell area         Utilization
-=========== =============== ========= ======= ========== ========== ================= ==============
-seq_plane   004_plane_place +0.357 ns 0       -0.478 ns  0          181,885 um2       52.02% / 53.45%
-seq_top     005_top_place   +0.197 ns 0       -0.605 ns  0          150,024 um2       --
-seq_top     018_top_route   +0.241 ns 0       -0.680 ns  1          153,794 um2       74.70% / 75.76%
-=========== =============== ========= ======= ========== ========== ================= ==============
+=========== ========= ========= ========== ================= ==============
+Level       WNS       TNS       Hold WNS   Cell area         Utilization
+=========== ========= ========= ========== ================= ==============
+seq_plane   +0.797 ns 0         -0.462 ns  185,651 um2       51.92% / 53.26%
+seq_top     -0.161 ns -0.161 ns -0.387 ns  168,507 um2       74.83% / 76.24%
+=========== ========= ========= ========== ================= ==============
 
 The utilization is given at the start and at the end of placement, at the
-top with the partitions and SRAMs counted. The overflow is that of the
-trial global route without the layer adjustments of the route stages. The
-negative hold slack is that of SRAM data inputs (0.76 ns of hold) under ideal
-clocks. It is left to hold repair after the clock tree.
+top with the partitions and SRAMs counted. The negative hold slack is that
+of SRAM data inputs (0.76 ns of hold) under ideal clocks, and is left to
+hold repair after the clock tree.
 
-The top of run 018_top_route is placed at a target density of 0.35, against
-0.50 for run 005_top_place. At 0.50 the arbiter and register file filled the
-strip above the profile SRAM to about half, and global routing kept one to
-seven gcell edges over capacity there, whatever the layer adjustments.
+The top is placed at a target density of 0.35. At 0.50 the arbiter and
+register file filled the strip above the profile SRAM to about half, and
+global routing kept one to seven gcell edges over capacity there, whatever
+the layer adjustments.
 
 The worst paths at placement are listed below.
 
 =========== ==================================================== ===========
 Level       Path                                                 Slack
 =========== ==================================================== ===========
-seq_plane   u_engine.trim_q[7] to u_engine.level_sum_q[23]       +0.357 ns
-seq_plane   microcode SRAM read to u_engine.microcode_q[22]      +1.177 ns
-seq_top     u_pumparb.granted[2] to u_pumparb.headroom[16]       +0.197 ns
-seq_top     profile SRAM read to u_pumparb.profile_q[24]         +0.430 ns
-seq_top     bus to bus_out_data[24] (dclk)                       +3.034 ns
+seq_plane   ``u_if.pump_phase_q[5]`` to ``pump_phase[5]``        +0.797 ns
+seq_top     ``u_buspipe.out_data[61]`` to ``bus_out_data[61]``   -0.161 ns
+            (dclk)
+seq_top     queue SRAM read to ``u_dispatch.op_data[10]``        +0.075 ns
+seq_top     profile SRAM read to ``u_pumparb.profile_q[11]``     +0.127 ns
 =========== ==================================================== ===========
 
-At the top of run 018_top_route, the worst paths at placement are the
-register port's access address into the register file's read data
-(``u_regport.acc_addr[6]`` to ``u_regfile.acc_rdata[7]``, +0.241 ns), the
-profile SRAM read (+0.304 ns) and the arbiter's decision (+0.419 ns).
-
-No timing repair runs before the clock tree. The partition's worst path
-loses 2.27 ns in its first four stages, where size-1 cells drive the wire
-from the trim SRAM's corner to the engine (run 004_plane_place).
+The top's worst path is a bus output, whose 3 mm run from the west dclk
+zone to the east edge the electrical repair drives through a chain of
+sg13g2_buf_1 cells. It is repaired with the other setup paths after the
+tree, and the finished top has +0.472 ns of setup slack in the flow's own
+timing (run 035_flow_correlation).
 
 6. Checks
 =========
@@ -330,8 +357,10 @@ Check               Rule
 =================== ======================================================================
 utilization         52% within 1 point at the start of placement (partition)
 keep-outs           blockage tied to each SRAM, no row and no cell in its halo
-macros              orientation MX, fixed, on the manufacturing grid, at their corner or gap
-pins                every signal pin on its edge and in its span, orders as written
+macros              orientation MX, fixed, on the manufacturing grid, at their corner or gap,
+                    the strip SRAMs lifted by ``SRAM_LIFT`` (top)
+pins                every signal pin on its edge and in its span, orders as written, the
+                    top's array pins in the order of ``flow/pins/seq_top_north.txt``
 clock pin           in the middle of the SRAM gap (partition)
 sense lanes         each lane's sense flops under its pins, within 60 um of the north edge
 partitions          fixed, unflipped, in order along the north edge (top)
@@ -357,3 +386,7 @@ The following points are known and not yet resolved:
   check without them.
 * The band rows over the partitions are checked at placement, when they
   must be empty, and not again once the port buffers and diodes are in.
+* The register file zone is not held by the floorplan check. A pattern
+  that matches no cell stops the floorplan stage.
+* The SRAM lift rests on the global router's 7.2 um cells. A change of
+  the cell size or of the SRAMs' height needs the lift derived again.

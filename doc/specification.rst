@@ -53,8 +53,32 @@ seq_buspipe    top    none                  Two dclk stages on the 72-bit pass-t
 The sizing parameter ``FBC_LANES`` is set in ``seq_pkg`` and never overridden
 at an instance, because the partition is hardened. It is 8, so a page of
 256 slices verifies in 256 cycles. The value 4 halves the counter and
-doubles the page time to 512 cycles. The cell counts of both values are
-recorded in the run records.
+doubles the page time to 512 cycles.
+
+The block was estimated at about 76,000 placed cells, with 16,000 in each
+partition and 12,000 of the top's own. The layouts of run 036_top_margin
+hold 10,983 placed cells in the partition and 18,673 in the top, about
+62,600 with four partitions. The design is neither padded nor cut to meet the estimate. The
+top exceeds its share because of its antenna diodes, repair buffers and
+port buffers. Without these three classes it has 7,299 cells, and the
+partition 8,393. The placed cells of both levels are listed below by
+class, as ``flow/cell_classes.py`` counts them in the final DEFs of run
+036_top_margin (the method of run 033_noticed_items). Fill cells, macros
+and partitions are not counted.
+
+========================== ============ ============
+Class                      seq_plane    seq_top
+========================== ============ ============
+Logic                      5,578        3,377
+Logic remapped by repair   22           2,046
+Tie cells                  173          269
+Flip-flops                 1,943        1,300
+Clock tree                 677          307
+Repair buffers             1,238        3,416
+Port buffers               752          2,753
+Antenna diodes             600          5,205
+Placed cells               10,983       18,673
+========================== ============ ============
 
 3. Memories
 ===========
@@ -165,7 +189,9 @@ asynchronous input at once while the clock is still stopped. The mux enables
 the selected oscillator after two falling edges, and the core reset
 synchronizer, clocked by the mux output, releases two core cycles later. Each
 plane resynchronizes the core reset at its own port and releases two cycles
-after that.
+after that. The first stage of the core reset synchronizer loads ``rst_n``
+itself, so the core leaves reset only after ``rst_n`` has risen, even where
+a switch to osc_lp passes clock pulses after the fall.
 
 The oscillator that runs must keep running for the four cycles of this
 sequence. The drive outputs reach 0 with the plane's reset, within that time.
@@ -264,8 +290,10 @@ In the strip, the dclk zone at the west end holds the register port's dclk
 side, both bus stages and the dclk test mux, so the dclk tree stays small. The
 bus runs east along the strip with no further register and never crosses a
 partition. The core-domain units sit in the middle of the strip, where every
-partition's link pins are within about 1.8 mm. The strip SRAMs sit against the
-south edge with their pin edge facing north.
+partition's link pins are within about 1.8 mm. The register file is held in
+a zone over the queue SRAM. The strip SRAMs sit one row above the south edge
+of the core, either side of the south pin gap, with their pin edge facing
+north.
 
 Partitions route signals on Metal1 to Metal5 and carry their grid on Metal5
 and TopMetal1, with Metal5 stripes across every SRAM's Metal4 supply pins. The

@@ -96,8 +96,12 @@ nearest the mean clock arrival, which sign-off's session finds at
 ``u_if.g_group[3].bits_q[4]`` (1.151 ns) and the flow's at
 ``u_engine.level_low_q[0]`` (1.053 ns). The layout flow's own extraction
 also reads 1.7% (top) and 5.4% (partition) more net capacitance than
-OpenROAD's from the same rules (run 032_handoff_readback). The full table
-is written to ``build/correlation.rst``.
+OpenROAD's from the same rules (run 032_handoff_readback). The route stage's two-corner session read
+the top's hold in scan shift as +0.107 ns after its repair, the one-corner
+session of ``make correlation`` +0.083 ns and sign-off +0.100 ns on the same
+layout. The port budgets count from the register nearest the mean arrival
+over the corners loaded, which differs between the sessions, but this was
+not traced further. The full table is written to ``build/correlation.rst``.
 
 Flat timing against sign-off
 ============================

@@ -28,8 +28,8 @@ twice. Of the 688 nets that crossed the line x = 1886 um over the profile
 SRAM, where the 47 markers lay, 544 were driven by repair buffers.
 
 The register file's 276 registers now stand in a zone over the queue SRAM,
-x = 800 to 1500 um, which stops two rows under the partitions to leave the
-partition clock trunk its row. The placer keeps other cells out of a zone,
+x = 800 to 1500 um of the core, which stops four rows (15.12 um) under the
+partitions' halo to leave the partition clock trunk its row. The placer keeps other cells out of a zone,
 so the clock buffers that clock only its registers join its group once the
 tree is built. Left outside, they stood in the rows above it, and the
 zone's leaf nets grew by 0.3 ns from placement to global routing
@@ -87,7 +87,8 @@ at the slow corner +0.441 ns, above run 028_clean_signoff's +0.347 and
 +0.064 ns. The partition's own figures are those of run 035.
 
 Not kept: a region of the inclusive type, which changed nothing, since
-the placer keeps every other cell out of a region; a zone up to the
+the placer keeps every other cell out of a region whatever its type; a
+zone up to the
 partition halo, which moved the partition trunk and the clock mux's flops
 out of place; and the placer's routability mode, which gave the same
 placement.

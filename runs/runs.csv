@@ -26,3 +26,13 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,commit
 029_fixed_mask_layout,seq_top,layout with the fixed-level mask,-0.166 to slack pass,not read,0.042,0 (last pass),0,217661,RTL of 3a2b606 with the flows of the record; last pass 537bbec
 030_fixed_mask_signoff,seq_plane,sign-off from a clean checkout,0.631,0.000,0.081,0,0,209166,d41685f
 030_fixed_mask_signoff,seq_top,sign-off from a clean checkout,0.062,0.000,0.026,0,0,217661,d41685f
+031_owed_tests,seq_plane,bench with coverage and mutants,not run,not run,not run,not run,not run,not run,655e689
+031_owed_tests,seq_top,bench with coverage and mutants,not run,not run,not run,not run,not run,not run,655e689
+032_handoff_readback,seq_plane,hand-off read-back on the flow's SPEF,0.630,not read,0.086,not run,not run,not read,fb4d9a3 on the layouts of d41685f
+032_handoff_readback,seq_top,hand-off read-back on the flow's SPEF,0.046,not read,0.020,not run,not run,not read,fb4d9a3 on the layouts of d41685f
+033_noticed_items,seq_top,analyses and clock switch bench (failed),not run,not run,not run,not run,not run,not run,reports of d41685f; record in f98a512
+034_reset_release,seq_top,clock switch bench and testbench,not run,not run,not run,not run,not run,not run,f98a512
+035_flow_correlation,seq_plane,flow against sign-off,0.567,0.000,0.085,0,0 (router; deck not run),209681,44af9d9
+035_flow_correlation,seq_top,flow against sign-off,0.472,0.000,0.083,0,0 (router; deck not run),226655,44af9d9
+036_top_margin,seq_plane,sign-off slack on the layout,0.630,not read,0.083,0,0 (router; deck not run),209681,44af9d9
+036_top_margin,seq_top,sign-off slack on the layout,0.441,not read,0.096,0,0 (router; deck not run),226655,44af9d9

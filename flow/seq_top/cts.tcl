@@ -476,6 +476,9 @@ while {[leads_by $shortfall] > $BALANCE_LIMIT} {
     -location $root_location -buffer_name clk_top_delay -net_name clk_top_delay]
   lappend delay_cells $stage
   set holds [array_hold $scenes]
+  if {[dict get $holds fast drive] < $ARRAY_HOLD_MARGIN} {
+    error "the balance takes the array drive ports' hold to [hold_text $holds]"
+  }
   set shortfall [balance_error $partition_sinks $top_sinks $CORE_CLOCK $scenes $view_libraries $::PARTITION_CELL]
   puts "flow: a buffer stage for the balance, top sinks early by [balance_text $shortfall] ns, array port hold [hold_text $holds]"
 }

@@ -174,9 +174,6 @@ puts "flow: $members cells in the dclk zone"
 if {[llength $REGFILE_ZONE_X] == 2} {
 lassign $REGFILE_ZONE_X zone_west zone_east
 set zone [odb::dbRegion_create $block regfile_zone]
-
-# Other cells may stand in the zone too, the trunks and clock mux among them
-$zone setRegionType INCLUSIVE
 odb::dbBox_create $zone [dbu [expr {$core_llx + $zone_west}]] [dbu $core_lly] \
   [dbu [expr {$core_llx + $zone_east}]] [dbu [expr {$strip_top - $PARTITION_HALO - $REGFILE_ZONE_GAP}]]
 set group [odb::dbGroup_create $zone regfile_zone]

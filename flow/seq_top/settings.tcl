@@ -10,9 +10,9 @@ set PARTITION_CELL      seq_plane
 set DONT_USE_CELLS      {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
 # Repair buffers of the weakest size drove strip links of up to 1 mm. At
-# sign-off's 1.12 times the wire RC one of them missed the 300 fF limit and
-# a chain of them cost 0.49 ns on the worst path, so repair on the global
-# routes starts at buf_2. Barred from placement on, buf_1 moved the arbiter
+# sign-off's slow-corner capacitance one of them missed the 300 fF limit
+# and a chain of them cost 0.49 ns on the worst path, so repair on the
+# global routes starts at buf_2. Barred from placement on, buf_1 moved the arbiter
 # enough to overflow the band above the profile SRAM.
 set ROUTE_DONT_USE      {sg13g2_buf_1}
 
@@ -64,7 +64,7 @@ set DCLK_ZONE_CELLS     {u_buspipe.* u_dclk_testmux.* u_dclk_rstsync.*}
 set DCLK_ZONE_CLOCK     dclk
 
 # Register file zone over the queue SRAM, between the register port and
-# the profile SRAM. Left free, the read data registers of all four planes,
+# the profile SRAM, up to four rows under the partitions' halo. Left free, the read data registers of all four planes,
 # the load window and its read multiplexer gathered at the east end beside
 # the arbiter, 2 mm from the read data register and the state machine, and
 # each of their bits crossed the strip twice.
@@ -189,11 +189,10 @@ set TREE_LIMITS {
 # Timing repair
 # --------------------------------------------------------------------------
 
-# Sign-off times the slow corner with 1.12 times the flow's wire R and C.
-# On the strip's long links, where weak repair cells drive up to 1 mm, that
-# took 0.53 ns from a path that the flow's extraction left at +0.33 ns, so
-# the setup margin is wider than the partition's. The hold margin is for
-# the data and address inputs of both strip SRAMs, as in the partition.
+# Setup is repaired on the global routes to 0.4 ns, above the 0.3 ns kept
+# at hand-off, because the strip's long links read 0.1 to 0.7 ns worse on
+# the extraction than on the global routes (run 036_top_margin). The hold margin is for the
+# data and address inputs of both strip SRAMs, as in the partition.
 set SETUP_MARGIN        0.4
 set HOLD_MARGIN         0.1
 
@@ -202,8 +201,9 @@ set HOLD_MARGIN         0.1
 set ROUTE_SETUP_MARGIN  0.30
 set ROUTE_HOLD_MARGIN   0.05
 
-# The same maximum RC took a repair buffer on a 1.8 mm net from under the
-# 300 fF limit to 320 fF, so repair_design keeps 15% of each limit
+# At sign-off's slow-corner capacitance a repair buffer on a 1.8 mm net went
+# from under the 300 fF limit to 320 fF. The estimates carry that scale now,
+# and repair_design still keeps 15% of each limit for the routes' detours.
 set CAP_MARGIN          15
 
 # --------------------------------------------------------------------------

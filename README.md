@@ -13,22 +13,22 @@ bus pipeline in a strip below them.
 ![Routed top with its four partitions](doc/img/seq_top_routed.png)
 
 **Status: the partition `seq_plane` is signed off (SIGNOFF PASS); the top
-`seq_top` is open on one item of the sign-off command itself.** Both levels
-were rebuilt from a clean checkout of commit d41685f by `make signoff`,
-which synthesized, laid out and signed off both levels in all three modes
-and ran the project's own checks (run 030_fixed_mask_signoff). The top
-passes every check but gatesim, where the command simulates the partitions'
-RTL from a random start without a power-on event; that item stands in
-`signoff/pending` as a 'tool:' row, and the four-state simulation stands in
-for it (runs 027_gatesim_fixes, 030_fixed_mask_signoff). Figures are from
-the runs named below and their commits in `runs/runs.csv`. The picture is
-written by `flow/picture.tcl` from the routed top of run 030.
+`seq_top` is not signed off.** Every check of the top passes but gatesim,
+where the sign-off command simulates the partitions' RTL from a random
+start with no power-on event. That item stands in `signoff/pending` as a
+'tool:' row, and the four-state simulation stands in for it (runs
+027_gatesim_fixes, 030_fixed_mask_signoff, 037_release_1_0). Release 1.0
+is tagged `v1.0`; its run from a clean checkout is run 037_release_1_0,
+and the figures below name their runs. The picture is written by
+`flow/picture.tcl` from the routed top of this revision's layout.
 
 RTL freeze is declared at commit 82ee77d (run 026_rtl_freeze); later RTL
-changes need a reason from a report, a review or a failing test. One has
-been made since, for review finding L1: the fixed-level mask of the profile
-word in the pump arbiter (commit 3a2b606, runs 029_fixed_mask_layout and
-030_fixed_mask_signoff).
+changes need a reason from a report, a review or a failing test. Two have
+been made since: the fixed-level mask of the profile word in the pump
+arbiter, for review finding L1 (commit 3a2b606, run 030_fixed_mask_signoff),
+and the release of the core reset only after `rst_n` rises, for a failing
+clock switch test of review finding L4 (commit f98a512, run
+034_reset_release).
 
 ## Targets and results
 
@@ -38,42 +38,58 @@ installed `signoff` command's.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock, partition (slow corner, 5% OCV, setup uncertainty 0.2 ns) | 7.142 ns | setup +0.631 ns, hold +0.081 ns (fast), all 60 slack items pass | run 030_fixed_mask_signoff |
-| Clock, top with four partitions | 7.142 ns | setup +0.062 ns, hold +0.026 ns (fast), all slack items pass | run 030_fixed_mask_signoff |
-| Core tree insertion, all partitions and the top, both rates | 5.1 ns | 2.92 ns slow, 1.34 ns fast | flat timing on the sign-off's extraction, run 030_fixed_mask_signoff |
-| Core tree skew | 0.7 ns | 0.390 ns slow, 0.284 ns fast | flat timing, run 030_fixed_mask_signoff |
-| dclk tree insertion / skew | 2.7 / 0.6 ns | 0.965 / 0.113 ns | flat timing, run 030_fixed_mask_signoff |
-| Partition tree budget | 1.5 ns | 1.067 ns, skew 0.083 ns | run 030_fixed_mask_signoff |
-| Utilization at the start of placement | 52% | 51.92% (floorplan check) | run 030_fixed_mask_signoff |
-| Channels between partitions | 30 um | 20.16 um | run 005_top_place |
-| Outline | about 3:1 | 3203.5 x 975.2 um (3.3:1) | run 030_fixed_mask_signoff |
-| Static IR drop, partition / top | 2.0% / 1.0% | 0.035% / 0.060% | run 030_fixed_mask_signoff |
-| Page verify | 512 cycles | 256 cycles, verdict 12 cycles after the last slice | sign-off bench, workload run |
+| Clock, partition (slow corner, 5% OCV, setup uncertainty 0.2 ns) | 7.142 ns | setup +0.630 ns, hold +0.083 ns (fast), all 60 slack items pass | run 036_top_margin |
+| Clock, top with four partitions, every mode and corner | 7.142 ns | setup +0.441 ns, hold +0.096 ns (fast), all 87 slack items pass | run 036_top_margin |
+| Top margins kept at hand-off | +0.3 ns setup, +0.05 ns hold | +0.441 ns, +0.096 ns | run 036_top_margin |
+| Flow against sign-off, worst slack by mode and corner | stated 0.12 ns | hold within 0.02 ns, setup under 2 ns of slack within 0.07 ns | run 035_flow_correlation |
+| Core tree insertion, all partitions and the top, both rates | 5.1 ns | to be read from flat timing of run 037 | flat timing, run 037_release_1_0 |
+| Core tree skew | 0.7 ns | to be read from flat timing of run 037 | flat timing, run 037_release_1_0 |
+| Partition tree budget | 1.5 ns | 1.101 ns, skew 0.184 ns | run 036_top_margin |
+| Utilization at the start of placement | 52% | 51.92% (floorplan check) | run 036_top_margin |
+| Channels between partitions | 30 um | 20.16 um | floorplan check |
+| Outline goal, partition / top | 512,300 / 3,124,300 um2 | 512,270 / 3,124,201 um2 | run 036_top_margin |
+| Static IR drop, partition / top | 2.0% / 1.0% | 0.035% / 0.055% | run 036_top_margin |
+| Page verify goal | 256 cycles | 256 cycles, verdict 12 cycles after the last slice | sign-off bench, workload run |
 | Request to grant | 4 cycles | 4 (grant register at edge 3), RTL assertion | bench and RTL assertion |
-| Clock switch pulses | 3.571 ns | 3.571 ns minimum over 3 x 80 switches | `make clkmux` |
-| Clock switch restart | 160 ns | 112.7 ns | `make clkmux`, run 030_fixed_mask_signoff |
-| Cells, partition / top's own | 16,000 / 12,000 estimated | 7,782 / 5,951 synthesized, 11,069 / 17,744 placed | runs 000_trial_counts, 029_fixed_mask_layout, 030_fixed_mask_signoff |
-| Mutants, all / control | 85% / 70% | partition 100% / 100%, top 96.7% / 95% | run 030_fixed_mask_signoff |
-| Coverage, lines / branches | 90% / 90% | 99.3% / 99.1% (partition), 99.2% / 98.9% (top) | CI function checks (build/signoff/*_mut2) |
-| DRC and LVS | clean | clean at both levels | run 030_fixed_mask_signoff |
-| Scan shift, every chain | shifts end to end | 4 chains (partition), 8 chains (top) | run 030_fixed_mask_signoff |
+| Clock switch pulses | 3.571 ns | 3.571 ns minimum over 3 seeds | `make clkmux`, run 034_reset_release |
+| `rst_n` to core reset, osc_fast / osc_lp | 30 / 162 ns | 28.6 / 159.7 ns, released only after `rst_n` rises | `make clkmux`, run 034_reset_release |
+| Cells, placed | estimate 16,000 a partition, 12,000 of the top's own | 10,983 a partition, 18,673 at the top, about 62,600 in all | run 036_top_margin |
+| Mutants, all / control | 85% / 70% | partition 100% / 100%, top 96.7% / 95% | run 031_owed_tests |
+| Coverage, lines / branches | 90% / 90% | 99.31% / 99.12% (partition), 99.22% / 98.90% (top) | run 031_owed_tests |
+| DRC and LVS | clean | clean at both levels | run 036_top_margin |
+| Scan shift, every chain | shifts end to end | to be read from run 037 | run 037_release_1_0 |
+
+## Closed in this revision
+
+* The flow times, repairs and reports at sign-off's capacitance by corner,
+  and agrees with sign-off within the stated 0.12 ns (run
+  035_flow_correlation).
+* The top's margins are recovered at their causes: the register file's
+  registers in a zone over the queue SRAM, the strip SRAMs lifted one row to
+  the global routing grid, and the partition's sense inputs padded for
+  hold (run 036_top_margin).
+* Review finding L4: the core reset is released only after `rst_n` rises
+  (run 034_reset_release). L3 is tested by the clock switch bench.
+* The fixed-level mask cases, a grant without a request and the assertion
+  `holder_not_fresh` are tested (run 031_owed_tests).
+* The noticed items of run 030 have a cause (run 033_noticed_items).
+* The hand-off views stand alone and read back within 10 ps of sign-off
+  (run 032_handoff_readback).
 
 ## Open items
 
 * Gate-level runs of the top from seed 3 fail, on the synthesized and the
   routed netlist, because the sign-off command simulates the partitions'
-  RTL without a power-on event (pending 'tool:' row, runs 027_gatesim_fixes
-  and 030_fixed_mask_signoff); the four-state simulation from X stands in.
-* The top's margins are thin after the fixed-level mask: setup +0.062 ns
-  and hold +0.026 ns at sign-off, flat setup +0.045 ns on the LDD1 to read
-  data path across the strip (run 030_fixed_mask_signoff).
-* Review findings L3 to L5 are answered in the specification (a minimum
-  `rst_n` width of 240 ns, the reset delay during a clock switch, `drive`
-  undefined before the first reset); L4 and the sub-minimum pulse are not
-  tested. L2 (the urgent rule can hold other planes for a whole pulse) is
-  stated, not changed.
-* The design holds under half of the estimated 76,000 cells with
-  `FBC_LANES` at 8, neither padded nor cut (run 000_trial_counts).
+  RTL without a power-on event (pending 'tool:' row); the four-state
+  simulation from X stands in. The top is not signed off while it stands.
+* Two top mutants survive (24, `elapsed_clear` on `OP_SENSE`, and 97,
+  `cfg_valid_q` without reset). Each is argued to change no output, not
+  proved (run 031_owed_tests).
+* Review finding L2 (the urgent rule can hold other planes for a whole
+  pulse) is stated, not changed.
+* The hand-off requires revision 0.1.3 of the kit's cell Liberty, which the
+  flow and sign-off use; revision 0.1.4 reads the top 8 ps short of setup
+  (run 032_handoff_readback).
 * Not measured: IR drop at the real pads (the sources are the block pins).
 
 ## Layout of the repository
@@ -102,7 +118,9 @@ folder. `make help` lists the targets:
 | `make layout` | Both levels from the floorplan to GDS, the partition first |
 | `make bench`, `make clkmux` | Testbench runs and the clock-switch bench with its record |
 | `make signoff` | Every level from the sources to GDS, the sign-off of both levels, and the project's own checks (floorplan, scan shift, four-state, clock switch, flat timing and clock tree targets); `SIGNOFF_RECORD=--record` renews `runs/signoff.csv` |
-| `make handoff` | GDS, LEF, Liberty per corner, netlists, SPEF, SDC per mode, pin orders and the switch record in `build/handoff/` |
+| `make correlation` | The flow's final slack in every mode and corner against the last sign-off run |
+| `make handoff` | GDS, LEF, netlists, Liberty and SPEF per corner, stand-alone SDC per mode and corner, pin orders and the switch record in `build/handoff/` |
+| `make handoff-readback` | The hand-off folder read back with open tools against sign-off |
 
 `.ci/run` is what CI runs on every landing, in about ten minutes: the
 sign-off lock, design, bench, coverage and mutant checks of both levels, the
