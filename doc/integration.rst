@@ -140,13 +140,13 @@ The specification's static drop limit of 3% per rail is given in full to
 the block, as 2.0% inside each partition and 1.0% at the top, both measured
 from the TopMetal2 pins. No share of it is left to the chip's grid, whose
 drop to the pins adds to the block's. The figures are given below (run
-030_fixed_mask_signoff, at the workload's power).
+037_release_1_0, at the workload's power).
 
 ============ ========= ===========
 Level        Limit     Static drop
 ============ ========= ===========
 seq_plane    2.0%      0.035%
-seq_top      1.0%      0.060%
+seq_top      1.0%      0.055%
 ============ ========= ===========
 
 The top's figure takes the partitions' current from their Liberty views, and
@@ -225,20 +225,19 @@ without the partitions' registers, the SRAMs and the clock gates. The SDC
 of each corner adds that arrival to every input delay and takes it from
 every output delay, the late arrival in ``-max`` delays and the early one in
 ``-min`` delays, and lists the register whose arrival it uses. The arrivals
-are given below as early / late (run 032_handoff_readback, flow
-extraction).
+are given below as early / late (run 037_release_1_0).
 
 ========== ===================== ===================== =====================
 Clock      slow                  typ                   fast
 ========== ===================== ===================== =====================
-osc_fast   2.523 / 2.794 ns      1.567 / 1.737 ns      1.038 / 1.150 ns
-osc_lp     2.508 / 2.782 ns      1.558 / 1.730 ns      1.033 / 1.145 ns
-dclk       0.854 / 0.951 ns      0.527 / 0.590 ns      0.342 / 0.381 ns
-scan_clk   2.602 / 2.881 ns      1.595 / 1.768 ns      1.042 / 1.154 ns
+osc_fast   2.477 / 2.748 ns      1.561 / 1.733 ns      1.054 / 1.169 ns
+osc_lp     2.472 / 2.752 ns      1.558 / 1.735 ns      1.052 / 1.169 ns
+dclk       0.733 / 0.820 ns      0.456 / 0.511 ns      0.299 / 0.333 ns
+scan_clk   2.693 / 2.985 ns      1.657 / 1.838 ns      1.082 / 1.199 ns
 ========== ===================== ===================== =====================
 
 A sense bit presented at the port 3.2 ns after the osc_fast edge as the
-registers see it is therefore given as an input delay of 5.994 ns at the
+registers see it is therefore given as an input delay of 5.948 ns at the
 slow corner. The partition's SDCs count from the arrival at its own
 registers behind its ``clk`` pin in the same way.
 
@@ -271,17 +270,17 @@ They survive every later reset.
 ---------
 
 The reset times are listed below. The measured figures are the clock
-switch bench's (run 030_fixed_mask_signoff, three seeds).
+switch bench's (run 037_release_1_0, three seeds).
 
 ============================================== ================== ==========
 Quantity                                       Limit              Measured
 ============================================== ================== ==========
 ``rst_n`` low                                  at least 240 ns    --
 ``rst_n`` fall to core reset, osc_fast         30 ns              28.6 ns
-``rst_n`` fall to core reset, osc_lp           162 ns             146.9 ns
-``rst_n`` fall to core reset during a switch   40 ns at osc_fast  --
-``rst_n`` rise to first core edge, osc_fast    33.1 ns            32.1 ns
-``rst_n`` rise to first core edge, osc_lp      181 ns             178.3 ns
+``rst_n`` fall to core reset, osc_lp           162 ns             159.7 ns
+``rst_n`` fall to core reset during a switch   40 ns at osc_fast  37.6 ns
+``rst_n`` rise to first core edge, osc_fast    33 ns              32.1 ns
+``rst_n`` rise to first core edge, osc_lp      181 ns             179.7 ns
 ============================================== ================== ==========
 
 The oscillator that runs must keep running until the core reset has
@@ -300,14 +299,14 @@ edges after its release.
 
 ``osc_sel_lp`` may change at any time. Both oscillators must run until the
 switch is complete, which CLKSTAT bit 2 shows. The limits are listed below
-with the bench figures (run 030_fixed_mask_signoff, 40 switches each way
+with the bench figures (run 037_release_1_0, 40 switches each way
 per seed).
 
 ============================================ ========== ==========
 Quantity                                     Limit      Measured
 ============================================ ========== ==========
 Shortest high or low pulse at the mux output 3.571 ns   3.571 ns
-Restart after a change of ``osc_sel_lp``     160 ns     112.7 ns
+Restart after a change of ``osc_sel_lp``     160 ns     111.3 ns
 ``rate_lp`` after the restart                2 cycles   --
 ============================================ ========== ==========
 
@@ -341,9 +340,11 @@ The following figures rest on an estimate:
 * The top's sign-off timing takes each partition as its Liberty view, so
   its slack leaves out the paths inside the partitions, which the
   partition's own sign-off covers. Flat timing of the four copies and the
-  top on sign-off's extraction gave a setup slack of +0.045 ns at the slow
-  corner against +0.062 ns from the view, and the difference was not
-  traced (run 030_fixed_mask_signoff).
+  top on sign-off's extraction gave a setup slack of +0.440 ns at the slow
+  corner against +0.441 ns from the views, and a hold slack of +0.084 ns
+  at the fast corner against +0.096 ns (run 037_release_1_0). A view
+  carries only the first cell's capacitance behind each input pin, not the
+  partition's wire to it (run 035_flow_correlation).
 * The top's static drop and power take the partitions' current from their
   Liberty views.
 
@@ -353,7 +354,8 @@ typical-only view.
 The block meets its timing with revision 0.1.3 of the kit's standard cell
 Liberty only. Timed with revision 0.1.4, whose input capacitances differ,
 on sign-off's extraction, the top's worst slacks are listed below (run
-032_handoff_readback).
+032_handoff_readback, on the layout of run 030_fixed_mask_signoff; not
+repeated on the release).
 
 ====================== ============ ============ ==============================================
 Check                  Rev. 0.1.3   Rev. 0.1.4   Worst path with revision 0.1.4
@@ -371,17 +373,18 @@ row ``seq_top:gatesim`` in ``signoff/pending``: the sign-off command
 simulates the partitions as RTL from random start states with no power-on
 event, and from seed 3 the drive registers keep their random values through
 the first reset. The four-state simulation from unknown states stands in
-for it (run 030_fixed_mask_signoff).
+for it (runs 030_fixed_mask_signoff, 037_release_1_0).
 
 8. Read-back
 ============
 
-The read-back of run 032_handoff_readback found the LEF and GDS of both
-levels in agreement, every Liberty view loadable, and every delivered SDC
-free of warnings. Timed on the same parasitics, every endpoint slack under
-the delivered SDC lies within 0.05 ps of the project's own constraints.
-Against sign-off's figures, 8 of 36 worst slacks differ by more than the
-10 ps tolerance, by up to 47.7 ps. The delivered SPEF is the layout flow's
-extraction, which has 1.7% more wire capacitance at the top and 5.4% more
-in the partition than sign-off's extraction from the same rules. On
-sign-off's extraction every figure agrees to 0.1 ps.
+The read-back of the release (run 037_release_1_0) found the 40 files as
+listed, the LEF and GDS of both levels in agreement (757 and 2,766 pins),
+every Liberty view loadable, and every delivered SDC free of warnings. Timed
+on the same parasitics, every endpoint slack under the delivered SDC lies
+within 0.05 ps of the project's own constraints, and all 36 worst slacks of
+both levels in every mode and corner agree with sign-off's within 0.1 ps,
+against a tolerance of 10 ps. The delivered SPEF is OpenROAD's extraction
+of the final DEF with sign-off's rules and scale by corner. The layout
+flow's own extraction reads 1.7% (top) to 5.4% (partition) more wire
+capacitance, and gave gaps of up to 47.7 ps (run 032_handoff_readback).

@@ -82,8 +82,25 @@ seq_top   func_fast  slow   +0.0464    +0.0619    +0.0619
 seq_top   func_fast  fast   +0.0203    +0.0255    +0.0255 (hold)
 ========= ========== ====== ========== ========== =================
 
-The tolerance stays at 10 ps. The read-back will pass once the flow's
-corner SPEFs come from the same extraction as sign-off's.
+The tolerance stays at 10 ps. The hand-off now delivers OpenROAD's
+extraction of each level's final DEF, with the rules and via resistances
+that sign-off uses and sign-off's capacitance scale by corner
+(``flow/handoff_spef.tcl``), and writes its SDCs from that SPEF. On the
+layouts of commit 44af9d9, against ``signoff run --only slack`` on the
+same layouts, all 36 figures agreed with sign-off within 0.1 ps and
+``make handoff-readback`` passed. The worst figures are listed below.
+
+========= ========== ====== ===== ========== ==========
+Level     Mode       Corner Check Read back  Sign-off
+========= ========== ====== ===== ========== ==========
+seq_plane func_fast  slow   setup +0.6303    +0.6303
+seq_plane func_fast  fast   hold  +0.0834    +0.0834
+seq_top   func_fast  slow   setup +0.4407    +0.4407
+seq_top   func_fast  fast   hold  +0.0957    +0.0957
+seq_top   scan_shift fast   hold  +0.1005    +0.1005
+========= ========== ====== ===== ========== ==========
+
+The release's own read-back is in run 037_release_1_0.
 
 Cell Liberty revision
 =====================

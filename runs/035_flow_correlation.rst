@@ -49,19 +49,35 @@ Before
 
 The databases of run 030, timed with their nominal extraction at both
 corners as the flow then timed them, against sign-off of run 030, are
-listed below.
+listed below for every level, mode and corner.
 
 ========= ========== ====== ===== ========= ============= ===========
 Level     Mode       Corner Check Flow (ns) Sign-off (ns) Gap (ns)
 ========= ========== ====== ===== ========= ============= ===========
 seq_plane func_fast  slow   setup +0.582    +0.631        -0.049
+seq_plane func_fast  slow   hold  +0.218    +0.221        -0.003
+seq_plane func_lp    slow   setup +6.354    +6.403        -0.049
+seq_plane func_lp    slow   hold  +0.218    +0.221        -0.003
 seq_plane scan_shift slow   setup +2.492    +2.440        +0.052
+seq_plane scan_shift slow   hold  +0.218    +0.221        -0.003
+seq_plane func_fast  fast   setup +0.957    +0.993        -0.035
 seq_plane func_fast  fast   hold  +0.087    +0.081        +0.005
+seq_plane func_lp    fast   setup +6.729    +6.764        -0.035
+seq_plane func_lp    fast   hold  +0.087    +0.081        +0.005
+seq_plane scan_shift fast   setup +5.144    +5.192        -0.048
+seq_plane scan_shift fast   hold  +0.087    +0.081        +0.005
 seq_top   func_fast  slow   setup +0.481    +0.062        +0.420
-seq_top   func_lp    slow   setup +1.948    +1.850        +0.097
-seq_top   scan_shift slow   setup +1.075    +0.993        +0.082
 seq_top   func_fast  slow   hold  +0.077    +0.134        -0.058
+seq_top   func_lp    slow   setup +1.948    +1.850        +0.097
+seq_top   func_lp    slow   hold  +0.077    +0.134        -0.058
+seq_top   scan_shift slow   setup +1.075    +0.993        +0.082
+seq_top   scan_shift slow   hold  +0.077    +0.134        -0.058
+seq_top   func_fast  fast   setup +2.421    +2.458        -0.038
 seq_top   func_fast  fast   hold  +0.042    +0.025        +0.017
+seq_top   func_lp    fast   setup +3.112    +3.118        -0.006
+seq_top   func_lp    fast   hold  +0.042    +0.025        +0.017
+seq_top   scan_shift fast   setup +3.112    +3.118        -0.006
+seq_top   scan_shift fast   hold  +0.040    +0.025        +0.014
 ========= ========== ====== ===== ========= ============= ===========
 
 After
@@ -76,15 +92,27 @@ Level     Mode       Corner Check Flow (ns) Sign-off (ns) Gap (ns)
 ========= ========== ====== ===== ========= ============= ===========
 seq_plane func_fast  slow   setup +0.567    +0.630        -0.064
 seq_plane func_fast  slow   hold  +0.241    +0.233        +0.008
+seq_plane func_lp    slow   setup +6.338    +6.402        -0.064
+seq_plane func_lp    slow   hold  +0.241    +0.233        +0.008
 seq_plane scan_shift slow   setup +3.187    +3.227        -0.040
+seq_plane scan_shift slow   hold  +0.241    +0.233        +0.008
 seq_plane func_fast  fast   setup +0.969    +0.998        -0.029
 seq_plane func_fast  fast   hold  +0.085    +0.083        +0.002
+seq_plane func_lp    fast   setup +6.740    +6.770        -0.029
+seq_plane func_lp    fast   hold  +0.085    +0.083        +0.002
+seq_plane scan_shift fast   setup +5.505    +5.509        -0.004
+seq_plane scan_shift fast   hold  +0.085    +0.083        +0.002
 seq_top   func_fast  slow   setup +0.472    +0.441        +0.032
-seq_top   func_lp    slow   setup +1.724    +1.760        -0.036
-seq_top   scan_shift slow   setup +1.217    +1.249        -0.032
 seq_top   func_fast  slow   hold  +0.346    +0.336        +0.009
+seq_top   func_lp    slow   setup +1.724    +1.760        -0.036
+seq_top   func_lp    slow   hold  +0.346    +0.336        +0.010
+seq_top   scan_shift slow   setup +1.217    +1.249        -0.032
+seq_top   scan_shift slow   hold  +0.281    +0.277        +0.004
 seq_top   func_fast  fast   setup +2.428    +2.543        -0.115
 seq_top   func_fast  fast   hold  +0.109    +0.096        +0.013
+seq_top   func_lp    fast   setup +3.104    +3.105        -0.001
+seq_top   func_lp    fast   hold  +0.109    +0.096        +0.013
+seq_top   scan_shift fast   setup +3.104    +3.105        -0.001
 seq_top   scan_shift fast   hold  +0.083    +0.100        -0.018
 ========= ========== ====== ===== ========= ============= ===========
 

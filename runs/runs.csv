@@ -36,3 +36,5 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,commit
 035_flow_correlation,seq_top,flow against sign-off,0.472,0.000,0.083,0,0 (router; deck not run),226655,44af9d9
 036_top_margin,seq_plane,sign-off slack on the layout,0.630,not read,0.083,0,0 (router; deck not run),209681,44af9d9
 036_top_margin,seq_top,sign-off slack on the layout,0.441,not read,0.096,0,0 (router; deck not run),226655,44af9d9
+037_release_1_0,seq_plane,release from a clean checkout (SIGNOFF PASS),0.630,0.000,0.083,0,0,209681,e72860c
+037_release_1_0,seq_top,release from a clean checkout (gatesim open),0.441,0.000,0.096,0,0,226655,e72860c

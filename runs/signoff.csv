@@ -1,31 +1,31 @@
 name,figure,value
 seq_plane,bench_page_verify_cycles,256
 seq_plane,bench_verify_latency_cycles,12
-seq_plane,cell_area_um2,209166
+seq_plane,cell_area_um2,209681
 seq_plane,core_area_um2,494293
 seq_plane,die_area_um2,512270
 seq_plane,excepted_endpoints,2428
 seq_plane,exceptions,6
-seq_plane,hold_slack_ns,0.08114
+seq_plane,hold_slack_ns,0.083447
 seq_plane,max_delays_ns,7
 seq_plane,period_ns,7.142
-seq_plane,power_mw,8.26816
-seq_plane,setup_slack_ns,0.631463
+seq_plane,power_mw,8.22655
+seq_plane,setup_slack_ns,0.630336
 seq_plane,synth_cells,7780
 seq_plane,timed_endpoints,15962
-seq_plane,wire_length_um,422063
+seq_plane,wire_length_um,459382
 seq_top,bench_page_verify_cycles,256
 seq_top,bench_verify_latency_cycles,12
-seq_top,cell_area_um2,217661
+seq_top,cell_area_um2,226655
 seq_top,core_area_um2,3.06655e+06
 seq_top,die_area_um2,3.1242e+06
-seq_top,excepted_endpoints,2532
+seq_top,excepted_endpoints,2538
 seq_top,exceptions,23
-seq_top,hold_slack_ns,0.025495
+seq_top,hold_slack_ns,0.095688
 seq_top,max_delays_ns,7
 seq_top,period_ns,7.142
-seq_top,power_mw,44.4258
-seq_top,setup_slack_ns,0.06195
-seq_top,synth_cells,5945
-seq_top,timed_endpoints,19641
-seq_top,wire_length_um,1.61025e+06
+seq_top,power_mw,44.348
+seq_top,setup_slack_ns,0.440735
+seq_top,synth_cells,5955
+seq_top,timed_endpoints,19644
+seq_top,wire_length_um,1.80361e+06

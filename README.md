@@ -12,15 +12,17 @@ bus pipeline in a strip below them.
 
 ![Routed top with its four partitions](doc/img/seq_top_routed.png)
 
-**Status: the partition `seq_plane` is signed off (SIGNOFF PASS); the top
-`seq_top` is not signed off.** Every check of the top passes but gatesim,
-where the sign-off command simulates the partitions' RTL from a random
-start with no power-on event. That item stands in `signoff/pending` as a
-'tool:' row, and the four-state simulation stands in for it (runs
-027_gatesim_fixes, 030_fixed_mask_signoff, 037_release_1_0). Release 1.0
-is tagged `v1.0`; its run from a clean checkout is run 037_release_1_0,
-and the figures below name their runs. The picture is written by
-`flow/picture.tcl` from the routed top of this revision's layout.
+**Release 1.0 is commit e72860c, tagged `v1.0`. The partition `seq_plane`
+is signed off (SIGNOFF PASS, also under `--release`); the top `seq_top` is
+not signed off.** Every check of the top passes but gatesim, where the
+sign-off command simulates the partitions' RTL from a random start with no
+power-on event. That item stands in `signoff/pending` as a 'tool:' row, so
+the top's run gives SIGNOFF OPEN and its release run FAIL on that row
+alone, and the four-state simulation stands in for it (runs
+027_gatesim_fixes, 037_release_1_0). The figures below come from run
+037_release_1_0, made from a clean checkout of e72860c, unless another run
+is named. The picture is written by `flow/picture.tcl` from the routed top
+of that run's layout.
 
 RTL freeze is declared at commit 82ee77d (run 026_rtl_freeze); later RTL
 changes need a reason from a report, a review or a failing test. Two have
@@ -38,26 +40,29 @@ installed `signoff` command's.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock, partition (slow corner, 5% OCV, setup uncertainty 0.2 ns) | 7.142 ns | setup +0.630 ns, hold +0.083 ns (fast), all 60 slack items pass | run 036_top_margin |
-| Clock, top with four partitions, every mode and corner | 7.142 ns | setup +0.441 ns, hold +0.096 ns (fast), all 87 slack items pass | run 036_top_margin |
-| Top margins kept at hand-off | +0.3 ns setup, +0.05 ns hold | +0.441 ns, +0.096 ns | run 036_top_margin |
-| Flow against sign-off, worst slack by mode and corner | stated 0.12 ns | hold within 0.02 ns, setup under 2 ns of slack within 0.07 ns | run 035_flow_correlation |
-| Core tree insertion, all partitions and the top, both rates | 5.1 ns | to be read from flat timing of run 037 | flat timing, run 037_release_1_0 |
-| Core tree skew | 0.7 ns | to be read from flat timing of run 037 | flat timing, run 037_release_1_0 |
-| Partition tree budget | 1.5 ns | 1.101 ns, skew 0.184 ns | run 036_top_margin |
-| Utilization at the start of placement | 52% | 51.92% (floorplan check) | run 036_top_margin |
+| Clock, partition (slow corner, 5% OCV, setup uncertainty 0.2 ns) | 7.142 ns | setup +0.630 ns, hold +0.083 ns (fast), all 60 slack items pass | run 037_release_1_0 |
+| Clock, top with four partitions, every mode and corner | 7.142 ns | setup +0.441 ns, hold +0.096 ns (fast), all 87 slack items pass | run 037_release_1_0 |
+| Top margins kept at hand-off | +0.3 ns setup, +0.05 ns hold | +0.441 ns, +0.096 ns | runs 036_top_margin, 037_release_1_0 |
+| Flow against sign-off, worst slack by mode and corner | stated 0.12 ns | hold within 0.02 ns, setup under 2 ns of slack within 0.07 ns, all within 0.115 ns | runs 035_flow_correlation, 037_release_1_0 |
+| Core tree insertion, all partitions and the top, both rates | 5.1 ns | 2.99 ns slow, 1.25 ns fast | flat timing on sign-off's extraction, run 037_release_1_0 |
+| Core tree skew | 0.7 ns | 0.511 ns slow, 0.224 ns fast | flat timing, run 037_release_1_0 |
+| dclk tree insertion / skew | 2.7 / 0.6 ns | 0.855 / 0.111 ns | flat timing, run 037_release_1_0 |
+| Partition tree budget | 1.5 ns | 1.101 ns, skew 0.184 ns | run 037_release_1_0 |
+| Utilization at the start of placement | 52% | 51.92% (floorplan check) | run 037_release_1_0 |
 | Channels between partitions | 30 um | 20.16 um | floorplan check |
-| Outline goal, partition / top | 512,300 / 3,124,300 um2 | 512,270 / 3,124,201 um2 | run 036_top_margin |
-| Static IR drop, partition / top | 2.0% / 1.0% | 0.035% / 0.055% | run 036_top_margin |
-| Page verify goal | 256 cycles | 256 cycles, verdict 12 cycles after the last slice | sign-off bench, workload run |
+| Outline goal, partition / top | 512,300 / 3,124,300 um2 | 512,270 / 3,124,201 um2 (783.36 x 653.94, 3203.52 x 975.24 um) | run 037_release_1_0 |
+| Static IR drop, partition / top | 2.0% / 1.0% | 0.035% / 0.055% | run 037_release_1_0 |
+| Page verify goal | 256 cycles | 256 cycles, verdict 12 cycles after the last slice | sign-off bench, run 037_release_1_0 |
 | Request to grant | 4 cycles | 4 (grant register at edge 3), RTL assertion | bench and RTL assertion |
-| Clock switch pulses | 3.571 ns | 3.571 ns minimum over 3 seeds | `make clkmux`, run 034_reset_release |
-| `rst_n` to core reset, osc_fast / osc_lp | 30 / 162 ns | 28.6 / 159.7 ns, released only after `rst_n` rises | `make clkmux`, run 034_reset_release |
-| Cells, placed | estimate 16,000 a partition, 12,000 of the top's own | 10,983 a partition, 18,673 at the top, about 62,600 in all | run 036_top_margin |
-| Mutants, all / control | 85% / 70% | partition 100% / 100%, top 96.7% / 95% | run 031_owed_tests |
+| Clock switch pulses | 3.571 ns | 3.571 ns minimum over 3 seeds | `make clkmux`, run 037_release_1_0 |
+| Clock switch restart | 160 ns | 111.3 ns | `make clkmux`, run 037_release_1_0 |
+| `rst_n` to core reset, osc_fast / osc_lp | 30 / 162 ns | 28.6 / 159.7 ns, released only after `rst_n` rises | `make clkmux`, runs 034_reset_release, 037_release_1_0 |
+| Cells, placed | estimate 16,000 a partition, 12,000 of the top's own | 10,983 a partition, 18,673 at the top, about 62,600 in all, neither padded nor cut | run 037_release_1_0 |
+| Mutants, all / control | 85% / 70% | partition 100% / 100%, top 93.3% / 95% | run 037_release_1_0 |
 | Coverage, lines / branches | 90% / 90% | 99.31% / 99.12% (partition), 99.22% / 98.90% (top) | run 031_owed_tests |
-| DRC and LVS | clean | clean at both levels | run 036_top_margin |
-| Scan shift, every chain | shifts end to end | to be read from run 037 | run 037_release_1_0 |
+| DRC and LVS | clean | clean at both levels | run 037_release_1_0 |
+| Scan shift, every chain | shifts end to end | 4 chains (partition), 8 chains (top) | run 037_release_1_0 |
+| Hand-off read back against sign-off | 10 ps | 0.1 ps at most, 36 figures | `make handoff-readback`, run 037_release_1_0 |
 
 ## Closed in this revision
 
@@ -82,9 +87,12 @@ installed `signoff` command's.
   routed netlist, because the sign-off command simulates the partitions'
   RTL without a power-on event (pending 'tool:' row); the four-state
   simulation from X stands in. The top is not signed off while it stands.
-* Two top mutants survive (24, `elapsed_clear` on `OP_SENSE`, and 97,
-  `cfg_valid_q` without reset). Each is argued to change no output, not
-  proved (run 031_owed_tests).
+* Three top mutants survive in the release's draw. 24 (`elapsed_clear` on
+  `OP_SENSE`) and 97 (`cfg_valid_q` without reset) are argued to change no
+  output, not proved (run 031_owed_tests). 8 (`lp_en` stuck at 1 in the
+  logic of `lp_quiet`) is new with the reset release of run
+  034_reset_release, and no run of the top-level bench resets while the
+  core clock is stopped (run 037_release_1_0).
 * Review finding L2 (the urgent rule can hold other planes for a whole
   pulse) is stated, not changed.
 * The hand-off requires revision 0.1.3 of the kit's cell Liberty, which the
