@@ -116,5 +116,25 @@ Hand-off and read-back
 GDS of both levels in agreement (757 and 2,766 pins), all six Liberty
 views loadable, and all 36 worst-slack figures of both levels in every
 mode and corner within 0.1 ps of sign-off's, against a tolerance of
-10 ps. ``make correlation`` passed with every gap within 0.12 ns, and its
-table is that of run 035_flow_correlation.
+10 ps. The top's figures, timed from the delivered netlist, SPEF, Liberty
+and SDC at the slow and fast corners, are listed below.
+
+========== ====== ===== ========== ========== =======
+Mode       Corner Check Read back  Sign-off   Gap ps
+========== ====== ===== ========== ========== =======
+func_fast  slow   setup +0.4407    +0.4407    0.0
+func_fast  slow   hold  +0.3364    +0.3364    0.0
+func_fast  fast   setup +2.5430    +2.5430    0.0
+func_fast  fast   hold  +0.0957    +0.0957    0.0
+func_lp    slow   setup +1.7601    +1.7601    0.0
+func_lp    slow   hold  +0.3358    +0.3358    0.0
+func_lp    fast   setup +3.1047    +3.1047    0.0
+func_lp    fast   hold  +0.0957    +0.0957    0.0
+scan_shift slow   setup +1.2492    +1.2492    0.0
+scan_shift slow   hold  +0.2766    +0.2766    0.0
+scan_shift fast   setup +3.1047    +3.1047    0.0
+scan_shift fast   hold  +0.1005    +0.1005    0.0
+========== ====== ===== ========== ========== =======
+
+``make correlation`` passed with every gap within 0.12 ns, and its table is
+that of run 035_flow_correlation.
