@@ -192,7 +192,7 @@ released, which covers the same window. The findings are listed below.
      - minor
      - A reset during a switch from osc_lp to osc_fast reaches the core after up to 40 ns, against the 30 ns stated for osc_fast
      - Bound restated: one more osc_lp cycle while CLKSTAT bit 2 is set. The core reset synchronizer loads ``rst_n`` into its first stage, so the core stays in reset until ``rst_n`` rises, also when a switch to osc_lp passes clock pulses after the fall
-     - Clock switch bench, which resets 40 times during switches and judges the assertion delay and the release. Closed for the release order by run 034_reset_release. The longer assertion delay during a switch stays as the interface document states it. The top-level testbench does not reset during a switch
+     - Clock switch bench, which resets 40 times during switches and judges the assertion delay and the release. Closed for the release order by run 034_reset_release. The longer assertion delay during a switch stays as the interface document states it. The top-level run ``switch`` resets twice while a switch has stopped the core clock (run 038_reset_in_switch)
    * - L5
      - minor
      - From power-up until the first core reset the drive outputs show the registers' random state

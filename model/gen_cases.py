@@ -808,11 +808,24 @@ def run_switch():
     run = Run("switch", 909, constant=True)
     run.constant_senses([1, 1, 1, 1])
     run.set_trim(ALL_PLANES, T_PROG_WIDTH, 7000)
+    run.trace_epoch = 2
+
+    # Cut by a core reset inside a switch to osc_lp, then one back. Their
+    # rows are fixed, so the later operations draw the rows they had
+    # before these were added.
+    for plane in range(4):
+        run.op(0, plane, PROGRAM, OPTIONAL, epoch=0, row=0x10000 * plane + 0x00A5)
+        run.op(0, plane, PROGRAM, OPTIONAL, epoch=0, row=0x10000 * plane + 0x00A6)
+    # First half written before the first reset, second half after it
+    run.op(1, 1, READ, NEVER, epoch=1, row=0x0005A)
+    for plane in range(4):
+        run.op(2, plane, PROGRAM, OPTIONAL, epoch=1, row=0x10000 * plane + 0x005A)
+
     for _ in range(6):
         for plane in range(4):
-            run.op(0, plane, PROGRAM)
+            run.op(3, plane, PROGRAM, epoch=2)
     for plane in range(4):
-        run.op(0, plane, READ)
+        run.op(3, plane, READ, epoch=2)
     return run
 
 

@@ -38,3 +38,4 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,commit
 036_top_margin,seq_top,sign-off slack on the layout,0.441,not read,0.096,0,0 (router; deck not run),226655,44af9d9
 037_release_1_0,seq_plane,release from a clean checkout (SIGNOFF PASS),0.630,0.000,0.083,0,0,209681,e72860c
 037_release_1_0,seq_top,release from a clean checkout (gatesim open),0.441,0.000,0.096,0,0,226655,e72860c
+038_reset_in_switch,seq_top,testbench and mutants after the release,not run,not run,not run,not run,not run,not run,9677f64 with the bench of run 038

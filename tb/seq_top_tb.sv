@@ -97,6 +97,9 @@ module seq_top_tb;
   // 46-tick rate lag, plus one sample of the pulse monitor.
   localparam real SWITCH_TOLERANCE_NS = PERIOD_LP + 160.0 + 46.0 * TICK_NS + 8.0;
 
+  // Core reset delay when rst_n falls inside a switch at the osc_fast rate
+  localparam real SWITCH_RESET_NS = 40.0;
+
   localparam int R10_BOUND_CYCLES = 12;
   localparam int R4_START_BOUND_CYCLES = 40;
   localparam int R19_GRANT_BOUND_CYCLES = 20;
@@ -1808,6 +1811,75 @@ module seq_top_tb;
     end_switch(to_lp);
   endtask
 
+  // Core reset that falls inside a switch, once the second falling edge of
+  // the old oscillator has stopped the core clock and before the new one
+  // has started it. No oscillator then runs the core, so the reset must
+  // reach the core through the mux and not through core clock edges.
+  task automatic reset_in_switch(input bit to_lp);
+    real fall;
+    int  busy;
+
+    begin_switch(to_lp);
+    repeat (2) begin
+      if (array_lp)
+        @(negedge osc_lp);
+      else
+        @(negedge osc_fast);
+    end
+    #(0.1);
+
+    busy = 0;
+    for (int p = 0; p < 4; p++)
+      if (drive[p] !== '0)
+        busy++;
+    if (busy == 0)
+      fail("no plane drives an output when rst_n falls in the switch; the check is void");
+    rst_n = 1'b0;
+    fall = $realtime;
+    reset_count++;
+    budget_now = 0;
+    budget_lowered = 1'b0;
+    $display("switch: rst_n falls %0.1f ns into a switch to osc_lp %0d, %0d planes driving",
+             fall - switch_started, to_lp, busy);
+
+    #(0.5);
+    if ({pump_en, pump_route, pump_trim} !== '0)
+      fail("pump outputs not cleared at once by rst_n in a switch");
+
+    // Drive outputs at 0 within the bound, with the time they took
+    while ({drive[0], drive[1], drive[2], drive[3]} !== '0 && $realtime - fall < SWITCH_RESET_NS - 0.05)
+      #(0.1);
+    if ({drive[0], drive[1], drive[2], drive[3]} === '0)
+      $display("switch: drive outputs 0 after %0.1f ns", $realtime - fall);
+    for (int p = 0; p < 4; p++)
+      if (drive[p] !== '0)
+        fail($sformatf("plane %0d drive 0x%024h %0.0f ns after rst_n fell in a switch",
+                       p, drive[p], SWITCH_RESET_NS));
+
+    hold_core_reset(60.0);
+    fork
+      expect_reg(A_DSTAT, 16'h0001, 16'h0001, "DSTAT in a reset during a switch");
+      hold_core_reset(300.0 - ($realtime - fall));
+    join
+    release_core_reset();
+    end_switch(to_lp);
+    wait_ready();
+  endtask
+
+  // Registers that the core reset clears, read after a reset in a switch
+  task automatic check_cleared(input string what);
+    expect_reg(A_PLSTAT, 16'h0F00, 16'h0FFF, {what, " PLSTAT"});
+    for (int p = 0; p < 4; p++)
+      expect_reg(A_RFREE + 8'(p), 16'd64, 16'hFFFF, {what, " RFREE"});
+    expect_reg(A_BUDGET, 16'h0000, 16'hFFFF, {what, " BUDGET"});
+    expect_reg(A_TOTAL, 16'h0000, 16'hFFFF, {what, " TOTAL"});
+    expect_reg(A_LDCTL, 16'h0000, 16'hFFFF, {what, " LDCTL"});
+    expect_reg(A_LDADDR, 16'h0000, 16'h00FF, {what, " LDADDR"});
+    expect_reg(A_LDD1, 16'h0000, 16'hFFFF, {what, " LDD1"});
+    expect_reg(A_LDD2, 16'h0000, 16'hFFFF, {what, " LDD2"});
+    expect_reg(A_ERR, 16'h0000, 16'hFFFF, {what, " ERR"});
+  endtask
+
   // ==========================================================================
   // Runs
   // ==========================================================================
@@ -2582,10 +2654,40 @@ module seq_top_tb;
 
   task automatic run_switch();
     int taken;
+    logic [31:0] half_op;
     start_run();
     load_images();
+
+    // Resets inside a switch each way, with every plane busy and the
+    // load window, BUDGET and the first-half flag set
     write_budget(int'(params[P_BUDGET]));
     push_group(0);
+    half_op = op_of(find_op(1, 0));
+    reg_write(A_LDCTL, {8'h00, 4'hF, 4'(TARGET_TRIM)});
+    reg_write(A_LDADDR, 16'h0042);
+    reg_write(A_LDD1, 16'hBEEF);
+    reg_write(A_LDD2, 16'h7531);
+    reg_write(A_OPLO, half_op[15:0]);
+    wait_any_pulse(400.0);
+    reset_in_switch(1'b1);
+    check_cleared("after a reset in a switch to osc_lp");
+    reg_write(A_OPHI, half_op[31:16]);
+    expect_reg(A_ERR, ERR_HALF, 16'hFFFF, "ERR after a second half alone");
+    for (int p = 0; p < 4; p++)
+      expect_reg(A_RFREE + 8'(p), 16'd64, 16'hFFFF, "RFREE after a second half alone");
+    reg_write(A_ERR, ERR_HALF);
+
+    write_budget(int'(params[P_BUDGET]));
+    push_group(2);
+    reg_write(A_LDCTL, {8'h00, 4'hF, 4'(TARGET_MICROCODE)});
+    reg_write(A_LDADDR, 16'h0077);
+    reg_write(A_LDD2, 16'h1357);
+    wait_any_pulse(400.0);
+    reset_in_switch(1'b0);
+    check_cleared("after a reset in a switch to osc_fast");
+
+    write_budget(int'(params[P_BUDGET]));
+    push_group(3);
     start_serving();
     for (int k = 0; k < 4; k++) begin
       int p;

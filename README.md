@@ -58,7 +58,7 @@ installed `signoff` command's.
 | Clock switch restart | 160 ns | 111.3 ns | `make clkmux`, run 037_release_1_0 |
 | `rst_n` to core reset, osc_fast / osc_lp | 30 / 162 ns | 28.6 / 159.7 ns, released only after `rst_n` rises | `make clkmux`, runs 034_reset_release, 037_release_1_0 |
 | Cells, placed | estimate 16,000 a partition, 12,000 of the top's own | 10,983 a partition, 18,673 at the top, about 62,600 in all, neither padded nor cut | run 037_release_1_0 |
-| Mutants, all / control | 85% / 70% | partition 100% / 100%, top 93.3% / 95% | run 037_release_1_0 |
+| Mutants, all / control | 85% / 70% | partition 100% / 100%, top 93.3% / 95% in release 1.0; 96.7% / 95% with the test of run 038 | runs 037_release_1_0, 038_reset_in_switch |
 | Coverage, lines / branches | 90% / 90% | 99.31% / 99.12% (partition), 99.22% / 98.90% (top) | run 031_owed_tests |
 | DRC and LVS | clean | clean at both levels | run 037_release_1_0 |
 | Scan shift, every chain | shifts end to end | 4 chains (partition), 8 chains (top) | run 037_release_1_0 |
@@ -87,12 +87,13 @@ installed `signoff` command's.
   routed netlist, because the sign-off command simulates the partitions'
   RTL without a power-on event (pending 'tool:' row); the four-state
   simulation from X stands in. The top is not signed off while it stands.
-* Three top mutants survive in the release's draw. 24 (`elapsed_clear` on
-  `OP_SENSE`) and 97 (`cfg_valid_q` without reset) are argued to change no
-  output, not proved (run 031_owed_tests). 8 (`lp_en` stuck at 1 in the
-  logic of `lp_quiet`) is new with the reset release of run
-  034_reset_release, and no run of the top-level bench resets while the
-  core clock is stopped (run 037_release_1_0).
+* Two top mutants survive: 24 (`elapsed_clear` on `OP_SENSE`) and 97
+  (`cfg_valid_q` without reset), argued to change no output, not proved
+  (run 031_owed_tests). In release 1.0 a third, 8 (`lp_en` stuck at 1 in
+  the logic of `lp_quiet`), survived, since no run of the top-level bench
+  reset while the core clock was stopped (run 037_release_1_0). The run
+  `switch` now does so and catches it, after the release (run
+  038_reset_in_switch).
 * Review finding L2 (the urgent rule can hold other planes for a whole
   pulse) is stated, not changed.
 * The hand-off requires revision 0.1.3 of the kit's cell Liberty, which the
