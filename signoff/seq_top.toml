@@ -48,6 +48,7 @@ name = "seq_plane"
 lef  = "$plane_views/seq_plane.lef"
 gds  = "build/seq_plane/final.gds"
 lib  = { slow = "$plane_views/seq_plane_slow.lib", typical = "$plane_views/seq_plane_typ.lib", fast = "$plane_views/seq_plane_fast.lib" }
+model = ["$plane_views/final.v"]
 
 # ----------------------------------------------------------------------------
 # Ports beyond the specification's budgets
