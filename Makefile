@@ -58,7 +58,7 @@ signoff-full: seq_plane-layout seq_top-layout
 	signoff run signoff/seq_top.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) --out build/signoff/seq_top
 
 own-checks: seq_plane-layout seq_top-layout
-	$(MAKE) seq_plane-check-floorplan seq_top-check-floorplan
+	$(MAKE) seq_plane-check-floorplan seq_top-check-floorplan zone-selftest
 	$(MAKE) scan-shift fourstate fourstate-netlist clkmux
 	$(MAKE) flat-timing clock-targets
 

@@ -705,6 +705,26 @@ def check_top(checker, start, placed):
                    f"{len(members)} bus, dclk reset and test mux cells, {len(outside)} outside "
                    f"x {placed.um(zone[0]):.0f} to {placed.um(zone[2]):.0f} um")
 
+    # Register file zone over the queue SRAM. Of the synthesized cells only
+    # the register file's may stand in it. Buffers that the flow adds later
+    # follow their nets and may.
+    west, east = (float(value) for value in settings["REGFILE_ZONE_X"])
+    zone = (core[0] + round(west * dbu), core[1], core[0] + round(east * dbu),
+            strip_top - halo - round(checker.number("REGFILE_ZONE_GAP") * dbu))
+    patterns = [re.compile(p.replace(".", "\\.").replace("*", ".*")) for p in settings["REGFILE_ZONE_CELLS"]]
+    members = [name for name in components if any(p.fullmatch(name) for p in patterns)]
+    outside = [name for name in members if not inside(placed.box(name), zone)]
+    synthesized = start.design["components"]
+    intruders = [name for name, component in components.items()
+                 if name in synthesized and name not in members and component["origin"]
+                 and placed.cells[component["master"]]["class"] == "CORE"
+                 and overlaps(placed.box(name), zone)]
+    checker.result("register file zone", members and not outside and not intruders,
+                   f"{len(members)} register file cells, {len(outside)} outside "
+                   f"x {placed.um(zone[0]):.0f} to {placed.um(zone[2]):.0f} um, "
+                   f"y to {placed.um(zone[3]):.2f} um, {len(intruders)} other synthesized cells inside"
+                   f"{': ' + (outside + intruders)[0] if outside or intruders else ''}")
+
     checker.check_scan(placed)
     checker.check_layers(placed)
 

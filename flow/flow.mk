@@ -183,6 +183,28 @@ seq_plane-abstract: $(PLANE_VIEWS)
 seq_plane-layout: seq_plane-abstract
 
 # ----------------------------------------------------------------------------
+# Register file zone check on bad inputs
+# ----------------------------------------------------------------------------
+
+# Each copy of the top's placement must fail the zone: one with a register
+# file cell moved west of the zone, one with an arbiter cell moved into it
+ZONE_SELFTEST := $(LAYOUT_BUILD)/checks/zone_selftest
+zone_check = PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) \
+  python3 flow/check_floorplan.py seq_top $(LAYOUT_BUILD)/seq_top $(ZONE_SELFTEST)/$(1).def > $(ZONE_SELFTEST)/$(1).txt
+
+.PHONY: zone-selftest
+zone-selftest: $(LAYOUT_BUILD)/seq_top/5_place.odb
+	rm -rf $(ZONE_SELFTEST)
+	mkdir -p $(ZONE_SELFTEST)
+	python3 tests/break_input.py move $(LAYOUT_BUILD)/seq_top/5_place.def 'u_regfile\..*' 400 100 $(ZONE_SELFTEST)/moved_out.def
+	python3 tests/break_input.py move $(LAYOUT_BUILD)/seq_top/5_place.def 'u_pumparb\..*' 1100 100 $(ZONE_SELFTEST)/moved_in.def
+	! $(call zone_check,moved_out)
+	grep -q 'FAIL  register file zone .*, 1 outside .*, 0 other synthesized cells inside' $(ZONE_SELFTEST)/moved_out.txt
+	! $(call zone_check,moved_in)
+	grep -q 'FAIL  register file zone .*, 0 outside .*, 1 other synthesized cells inside' $(ZONE_SELFTEST)/moved_in.txt
+	@echo "zone-selftest: the register file zone failed on both bad placements"
+
+# ----------------------------------------------------------------------------
 # Netlists and pin orders
 # ----------------------------------------------------------------------------
 $(PIN_ORDERS) &: flow/pins.py rtl/seq_pkg.sv rtl/seq_top.sv

@@ -49,9 +49,32 @@ def drop_flop(source, chain, target):
     return 0
 
 
+def move_cell(source, pattern, x_um, y_um, target):
+    """Copy of a placed DEF with the first component matching a pattern moved."""
+    text = Path(source).read_text()
+    units = re.search(r"^UNITS\s+DISTANCE\s+MICRONS\s+(\d+)\s*;", text, re.M)
+    if not units:
+        print(f"break_input: no UNITS in {source}")
+        return 1
+    dbu = int(units.group(1))
+    component = re.compile(r"^(\s*-\s+(\S+)\s+\S+\s+\+\s+PLACED\s+\(\s*)(-?\d+)\s+(-?\d+)(\s*\))", re.M)
+    for match in component.finditer(text):
+        if re.fullmatch(pattern, match.group(2)):
+            x, y = round(float(x_um) * dbu), round(float(y_um) * dbu)
+            moved = text[:match.start(3)] + f"{x} {y}" + text[match.end(4):]
+            Path(target).write_text(moved)
+            print(f"break_input: {target}: {match.group(2)} moved to ({x_um}, {y_um}) um")
+            return 0
+    print(f"break_input: no placed component matches {pattern} in {source}")
+    return 1
+
+
 def main():
+    if len(sys.argv) == 7 and sys.argv[1] == "move":
+        return move_cell(*sys.argv[2:])
     if len(sys.argv) != 5 or sys.argv[1] not in ("reset", "chain"):
-        sys.exit("usage: break_input.py reset RTL SIGNAL OUT | chain CHAIN_FILE CHAIN OUT")
+        sys.exit("usage: break_input.py reset RTL SIGNAL OUT | chain CHAIN_FILE CHAIN OUT"
+                 " | move DEF CELL_PATTERN X_UM Y_UM OUT")
     kind, source, what, target = sys.argv[1:]
     if kind == "reset":
         return drop_reset(source, what, target)
