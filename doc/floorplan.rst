@@ -368,10 +368,18 @@ channels            20.16 to 30 um wide, no cell above the strip before the port
 band rows           eight full-width rows one row pitch over the partitions, no other
                     row above the strip's partition halo (top)
 dclk zone           bus, dclk reset and test mux cells inside the zone (top)
+register file zone  every ``u_regfile`` cell inside the zone and no other synthesized cell
+                    in it, buffers that the flow adds later allowed (top)
 scan                no plain register but the clock mux's, SCE on scan_en, SCD tied
 routing layers      signal layers end at the specification's top layer, supply pins on
                     its supply layer
 =================== ======================================================================
+
+``make zone-selftest`` runs the check on two copies of the top's placement,
+one with a register file cell moved west of the zone and one with an
+arbiter register moved into it, and passes only if the register file zone
+fails on both (run 042_zone_check). CI places the top on the placed
+partition's views and runs the floorplan check and this self-test.
 
 7. Open points
 ==============
@@ -386,7 +394,9 @@ The following points are known and not yet resolved:
   check without them.
 * The band rows over the partitions are checked at placement, when they
   must be empty, and not again once the port buffers and diodes are in.
-* The register file zone is not held by the floorplan check. A pattern
-  that matches no cell stops the floorplan stage.
+* The register file zone is held at placement, where the repair buffers
+  of the place stage (143 in the release layout) already stand in it. The
+  check does not read the final layout, in which the clock buffers and
+  hold cells of its nets also stand in it.
 * The SRAM lift rests on the global router's 7.2 um cells. A change of
   the cell size or of the SRAMs' height needs the lift derived again.
