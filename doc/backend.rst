@@ -362,7 +362,10 @@ round is not repeated, and slack that stays under the hand-off margins
 after it is printed but does not stop the stage. In the layouts of run 036_top_margin
 the partition read +0.544 ns setup and +0.085 ns hold and took no round.
 The top read -0.124 ns setup, and its round redrew 75 nets and left
-+0.472 ns setup and +0.107 ns hold.
++0.472 ns setup and +0.107 ns hold. The stage loads both corners, and its
+port budgets then count from a register chosen over both, which reads the
+top's scan shift hold 0.024 ns higher than a session with the fast corner
+alone (run 040_hold_sessions).
 
 4.4 Sense input hold padding
 ----------------------------
@@ -640,8 +643,12 @@ The following points are known and not yet resolved:
 * The cts stage's balance rests on trial global routes inside the tree
   script. These are not kept, and the global route stage routes afresh.
 * Flat timing has not been run on the layouts of commit 44af9d9.
-* After its round of repair the top's route stage printed +0.107 ns as its
-  worst hold over func_fast and scan shift, where ``make correlation``
-  reads +0.083 ns in scan shift at the fast corner on the final database,
-  the figure that the stage printed before the round. The difference has
-  not been traced.
+* The route stage's hold repair counts the port budgets from a register
+  chosen over both corners, where sign-off and ``make correlation`` choose
+  it at one corner. At the top this reads scan shift hold 0.024 ns higher
+  than ``make correlation`` and 0.006 ns higher than sign-off (run
+  040_hold_sessions). The flow's sessions also count the SRAM clock pins
+  among the tree's registers. With the fast corner alone they choose the
+  profile SRAM's pin, where sign-off's constraints name
+  ``u_opq.drop_count[39]``, the next in that ranking, and that puts
+  ``make correlation`` 0.018 ns under sign-off there.

@@ -128,8 +128,8 @@ OpenROAD's from the same rules (run 032_handoff_readback). The route stage's two
 the top's hold in scan shift as +0.107 ns after its repair, the one-corner
 session of ``make correlation`` +0.083 ns and sign-off +0.100 ns on the same
 layout. The port budgets count from the register nearest the mean arrival
-over the corners loaded, which differs between the sessions, but this was
-not traced further. The full table is written to ``build/correlation.rst``.
+over the corners loaded, which differs between the sessions. Run
+040_hold_sessions traced the whole 0.024 ns to that choice of register. The full table is written to ``build/correlation.rst``.
 
 Flat timing against sign-off
 ============================
