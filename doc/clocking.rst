@@ -412,25 +412,129 @@ Edge   Time           Action on the running side
 4      t0 + d + 3T    Quiet flip-flop set, one full cycle after the enable fell
 ====== ============== ===========================================================
 
-The side that is off has been quiet since its last switch, so the core
-reset asserts at edge 4, through the gate that combines ``rst_n`` with both
-quiet flags. The delay is 3T + d, above three periods and at most four:
-28.568 ns at osc_fast and 160 ns at osc_lp. The interface document adds the
-delays of the flip-flop, the clock inverter and the gate, and states 30 ns
-and 162 ns (*Array Operation Sequencer: Interfaces*, section 6.1). The
-clock switch bench judges these two figures. It simulates the RTL without
-delays, so its largest delay approaches 4T whenever ``rst_n`` falls just
-after a falling edge, and it also prints that delay in osc_fast periods,
-which cannot exceed four.
+The side that is off has been quiet since its last switch, so the input of
+the core reset synchronizer falls at edge 4, through the gate that combines
+``rst_n`` with both quiet flags. The delay is 3T + d, above three periods
+and at most four: 28.568 ns at osc_fast and 160 ns at osc_lp.
+
+The gates add the path from the oscillator edge that sets the quiet flag.
+It passes the clock inverter, the quiet flip-flop, the gate with ``rst_n``
+and the asynchronous clear of ``u_core_rstsync`` to the core reset behind
+the test mux, which is the input of the partitions' reset. From there it
+passes the core reset network, the partition's reset port, the clear of the
+partition's own synchronizer, its reset network and the clear of the drive
+flip-flops to the ``pl*_drive`` ports. The timing engine of the router
+measured both sides on the release layout at the slow corner, osc_fast
+with the func_fast constraints and osc_lp with the func_lp constraints,
+each with their derates (run 041_switch_bounds). The points of the worst
+path are listed below, in ns after the oscillator edge.
+
+============================================= ========== ==========
+Point                                         osc_fast   osc_lp
+============================================= ========== ==========
+Oscillator port                               0.012      0.013
+Quiet flip-flop clock pin                     0.145      0.140
+Quiet flip-flop output                        0.519      0.525
+Gate with ``rst_n``, core reset input         0.667      0.687
+``u_core_rstsync`` second stage cleared       1.260      1.280
+Core reset behind the test mux                1.517      1.537
+``u_plane3`` reset port buffer                4.741      4.762
+``u_plane3.u_rstsync`` second stage cleared   4.996      5.017
+Drive flip-flop of ``u_plane3`` cleared       8.143      8.163
+``pl3_drive[43]`` port                        8.606      8.626
+============================================= ========== ==========
+
+The worst drive port of the other partitions is reached earlier, after
+7.228 ns (``u_plane0``), 7.912 ns and 8.496 ns at osc_fast and after
+7.248 ns, 7.933 ns and 8.516 ns at osc_lp. The bounds are four periods
+plus these paths, rounded up to whole nanoseconds, as listed below.
+
+========================= ============ ========== ========== ========
+Quantity                  Four periods Gate path  Sum        Bound
+========================= ============ ========== ========== ========
+Core reset, osc_fast      28.568 ns    1.517 ns   30.085 ns  31 ns
+``drive`` at 0, osc_fast  28.568 ns    8.606 ns   37.174 ns  38 ns
+Core reset, osc_lp        160 ns       1.537 ns   161.537 ns 162 ns
+``drive`` at 0, osc_lp    160 ns       8.626 ns   168.626 ns 169 ns
+========================= ============ ========== ========== ========
+
+The drive outputs follow the core reset by up to 7.1 ns. The 30 ns stated
+at osc_fast before run 041_switch_bounds covered the quiet flip-flop, the
+clock inverter and the gate but not the synchronizer and the test mux, so
+it was corrected to 31 ns. The interface document states these bounds (*Array
+Operation Sequencer: Interfaces*, section 6.1). The clock switch bench
+judges the core reset bounds at the input of the synchronizer (section
+7.4), and the top-level testbench judges the drive bounds.
+
+In the top the core reset usually asserts earlier. ``u_core_rstsync`` loads
+``rst_n`` into its first stage (section 7.2), so it also asserts at the
+second or third rising core clock edge after the fall while the output
+still runs, at most 2.5 periods after the fall before gate delays. The
+top-level testbench saw the drive outputs reach 0 after 9.5 ns and 12.8 ns
+at osc_fast and 49.4 ns at osc_lp by that path (run 041_switch_bounds).
+The quiet flags bound the delay in every case, and they alone act when the
+output stops before the synchronizer has seen two edges.
 
 7.2 Reset during a switch
 -------------------------
 
-During a switch to osc_fast the stopping osc_lp side sets its quiet flag
-one osc_lp cycle after its second enable flip-flop fell. A reset that falls
-just after that edge waits for the flag, so the delay can reach 40 ns while
-the rate is osc_fast, as the interface document states. Before that edge
-the output still runs on osc_lp, and the 162 ns of osc_lp apply.
+During a switch to osc_fast the osc_lp side clears its second enable
+flip-flop at the second osc_lp falling edge after the select changes, which
+stops the output, and sets its quiet flag one osc_lp cycle later. Before
+that edge the output still runs on osc_lp, and the bounds of osc_lp apply.
+At the osc_fast rate ``rst_n`` falls at t0 after that edge, which came at
+t0 - e with 0 < e < T_lp, and the delay is longest for a small e. The
+edges that follow are listed below, with d and T_fast as in section 7.1.
+
+============ =================== ==============================================================
+Edge         Time                Action
+============ =================== ==============================================================
+osc_lp 2     t0 - e              osc_lp second enable flip-flop cleared, the output stops low
+osc_fast 1   t0 + d              First reset synchronizer stage low. The first enable flip-flop
+                                 can still be set, because the second stage is high
+osc_fast 2   t0 + d + T_fast     Second stage low. The side can still start, for one cycle
+osc_fast 3   t0 + d + 2 T_fast   Both osc_fast enable flip-flops cleared
+osc_fast 4   t0 + d + 3 T_fast   osc_fast quiet flag set, at most 28.568 ns after the fall
+osc_lp 3     t0 - e + T_lp       osc_lp quiet flag set, and the core reset asserts
+============ =================== ==============================================================
+
+The osc_lp side cannot start again while the select is low, and the
+osc_fast side is quiet after 4 T_fast at the latest, so no other edge
+delays the reset. The core reset asserts at most one osc_lp period after
+the fall, 40 ns. During a switch to osc_lp at the osc_fast rate the osc_lp
+side is still quiet, and the first assertion follows section 7.1.
+
+The gates add the path of section 7.1 from the ``osc_lp`` edge through
+``u_clkmux.lp_quiet``. The timing engine of the router measured it as
+there, but with the func_fast constraints, because the rate is osc_fast.
+The worst path of each partition ends after 7.249 ns (``u_plane0``),
+7.932 ns, 8.516 ns and 8.625 ns (``u_plane3``), run 041_switch_bounds. The
+points of the worst path are listed below, in ns after the ``osc_lp``
+edge.
+
+============================================= =======
+Point                                         Time
+============================================= =======
+``osc_lp`` port                               0.014
+``u_clkmux.lp_quiet`` clock pin               0.140
+``u_clkmux.lp_quiet`` output                  0.525
+Gate with ``rst_n``, core reset input         0.688
+``u_core_rstsync`` second stage cleared       1.280
+Core reset behind the test mux                1.538
+``u_plane3`` reset port buffer                4.761
+``u_plane3.u_rstsync`` second stage cleared   5.016
+Drive flip-flop of ``u_plane3`` cleared       8.163
+``pl3_drive[43]`` port                        8.625
+============================================= =======
+
+The core reset bound is 40 + 1.538 = 41.538 ns, rounded up to 42 ns, and
+the drive bound is 40 + 8.625 = 48.625 ns, rounded up to 49 ns. The
+interface document states both (*Array Operation Sequencer: Interfaces*,
+section 6.1). The clock switch bench judges 42 ns at the input of the core
+reset synchronizer, and the top-level testbench judges 49 ns at the drive
+outputs. At most one core clock edge passes after the fall, so the
+synchronizer cannot assert the reset earlier through its first stage as it
+does in section 7.1.
 
 During a switch to osc_lp the starting side can have set its first enable
 flip-flop when ``rst_n`` falls. Its second enable flip-flop still sees the
@@ -465,15 +569,19 @@ The clock switch bench holds ``seq_clkmux`` and the core reset synchronizer
 in progress are taken at the fall of ``rst_n``: the rate from the osc_lp
 enable of the mux, and the switch from the select against the oscillator
 that the output last ran on, until two cycles of the new clock after its
-restart (the window of CLKSTAT bit 2). The reset limits are listed below.
+restart (the window of CLKSTAT bit 2). The bench sees the input of the
+synchronizer without gate delays and judges it against the core reset
+bounds of sections 7.1 and 7.2. The reset limits are listed below.
 
 ============================================== =================================
 Quantity                                       Limit
 ============================================== =================================
-``rst_n`` fall to core reset, osc_fast         30 ns
+``rst_n`` fall to core reset, osc_fast         31 ns
 ``rst_n`` fall to core reset, osc_lp           162 ns
-The same during a switch, osc_fast             40 ns
+The same during a switch, osc_fast             42 ns
 The same during a switch, osc_lp               162 ns
+Largest delay of a seed outside a switch       within 1 ns of four periods, at
+                                               each rate
 Core reset release                             only after ``rst_n`` rises, at
                                                the second core clock edge after
                                                the restart
@@ -486,8 +594,28 @@ Restart after ``rst_n`` rises                  33 ns at osc_fast, 181 ns at
 
 Every judged reset is between 240 and 640 ns long: 24 at random phase after
 switches, 16 of 240 to 250 ns at both rates, 40 during switches (each way in
-turn, falling 0 to 130 ns after the select changes) and two after the short
-pulses.
+turn, falling 0 to 130 ns after the select changes), two after the short
+pulses and eight at the worst phase. The last fall 1 to 500 ps after a
+falling edge of the running oscillator, four at each rate, so that the next
+edge is almost a full period away and the delay comes within 0.5 ns of four
+periods on every seed. A fall on the edge itself would race the
+synchronizer's sample and is not used.
+
+The select is also toggled back before a switch completes. Six toggles
+return 5 to 60 ns after the change, and eight more (four from each
+oscillator) return while the output is stopped. That window opens at the
+second falling edge of the old oscillator after the change, where its
+second enable flip-flop clears, and closes at the second falling edge of
+the new oscillator after that one, where the new side's second enable
+flip-flop sets. A new edge at the same instant as the opening edge still
+sees the old enable set and does not count. The window lasts one to two
+periods of the new oscillator: 40 to 80 ns towards osc_lp and 7.142 to
+14.284 ns towards osc_fast. The bench returns the select at a random point
+inside it and counts a toggle as inside when both enables of the mux are
+low at that instant. The restart runs from the toggle to the first rising
+edge of the last unbroken run of the selected oscillator, and is judged
+against the 160 ns of a switch. A seed fails if no toggle lands inside the
+window.
 
 8. Not measured
 ===============
@@ -516,9 +644,29 @@ The following is not measured or not yet shown:
   written to the report.
 * The checks of section 3.6 marked "not shown" have not been seen to fail
   on a bad input.
-* The clock switch bench simulates the mux without gate delays, so the
-  margins of 1.4 ns and 2 ns between four periods and the reset limits of
-  section 7.1 are not exercised.
+* Both benches simulate the RTL without gate delays, so the gate paths of
+  sections 7.1 and 7.2 are not exercised. The reset bounds rest on paths
+  measured at the slow corner on the flow's extraction, in one mode each,
+  and take the oscillator periods as exact. No gate-level run checks them.
+* A toggle-back after the new side has set its first enable flip-flop can
+  leave both second enable flip-flops high together, until the old side
+  sees the new enable. A probe of the clock switch bench saw this twice on
+  each seed, all on toggles back to osc_fast, for up to 13.512 ns (run
+  041_switch_bounds). The output stays clean only because the overlap
+  lasts at most 2 T_fast (14.284 ns), less than the 20 ns low phase of
+  osc_lp after its enable rises. The bench judges the output pulses, not
+  the overlap.
+* Outside a switch the core reset asserts through the first stage of
+  ``u_core_rstsync`` at a rising core clock edge while the output still
+  runs (section 7.1). In three of the four resets of the ``reset`` and
+  ``reset_lp`` runs one more core clock edge passed one period later,
+  before the mux stopped the output (a probe of the top-level testbench,
+  run 041_switch_bounds). At osc_fast the reset takes about 6.6 ns at the
+  slow corner from the core reset net to the drive flip-flops of
+  ``u_plane3``, so the partitions' registers, those that feed SRAMs among
+  them, can clear close to that edge. The interface document describes the
+  assertion as one full cycle after the output has stopped. The clear arcs
+  are not timed, and no gate-level run has examined this case.
 * The reset release during a switch to osc_lp (section 7.2) is seen in the
   bench only. It has not been simulated in the top-level testbench or on a
   netlist.

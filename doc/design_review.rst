@@ -129,7 +129,7 @@ record.
      - serious
      - Mux enable flops balanced late with the core tree change inside the next high phase and cut a pulse; case analysis left the gating checks untimed
      - Mux flops kept out of tree balancing and placed beside their gates; each mode stops the unused oscillator at its gate output
-     - Constraints of func_fast and func_lp (gating checks timed); the clock tree stage's mux checks (*Array Operation Sequencer: Clocking*, section 3.6; bad inputs in run 013_flat_timing_checks); gating slack +0.537 ns (slow) and +0.187 ns (fast) in flat timing (run 037_release_1_0)
+     - Constraints of func_fast and func_lp (gating checks timed); the clock tree stage's mux checks (*Array Operation Sequencer: Clock Trees*, section 3.6; bad inputs in run 013_flat_timing_checks); gating slack +0.537 ns (slow) and +0.187 ns (fast) in flat timing (run 037_release_1_0)
    * - S2
      - serious
      - Asynchronous core reset with a running clock changes SRAM inputs near an edge and corrupts surviving contents

@@ -394,11 +394,13 @@ domain (falling edges) and stops its output. One full oscillator cycle after
 the output has stopped, the core and partition registers are reset
 asynchronously, so that no register that feeds an SRAM changes near a clock
 edge. The delay from the fall of ``rst_n`` to the core reset is four cycles of
-the running oscillator plus gate delays (under 30 ns at osc_fast and 162 ns
-at osc_lp). ``drive`` reaches 0 with it, because the partition's reset
-synchronizer asserts asynchronously. While a switch is in progress
-(CLKSTAT bit 2) the side that is stopping may take one more osc_lp cycle to
-become quiet, so the delay can reach 40 ns at osc_fast.
+the running oscillator plus gate delays (at most 31 ns at osc_fast and 162 ns
+at osc_lp). ``drive`` reaches 0 up to 7.1 ns after the core reset, because
+the reset still passes the partition's reset synchronizer and reset network,
+which assert asynchronously (at most 38 ns at osc_fast and 169 ns at osc_lp
+after the fall). While a switch is in progress (CLKSTAT bit 2) the side that
+is stopping may take one more osc_lp cycle to become quiet, so the core reset
+can take 42 ns at osc_fast and ``drive`` 49 ns.
 The oscillator that runs must keep running until then. ``rst_n`` must stay
 low for at least 240 ns (six osc_lp periods). A shorter pulse can end before
 the core reset has asserted and then leaves the core state unchanged while

@@ -97,8 +97,12 @@ module seq_top_tb;
   // 46-tick rate lag, plus one sample of the pulse monitor.
   localparam real SWITCH_TOLERANCE_NS = PERIOD_LP + 160.0 + 46.0 * TICK_NS + 8.0;
 
-  // Core reset delay when rst_n falls inside a switch at the osc_fast rate
-  localparam real SWITCH_RESET_NS = 40.0;
+  // Drive outputs at 0 after rst_n falls: four periods of the running
+  // oscillator, or one osc_lp period inside a switch at the osc_fast rate,
+  // plus the slow-corner path to the drive ports
+  localparam real DRIVE_RESET_FAST_NS = 38.0;
+  localparam real DRIVE_RESET_LP_NS = 169.0;
+  localparam real SWITCH_RESET_NS = 49.0;
 
   localparam int R10_BOUND_CYCLES = 12;
   localparam int R4_START_BOUND_CYCLES = 40;
@@ -1746,14 +1750,56 @@ module seq_top_tb;
     expect_reg(A_CLKSTAT, {13'd0, 1'b0, osc_sel_lp, osc_sel_lp}, 16'h0007, "CLKSTAT after reset");
   endtask
 
-  // Core reset alone; the outputs are checked against the stated delay
-  task automatic assert_core_reset();
+  // Core reset alone. The drive outputs are checked at four periods, which
+  // the RTL meets without gate delays, and watched up to the bound of the
+  // rate, which holds the gate path as well. The watch runs on after the
+  // task returns, so that the caller's timing is that of the plain check.
+  task automatic assert_core_reset(input bit expect_drive = 1'b0);
     real limit;
+    real bound;
+    real fall;
+    int  busy;
+    string rate;
     limit = array_lp ? 160.0 : 29.0;
+    bound = array_lp ? DRIVE_RESET_LP_NS : DRIVE_RESET_FAST_NS;
+    if (array_lp) rate = "osc_lp";
+    else rate = "osc_fast";
+    busy = 0;
+    for (int p = 0; p < 4; p++)
+      if (drive[p] !== '0)
+        busy++;
+    if (expect_drive && busy == 0)
+      fail("no plane drives an output when rst_n falls; the drive check is void");
     rst_n = 1'b0;
+    fall = $realtime;
     reset_count++;
     budget_now = 0;
     budget_lowered = 1'b0;
+
+    // Drive outputs 0 by the bound, with the time from which they stay 0
+    fork
+      begin
+        real settled;
+        settled = -1.0;
+        while ($realtime - fall < bound - 0.05) begin
+          if ({drive[0], drive[1], drive[2], drive[3]} !== '0)
+            settled = -1.0;
+          else if (settled < 0.0)
+            settled = $realtime - fall;
+          #(0.1);
+        end
+        if ({drive[0], drive[1], drive[2], drive[3]} === '0 && settled < 0.0)
+          settled = $realtime - fall;
+        for (int p = 0; p < 4; p++)
+          if (drive[p] !== '0)
+            fail($sformatf("plane %0d drive 0x%024h %0.0f ns after rst_n fell at %s",
+                           p, drive[p], bound, rate));
+        if ({drive[0], drive[1], drive[2], drive[3]} === '0)
+          $display("core reset: %0d planes driving, drive outputs 0 after %0.1f ns at %s, bound %0.0f ns",
+                   busy, settled, rate, bound);
+      end
+    join_none
+
     #(0.5);
     if ({pump_en, pump_route, pump_trim} !== '0)
       fail("pump outputs not cleared at once by rst_n");
@@ -1926,7 +1972,7 @@ module seq_top_tb;
     repeat (7) dclk_cycle();
 
     // Only DSTAT answers while the core is in reset
-    assert_core_reset();
+    assert_core_reset(1'b1);
     hold_core_reset(100.0);
     expect_reg(A_DSTAT, 16'h0001, 16'h0001, "DSTAT in reset");
     fork
@@ -1963,7 +2009,7 @@ module seq_top_tb;
     half_op = op_of(find_op(2, 0));
     reg_write(A_OPLO, half_op[15:0]);
     repeat (3) dclk_cycle();
-    assert_core_reset();
+    assert_core_reset(1'b1);
     hold_core_reset(array_lp ? 900.0 : 300.0);
     release_core_reset();
     reg_write(A_OPHI, half_op[31:16]);

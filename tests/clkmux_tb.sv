@@ -15,14 +15,18 @@ module clkmux_tb;
   localparam int  SWITCHES_EACH_WAY = 40;
   localparam int  RESETS = 24;
   localparam int  RAPID_TOGGLES = 6;
+  localparam int  WINDOW_TOGGLES = 8;
   localparam int  SWITCH_RESETS = 40;
   localparam int  MIN_WIDTH_RESETS = 16;
   localparam int  SHORT_PULSES = 32;
+  localparam int  WORST_PHASE_RESETS = 4;
+  localparam real WORST_PHASE_MARGIN = 1.0;
 
-  // Core reset timing of the interface document, gate delays included
-  localparam real RESET_DELAY_FAST = 30.0;
+  // Core reset timing of the clock tree document, slow-corner gate path to
+  // the core reset included
+  localparam real RESET_DELAY_FAST = 31.0;
   localparam real RESET_DELAY_LP = 162.0;
-  localparam real RESET_DELAY_SWITCH_FAST = 40.0;
+  localparam real RESET_DELAY_SWITCH_FAST = 42.0;
   localparam real RESTART_AFTER_RESET_FAST = 33.0;
   localparam real RESTART_AFTER_RESET_LP = 181.0;
   localparam real MIN_RESET_WIDTH = 240.0;
@@ -134,6 +138,8 @@ module clkmux_tb;
   bit  after_reset = 1'b0;
   bit  last_source_lp = 1'b0;
   real last_source_change = 0.0;
+  real last_rise = -1.0;
+  real run_start = 0.0;
   real max_restart_rapid = 0.0;
   real max_reset_restart_lp = 0.0;
   real max_reset_restart_fast = 0.0;
@@ -179,6 +185,11 @@ module clkmux_tb;
       if (clk_out == 1'b1) begin
         bit from_target;
         from_target = restart_to_lp ? on_lp : on_fast;
+        // A run of one oscillator starts at a change of source or after a
+        // missing pulse
+        if (on_lp != last_source_lp || last_edge - last_rise > (on_lp ? PERIOD_LP : PERIOD_FAST) + EPSILON)
+          run_start = last_edge;
+        last_rise = last_edge;
         if (on_lp != last_source_lp) begin
           last_source_lp = on_lp;
           last_source_change = last_edge;
@@ -340,8 +351,13 @@ module clkmux_tb;
     return (low_ps + ($urandom % (high_ps - low_ps))) / 1000.0;
   endfunction
 
+  int toggles_in_window = 0;
+
   task automatic switch_to(input bit to_lp);
+    bit stopped;
     phase = to_lp ? "switch to osc_lp" : "switch to osc_fast";
+    stopped = rapid && dut.fast_en === 1'b0 && dut.lp_en === 1'b0;
+    if (stopped) toggles_in_window++;
     sel_lp = to_lp;
     restart_pending = 1'b1;
     restart_to_lp = to_lp;
@@ -349,12 +365,14 @@ module clkmux_tb;
     random_wait(400000, 900000);
     if (rapid) begin
       real delay;
-      delay = last_source_change - restart_from;
+      delay = run_start - restart_from;
       if (delay < 0.0) delay = 0.0;
       if (last_source_lp != to_lp)
         fail($sformatf("output left on osc_%s after toggling back", last_source_lp ? "lp" : "fast"));
       else if (delay > RESTART_LIMIT + EPSILON)
         fail($sformatf("final restart %0.1f ns after toggling back", delay));
+      else if (stopped && delay == 0.0)
+        fail("no restart seen after toggling back with the output stopped");
       if (delay > max_restart_rapid) max_restart_rapid = delay;
       restart_pending = 1'b0;
     end else if (restart_pending) begin
@@ -362,6 +380,56 @@ module clkmux_tb;
     end
     if (lp_enabled !== to_lp)
       fail($sformatf("lp_enabled %0b after the switch", lp_enabled));
+  endtask
+
+  // The old side stops the output at its second falling edge after the
+  // select changes, and the new side starts at its own second falling edge
+  // after that. A new edge at the same instant as the stop edge still sees
+  // the old enable set and does not count. The select goes back at a random
+  // point in between.
+  int window_toggles_done = 0;
+
+  task automatic window_toggle(input bit to_lp);
+    real stop_edge;
+    real start_edge;
+    int  window_ps;
+    int  offset_ps;
+    int  landed;
+    bit  new_first;
+
+    // Select change inside a high phase of the old oscillator, clear of the
+    // edge that samples it
+    if (to_lp) begin
+      @(posedge osc_fast);
+      random_wait(100, 3471);
+    end else begin
+      @(posedge osc_lp);
+      random_wait(100, 19900);
+    end
+    phase = to_lp ? "toggle back in a switch to osc_lp" : "toggle back in a switch to osc_fast";
+    sel_lp = to_lp;
+    restart_pending = 1'b1;
+    restart_to_lp = to_lp;
+    repeat (2) begin
+      if (to_lp) @(negedge osc_fast);
+      else @(negedge osc_lp);
+    end
+    stop_edge = $realtime;
+
+    #(0.001);
+    start_edge = to_lp ? lp_fall + 2.0 * PERIOD_LP : fast_fall + 2.0 * PERIOD_FAST;
+    window_ps = int'((start_edge - stop_edge) * 1000.0);
+    offset_ps = 2 + int'($urandom % (window_ps - 3));
+    #((offset_ps - 1) / 1000.0);
+
+    new_first = to_lp ? dut.lp_en_meta : dut.fast_en_meta;
+    landed = toggles_in_window;
+    $display("toggle back %0.3f ns into a window of %0.3f ns after the osc_%s side stopped, new side's first enable %0b",
+             offset_ps / 1000.0, window_ps / 1000.0, to_lp ? "fast" : "lp", new_first);
+    switch_to(~to_lp);
+    if (toggles_in_window == landed)
+      fail($sformatf("toggle back %0.3f ns after the stop edge missed the window", offset_ps / 1000.0));
+    window_toggles_done++;
   endtask
 
   real min_width_judged = 1.0e9;
@@ -426,6 +494,26 @@ module clkmux_tb;
     #(width);
     release_reset(width);
     switch_resets_done++;
+  endtask
+
+  // rst_n falls 1 to 500 ps after a falling edge of the running oscillator,
+  // so the delay comes within 0.5 ns of four periods. A fall at the edge
+  // itself would race the synchronizer's sample and is avoided.
+  int worst_phase_done = 0;
+
+  task automatic worst_phase_reset();
+    real width;
+    int  offset_ps;
+    phase = lp_enabled ? "reset just after an osc_lp falling edge" : "reset just after an osc_fast falling edge";
+    offset_ps = 1 + int'($urandom % 500);
+    if (lp_enabled) @(negedge osc_lp);
+    else @(negedge osc_fast);
+    #(offset_ps / 1000.0);
+    width = random_width(240000, 640000);
+    rst_n = 1'b0;
+    #(width);
+    release_reset(width);
+    worst_phase_done++;
   endtask
 
   // Not judged: the interface promises nothing for these pulses
@@ -514,8 +602,21 @@ module clkmux_tb;
     rapid = 1'b1;
     for (int i = 0; i < RAPID_TOGGLES; i++) begin
       sel_lp = ~sel_lp;
+      restart_pending = 1'b1;
+      restart_to_lp = sel_lp;
       random_wait(5000, 60000);
       switch_to(~sel_lp);
+    end
+
+    // Toggled back while the output is stopped, half from each oscillator
+    for (int i = 0; i < WINDOW_TOGGLES; i++) begin
+      if (i == WINDOW_TOGGLES / 2) begin
+        rapid = 1'b0;
+        switch_to(~sel_lp);
+        rapid = 1'b1;
+      end
+      window_toggle(~sel_lp);
+      random_wait(1000, 100000);
     end
     rapid = 1'b0;
 
@@ -533,6 +634,14 @@ module clkmux_tb;
       end
     end
 
+    // Resets at the worst phase, half at each rate
+    for (int i = 0; i < 2 * WORST_PHASE_RESETS; i++) begin
+      if (i == WORST_PHASE_RESETS)
+        switch_to(~sel_lp);
+      worst_phase_reset();
+      random_wait(1000, 100000);
+    end
+
     $display("");
     $display("Clock switch bench: osc_fast offset %0.3f ns, osc_lp offset %0.3f ns", fast_offset, lp_offset);
     $display("  Quantity                                         Measured      Limit");
@@ -540,9 +649,11 @@ module clkmux_tb;
     $display("  switches to osc_fast                           %10d %10d", to_fast_count, SWITCHES_EACH_WAY);
     $display("  resets of 240 to 640 ns at random phase        %10d          -", resets_done);
     $display("  resets of 240 to 250 ns at random phase        %10d          -", min_width_done);
+    $display("  resets just after an oscillator falling edge   %10d          -", worst_phase_done);
     $display("  resets during a switch                         %10d          -", switch_resets_done);
     $display("  of which in progress, osc_fast / osc_lp        %5d /%3d          -", resets_switch_fast, resets_switch_lp);
     $display("  select toggled again within 60 ns              %10d          -", RAPID_TOGGLES);
+    $display("  toggled back with the output stopped           %10d          -", toggles_in_window);
     $display("  output pulses measured                         %10d          -", pulses);
     $display("  minimum high pulse (ns)                        %10.3f %10.3f", min_high, MIN_PULSE);
     $display("  minimum low pulse (ns)                         %10.3f %10.3f", min_low, MIN_PULSE);
@@ -553,7 +664,9 @@ module clkmux_tb;
     $display("  maximum restart after reset, fast (ns)         %10.3f %10.3f", max_reset_restart_fast, RESTART_AFTER_RESET_FAST);
     $display("  maximum rst_n to core reset, fast (ns)         %10.3f %10.3f", max_reset_fast, RESET_DELAY_FAST);
     $display("  the same in osc_fast periods                   %10.3f          -", max_reset_fast / PERIOD_FAST);
+    $display("  the same short of four periods (ns)            %10.3f %10.3f", 4.0 * PERIOD_FAST - max_reset_fast, WORST_PHASE_MARGIN);
     $display("  maximum rst_n to core reset, lp (ns)           %10.3f %10.3f", max_reset_lp, RESET_DELAY_LP);
+    $display("  the same short of four periods (ns)            %10.3f %10.3f", 4.0 * PERIOD_LP - max_reset_lp, WORST_PHASE_MARGIN);
     $display("  maximum rst_n to core reset in a switch, fast  %10.3f %10.3f", max_reset_switch_fast, RESET_DELAY_SWITCH_FAST);
     $display("  maximum rst_n to core reset in a switch, lp    %10.3f %10.3f", max_reset_switch_lp, RESET_DELAY_LP);
     $display("  the same to its last assertion, fast           %10.3f          -", max_lasting_switch_fast);
@@ -572,11 +685,18 @@ module clkmux_tb;
     $display("  minimum output pulse (ns)                      %10.3f          -", min_pulse_unjudged);
     $display("  notes                                          %10d          -", notes);
     if (to_lp_count < SWITCHES_EACH_WAY || to_fast_count < SWITCHES_EACH_WAY || resets_done < RESETS
-        || switch_resets_done < SWITCH_RESETS || min_width_done < MIN_WIDTH_RESETS || short_done < SHORT_PULSES)
+        || switch_resets_done < SWITCH_RESETS || min_width_done < MIN_WIDTH_RESETS || short_done < SHORT_PULSES
+        || window_toggles_done < WINDOW_TOGGLES || worst_phase_done < 2 * WORST_PHASE_RESETS)
       fail("fewer switches, resets or pulses than planned");
     if (restarts_lp == 0 || restarts_fast == 0 || max_reset_fast == 0.0 || max_reset_lp == 0.0
-        || resets_switch_fast == 0 || resets_switch_lp == 0)
+        || resets_switch_fast == 0 || resets_switch_lp == 0 || toggles_in_window == 0)
       fail("a measurement never ran");
+    if (4.0 * PERIOD_FAST - max_reset_fast > WORST_PHASE_MARGIN + EPSILON)
+      fail($sformatf("largest osc_fast reset delay %0.3f ns, more than %0.1f ns short of four periods",
+                     max_reset_fast, WORST_PHASE_MARGIN));
+    if (4.0 * PERIOD_LP - max_reset_lp > WORST_PHASE_MARGIN + EPSILON)
+      fail($sformatf("largest osc_lp reset delay %0.3f ns, more than %0.1f ns short of four periods",
+                     max_reset_lp, WORST_PHASE_MARGIN));
     if (errors == 0)
       $display("CLKMUX PASS");
     else
