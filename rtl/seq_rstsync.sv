@@ -19,7 +19,10 @@ module seq_rstsync (
       stage1 <= 1'b0;
       stage2 <= 1'b0;
     end else begin
-      stage1 <= release_n;
+      // Once released, the first stage holds 1, so that a fall of release_n
+      // reaches the registers only through arst_n, after the clock has
+      // stopped. Before the release it waits for release_n.
+      stage1 <= release_n | stage2;
       stage2 <= stage1;
     end
   end
