@@ -35,10 +35,54 @@ lassign [utilization] start_area start_utilization start_cells
 # --------------------------------------------------------------------------
 # Placement
 # --------------------------------------------------------------------------
+# Synchronizer stages side by side
+# The placer can pull a second stage far towards its loads, and repair then
+# buffers the wire behind the first stage, which takes settling time from it
+# and fails the stitch stage's check. The wire between the stages is kept
+# from repair, and a second stage placed far off is moved beside its first
+# before legalization.
+set block [ord::get_db_block]
+set sync_pairs {}
+set sync_links {}
+foreach {first second} $SCAN_SYNC_STAGES {
+  set head {}
+  set tail {}
+  foreach inst [$block getInsts] {
+    if {[string match $first [$inst getName]]} { lappend head $inst }
+    if {[string match $second [$inst getName]]} { lappend tail $inst }
+  }
+  if {[llength $head] != 1 || [llength $tail] != 1} {
+    error "synchronizer stages $first and $second match [llength $head] and [llength $tail] flops"
+  }
+  set link [get_nets [[[[lindex $head 0] findITerm Q] getNet] getName]]
+  set_dont_touch $link
+  lappend sync_links $link
+  lappend sync_pairs [lindex $head 0] [lindex $tail 0]
+}
+
 global_placement -timing_driven -density $PLACE_DENSITY
+
+set moved 0
+foreach {head tail} $sync_pairs {
+  lassign [$head getLocation] head_x head_y
+  lassign [$tail getLocation] tail_x tail_y
+  set distance [microns [expr {abs($tail_x - $head_x) + abs($tail_y - $head_y)}]]
+  if {$distance > $SYNC_STAGE_DISTANCE} {
+    $tail setLocation [expr {$head_x + [[$head getMaster] getWidth]}] $head_y
+    puts [format "flow: %s moved %.1f um to its first stage" [$tail getName] $distance]
+    incr moved
+  }
+}
+puts "flow: $moved synchronizer second stages moved"
+
 estimate_parasitics -placement
 repair_design
 detailed_placement
+
+# The stitch stage connects the scan inputs to these wires
+foreach link $sync_links {
+  unset_dont_touch $link
+}
 check_placement -verbose -report_file_name $build_dir/5_place.check_placement.rpt
 check_macros
 

@@ -57,6 +57,9 @@ set PORT_BUFFER         sg13g2_buf_2
 # so that no chain ends on the first stage and its output feeds nothing else
 set SCAN_SYNC_STAGES    {u_rstsync.stage1* u_rstsync.stage2*}
 
+# A second stage placed further than this from its first is moved beside it
+set SYNC_STAGE_DISTANCE 50.0
+
 # --------------------------------------------------------------------------
 # Pins
 # --------------------------------------------------------------------------

@@ -113,6 +113,9 @@ set SCAN_SYNC_STAGES {
   u_regport.u_sync_core_alive.stage1*  u_regport.u_sync_core_alive.q*
 }
 
+# A second stage placed further than this from its first is moved beside it
+set SYNC_STAGE_DISTANCE 50.0
+
 set PORT_BUFFER         sg13g2_buf_2
 
 # Repairs took the buffer off dclk_rst_n while rebuffering behind it, so
