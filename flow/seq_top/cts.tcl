@@ -26,8 +26,12 @@ set DELAY_CELL             sg13g2_dlygate4sd3_1
 set DELAY_BUFFER           sg13g2_buf_2
 
 # Largest offset between the top's sinks and the partitions' registers,
-# and the least hold slack of the array ports, after the balance
+# and the least hold slack of the array ports, after the balance. The
+# balance itself goes on to a closer offset, because the profile SRAM's
+# clock pin, the earliest sink, sits about 0.25 ns ahead of the top's
+# registers and the spread over all sinks must stay under 0.7 ns.
 set BALANCE_LIMIT          0.15
+set BALANCE_TARGET         0.05
 set ARRAY_HOLD_MARGIN      0.0
 set MAX_DELAY_STAGES       24
 set MUX_FLOP_REACH         30.0
@@ -468,7 +472,7 @@ set shortfall [balance_error $partition_sinks $top_sinks $CORE_CLOCK $scenes $vi
 proc leads_by {shortfall} {
   return [tcl::mathfunc::max {*}[dict values $shortfall]]
 }
-while {[leads_by $shortfall] > $BALANCE_LIMIT} {
+while {[leads_by $shortfall] > $BALANCE_TARGET} {
   if {[llength $delay_cells] >= $MAX_DELAY_STAGES} {
     error "top sinks still lead by [balance_text $shortfall] after $MAX_DELAY_STAGES delay stages"
   }
