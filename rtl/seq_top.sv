@@ -139,8 +139,9 @@ module seq_top
 
   // The mux can let its reset output rise again while rst_n is low, when
   // rst_n falls just as a clock switch starts the new side. The release
-  // therefore also waits for rst_n itself.
-  seq_rstsync u_core_rstsync (
+  // therefore also waits for rst_n itself, and the reset still asserts
+  // through the mux alone, once the clock has stopped.
+  seq_rstsync #(.HOLD_RELEASE(1'b1)) u_core_rstsync (
     .clk       (core_clk),
     .arst_n    (core_arst_n),
     .release_n (rst_n),

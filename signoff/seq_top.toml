@@ -117,15 +117,20 @@ from   = ["rst_n"]
 to     = ["u_pumparb.pump_en_q", "u_pumparb.pump_route_q", "u_pumparb.pump_trim_q"]
 reason = "rst_n clears the pump outputs at once through an AND with the synchronized core reset, whose release comes later and in step with the core clock"
 
+# The core reset synchronizer's third flip-flop keeps the release until the
+# reset asserts again, so that rst_n never asserts the reset at a clock edge
+[[crossing]]
+scheme   = "reset"
+from     = ["rst_n", "u_clkmux.fast_quiet", "u_clkmux.lp_quiet"]
+to       = ["u_core_rstsync.stage1", "u_core_rstsync.stage2", "u_core_rstsync.g_hold.held"]
+stages   = 3
+gated_by = ["u_core_rstsync.g_hold.held"]
+reason   = "the mux asserts the core reset once both sides are quiet or with rst_n, and u_core_rstsync releases it through its two stages, held by its third flip-flop, which takes the second stage or keeps its own release"
+
 [[crossing]]
 scheme = "reset"
 from   = ["rst_n", "dclk_rst_n"]
 reason = "outside pins, released through u_core_rstsync and u_dclk_rstsync and through the mux's own falling-edge synchronizers"
-
-[[crossing]]
-scheme = "reset"
-from   = ["u_clkmux.fast_quiet", "u_clkmux.lp_quiet"]
-reason = "the mux asserts the core reset once both sides are quiet, and u_core_rstsync releases it"
 
 # Oscillator mux
 [[crossing]]

@@ -30,7 +30,7 @@ module clkmux_tb;
   localparam real RESTART_AFTER_RESET_FAST = 33.0;
   localparam real RESTART_AFTER_RESET_LP = 181.0;
   localparam real MIN_RESET_WIDTH = 240.0;
-  localparam int  RELEASE_EDGES = 2;
+  localparam int  RELEASE_EDGES = 3;
 
   logic osc_fast = 1'b0;
   logic osc_lp = 1'b0;
@@ -52,7 +52,7 @@ module clkmux_tb;
   );
 
   // The core's own reset synchronizer, clocked by the mux output as in the top
-  seq_rstsync u_core_rstsync (
+  seq_rstsync #(.HOLD_RELEASE(1'b1)) u_core_rstsync (
     .clk        (clk_out),
     .arst_n     (core_arst_n),
     .release_n  (rst_n),
@@ -316,6 +316,20 @@ module clkmux_tb;
           end
         end
       end
+    end
+  end
+
+  // The registers clear when the synchronizer's output falls, so it must
+  // fall with the output stopped too, and never at a core clock edge
+  real min_quiet_output = 1.0e9;
+
+  always @(negedge core_rst_n) begin
+    if (armed) begin
+      real quiet;
+      quiet = $realtime - last_edge;
+      if (judged && quiet < min_quiet_output) min_quiet_output = quiet;
+      if (quiet < QUIET_BEFORE_RESET)
+        fail($sformatf("core reset output falls %0.2f ns after an output edge", quiet));
     end
   end
 
@@ -671,6 +685,7 @@ module clkmux_tb;
     $display("  maximum rst_n to core reset in a switch, lp    %10.3f %10.3f", max_reset_switch_lp, RESET_DELAY_LP);
     $display("  the same to its last assertion, fast           %10.3f          -", max_lasting_switch_fast);
     $display("  minimum quiet before core reset (ns)           %10.2f %10.2f", min_quiet, QUIET_BEFORE_RESET);
+    $display("  the same at the synchronizer output (ns)       %10.2f %10.2f", min_quiet_output, QUIET_BEFORE_RESET);
     $display("  shortest rst_n pulse judged (ns)               %10.1f %10.1f", min_width_judged, MIN_RESET_WIDTH);
     $display("  rst_n pulses that ended outside the core reset %10d %10d", wide_without_reset, 0);
     $display("  core reset released while rst_n is low         %10d %10d", core_releases_low, 0);
