@@ -340,7 +340,9 @@ foreach blockage [$block getBlockages] {
 buffer_ports -inputs -outputs -buffer_cell $PORT_BUFFER
 
 # A level may keep its port buffers from later repairs, which can take a
-# port buffer out while rebuffering the net behind it
+# port buffer out while rebuffering the net behind it. A port that the
+# place stage's repair has already buffered gets no port buffer, so every
+# buffer on a port's net is kept.
 if {[info exists KEEP_PORT_BUFFERS] && $KEEP_PORT_BUFFERS} {
   set kept 0
   foreach bterm [$block getBTerms] {
@@ -350,7 +352,7 @@ if {[info exists KEEP_PORT_BUFFERS] && $KEEP_PORT_BUFFERS} {
     }
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      if {[[$inst getMaster] getName] eq $PORT_BUFFER} {
+      if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
         $inst setDoNotTouch 1
         incr kept
       }
