@@ -458,6 +458,11 @@ Core reset, osc_lp        160 ns       1.537 ns   161.537 ns 162 ns
 ``drive`` at 0, osc_lp    160 ns       8.626 ns   168.626 ns 169 ns
 ========================= ============ ========== ========== ========
 
+The same paths on the layout of run 043_reset_assertion, where the core
+reset leaves the synchronizer's third flip-flop, took 1.553 ns to the core
+reset and 8.159 ns to the drive ports at osc_fast, and 1.524 ns and
+8.130 ns at osc_lp, inside the same bounds.
+
 The drive outputs follow the core reset by up to 7.1 ns. The 30 ns stated
 at osc_fast before run 041_switch_bounds covered the quiet flip-flop, the
 clock inverter and the gate but not the synchronizer and the test mux, so
@@ -466,14 +471,15 @@ Operation Sequencer: Interfaces*, section 6.1). The clock switch bench
 judges the core reset bounds at the input of the synchronizer (section
 7.4), and the top-level testbench judges the drive bounds.
 
-In the top the core reset usually asserts earlier. ``u_core_rstsync`` loads
-``rst_n`` into its first stage (section 7.2), so it also asserts at the
-second or third rising core clock edge after the fall while the output
-still runs, at most 2.5 periods after the fall before gate delays. The
-top-level testbench saw the drive outputs reach 0 after 9.5 ns and 12.8 ns
-at osc_fast and 49.4 ns at osc_lp by that path (run 041_switch_bounds).
-The quiet flags bound the delay in every case, and they alone act when the
-output stops before the synchronizer has seen two edges.
+No core clock edge passes after the output has stopped, so the registers
+that feed the SRAMs clear with the clock stopped. Until run
+043_reset_assertion the output of ``u_core_rstsync`` was its second stage,
+which loads ``rst_n`` through the first, and the reset then also asserted at
+the second rising core clock edge after the fall while the output still
+ran. Timed with the clear arcs at the slow corner, the SRAM inputs changed
+up to 3.2 ns after the next core clock edge, which passed in about half of
+such resets. The output is now a flip-flop after the second stage that
+holds the release until the mux asserts the reset (section 7.2).
 
 7.2 Reset during a switch
 -------------------------
@@ -532,9 +538,7 @@ the drive bound is 40 + 8.625 = 48.625 ns, rounded up to 49 ns. The
 interface document states both (*Array Operation Sequencer: Interfaces*,
 section 6.1). The clock switch bench judges 42 ns at the input of the core
 reset synchronizer, and the top-level testbench judges 49 ns at the drive
-outputs. At most one core clock edge passes after the fall, so the
-synchronizer cannot assert the reset earlier through its first stage as it
-does in section 7.1.
+outputs.
 
 During a switch to osc_lp the starting side can have set its first enable
 flip-flop when ``rst_n`` falls. Its second enable flip-flop still sees the
@@ -544,12 +548,15 @@ the core reset, up to two osc_lp pulses pass, and the reset asserts again
 one cycle after the side has stopped, up to 160 ns after the fall. Two
 pulses would release a two-flop reset synchronizer that only waits for its
 input, while ``rst_n`` is still low, against the release order of the
-interface document. The core reset synchronizer therefore takes ``rst_n``
-as the value that its first stage loads, so that it releases only after
-``rst_n`` rises, however often its input rises before. The input of the
-synchronizer can still rise during such a reset, and the bench records how
-often (6 to 12 times a seed in run 034_reset_release), but the core stays in
-reset.
+interface document. The first stage of the core reset synchronizer
+therefore loads ``rst_n``, so that it releases only after ``rst_n`` rises,
+however often its input rises before. Its output is a third flip-flop that
+takes the second stage's release one edge later and keeps it until the
+reset input asserts, so that a fall of ``rst_n`` reaches the core only
+through the mux, after the output has stopped (run 043_reset_assertion).
+The input of the synchronizer can still rise during such a reset, and the
+bench records how often (6 to 12 times a seed in run 034_reset_release),
+but the core stays in reset.
 
 7.3 Width of rst_n
 ------------------
@@ -583,12 +590,13 @@ The same during a switch, osc_lp               162 ns
 Largest delay of a seed outside a switch       within 1 ns of four periods, at
                                                each rate
 Core reset release                             only after ``rst_n`` rises, at
-                                               the second core clock edge after
+                                               the third core clock edge after
                                                the restart
 Restart after ``rst_n`` rises                  33 ns at osc_fast, 181 ns at
                                                osc_lp
 ``rst_n`` pulse of 240 ns or more              core in reset when it ends
-``clk_out`` edge before the core reset asserts none within 5.1 ns
+``clk_out`` edge before the core reset asserts none within 5.1 ns, at the input and
+                                               at the output of the synchronizer
 ``rst_n`` pulse under 240 ns                   recorded, not judged
 ============================================== =================================
 
@@ -656,17 +664,6 @@ The following is not measured or not yet shown:
   lasts at most 2 T_fast (14.284 ns), less than the 20 ns low phase of
   osc_lp after its enable rises. The bench judges the output pulses, not
   the overlap.
-* Outside a switch the core reset asserts through the first stage of
-  ``u_core_rstsync`` at a rising core clock edge while the output still
-  runs (section 7.1). In three of the four resets of the ``reset`` and
-  ``reset_lp`` runs one more core clock edge passed one period later,
-  before the mux stopped the output (a probe of the top-level testbench,
-  run 041_switch_bounds). At osc_fast the reset takes about 6.6 ns at the
-  slow corner from the core reset net to the drive flip-flops of
-  ``u_plane3``, so the partitions' registers, those that feed SRAMs among
-  them, can clear close to that edge. The interface document describes the
-  assertion as one full cycle after the output has stopped. The clear arcs
-  are not timed, and no gate-level run has examined this case.
 * The reset release during a switch to osc_lp (section 7.2) is seen in the
   bench only. It has not been simulated in the top-level testbench or on a
   netlist.

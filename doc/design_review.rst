@@ -133,8 +133,8 @@ record.
    * - S2
      - serious
      - Asynchronous core reset with a running clock changes SRAM inputs near an edge and corrupts surviving contents
-     - Mux stops the clock first; core reset asserted one oscillator cycle after the output stopped
-     - Bench run ``reset``, ``reset_lp``; clock-switch bench (no clock edge near the reset)
+     - Mux stops the clock first; core reset asserted one oscillator cycle after the output stopped. The core reset synchronizer's output holds the release until the mux asserts the reset, so it never asserts at a clock edge
+     - Bench run ``reset``, ``reset_lp``; clock-switch bench (no clock edge near the reset). Timing with clear arcs found the SRAM inputs changing after the next edge while the synchronizer still asserted at a clock edge, fixed in run 043_reset_assertion
    * - S3
      - serious
      - Short dclk reset in low-current mode: a stale request is executed with the new request's data, queuing an operation twice
@@ -191,8 +191,8 @@ released, which covers the same window. The findings are listed below.
    * - L4
      - minor
      - A reset during a switch from osc_lp to osc_fast reaches the core after up to 40 ns, against the 30 ns stated for osc_fast
-     - Bound restated: one more osc_lp cycle while CLKSTAT bit 2 is set. The core reset synchronizer loads ``rst_n`` into its first stage, so the core stays in reset until ``rst_n`` rises, also when a switch to osc_lp passes clock pulses after the fall
-     - Clock switch bench, which resets 40 times during switches and judges the assertion delay and the release. Closed for the release order by run 034_reset_release. The longer assertion delay during a switch stays as the interface document states it. The top-level run ``switch`` resets twice while a switch has stopped the core clock (run 038_reset_in_switch)
+     - Bound restated: one more osc_lp cycle while CLKSTAT bit 2 is set. The core reset synchronizer loads ``rst_n`` into its first stage, so the core stays in reset until ``rst_n`` rises, also when a switch to osc_lp passes clock pulses after the fall, and a flip-flop after it holds the release until the mux asserts the reset
+     - Clock switch bench, which resets 40 times during switches and judges the assertion delay and the release. Closed for the release order by run 034_reset_release. The assertion delay during a switch is derived from the layout, 42 ns to the core reset and 49 ns to ``drive`` at osc_fast, and judged by both benches (run 041_switch_bounds). The top-level run ``switch`` resets twice while a switch has stopped the core clock (run 038_reset_in_switch)
    * - L5
      - minor
      - From power-up until the first core reset the drive outputs show the registers' random state

@@ -284,7 +284,7 @@ Quantity                                       Limit              Measured
 ============================================== ================== ==========
 
 The oscillator that runs must keep running until the core reset has
-asserted. The core reset is released two core cycles after the first edge,
+asserted. The core reset is released three core cycles after the first edge,
 and each partition two cycles later, when PLSTAT bits 11 to 8 rise. While
 the core is in reset the register port acknowledges only DSTAT.
 

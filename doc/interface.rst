@@ -424,7 +424,7 @@ selects after four falling edges of that oscillator (two in the reset
 synchronizer and two in the enable flip-flops). Its first rising edge
 therefore comes at most four and a half periods after ``rst_n`` rises (33 ns
 at osc_fast, 181 ns at osc_lp, with 1 ns for the gates), and the core reset is
-released two core cycles after the clock restarts. Each partition releases its
+released three core cycles after the clock restarts. Each partition releases its
 own registers two cycles after that, and raises ``op_ready``.
 
 While the core is in reset, the register port acknowledges only DSTAT. Every

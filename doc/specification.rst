@@ -187,14 +187,18 @@ ordered:
 Release runs the other way. ``rst_n`` rising releases the core reset's
 asynchronous input at once while the clock is still stopped. The mux enables
 the selected oscillator after two falling edges, and the core reset
-synchronizer, clocked by the mux output, releases two core cycles later. Each
-plane resynchronizes the core reset at its own port and releases two cycles
-after that. The first stage of the core reset synchronizer loads ``rst_n``
-itself, so the core leaves reset only after ``rst_n`` has risen, even where
-a switch to osc_lp passes clock pulses after the fall.
+synchronizer, clocked by the mux output, releases three core cycles later.
+Each plane resynchronizes the core reset at its own port and releases two
+cycles after that. The first stage of the core reset synchronizer loads
+``rst_n`` itself, so the core leaves reset only after ``rst_n`` has risen,
+even where a switch to osc_lp passes clock pulses after the fall. A
+flip-flop after its second stage holds the release until the mux asserts
+the reset again, so that a fall of ``rst_n`` never asserts the core reset at
+a clock edge.
 
 The oscillator that runs must keep running for the four cycles of this
-sequence. The drive outputs reach 0 with the plane's reset, within that time.
+sequence. The drive outputs reach 0 after the plane's reset, within the
+bounds of *Array Operation Sequencer: Interfaces*, section 6.1.
 
 5.2 dclk reset
 --------------

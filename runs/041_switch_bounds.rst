@@ -183,6 +183,8 @@ the output still runs. A probe that printed the core reset and the core
 clock in a copy of the bench saw the core reset at 12.773 ns and 9.483 ns
 at osc_fast and 49.300 ns at osc_lp, and in three of the four resets one
 more core clock edge one period later, before the mux stopped the output.
+Run 043_reset_assertion found the SRAM inputs changing after that edge and
+took the synchronous assertion out of ``u_core_rstsync``.
 
 5. Checks seen to fail
 ======================
