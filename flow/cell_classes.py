@@ -220,9 +220,13 @@ def classify(layout, lef_class, liberty, clocks, levels):
             elif inst.startswith(PORT_PREFIXES):
                 if not buffer_like:
                     raise Fault(f"{inst}: port buffer name on {master}, which is no buffer")
-                if not reaches_port(layout, liberty, inst):
-                    raise Fault(f"{inst}: port buffer with no port on its nets")
-                found = "port buffers"
+                if reaches_port(layout, liberty, inst):
+                    found = "port buffers"
+                else:
+                    # A repair can rebuild a port's buffer tree around a
+                    # kept port buffer and leave that buffer on another net
+                    found = "repair buffers"
+                    detail[f"port buffer moved by repair, {master}"] += 1
             elif inst.startswith(REMAP_PREFIX):
                 found = "logic remapped by repair"
             elif SYNTHESIS_NAME.match(inst) or RTL_NAME.match(inst):
