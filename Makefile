@@ -32,7 +32,8 @@ help:
 # Sign-off checks used by CI
 # ----------------------------------------------------------------------------
 
-signoff-bench:
+# The top's checks need the partition's routed netlist, its gate-level model
+signoff-bench: seq_plane-layout
 	signoff run signoff/seq_plane.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out build/signoff/plane_bench
 	signoff run signoff/seq_top.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out build/signoff/top_bench
 
