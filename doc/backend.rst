@@ -136,7 +136,14 @@ puts a buffer on it. The partition has no clock mux, so every flop is
 scanned. At the top, the ten synchronizers (``u_core_rstsync``,
 ``u_dclk_rstsync``, ``u_sync_rate``, ``u_sync_sel_lp`` and the six of
 ``u_regport``) are stitched in the same way, and the ten flip-flops of the
-clock mux stay plain.
+clock mux stay plain. The third flip-flop of ``u_core_rstsync``, which
+holds the release, is scanned like any other core flip-flop.
+
+The place stage keeps the same nets from repair during global placement,
+and moves a second stage that lies more than 50 um from its first beside
+it before legalization. At the top the placer had pulled the second stage
+of ``u_sync_rate`` 1.1 mm towards its loads, and timing-driven placement
+had buffered the net (run 043_reset_assertion).
 
 2.3 Port buffers
 ----------------
@@ -153,7 +160,9 @@ over the partitions (Array Operation Sequencer: Floorplan, section 3.2). The
 soft blockage that kept global placement out of the band is lifted first,
 because the legalizer heeds it too. The top's port buffers are then
 kept dont_touch, because a later repair took the buffer off ``dclk_rst_n``
-while rebuffering the net behind it (run 019_top_signoff_timing).
+while rebuffering the net behind it (run 019_top_signoff_timing). Every
+buffer on a port's net is kept, since a port that the place stage's repair
+has already buffered gets no port buffer (run 043_reset_assertion).
 
 3. Clock tree
 =============
@@ -232,15 +241,22 @@ sinks 0.05 to 0.15 ns earlier against the partitions than extraction did.
 
 The centre of the window is an aim, and the balance of 0.15 ns between the
 top's sinks and the partitions' registers is a limit. While the top's sinks
-still lead the partitions' registers by more than 0.15 ns at either corner
+still lead the partitions' registers by more than 0.05 ns at either corner
 after the centring, one ``sg13g2_buf_2`` stage after another goes in front
-of the top trunk. The script stops the stage if 24 stages in all do not
+of the top trunk. The closer target keeps the spread over all sinks under
+the 0.7 ns of the tree limits, because the profile SRAM's clock pin, the
+earliest sink, lies about 0.25 ns ahead of the top's registers (run
+043_reset_assertion). The script stops the stage if 24 stages in all do not
 suffice, if the top's sinks end more than 0.15 ns off the partitions'
 registers at either corner, or if an array port keeps negative hold. In run
 036_top_margin the top trunk took three stages, one of them for the
 balance, and the top's sinks ended 0.082 ns early at the slow corner and
 0.007 ns late at the fast one. The array ports' hold on the trial routes
-was then +0.174 ns (sense) and +0.136 ns (drive) at the fast corner.
+was then +0.174 ns (sense) and +0.136 ns (drive) at the fast corner. In
+run 043_reset_assertion it took six stages, one of them for the balance,
+and the top's sinks ended 0.048 ns early at the slow corner and 0.006 ns
+late at the fast one, with +0.178 ns (sense) and +0.128 ns (drive) of
+array hold at the fast corner.
 
 The partition pads the hold of its sense inputs in its own repair
 (section 4.4), so the window that the top's balance must hit is 0.31 ns
@@ -497,44 +513,44 @@ Sequencer: Integration*, section 2.
 7. Results
 ==========
 
-The layouts of both levels at commit 44af9d9 (runs 035_flow_correlation
-and 036_top_margin) are summarized below. The flow's slack is its final
-timing on its own extraction, scaled by corner, one corner a session as
-``make correlation`` reads it. Sign-off's slack is that of ``signoff run
---only slack`` on the same layouts. The top's figures rest on the finished
-partition's views.
+The layouts of both levels of release 1.1 (run 044_release_1_1, commit
+4dbc422) are summarized below. The flow's slack is its final timing on its
+own extraction, scaled by corner, one corner a session as ``make
+correlation`` reads it. Sign-off's slack is that of the release's sign-off
+run on the same layouts. The top's figures rest on the finished
+partition's views. The partition's layout is the same as in release 1.0.
 
 =================================== ==================== ====================
 Quantity                            seq_plane            seq_top
 =================================== ==================== ====================
-Setup, slow corner, flow            +0.567 ns            +0.472 ns
-Setup, slow corner, sign-off        +0.630 ns            +0.441 ns
-Hold, fast corner, flow             +0.085 ns            +0.109 ns
-Hold, fast corner, sign-off         +0.083 ns            +0.096 ns
-Scan shift hold, fast, flow         not read             +0.083 ns
-Scan shift hold, fast, sign-off     not read             +0.100 ns
+Setup, slow corner, flow            +0.567 ns            +0.591 ns
+Setup, slow corner, sign-off        +0.630 ns            +0.603 ns
+Hold, fast corner, flow             +0.085 ns            +0.079 ns
+Hold, fast corner, sign-off         +0.083 ns            +0.076 ns
+Scan shift hold, fast, flow         +0.085 ns            +0.080 ns
+Scan shift hold, fast, sign-off     +0.083 ns            +0.070 ns
 TNS                                 0                    0
-Standard cells after finish         209,681 um2          226,655 um2
+Standard cells after finish         209,681 um2          224,109 um2
 Utilization at the end              58.1%                78.1%
-Placed cells                        10,983               18,673
+Placed cells                        10,983               18,300
 Global route overflow               0                    0
 Router markers, antenna violations  0, 0                 0, 0
 =================================== ==================== ====================
 
 Setup and hold are those of func_fast unless the row names scan shift.
 The utilization counts the cells, diodes and SRAMs, and at the top the
-partitions. ``make correlation`` holds every figure of the flow to
-sign-off's within 0.12 ns. On these layouts every hold figure agreed
-within 0.02 ns and every setup figure under 2 ns of slack within 0.07 ns.
-The largest gap, 0.115 ns, is the top's setup at the fast corner with
-2.4 ns of slack. The partition's setup reads 0.06 ns low in the flow, on
-its pump output ports, whose budget counts from the register nearest the
-mean clock arrival, and the two sessions pick different registers
-(run 035_flow_correlation).
+partitions.
+``make correlation`` holds every figure of the flow to sign-off's within
+0.12 ns. On these layouts every hold figure agreed within 0.025 ns and every
+setup figure under 2.5 ns of slack within 0.08 ns. The largest gap,
+0.080 ns, is the top's setup at the fast corner with 2.6 ns of slack. The
+partition's setup reads 0.06 ns low in the flow, on its pump output ports,
+whose budget counts from the register nearest the mean clock arrival, and
+the two sessions pick different registers (run 035_flow_correlation).
 
-Flat timing (``make flat-timing``) has not been run on these layouts. Its
-last figures are those of run 030_fixed_mask_signoff, on the earlier
-layout.
+Flat timing of the four partition copies and the top on sign-off's
+extraction gave +0.594 ns of setup at the slow corner and +0.079 ns of hold
+at the fast one, and a core skew of 0.515 ns (run 044_release_1_1).
 
 8. Checks
 =========

@@ -79,12 +79,12 @@ record.
      - serious
      - Second bus stage at the east end: dclk insertion 3.4 to 3.6 ns
      - Both bus stages in the west dclk zone
-     - Flat timing (``make flat-timing``): dclk insertion 0.855 ns at the slow corner against 2.7 ns (run 037_release_1_0); floorplan check of the dclk zone; placed timing of bus outputs
+     - Flat timing (``make flat-timing``): dclk insertion 0.887 ns at the slow corner against 2.7 ns (run 044_release_1_1); floorplan check of the dclk zone; placed timing of bus outputs
    * - R12
      - serious
      - Partition tree at 1.3 to 1.5 ns against a 1.0 ns budget: flat skew 0.85 to 1.05 ns
      - Partition budget 1.5 ns; top balanced to the partition's view; skew split 0.3/0.15/0.25
-     - Flat timing over all 8,870 core sinks: skew 0.511 ns (slow) and 0.224 ns (fast) against 0.7 ns, and the partition's own tree 1.101 ns against its 1.5 ns budget (run 037_release_1_0)
+     - Flat timing over all 8,871 core sinks: skew 0.515 ns (slow) and 0.233 ns (fast) against 0.7 ns, and the partition's own tree 1.101 ns against its 1.5 ns budget (run 044_release_1_1)
    * - R13
      - minor
      - West-end register file: 3 mm links
@@ -114,7 +114,7 @@ record.
      - minor
      - Scan shift toggles pump and drive outputs
      - Outputs held at 0 while test_mode is 1
-     - Bench run ``testmode``; scan shift simulation (``make scan-shift``), which fails on any array or pump output off 0 while shifting, on 4 and 8 chains (runs 015_scan_shift, 037_release_1_0)
+     - Bench run ``testmode``; scan shift simulation (``make scan-shift``), which fails on any array or pump output off 0 while shifting, on 4 and 8 chains (runs 015_scan_shift, 044_release_1_1)
    * - R19
      - minor
      - Budget written below the total wraps the headroom and grants anything
@@ -129,7 +129,7 @@ record.
      - serious
      - Mux enable flops balanced late with the core tree change inside the next high phase and cut a pulse; case analysis left the gating checks untimed
      - Mux flops kept out of tree balancing and placed beside their gates; each mode stops the unused oscillator at its gate output
-     - Constraints of func_fast and func_lp (gating checks timed); the clock tree stage's mux checks (*Array Operation Sequencer: Clock Trees*, section 3.6; bad inputs in run 013_flat_timing_checks); gating slack +0.537 ns (slow) and +0.187 ns (fast) in flat timing (run 037_release_1_0)
+     - Constraints of func_fast and func_lp (gating checks timed); the clock tree stage's mux checks (*Array Operation Sequencer: Clock Trees*, section 3.6; bad inputs in run 013_flat_timing_checks); gating slack +0.431 ns (slow) and +0.143 ns (fast) in flat timing (run 044_release_1_1)
    * - S2
      - serious
      - Asynchronous core reset with a running clock changes SRAM inputs near an edge and corrupts surviving contents

@@ -140,13 +140,13 @@ The specification's static drop limit of 3% per rail is given in full to
 the block, as 2.0% inside each partition and 1.0% at the top, both measured
 from the TopMetal2 pins. No share of it is left to the chip's grid, whose
 drop to the pins adds to the block's. The figures are given below (run
-037_release_1_0, at the workload's power).
+044_release_1_1, at the workload's power).
 
 ============ ========= ===========
 Level        Limit     Static drop
 ============ ========= ===========
 seq_plane    2.0%      0.035%
-seq_top      1.0%      0.055%
+seq_top      1.0%      0.038%
 ============ ========= ===========
 
 The top's figure takes the partitions' current from their Liberty views, and
@@ -225,19 +225,19 @@ without the partitions' registers, the SRAMs and the clock gates. The SDC
 of each corner adds that arrival to every input delay and takes it from
 every output delay, the late arrival in ``-max`` delays and the early one in
 ``-min`` delays, and lists the register whose arrival it uses. The arrivals
-are given below as early / late (run 037_release_1_0).
+are given below as early / late (run 044_release_1_1).
 
 ========== ===================== ===================== =====================
 Clock      slow                  typ                   fast
 ========== ===================== ===================== =====================
-osc_fast   2.477 / 2.748 ns      1.561 / 1.733 ns      1.054 / 1.169 ns
-osc_lp     2.472 / 2.752 ns      1.558 / 1.735 ns      1.052 / 1.169 ns
-dclk       0.733 / 0.820 ns      0.456 / 0.511 ns      0.299 / 0.333 ns
-scan_clk   2.693 / 2.985 ns      1.657 / 1.838 ns      1.082 / 1.199 ns
+osc_fast   2.499 / 2.772 ns      1.564 / 1.737 ns      1.048 / 1.161 ns
+osc_lp     2.498 / 2.772 ns      1.564 / 1.736 ns      1.047 / 1.161 ns
+dclk       0.748 / 0.834 ns      0.464 / 0.520 ns      0.303 / 0.338 ns
+scan_clk   2.730 / 3.027 ns      1.656 / 1.837 ns      1.068 / 1.183 ns
 ========== ===================== ===================== =====================
 
 A sense bit presented at the port 3.2 ns after the osc_fast edge as the
-registers see it is therefore given as an input delay of 5.948 ns at the
+registers see it is therefore given as an input delay of 5.972 ns at the
 slow corner. The partition's SDCs count from the arrival at its own
 registers behind its ``clk`` pin in the same way.
 
@@ -269,18 +269,24 @@ They survive every later reset.
 6.2 Reset
 ---------
 
-The reset times are listed below. The measured figures are the clock
-switch bench's (run 037_release_1_0, three seeds).
+The reset times are listed below. The core reset figures are the clock
+switch bench's and the drive figures the top-level testbench's, both on the
+RTL without gate delays (run 044_release_1_1). The limits include the gate
+paths measured on the layout (*Array Operation Sequencer: Clock Trees*,
+sections 7.1 and 7.2).
 
 ============================================== ================== ==========
 Quantity                                       Limit              Measured
 ============================================== ================== ==========
 ``rst_n`` low                                  at least 240 ns    --
-``rst_n`` fall to core reset, osc_fast         30 ns              28.6 ns
-``rst_n`` fall to core reset, osc_lp           162 ns             159.7 ns
-``rst_n`` fall to core reset during a switch   40 ns at osc_fast  37.6 ns
+``rst_n`` fall to core reset, osc_fast         31 ns              28.5 ns
+``rst_n`` fall to core reset, osc_lp           162 ns             159.9 ns
+``rst_n`` fall to core reset during a switch   42 ns at osc_fast  36.5 ns
+``rst_n`` fall to ``drive`` at 0, osc_fast     38 ns              27.4 ns
+``rst_n`` fall to ``drive`` at 0, osc_lp       169 ns             149.4 ns
+``rst_n`` fall to ``drive`` at 0 in a switch   49 ns at osc_fast  40.0 ns
 ``rst_n`` rise to first core edge, osc_fast    33 ns              32.1 ns
-``rst_n`` rise to first core edge, osc_lp      181 ns             179.7 ns
+``rst_n`` rise to first core edge, osc_lp      181 ns             179.9 ns
 ============================================== ================== ==========
 
 The oscillator that runs must keep running until the core reset has
@@ -299,14 +305,14 @@ edges after its release.
 
 ``osc_sel_lp`` may change at any time. Both oscillators must run until the
 switch is complete, which CLKSTAT bit 2 shows. The limits are listed below
-with the bench figures (run 037_release_1_0, 40 switches each way
+with the bench figures (run 044_release_1_1, 40 switches each way
 per seed).
 
 ============================================ ========== ==========
 Quantity                                     Limit      Measured
 ============================================ ========== ==========
 Shortest high or low pulse at the mux output 3.571 ns   3.571 ns
-Restart after a change of ``osc_sel_lp``     160 ns     111.3 ns
+Restart after a change of ``osc_sel_lp``     160 ns     112.0 ns
 ``rate_lp`` after the restart                2 cycles   --
 ============================================ ========== ==========
 
@@ -340,9 +346,9 @@ The following figures rest on an estimate:
 * The top's sign-off timing takes each partition as its Liberty view, so
   its slack leaves out the paths inside the partitions, which the
   partition's own sign-off covers. Flat timing of the four copies and the
-  top on sign-off's extraction gave a setup slack of +0.440 ns at the slow
-  corner against +0.441 ns from the views, and a hold slack of +0.084 ns
-  at the fast corner against +0.096 ns (run 037_release_1_0). A view
+  top on sign-off's extraction gave a setup slack of +0.594 ns at the slow
+  corner against +0.603 ns from the views, and a hold slack of +0.079 ns
+  at the fast corner against +0.076 ns in func_fast (run 044_release_1_1). A view
   carries only the first cell's capacitance behind each input pin, not the
   partition's wire to it (run 035_flow_correlation).
 * The top's static drop and power take the partitions' current from their
@@ -368,17 +374,18 @@ Hold, fast corner      +0.026 ns    -0.040 ns    scan data input of
 The partition keeps positive slack with revision 0.1.4 (+0.613 ns setup,
 +0.072 ns hold), but its timing views were written with revision 0.1.3.
 
-The partition is signed off. The top is not. Its one open item is the
-row ``seq_top:gatesim`` in ``signoff/pending``: the sign-off command
-simulates the partitions as RTL from random start states with no power-on
-event, and from seed 3 the drive registers keep their random values through
-the first reset. The four-state simulation from unknown states stands in
-for it (runs 030_fixed_mask_signoff, 037_release_1_0).
+Both levels are signed off, also under ``--release`` (run
+044_release_1_1). In the top's gate-level runs each partition copy is
+simulated as its routed netlist, the model named in the partition's macro
+entry, so that the top's runs see the power-on behaviour of the cells and
+not the partition's RTL (run 039_partition_netlists). The top's bench,
+coverage and mutants still run the partition's RTL. ``signoff/pending`` is
+empty.
 
 8. Read-back
 ============
 
-The read-back of the release (run 037_release_1_0) found the 40 files as
+The read-back of release 1.1 (run 044_release_1_1) found the 40 files as
 listed, the LEF and GDS of both levels in agreement (757 and 2,766 pins),
 every Liberty view loadable, and every delivered SDC free of warnings. Timed
 on the same parasitics, every endpoint slack under the delivered SDC lies

@@ -56,28 +56,28 @@ at an instance, because the partition is hardened. It is 8, so a page of
 doubles the page time to 512 cycles.
 
 The block was estimated at about 76,000 placed cells, with 16,000 in each
-partition and 12,000 of the top's own. The layouts of run 036_top_margin
-hold 10,983 placed cells in the partition and 18,673 in the top, about
-62,600 with four partitions. The design is neither padded nor cut to meet the estimate. The
-top exceeds its share because of its antenna diodes, repair buffers and
-port buffers. Without these three classes it has 7,299 cells, and the
-partition 8,393. The placed cells of both levels are listed below by
-class, as ``flow/cell_classes.py`` counts them in the final DEFs of run
-036_top_margin (the method of run 033_noticed_items). Fill cells, macros
-and partitions are not counted.
+partition and 12,000 of the top's own. The layouts of release 1.1 (run
+044_release_1_1) hold 10,983 placed cells in the partition and 18,300 in
+the top, about 62,200 with four partitions. The design is neither padded
+nor cut to meet the estimate. The top exceeds its share because of its
+antenna diodes, repair buffers and port buffers. Without these three
+classes it has 6,728 cells, and the partition 8,393. The placed cells of
+both levels are listed below by class, as ``flow/cell_classes.py`` counts
+them in the final DEFs of run 044_release_1_1 (the method of run
+033_noticed_items). Fill cells, macros and partitions are not counted.
 
 ========================== ============ ============
 Class                      seq_plane    seq_top
 ========================== ============ ============
-Logic                      5,578        3,377
-Logic remapped by repair   22           2,046
+Logic                      5,578        3,853
+Logic remapped by repair   22           1,021
 Tie cells                  173          269
-Flip-flops                 1,943        1,300
-Clock tree                 677          307
-Repair buffers             1,238        3,416
+Flip-flops                 1,943        1,301
+Clock tree                 677          284
+Repair buffers             1,238        3,614
 Port buffers               752          2,753
 Antenna diodes             600          5,205
-Placed cells               10,983       18,673
+Placed cells               10,983       18,300
 ========================== ============ ============
 
 3. Memories

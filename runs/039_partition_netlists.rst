@@ -56,7 +56,7 @@ instances with the same cells (SHA-256 of ``final.v``
 
 The bench, coverage and mutants of the top still build from the RTL file
 list of the top's design description, without the macro model, and run the
-partition as its RTL (run 043_release_1_1 shows this from the command's
+partition as its RTL (run 044_release_1_1 shows this from the command's
 logs). The testbench's first-reset check is unchanged, and so is the
 design.
 

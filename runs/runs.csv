@@ -41,4 +41,8 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,commit
 038_reset_in_switch,seq_top,testbench and mutants after the release,not run,not run,not run,not run,not run,not run,9677f64 with the bench of run 038
 039_partition_netlists,seq_top,gate-level runs on the partition netlists (release layouts),not run,not run,not run,not run,not run,not run,0be6787 on the layouts of e646036
 040_hold_sessions,seq_top,scan shift hold in a one-corner session (two corners: 0.107),not run,not run,0.083,not run,not run,not run,e646036
+041_switch_bounds,seq_top,clock switch bench and reset bounds (release layouts),not run,not run,not run,not run,not run,not run,437416d on the layouts of e646036
 042_zone_check,seq_top,register file zone check (release placement),not run,not run,not run,not run,not run,not run,d9a4383 on the layouts of e646036
+043_reset_assertion,seq_top,layout with the held core reset release (flow),0.591,0.000,0.078,0,0,224109,1ad7f6f
+044_release_1_1,seq_plane,release from a clean checkout (SIGNOFF PASS),0.630,0.000,0.083,0,0,209681,4dbc422
+044_release_1_1,seq_top,release from a clean checkout (SIGNOFF PASS),0.603,0.000,0.070,0,0,224109,4dbc422

@@ -16,16 +16,16 @@ seq_plane,timed_endpoints,15962
 seq_plane,wire_length_um,459382
 seq_top,bench_page_verify_cycles,256
 seq_top,bench_verify_latency_cycles,12
-seq_top,cell_area_um2,226655
+seq_top,cell_area_um2,224109
 seq_top,core_area_um2,3.06655e+06
 seq_top,die_area_um2,3.1242e+06
-seq_top,excepted_endpoints,2538
+seq_top,excepted_endpoints,2552
 seq_top,exceptions,23
-seq_top,hold_slack_ns,0.095688
+seq_top,hold_slack_ns,0.070275
 seq_top,max_delays_ns,7
 seq_top,period_ns,7.142
-seq_top,power_mw,44.348
-seq_top,setup_slack_ns,0.440735
-seq_top,synth_cells,5955
-seq_top,timed_endpoints,19644
-seq_top,wire_length_um,1.80361e+06
+seq_top,power_mw,44.2957
+seq_top,setup_slack_ns,0.603444
+seq_top,synth_cells,5949
+seq_top,timed_endpoints,19653
+seq_top,wire_length_um,1.79848e+06
