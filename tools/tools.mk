@@ -105,3 +105,15 @@ tools-check:
 	@for tool in gatesyn laypnr poppy eqcheck; do \
 	  command -v $$tool >/dev/null || { echo "missing tool $$tool"; exit 1; }; \
 	done
+
+# ----------------------------------------------------------------------------
+# Synthesis of the top from the ECO's patched sources
+# ----------------------------------------------------------------------------
+.PHONY: synth-seq_top_eco1
+synth-seq_top_eco1:
+	rm -rf $(SYNTH_BUILD)/seq_top_eco1
+	mkdir -p $(SYNTH_BUILD)/seq_top_eco1
+	gatesyn --run-record $(SYNTH_BUILD)/seq_top_eco1/run.json tools/synth.tcl seq_top $(SYNTH_BUILD)/seq_top_eco1 \
+	  constraints/seq_top_func_fast.sdc $(call design_files,seq_top_eco1) > $(SYNTH_BUILD)/seq_top_eco1/synth.log 2>&1 \
+	  || { tail -30 $(SYNTH_BUILD)/seq_top_eco1/synth.log; exit 1; }
+	cat $(SYNTH_BUILD)/seq_top_eco1/counts.rpt
