@@ -12,6 +12,7 @@ include tests/checks.mk
 include flow/flow.mk
 include flow/timing.mk
 include flow/handoff.mk
+include tests/timed.mk
 
 SIGNOFF_CORES ?= 8
 
@@ -22,6 +23,7 @@ help:
 	@echo "make place        layout of both levels through placement"
 	@echo "make bench        testbench runs in the simulator"
 	@echo "make clkmux       clock-switch bench and its record"
+	@echo "make clkmux-timed timed bench of the routed mux cells (TIMED_LAYOUT=folder)"
 	@echo "make cases        regenerate tests/cases from the model"
 	@echo "make signoff      every level from the sources to GDS, sign-off and own checks"
 	@echo "make handoff      GDS, LEF, Liberty, netlists, SPEF and SDC of both levels"
