@@ -13,6 +13,7 @@ include flow/flow.mk
 include flow/timing.mk
 include flow/handoff.mk
 include tests/timed.mk
+include eco/eco.mk
 
 SIGNOFF_CORES ?= 8
 
@@ -24,6 +25,7 @@ help:
 	@echo "make bench        testbench runs in the simulator"
 	@echo "make clkmux       clock-switch bench and its record"
 	@echo "make clkmux-timed timed bench of the routed mux cells (TIMED_LAYOUT=folder)"
+	@echo "make eco-layout   ECO 1 on the routed top, from the patched sources"
 	@echo "make cases        regenerate tests/cases from the model"
 	@echo "make signoff      every level from the sources to GDS, sign-off and own checks"
 	@echo "make handoff      GDS, LEF, Liberty, netlists, SPEF and SDC of both levels"
@@ -56,13 +58,16 @@ ci:
 # the main figures
 SIGNOFF_RECORD ?=
 
-signoff-full: seq_plane-layout seq_top-layout
+# The frozen release 1.1 top is signed off as well as its ECO
+signoff-full: seq_plane-layout seq_top-layout eco-layout
 	signoff run signoff/seq_plane.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) --out build/signoff/seq_plane
 	signoff run signoff/seq_top.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) --out build/signoff/seq_top
+	signoff run signoff/seq_top_eco1.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) --out build/signoff/seq_top_eco1
 
-own-checks: seq_plane-layout seq_top-layout
+own-checks: seq_plane-layout seq_top-layout eco-layout
 	$(MAKE) seq_plane-check-floorplan seq_top-check-floorplan zone-selftest
 	$(MAKE) scan-shift fourstate fourstate-netlist clkmux
 	$(MAKE) flat-timing clock-targets
+	$(MAKE) eco-own-checks
 
 signoff: signoff-full own-checks

@@ -35,6 +35,7 @@ FOURSTATE_SEEDS    ?= 1 2 3
 FOURSTATE_RATES    := fast lp
 FOURSTATE_RTL       = $(call check_design_files,seq_top)
 FOURSTATE_NETLISTS ?= build/synth/seq_top/synth.v build/synth/seq_plane/synth.v
+FOURSTATE_MUX_FLOPS ?= 10
 
 # Every seed runs at both rates. A run passes only with exit code 0 and its
 # own pass line, so a run that stops early fails.
@@ -69,7 +70,7 @@ fourstate-netlist: $(FOURSTATE_NETLISTS)
 	$(call check_file_list,$(CHECK_BUILD)/fourstate/netlist/files.f,$(FOURSTATE_NETLISTS) \
 	  $(CHECK_CELL_MODELS) $(call CHECK_SRAM_MODELS,256x32 256x16 256x48) tests/fourstate_tb.sv)
 	python3 tests/flop_scopes.py $(firstword $(FOURSTATE_NETLISTS)) seq_top u_clkmux. \
-	  --scope fourstate_tb.dut --expect 10 --out $(CHECK_BUILD)/fourstate/netlist/clkmux_flops.txt
+	  --scope fourstate_tb.dut --expect $(FOURSTATE_MUX_FLOPS) --out $(CHECK_BUILD)/fourstate/netlist/clkmux_flops.txt
 	$(call fourstate_runs,$(CHECK_BUILD)/fourstate/netlist,$(call fourstate_netlist,$(CHECK_BUILD)/fourstate/netlist/files.f,$$seed,$$plusargs,$$log,$(CHECK_BUILD)/fourstate/netlist/clkmux_flops.txt))
 
 # ----------------------------------------------------------------------------
