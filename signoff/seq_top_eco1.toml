@@ -1,0 +1,241 @@
+# ============================================================================
+# seq_top_eco1.toml : sign-off of ECO 1 on the sequencer top
+# ============================================================================
+
+# The top's own limits; the ECO's sources are the frozen ones with the
+# patches of eco/seq_top_eco1 applied
+include = "signoff/seq_top.limits.toml"
+design  = "designs/seq_top_eco1.json"
+
+[vars]
+layout      = "build/seq_top_eco1"
+plane_views = "build/seq_plane"
+
+# The synthesis netlist is that of the patched RTL
+[files]
+synth = "build/synth/seq_top_eco1/synth.v"
+def   = "$layout/final.def"
+gds   = "$layout/final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+[[mode]]
+name = "func_fast"
+sdc  = ["constraints/seq_top_func_fast.sdc", "constraints/eco1_mux.sdc"]
+
+[[mode]]
+name = "func_lp"
+sdc  = ["constraints/seq_top_func_lp.sdc", "constraints/eco1_mux.sdc"]
+
+[[mode]]
+name = "scan_shift"
+sdc  = ["constraints/seq_top_scan_shift.sdc", "constraints/eco1_mux.sdc"]
+
+# ----------------------------------------------------------------------------
+# Macros and the partition
+# ----------------------------------------------------------------------------
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+
+[[macro]]
+name = "seq_plane"
+lef  = "$plane_views/seq_plane.lef"
+gds  = "build/seq_plane/final.gds"
+lib  = { slow = "$plane_views/seq_plane_slow.lib", typical = "$plane_views/seq_plane_typ.lib", fast = "$plane_views/seq_plane_fast.lib" }
+model = ["$plane_views/final.v"]
+
+# ----------------------------------------------------------------------------
+# Ports beyond the specification's budgets
+# ----------------------------------------------------------------------------
+# Scan ports in every mode, half the period of their chain's clock
+[[timing.port]]
+name       = "scan_in*"
+input_pct  = [0.0, 50.0]
+
+[[timing.port]]
+name       = "scan_out*"
+output_pct = [0.0, 50.0]
+
+# In scan_shift the functional ports keep their budgets on scan_clk
+[[timing.port]]
+name       = "pl*_sense*"
+modes      = ["scan_shift"]
+input_pct  = [0.0, 44.8]
+
+[[timing.port]]
+name       = "pl*_drive*"
+modes      = ["scan_shift"]
+output_pct = [0.0, 40.6]
+
+[[timing.port]]
+name       = "pump_*"
+modes      = ["scan_shift"]
+input_pct  = [0.0, 44.8]
+output_pct = [0.0, 44.8]
+
+[[timing.port]]
+name       = "reg_*"
+modes      = ["scan_shift"]
+input_ns   = [0.0, 4.5]
+output_ns  = [0.0, 4.5]
+
+[[timing.port]]
+name       = "bus_in_*"
+modes      = ["scan_shift"]
+input_ns   = [0.0, 5.0]
+
+[[timing.port]]
+name       = "bus_out_*"
+modes      = ["scan_shift"]
+output_ns  = [0.0, 4.0]
+
+# Drivers and loads of every port
+[[timing.port]]
+name       = "*"
+driver     = "sg13g2_buf_4"
+load_ff    = 20
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+# Resets in test mode come straight from the pins
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "dclk_rst_n"]
+modes  = ["scan_shift"]
+reason = "test_mode takes each reset straight from its pin past the synchronizer, so that the tester controls it"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n"]
+to     = ["u_pumparb.pump_en_q", "u_pumparb.pump_route_q", "u_pumparb.pump_trim_q"]
+reason = "rst_n clears the pump outputs at once through an AND with the synchronized core reset, whose release comes later and in step with the core clock"
+
+# The core reset synchronizer's third flip-flop keeps the release until the
+# reset asserts again, so that rst_n never asserts the reset at a clock edge
+[[crossing]]
+scheme   = "reset"
+from     = ["rst_n", "u_clkmux.fast_quiet", "u_clkmux.lp_quiet", "u_clkmux.lp_en"]
+to       = ["u_core_rstsync.stage1", "u_core_rstsync.stage2", "u_core_rstsync.g_hold.held"]
+stages   = 3
+gated_by = ["u_core_rstsync.g_hold.held"]
+reason   = "the mux asserts the core reset once both sides are quiet or with rst_n, and u_core_rstsync releases it through its two stages, held by its third flip-flop, which takes the second stage or keeps its own release"
+
+# rst_n clears u_clkmux.fast_may_give at once and fast_rst_sync releases it,
+# and the flip-flop only enables the setting of fast_give
+[[crossing]]
+scheme   = "reset"
+from     = ["rst_n"]
+to       = ["u_clkmux.fast_may_give"]
+gated_by = ["u_clkmux.fast_give", "u_clkmux.fast_lp_seen", "u_clkmux.fast_sel_seen", "u_clkmux.fast_ready_seen", "u_clkmux.fast_rst_sync"]
+reason   = "rst_n clears u_clkmux.fast_may_give asynchronously, so that no hand-over to osc_lp starts while the osc_fast reset synchronizer has yet to see the reset, and fast_rst_sync releases it at a falling osc_fast edge. Its output only enables the setting of fast_give, whose other inputs are the osc_fast side's own synchronized states"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "dclk_rst_n"]
+reason = "outside pins, released through u_core_rstsync and u_dclk_rstsync and through the mux's own falling-edge synchronizers"
+
+# Oscillator mux
+[[crossing]]
+scheme = "synchroniser"
+from   = ["osc_sel_lp"]
+reason = "outside pin, synchronized by u_clkmux.fast_sel_meta and fast_sel_seen for the mux and by u_sync_sel_lp for CLKSTAT"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_clkmux.lp_en"]
+reason = "the osc_lp enable, synchronized by u_clkmux.fast_lp_meta and fast_lp_seen for the osc_fast side of the mux and by u_sync_rate as the rate bit"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_clkmux.lp_rst_sync"]
+reason = "the osc_lp side's reset state, synchronized by u_clkmux.fast_ready_meta and fast_ready_seen, so that the osc_fast side hands the clock over only while the osc_lp side is out of reset"
+
+[[crossing]]
+scheme   = "synchroniser"
+from     = ["u_clkmux.fast_give"]
+gated_by = ["u_clkmux.lp_rst_sync"]
+reason   = "the osc_fast side's hand-over of the clock, resolved by u_clkmux.lp_give_meta on the rising osc_lp edge and taken by lp_en on the falling one, which the osc_lp reset synchronizer clears"
+
+# Register port
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_regport.req_level", "u_regport.flush_level", "u_regport.done_level", "u_regport.busy_level", "u_regport.u_sync_flush.q", "u_regport.alive"]
+reason = "four-phase request, flush and echo levels and the core's busy and alive levels, each through seq_sync"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regport.held_we", "u_regport.held_addr", "u_regport.held_wdata", "u_regfile.acc_rdata"]
+reason = "the request is held in dclk and copied by the core under the synchronized request, and the read data are held in the core and taken by dclk under the synchronized done"
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the top's chains 4 to 7 are stitched after placement, and chains 0 to 3 pass the partitions' own"
+
+# ----------------------------------------------------------------------------
+# Frozen start: the routed release 1.1 top
+# ----------------------------------------------------------------------------
+# The old enable logic of the mux is removed with its two first enable
+# flip-flops and the falling-edge osc_lp quiet flag, and the ten new mux
+# flip-flops, two clock buffers and one clock inverter join the
+# oscillators' clocks ahead of the core tree
+[frozen]
+start  = "build/seq_top/final.def"
+keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["_09442_", "_09467_", "_09469_", "_09472_", "_09473_", "_09474_", "_09475_", "_09476_", "_09477_",
+          "u_clkmux.fast_en_meta$_DFF_N_", "u_clkmux.lp_en_meta$_DFF_N_", "u_clkmux.lp_quiet$_DFF_N_",
+          "u_clkmux.fast_give$_DFF_N_", "u_clkmux.fast_lp_meta$_DFF_N_", "u_clkmux.fast_lp_seen$_DFF_P_",
+          "u_clkmux.fast_may_give$_DFF_NN0_", "u_clkmux.fast_ready_meta$_DFF_N_", "u_clkmux.fast_ready_seen$_DFF_P_",
+          "u_clkmux.fast_sel_meta$_DFF_N_", "u_clkmux.fast_sel_seen$_DFF_P_", "u_clkmux.lp_give_meta$_DFF_P_",
+          "u_clkmux.lp_quiet$_DFF_P_", "u_clkmux.u_buf_fast.u_buf", "u_clkmux.u_buf_lp.u_buf", "eco1_09499"]
+reason = "ECO 1 replaces the enable logic of the oscillator mux: the old gates, the two first enable flip-flops and the falling-edge osc_lp quiet flag are removed, and the ten new flip-flops are clocked by osc_fast and osc_lp ahead of the core tree, the rising-edge ones through a buffer on each oscillator and the new falling-edge osc_fast ones through a clock inverter of their own (eco1_09499), which keeps the old inverter within the fanout limit"
+
+# ----------------------------------------------------------------------------
+# Goals of the ECO, set from its plan
+# ----------------------------------------------------------------------------
+# The patch's cone holds 12 gates, 10 flip-flops, 2 clock buffers, a clock
+# inverter and a tie cell, and replaces 9 gates and 3 flip-flops. No cell of
+# the start may move or change size.
+[[goal]]
+figure = "cells_added"
+max    = 30
+
+[[goal]]
+figure = "cells_removed"
+max    = 20
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "cells_resized"
+max    = 0
+
+# Each new cell's output net (26), each removed net (12) and the 16 nets
+# whose pins change, 54 in all, and up to 10 neighbours whose wire lies over
+# a new cell's pins and which the router may therefore move
+[[goal]]
+figure = "nets_rerouted"
+max    = 64
+
+# The top's hand-off margins in every mode and corner
+[[goal]]
+figure = "setup_slack_ns"
+min    = 0.3
+
+[[goal]]
+figure = "hold_slack_ns"
+min    = 0.05
