@@ -10,7 +10,7 @@ HANDOFF_MODES   := func_fast func_lp scan_shift
 HANDOFF_CORNERS := slow typ fast
 HANDOFF_TIMER   ?= openroad
 READBACK_TIMER  ?= sta
-CLKMUX_RECORD   := build/clkmux/record.txt
+CLKMUX_RECORD   := build/eco/seq_top_eco1/clkmux/record.txt
 
 # Liberty name endings of the cells and the SRAMs at each corner
 HANDOFF_CELL_CORNER_slow := slow_1p08V_125C
@@ -26,18 +26,35 @@ HANDOFF_BLOCKS_seq_top  := seq_plane
 
 HANDOFF_PIN_ORDERS := $(PIN_ORDERS) flow/pins/seq_top_north.txt
 
+# The top is handed off from its ECO's database, the partition as built
+HANDOFF_LAYOUT_seq_plane := $(LAYOUT_BUILD)/seq_plane
+HANDOFF_LAYOUT_seq_top   := $(LAYOUT_BUILD)/seq_top_eco1
+HANDOFF_RUN_seq_top      := build/signoff/seq_top_eco1
+HANDOFF_EXTRA_SDC_seq_top := constraints/eco1_mux.sdc
+CLKMUX_TIMED_RECORD      := build/clkmux_timed/record.txt
+
 .PHONY: handoff handoff-files handoff-readback
 
 # ----------------------------------------------------------------------------
 # Top views
 # ----------------------------------------------------------------------------
-TOP_VIEWS := $(foreach corner,slow typ fast,$(LAYOUT_BUILD)/seq_top/seq_top_$(corner).lib) \
-             $(LAYOUT_BUILD)/seq_top/seq_top.lef
+TOP_VIEWS := $(foreach corner,slow typ fast,$(HANDOFF_LAYOUT_seq_top)/seq_top_$(corner).lib) \
+             $(HANDOFF_LAYOUT_seq_top)/seq_top.lef
 
-$(TOP_VIEWS) &: $(LAYOUT_BUILD)/seq_top/10_finish.odb flow/abstract.tcl
-	$(call run_layout,seq_top,abstract_slow,flow/abstract.tcl,VIEW_CORNER=slow VIEW_STAGE=10_finish)
-	$(call run_layout,seq_top,abstract_typ,flow/abstract.tcl,VIEW_CORNER=typ VIEW_STAGE=10_finish)
-	$(call run_layout,seq_top,abstract_fast,flow/abstract.tcl,VIEW_CORNER=fast VIEW_STAGE=10_finish)
+# $(1) corner
+define top_view
+	LEVEL=seq_top BUILD_DIR=$(HANDOFF_LAYOUT_seq_top) FLOW_DIR=flow THREADS=$(LAYOUT_THREADS) \
+	PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) SDC=$(SDC_seq_top) SHIFT_SDC=$(SHIFT_SDC_seq_top) \
+	BLOCK_LEFS="$(BLOCK_LEFS_seq_top)" BLOCK_LIBS="$(BLOCK_LIBS_seq_top)" VIEW_CORNER=$(1) VIEW_STAGE=10_finish \
+	$(PNR) $(PNR_BATCH) flow/abstract.tcl > $(HANDOFF_LAYOUT_seq_top)/abstract_$(1).log 2>&1 \
+	  || { tail -40 $(HANDOFF_LAYOUT_seq_top)/abstract_$(1).log; exit 1; }
+	python3 flow/check_log.py $(HANDOFF_LAYOUT_seq_top)/abstract_$(1).log
+endef
+
+$(TOP_VIEWS) &: $(HANDOFF_LAYOUT_seq_top)/10_finish.odb flow/abstract.tcl
+	$(call top_view,slow)
+	$(call top_view,typ)
+	$(call top_view,fast)
 
 # ----------------------------------------------------------------------------
 # Files copied as built
@@ -45,26 +62,26 @@ $(TOP_VIEWS) &: $(LAYOUT_BUILD)/seq_top/10_finish.odb flow/abstract.tcl
 
 # $(1) level
 define handoff_copies
-$(HANDOFF)/$(1)/$(1).gds: $(LAYOUT_BUILD)/$(1)/final.gds
+$(HANDOFF)/$(1)/$(1).gds: $(HANDOFF_LAYOUT_$(1))/final.gds
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
-$(HANDOFF)/$(1)/$(1).v: $(LAYOUT_BUILD)/$(1)/10_finish.odb
+$(HANDOFF)/$(1)/$(1).v: $(HANDOFF_LAYOUT_$(1))/10_finish.odb
 	@mkdir -p $$(@D)
-	cp $(LAYOUT_BUILD)/$(1)/final.v $$@
+	cp $(HANDOFF_LAYOUT_$(1))/final.v $$@
 
-$(HANDOFF)/$(1)/$(1).lef: $(LAYOUT_BUILD)/$(1)/$(1).lef
-	@mkdir -p $$(@D)
-	cp $$< $$@
-
-$(HANDOFF)/$(1)/$(1)_%.lib: $(LAYOUT_BUILD)/$(1)/$(1)_%.lib
+$(HANDOFF)/$(1)/$(1).lef: $(HANDOFF_LAYOUT_$(1))/$(1).lef
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
-$(HANDOFF_WORK)/$(1).spef: $(LAYOUT_BUILD)/$(1)/10_finish.odb flow/handoff_spef.tcl \
+$(HANDOFF)/$(1)/$(1)_%.lib: $(HANDOFF_LAYOUT_$(1))/$(1)_%.lib
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(HANDOFF_WORK)/$(1).spef: $(HANDOFF_LAYOUT_$(1))/10_finish.odb flow/handoff_spef.tcl \
     $(foreach block,$(HANDOFF_BLOCKS_$(1)),$(LAYOUT_BUILD)/$(block)/$(block).lef)
 	@mkdir -p $$(@D)
-	HANDOFF_THREADS=$(HANDOFF_JOBS) HANDOFF_LEFS="$$(call handoff_lefs,$(1))" HANDOFF_DEF=$(LAYOUT_BUILD)/$(1)/final.def \
+	HANDOFF_THREADS=$(HANDOFF_JOBS) HANDOFF_LEFS="$$(call handoff_lefs,$(1))" HANDOFF_DEF=$(HANDOFF_LAYOUT_$(1))/final.def \
 	HANDOFF_RULES=$(PLATFORM_DIR)/rcx_patterns.rules HANDOFF_SPEF_OUT=$$@ \
 	$(HANDOFF_TIMER) -no_init -exit flow/handoff_spef.tcl > $(HANDOFF_WORK)/$(1).spef.log 2>&1 \
 	  || { tail -20 $(HANDOFF_WORK)/$(1).spef.log; rm -f $$@; exit 1; }
@@ -92,8 +109,15 @@ $(HANDOFF)/clock_switch_record.txt: $(CLKMUX_RECORD)
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(CLKMUX_RECORD): $(CLKMUX_FILES)
-	$(MAKE) clkmux
+$(HANDOFF)/clock_switch_timed_record.txt: $(CLKMUX_TIMED_RECORD)
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(CLKMUX_RECORD):
+	$(MAKE) eco-clkmux
+
+$(CLKMUX_TIMED_RECORD):
+	$(MAKE) clkmux-timed
 
 # ----------------------------------------------------------------------------
 # Stand-alone constraints
@@ -111,13 +135,13 @@ handoff_libs = $(PLATFORM_DIR)/lib/sg13g2_stdcell_$(HANDOFF_CELL_CORNER_$(2)).li
 # one corner, and written out with the clock arrivals as numbers
 # $(1) level, $(2) mode, $(3) corner
 define handoff_sdc
-$(HANDOFF)/$(1)/$(1)_$(2)_$(3).sdc: constraints/$(1).sdc constraints/$(1)_$(2).sdc flow/handoff_sdc.tcl \
-    $(LAYOUT_BUILD)/$(1)/10_finish.odb $(HANDOFF)/$(1)/$(1)_$(3).spef \
+$(HANDOFF)/$(1)/$(1)_$(2)_$(3).sdc: constraints/$(1).sdc constraints/$(1)_$(2).sdc $(HANDOFF_EXTRA_SDC_$(1)) flow/handoff_sdc.tcl \
+    $(HANDOFF_LAYOUT_$(1))/10_finish.odb $(HANDOFF)/$(1)/$(1)_$(3).spef \
     $(foreach block,$(HANDOFF_BLOCKS_$(1)),$(LAYOUT_BUILD)/$(block)/$(block).lef $(LAYOUT_BUILD)/$(block)/$(block)_$(3).lib)
 	@mkdir -p $$(@D) $(HANDOFF_WORK)
-	HANDOFF_LEVEL=$(1) HANDOFF_MODE=$(2) HANDOFF_CORNER=$(3) HANDOFF_SDC=$$@ \
+	HANDOFF_LEVEL=$(1) HANDOFF_MODE=$(2) HANDOFF_CORNER=$(3) HANDOFF_SDC=$$@ HANDOFF_EXTRA_SDC="$(HANDOFF_EXTRA_SDC_$(1))" \
 	HANDOFF_WORK=$(HANDOFF_WORK)/$(1)_$(2)_$(3) HANDOFF_THREADS=1 \
-	HANDOFF_NETLIST=$(LAYOUT_BUILD)/$(1)/final.v HANDOFF_SPEF=$(HANDOFF)/$(1)/$(1)_$(3).spef \
+	HANDOFF_NETLIST=$(HANDOFF_LAYOUT_$(1))/final.v HANDOFF_SPEF=$(HANDOFF)/$(1)/$(1)_$(3).spef \
 	HANDOFF_LEFS="$(call handoff_lefs,$(1))" HANDOFF_LIBS="$(call handoff_libs,$(1),$(3))" \
 	$(HANDOFF_TIMER) -no_init -exit flow/handoff_sdc.tcl > $(HANDOFF_WORK)/$(1)_$(2)_$(3).log 2>&1 \
 	  || { tail -20 $(HANDOFF_WORK)/$(1)_$(2)_$(3).log; rm -f $$@; exit 1; }
@@ -137,16 +161,16 @@ HANDOFF_FILES := \
     $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(level)/$(level)_$(corner).lib $(HANDOFF)/$(level)/$(level)_$(corner).spef) \
     $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(level)/$(level)_$(mode)_$(corner).sdc))) \
   $(patsubst flow/pins/%,$(HANDOFF)/pins/%,$(HANDOFF_PIN_ORDERS)) \
-  $(HANDOFF)/clock_switch_record.txt
+  $(HANDOFF)/clock_switch_record.txt $(HANDOFF)/clock_switch_timed_record.txt
 
 handoff-files: $(HANDOFF_FILES)
 
 # The views are made one after another and the constraints side by side
-handoff: $(PLANE_VIEWS) $(TOP_VIEWS) $(HANDOFF_PIN_ORDERS) $(CLKMUX_RECORD)
+handoff: $(PLANE_VIEWS) $(TOP_VIEWS) $(HANDOFF_PIN_ORDERS) $(CLKMUX_RECORD) $(CLKMUX_TIMED_RECORD)
 	$(MAKE) -j $(HANDOFF_JOBS) handoff-files
 	$(KLAYOUT_PYTHON) flow/readback.py list $(HANDOFF) --cells $(PLATFORM_DIR)/lib
 
 handoff-readback:
-	$(KLAYOUT_PYTHON) flow/readback.py check $(HANDOFF) --signoff build/signoff \
+	$(KLAYOUT_PYTHON) flow/readback.py check $(HANDOFF) --signoff build/signoff --run seq_top=$(HANDOFF_RUN_seq_top) \
 	  --cells $(PLATFORM_DIR)/lib --srams $(SRAM_DIR)/lib --work $(HANDOFF_WORK)/readback \
 	  --timer $(READBACK_TIMER) --jobs $(HANDOFF_JOBS) --reference $(HANDOFF_WORK)

@@ -109,6 +109,9 @@ foreach command $exception_commands {
 set ::clock_tree_built 1
 puts "flow: constraints begin $source_sdc"
 source $source_sdc
+foreach extra_sdc [expr {[info exists ::env(HANDOFF_EXTRA_SDC)] ? $::env(HANDOFF_EXTRA_SDC) : {}}] {
+  source $extra_sdc
+}
 puts "flow: constraints end"
 read_spef $::env(HANDOFF_SPEF)
 write_sdc -no_timestamp -digits 6 $work/written.sdc

@@ -62,6 +62,7 @@ def expected_files():
     for name in ("seq_plane_north.txt", "seq_top_north.txt", "seq_top_bus.txt"):
         files[f"pins/{name}"] = None
     files["clock_switch_record.txt"] = "Clock switch bench record, every seed"
+    files["clock_switch_timed_record.txt"] = "Timed gate-level clock switch record, slow and fast corners"
     return files
 
 
@@ -379,6 +380,12 @@ def check_sdc_text(path):
 # --------------------------------------------------------------------------
 def check(args):
     folder = args.folder
+    runs = {}
+    for item in args.run:
+        level, _, path = item.partition("=")
+        if level not in LEVELS or not path:
+            raise Fault(f"--run {item}: expected LEVEL=FOLDER with LEVEL one of {', '.join(LEVELS)}")
+        runs[level] = Path(path)
     faults = read_list(folder)
     print(f"list        {len(expected_files())} files listed, {len(faults)} missing or changed")
 
@@ -462,7 +469,7 @@ def check(args):
                         if gap > args.endpoint_ps or unmatched:
                             faults.append(f"{name}: endpoint slack {gap:.2f} ps from the project's "
                                           f"constraints, {len(unmatched)} endpoints timed on one side only")
-                folder_name = f"{args.signoff}/{level}/timing/{mode}/{CELL_CORNER[corner]}"
+                folder_name = f"{runs.get(level, args.signoff / level)}/timing/{mode}/{CELL_CORNER[corner]}"
                 for check_name, key, report in (("setup", "setup_wns", "setup.rpt"),
                                                 ("hold", "hold_wns", "hold.rpt")):
                     try:
@@ -507,6 +514,8 @@ def main():
     reading = commands.add_parser("check", help="read the folder back")
     reading.add_argument("folder", type=Path)
     reading.add_argument("--signoff", type=Path, required=True, help="sign-off's output folder of both levels")
+    reading.add_argument("--run", action="append", default=[], metavar="LEVEL=FOLDER",
+                         help="sign-off's output folder of one level, where it is not named after the level")
     reading.add_argument("--cells", type=Path, required=True, help="folder of the kit's cell Liberty")
     reading.add_argument("--srams", type=Path, required=True, help="folder of the kit's SRAM Liberty")
     reading.add_argument("--work", type=Path, required=True)
