@@ -344,6 +344,7 @@ def main():
     parser.add_argument('--prefix', required=True, help='name prefix of the new cells and nets')
     parser.add_argument('--tcl', required=True)
     parser.add_argument('--report', required=True)
+    parser.add_argument('--max-fanout', type=int, default=8)
     args = parser.parse_args()
 
     liberty = read_liberty(args.liberty)
@@ -493,11 +494,21 @@ def main():
         if len(outputs) == 1:
             layout_gates[(inst['cell'], inputs)] = outputs[0]
 
+    # A cell is used again only while its net stays within the fanout limit
+    changed_instances = {name for name, _ in changed}
+
+    def fanout_after(layout_net, new_net):
+        kept = [load for load in layout.loads.get(layout_net, []) if load[0] not in removed]
+        added = [load for load in new.loads.get(new_net, [])
+                 if load[0] in new_cells or load[0] in changed_instances]
+        return len(kept) + len(added)
+
     def place_gate(name):
         inst = new.insts[name]
         inputs = tuple(sorted((p, map_net(n)) for p, n in inst['pins'].items() if new.direction(inst['cell'], p) != 'output'))
         outputs = [(p, n) for p, n in inst['pins'].items() if new.direction(inst['cell'], p) == 'output']
-        if not boundary(new, name) and len(outputs) == 1 and (inst['cell'], inputs) in layout_gates:
+        if not boundary(new, name) and len(outputs) == 1 and (inst['cell'], inputs) in layout_gates \
+                and fanout_after(layout_gates[(inst['cell'], inputs)], outputs[0][1]) <= args.max_fanout:
             net_map[outputs[0][1]] = layout_gates[(inst['cell'], inputs)]
             report.append(f'used again: {inst["cell"]} driving {layout_gates[(inst["cell"], inputs)]}')
             return False
