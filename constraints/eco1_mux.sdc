@@ -19,12 +19,12 @@ set_max_delay 1.5 -ignore_clock_latency -from [get_clocks osc_fast] -to [get_pin
 # ----------------------------------------------------------------------------
 # osc_lp quiet flag
 # ----------------------------------------------------------------------------
-# u_clkmux.lp_quiet falls on a rising osc_lp edge only while lp_en is set,
-# which holds the core reset gate, so its fall never releases the core
-# reset, and its rise asserts it. Its path to the clear pins of
-# u_core_rstsync therefore has no removal check in func_lp, where osc_lp is
-# also the core clock. The clock switch bench asserts that lp_en is set at
-# every fall of lp_quiet.
 if {$mode eq "func_lp"} {
+  # u_clkmux.lp_quiet falls on a rising osc_lp edge only while lp_en is
+  # set, which holds the core reset gate, so its fall never releases the
+  # core reset, and its rise asserts it. Its path to the clear pins of
+  # u_core_rstsync has no removal check in func_lp, where osc_lp is also
+  # the core clock. The clock switch bench asserts that lp_en is set at
+  # every fall of lp_quiet.
   set_false_path -hold -from [get_cells u_clkmux.lp_quiet*] -to [get_pins u_core_rstsync.*/RESET_B]
 }
