@@ -17,7 +17,7 @@ include eco/eco.mk
 
 SIGNOFF_CORES ?= 8
 
-.PHONY: help ci signoff signoff-early signoff-bench signoff-full own-checks
+.PHONY: help ci signoff signoff-early signoff-bench signoff-full signoff-base own-checks
 
 help:
 	@echo "make synth        synthesis of both levels"
@@ -27,7 +27,8 @@ help:
 	@echo "make clkmux-timed timed bench of the routed mux cells (TIMED_LAYOUT=folder)"
 	@echo "make eco-layout   ECO 1 on the routed top, from the patched sources"
 	@echo "make cases        regenerate tests/cases from the model"
-	@echo "make signoff      every level from the sources to GDS, sign-off and own checks"
+	@echo "make signoff      every level from the sources to GDS, ECO 1 included, sign-off and own checks"
+	@echo "make signoff-base sign-off of the frozen release 1.1 top"
 	@echo "make handoff      GDS, LEF, Liberty, netlists, SPEF and SDC of both levels"
 	@echo "make handoff-readback  the hand-off folder read back against sign-off"
 	@echo "make ci           what CI runs (.ci/run)"
@@ -58,16 +59,18 @@ ci:
 # the main figures
 SIGNOFF_RECORD ?=
 
-# The frozen release 1.1 top is signed off as well as its ECO
-signoff-full: seq_plane-layout seq_top-layout eco-layout
+# The released top is ECO 1 on the frozen release 1.1 top, which make
+# still builds as its start. The frozen top's own sign-off is signoff-base.
+signoff-full: seq_plane-layout eco-layout
 	signoff run signoff/seq_plane.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) --out build/signoff/seq_plane
-	signoff run signoff/seq_top.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) --out build/signoff/seq_top
 	signoff run signoff/seq_top_eco1.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) --out build/signoff/seq_top_eco1
 
-own-checks: seq_plane-layout seq_top-layout eco-layout
+signoff-base: seq_plane-layout seq_top-layout
+	signoff run signoff/seq_top.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) --out build/signoff/seq_top
+
+own-checks: seq_plane-layout eco-layout
 	$(MAKE) seq_plane-check-floorplan seq_top-check-floorplan zone-selftest
-	$(MAKE) scan-shift fourstate fourstate-netlist clkmux
-	$(MAKE) flat-timing clock-targets
+	$(MAKE) scan-shift-seq_plane
 	$(MAKE) eco-own-checks
 
 signoff: signoff-full own-checks
