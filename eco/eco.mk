@@ -158,7 +158,7 @@ eco-layout: $(ECO_LAYOUT)/final.gds $(ECO_LAYOUT)/eco_compare.rpt
 # The project's own checks on the ECO
 # ----------------------------------------------------------------------------
 
-# The chains are those of the frozen top, and the mux holds 14 flip-flops
+# The chains are those of the frozen top, and the mux holds 17 flip-flops
 # after the ECO, against 10 before
 ECO_CHECKS := build/checks_$(ECO)
 ECO_FLAT   := build/flat_timing_$(ECO)
@@ -170,7 +170,7 @@ eco-own-checks: $(ECO_LAYOUT)/final.gds $(ECO_SRC)/applied.txt $(NETLIST_seq_top
 	  SCAN_NETLIST_seq_top=$(ECO_LAYOUT)/final.v SCAN_DEPS_seq_top=$(ECO_LAYOUT)/10_finish.odb
 	$(MAKE) --no-print-directory fourstate fourstate-netlist CHECK_BUILD=$(ECO_CHECKS) \
 	  FOURSTATE_RTL="$$(python3 -c 'import json; print(" ".join(json.load(open("designs/$(ECO).json"))["files"]))')" \
-	  FOURSTATE_NETLISTS="$(NETLIST_seq_top_eco1) build/synth/seq_plane/synth.v" FOURSTATE_MUX_FLOPS=14
+	  FOURSTATE_NETLISTS="$(NETLIST_seq_top_eco1) build/synth/seq_plane/synth.v" FOURSTATE_MUX_FLOPS=17
 	$(MAKE) --no-print-directory flat-timing clock-targets FLAT_BUILD=$(ECO_FLAT) \
 	  FLAT_SIGNOFF_seq_top=build/signoff/$(ECO)
 	$(MAKE) --no-print-directory clkmux-timed TIMED_LAYOUT=$(ECO_LAYOUT) clkmux-timed-selftest
