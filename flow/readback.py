@@ -365,13 +365,27 @@ def libraries(args, folder, level, corner):
 
 
 def check_sdc_text(path):
-    """A stand-alone SDC holds commands and names only."""
+    """A stand-alone SDC holds commands and names only. A brace list of names
+    that the writer wraps over several lines is read as one statement."""
     faults = []
+    pending = ""
+    first = 0
     for number, line in enumerate(path.read_text().splitlines(), 1):
-        bare = re.sub(r"\{[^{}]*\}", "{}", line.split("#", 1)[0] if not line.lstrip().startswith("#") else "")
+        if not pending:
+            first = number
+            if line.lstrip().startswith("#"):
+                continue
+            line = line.split("#", 1)[0]
+        pending += line + " "
+        if pending.count("{") > pending.count("}"):
+            continue
+        bare = re.sub(r"\{[^{}]*\}", "{}", pending)
         if re.match(r"\s*(source|set|proc|if|foreach|namespace|package)\s", bare) or \
                 re.search(r"\$|-reference_pin|\[\s*expr", bare):
-            faults.append(f"{path.name}:{number}: not stand-alone: {line.strip()[:80]}")
+            faults.append(f"{path.name}:{first}: not stand-alone: {pending.strip()[:80]}")
+        pending = ""
+    if pending:
+        faults.append(f"{path.name}:{first}: unbalanced braces to the end of the file")
     return faults
 
 
