@@ -626,8 +626,68 @@ Missing layout or sign-off report,  ``make correlation``               no
 missing figure, unreadable line
 =================================== ================================== ============
 
-9. Open points
-==============
+9. ECO stage
+============
+
+A change to a frozen release is made on its routed database by the ECO
+stage (``flow/eco.tcl``), which ``make eco-layout`` runs for ECO 1 on the
+top. ``make`` first applies the patches of ``eco/seq_top_eco1/`` to a copy
+of the sources and synthesizes the top from it. ``flow/eco_cone.py`` then
+reads three netlists: the frozen synthesis, the new synthesis and the
+routed netlist of the release. It finds the endpoints whose fan-in cone
+differs (every input pin of the mux's registers and named cells, and every
+pin that the mux's cells reach through gates), compares the cones with
+buffers and inverter pairs seen through, and writes the changes against
+the routed netlist. Registers and named cells keep their names, and the
+new gates are named after the new netlist's with the prefix ``eco1_``. The
+old cone's gates and the removed registers go, as far as nothing else reads
+them. A port is met where the frozen layout's mux read it, behind its input
+buffer. A cell of the layout that has the same function and inputs is used
+again, the oscillators' clock inverters and a tie cell among them, as long
+as its net stays within the fanout limit of 8. Synthesis maps logic
+outside the mux a little differently too (851 endpoints of ECO 1). That
+logic stays as it is in the layout, and sign-off's equivalence check
+proves the routed netlist equal to the new synthesis.
+
+The stage itself runs on the release's finished database with both corners
+and its settings (``eco/seq_top_eco1/settings.tcl``). It takes these steps:
+
+1. Remove the old cells and their nets, create the new cells and nets, and
+   connect them, with the dont_touch flag of a kept net lifted only while
+   a pin is connected.
+2. Place the new cells at the mux: a new flip-flop of a side at that side's
+   gate, every other new cell at the centre of the mux's cells. Fill is
+   lifted from a window around the mux that grows until it frees twice the
+   new cells' area, every other cell is locked, and only the new cells are
+   legalized, with two free sites on each side. Fill that no new cell covers
+   is put back as it was, name and all, so that no cell of the release
+   moves. The stage stops if one did.
+3. Check the mux flip-flops: each is clocked by its oscillator through an
+   inverter or a buffer on the port and lies within 30 um of its gate (60 um
+   for a new one), and the oscillator nets drive nothing else but the gates,
+   inverters, buffers and diodes.
+4. Destroy the wires of every net whose pins changed, and route them
+   incrementally on the global router.
+5. Hold every other net during the detailed route. The router moves wires
+   of other nets to make way for new ones, whatever their dont_touch flag or
+   wire type (run 047_eco1_layout). Each held net's wire is detached and
+   drawn again as special wires, which the router only routes around, and
+   attached again after the route. A signal net whose wire on Metal1 or
+   Metal2 lies within 1 um of a new cell is left free, because it can shut
+   in the cell's pins.
+6. Fill the gaps, check the placement, the power grid, the router's rules
+   and the antennas, extract, and report timing at both corners with the
+   ECO's constraints, then write the final database, DEF, netlist and
+   parasitics. The GDS follows from the final DEF as for every level.
+
+``flow/eco_compare.py`` lists what changed against the release's DEF: cells
+added, removed and moved, nets added and removed, nets whose pins changed
+and other nets whose wires changed. Sign-off's frozen check counts the same
+figures, and the ECO's goals bound them (*Array Operation Sequencer:
+Specification*, section 11). The stage takes about 40 s on 8 threads.
+
+10. Open points
+===============
 
 The following points are known and not yet resolved:
 

@@ -20,8 +20,9 @@ partition's south edge, and each partition clocks its own registers and
 SRAMs by its own tree behind that pin. The top tree passes a few delay
 stages and then fans out to the top's own registers, clock gates and both
 strip SRAMs. dclk enters on the west edge and passes its own test mux
-``u_dclk_testmux`` into a tree that stays in the dclk zone. The five
-flip-flops of each mux side are clocked straight from their oscillator and
+``u_dclk_testmux`` into a tree that stays in the dclk zone. The mux's
+flip-flops, 12 on the osc_fast side and 5 on the osc_lp side since ECO 1,
+are clocked from their oscillator through an inverter or a buffer and
 belong to no tree.
 
 The trees of the final layout are listed below, with the counts of run
@@ -35,7 +36,8 @@ Partition tree   ``clk`` pin of each partition   registers and SRAMs of the part
 Top tree         ``clk_top_root*`` (buffer)      839 registers, 217 registers behind 7      1,058
                                                  clock gates, 2 SRAMs
 dclk             ``u_dclk_testmux.u_mux/X``      register port dclk side, bus pipeline      202
-Mux flip-flops   ``osc_fast``, ``osc_lp`` ports  5 per side, through one inverter each      10
+Mux flip-flops   ``osc_fast``, ``osc_lp`` ports  12 and 5 since ECO 1, through an inverter  17
+                                                 or a buffer
 ================ =============================== ========================================== ========
 
 The core clock thus reaches 8,838 register and SRAM clock pins in the flat
@@ -92,24 +94,97 @@ then repairs timing (section 3.5).
 3.1 Oscillator mux
 ------------------
 
-The five flip-flops of each mux side (reset synchronizer, enable pair and
-quiet flag) are clocked on the falling edge of their own oscillator,
-through an inverter that synthesis added. They are kept out of every tree
-and placed beside their AND gate, straight on the oscillator net (design
-review finding S1). If they were balanced with the core tree, an enable
-would change about 2 ns after the falling edge at its gate and could cut
-the next high phase. The script therefore moves each flip-flop and its
-inverter onto its gate and legalizes, and marks the oscillator nets and the
-inverter outputs dont_touch so that no later repair buffers them. The tree
-builder is given only the nets behind the test muxes, so it never sees the
-oscillator nets. The constraints clock the mux flip-flops by their own
+The mux's flip-flops are clocked by their own oscillator, on the falling
+edge through an inverter that synthesis added, or on the rising edge
+through the clock buffer ``u_buf_fast`` or ``u_buf_lp``. They are kept out
+of every tree and placed beside their AND gate (design review finding S1).
+If they were balanced with the core tree, an enable would change about
+2 ns after the falling edge at its gate and could cut the next high phase.
+The tree script therefore moved each flip-flop of release 1.1 and its
+inverter onto its gate and legalized, and marked the oscillator nets and
+the inverter outputs dont_touch so that no later repair buffers them. The
+tree builder is given only the nets behind the test muxes, so it never sees
+the oscillator nets. The constraints clock the mux flip-flops by their own
 oscillator in every mode, scan_shift included (*Array Operation Sequencer:
 Constraints*, section 1.1).
+
+Since ECO 1 the osc_fast side alone decides which side may run, and hands
+the clock to osc_lp by a four-phase handshake. Its flip-flops are listed
+below.
+
+===================== ======== ====== ===================================================
+Flip-flop             Clock    Edge   Function
+===================== ======== ====== ===================================================
+``fast_rst_meta``     osc_fast fall   ``rst_n``, first stage
+``fast_rst_sync``     osc_fast fall   ``rst_n``, second stage
+``fast_may_give``     osc_fast fall   Cleared by ``rst_n`` at once, set from
+                                      ``fast_rst_sync``; a new hand-over needs it
+``fast_sel_meta``     osc_fast fall   ``osc_sel_lp``, first stage
+``fast_sel_seen``     osc_fast rise   ``osc_sel_lp``, second stage
+``fast_lp_meta``      osc_fast fall   ``lp_en``, first stage
+``fast_lp_seen``      osc_fast rise   ``lp_en``, second stage
+``fast_ready_meta``   osc_fast fall   ``lp_rst_sync``, first stage
+``fast_ready_seen``   osc_fast rise   ``lp_rst_sync``, second stage
+``fast_give``         osc_fast fall   Hand-over to osc_lp
+``fast_en``           osc_fast fall   osc_fast enable
+``fast_quiet``        osc_fast fall   ``~fast_en & ~fast_en_next``
+``lp_rst_meta``       osc_lp   fall   ``rst_n``, first stage
+``lp_rst_sync``       osc_lp   fall   ``rst_n``, second stage
+``lp_give_meta``      osc_lp   rise   ``fast_give``, first stage
+``lp_en``             osc_lp   fall   ``lp_rst_sync & lp_give_meta``, the osc_lp enable
+``lp_quiet``          osc_lp   rise   ``~lp_en``
+===================== ======== ====== ===================================================
+
+``fast_give`` is set with the select seen at 1, ``lp_en`` seen at 0, the
+osc_lp side out of reset and ``fast_may_give`` set, at the same edge at
+which ``fast_en`` clears. Outside reset it is withdrawn only with the
+select seen at 0 and ``lp_en`` seen at 1, and in reset at once. ``fast_en``
+is ``fast_rst_sync & ~fast_sel_seen & ~fast_give & ~fast_lp_seen``. The
+core reset input is ``rst_n | ~(fast_quiet & lp_quiet & ~lp_en)``, whose
+inputs never change on the same edge.
+
+``lp_en`` can rise only within two osc_lp edges of ``fast_give`` being 1.
+Outside reset ``fast_give`` falls only after ``lp_en`` has been seen set, so
+``lp_en`` is then set and stays set until it falls for good, and
+``fast_en`` rises only after ``lp_en`` is seen at 0 after that. In reset
+``fast_give`` falls at once, and the osc_lp side's own synchronizer holds
+``lp_en`` at 0 for the rest of a reset of at least six osc_lp periods. The
+two enables are therefore never set together, for any ratio of the periods.
+
+The first stages on the falling edge give their second stages half an
+osc_fast period to resolve, and the osc_lp side half an osc_lp period. The
+half-period paths from the second stages to ``fast_give`` and ``fast_en``
+are timed. After ``lp_en`` rises, ``fast_give`` must be withdrawn before
+the next rising osc_lp edge, 20 ns later, or osc_lp runs one more period.
+The round trip takes at most two osc_fast periods and both crossings, each
+held to 1.5 ns by the ECO's constraints, which leaves about 2.4 ns after
+setup and the skew between the oscillators, with osc_lp's low phase at
+20 ns. The switch times at the specified periods, before gate delays, are
+listed below.
+
+=============================================== ===========================================
+Sequence                                        Worst case
+=============================================== ===========================================
+Switch to osc_lp, restart                       2 T_fast to ``fast_give``, T_lp to its
+                                                rising edge, T_lp / 2 to ``lp_en`` and
+                                                T_lp / 2 to the first rise: 94.3 ns
+Switch to osc_fast, restart                     2 T_fast to the withdrawal, 1.5 T_lp to the
+                                                fall of ``lp_en``, 2.5 T_fast to the first
+                                                rise: 92.1 ns
+Select back just after the hand-over            7.1 ns to ``fast_give``, 1.5 T_lp to
+                                                ``lp_en``, T_lp to its fall, 2.5 T_fast to
+                                                the first rise: about 125 ns
+``rst_n`` rise to restart, osc_fast / osc_lp    3.5 T_fast (25 ns) / 3.5 T_lp (140 ns)
+=============================================== ===========================================
 
 In run 018_top_route the ``osc_fast`` flip-flops were clocked 0.160 ns after
 the oscillator's falling edge at the slow corner and 0.070 ns at the fast
 one, and the ``osc_lp`` flip-flops 0.150 ns and 0.066 ns, against the
-script's limit of 0.25 ns.
+script's limit of 0.25 ns. The ECO stage checks every mux flip-flop's clock
+and its distance from its gate, at most 30 um for the flip-flops of release
+1.1, both enables among them, and 60 um for the new ones, and that the
+oscillator nets drive only the gate, inverters, buffers and diodes (run
+047_eco1_layout).
 
 The gating checks on both AND gates stay timed in each functional mode,
 because the constraints stop the unused oscillator at its AND gate output
@@ -399,23 +474,36 @@ are not among its sinks (run 033_noticed_items).
 
 The core reset is asserted in the order of the specification (*Array
 Operation Sequencer: Specification*, section 5.1), and its delay follows
-from the five flip-flops of the running side. With ``rst_n`` falling at
-t0 and T the period of the running oscillator, the next falling edge comes
-at t0 + d, where 0 < d <= T. The edges that follow are listed below.
+from the flip-flops of the running side. With ``rst_n`` falling at t0 and T
+the period of the running oscillator, the next falling edge comes at t0 + d,
+where 0 < d <= T. At osc_fast the edges that follow are listed below.
 
 ====== ============== ===========================================================
-Edge   Time           Action on the running side
+Edge   Time           Action on the osc_fast side
 ====== ============== ===========================================================
 1      t0 + d         First reset synchronizer stage takes the low ``rst_n``
 2      t0 + d + T     Second stage low
-3      t0 + d + 2T    Both enable flip-flops cleared, the output stops low
-4      t0 + d + 3T    Quiet flip-flop set, one full cycle after the enable fell
+3      t0 + d + 2T    ``fast_en`` cleared, the output stops low
+4      t0 + d + 3T    ``fast_quiet`` set, one full cycle after the enable fell
 ====== ============== ===========================================================
 
 The side that is off has been quiet since its last switch, so the input of
 the core reset synchronizer falls at edge 4, through the gate that combines
 ``rst_n`` with both quiet flags. The delay is 3T + d, above three periods
-and at most four: 28.568 ns at osc_fast and 160 ns at osc_lp.
+and at most four: 28.568 ns at osc_fast. ``fast_may_give`` clears at once
+and ``fast_give`` with the second stage, so no hand-over starts after the
+fall.
+
+At osc_lp the osc_fast side withdraws ``fast_give`` at its third falling
+edge after the fall, at most 21.4 ns later. ``lp_give_meta`` takes the
+withdrawal at the next rising osc_lp edge, ``lp_en`` clears at the falling
+edge after that, and ``lp_quiet`` sets at the next rising edge. With the
+fall just after an osc_lp falling edge and the withdrawal just after the
+following rising edge, the delay is at most two and a half osc_lp periods,
+100 ns, before gates. The osc_lp side's own synchronizer would clear
+``lp_en`` at its third falling edge and set ``lp_quiet`` half a period later,
+at most three and a half periods, which bounds the delay if osc_fast does
+not run. Both stay inside the bound of four periods.
 
 The gates add the path from the oscillator edge that sets the quiet flag.
 It passes the clock inverter, the quiet flip-flop, the gate with ``rst_n``
@@ -463,7 +551,11 @@ reset leaves the synchronizer's third flip-flop, took 1.553 ns to the core
 reset and 8.159 ns to the drive ports at osc_fast, and 1.524 ns and
 8.130 ns at osc_lp, inside the same bounds.
 
-The drive outputs follow the core reset by up to 7.1 ns. The 30 ns stated
+The gate path above was measured on the release 1.1 layout, where the quiet
+flags were falling-edge flip-flops. Since ECO 1 ``lp_quiet`` is clocked on
+the rising osc_lp edge through ``u_buf_lp``, and the timed run of the
+routed cells measures the whole delay at both corners (section 8). The
+drive outputs follow the core reset by up to 7.1 ns. The 30 ns stated
 at osc_fast before run 041_switch_bounds covered the quiet flip-flop, the
 clock inverter and the gate but not the synchronizer and the test mux, so
 it was corrected to 31 ns. The interface document states these bounds (*Array
@@ -484,9 +576,9 @@ holds the release until the mux asserts the reset (section 7.2).
 7.2 Reset during a switch
 -------------------------
 
-During a switch to osc_fast the osc_lp side clears its second enable
-flip-flop at the second osc_lp falling edge after the select changes, which
-stops the output, and sets its quiet flag one osc_lp cycle later. Before
+During a switch to osc_fast the osc_lp side clears ``lp_en`` at the osc_lp
+falling edge after it has taken the withdrawal of ``fast_give``, which
+stops the output, and sets ``lp_quiet`` half an osc_lp cycle later. Before
 that edge the output still runs on osc_lp, and the bounds of osc_lp apply.
 At the osc_fast rate ``rst_n`` falls at t0 after that edge, which came at
 t0 - e with 0 < e < T_lp, and the delay is longest for a small e. The
@@ -495,20 +587,23 @@ edges that follow are listed below, with d and T_fast as in section 7.1.
 ============ =================== ==============================================================
 Edge         Time                Action
 ============ =================== ==============================================================
-osc_lp 2     t0 - e              osc_lp second enable flip-flop cleared, the output stops low
-osc_fast 1   t0 + d              First reset synchronizer stage low. The first enable flip-flop
-                                 can still be set, because the second stage is high
-osc_fast 2   t0 + d + T_fast     Second stage low. The side can still start, for one cycle
-osc_fast 3   t0 + d + 2 T_fast   Both osc_fast enable flip-flops cleared
-osc_fast 4   t0 + d + 3 T_fast   osc_fast quiet flag set, at most 28.568 ns after the fall
-osc_lp 3     t0 - e + T_lp       osc_lp quiet flag set, and the core reset asserts
+osc_lp fall  t0 - e              ``lp_en`` cleared, the output stops low
+osc_fast 1   t0 + d              First reset synchronizer stage low. ``fast_may_give`` is
+                                 already clear, so ``fast_give`` cannot set again
+osc_fast 2   t0 + d + T_fast     Second stage low. ``fast_en`` can still set, for one cycle
+osc_fast 3   t0 + d + 2 T_fast   ``fast_en`` cleared
+osc_fast 4   t0 + d + 3 T_fast   ``fast_quiet`` set, at most 28.568 ns after the fall
+osc_lp rise  t0 - e + T_lp / 2   ``lp_quiet`` set, and the core reset asserts
 ============ =================== ==============================================================
 
-The osc_lp side cannot start again while the select is low, and the
-osc_fast side is quiet after 4 T_fast at the latest, so no other edge
-delays the reset. The core reset asserts at most one osc_lp period after
-the fall, 40 ns. During a switch to osc_lp at the osc_fast rate the osc_lp
-side is still quiet, and the first assertion follows section 7.1.
+osc_lp cannot start again, because ``fast_give`` is low and cannot set
+after the fall, also when the select returns to osc_lp (design review
+finding E3), and osc_fast is quiet after 4 T_fast at the latest, so no
+other edge delays the reset. The core reset asserts at most half an osc_lp
+period after the fall, or 4 T_fast, 28.6 ns. During a switch to osc_lp at
+the osc_fast rate the osc_lp side is still quiet, and the first assertion
+follows section 7.1. The bound of 42 ns stays, as derived below for release
+1.1.
 
 The gates add the path of section 7.1 from the ``osc_lp`` edge through
 ``u_clkmux.lp_quiet``. The timing engine of the router measured it as
@@ -587,8 +682,11 @@ Quantity                                       Limit
 ``rst_n`` fall to core reset, osc_lp           162 ns
 The same during a switch, osc_fast             42 ns
 The same during a switch, osc_lp               162 ns
-Largest delay of a seed outside a switch       within 1 ns of four periods, at
-                                               each rate
+Largest delay of a seed outside a switch       within 1 ns of four periods at
+                                               osc_fast and of two and a half
+                                               at osc_lp
+Second enables ``fast_en`` and ``lp_en``       never set together
+Core reset input pulse                         none of no width
 Core reset release                             only after ``rst_n`` rises, at
                                                the third core clock edge after
                                                the restart
@@ -605,20 +703,27 @@ switches, 16 of 240 to 250 ns at both rates, 40 during switches (each way in
 turn, falling 0 to 130 ns after the select changes), two after the short
 pulses and eight at the worst phase. The last fall 1 to 500 ps after a
 falling edge of the running oscillator, four at each rate, so that the next
-edge is almost a full period away and the delay comes within 0.5 ns of four
-periods on every seed. A fall on the edge itself would race the
-synchronizer's sample and is not used.
+edge is almost a full period away and the delay comes within 0.5 ns of its
+longest on every seed. At osc_lp the bench waits for an osc_lp falling edge
+at least 6 ns before the next osc_fast one, so that ``fast_give`` is
+withdrawn just after the next rising osc_lp edge. A fall on the edge itself
+would race the synchronizer's sample and is not used. Since ECO 1 six more
+resets a seed fall just after ``lp_en`` clears, with the select back to
+osc_lp just after the fall (design review finding E3).
 
 The select is also toggled back before a switch completes. Six toggles
 return 5 to 60 ns after the change, and eight more (four from each
 oscillator) return while the output is stopped. That window opens at the
 second falling edge of the old oscillator after the change, where its
-second enable flip-flop clears, and closes at the second falling edge of
-the new oscillator after that one, where the new side's second enable
-flip-flop sets. A new edge at the same instant as the opening edge still
-sees the old enable set and does not count. The window lasts one to two
-periods of the new oscillator: 40 to 80 ns towards osc_lp and 7.142 to
-14.284 ns towards osc_fast. The bench returns the select at a random point
+enable clears. It closes where the new side's enable sets: at the second
+osc_fast falling edge after that one, or at the osc_lp falling edge that
+follows the first rising osc_lp edge, one and a half osc_lp periods after
+the last rising edge before the opening. A new edge at the same instant as
+the opening edge still sees the old enable set and does not count. The
+window lasts 20 to 60 ns towards osc_lp and 7.142 to 14.284 ns towards
+osc_fast. Since ECO 1 six more toggles a seed return 0 to 7 ns after
+``fast_give`` rises, and six more selects return to osc_fast just after a
+reset at osc_lp (design review findings E5 and E1). The bench returns the select at a random point
 inside it and counts a toggle as inside when both enables of the mux are
 low at that instant. The restart runs from the toggle to the first rising
 edge of the last unbroken run of the selected oscillator, and is judged
@@ -649,21 +754,39 @@ The following is not measured or not yet shown:
 * Which pins sign-off takes for the partitions' registers in its figure of
   registers on port paths has not been read from its report.
 * The distance of each mux flip-flop from its gate is checked but not
-  written to the report.
+  written to the report. Since ECO 1 the new mux flip-flops may lie up to
+  60 um from their gate, twice the tree stage's distance.
 * The checks of section 3.6 marked "not shown" have not been seen to fail
   on a bad input.
-* Both benches simulate the RTL without gate delays, so the gate paths of
-  sections 7.1 and 7.2 are not exercised. The reset bounds rest on paths
-  measured at the slow corner on the flow's extraction, in one mode each,
-  and take the oscillator periods as exact. No gate-level run checks them.
-* A toggle-back after the new side has set its first enable flip-flop can
-  leave both second enable flip-flops high together, until the old side
-  sees the new enable. A probe of the clock switch bench saw this twice on
-  each seed, all on toggles back to osc_fast, for up to 13.512 ns (run
-  041_switch_bounds). The output stays clean only because the overlap
-  lasts at most 2 T_fast (14.284 ns), less than the 20 ns low phase of
-  osc_lp after its enable rises. The bench judges the output pulses, not
-  the overlap.
+* The RTL benches have no gate delays. The timed bench (*Array Operation
+  Sequencer: Verification*, section 6.1) runs the routed cells of the mux
+  with the layout's delays to the core reset behind the test mux, in
+  ``make signoff`` on the ECO's layout, and judges the core reset bounds
+  there (run 048_release_1_2). The drive bounds are not timed by any
+  gate-level run, because the cut leaves out the reset network and the
+  partitions.
+* The overlap of the two second enables of release 1.1 (runs
+  041_switch_bounds and 045_timed_clkmux) is removed by ECO 1 (runs
+  046_eco1_mux and 047_eco1_layout). It reached 14.609 ns at the slow
+  corner on the routed cells, 0.325 ns longer than the 2 T_fast that this
+  document gave as its longest.
+* On the routed cells every low phase of osc_fast reaches the core clock
+  root 0.091 ns shorter than half the period at the slow corner (3.480 ns
+  on release 1.1) and 0.041 ns shorter at the fast corner, because the
+  rising path from the port to the root is faster than the falling one.
+  The specification states neither the oscillators' duty cycle nor the
+  distortion allowed to the clock path. The timed bench judges the pulses
+  that the mux shapes against 3.571 ns and records the oscillator's own
+  phases (run 045_timed_clkmux).
+* A fall of ``rst_n`` within about 0.8 ns before an enable rises lets the
+  core reset input pulse for a time that depends on that distance, which
+  can be shorter than the clear pulse width of the synchronizer's
+  flip-flops. Release 1.1 had it too, and the bench's short ``rst_n`` pulses
+  showed one such pulse of 0.326 ns (run 045_timed_clkmux). It is not
+  changed.
+* The hand-back race of section 3.1 keeps about 2.4 ns when osc_lp's low
+  phase is 20 ns. The interface document asks for at least 17 ns. The
+  oscillators' duty cycle is not varied in any bench.
 * The reset release during a switch to osc_lp (section 7.2) is seen in the
   bench only. It has not been simulated in the top-level testbench or on a
   netlist.

@@ -198,3 +198,69 @@ released, which covers the same window. The findings are listed below.
      - From power-up until the first core reset the drive outputs show the registers' random state
      - Stated in the interface: ``drive`` is undefined until the first core reset has acted, while the pump outputs are already 0. Clearing ``drive`` from the pin would need a new partition port and is not done
      - Four-state simulation judges ``drive`` from 400 ns into the first reset
+
+3. Clock mux handover (ECO 1)
+=============================
+
+ECO 1 replaces the enable logic of the oscillator mux after release 1.1
+(*Array Operation Sequencer: Clock Trees*, section 3.1). Its plan was
+reviewed before the RTL patch, with only the requirements, the
+specification and the plan, by working the flop equations edge by edge at
+the specified periods and at other period ratios: select changes at every
+point of both stopped windows, bursts of changes, changes on a sampling
+edge, resets before, during and after a switch with the select changed
+inside and around them, scan shift with ``test_mode`` set and power-up from
+a random state. The handshake kept the two second enables exclusive at every
+ratio as long as ``rst_n`` stayed high. Every fault came from the reset
+path, the core reset gate or the timing margins. The findings are listed
+below, with the fix now in the patch and what covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 27
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - E1
+     - serious
+     - osc_lp selected, ``rst_n`` rises and the select goes back to osc_fast between the second and third osc_fast falling edges after the rise. osc_fast has handed the clock to osc_lp, which is still in its reset synchronizer, and cannot take it back before ``lp_en`` has risen: restart 167.6 to 171.5 ns against 160 ns
+     - The osc_lp side's reset state (``lp_rst_sync``) is synchronized into the osc_fast side (``fast_ready_meta``, ``fast_ready_seen``), and ``fast_give`` is set only while it reads 1
+     - Clock switch bench, sequence ``release_toggle`` (6 a seed, rst_n rising just after an osc_lp falling edge and the select back just after the second osc_fast falling edge), which fails on the reviewed plan's RTL on every case and passes on the patch (run 046_eco1_mux)
+   * - E2
+     - serious
+     - Exclusion fails with a 240 ns reset when osc_lp is slow (T_lp 500 ns): a hand-over already in ``give_meta`` raises ``lp_en`` after osc_fast has left reset, both enables high for 9.9 ns, because the osc_lp side never sees the reset
+     - The minimum width of ``rst_n`` is stated as the longest of 240 ns, six osc_lp periods and three osc_fast periods, which is 240 ns at the specified periods (*Array Operation Sequencer: Interfaces*, section 6.1)
+     - Bench at random period ratios (``tests/clkmux_ratio_tb.sv``, 40 seeds, ratios 0.01 to 500, resets of that width), which judges the exclusion and fails on the release 1.1 mux in every seed (run 046_eco1_mux)
+   * - E3
+     - serious
+     - In a switch to osc_fast, ``rst_n`` falls just after ``lp_en`` clears and the select returns to osc_lp 0.8 ns later. osc_fast hands the clock back in the two edges that its synchronizer takes to see the reset, osc_lp passes a pulse, and the core reset asserts 121.5 ns after the fall against 42 ns
+     - ``fast_may_give``, cleared at once by ``rst_n`` and set through the osc_fast reset synchronizer, enables every new hand-over
+     - Clock switch bench, sequence ``stop_edge_reset`` (6 a seed), which fails on the reviewed plan's RTL and passes on the patch; timed run of the routed cells, core reset within 42 ns during a switch (run 046_eco1_mux)
+   * - E4
+     - serious
+     - ``lp_en`` high for one cycle falls on the same osc_lp edge as ``lp_quiet``, and the core reset gate ``fast_quiet & ~fast_en & lp_quiet & ~lp_en`` pulses for about 0.3 ns, 0.45 ns after an output edge
+     - Every input of the gate changes alone: ``fast_quiet`` takes ``~fast_en & ~fast_en_next``, ``lp_quiet`` moves to the rising osc_lp edge, and the gate is ``fast_quiet & lp_quiet & ~lp_en``
+     - Clock switch bench checks the core reset input for pulses of no width and that ``lp_quiet`` falls only with ``lp_en`` set; timed run of the routed cells, no core reset within 5.1 ns of a root edge (run 046_eco1_mux)
+   * - E5
+     - minor
+     - The hand-back race (``fast_give`` withdrawn before the osc_lp rising edge after ``lp_en`` rises) has 3.7 ns of margin, which the 7.0 ns crossing budget or an osc_lp low phase of 15.2 ns would use up, and the restart after a toggle back becomes 167.5 ns
+     - Both crossings of the race held to 1.5 ns by the ECO's constraints, which leaves about 2.4 ns; the osc_lp low phase needed (17 ns or more) is stated in the interface document
+     - Sign-off's slack check of the ECO's constraints; clock switch bench, sequence ``give_toggle`` (select back just after the hand-over, 6 a seed); timed run of the routed cells (run 046_eco1_mux)
+   * - E6
+     - minor
+     - The physical plan does not say how the rising-edge flip-flops are clocked, which the tree rules forbid on the oscillator nets; the osc_fast side grows past the tree stage's five flip-flops; ``lp_en_meta`` would name an osc_fast flip-flop; the flip-flop count of the plan is wrong
+     - The rising-edge flip-flops take their oscillator through a clock buffer each (``u_buf_fast``, ``u_buf_lp``); every mux flip-flop is named after its side; the ECO stage checks the mux flip-flops' clocks, their distance from the gate and the oscillator nets' loads; the plan counts 10 new flip-flops and 2 buffers
+     - ECO stage's mux checks; sign-off's clock, equivalence and frozen checks on the ECO (run 046_eco1_mux)
+   * - E7
+     - minor
+     - At osc_lp the reset now takes about 2.5 to 3 periods when osc_fast runs, and the bench's worst-phase limit and the documents still say four periods
+     - Bench limit set to 2.5 osc_lp periods, with the worst phase chosen so that it is reached; the interface, specification and clock tree documents restated; the 162 ns bound holds, and the osc_lp side's own synchronizer keeps it when osc_fast is stopped
+     - Clock switch bench worst-phase resets; timed run of the routed cells (run 046_eco1_mux)
+
+The review also noted, and the patch does not change, that a fall of
+``rst_n`` within about 0.8 ns before an enable rises lets the core reset
+input pulse for a time that depends on that distance. Release 1.1 shares
+it. It is listed in the clock tree document, section 8.

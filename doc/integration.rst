@@ -51,13 +51,18 @@ File                                Content
 ``<level>_<mode>_<corner>.sdc``     Constraints of one mode with that corner's clock arrivals
 ``pins/*.txt``                      Pin orders of Section 3
 ``clock_switch_record.txt``         Clock switch bench record of every seed
+``clock_switch_timed_record.txt``   Timed gate-level clock switch record, slow and fast corners
 =================================== ============================================================
+
+Since release 1.2 the top's views are written from the database of ECO 1
+(``build/seq_top_eco1``), and its SDC of each mode holds the ECO's own
+constraints after the mode's. The partition's views are unchanged.
 
 The corners are listed below. The SPEF of each corner is one extraction
 with its capacitance scaled in the ``*C_UNIT`` line, and resistance is not
 scaled. The block was laid out and signed off with revision 0.1.3 of the
 kit's standard cell Liberty, and the chip must time it with that revision
-(Section 7).
+(Section 8).
 
 ====== ================ ================ ==================
 Corner Cells            SRAMs            SPEF capacitance
@@ -73,7 +78,7 @@ outline, pin names and pin shapes, loads every Liberty view, times both
 levels in every mode at every corner from the delivered netlist, SPEF,
 Liberty and SDC, and compares the worst setup and hold slack with
 sign-off's within 10 ps. The results of the read-back are given in
-Section 8.
+Section 9.
 
 3. Pins and pin orders
 ======================
@@ -338,7 +343,37 @@ Chain     Registers                                    Domain
 7         the top's dclk registers                     dclk
 ========= ============================================ =========
 
-7. Estimates and open items
+7. Changes in release 1.2
+=========================
+
+Release 1.2 is ECO 1 on the routed top of release 1.1. It changes only cells
+and nets inside the top, beside the oscillator mux at the south edge, and
+none at the ports. The outline, the pins and their order, the partitions,
+every placed cell of release 1.1 but the removed ones and the clock trees
+are those of release 1.1. The changes are listed below (run
+047_eco1_layout).
+
+=========================== ==========================================================
+Item                        Change
+=========================== ==========================================================
+Cells removed               9 gates of the old enable and core reset logic, and the
+                            flip-flops ``u_clkmux.fast_en_meta``, ``u_clkmux.lp_en_meta``
+                            and the falling-edge ``u_clkmux.lp_quiet``
+Cells added                 12 gates, 10 flip-flops (``u_clkmux.fast_*`` and
+                            ``u_clkmux.lp_give_meta``, ``u_clkmux.lp_quiet``) and the
+                            clock buffers ``u_clkmux.u_buf_fast.u_buf`` and
+                            ``u_clkmux.u_buf_lp.u_buf``
+Nets                        The new cells' nets and those whose pins changed are
+                            routed again; a few neighbours over the new cells' pins
+                            moved
+Ports, pins, pin order      None
+Constraints                 ``eco1_mux.sdc`` read after every mode's constraints
+Behaviour at the ports      The clock switch and reset figures of the interface
+                            document, sections 6.1 and 9; the minimum width of
+                            ``rst_n`` is stated for other oscillator periods
+=========================== ==========================================================
+
+8. Estimates and open items
 ===========================
 
 The following figures rest on an estimate:
@@ -382,7 +417,7 @@ not the partition's RTL (run 039_partition_netlists). The top's bench,
 coverage and mutants still run the partition's RTL. ``signoff/pending`` is
 empty.
 
-8. Read-back
+9. Read-back
 ============
 
 The read-back of release 1.1 (run 044_release_1_1) found the 40 files as

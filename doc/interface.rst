@@ -394,15 +394,20 @@ domain (falling edges) and stops its output. One full oscillator cycle after
 the output has stopped, the core and partition registers are reset
 asynchronously, so that no register that feeds an SRAM changes near a clock
 edge. The delay from the fall of ``rst_n`` to the core reset is four cycles of
-the running oscillator plus gate delays (at most 31 ns at osc_fast and 162 ns
-at osc_lp). ``drive`` reaches 0 up to 7.1 ns after the core reset, because
+osc_fast plus gate delays when it runs (at most 31 ns). At osc_lp the
+osc_fast side withdraws the clock from osc_lp within three osc_fast cycles,
+and the delay is at most two and a half osc_lp cycles plus gate delays
+while osc_fast runs, and four with osc_fast stopped (at most 162 ns). ``drive`` reaches 0 up to 7.1 ns after the core reset, because
 the reset still passes the partition's reset synchronizer and reset network,
 which assert asynchronously (at most 38 ns at osc_fast and 169 ns at osc_lp
 after the fall). While a switch is in progress (CLKSTAT bit 2) the side that
 is stopping may take one more osc_lp cycle to become quiet, so the core reset
 can take 42 ns at osc_fast and ``drive`` 49 ns.
 The oscillator that runs must keep running until then. ``rst_n`` must stay
-low for at least 240 ns (six osc_lp periods). A shorter pulse can end before
+low for at least the longest of 240 ns, six osc_lp periods and three
+osc_fast periods, which is 240 ns at the specified periods. A shorter pulse
+can also leave the osc_lp side unaware of the reset while the osc_fast
+side has withdrawn the clock from it. A shorter pulse can end before
 the core reset has asserted and then leaves the core state unchanged while
 the pump outputs have dropped, so it is outside this specification. At power-up, while
 both sides of the mux first settle, the core reset can take up to 160 ns
@@ -420,10 +425,12 @@ flag, LDCTL, LDADDR, LDD0 to LDD2 and the result buffers, and restores two
 credits per plane. SRAM contents survive it.
 
 After ``rst_n`` rises, the mux starts the oscillator that ``osc_sel_lp``
-selects after four falling edges of that oscillator (two in the reset
-synchronizer and two in the enable flip-flops). Its first rising edge
-therefore comes at most four and a half periods after ``rst_n`` rises (33 ns
-at osc_fast, 181 ns at osc_lp, with 1 ns for the gates), and the core reset is
+selects. osc_fast starts at its third falling edge (two in the reset
+synchronizer and one for the enable), so its first rising edge comes at
+most three and a half periods after ``rst_n`` rises. osc_lp starts once the
+osc_fast side has seen it out of reset, at most three and a half osc_lp
+periods after the rise at the specified periods. The bounds are 33 ns at
+osc_fast and 181 ns at osc_lp, with 1 ns for the gates, and the core reset is
 released three core cycles after the clock restarts. Each partition releases its
 own registers two cycles after that, and raises ``op_ready``.
 
@@ -614,6 +621,8 @@ and compared.
 clocks are low, and restarts it on the selected oscillator. No high or low
 pulse at the mux output is shorter than half the osc_fast period (3.571 ns),
 and the output restarts within 4 osc_lp cycles (160 ns) of the change of
-``osc_sel_lp``. Both oscillators must run until the switch completes, which
+``osc_sel_lp``, also when the change reverses a switch still in progress.
+That bound needs a low phase of osc_lp of at least 17 ns. The two enables
+of the mux are never set together. Both oscillators must run until the switch completes, which
 CLKSTAT bit 2 shows. ``rate_lp`` follows the new oscillator within two core
 cycles of the restart, so a switch moves the time base by at most 46 ticks.

@@ -116,17 +116,25 @@ dclk      west   100 MHz, asynchronous 0.3 ns          0.05 ns
 scan_clk  south  25 MHz, shift only    1.0 ns          0.05 ns
 ========= ====== ===================== =============== ===============
 
-osc_fast and osc_lp meet in ``seq_clkmux``, a cross-coupled pair. Each side
-has exactly two enable flip-flops on the falling edge of its own oscillator.
-The first takes its own select and the inverse of the other side's enable.
-The output is the OR of each oscillator ANDed with its enable, built from
-kit cells behind wrappers so that synthesis keeps the structure. The output
-therefore changes only while both clocks are low. A switch takes at most two
-falling edges of the old clock to stop it and two of the new clock to start
-it, plus the synchronizer of the select, which is within about 114 ns and
-inside four osc_lp cycles (160 ns). Behind the mux a test mux selects
-scan_clk when ``test_mode`` is 1, and its output is the root of the core
-tree. dclk has its own test mux at the west edge.
+osc_fast and osc_lp meet in ``seq_clkmux``. The osc_fast side alone decides
+which side may run and hands the clock to osc_lp by a four-phase handshake
+(ECO 1, section 11). It synchronizes the select, the osc_lp enable and the
+osc_lp side's reset state, each through a first stage on the falling edge
+and a second on the rising edge. It raises ``fast_give`` only with its own
+enable off, the osc_lp enable seen off and osc_lp out of reset, and
+withdraws it, outside reset, only after it has seen the osc_lp enable set.
+The osc_lp side takes ``fast_give`` on its rising edge and loads its enable
+on the next falling edge. osc_fast starts again only once the osc_lp enable
+is seen off after the withdrawal. The two enables are therefore never set
+together, for any ratio of the two periods, and each changes only on the
+falling edge of its own oscillator. The output is the OR of each oscillator
+ANDed with its enable, built from kit cells behind wrappers so that
+synthesis keeps the structure, and it changes only while both clocks are
+low. A switch takes at most about 95 ns and a switch that the select
+reverses before it completes about 127 ns, inside four osc_lp cycles (160
+ns). Behind the mux a test mux selects scan_clk when ``test_mode`` is 1,
+and its output is the root of the core tree. dclk has its own test mux at
+the west edge.
 
 The mux flip-flops are clocked by the raw oscillators, are not scanned and
 are kept out of tree balancing. They are placed beside their gates. A
@@ -159,8 +167,10 @@ Asynchronous clock groups are not used. Every crossing keeps a
 ``set_max_delay -ignore_clock_latency`` of at most 7.0 ns with a false hold
 path. The crossings are the register port (dclk to core and back, a
 four-phase level handshake with held data, and the flush level of Section
-5.2), the mux select and the cross-coupled enables, the rate bit, and the two
-reset inputs.
+5.2), the mux select, the hand-over between the mux sides (the osc_lp
+enable, the osc_lp side's reset state and ``fast_give``), the rate bit, and
+the two reset inputs. The two crossings of the mux hand-over are held to
+1.5 ns (section 11).
 
 5. Resets
 =========
@@ -177,16 +187,20 @@ ordered:
 1. ``rst_n`` clears the pump output registers at once.
 2. Each side of the clock mux sees ``rst_n`` through its own two-flop
    falling-edge synchronizer and drops its enable, so the output stops low and
-   no phase is cut.
-3. A *quiet* flip-flop on each side is set one full oscillator cycle after its
-   enable has fallen, by when the last pulse has left a tree of 5.1 ns. A side
-   that was already off is already quiet.
+   no phase is cut. The osc_fast side also withdraws ``fast_give`` and starts
+   no new hand-over from the fall of ``rst_n`` on, so a running osc_lp side
+   stops at its next falling edge but one.
+3. A *quiet* flag on each side is set once its enable has fallen, by when the
+   last pulse has left a tree of 5.1 ns: one full cycle later on osc_fast
+   and half a cycle later on osc_lp, at its rising edge. A side that was
+   already off is already quiet. Each input of the gate that combines the
+   flags changes alone, so its output has no glitch.
 4. With ``rst_n`` low and both sides quiet, the core reset is asserted
    asynchronously. No clock edge reaches the core while it asserts.
 
 Release runs the other way. ``rst_n`` rising releases the core reset's
 asynchronous input at once while the clock is still stopped. The mux enables
-the selected oscillator after two falling edges, and the core reset
+the selected oscillator once its side has left reset, and the core reset
 synchronizer, clocked by the mux output, releases three core cycles later.
 Each plane resynchronizes the core reset at its own port and releases two
 cycles after that. The first stage of the core reset synchronizer loads
@@ -337,3 +351,36 @@ hold the top's core registers and chain 7 its dclk registers. No chain mixes
 clock domains or ends on a synchronizer's first stage. Clock gates are the
 kit's integrated gates, open in shift. While ``test_mode`` is 1 the pump and
 drive outputs are 0, so shifting never reaches the pumps or the array.
+
+11. Changes after release
+=========================
+
+A release is frozen: its RTL, scripts, constraints and sign-off
+configuration stay as they are, so that ``make`` rebuilds its database. A
+later change to the function is made as an ECO on that database. Every RTL
+or test change is a patch in ``eco/NAME/``, which ``make`` applies in order
+to a copy of the sources, and the ECO is a scripted stage of the flow on the
+routed database. It synthesizes the patched RTL, brings the changed
+registers' fan-in cones into the database with the registers' names, places
+the new cells beside the logic they replace with every other cell locked,
+redraws only the nets whose pins change and writes the final database,
+GDS and views. The ECO has its own sign-off configuration,
+``signoff/NAME.toml``, with the level's limits, the resynthesized netlist as
+its synthesis netlist and a ``[frozen]`` table whose start is the routed
+release. Its goals bound the cells added, removed, moved and resized and
+the nets redrawn, and its timing keeps the level's hand-off margins.
+
+The ECOs made so far are listed below.
+
+====== ======= ================================================ ============
+ECO    Level   Change                                           Release
+====== ======= ================================================ ============
+ECO 1  top     The clock mux hands the clock to osc_lp by a     1.2
+               handshake, so its two enables are never set
+               together
+====== ======= ================================================ ============
+
+ECO 1 adds its own constraints, ``constraints/eco1_mux.sdc``, read after
+every mode's. They hold the two crossings of the hand-back race to 1.5 ns
+and take the osc_lp quiet flag's clear path out of the removal check in
+func_lp, each with its reason.
