@@ -13,6 +13,7 @@ include flow/flow.mk
 include flow/timing.mk
 include flow/handoff.mk
 include tests/timed.mk
+include tests/formal/formal.mk
 include eco/eco.mk
 
 SIGNOFF_CORES ?= 8
@@ -24,6 +25,7 @@ help:
 	@echo "make place        layout of both levels through placement"
 	@echo "make bench        testbench runs in the simulator"
 	@echo "make clkmux       clock-switch bench and its record"
+	@echo "make mutant-proofs  proofs that surviving mutants change no output"
 	@echo "make clkmux-timed timed bench of the routed mux cells (TIMED_LAYOUT=folder)"
 	@echo "make eco-layout   ECO 1 on the routed top, from the patched sources"
 	@echo "make cases        regenerate tests/cases from the model"
@@ -70,7 +72,7 @@ signoff-base: seq_plane-layout seq_top-layout
 
 own-checks: seq_plane-layout eco-layout
 	$(MAKE) seq_plane-check-floorplan seq_top-check-floorplan zone-selftest
-	$(MAKE) scan-shift-seq_plane
+	$(MAKE) scan-shift-seq_plane mutant-proofs
 	$(MAKE) eco-own-checks
 
 signoff: signoff-full own-checks

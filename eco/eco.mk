@@ -12,6 +12,7 @@ ECO_LAYOUT   := $(LAYOUT_BUILD)/$(ECO)
 ECO_START    := $(LAYOUT_BUILD)/seq_top/10_finish.odb
 NETLIST_seq_top_eco1 := build/synth/$(ECO)/synth.v
 CLKMUX_SOURCES := rtl/seq_clkmux.sv rtl/seq_ckbuf.sv rtl/seq_ckand2.sv rtl/seq_ckor2.sv rtl/seq_rstsync.sv tests/clkmux_tb.sv
+RELEASE_CLKMUX_SOURCES := rtl/seq_clkmux.sv rtl/seq_ckand2.sv rtl/seq_ckor2.sv rtl/seq_rstsync.sv tests/clkmux_tb.sv
 
 .PHONY: eco-sources eco-clkmux eco-layout eco-check-exclusion
 
@@ -50,7 +51,7 @@ eco-check-exclusion:
 	cp -r $(ECO_TREES) $(ECO_FIRST_SRC)/
 	patch -d $(ECO_FIRST_SRC) -p1 -s --no-backup-if-mismatch < $(firstword $(ECO_PATCHES))
 	! $(MAKE) --no-print-directory clkmux CLKMUX_BUILD=$(ECO_BUILD)/clkmux_release \
-	  CLKMUX_FILES="$(addprefix $(ECO_FIRST_SRC)/,$(CLKMUX_SOURCES))" > $(ECO_BUILD)/clkmux_release.log 2>&1
+	  CLKMUX_FILES="$(addprefix $(ECO_FIRST_SRC)/,$(RELEASE_CLKMUX_SOURCES))" > $(ECO_BUILD)/clkmux_release.log 2>&1
 	grep -c 'FAIL at .*both second enable flip-flops set' $(ECO_BUILD)/clkmux_release/record.txt
 	! $(MAKE) --no-print-directory eco-ratio-release > $(ECO_BUILD)/clkmux_ratio_release.log 2>&1
 	grep -c 'FAIL at .*both second enable flip-flops set' $(ECO_BUILD)/clkmux_ratio_release/record.txt
