@@ -173,5 +173,5 @@ eco-own-checks: $(ECO_LAYOUT)/final.gds $(ECO_SRC)/applied.txt $(NETLIST_seq_top
 	  FOURSTATE_RTL="$$(python3 -c 'import json; print(" ".join(json.load(open("designs/$(ECO).json"))["files"]))')" \
 	  FOURSTATE_NETLISTS="$(NETLIST_seq_top_eco1) build/synth/seq_plane/synth.v" FOURSTATE_MUX_FLOPS=17
 	$(MAKE) --no-print-directory flat-timing clock-targets FLAT_BUILD=$(ECO_FLAT) \
-	  FLAT_SIGNOFF_seq_top=build/signoff/$(ECO)
+	  FLAT_SIGNOFF_seq_top=build/signoff/$(ECO) FLAT_EXTRA_SDC=$(ECO_SDC)
 	$(MAKE) --no-print-directory clkmux-timed TIMED_LAYOUT=$(ECO_LAYOUT) clkmux-timed-selftest

@@ -76,6 +76,9 @@ puts $figures "plane_spef $::env(PLANE_SPEF)"
 # The port budgets count from the mean arrival at the built tree
 set ::clock_tree_built 1
 read_sdc constraints/seq_top_$mode.sdc
+foreach extra_sdc [split [string trim $::env(FLAT_EXTRA_SDC)]] {
+  read_sdc $extra_sdc
+}
 set_propagated_clock [all_clocks]
 
 # A net without parasitics is allowed only where it carries a constant or

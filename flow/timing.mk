@@ -10,6 +10,8 @@ FLAT_MODES      := func_fast func_lp
 FLAT_CORNERS    := slow fast
 FLAT_PARTITIONS := u_plane0 u_plane1 u_plane2 u_plane3
 FLAT_TARGETS    ?=
+# Constraints read after the mode's, such as an ECO's own
+FLAT_EXTRA_SDC  ?=
 
 FLAT_PLATFORM   ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 FLAT_SRAMS      ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
@@ -96,10 +98,10 @@ $(foreach level,seq_plane seq_top,$(eval $(call flat_level,$(level))))
 define flat_session
 $(FLAT_BUILD)/$(1)_$(2).txt: $(FLAT_NETLIST_seq_top) $(FLAT_NETLIST_seq_plane) \
     $(call flat_spef_seq_top,$(2)) $(call flat_spef_seq_plane,$(2)) \
-    flow/flat_timing.tcl constraints/seq_top.sdc constraints/seq_top_$(1).sdc flat-force
+    flow/flat_timing.tcl constraints/seq_top.sdc constraints/seq_top_$(1).sdc $(FLAT_EXTRA_SDC) flat-force
 	@mkdir -p $(FLAT_BUILD)
 	rm -f $$@
-	FLAT_STEP=time FLAT_DIR=$(FLAT_BUILD) THREADS=$(FLAT_THREADS) MODE=$(1) CORNER=$(2) \
+	FLAT_STEP=time FLAT_DIR=$(FLAT_BUILD) THREADS=$(FLAT_THREADS) MODE=$(1) CORNER=$(2) FLAT_EXTRA_SDC="$(FLAT_EXTRA_SDC)" \
 	PARTITIONS="$(FLAT_PARTITIONS)" FLAT_LIBS="$(call flat_libraries,$(2))" \
 	TOP_NETLIST=$(FLAT_NETLIST_seq_top) PLANE_NETLIST=$(FLAT_NETLIST_seq_plane) \
 	TOP_SPEF=$(call flat_spef_seq_top,$(2)) PLANE_SPEF=$(call flat_spef_seq_plane,$(2)) \
