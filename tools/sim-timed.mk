@@ -22,8 +22,10 @@ clkmux_timed_rtl_sim = poppy sim --threads $(TIMED_SIM_THREADS) --build-threads 
   --two-state=random:$(2) --two-state-module seq_clkmux $(3) > $(4) 2>&1
 
 # The simulator's own warnings and its timing check report. Setup and hold
-# violations are allowed on the first synchronizer stages, and any check
-# inside the bench's unjudged windows.
-# $(1) log, $(2) timing check report, $(3) instance patterns of first stages
+# violations are allowed on the first synchronizer stages, recovery and
+# removal on registers whose clear rst_n releases while their D input is 0,
+# and any check inside the bench's unjudged windows.
+# $(1) log, $(2) timing check report, $(3) instance patterns of first stages,
+# $(4) instance patterns of such registers
 clkmux_timed_tool_checks = python3 tools/timing_checks.py --log $(1) --report $(2) \
-  $(foreach pattern,$(3),--first-stage '$(pattern)')
+  $(foreach pattern,$(3),--first-stage '$(pattern)') $(foreach pattern,$(4),--clear-release '$(pattern)')

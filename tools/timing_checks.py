@@ -13,6 +13,7 @@ from pathlib import Path
 SUMMARY = re.compile(r"^\[tchk\] timing checks \(report-only, unit 1ps\): (\d+) violation\(s\) on (\d+) instance\(s\)$")
 HEADER = "t\tinstance\tcell\tcheck\tt_ref\tt_event\tlimit\tshort_by"
 DATA_CHECKS = {"$setup", "$hold", "$setuphold"}
+CLEAR_CHECKS = {"$recovery", "$removal", "$recrem"}
 UNJUDGED = re.compile(r"^UNJUDGED (\d+) (\d+)$")
 SCOPE = "clkmux_timed_tb.dut."
 
@@ -22,6 +23,8 @@ def main():
     parser.add_argument("--log", required=True)
     parser.add_argument("--report", required=True)
     parser.add_argument("--first-stage", action="append", default=[])
+    parser.add_argument("--clear-release", action="append", default=[],
+                        help="register whose clear an outside reset releases while its D input is 0")
     options = parser.parse_args()
 
     faults = []
@@ -67,6 +70,8 @@ def main():
         if any(start <= time <= end for start, end in windows):
             unjudged += 1
         elif check in DATA_CHECKS and any(fnmatch.fnmatchcase(instance, pattern) for pattern in options.first_stage):
+            allowed[instance] += 1
+        elif check in CLEAR_CHECKS and any(fnmatch.fnmatchcase(instance, pattern) for pattern in options.clear_release):
             allowed[instance] += 1
         else:
             faults.append(f"{check} on {instance} at {time / 1000:.3f} ns, short by {row[7]} ps")
