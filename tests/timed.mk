@@ -25,6 +25,11 @@ TIMED_VALUES_fast := MINIMUM
 # setup and hold checks may fail, as any synchronizer's first stage does.
 TIMED_FIRST_STAGES := u_clkmux.*_meta?_DFF_* u_core_rstsync.stage1?_DFF_*
 
+# rst_n releases the clear of u_clkmux.fast_may_give at any time, while its
+# D input, fast_rst_sync, is still 0 for two more osc_fast edges, so a
+# recovery or removal miss there leaves it at 0
+TIMED_CLEAR_RELEASE := u_clkmux.fast_may_give?_DFF_*
+
 TIMED_RTL_BUILD ?= build/clkmux_timed_rtl
 TIMED_RTL_MUX   ?= rtl/seq_clkmux.sv
 TIMED_RTL_SEEDS ?= 1 2 3
@@ -73,7 +78,7 @@ define timed_run
 	$(call clkmux_timed_sim,$(TIMED_BUILD)/files.f,$(2),$(3),\
 	  +sdf=$(TIMED_BUILD)/cells_$(1).sdf +sdf_values=$(TIMED_VALUES_$(1)),$$log,$$report); status=$$?; \
 	seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
-	checks=$$($(call clkmux_timed_tool_checks,$$log,$$report,$(TIMED_FIRST_STAGES))); checked=$$?; \
+	checks=$$($(call clkmux_timed_tool_checks,$$log,$$report,$(TIMED_FIRST_STAGES),$(TIMED_CLEAR_RELEASE))); checked=$$?; \
 	verdict=$$(grep '^CLKMUX TIMED ' $$log | tail -1); \
 	{ echo "$$title, $$(printf '%.1f' $$seconds) s"; $(call timed_failures,$$log); \
 	  sed -n '/^Timed clock switch bench/,/^CLKMUX TIMED/p' $$log; echo "$$checks"; echo; } >> $$record; \
