@@ -175,3 +175,13 @@ eco-own-checks: $(ECO_LAYOUT)/final.gds $(ECO_SRC)/applied.txt $(NETLIST_seq_top
 	$(MAKE) --no-print-directory flat-timing clock-targets FLAT_BUILD=$(ECO_FLAT) \
 	  FLAT_SIGNOFF_seq_top=build/signoff/$(ECO) FLAT_EXTRA_SDC=$(ECO_SDC)
 	$(MAKE) --no-print-directory clkmux-timed TIMED_LAYOUT=$(ECO_LAYOUT) clkmux-timed-selftest
+
+# Picture of the ECO's final layout
+.PHONY: eco-picture
+eco-picture: $(ECO_LAYOUT)/10_finish.odb
+	LEVEL=seq_top FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) \
+	BLOCK_LEFS="$(BLOCK_LEFS_seq_top)" PICTURE_DEF=$(ECO_LAYOUT)/final.def \
+	PICTURE=$(ECO_LAYOUT)/final.png QT_QPA_PLATFORM=offscreen \
+	$(VIEWER) -threads $(LAYOUT_THREADS) -no_init -exit flow/picture.tcl > $(ECO_LAYOUT)/final_picture.log 2>&1 \
+	  || { tail -20 $(ECO_LAYOUT)/final_picture.log; exit 1; }
+	test -s $(ECO_LAYOUT)/final.png
