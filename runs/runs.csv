@@ -49,3 +49,5 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,commit
 045_timed_clkmux,seq_top,timed clock switch bench (release 1.1 layout; CLKMUX TIMED FAIL),not run,not run,not run,not run,not run,not run,98af595 on the layout of 4dbc422
 046_eco1_mux,seq_top,clock switch benches on the patched mux RTL (CLKMUX PASS; release mux fails the exclusion),not run,not run,not run,not run,not run,not run,6c893b3
 047_eco1_layout,seq_top,ECO 1 stage on the routed release 1.1 top (sign-off passes all but record),0.603,0.000,0.070,0,0,224501,7fcff6f
+048_release_1_2,seq_plane,release from a clean checkout (SIGNOFF PASS),0.630,0.000,0.083,0,0,209681,7852b30
+048_release_1_2,seq_top_eco1,release from a clean checkout (SIGNOFF PASS),0.603,0.000,0.070,0,0,224501,7852b30

@@ -29,3 +29,18 @@ seq_top,setup_slack_ns,0.603444
 seq_top,synth_cells,5949
 seq_top,timed_endpoints,19653
 seq_top,wire_length_um,1.79848e+06
+seq_top_eco1,bench_page_verify_cycles,256
+seq_top_eco1,bench_verify_latency_cycles,12
+seq_top_eco1,cell_area_um2,224501
+seq_top_eco1,core_area_um2,3.06655e+06
+seq_top_eco1,die_area_um2,3.1242e+06
+seq_top_eco1,excepted_endpoints,2567
+seq_top_eco1,exceptions,26
+seq_top_eco1,hold_slack_ns,0.070257
+seq_top_eco1,max_delays_ns,8.5
+seq_top_eco1,period_ns,7.142
+seq_top_eco1,power_mw,44.3636
+seq_top_eco1,setup_slack_ns,0.603444
+seq_top_eco1,synth_cells,5967
+seq_top_eco1,timed_endpoints,19677
+seq_top_eco1,wire_length_um,1.79926e+06
