@@ -18,19 +18,19 @@ include eco/eco.mk
 
 SIGNOFF_CORES ?= 8
 
-.PHONY: help ci signoff signoff-early signoff-bench signoff-full signoff-base own-checks
+.PHONY: help ci signoff signoff-early signoff-bench signoff-full own-checks
 
 help:
 	@echo "make synth        synthesis of both levels"
 	@echo "make place        layout of both levels through placement"
 	@echo "make bench        testbench runs in the simulator"
 	@echo "make clkmux       clock-switch bench and its record"
+	@echo "make clkmux-ratio clock-switch bench at random period ratios"
 	@echo "make mutant-proofs  proofs that surviving mutants change no output"
 	@echo "make clkmux-timed timed bench of the routed mux cells (TIMED_LAYOUT=folder)"
-	@echo "make eco-layout   ECO 1 on the routed top, from the patched sources"
+	@echo "make eco-layout ECO=NAME  an ECO on the routed top, from patched sources"
 	@echo "make cases        regenerate tests/cases from the model"
-	@echo "make signoff      every level from the sources to GDS, ECO 1 included, sign-off and own checks"
-	@echo "make signoff-base sign-off of the frozen release 1.1 top"
+	@echo "make signoff      both levels from the sources to GDS, sign-off and own checks"
 	@echo "make handoff      GDS, LEF, Liberty, netlists, SPEF and SDC of both levels"
 	@echo "make handoff-readback  the hand-off folder read back against sign-off"
 	@echo "make ci           what CI runs (.ci/run)"
@@ -41,12 +41,12 @@ help:
 
 # The top's checks need the partition's routed netlist, its gate-level model
 signoff-bench: seq_plane-layout
-	signoff run signoff/seq_plane.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out build/signoff/plane_bench
-	signoff run signoff/seq_top.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out build/signoff/top_bench
+	signoff run signoff/seq_plane_160.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out build/signoff/plane_bench
+	signoff run signoff/seq_top_160.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out build/signoff/top_bench
 
 signoff-early: seq_plane-place synth-seq_top
-	signoff run signoff/seq_plane.toml -j $(SIGNOFF_CORES) --early build/seq_plane/5_place.def --out build/signoff/plane_early
-	signoff run signoff/seq_top.toml -j $(SIGNOFF_CORES) --early build/synth/seq_top/synth.v --out build/signoff/top_early
+	signoff run signoff/seq_plane_160.toml -j $(SIGNOFF_CORES) --early build/seq_plane/5_place.def --out build/signoff/plane_early
+	signoff run signoff/seq_top_160.toml -j $(SIGNOFF_CORES) --early build/synth/seq_top/synth.v --out build/signoff/top_early
 
 ci:
 	.ci/run
@@ -61,18 +61,16 @@ ci:
 # the main figures
 SIGNOFF_RECORD ?=
 
-# The released top is ECO 1 on the frozen release 1.1 top, which make
-# still builds as its start. The frozen top's own sign-off is signoff-base.
-signoff-full: seq_plane-layout eco-layout
-	signoff run signoff/seq_plane.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) --out build/signoff/seq_plane
-	signoff run signoff/seq_top_eco1.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) --out build/signoff/seq_top_eco1
+signoff-full: seq_plane-layout seq_top-layout
+	signoff run signoff/seq_plane_160.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) --out build/signoff/seq_plane_160
+	signoff run signoff/seq_top_160.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) --out build/signoff/seq_top_160
 
-signoff-base: seq_plane-layout seq_top-layout
-	signoff run signoff/seq_top.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) --out build/signoff/seq_top
-
-own-checks: seq_plane-layout eco-layout
+own-checks: seq_plane-layout seq_top-layout
 	$(MAKE) seq_plane-check-floorplan seq_top-check-floorplan zone-selftest
-	$(MAKE) scan-shift-seq_plane mutant-proofs
-	$(MAKE) eco-own-checks
+	$(MAKE) scan-shift-seq_plane scan-shift-seq_top mutant-proofs
+	$(MAKE) clkmux clkmux-ratio
+	$(MAKE) fourstate fourstate-netlist
+	$(MAKE) flat-timing clock-targets
+	$(MAKE) clkmux-timed clkmux-timed-selftest
 
 signoff: signoff-full own-checks

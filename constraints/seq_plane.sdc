@@ -96,6 +96,6 @@ set_output_delay {*}$core -min 0.0                           $scan_outputs
 # ----------------------------------------------------------------------------
 # rst_n is asserted at any time and released through u_rstsync, and in
 # scan_shift it reaches every register through the test bypass. It is
-# bounded like a crossing, to 7.0 ns from the pin with no hold check.
-set_max_delay 7.0 -ignore_clock_latency -from [get_ports rst_n]
+# bounded like a crossing, to 6.0 ns from the pin with no hold check.
+set_max_delay 6.0 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]

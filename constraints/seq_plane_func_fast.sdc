@@ -3,7 +3,7 @@
 # ============================================================================
 
 set mode              func_fast
-set core_period       7.142
+set core_period       6.25
 set setup_uncertainty 0.2
 
 source [file join [file dirname [info script]] seq_plane.sdc]

@@ -7,7 +7,7 @@
 # ----------------------------------------------------------------------------
 # Clocks
 # ----------------------------------------------------------------------------
-create_clock -name osc_fast -period 7.142 [get_ports osc_fast]
+create_clock -name osc_fast -period 6.25 [get_ports osc_fast]
 create_clock -name osc_lp   -period 40.0  [get_ports osc_lp]
 create_clock -name dclk     -period 10.0  [get_ports dclk]
 
@@ -41,7 +41,7 @@ switch $mode {
     set core_clock  osc_fast
     set data_clock  dclk
     set data_period 10.0
-    set core_period 7.142
+    set core_period 6.25
     # Functional modes hold both test inputs low
     set_case_analysis 0 [get_ports {test_mode scan_en}]
     # The rate is chosen by stopping osc_lp behind its AND gate, not by case
@@ -142,20 +142,20 @@ set_output_delay {*}$data -min 0.0                         [get_ports {scan_out[
 # Asynchronous inputs
 # ----------------------------------------------------------------------------
 # osc_sel_lp enters the first enable flop of each mux side and u_sync_sel_lp.
-# It is bounded to 7.0 ns from the pin and has no hold check.
-set_max_delay 7.0 -ignore_clock_latency -from [get_ports osc_sel_lp]
+# It is bounded to 6.0 ns from the pin and has no hold check.
+set_max_delay 6.0 -ignore_clock_latency -from [get_ports osc_sel_lp]
 set_false_path -hold -from [get_ports osc_sel_lp]
 
 # rst_n enters the mux's falling-edge reset synchronizers and the first
 # stage of u_core_rstsync, clears the pump outputs at once, and in
-# test_mode bypasses u_core_rstsync. It is bounded to 7.0 ns from the pin
+# test_mode bypasses u_core_rstsync. It is bounded to 6.0 ns from the pin
 # and has no hold check.
-set_max_delay 7.0 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay 6.0 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
 # dclk_rst_n enters u_dclk_rstsync, and in test_mode bypasses it. It is
-# bounded to 7.0 ns from the pin and has no hold check.
-set_max_delay 7.0 -ignore_clock_latency -from [get_ports dclk_rst_n]
+# bounded to 6.0 ns from the pin and has no hold check.
+set_max_delay 6.0 -ignore_clock_latency -from [get_ports dclk_rst_n]
 set_false_path -hold -from [get_ports dclk_rst_n]
 
 # ----------------------------------------------------------------------------
@@ -163,32 +163,53 @@ set_false_path -hold -from [get_ports dclk_rst_n]
 # ----------------------------------------------------------------------------
 # No clock groups are declared. Every crossing ends in a two-flop
 # synchronizer or carries data held stable across one, and is bounded to
-# 7.0 ns without clock latency, with no hold check.
+# 6.0 ns without clock latency, with no hold check.
 
 # Mux enables into the other side's first flop, and in each rate mode the
 # stopped side's flops against the core: the quiet flags into the core
 # reset and lp_en into u_sync_rate
-set_max_delay 7.0 -ignore_clock_latency -from [get_clocks osc_fast] -to [get_clocks osc_lp]
+set_max_delay 6.0 -ignore_clock_latency -from [get_clocks osc_fast] -to [get_clocks osc_lp]
 set_false_path -hold -from [get_clocks osc_fast] -to [get_clocks osc_lp]
-set_max_delay 7.0 -ignore_clock_latency -from [get_clocks osc_lp] -to [get_clocks osc_fast]
+set_max_delay 6.0 -ignore_clock_latency -from [get_clocks osc_lp] -to [get_clocks osc_fast]
 set_false_path -hold -from [get_clocks osc_lp] -to [get_clocks osc_fast]
 
 if {$mode eq "scan_shift"} {
   # The mux flops stay on the oscillators in shift, while the core and
   # dclk trees run on scan_clk: quiet flags into the core reset and lp_en
   # into u_sync_rate
-  set_max_delay 7.0 -ignore_clock_latency -from [get_clocks osc_fast] -to [get_clocks scan_clk]
+  set_max_delay 6.0 -ignore_clock_latency -from [get_clocks osc_fast] -to [get_clocks scan_clk]
   set_false_path -hold -from [get_clocks osc_fast] -to [get_clocks scan_clk]
-  set_max_delay 7.0 -ignore_clock_latency -from [get_clocks osc_lp] -to [get_clocks scan_clk]
+  set_max_delay 6.0 -ignore_clock_latency -from [get_clocks osc_lp] -to [get_clocks scan_clk]
   set_false_path -hold -from [get_clocks osc_lp] -to [get_clocks scan_clk]
 } else {
   # Register port into the core: request and flush levels, with address
   # and data held in dclk until the request is withdrawn
-  set_max_delay 7.0 -ignore_clock_latency -from [get_clocks dclk] -to [get_clocks $core_clock]
+  set_max_delay 6.0 -ignore_clock_latency -from [get_clocks dclk] -to [get_clocks $core_clock]
   set_false_path -hold -from [get_clocks dclk] -to [get_clocks $core_clock]
 
   # Register port back to dclk: done, busy, echo and alive levels, with
   # read data held in the core until the request is withdrawn
-  set_max_delay 7.0 -ignore_clock_latency -from [get_clocks $core_clock] -to [get_clocks dclk]
+  set_max_delay 6.0 -ignore_clock_latency -from [get_clocks $core_clock] -to [get_clocks dclk]
   set_false_path -hold -from [get_clocks $core_clock] -to [get_clocks dclk]
+}
+
+# Hand-back race of the oscillator mux
+# After lp_en rises the osc_fast side must withdraw fast_give before the next
+# rising osc_lp edge, 20 ns later. That round trip takes two osc_fast
+# periods plus both crossings, so each crossing is held to 1.5 ns without
+# clock latency instead of the 6.0 ns of the other crossings. This leaves
+# about 4.2 ns of the half period at 6.25 ns once setup and the skew between the
+# oscillators at the flip-flops are taken off.
+set_max_delay 1.5 -ignore_clock_latency -from [get_clocks osc_lp] -to [get_pins u_clkmux.fast_lp_meta*/D]
+set_max_delay 1.5 -ignore_clock_latency -from [get_clocks osc_fast] -to [get_pins u_clkmux.lp_give_meta*/D]
+
+# osc_lp quiet flag
+if {$mode eq "func_lp"} {
+  # u_clkmux.lp_quiet falls on a rising osc_lp edge only while lp_en is
+  # set, which holds the core reset gate, so its fall never releases the
+  # core reset, and its rise asserts it. Its path to the clear pins of
+  # u_core_rstsync has no removal check in func_lp, where osc_lp is also
+  # the core clock. The clock switch bench asserts that lp_en is set at
+  # every fall of lp_quiet.
+  set_false_path -hold -from [get_cells u_clkmux.lp_quiet*] -to [get_pins u_core_rstsync.*/RESET_B]
 }

@@ -15,8 +15,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 7.142,
-      "target_ns": 7.142
+      "period_ns": 6.25,
+      "target_ns": 6.25
     }
   ],
   "reset": {
@@ -30,6 +30,7 @@
       "rtl/seq_sync.sv",
       "rtl/seq_ckand2.sv",
       "rtl/seq_ckor2.sv",
+      "rtl/seq_ckbuf.sv",
       "rtl/seq_ckmux2.sv",
       "rtl/seq_sram_256x48.sv",
       "rtl/seq_clkmux.sv",

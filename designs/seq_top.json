@@ -7,6 +7,7 @@
     "rtl/seq_clkgate.sv",
     "rtl/seq_ckand2.sv",
     "rtl/seq_ckor2.sv",
+    "rtl/seq_ckbuf.sv",
     "rtl/seq_ckmux2.sv",
     "rtl/seq_sram_256x32.sv",
     "rtl/seq_sram_256x16.sv",
@@ -28,8 +29,8 @@
   "clocks": [
     {
       "port": "osc_fast",
-      "period_ns": 7.142,
-      "target_ns": 7.142
+      "period_ns": 6.25,
+      "target_ns": 6.25
     },
     {
       "port": "osc_lp",

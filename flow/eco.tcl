@@ -13,9 +13,11 @@ set ::clock_tree_built 1
 # that the log check reads
 proc eco_constraints {sdc} {
   read_constraints_from $sdc
-  puts "flow: constraints begin $::env(ECO_SDC)"
-  read_sdc $::env(ECO_SDC)
-  puts "flow: constraints end"
+  foreach extra [split [string trim $::env(ECO_SDC)]] {
+    puts "flow: constraints begin $extra"
+    read_sdc $extra
+    puts "flow: constraints end"
+  }
 }
 read_constraints
 set_routing_layers -signal $SIGNAL_LAYERS

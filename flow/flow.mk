@@ -238,5 +238,5 @@ $(foreach level,$(LEVELS),$(foreach corner,slow fast,$(eval $(call correlation_s
 
 .PHONY: correlation
 correlation: $(foreach level,$(LEVELS),$(foreach corner,slow fast,$(LAYOUT_BUILD)/$(level)/correlation_$(corner).txt))
-	python3 flow/correlation.py $(foreach level,$(LEVELS),--level $(level)=$(LAYOUT_BUILD)/$(level),build/signoff/$(level)) \
+	python3 flow/correlation.py $(foreach level,$(LEVELS),--level $(level)=$(LAYOUT_BUILD)/$(level),build/signoff/$(level)_160) \
 	  --out $(LAYOUT_BUILD)/correlation.rst

@@ -10,7 +10,7 @@ HANDOFF_MODES   := func_fast func_lp scan_shift
 HANDOFF_CORNERS := slow typ fast
 HANDOFF_TIMER   ?= openroad
 READBACK_TIMER  ?= sta
-CLKMUX_RECORD   := build/eco/seq_top_eco1/clkmux/record.txt
+CLKMUX_RECORD   := build/clkmux/record.txt
 
 # Liberty name endings of the cells and the SRAMs at each corner
 HANDOFF_CELL_CORNER_slow := slow_1p08V_125C
@@ -26,11 +26,11 @@ HANDOFF_BLOCKS_seq_top  := seq_plane
 
 HANDOFF_PIN_ORDERS := $(PIN_ORDERS) flow/pins/seq_top_north.txt
 
-# The top is handed off from its ECO's database, the partition as built
 HANDOFF_LAYOUT_seq_plane := $(LAYOUT_BUILD)/seq_plane
-HANDOFF_LAYOUT_seq_top   := $(LAYOUT_BUILD)/seq_top_eco1
-HANDOFF_RUN_seq_top      := build/signoff/seq_top_eco1
-HANDOFF_EXTRA_SDC_seq_top := constraints/eco1_mux.sdc
+HANDOFF_LAYOUT_seq_top   := $(LAYOUT_BUILD)/seq_top
+HANDOFF_RUN_seq_plane    := build/signoff/seq_plane_160
+HANDOFF_RUN_seq_top      := build/signoff/seq_top_160
+HANDOFF_EXTRA_SDC_seq_top :=
 CLKMUX_TIMED_RECORD      := build/clkmux_timed/record.txt
 
 .PHONY: handoff handoff-files handoff-readback
@@ -114,7 +114,7 @@ $(HANDOFF)/clock_switch_timed_record.txt: $(CLKMUX_TIMED_RECORD)
 	cp $< $@
 
 $(CLKMUX_RECORD):
-	$(MAKE) eco-clkmux
+	$(MAKE) clkmux
 
 $(CLKMUX_TIMED_RECORD):
 	$(MAKE) clkmux-timed
@@ -171,6 +171,6 @@ handoff: $(PLANE_VIEWS) $(TOP_VIEWS) $(HANDOFF_PIN_ORDERS) $(CLKMUX_RECORD) $(CL
 	$(KLAYOUT_PYTHON) flow/readback.py list $(HANDOFF) --cells $(PLATFORM_DIR)/lib
 
 handoff-readback:
-	$(KLAYOUT_PYTHON) flow/readback.py check $(HANDOFF) --signoff build/signoff --run seq_top=$(HANDOFF_RUN_seq_top) \
+	$(KLAYOUT_PYTHON) flow/readback.py check $(HANDOFF) --signoff build/signoff --run seq_plane=$(HANDOFF_RUN_seq_plane) --run seq_top=$(HANDOFF_RUN_seq_top) \
 	  --cells $(PLATFORM_DIR)/lib --srams $(SRAM_DIR)/lib --work $(HANDOFF_WORK)/readback \
 	  --timer $(READBACK_TIMER) --jobs $(HANDOFF_JOBS) --reference $(HANDOFF_WORK)

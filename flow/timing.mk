@@ -37,8 +37,8 @@ flat_libraries = $(FLAT_PLATFORM)/lib/sg13g2_stdcell_$(FLAT_CELL_CORNER_$(1)).li
 # netlist with its own extraction for both corners, or the latest layout
 # database with parasitics estimated from placement
 FLAT_STAGES            := 9_route 8_global_route 7_cts 6_stitch 5_place
-FLAT_SIGNOFF_seq_plane ?= build/signoff/seq_plane
-FLAT_SIGNOFF_seq_top   ?= build/signoff/seq_top
+FLAT_SIGNOFF_seq_plane ?= build/signoff/seq_plane_160
+FLAT_SIGNOFF_seq_top   ?= build/signoff/seq_top_160
 FLAT_LEFS_seq_plane  = $(FLAT_PLATFORM)/lef/sg13g2_tech.lef $(FLAT_PLATFORM)/lef/sg13g2_stdcell.lef \
   $(FLAT_SRAMS)/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef $(FLAT_SRAMS)/lef/RM_IHPSG13_1P_256x16_c2_bm_bist.lef
 FLAT_LEFS_seq_top    = $(FLAT_PLATFORM)/lef/sg13g2_tech.lef $(FLAT_PLATFORM)/lef/sg13g2_stdcell.lef \

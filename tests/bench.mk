@@ -4,7 +4,7 @@
 
 BENCH_BUILD   := build/tb
 BENCH_RUNS    := workload reset reset_lp dclk_reset arbiter rings readout spacing profile switch testmode fixed_level
-BENCH_PERIOD  := 7.142
+BENCH_PERIOD  := 6.25
 BENCH_SEED    ?= 1
 CLKMUX_BUILD  := build/clkmux
 CLKMUX_SEEDS  := 1 2 3
@@ -19,14 +19,14 @@ BENCH_MODELS := $(foreach size,256x16 256x32 256x48,$(KIT_SRAM_MODELS)/RM_IHPSG1
                 $(KIT_SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
                 $(KIT_CELL_MODELS)/sg13g2_udp.v \
                 $(KIT_CELL_MODELS)/sg13g2_stdcell.v
-CLKMUX_FILES := rtl/seq_clkmux.sv rtl/seq_ckand2.sv rtl/seq_ckor2.sv rtl/seq_rstsync.sv tests/clkmux_tb.sv
+CLKMUX_FILES := rtl/seq_clkmux.sv rtl/seq_ckbuf.sv rtl/seq_ckand2.sv rtl/seq_ckor2.sv rtl/seq_rstsync.sv tests/clkmux_tb.sv
 
 VERILATOR_BUILD := $(BENCH_BUILD)/verilator
 VERILATOR_JOBS  ?= 2
 VERILATOR_FLAGS := --binary --timing -j $(VERILATOR_JOBS) --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
                    -Wno-SPECIFYIGN -DFUNCTIONAL -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O0 OPT_GLOBAL=-O1"
 
-.PHONY: bench bench-verilator clkmux cases
+.PHONY: bench bench-verilator clkmux clkmux-ratio cases
 
 # A run passes when its last BENCH line is BENCH PASS and the simulator
 # exits 0, which it does not after a failed assertion.
@@ -100,6 +100,25 @@ clkmux:
 	  grep -q '^CLKMUX PASS' $$log && [ $$status -eq 0 ] || failed=1; \
 	done; \
 	cat $(CLKMUX_BUILD)/record.txt; \
+	exit $$failed
+
+# The mux at random period ratios, each seed its own periods
+RATIO_BUILD   := build/clkmux_ratio
+RATIO_SEEDS   := $(shell seq 1 40)
+RATIO_FILES   := rtl/seq_clkmux.sv rtl/seq_ckbuf.sv rtl/seq_ckand2.sv rtl/seq_ckor2.sv tests/clkmux_ratio_tb.sv
+
+clkmux-ratio:
+	rm -rf $(RATIO_BUILD)
+	mkdir -p $(RATIO_BUILD)
+	printf '%s\n' $(RATIO_FILES) > $(RATIO_BUILD)/files.f
+	printf -- '$(BENCH_LIBRARY) %s\n' $(KIT_CELL_MODELS)/sg13g2_udp.v $(KIT_CELL_MODELS)/sg13g2_stdcell.v >> $(RATIO_BUILD)/files.f
+	@failed=0; for seed in $(RATIO_SEEDS); do \
+	  log=$(RATIO_BUILD)/seed$$seed.log; \
+	  $(call clkmux_sim,$(RATIO_BUILD)/files.f,clkmux_ratio_tb,$$seed,,$$log); status=$$?; \
+	  { echo "Seed $$seed"; grep -m3 '^FAIL' $$log; grep -E '^ |^Mux|^CLKMUX' $$log; echo; } >> $(RATIO_BUILD)/record.txt; \
+	  grep -q '^CLKMUX RATIO PASS' $$log && [ $$status -eq 0 ] || failed=1; \
+	done; \
+	echo "$$(grep -c '^CLKMUX RATIO PASS' $(RATIO_BUILD)/record.txt) of $(words $(RATIO_SEEDS)) seeds passed"; \
 	exit $$failed
 
 # ----------------------------------------------------------------------------

@@ -35,7 +35,7 @@ FOURSTATE_SEEDS    ?= 1 2 3
 FOURSTATE_RATES    := fast lp
 FOURSTATE_RTL       = $(call check_design_files,seq_top)
 FOURSTATE_NETLISTS ?= build/synth/seq_top/synth.v build/synth/seq_plane/synth.v
-FOURSTATE_MUX_FLOPS ?= 10
+FOURSTATE_MUX_FLOPS ?= 17
 
 # Every seed runs at both rates. A run passes only with exit code 0 and its
 # own pass line, so a run that stops early fails.

@@ -15,12 +15,16 @@ module clkmux_tb;
   localparam int  SWITCHES_EACH_WAY = 40;
   localparam int  RESETS = 24;
   localparam int  RAPID_TOGGLES = 6;
+  localparam int  DIRECTED_EACH = 6;
   localparam int  WINDOW_TOGGLES = 8;
   localparam int  SWITCH_RESETS = 40;
   localparam int  MIN_WIDTH_RESETS = 16;
   localparam int  SHORT_PULSES = 32;
   localparam int  WORST_PHASE_RESETS = 4;
   localparam real WORST_PHASE_MARGIN = 1.0;
+  localparam real RESET_PERIODS_FAST = 4.0;
+  localparam real RESET_PERIODS_LP = 2.5;
+  localparam real WITHDRAW_AFTER_LP_FALL = 6.0;
 
   // Core reset timing of the clock tree document, slow-corner gate path to
   // the core reset included
@@ -233,6 +237,40 @@ module clkmux_tb;
   end
 
   // ==========================================================================
+  // Enable exclusion
+  // ==========================================================================
+
+  // The second enable flip-flops of the two sides are never set together,
+  // whatever the output shows
+  int  overlaps = 0;
+  real overlap_start = -1.0;
+  real max_overlap = 0.0;
+
+  always @(dut.fast_en or dut.lp_en) begin
+    if (armed && dut.fast_en === 1'b1 && dut.lp_en === 1'b1) begin
+      overlap_start = $realtime;
+      if (judged) overlaps++;
+      fail("both second enable flip-flops set");
+    end else if (overlap_start >= 0.0) begin
+      if (judged && $realtime - overlap_start > max_overlap) max_overlap = $realtime - overlap_start;
+      overlap_start = -1.0;
+    end
+  end
+
+  // lp_quiet falls only while lp_en is set, which holds the core reset gate,
+  // so that its fall never releases the core reset. The ECO's constraints
+  // take its clear path to the core reset synchronizer out of the removal
+  // check in func_lp on this ground.
+  int quiet_faults = 0;
+
+  always @(negedge dut.lp_quiet) begin
+    if (armed && dut.lp_en !== 1'b1) begin
+      quiet_faults++;
+      fail("lp_quiet fell with lp_en clear");
+    end
+  end
+
+  // ==========================================================================
   // Reset monitor
   // ==========================================================================
 
@@ -347,7 +385,15 @@ module clkmux_tb;
   // Recorded only: the synchronizer's input may rise while rst_n is low
   real min_core_pulse_unjudged = 1.0e9;
 
+  // Two inputs of the core reset gate that change on one edge would leave
+  // a pulse of no width here
+  int core_glitches = 0;
+
   always @(posedge core_arst_n) begin
+    if (armed && judged && $realtime - core_input_fall < EPSILON) begin
+      core_glitches++;
+      fail("core reset input pulse of no width");
+    end
     if (armed && !rst_n && judged) input_releases_low++;
     if (armed && !judged && $realtime - core_input_fall < min_core_pulse_unjudged)
       min_core_pulse_unjudged = $realtime - core_input_fall;
@@ -397,10 +443,12 @@ module clkmux_tb;
   endtask
 
   // The old side stops the output at its second falling edge after the
-  // select changes, and the new side starts at its own second falling edge
-  // after that. A new edge at the same instant as the stop edge still sees
-  // the old enable set and does not count. The select goes back at a random
-  // point in between.
+  // select changes. osc_fast then starts at its own second falling edge
+  // after that, and osc_lp at the falling edge that follows its first rising
+  // edge after the stop, one and a half periods after its last rising edge.
+  // A new edge at the same instant as the stop edge still sees the old
+  // enable set and does not count. The select goes back at a random point in
+  // between.
   int window_toggles_done = 0;
 
   task automatic window_toggle(input bit to_lp);
@@ -409,7 +457,8 @@ module clkmux_tb;
     int  window_ps;
     int  offset_ps;
     int  landed;
-    bit  new_first;
+    bit  given;
+    bit  taken;
 
     // Select change inside a high phase of the old oscillator, clear of the
     // edge that samples it
@@ -431,15 +480,16 @@ module clkmux_tb;
     stop_edge = $realtime;
 
     #(0.001);
-    start_edge = to_lp ? lp_fall + 2.0 * PERIOD_LP : fast_fall + 2.0 * PERIOD_FAST;
+    start_edge = to_lp ? lp_rise + 1.5 * PERIOD_LP : fast_fall + 2.0 * PERIOD_FAST;
     window_ps = int'((start_edge - stop_edge) * 1000.0);
     offset_ps = 2 + int'($urandom % (window_ps - 3));
     #((offset_ps - 1) / 1000.0);
 
-    new_first = to_lp ? dut.lp_en_meta : dut.fast_en_meta;
+    given = dut.fast_give;
+    taken = dut.lp_give_meta;
     landed = toggles_in_window;
-    $display("toggle back %0.3f ns into a window of %0.3f ns after the osc_%s side stopped, new side's first enable %0b",
-             offset_ps / 1000.0, window_ps / 1000.0, to_lp ? "fast" : "lp", new_first);
+    $display("toggle back %0.3f ns into a window of %0.3f ns after the osc_%s side stopped, fast_give %0b, lp_give_meta %0b",
+             offset_ps / 1000.0, window_ps / 1000.0, to_lp ? "fast" : "lp", given, taken);
     switch_to(~to_lp);
     if (toggles_in_window == landed)
       fail($sformatf("toggle back %0.3f ns after the stop edge missed the window", offset_ps / 1000.0));
@@ -511,8 +561,12 @@ module clkmux_tb;
   endtask
 
   // rst_n falls 1 to 500 ps after a falling edge of the running oscillator,
-  // so the delay comes within 0.5 ns of four periods. A fall at the edge
-  // itself would race the synchronizer's sample and is avoided.
+  // so the delay comes within 0.5 ns of its longest. A fall at the edge
+  // itself would race the synchronizer's sample and is avoided. At osc_lp
+  // the osc_fast side withdraws give_lp at its third falling edge after the
+  // fall, and the delay is three osc_lp periods only when that edge comes
+  // after the next osc_lp rising edge, so the bench waits for an osc_lp
+  // falling edge at least 6 ns before the next osc_fast one.
   int worst_phase_done = 0;
 
   task automatic worst_phase_reset();
@@ -520,8 +574,12 @@ module clkmux_tb;
     int  offset_ps;
     phase = lp_enabled ? "reset just after an osc_lp falling edge" : "reset just after an osc_fast falling edge";
     offset_ps = 1 + int'($urandom % 500);
-    if (lp_enabled) @(negedge osc_lp);
-    else @(negedge osc_fast);
+    if (lp_enabled) begin
+      do @(negedge osc_lp);
+      while (fast_fall + PERIOD_FAST - $realtime < WITHDRAW_AFTER_LP_FALL);
+    end else begin
+      @(negedge osc_fast);
+    end
     #(offset_ps / 1000.0);
     width = random_width(240000, 640000);
     rst_n = 1'b0;
@@ -558,6 +616,81 @@ module clkmux_tb;
     restart_pending = 1'b0;
     mid_reset = 1'b0;
     short_done++;
+  endtask
+
+  // rst_n rises just after an osc_lp falling edge, so that the osc_lp side
+  // stays longest in its reset synchronizer, and the select goes back to
+  // osc_fast just after the second osc_fast falling edge that follows,
+  // when the osc_fast side has left reset and still sees osc_lp selected
+  int release_toggles_done = 0;
+
+  task automatic release_toggle();
+    real width;
+    if (!sel_lp)
+      switch_to(1'b1);
+    phase = "select back to osc_fast just after a reset at osc_lp";
+    width = random_width(240000, 400000);
+    rst_n = 1'b0;
+    #(width);
+    @(negedge osc_lp);
+    random_wait(100, 500);
+    rst_n = 1'b1;
+    repeat (2) @(negedge osc_fast);
+    random_wait(100, 3000);
+    sel_lp = 1'b0;
+    restart_pending = 1'b1;
+    restart_to_lp = 1'b0;
+    restart_from = $realtime;
+    random_wait(400000, 600000);
+    if (restart_pending)
+      fail("no restart on osc_fast after the select change");
+    release_toggles_done++;
+  endtask
+
+  // rst_n falls 0 to 5 ns after the osc_lp enable clears in a switch to
+  // osc_fast, and the select goes back to osc_lp 0 to 7 ns after the fall.
+  // The first assertion of the core reset is judged against the bound
+  // during a switch at the osc_fast rate.
+  int stop_resets_done = 0;
+
+  task automatic stop_edge_reset();
+    real width;
+    if (!sel_lp)
+      switch_to(1'b1);
+    phase = "reset as osc_lp stops, select back to osc_lp";
+    sel_lp = 1'b0;
+    restart_pending = 1'b1;
+    restart_to_lp = 1'b0;
+    restart_from = $realtime;
+    mid_reset = 1'b1;
+    @(negedge dut.lp_en);
+    random_wait(1, 5000);
+    rst_n = 1'b0;
+    random_wait(1, 7000);
+    sel_lp = 1'b1;
+    width = random_width(240000, 400000);
+    #(width);
+    release_reset(width);
+    stop_resets_done++;
+  endtask
+
+  // The select goes back 0 to 7 ns after the hand-over to osc_lp, so that
+  // osc_lp must start and stop before osc_fast can restart
+  int give_toggles_done = 0;
+
+  task automatic give_toggle();
+    if (sel_lp)
+      switch_to(1'b0);
+    phase = "toggle back just after the hand-over to osc_lp";
+    rapid = 1'b1;
+    sel_lp = 1'b1;
+    restart_pending = 1'b1;
+    restart_to_lp = 1'b1;
+    @(posedge dut.fast_give);
+    random_wait(1, 7000);
+    switch_to(1'b0);
+    rapid = 1'b0;
+    give_toggles_done++;
   endtask
 
   int to_lp_count = 0;
@@ -656,6 +789,16 @@ module clkmux_tb;
       random_wait(1000, 100000);
     end
 
+    // Directed sequences around the hand-over
+    for (int i = 0; i < DIRECTED_EACH; i++) begin
+      release_toggle();
+      random_wait(1000, 100000);
+      stop_edge_reset();
+      random_wait(1000, 100000);
+      give_toggle();
+      random_wait(1000, 100000);
+    end
+
     $display("");
     $display("Clock switch bench: osc_fast offset %0.3f ns, osc_lp offset %0.3f ns", fast_offset, lp_offset);
     $display("  Quantity                                         Measured      Limit");
@@ -667,8 +810,13 @@ module clkmux_tb;
     $display("  resets during a switch                         %10d          -", switch_resets_done);
     $display("  of which in progress, osc_fast / osc_lp        %5d /%3d          -", resets_switch_fast, resets_switch_lp);
     $display("  select toggled again within 60 ns              %10d          -", RAPID_TOGGLES);
+    $display("  select back to osc_fast just after a reset     %10d %10d", release_toggles_done, DIRECTED_EACH);
+    $display("  resets as osc_lp stops, select back            %10d %10d", stop_resets_done, DIRECTED_EACH);
+    $display("  toggles back just after the hand-over          %10d %10d", give_toggles_done, DIRECTED_EACH);
     $display("  toggled back with the output stopped           %10d          -", toggles_in_window);
     $display("  output pulses measured                         %10d          -", pulses);
+    $display("  both second enables set (times)                %10d %10d", overlaps, 0);
+    $display("  longest time both were set (ns)                %10.3f %10.3f", max_overlap, 0.0);
     $display("  minimum high pulse (ns)                        %10.3f %10.3f", min_high, MIN_PULSE);
     $display("  minimum low pulse (ns)                         %10.3f %10.3f", min_low, MIN_PULSE);
     $display("  maximum restart on osc_lp (ns)                 %10.1f %10.1f", max_restart_lp, RESTART_LIMIT);
@@ -678,9 +826,9 @@ module clkmux_tb;
     $display("  maximum restart after reset, fast (ns)         %10.3f %10.3f", max_reset_restart_fast, RESTART_AFTER_RESET_FAST);
     $display("  maximum rst_n to core reset, fast (ns)         %10.3f %10.3f", max_reset_fast, RESET_DELAY_FAST);
     $display("  the same in osc_fast periods                   %10.3f          -", max_reset_fast / PERIOD_FAST);
-    $display("  the same short of four periods (ns)            %10.3f %10.3f", 4.0 * PERIOD_FAST - max_reset_fast, WORST_PHASE_MARGIN);
+    $display("  the same short of four periods (ns)            %10.3f %10.3f", RESET_PERIODS_FAST * PERIOD_FAST - max_reset_fast, WORST_PHASE_MARGIN);
     $display("  maximum rst_n to core reset, lp (ns)           %10.3f %10.3f", max_reset_lp, RESET_DELAY_LP);
-    $display("  the same short of four periods (ns)            %10.3f %10.3f", 4.0 * PERIOD_LP - max_reset_lp, WORST_PHASE_MARGIN);
+    $display("  the same short of 2.5 periods (ns)             %10.3f %10.3f", RESET_PERIODS_LP * PERIOD_LP - max_reset_lp, WORST_PHASE_MARGIN);
     $display("  maximum rst_n to core reset in a switch, fast  %10.3f %10.3f", max_reset_switch_fast, RESET_DELAY_SWITCH_FAST);
     $display("  maximum rst_n to core reset in a switch, lp    %10.3f %10.3f", max_reset_switch_lp, RESET_DELAY_LP);
     $display("  the same to its last assertion, fast           %10.3f          -", max_lasting_switch_fast);
@@ -690,6 +838,8 @@ module clkmux_tb;
     $display("  rst_n pulses that ended outside the core reset %10d %10d", wide_without_reset, 0);
     $display("  core reset released while rst_n is low         %10d %10d", core_releases_low, 0);
     $display("  core reset input released while rst_n is low   %10d          -", input_releases_low);
+    $display("  core reset input pulses of no width            %10d %10d", core_glitches, 0);
+    $display("  lp_quiet falls with lp_en clear                %10d %10d", quiet_faults, 0);
     $display("  core clock edges after the core reset, rst_n low %8d          -", edges_in_reset);
     $display("  Pulses under 240 ns, not judged");
     $display("  pulses of 1 to 239 ns                          %10d          -", short_done);
@@ -701,16 +851,17 @@ module clkmux_tb;
     $display("  notes                                          %10d          -", notes);
     if (to_lp_count < SWITCHES_EACH_WAY || to_fast_count < SWITCHES_EACH_WAY || resets_done < RESETS
         || switch_resets_done < SWITCH_RESETS || min_width_done < MIN_WIDTH_RESETS || short_done < SHORT_PULSES
-        || window_toggles_done < WINDOW_TOGGLES || worst_phase_done < 2 * WORST_PHASE_RESETS)
+        || window_toggles_done < WINDOW_TOGGLES || worst_phase_done < 2 * WORST_PHASE_RESETS
+        || release_toggles_done < DIRECTED_EACH || stop_resets_done < DIRECTED_EACH || give_toggles_done < DIRECTED_EACH)
       fail("fewer switches, resets or pulses than planned");
     if (restarts_lp == 0 || restarts_fast == 0 || max_reset_fast == 0.0 || max_reset_lp == 0.0
         || resets_switch_fast == 0 || resets_switch_lp == 0 || toggles_in_window == 0)
       fail("a measurement never ran");
-    if (4.0 * PERIOD_FAST - max_reset_fast > WORST_PHASE_MARGIN + EPSILON)
+    if (RESET_PERIODS_FAST * PERIOD_FAST - max_reset_fast > WORST_PHASE_MARGIN + EPSILON)
       fail($sformatf("largest osc_fast reset delay %0.3f ns, more than %0.1f ns short of four periods",
                      max_reset_fast, WORST_PHASE_MARGIN));
-    if (4.0 * PERIOD_LP - max_reset_lp > WORST_PHASE_MARGIN + EPSILON)
-      fail($sformatf("largest osc_lp reset delay %0.3f ns, more than %0.1f ns short of four periods",
+    if (RESET_PERIODS_LP * PERIOD_LP - max_reset_lp > WORST_PHASE_MARGIN + EPSILON)
+      fail($sformatf("largest osc_lp reset delay %0.3f ns, more than %0.1f ns short of 2.5 periods",
                      max_reset_lp, WORST_PHASE_MARGIN));
     if (errors == 0)
       $display("CLKMUX PASS");
@@ -720,7 +871,7 @@ module clkmux_tb;
   end
 
   initial begin
-    #(1.0e6);
+    #(2.0e6);
     judged = 1'b1;
     fail("watchdog");
     $display("CLKMUX FAIL %0d errors", errors);

@@ -4,7 +4,7 @@
 
 include tools/sim-timed.mk
 
-TIMED_LAYOUT    ?= build/seq_top_eco1
+TIMED_LAYOUT    ?= build/seq_top
 TIMED_PARTITION ?= build/seq_plane
 TIMED_BUILD     ?= build/clkmux_timed
 TIMED_CORNERS   := slow fast

@@ -22,13 +22,18 @@ synth: synth-seq_plane synth-seq_top
 # ----------------------------------------------------------------------------
 # Synthesis, one level at a time
 # ----------------------------------------------------------------------------
+# $(1) level, $(2) output folder, $(3) source files
+define synthesize
+	gatesyn --run-record $(2)/run.json tools/synth.tcl $(1) $(2) \
+	  constraints/$(1)_func_fast.sdc $(3) > $(2)/synth.log 2>&1 \
+	  || { tail -30 $(2)/synth.log; exit 1; }
+	cat $(2)/counts.rpt
+endef
+
 synth-seq_plane synth-seq_top: synth-%:
 	rm -rf $(SYNTH_BUILD)/$*
 	mkdir -p $(SYNTH_BUILD)/$*
-	gatesyn --run-record $(SYNTH_BUILD)/$*/run.json tools/synth.tcl $* $(SYNTH_BUILD)/$* \
-	  constraints/$*_func_fast.sdc $(call design_files,$*) > $(SYNTH_BUILD)/$*/synth.log 2>&1 \
-	  || { tail -30 $(SYNTH_BUILD)/$*/synth.log; exit 1; }
-	cat $(SYNTH_BUILD)/$*/counts.rpt
+	$(call synthesize,$*,$(SYNTH_BUILD)/$*,$(call design_files,$*))
 
 # Partition with four counting lanes, from a copy of the package
 LANES4 := $(SYNTH_BUILD)/seq_plane_lanes4
@@ -105,15 +110,3 @@ tools-check:
 	@for tool in gatesyn laypnr poppy eqcheck; do \
 	  command -v $$tool >/dev/null || { echo "missing tool $$tool"; exit 1; }; \
 	done
-
-# ----------------------------------------------------------------------------
-# Synthesis of the top from the ECO's patched sources
-# ----------------------------------------------------------------------------
-.PHONY: synth-seq_top_eco1
-synth-seq_top_eco1:
-	rm -rf $(SYNTH_BUILD)/seq_top_eco1
-	mkdir -p $(SYNTH_BUILD)/seq_top_eco1
-	gatesyn --run-record $(SYNTH_BUILD)/seq_top_eco1/run.json tools/synth.tcl seq_top $(SYNTH_BUILD)/seq_top_eco1 \
-	  constraints/seq_top_func_fast.sdc $(call design_files,seq_top_eco1) > $(SYNTH_BUILD)/seq_top_eco1/synth.log 2>&1 \
-	  || { tail -30 $(SYNTH_BUILD)/seq_top_eco1/synth.log; exit 1; }
-	cat $(SYNTH_BUILD)/seq_top_eco1/counts.rpt

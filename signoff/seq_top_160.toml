@@ -1,19 +1,16 @@
 # ============================================================================
-# seq_top_eco1.toml : sign-off of ECO 1 on the sequencer top
+# seq_top_160.toml : sign-off of the sequencer top, 160 MHz grade
 # ============================================================================
 
-# The top's own limits; the ECO's sources are the frozen ones with the
-# patches of eco/seq_top_eco1 applied
-include = "signoff/seq_top.limits.toml"
-design  = "designs/seq_top_eco1.json"
+include = "signoff/seq_top_160.limits.toml"
+design  = "designs/seq_top.json"
 
 [vars]
-layout      = "build/seq_top_eco1"
+layout      = "build/seq_top"
 plane_views = "build/seq_plane"
 
-# The synthesis netlist is that of the patched RTL
 [files]
-synth = "build/synth/seq_top_eco1/synth.v"
+synth = "build/synth/seq_top/synth.v"
 def   = "$layout/final.def"
 gds   = "$layout/final.gds"
 
@@ -22,15 +19,15 @@ gds   = "$layout/final.gds"
 # ----------------------------------------------------------------------------
 [[mode]]
 name = "func_fast"
-sdc  = ["constraints/seq_top_func_fast.sdc", "constraints/eco1_mux.sdc"]
+sdc  = ["constraints/seq_top_func_fast.sdc"]
 
 [[mode]]
 name = "func_lp"
-sdc  = ["constraints/seq_top_func_lp.sdc", "constraints/eco1_mux.sdc"]
+sdc  = ["constraints/seq_top_func_lp.sdc"]
 
 [[mode]]
 name = "scan_shift"
-sdc  = ["constraints/seq_top_scan_shift.sdc", "constraints/eco1_mux.sdc"]
+sdc  = ["constraints/seq_top_scan_shift.sdc"]
 
 # ----------------------------------------------------------------------------
 # Macros and the partition
@@ -50,6 +47,7 @@ lef  = "$plane_views/seq_plane.lef"
 gds  = "build/seq_plane/final.gds"
 lib  = { slow = "$plane_views/seq_plane_slow.lib", typical = "$plane_views/seq_plane_typ.lib", fast = "$plane_views/seq_plane_fast.lib" }
 model = ["$plane_views/final.v"]
+report = "build/signoff/seq_plane_160/report.json"
 
 # ----------------------------------------------------------------------------
 # Ports beyond the specification's budgets
@@ -183,59 +181,3 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "the top's chains 4 to 7 are stitched after placement, and chains 0 to 3 pass the partitions' own"
-
-# ----------------------------------------------------------------------------
-# Frozen start: the routed release 1.1 top
-# ----------------------------------------------------------------------------
-# The old enable logic of the mux is removed with its two first enable
-# flip-flops and the falling-edge osc_lp quiet flag, and the ten new mux
-# flip-flops, two clock buffers and one clock inverter join the
-# oscillators' clocks ahead of the core tree
-[frozen]
-start  = "build/seq_top/final.def"
-keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["_09442_", "_09467_", "_09469_", "_09472_", "_09473_", "_09474_", "_09475_", "_09476_", "_09477_",
-          "u_clkmux.fast_en_meta$_DFF_N_", "u_clkmux.lp_en_meta$_DFF_N_", "u_clkmux.lp_quiet$_DFF_N_",
-          "u_clkmux.fast_give$_DFF_N_", "u_clkmux.fast_lp_meta$_DFF_N_", "u_clkmux.fast_lp_seen$_DFF_P_",
-          "u_clkmux.fast_may_give$_DFF_NN0_", "u_clkmux.fast_ready_meta$_DFF_N_", "u_clkmux.fast_ready_seen$_DFF_P_",
-          "u_clkmux.fast_sel_meta$_DFF_N_", "u_clkmux.fast_sel_seen$_DFF_P_", "u_clkmux.lp_give_meta$_DFF_P_",
-          "u_clkmux.lp_quiet$_DFF_P_", "u_clkmux.u_buf_fast.u_buf", "u_clkmux.u_buf_lp.u_buf", "eco1_09499"]
-reason = "ECO 1 replaces the enable logic of the oscillator mux: the old gates, the two first enable flip-flops and the falling-edge osc_lp quiet flag are removed, and the ten new flip-flops are clocked by osc_fast and osc_lp ahead of the core tree, the rising-edge ones through a buffer on each oscillator and the new falling-edge osc_fast ones through a clock inverter of their own (eco1_09499), which keeps the old inverter within the fanout limit"
-
-# ----------------------------------------------------------------------------
-# Goals of the ECO, set from its plan
-# ----------------------------------------------------------------------------
-# The patch's cone holds 12 gates, 10 flip-flops, 2 clock buffers, a clock
-# inverter and a tie cell, and replaces 9 gates and 3 flip-flops. No cell of
-# the start may move or change size.
-[[goal]]
-figure = "cells_added"
-max    = 30
-
-[[goal]]
-figure = "cells_removed"
-max    = 20
-
-[[goal]]
-figure = "cells_moved"
-max    = 0
-
-[[goal]]
-figure = "cells_resized"
-max    = 0
-
-# Each new cell's output net (26), each removed net (12) and the 16 nets
-# whose pins change, 54 in all, and up to 10 neighbours whose wire lies over
-# a new cell's pins and which the router may therefore move
-[[goal]]
-figure = "nets_rerouted"
-max    = 64
-
-# The top's hand-off margins in every mode and corner
-[[goal]]
-figure = "setup_slack_ns"
-min    = 0.3
-
-[[goal]]
-figure = "hold_slack_ns"
-min    = 0.05

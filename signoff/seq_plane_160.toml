@@ -1,8 +1,8 @@
 # ============================================================================
-# seq_plane.toml : sign-off of the plane partition
+# seq_plane_160.toml : sign-off of the plane partition, 160 MHz grade
 # ============================================================================
 
-include = "signoff/seq_plane.limits.toml"
+include = "signoff/seq_plane_160.limits.toml"
 design  = "designs/seq_plane.json"
 
 # The layout folder; a run on another database may name it with -D

@@ -1,170 +1,0 @@
-# ============================================================================
-# seq_top.toml : sign-off of the sequencer top
-# ============================================================================
-
-include = "signoff/seq_top.limits.toml"
-design  = "designs/seq_top.json"
-
-# The layout folder and the partition's views; a run on other ones may name
-# them with -D
-[vars]
-layout      = "build/seq_top"
-plane_views = "build/seq_plane"
-
-[files]
-synth = "build/synth/seq_top/synth.v"
-def   = "$layout/final.def"
-gds   = "$layout/final.gds"
-
-# ----------------------------------------------------------------------------
-# Modes
-# ----------------------------------------------------------------------------
-[[mode]]
-name = "func_fast"
-sdc  = ["constraints/seq_top_func_fast.sdc"]
-
-[[mode]]
-name = "func_lp"
-sdc  = ["constraints/seq_top_func_lp.sdc"]
-
-[[mode]]
-name = "scan_shift"
-sdc  = ["constraints/seq_top_scan_shift.sdc"]
-
-# ----------------------------------------------------------------------------
-# Macros and the partition
-# ----------------------------------------------------------------------------
-[[macro]]
-name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
-
-[[macro]]
-name = "seq_plane"
-lef  = "$plane_views/seq_plane.lef"
-gds  = "build/seq_plane/final.gds"
-lib  = { slow = "$plane_views/seq_plane_slow.lib", typical = "$plane_views/seq_plane_typ.lib", fast = "$plane_views/seq_plane_fast.lib" }
-model = ["$plane_views/final.v"]
-
-# ----------------------------------------------------------------------------
-# Ports beyond the specification's budgets
-# ----------------------------------------------------------------------------
-# Scan ports in every mode, half the period of their chain's clock
-[[timing.port]]
-name       = "scan_in*"
-input_pct  = [0.0, 50.0]
-
-[[timing.port]]
-name       = "scan_out*"
-output_pct = [0.0, 50.0]
-
-# In scan_shift the functional ports keep their budgets on scan_clk
-[[timing.port]]
-name       = "pl*_sense*"
-modes      = ["scan_shift"]
-input_pct  = [0.0, 44.8]
-
-[[timing.port]]
-name       = "pl*_drive*"
-modes      = ["scan_shift"]
-output_pct = [0.0, 40.6]
-
-[[timing.port]]
-name       = "pump_*"
-modes      = ["scan_shift"]
-input_pct  = [0.0, 44.8]
-output_pct = [0.0, 44.8]
-
-[[timing.port]]
-name       = "reg_*"
-modes      = ["scan_shift"]
-input_ns   = [0.0, 4.5]
-output_ns  = [0.0, 4.5]
-
-[[timing.port]]
-name       = "bus_in_*"
-modes      = ["scan_shift"]
-input_ns   = [0.0, 5.0]
-
-[[timing.port]]
-name       = "bus_out_*"
-modes      = ["scan_shift"]
-output_ns  = [0.0, 4.0]
-
-# Drivers and loads of every port
-[[timing.port]]
-name       = "*"
-driver     = "sg13g2_buf_4"
-load_ff    = 20
-
-# ----------------------------------------------------------------------------
-# Crossings
-# ----------------------------------------------------------------------------
-# Resets in test mode come straight from the pins
-[[crossing]]
-scheme = "other"
-from   = ["rst_n", "dclk_rst_n"]
-modes  = ["scan_shift"]
-reason = "test_mode takes each reset straight from its pin past the synchronizer, so that the tester controls it"
-
-[[crossing]]
-scheme = "other"
-from   = ["rst_n"]
-to     = ["u_pumparb.pump_en_q", "u_pumparb.pump_route_q", "u_pumparb.pump_trim_q"]
-reason = "rst_n clears the pump outputs at once through an AND with the synchronized core reset, whose release comes later and in step with the core clock"
-
-# The core reset synchronizer's third flip-flop keeps the release until the
-# reset asserts again, so that rst_n never asserts the reset at a clock edge
-[[crossing]]
-scheme   = "reset"
-from     = ["rst_n", "u_clkmux.fast_quiet", "u_clkmux.lp_quiet"]
-to       = ["u_core_rstsync.stage1", "u_core_rstsync.stage2", "u_core_rstsync.g_hold.held"]
-stages   = 3
-gated_by = ["u_core_rstsync.g_hold.held"]
-reason   = "the mux asserts the core reset once both sides are quiet or with rst_n, and u_core_rstsync releases it through its two stages, held by its third flip-flop, which takes the second stage or keeps its own release"
-
-[[crossing]]
-scheme = "reset"
-from   = ["rst_n", "dclk_rst_n"]
-reason = "outside pins, released through u_core_rstsync and u_dclk_rstsync and through the mux's own falling-edge synchronizers"
-
-# Oscillator mux
-[[crossing]]
-scheme = "other"
-from   = ["osc_sel_lp", "u_clkmux.fast_en", "u_clkmux.lp_en"]
-to     = ["u_clkmux.fast_en_meta", "u_clkmux.lp_en_meta"]
-reason = "glitch-free mux, in which each side's first enable flop takes the select and the other side's enable, and two falling-edge flops per side resolve them. Pulse widths are left to the clock switch simulation"
-
-[[crossing]]
-scheme = "synchroniser"
-from   = ["osc_sel_lp"]
-reason = "outside pin, synchronized by u_sync_sel_lp for CLKSTAT"
-
-[[crossing]]
-scheme = "synchroniser"
-from   = ["u_clkmux.lp_en"]
-reason = "the low-current enable, synchronized by u_sync_rate as the rate bit"
-
-# Register port
-[[crossing]]
-scheme = "synchroniser"
-from   = ["u_regport.req_level", "u_regport.flush_level", "u_regport.done_level", "u_regport.busy_level", "u_regport.u_sync_flush.q", "u_regport.alive"]
-reason = "four-phase request, flush and echo levels and the core's busy and alive levels, each through seq_sync"
-
-[[crossing]]
-scheme = "qualified"
-from   = ["u_regport.held_we", "u_regport.held_addr", "u_regport.held_wdata", "u_regfile.acc_rdata"]
-reason = "the request is held in dclk and copied by the core under the synchronized request, and the read data are held in the core and taken by dclk under the synchronized done"
-
-# ----------------------------------------------------------------------------
-# Scan
-# ----------------------------------------------------------------------------
-[[inserted]]
-hold   = { scan_en = 0 }
-ports  = ["scan_in*", "scan_out*"]
-stage  = "layout"
-reason = "the top's chains 4 to 7 are stitched after placement, and chains 0 to 3 pass the partitions' own"
