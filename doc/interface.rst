@@ -18,10 +18,11 @@ address or resource. Timing budgets and the floorplan are in the
 specification.
 
 All values are active high unless the name ends in ``_n``. Widths are in bits.
-The core clock is osc_fast (7.142 ns) or osc_lp (40 ns) through the clock mux.
+The core clock is osc_fast (6.25 ns) or osc_lp (40 ns) through the clock mux.
 A *core cycle* is one period of whichever runs. Time in the engine and the
-arbiter is counted in *ticks* of 1/700 us: a core cycle is 5 ticks at osc_fast
-and 28 ticks at osc_lp.
+arbiter is programmed in *ticks* of 1/700 us and counted in eighths of a
+tick: a core cycle is 4.375 ticks (35 eighths) at osc_fast and 28 ticks (224
+eighths) at osc_lp.
 
 2. Top-level ports (``seq_top``)
 ================================
@@ -34,7 +35,7 @@ The clock, reset and test ports are listed below.
 ============== ===== ===== ==============================================================
 Port           Dir   Width Description
 ============== ===== ===== ==============================================================
-osc_fast       in    1     Fast oscillator, 140 MHz
+osc_fast       in    1     Fast oscillator, 160 MHz
 osc_lp         in    1     Low-current oscillator, 25 MHz, asynchronous to osc_fast
 osc_sel_lp     in    1     Asynchronous select: 1 runs the core on osc_lp
 rst_n          in    1     Core reset, asserted asynchronously (Section 6)
@@ -134,7 +135,7 @@ Port           Dir   Width Description
 ============== ===== ===== ==============================================================
 clk            in    1     Core clock (SDC clock ``core_clk``)
 rst_n          in    1     Core reset from the top; resynchronized at the pin
-rate_lp        in    1     1 while the core runs on osc_lp: 28 ticks a cycle, else 5
+rate_lp        in    1     1 while the core runs on osc_lp: 28 ticks a cycle, else 4.375
 test_mode      in    1     Holds ``drive`` at 0
 scan_en        in    1     Scan shift enable
 scan_in        in    4     Scan chain inputs
@@ -516,7 +517,8 @@ BUDGET below TOTAL makes the headroom negative, and no request is granted
 until releases bring it back above the demand.
 
 A grant that turns on a resource loads the ramp timer with the profile's ramp
-time, and the timer counts down by 5 or 28 ticks per core cycle.
+time, and the timer counts down by 4.375 or 28 ticks per core cycle, in
+eighths of a tick.
 ``pump_trim`` of a resource is the effective trim of the requests that hold it,
 ``pump_route`` the mask of those planes, and ``pump_en`` is 1 while any plane
 holds it.
@@ -619,10 +621,11 @@ and compared.
 
 ``osc_sel_lp`` may change at any time. The mux stops its output, while both
 clocks are low, and restarts it on the selected oscillator. No high or low
-pulse at the mux output is shorter than half the osc_fast period (3.571 ns),
+pulse at the mux output is shorter than half the osc_fast period (3.125 ns),
 and the output restarts within 4 osc_lp cycles (160 ns) of the change of
 ``osc_sel_lp``, also when the change reverses a switch still in progress.
 That bound needs a low phase of osc_lp of at least 17 ns. The two enables
 of the mux are never set together. Both oscillators must run until the switch completes, which
 CLKSTAT bit 2 shows. ``rate_lp`` follows the new oscillator within two core
-cycles of the restart, so a switch moves the time base by at most 46 ticks.
+cycles of the restart, so a switch moves the time base by at most two cycles
+counted at the other rate, 2 x (28 - 4.375) = 47.25 ticks.

@@ -13,8 +13,11 @@ The sequencer controls the four planes of a NAND flash die. It takes
 operations from the I/O block over a register port, queues them in one ring
 per plane, dispatches each to its plane, grants the shared charge pumps and
 regulators by current and ramp demand, and counts fail bits during verify. It
-is built in IHP SG13G2 and runs at 140 MHz (7.142 ns) on the fast oscillator,
+is built in IHP SG13G2 and runs at 160 MHz (6.25 ns) on the fast oscillator,
 or at 25 MHz on the low-current oscillator when the package current is capped.
+This is the 160 MHz grade, release 2.0. Releases 1.0 to 1.2 are the 140 MHz
+grade (7.142 ns) of the same function, with the same outline, pins and pin
+order, so that either grade drops into the same place on the die.
 
 The block has two levels. ``seq_plane`` holds one plane's microcoded engine
 and fail-bit counter, and is hardened once and placed four times as
@@ -110,7 +113,7 @@ clock port is ``clk`` and its SDC clock is ``core_clk``.
 ========= ====== ===================== =============== ===============
 Clock     Edge   Frequency             Setup uncert.   Hold uncert.
 ========= ====== ===================== =============== ===============
-osc_fast  south  140 MHz               0.2 ns          0.05 ns
+osc_fast  south  160 MHz               0.2 ns          0.05 ns
 osc_lp    south  25 MHz, asynchronous  1.0 ns          0.05 ns
 dclk      west   100 MHz, asynchronous 0.3 ns          0.05 ns
 scan_clk  south  25 MHz, shift only    1.0 ns          0.05 ns
@@ -144,9 +147,12 @@ enables were held by case analysis. Each functional mode therefore selects
 its rate by stopping the unused oscillator at the output of its AND gate, and
 the clock-gating checks on both AND gates stay timed.
 
-The engine's timers and the arbiter's ramp counters count ticks of 1/700 us:
-5 per osc_fast cycle and 28 per osc_lp cycle, from the registered rate bit
-``rate_lp``. A width held in trim keeps its duration across a switch.
+Widths and waits are programmed in ticks of 1/700 us. The engine's timers
+and the arbiter's ramp timer count them in eighths of a tick (1/5600 us), so
+that both clocks advance the time base by a whole number each cycle: 35 per
+osc_fast cycle of 6.25 ns and 224 per osc_lp cycle of 40 ns, chosen by the
+registered rate bit ``rate_lp``. Section 7.2 derives it. A width held in trim
+keeps its duration across a switch.
 
 4.2 Modes
 ---------
@@ -164,7 +170,7 @@ scan_shift scan_clk on both trees      test_mode 1, scan_en 1                 sc
 ========== =========================== ====================================== ===============================
 
 Asynchronous clock groups are not used. Every crossing keeps a
-``set_max_delay -ignore_clock_latency`` of at most 7.0 ns with a false hold
+``set_max_delay -ignore_clock_latency`` of at most 6.0 ns with a false hold
 path. The crossings are the register port (dclk to core and back, a
 four-phase level handshake with held data, and the flush level of Section
 5.2), the mux select, the hand-over between the mux sides (the osc_lp
@@ -285,6 +291,92 @@ every port are given in *Array Operation Sequencer: Constraints*. Long paths
 are fixed in the RTL until placed slack at the slow corner, with scan
 flip-flops, clock gates, OCV and uncertainty, is within about 5% of the
 period.
+
+7.1 Budgets at 6.25 ns
+----------------------
+
+The grade keeps the outline, the pins, the floorplan, the cycle counts at the
+ports and the pipeline of the 140 MHz grade. Its budgets were set from the
+routed layouts of release 1.2, timed again with the 6.25 ns constraints at
+the slow corner with 5% OCV, 0.2 ns of setup uncertainty and the extracted
+wires (run 049_grade_plan). The port budgets are fractions of the period, so
+every port path keeps its share. The worst path of each class on that layout
+is listed below with the budget of the grade and the fix planned for it.
+
+========================== =========== ============ ==================================================
+Path class                 Level       1.2 layout   Budget and fix at 6.25 ns
+                                       at 6.25 ns
+========================== =========== ============ ==================================================
+Profile SRAM read          top         -0.301 ns    Clock to data out 5.62 ns with OCV, 0.39 ns setup
+                                                    at a 0.25 ns slew, 0.31 ns of buffer between. The
+                                                    SRAM was clocked 0.24 ns after its capture
+                                                    registers. Capture registers at the pin edge,
+                                                    SRAM clock no later than theirs: +0.25 ns
+Queue SRAM read            top         -0.250 ns    Clocked 0.37 ns after its capture registers. As
+                                                    the profile SRAM: +0.25 ns
+Profile SRAM address       top         +0.423 ns    Plane request through the rotating select; keeps
+                                                    at least +0.15 ns after the SRAM clock moves
+Pump decision              top         +0.246 ns    One cycle from the profile word to the grant
+                                                    register; kept as it is, placement only
+Top to plane links         top         -0.157 ns    39.8% of the period over up to 3.2 mm to four
+                                                    planes. Repair with buffers sized for the
+                                                    distance; hold delay only on the branch to the
+                                                    pin that needs it, never on the shared trunk
+Plane to top links         top         +0.409 ns    Placement only
+Array, pump, register and  top         +0.664 ns    Fractions of the period or fixed budgets in ns;
+bus ports                              or more      placement only
+Crossings, 6.0 ns          top         +3.6 ns      No change
+Mux hand-back, 1.5 ns      top         +0.797 ns    No change; mux flip-flops beside their gates
+Microcode SRAM read        partition   +0.252 ns    Capture registers at the pin edge, as now
+Trim SRAM read             partition   +0.385 ns    As the microcode SRAM
+Engine decode              partition   +1.049 ns    No change
+Lane counting and sector   partition   +0.998 ns    No change
+totals
+Pump link outputs (80%)    partition   +0.395 ns    No change
+Array ports                partition   +1.998 ns    No change
+Core reset from the pin,   top         +2.789 ns    No change
+6.0 ns                     partition   +5.588 ns
+Reset recovery from the    top         +1.00 ns     No change
+synchronizers              partition   +1.96 ns
+========================== =========== ============ ==================================================
+
+Clock tree OCV is charged on the branches that launch and capture do not
+share. With the spine common to every sink, a branch of about 1.3 ns costs
+about 0.13 ns at 5% on each side, which the figures above already hold.
+Placement is judged with the same constraints. The grade goes on to the
+clock tree only when placed slack at the slow corner, with scan flip-flops,
+clock gates, OCV and uncertainty in, is within 5% of the period (-0.31 ns),
+and each class above is worked at its cause: RTL, floorplan, placement or
+the clock tree, in that order of preference.
+
+7.2 Time base
+-------------
+
+Widths and waits are given in ticks of 1/700 us, as in the 140 MHz grade. A
+cycle of 6.25 ns is 4.375 ticks, so a whole number of ticks a cycle cannot be
+exact, and the 140 MHz value of 5 would shorten every width by 12.5%. The
+timers therefore count eighths of a tick:
+
+================= =========== ================== ===========================
+Clock             Period      Ticks a cycle      Eighths a cycle
+================= =========== ================== ===========================
+osc_fast, 160 MHz 6.25 ns     4.375              35
+osc_lp, 25 MHz    40 ns       28                 224
+osc_fast, 140 MHz 7.142 ns    5                  40
+================= =========== ================== ===========================
+
+A programmed width or wait of W ticks is loaded as 8W eighths, a shift by
+three bits, and each cycle takes the eighths of the clock that ran it. The
+timer ends at the first core edge at which the eighths counted since the start
+reach 8W, as the tick count did before, so a width is never short and at most
+one core cycle long: under 6.25 ns at osc_fast and under 40 ns at osc_lp.
+Across a switch each cycle is counted at its own rate from ``rate_lp``, which
+follows the mux by the synchronizer's cycles, so the error across a switch is
+the one that *Array Operation Sequencer: Interfaces* states for a switch. The
+programming model is unchanged: the register map, the microcode and trim
+formats and every value in ticks stay as they are. The counters grow by three
+bits (the engine's elapsed count and wait target, and the arbiter's ramp
+timer), and the eighths a cycle are a constant of ``seq_pkg``.
 
 8. Floorplan
 ============

@@ -240,3 +240,18 @@ $(foreach level,$(LEVELS),$(foreach corner,slow fast,$(eval $(call correlation_s
 correlation: $(foreach level,$(LEVELS),$(foreach corner,slow fast,$(LAYOUT_BUILD)/$(level)/correlation_$(corner).txt))
 	python3 flow/correlation.py $(foreach level,$(LEVELS),--level $(level)=$(LAYOUT_BUILD)/$(level),build/signoff/$(level)_160) \
 	  --out $(LAYOUT_BUILD)/correlation.rst
+
+# ----------------------------------------------------------------------------
+# Worst slack by path class
+# ----------------------------------------------------------------------------
+# CLASS_STAGE=5_place times the placed database with estimated wires and
+# ideal clocks; 10_finish reads the slow extraction. CLASS_LAYOUT names
+# another layout folder of the same level.
+CLASS_STAGE ?= 5_place
+.PHONY: seq_plane-path-classes seq_top-path-classes
+seq_plane-path-classes seq_top-path-classes: %-path-classes:
+	$(call run_layout,$*,path_classes_$(CLASS_STAGE),flow/path_classes.tcl,\
+	  BUILD_DIR=$(or $(CLASS_LAYOUT),$(LAYOUT_BUILD)/$*) CLASS_STAGE=$(CLASS_STAGE) VIEW_CORNER=slow \
+	  CLASS_SPEF=$(if $(filter 10_finish,$(CLASS_STAGE)),$(or $(CLASS_LAYOUT),$(LAYOUT_BUILD)/$*)/final_slow.spef) \
+	  CLASS_OUT=$(or $(CLASS_LAYOUT),$(LAYOUT_BUILD)/$*)/$(CLASS_STAGE).classes.rpt)
+	cat $(or $(CLASS_LAYOUT),$(LAYOUT_BUILD)/$*)/$(CLASS_STAGE).classes.rpt

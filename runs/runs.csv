@@ -51,3 +51,5 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,commit
 047_eco1_layout,seq_top,ECO 1 stage on the routed release 1.1 top (sign-off passes all but record),0.603,0.000,0.070,0,0,224501,7fcff6f
 048_release_1_2,seq_plane,release from a clean checkout (SIGNOFF PASS),0.630,0.000,0.083,0,0,209681,7852b30
 048_release_1_2,seq_top_eco1,release from a clean checkout (SIGNOFF PASS),0.603,0.000,0.070,0,0,224501,7852b30
+049_grade_plan,seq_plane,release 1.2 layout timed at 6.25 ns,0.252,0.000,not run,0,not run,209681,on the layout of 7852b30
+049_grade_plan,seq_top,release 1.2 ECO top timed at 6.25 ns,-0.301,not run,not run,0,not run,224501,on the layout of 7852b30
