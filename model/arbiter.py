@@ -4,8 +4,9 @@
 
 STARVE_LIMIT = 2
 RESOURCES = 8
-TICKS_FAST = 5
-TICKS_LP = 28
+# Time base in eighths of a tick of 1/700 us, a cycle at 6.25 ns and at 40 ns
+EIGHTHS_FAST = 35
+EIGHTHS_LP = 224
 
 
 class Request:
@@ -86,7 +87,7 @@ class Arbiter:
 
     def step(self, rate_lp=False):
         """One decision: returns the granted plane or None."""
-        self.ramp_timer = max(0, self.ramp_timer - (TICKS_LP if rate_lp else TICKS_FAST))
+        self.ramp_timer = max(0, self.ramp_timer - (EIGHTHS_LP if rate_lp else EIGHTHS_FAST))
         order = [(self.last + 1 + i) % 4 for i in range(4)]
         waiting = [p for p in order if p in self.pending]
         urgent = [p for p in waiting
@@ -96,7 +97,7 @@ class Arbiter:
             request = self.pending[plane]
             if self.fits(request):
                 if request.resources & ~self.resources_on():
-                    self.ramp_timer = request.ramp
+                    self.ramp_timer = 8 * request.ramp
                 del self.pending[plane]
                 self.holders[plane] = request
                 self.total += request.demand

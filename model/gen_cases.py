@@ -544,8 +544,10 @@ def run_arbiter():
         run.update_profile(11, phase, PROFILE[phase][:3] + (0,))
     pair_check(run)
 
-    # Wait bound for the erase: two other grants, then the holders release
-    width_cycles = -(-2800 // arbiter.TICKS_FAST)
+    # Wait bound for the erase: two other grants, then the holders release.
+    # The bound counts 5 ticks a cycle, as at 140 MHz, which is 80 cycles a
+    # grant tighter than the 4.375 ticks of 6.25 ns, and the cases keep it.
+    width_cycles = -(-2800 // 5)
     run.r2_bound = 3 * width_cycles + 2 * 300
     return run
 

@@ -408,22 +408,23 @@ module seq_engine
   // Time base
   // ==========================================================================
 
-  logic [4:0]  tick;
-  logic [9:0]  elapsed_q;
-  logic [10:0] elapsed_sum;
+  logic [7:0]  tick;
+  logic [12:0] elapsed_q;
+  logic [13:0] elapsed_sum;
   logic        elapsed_clear;
-  logic [30:0] wait_target_d;
-  logic [30:0] wait_target_q;
-  logic [12:0] setup_low;
-  logic [12:0] run_low;
-  logic [11:0] remaining_low_q;
+  logic [33:0] wait_target_d;
+  logic [33:0] wait_target_q;
+  logic [15:0] setup_low;
+  logic [15:0] run_low;
+  logic [14:0] remaining_low_q;
   logic [18:0] remaining_high_q;
   logic        remaining_borrow_q;
   logic        remaining_negative_q;
   logic        high_zero;
   logic        wait_done;
 
-  assign tick        = rate_lp ? 5'(TICKS_LP) : 5'(TICKS_FAST);
+  // Every count is in eighths of a tick, so that both rates are exact
+  assign tick        = rate_lp ? 8'(EIGHTHS_LP) : 8'(EIGHTHS_FAST);
   assign elapsed_sum = {1'b0, elapsed_q} + {6'd0, tick};
 
   // WAIT counts from the end of the previous instruction, so that its own
@@ -433,19 +434,19 @@ module seq_engine
       elapsed_q <= '0;
     end else if (elapsed_clear) begin
       elapsed_q <= '0;
-    end else if (elapsed_sum[10]) begin
+    end else if (elapsed_sum[13]) begin
       elapsed_q <= '1;
     end else begin
-      elapsed_q <= elapsed_sum[9:0];
+      elapsed_q <= elapsed_sum[12:0];
     end
   end
 
-  assign wait_target_d = (microcode_q[27] ? {15'd0, base_q} : {15'd0, immediate}) << shift;
+  assign wait_target_d = (microcode_q[27] ? {18'd0, base_q} : {18'd0, immediate}) << (shift + 5'(EIGHTHS_SHIFT));
 
-  // The remaining count is 4096 x (remaining_high_q - remaining_borrow_q)
+  // The remaining count is 32768 x (remaining_high_q - remaining_borrow_q)
   // + remaining_low_q. A borrow out of the low part reaches the high part
-  // one cycle late, so that no carry runs through all 31 bits in one cycle.
-  assign setup_low = {1'b0, wait_target_q[11:0]} - {3'd0, elapsed_q} - {8'd0, tick};
+  // one cycle late, so that no carry runs through all 34 bits in one cycle.
+  assign setup_low = {1'b0, wait_target_q[14:0]} - {3'd0, elapsed_q} - {8'd0, tick};
   assign run_low   = {1'b0, remaining_low_q} - {8'd0, tick};
   assign high_zero = remaining_borrow_q ? (remaining_high_q == 19'd1) : (remaining_high_q == '0);
 
@@ -455,7 +456,7 @@ module seq_engine
 
   // The target is taken every cycle and read only in S_WAIT_SETUP, which
   // always follows the WAIT's own execute cycle. A load enable would put the
-  // wait_done decision in front of all 31 bits.
+  // wait_done decision in front of all 34 bits.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       wait_target_q        <= '0;
@@ -466,14 +467,14 @@ module seq_engine
     end else begin
       wait_target_q <= wait_target_d;
       if (state_q == S_WAIT_SETUP) begin
-        remaining_low_q      <= setup_low[11:0];
-        remaining_high_q     <= wait_target_q[30:12];
-        remaining_borrow_q   <= setup_low[12];
-        remaining_negative_q <= setup_low[12] && (wait_target_q[30:12] == '0);
+        remaining_low_q      <= setup_low[14:0];
+        remaining_high_q     <= wait_target_q[33:15];
+        remaining_borrow_q   <= setup_low[15];
+        remaining_negative_q <= setup_low[15] && (wait_target_q[33:15] == '0);
       end else if ((state_q == S_WAIT_RUN) && !wait_done) begin
-        remaining_low_q    <= run_low[11:0];
+        remaining_low_q    <= run_low[14:0];
         remaining_high_q   <= remaining_high_q - {18'd0, remaining_borrow_q};
-        remaining_borrow_q <= run_low[12];
+        remaining_borrow_q <= run_low[15];
       end
     end
   end

@@ -17,9 +17,11 @@ package seq_pkg;
   localparam int SECTORS         = 16;
   localparam int SECTOR_BITS     = 14;
 
-  // Time base in ticks of 1/700 us
-  localparam int TICKS_FAST      = 5;
-  localparam int TICKS_LP        = 28;
+  // Time base in eighths of a tick of 1/700 us, a cycle at 6.25 ns and at
+  // 40 ns. Widths and waits are programmed in ticks and scaled by eight.
+  localparam int EIGHTHS_FAST    = 35;
+  localparam int EIGHTHS_LP      = 224;
+  localparam int EIGHTHS_SHIFT   = 3;
 
   // Queue, results and pumps
   localparam int RING_DEPTH      = 64;

@@ -90,7 +90,7 @@ module seq_pumparb
   logic [15:0] release_q;
   logic        budget_stage_we;
   logic [15:0] budget_stage;
-  logic [15:0] ramp_timer;
+  logic [18:0] ramp_timer;
 
   // Profile window
   logic        window_read_wait;
@@ -243,7 +243,7 @@ module seq_pumparb
     end
   end
 
-  assign ramp_idle = (ramp_timer == 16'h0) & (pump_ramp_q == 8'h00);
+  assign ramp_idle = (ramp_timer == 19'h0) & (pump_ramp_q == 8'h00);
 
   // Resources split by level kind
   always_comb begin
@@ -400,19 +400,20 @@ module seq_pumparb
   // Ramp timer
   // ==========================================================================
 
-  logic [15:0] ramp_step;
+  // The timer counts eighths of a tick, as the engine's time base does
+  logic [18:0] ramp_step;
 
-  assign ramp_step = rate_lp ? 16'(TICKS_LP) : 16'(TICKS_FAST);
+  assign ramp_step = rate_lp ? 19'(EIGHTHS_LP) : 19'(EIGHTHS_FAST);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      ramp_timer <= 16'h0;
+      ramp_timer <= 19'h0;
     end else if (grant_any && grant_turns_on) begin
-      ramp_timer <= grant_ramp;
+      ramp_timer <= 19'(grant_ramp) << EIGHTHS_SHIFT;
     end else if (ramp_timer > ramp_step) begin
       ramp_timer <= ramp_timer - ramp_step;
     end else begin
-      ramp_timer <= 16'h0;
+      ramp_timer <= 19'h0;
     end
   end
 
