@@ -174,3 +174,30 @@ handoff-readback:
 	$(KLAYOUT_PYTHON) flow/readback.py check $(HANDOFF) --signoff build/signoff --run seq_plane=$(HANDOFF_RUN_seq_plane) --run seq_top=$(HANDOFF_RUN_seq_top) \
 	  --cells $(PLATFORM_DIR)/lib --srams $(SRAM_DIR)/lib --work $(HANDOFF_WORK)/readback \
 	  --timer $(READBACK_TIMER) --jobs $(HANDOFF_JOBS) --reference $(HANDOFF_WORK)
+
+# ----------------------------------------------------------------------------
+# Outline, pins and pin order against an earlier release's hand-off
+# ----------------------------------------------------------------------------
+# RELEASE_HANDOFF names the hand-off folder of the release to compare with,
+# as make handoff wrote it from that release's tag.
+RELEASE_HANDOFF ?=
+COMPARE_SELFTEST := $(HANDOFF_WORK)/compare_selftest
+.PHONY: handoff-compare handoff-compare-selftest
+
+handoff-compare:
+	@test -n "$(RELEASE_HANDOFF)" || { echo "name the earlier hand-off: RELEASE_HANDOFF=folder"; exit 1; }
+	python3 flow/compare_lef.py $(RELEASE_HANDOFF) $(HANDOFF) --out $(HANDOFF)/release_compare.txt
+
+# A copy of this hand-off with one pin shape moved must fail, and one with
+# a cut abstract must fail as unreadable
+handoff-compare-selftest:
+	rm -rf $(COMPARE_SELFTEST)
+	mkdir -p $(COMPARE_SELFTEST)
+	cp -r $(HANDOFF) $(COMPARE_SELFTEST)/moved
+	sed -i '0,/^        RECT  /s/^        RECT  \([0-9]\)/        RECT  1\1/' $(COMPARE_SELFTEST)/moved/seq_top/seq_top.lef
+	python3 flow/compare_lef.py $(HANDOFF) $(COMPARE_SELFTEST)/moved > $(COMPARE_SELFTEST)/moved.txt; test $$? -eq 1
+	grep -q '^      pin .* shapes' $(COMPARE_SELFTEST)/moved.txt
+	cp -r $(HANDOFF) $(COMPARE_SELFTEST)/cut
+	head -c 2000 $(HANDOFF)/seq_plane/seq_plane.lef > $(COMPARE_SELFTEST)/cut/seq_plane/seq_plane.lef
+	python3 flow/compare_lef.py $(HANDOFF) $(COMPARE_SELFTEST)/cut > $(COMPARE_SELFTEST)/cut.txt; test $$? -eq 2
+	@echo "handoff-compare-selftest: a moved pin fails and a cut abstract is unreadable"
