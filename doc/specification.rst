@@ -307,21 +307,27 @@ is listed below with the budget of the grade and the fix planned for it.
 Path class                 Level       1.2 layout   Budget and fix at 6.25 ns
                                        at 6.25 ns
 ========================== =========== ============ ==================================================
-Profile SRAM read          top         -0.301 ns    Clock to data out 5.62 ns with OCV, 0.39 ns setup
-                                                    at a 0.25 ns slew, 0.31 ns of buffer between. The
-                                                    SRAM was clocked 0.24 ns after its capture
-                                                    registers. Capture registers at the pin edge,
-                                                    SRAM clock no later than theirs: +0.25 ns
-Queue SRAM read            top         -0.250 ns    Clocked 0.37 ns after its capture registers. As
-                                                    the profile SRAM: +0.25 ns
-Profile SRAM address       top         +0.423 ns    Plane request through the rotating select; keeps
-                                                    at least +0.15 ns after the SRAM clock moves
+Profile SRAM read          top         -0.301 ns    Clock to data out 5.62 ns with OCV at the 1.2
+                                                    load, 0.39 ns setup at a 0.25 ns slew, 0.31 ns of
+                                                    buffer between, and the SRAM clocked 0.24 ns after
+                                                    its capture registers: 6.25 - 0.2 - 5.62 - 0.31 -
+                                                    0.39 - 0.24 + 0.22 of common path = -0.30 ns. With
+                                                    the registers at the pin edge (5.30 ns at a 5 fF
+                                                    load with OCV, 0.30 ns setup) the read has +0.53
+                                                    ns before skew. Address, read and decision are
+                                                    budgeted as one chain of two cycles, below
+Queue SRAM read            top         -0.250 ns    Clocked 0.37 ns after its capture registers.
+                                                    Registers at the pin edge, as the profile SRAM
+Profile SRAM address       top         +0.423 ns    Plane request through the rotating select, first
+                                                    link of the chain
 Pump decision              top         +0.246 ns    One cycle from the profile word to the grant
-                                                    register; kept as it is, placement only
-Top to plane links         top         -0.157 ns    39.8% of the period over up to 3.2 mm to four
-                                                    planes. Repair with buffers sized for the
-                                                    distance; hold delay only on the branch to the
-                                                    pin that needs it, never on the shared trunk
+                                                    register, last link of the chain; registers at
+                                                    the pin edge move the read's wire into it
+Top to plane links         top         -0.157 ns    60.2% of the period (3.76 ns) for the top's side,
+                                                    up to about 3 mm to four planes. Repair with
+                                                    buffers sized for the distance; hold delay only
+                                                    on the branch to the pin that needs it, never on
+                                                    the shared trunk
 Plane to top links         top         +0.409 ns    Placement only
 Array, pump, register and  top         +0.664 ns    Fractions of the period or fixed budgets in ns;
 bus ports                              or more      placement only
@@ -341,8 +347,25 @@ synchronizers              partition   +1.96 ns
 ========================== =========== ============ ==================================================
 
 Clock tree OCV is charged on the branches that launch and capture do not
-share. With the spine common to every sink, a branch of about 1.3 ns costs
-about 0.13 ns at 5% on each side, which the figures above already hold.
+share. The core root splits at the test mux into the partition trunk and
+the top trunk, so a path between the top and a partition shares nothing
+below the root: branches of 0.5 to 2.8 ns on each side cost up to about
+0.24 ns at 5%. A path inside one level shares its trunk, and its branches
+of about 1.3 ns cost about 0.13 ns. The figures above hold both, since they
+are timed with the derates on the 1.2 trees.
+
+The profile SRAM's address, read and the pump decision form one chain over
+two cycles, from the plane's request at edge 0 to the grant register at
+edge 3 (section 6). Its register at the pin edge takes the read's wire off
+the SRAM and puts it on the decision, and the SRAM's clock pin may be
+moved earlier than its capture registers by the tree stage, taking slack
+from the address and giving it to the read. The chain closes when the sum
+of the three slacks is positive and each is at least zero after the move.
+At placement of run 050_grade_place, with the registers at the pin edge
+and ideal clocks, the three read +0.955 (address), -0.248 (read) and
++0.163 ns (decision), so the SRAM clock is moved about 0.4 ns earlier than
+its capture registers. The queue SRAM's read (-0.188 ns) and its address
+path are handled the same way.
 Placement is judged with the same constraints. The grade goes on to the
 clock tree only when placed slack at the slow corner, with scan flip-flops,
 clock gates, OCV and uncertainty in, is within 5% of the period (-0.31 ns),
@@ -367,16 +390,27 @@ osc_fast, 140 MHz 7.142 ns    5                  40
 
 A programmed width or wait of W ticks is loaded as 8W eighths, a shift by
 three bits, and each cycle takes the eighths of the clock that ran it. The
-timer ends at the first core edge at which the eighths counted since the start
-reach 8W, as the tick count did before, so a width is never short and at most
-one core cycle long: under 6.25 ns at osc_fast and under 40 ns at osc_lp.
-Across a switch each cycle is counted at its own rate from ``rate_lp``, which
-follows the mux by the synchronizer's cycles, so the error across a switch is
-the one that *Array Operation Sequencer: Interfaces* states for a switch. The
-programming model is unchanged: the register map, the microcode and trim
-formats and every value in ticks stay as they are. The counters grow by three
-bits (the engine's elapsed count and wait target, and the arbiter's ramp
-timer), and the eighths a cycle are a constant of ``seq_pkg``.
+timer ends at the first core edge at which the eighths counted since the
+start reach 8W, as the tick count did before. Without a switch a hold is
+therefore never shorter than W ticks, and at most the longer of W ticks plus
+one core cycle (6.25 ns at osc_fast, 40 ns at osc_lp) and the shortest hold
+of the interface document (6 cycles with an immediate count, 10 from trim).
+
+Across a switch the error is larger, as it was in the 140 MHz grade. The
+clock stops for the switch, and each cycle is counted at the rate that
+``rate_lp`` gives, which follows the mux through the rate synchronizer and
+reaches the engine one cycle later through the partition's input register.
+Worked edge by edge from the mux sequence, a hold that spans a switch to
+osc_fast ends up to 78.1 ns (54.7 ticks) early at the engine, and one that
+spans a switch to osc_lp up to 144.4 ns (101 ticks) late at the engine and
+110.6 ns (77.4 ticks) at the arbiter's ramp timer. These bounds are stated
+once, in *Array Operation Sequencer: Interfaces*, section 9.
+
+The programming model is unchanged: the register map, the microcode and
+trim formats and every value in ticks stay as they are. The counters grow
+by three bits (the engine's elapsed count and wait target, and the
+arbiter's ramp timer), and the eighths a cycle are a constant of
+``seq_pkg``.
 
 8. Floorplan
 ============

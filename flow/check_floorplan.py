@@ -380,15 +380,26 @@ class Checker:
         self.result("rows", inside(bound, core) and site == rows[0][4],
                     f"rows span {tuple(round(layout.um(v), 2) for v in bound)} um inside the core")
 
+    def check_outline(self, layout):
+        x1, y1, x2, y2 = layout.design["die"]
+        size = (round(layout.um(x2 - x1), 3), round(layout.um(y2 - y1), 3))
+        width, height = (float(value) for value in self.settings["DIE_SIZE"])
+        self.result("outline", size == (round(width, 3), round(height, 3)),
+                    f"{size[0]} x {size[1]} um, kept at {width} x {height} um")
+
     def check_utilization(self, start):
+        # The outline is kept, so the utilization follows from the netlist;
+        # it may lie under the 52% that sized the outline, or above it by at
+        # most the tolerance
         core = self.core(start)
         area = sum(start.area(name) for name, component in start.design["components"].items()
                    if start.cells[component["master"]]["class"] in ("CORE", "BLOCK"))
         core_area = start.um(core[2] - core[0]) * start.um(core[3] - core[1])
         target = self.number("CORE_UTILIZATION")
         share = area / core_area
-        self.result("utilization", abs(share - target) <= UTILIZATION_TOLERANCE,
-                    f"{share:.4f} at the start of placement, target {target:.2f} +- {UTILIZATION_TOLERANCE}")
+        self.result("utilization", share <= target + UTILIZATION_TOLERANCE,
+                    f"{share:.4f} at the start of placement in the kept outline, "
+                    f"sized for {target:.2f}, at most {target + UTILIZATION_TOLERANCE:.2f}")
 
     def check_keepouts(self, layout, halos):
         self.check_keepouts_of(layout, self.macros(layout), halos)
@@ -483,6 +494,7 @@ def check_plane(checker, start, placed):
     cells = {settings["MACRO_PLACEMENT"][i]: settings["MACRO_PLACEMENT"][i + 1:i + 3]
              for i in range(0, len(settings["MACRO_PLACEMENT"]), 3)}
 
+    checker.check_outline(placed)
     checker.check_rows(placed)
     checker.check_utilization(start)
 
@@ -564,6 +576,7 @@ def check_top(checker, start, placed):
     die = placed.design["die"]
     halo = round(checker.number("PARTITION_HALO") * dbu)
     strip_top = core[1] + round(checker.number("STRIP_HEIGHT") * dbu)
+    checker.check_outline(placed)
     side = checker.number("MACRO_HALO_SIDE")
     pins_halo = checker.number("MACRO_HALO_PINS")
     components = placed.design["components"]

@@ -6,6 +6,7 @@ source $::env(FLOW_DIR)/common.tcl
 
 load_stage 4_pdn
 read_constraints
+
 check_constraints $build_dir/5_place.check_setup.rpt
 set_routing_layers -signal $SIGNAL_LAYERS
 set_dont_use $DONT_USE_CELLS
@@ -60,7 +61,43 @@ foreach {first second} $SCAN_SYNC_STAGES {
   lappend sync_pairs [lindex $head 0] [lindex $tail 0]
 }
 
+# Read registers of the listed SRAMs over their data pins, in the first row
+# above the pin keep-out, held there through global placement so that the
+# placer draws the logic they feed towards them
+set captured {}
+set core [$block getCoreArea]
+set site [dbu 0.48]
+set row  [dbu 3.78]
+foreach macro_name $SRAM_CAPTURE_AT_PINS {
+  set macro [$block findInst $macro_name]
+  if {$macro eq "NULL"} {
+    error "no SRAM $macro_name"
+  }
+  set edge [expr {[[$macro getBBox] yMax] + [dbu $MACRO_HALO_PINS]}]
+  set edge [expr {[$core yMin] + $row * int(ceil(double($edge - [$core yMin]) / $row))}]
+  foreach iterm [$macro getITerms] {
+    if {![string match A_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set pin_x [lindex [$iterm getAvgXY] 1]
+    set x [expr {[$core xMin] + $site * int(round(double($pin_x - [$core xMin]) / $site))}]
+    foreach load [[$iterm getNet] getITerms] {
+      if {[$load isInputSignal] && [[$load getMTerm] getName] eq "D"} {
+        set flop [$load getInst]
+        $flop setLocation $x $edge
+        $flop setPlacementStatus FIRM
+        lappend captured $flop
+      }
+    }
+  }
+}
+puts "flow: [llength $captured] SRAM read registers held over their data pins"
+
 global_placement -timing_driven -density $PLACE_DENSITY
+
+foreach flop $captured {
+  $flop setPlacementStatus PLACED
+}
 
 set moved 0
 foreach {head tail} $sync_pairs {
@@ -77,6 +114,10 @@ puts "flow: $moved synchronizer second stages moved"
 
 estimate_parasitics -placement
 repair_design
+
+# Setup repair on the placed wires, with the clocks still ideal, so that
+# placement is judged on the paths the later stages will start from
+repair_timing -setup -setup_margin $SETUP_MARGIN
 detailed_placement
 
 # The stitch stage connects the scan inputs to these wires

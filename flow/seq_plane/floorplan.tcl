@@ -39,13 +39,12 @@ foreach {cell corner orientation} $MACRO_PLACEMENT {
 }
 set south_width [expr {$south_width + $SOUTH_PIN_GAP}]
 
-set site_width  0.48
-set row_height  3.78
-set core_area   [expr {($cell_area + $macro_area) / $CORE_UTILIZATION}]
-set core_width  [expr {$site_width * ceil(max(sqrt($core_area), $south_width) / $site_width)}]
-set core_height [expr {$row_height * round($core_area / $core_width / $row_height)}]
-set die_width   [expr {$core_width + 2 * $CORE_MARGIN_X}]
-set die_height  [expr {$core_height + 2 * $CORE_MARGIN_Y}]
+lassign $DIE_SIZE die_width die_height
+set core_width  [expr {$die_width - 2 * $CORE_MARGIN_X}]
+set core_height [expr {$die_height - 2 * $CORE_MARGIN_Y}]
+if {$core_width < $south_width} {
+  error [format "core %.2f um wide, the south edge needs %.2f um" $core_width $south_width]
+}
 
 puts [format "flow: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, utilization %.4f" \
   $cell_area $macro_area $core_width $core_height \

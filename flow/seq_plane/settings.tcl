@@ -11,9 +11,12 @@ set DONT_USE_CELLS      {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrb
 # --------------------------------------------------------------------------
 # Floorplan
 # --------------------------------------------------------------------------
-# Cells after the scan swap plus both SRAMs, over the core. The core is
-# square unless the south edge needs more width for both SRAMs, their side
-# halos and a gap for the 147 link, clock and test pins.
+# The outline of release 1.2, whose core was sized for 52% of cells after
+# the scan swap plus both SRAMs, is kept so that the 160 MHz grade drops
+# into its place; the utilization follows from the netlist. The south edge
+# holds both SRAMs, their side halos and a gap for the 147 link, clock and
+# test pins.
+set DIE_SIZE            {783.36 653.94}
 set CORE_UTILIZATION    0.52
 set SOUTH_PIN_GAP       100.0
 
@@ -92,6 +95,7 @@ set MACRO_STRIPE_OFFSET 4.0
 set SIGNAL_LAYERS       Metal2-Metal5
 set TOP_SIGNAL_LAYER    Metal5
 set PLACE_DENSITY       0.60
+set SRAM_CAPTURE_AT_PINS {}
 
 # Depth below the core's north edge within which every lane's sense flops
 # must lie, about eight rows of flops

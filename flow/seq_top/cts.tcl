@@ -13,7 +13,7 @@ set MUX_SIDES {
   fast  u_clkmux.u_gate_fast.u_and  osc_fast
   lp    u_clkmux.u_gate_lp.u_and    osc_lp
 }
-set MUX_FLOPS_PER_SIDE     5
+set MUX_FLOPS              {fast 12 lp 5}
 
 # Used while the partition's timing view carries no clock tree
 set PARTITION_TREE_BUDGET  1.5
@@ -144,6 +144,16 @@ foreach scene $scenes {
 # AND gate, on the raw oscillator net, and stay out of every tree. An
 # enable clocked late by the core tree would change within the next high
 # phase of its gate and cut a pulse.
+# Output pin of a clock inverter or buffer
+proc clock_output {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  error "[$inst getName] has no output"
+}
+
 set mux_cells {}
 foreach {side gate_name port} $MUX_SIDES {
   set gate [$block findInst $gate_name]
@@ -159,17 +169,19 @@ foreach {side gate_name port} $MUX_SIDES {
       lappend flops $inst
     }
   }
-  if {[llength $flops] != $MUX_FLOPS_PER_SIDE} {
-    error "expected $MUX_FLOPS_PER_SIDE $side mux flops, found [llength $flops]"
+  if {[llength $flops] != [dict get $MUX_FLOPS $side]} {
+    error "expected [dict get $MUX_FLOPS $side] $side mux flops, found [llength $flops]"
   }
 
+  # Falling-edge flops are clocked through an inverter on the oscillator
+  # net, rising-edge ones through the side's clock buffer
   set inverters {}
   foreach flop $flops {
     foreach iterm [[[$flop findITerm CLK] getNet] getITerms] {
       if {[$iterm isOutputSignal]} {
         set input [[$iterm getInst] findITerm A]
         if {$input eq "NULL" || [$input getNet] ne $osc_net} {
-          error "[$flop getName] is not clocked through an inverter on $port"
+          error "[$flop getName] is not clocked through an inverter or a buffer on $port"
         }
         lappend inverters [$iterm getInst]
       }
@@ -177,13 +189,40 @@ foreach {side gate_name port} $MUX_SIDES {
   }
   set inverters [lsort -unique $inverters]
 
+  # A clock inverter or buffer with more flops than the fanout limit is
+  # split, the second copy taking the flops beyond the limit on a net of
+  # its own from the oscillator
+  foreach driver $inverters {
+    set output [clock_output $driver]
+    set loads {}
+    foreach iterm [[$output getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads] <= $CLOCK_FANOUT} {
+      continue
+    }
+    set twin [odb::dbInst_create $block [$driver getMaster] "u_clkmux.${side}_clock_split"]
+    set twin_net [odb::dbNet_create $block "u_clkmux.${side}_clock_split"]
+    $twin_net setSigType CLOCK
+    [$twin findITerm A] connect $osc_net
+    [clock_output $twin] connect $twin_net
+    foreach iterm [lrange $loads $CLOCK_FANOUT end] {
+      $iterm disconnect
+      $iterm connect $twin_net
+    }
+    lappend inverters $twin
+    puts "flow: [$driver getName] split, [expr {[llength $loads] - $CLOCK_FANOUT}] flops on [$twin getName]"
+  }
+
   foreach inst [concat $inverters $flops] {
     $inst setLocation $gate_x $gate_y
     $inst setPlacementStatus PLACED
     lappend mux_cells [list $inst $gate]
   }
   foreach inverter $inverters {
-    set_dont_touch [get_nets [[[$inverter findITerm Y] getNet] getName]]
+    set_dont_touch [get_nets [[[clock_output $inverter] getNet] getName]]
   }
   set_dont_touch [get_nets [$osc_net getName]]
 }
@@ -640,7 +679,8 @@ foreach entry $mux_cells {
 foreach {side gate_name port} $MUX_SIDES {
   foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
     set inst [$iterm getInst]
-    if {$inst ne [$block findInst $gate_name] && ![string match sg13g2_inv_* [[$inst getMaster] getName]]} {
+    if {$inst ne [$block findInst $gate_name] && ![string match sg13g2_inv_* [[$inst getMaster] getName]]
+        && ![string match u_clkmux.u_buf_* [$inst getName]]} {
       lappend faults "$port drives [$inst getName]"
     }
   }
@@ -736,9 +776,16 @@ foreach pin [get_pins -quiet [all_registers -clock_pins]] {
 set mux_sinks {}
 foreach entry $mux_cells {
   set inst [lindex $entry 0]
-  if {[$inst findITerm CLK] ne "NULL"} {
+  set clock_term [$inst findITerm CLK]
+  if {$clock_term ne "NULL"} {
     set side [expr {[string match u_clkmux.fast_* [$inst getName]] ? "osc_fast" : "osc_lp"}]
-    dict lappend mux_sinks $side [get_pins [get_full_name [get_cells [$inst getName]]]/CLK]
+    set edge ^
+    foreach iterm [[$clock_term getNet] getITerms] {
+      if {[$iterm isOutputSignal] && [string match sg13g2_inv_* [[[$iterm getInst] getMaster] getName]]} {
+        set edge v
+      }
+    }
+    dict lappend mux_sinks "$side $edge" [get_pins [get_full_name [get_cells [$inst getName]]]/CLK]
   }
 }
 
@@ -793,12 +840,16 @@ foreach scene $scenes {
     [expr {$late - $early - ($root_late - $root_early)}]]
   group_line $report "dclk: registers" $dclk_sinks dclk $scene 0.0 $dclk_root_pin
   foreach clock {osc_fast osc_lp} {
-    set half [expr {-[get_property [get_clocks $clock] period] / 2}]
-    set mux_late [lindex [group_line $report "$clock: mux flops" [dict get $mux_sinks $clock] \
-      $clock $scene $half "" v] 1]
-    if {$mux_late > $MUX_FLOP_LATENCY} {
-      lappend faults [format "%s mux flops clocked %.3f ns after the oscillator edge at %s" \
-        $clock $mux_late $scene]
+    foreach {edge label offset} [list v falling [expr {-[get_property [get_clocks $clock] period] / 2}] ^ rising 0.0] {
+      if {![dict exists $mux_sinks "$clock $edge"]} {
+        continue
+      }
+      set mux_late [lindex [group_line $report "$clock: $label mux flops" [dict get $mux_sinks "$clock $edge"] \
+        $clock $scene $offset "" $edge] 1]
+      if {$mux_late > $MUX_FLOP_LATENCY} {
+        lappend faults [format "%s %s mux flops clocked %.3f ns after the oscillator edge at %s" \
+          $clock $label $mux_late $scene]
+      }
     }
   }
 }

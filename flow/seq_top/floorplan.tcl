@@ -27,6 +27,10 @@ set core_width  [expr {$count * $part_width + ($count - 1) * $CHANNEL_WIDTH}]
 set core_height [expr {$part_height + $STRIP_HEIGHT + $band_height}]
 set die_width   [expr {$core_width + 2 * $CORE_MARGIN_X}]
 set die_height  [expr {$core_height + 2 * $CORE_MARGIN_Y}]
+lassign $DIE_SIZE outline_width outline_height
+if {abs($die_width - $outline_width) > 0.001 || abs($die_height - $outline_height) > 0.001} {
+  error [format "die %.2f x %.2f um, the outline is %.2f x %.2f um" $die_width $die_height $outline_width $outline_height]
+}
 puts [format "flow: partition %.2f x %.2f um, die %.2f x %.2f um (%.2f:1)" \
   $part_width $part_height $die_width $die_height [expr {$die_width / $die_height}]]
 

@@ -21,6 +21,10 @@ set ROUTE_DONT_USE      {sg13g2_buf_1}
 # --------------------------------------------------------------------------
 
 # Margins: two rows south and north, ten sites west and east
+# The outline of release 1.2, kept so that the grade drops into its place.
+# The partitions, the channels, the strip and the band under the
+# partitions give it, and the floorplan stage checks that they do.
+set DIE_SIZE            {3203.52 975.24}
 set CORE_MARGIN_Y       7.56
 set CORE_MARGIN_X       4.80
 
@@ -174,6 +178,11 @@ set SIGNAL_LAYERS       Metal2-TopMetal1
 # SRAM to about half, and global routing kept one to seven edges over
 # capacity there
 set PLACE_DENSITY       0.35
+
+# SRAMs whose read registers are placed over their data pins, at the edge
+# of the pin keep-out, so that the read path carries no wire. The queue and
+# profile reads have the least slack at 6.25 ns.
+set SRAM_CAPTURE_AT_PINS {u_opq.u_sram.u_macro u_pumparb.u_profile.u_macro}
 
 # --------------------------------------------------------------------------
 # Clock tree
