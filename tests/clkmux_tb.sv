@@ -6,7 +6,7 @@
 
 module clkmux_tb;
 
-  localparam real PERIOD_FAST = 7.142;
+  localparam real PERIOD_FAST = 6.25;
   localparam real PERIOD_LP = 40.0;
   localparam real MIN_PULSE = PERIOD_FAST / 2.0;
   localparam real RESTART_LIMIT = 4.0 * PERIOD_LP;
@@ -23,15 +23,29 @@ module clkmux_tb;
   localparam int  WORST_PHASE_RESETS = 4;
   localparam real WORST_PHASE_MARGIN = 1.0;
   localparam real RESET_PERIODS_FAST = 4.0;
-  localparam real RESET_PERIODS_LP = 2.5;
-  localparam real WITHDRAW_AFTER_LP_FALL = 6.0;
+  localparam real RESET_LONGEST_LP = 2.0 * PERIOD_LP + 3.0 * PERIOD_FAST;
+  localparam real WITHDRAW_AFTER_LP_RISE = 0.05;
+
+  // The relative phase of the oscillators moves in steps of the largest
+  // common divisor of their periods, 1.25 ns at 6.25 and 40 ns
+  function automatic int common_step_ps(input int a, input int b);
+    while (b != 0) begin
+      int rest;
+      rest = a % b;
+      a = b;
+      b = rest;
+    end
+    return a;
+  endfunction
+
+  localparam real PHASE_STEP = common_step_ps(int'(PERIOD_FAST * 1000.0), int'(PERIOD_LP * 1000.0)) / 1000.0;
 
   // Core reset timing of the clock tree document, slow-corner gate path to
   // the core reset included
-  localparam real RESET_DELAY_FAST = 31.0;
+  localparam real RESET_DELAY_FAST = 27.0;
   localparam real RESET_DELAY_LP = 162.0;
   localparam real RESET_DELAY_SWITCH_FAST = 42.0;
-  localparam real RESTART_AFTER_RESET_FAST = 33.0;
+  localparam real RESTART_AFTER_RESET_FAST = 23.0;
   localparam real RESTART_AFTER_RESET_LP = 181.0;
   localparam real MIN_RESET_WIDTH = 240.0;
   localparam int  RELEASE_EDGES = 3;
@@ -73,7 +87,7 @@ module clkmux_tb;
   real lp_offset;
 
   initial begin
-    fast_offset = ($urandom % 7142) / 1000.0;
+    fast_offset = ($urandom % int'(PERIOD_FAST * 1000.0)) / 1000.0;
     lp_offset = ($urandom % 40000) / 1000.0;
     fork
       begin
@@ -464,7 +478,7 @@ module clkmux_tb;
     // edge that samples it
     if (to_lp) begin
       @(posedge osc_fast);
-      random_wait(100, 3471);
+      random_wait(100, int'(PERIOD_FAST * 500.0) - 100);
     end else begin
       @(posedge osc_lp);
       random_wait(100, 19900);
@@ -560,23 +574,46 @@ module clkmux_tb;
     switch_resets_done++;
   endtask
 
-  // rst_n falls 1 to 500 ps after a falling edge of the running oscillator,
-  // so the delay comes within 0.5 ns of its longest. A fall at the edge
-  // itself would race the synchronizer's sample and is avoided. At osc_lp
-  // the osc_fast side withdraws give_lp at its third falling edge after the
-  // fall, and the delay is three osc_lp periods only when that edge comes
-  // after the next osc_lp rising edge, so the bench waits for an osc_lp
-  // falling edge at least 6 ns before the next osc_fast one.
-  int worst_phase_done = 0;
+  // rst_n falls 1 to 500 ps after an osc_fast falling edge. At osc_fast the
+  // delay then comes within 0.5 ns of four periods. At osc_lp the osc_fast
+  // side withdraws fast_give at its third falling edge after the fall, and
+  // the delay is longest when that edge comes just after a rising osc_lp
+  // edge, which misses it, so that lp_give_meta takes it one osc_lp period
+  // later. The bench picks the osc_fast edge, among the next 64, whose third
+  // successor follows a rising osc_lp edge most closely, but by at least
+  // 50 ps so that the two edges do not race. That edge comes up to one
+  // phase step after the rise, which the judgement allows.
+  int  worst_phase_done = 0;
+  real lp_phase_gap = -1.0;
 
   task automatic worst_phase_reset();
     real width;
     int  offset_ps;
-    phase = lp_enabled ? "reset just after an osc_lp falling edge" : "reset just after an osc_fast falling edge";
+    real start_edge;
+    phase = lp_enabled ? "reset before a withdrawal just after an osc_lp rise" : "reset just after an osc_fast falling edge";
     offset_ps = 1 + int'($urandom % 500);
     if (lp_enabled) begin
-      do @(negedge osc_lp);
-      while (fast_fall + PERIOD_FAST - $realtime < WITHDRAW_AFTER_LP_FALL);
+      real best_gap;
+      best_gap = PERIOD_LP;
+      start_edge = -1.0;
+      for (int k = 1; k <= 64; k++) begin
+        real candidate;
+        real withdrawal;
+        real gap;
+        candidate = fast_fall + k * PERIOD_FAST;
+        withdrawal = candidate + 3.0 * PERIOD_FAST;
+        gap = withdrawal - lp_rise;
+        gap = gap - PERIOD_LP * $floor(gap / PERIOD_LP);
+        if (gap >= WITHDRAW_AFTER_LP_RISE && gap < best_gap) begin
+          best_gap = gap;
+          start_edge = candidate;
+        end
+      end
+      if (start_edge < 0.0)
+        fail("no osc_fast edge found for the worst phase at osc_lp");
+      else
+        #(start_edge - $realtime);
+      lp_phase_gap = best_gap;
     end else begin
       @(negedge osc_fast);
     end
@@ -828,7 +865,9 @@ module clkmux_tb;
     $display("  the same in osc_fast periods                   %10.3f          -", max_reset_fast / PERIOD_FAST);
     $display("  the same short of four periods (ns)            %10.3f %10.3f", RESET_PERIODS_FAST * PERIOD_FAST - max_reset_fast, WORST_PHASE_MARGIN);
     $display("  maximum rst_n to core reset, lp (ns)           %10.3f %10.3f", max_reset_lp, RESET_DELAY_LP);
-    $display("  the same short of 2.5 periods (ns)             %10.3f %10.3f", RESET_PERIODS_LP * PERIOD_LP - max_reset_lp, WORST_PHASE_MARGIN);
+    $display("  worst phase: withdrawal after the osc_lp rise  %10.3f          -", lp_phase_gap);
+    $display("  the same short of 2 T_lp + 3 T_fast (ns)       %10.3f %10.3f", RESET_LONGEST_LP - max_reset_lp,
+             PHASE_STEP + WORST_PHASE_MARGIN);
     $display("  maximum rst_n to core reset in a switch, fast  %10.3f %10.3f", max_reset_switch_fast, RESET_DELAY_SWITCH_FAST);
     $display("  maximum rst_n to core reset in a switch, lp    %10.3f %10.3f", max_reset_switch_lp, RESET_DELAY_LP);
     $display("  the same to its last assertion, fast           %10.3f          -", max_lasting_switch_fast);
@@ -860,9 +899,9 @@ module clkmux_tb;
     if (RESET_PERIODS_FAST * PERIOD_FAST - max_reset_fast > WORST_PHASE_MARGIN + EPSILON)
       fail($sformatf("largest osc_fast reset delay %0.3f ns, more than %0.1f ns short of four periods",
                      max_reset_fast, WORST_PHASE_MARGIN));
-    if (RESET_PERIODS_LP * PERIOD_LP - max_reset_lp > WORST_PHASE_MARGIN + EPSILON)
-      fail($sformatf("largest osc_lp reset delay %0.3f ns, more than %0.1f ns short of 2.5 periods",
-                     max_reset_lp, WORST_PHASE_MARGIN));
+    if (RESET_LONGEST_LP - max_reset_lp > PHASE_STEP + WORST_PHASE_MARGIN + EPSILON)
+      fail($sformatf("largest osc_lp reset delay %0.3f ns, more than %0.3f ns short of %0.3f ns",
+                     max_reset_lp, PHASE_STEP + WORST_PHASE_MARGIN, RESET_LONGEST_LP));
     if (errors == 0)
       $display("CLKMUX PASS");
     else
