@@ -33,7 +33,7 @@ TIMED_CLEAR_RELEASE := u_clkmux.fast_may_give?_DFF_*
 TIMED_RTL_BUILD ?= build/clkmux_timed_rtl
 TIMED_RTL_MUX   ?= rtl/seq_clkmux.sv
 TIMED_RTL_SEEDS ?= 1 2 3
-TIMED_RTL_FILES  = $(TIMED_RTL_MUX) rtl/seq_ckand2.sv rtl/seq_ckor2.sv rtl/seq_ckmux2.sv rtl/seq_rstsync.sv \
+TIMED_RTL_FILES  = $(TIMED_RTL_MUX) rtl/seq_ckbuf.sv rtl/seq_ckand2.sv rtl/seq_ckor2.sv rtl/seq_ckmux2.sv rtl/seq_rstsync.sv \
                    tests/clkmux_timed_rtl.sv tests/clkmux_timed_tb.sv
 TIMED_SELFTEST  := build/clkmux_timed_selftest
 
