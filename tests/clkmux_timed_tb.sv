@@ -6,7 +6,7 @@
 
 module clkmux_timed_tb;
 
-  localparam real PERIOD_FAST = 7.142;
+  localparam real PERIOD_FAST = 6.25;
   localparam real PERIOD_LP = 40.0;
   localparam real MIN_PULSE = PERIOD_FAST / 2.0;
   // Largest change of an oscillator's own phase by the cells' rise and fall
@@ -24,14 +24,14 @@ module clkmux_timed_tb;
   localparam int  MIN_WIDTH_RESETS = 16;
   localparam int  SHORT_PULSES = 32;
   localparam int  WORST_PHASE_RESETS = 4;
-  localparam real WITHDRAW_AFTER_LP_FALL = 6.0;
+  localparam real WITHDRAW_AFTER_LP_RISE = 0.5;
   localparam real POWER_UP_LOW = 300.0;
 
   // Limits of the interface, gate paths to the core reset included
-  localparam real RESET_DELAY_FAST = 31.0;
+  localparam real RESET_DELAY_FAST = 27.0;
   localparam real RESET_DELAY_LP = 162.0;
   localparam real RESET_DELAY_SWITCH_FAST = 42.0;
-  localparam real RESTART_AFTER_RESET_FAST = 33.0;
+  localparam real RESTART_AFTER_RESET_FAST = 23.0;
   localparam real RESTART_AFTER_RESET_LP = 181.0;
   localparam int  RELEASE_EDGES = 3;
 
@@ -102,7 +102,7 @@ module clkmux_timed_tb;
   initial begin
     first_select = $urandom % 2;
     sel_lp = first_select;
-    fast_offset = 10.0 + ($urandom % 7142) / 1000.0;
+    fast_offset = 10.0 + ($urandom % int'(PERIOD_FAST * 1000.0)) / 1000.0;
     lp_offset = 10.0 + ($urandom % 40000) / 1000.0;
     fork
       begin
@@ -232,7 +232,10 @@ module clkmux_timed_tb;
       // An edge that follows both oscillators belongs to the one whose path
       // delay is nearer that oscillator's delay on edges that follow only
       // one of them. Before both delays are known, and for edges within
-      // 10 ps of each other, it keeps the last source.
+      // 10 ps of each other, it belongs to the side whose second enable
+      // alone is set, or else to the last source. At 6.25 and 40 ns the
+      // phases repeat every five osc_lp periods, so such edges can recur
+      // throughout a seed and fall on the first edge after a reset.
       if (on_fast && on_lp) begin
         real fast_miss;
         real lp_miss;
@@ -240,12 +243,15 @@ module clkmux_timed_tb;
         lp_miss = now - (core_clk ? lp_rise : lp_fall) - path_min[2 + core_clk];
         if (fast_miss < 0.0) fast_miss = -fast_miss;
         if (lp_miss < 0.0) lp_miss = -lp_miss;
-        if (path_min[core_clk] > PATH_LIMIT || path_min[2 + core_clk] > PATH_LIMIT) begin
-          on_fast = !last_source_lp;
-          on_lp = last_source_lp;
-        end else if (fast_miss < lp_miss - 0.01) begin
+        if (path_min[core_clk] <= PATH_LIMIT && path_min[2 + core_clk] <= PATH_LIMIT
+            && fast_miss < lp_miss - 0.01) begin
           on_lp = 1'b0;
-        end else if (lp_miss < fast_miss - 0.01) begin
+        end else if (path_min[core_clk] <= PATH_LIMIT && path_min[2 + core_clk] <= PATH_LIMIT
+                     && lp_miss < fast_miss - 0.01) begin
+          on_fast = 1'b0;
+        end else if (fast_en === 1'b1 && lp_en !== 1'b1) begin
+          on_lp = 1'b0;
+        end else if (lp_en === 1'b1 && fast_en !== 1'b1) begin
           on_fast = 1'b0;
         end else begin
           on_fast = !last_source_lp;
@@ -600,7 +606,7 @@ module clkmux_timed_tb;
     // edge that samples it
     if (to_lp) begin
       @(posedge osc_fast);
-      random_wait(100, 3471);
+      random_wait(100, int'(PERIOD_FAST * 500.0) - 100);
     end else begin
       @(posedge osc_lp);
       random_wait(100, 19900);
@@ -691,34 +697,47 @@ module clkmux_timed_tb;
     switch_resets_done++;
   endtask
 
-  // rst_n falls from 0.8 ns before to 0.5 ns after a falling edge of the
-  // running oscillator at its port. The cells take rst_n to the first
-  // synchronizer stage later than the oscillator to its clock pin, so the
-  // longest delay lies inside that span. At osc_lp the fall also comes at
-  // least 6 ns before the next osc_fast falling edge, where one mux
-  // withdraws the osc_lp grant.
-  int worst_phase_done = 0;
-
-  function automatic real to_next_fast_fall(input real from);
-    real since;
-    since = from - fast_fall;
-    since = since - PERIOD_FAST * $floor(since / PERIOD_FAST);
-    return PERIOD_FAST - since;
-  endfunction
+  // rst_n falls from 0.8 ns before to 0.5 ns after an osc_fast falling edge
+  // at its port. The cells take rst_n to the first synchronizer stage later
+  // than the oscillator to its clock pin, so the longest delay at osc_fast
+  // lies inside that span. At osc_lp the delay is longest when fast_give is
+  // withdrawn just after a rising osc_lp edge, so the edge is the one,
+  // among the next 64, whose third successor follows an osc_lp rise at the
+  // port most closely, by 0.5 ns at least.
+  int  worst_phase_done = 0;
+  real lp_phase_gap = -1.0;
 
   task automatic worst_phase_reset();
     real width;
     real offset;
-    phase = lp_en ? "reset at an osc_lp falling edge" : "reset at an osc_fast falling edge";
+    real start_edge;
+    phase = lp_en ? "reset before a withdrawal just after an osc_lp rise" : "reset at an osc_fast falling edge";
     offset = random_width(0, 1300) - 0.8;
     if (lp_en) begin
-      do @(negedge osc_lp);
-      while (to_next_fast_fall($realtime + PERIOD_LP) < WITHDRAW_AFTER_LP_FALL + 0.5);
-      #(PERIOD_LP + offset);
+      real best_gap;
+      best_gap = PERIOD_LP;
+      start_edge = -1.0;
+      for (int k = 2; k <= 65; k++) begin
+        real candidate;
+        real gap;
+        candidate = fast_fall + k * PERIOD_FAST;
+        gap = candidate + 3.0 * PERIOD_FAST - lp_rise;
+        gap = gap - PERIOD_LP * $floor(gap / PERIOD_LP);
+        if (gap >= WITHDRAW_AFTER_LP_RISE && gap < best_gap) begin
+          best_gap = gap;
+          start_edge = candidate;
+        end
+      end
+      if (start_edge < 0.0) begin
+        fail("no osc_fast edge found for the worst phase at osc_lp");
+        start_edge = $realtime + 1.0;
+      end
+      lp_phase_gap = best_gap;
     end else begin
       @(negedge osc_fast);
-      #(PERIOD_FAST + offset);
+      start_edge = $realtime + PERIOD_FAST;
     end
+    #(start_edge + offset - $realtime);
     width = random_width(240000, 640000);
     rst_n = 1'b0;
     #(width);
@@ -911,6 +930,7 @@ module clkmux_timed_tb;
     $display("  the same in osc_fast periods                     %10.3f          -", max_reset_fast / PERIOD_FAST);
     $display("  rst_n to core reset, osc_lp (ns)                 %10.3f %10.3f", max_reset_lp, RESET_DELAY_LP);
     $display("  the same in osc_lp periods                       %10.3f          -", max_reset_lp / PERIOD_LP);
+    $display("  worst phase: withdrawal after the osc_lp rise    %10.3f          -", lp_phase_gap);
     $display("  rst_n to core reset in a switch, osc_fast (ns)   %10.3f %10.3f", max_reset_switch_fast, RESET_DELAY_SWITCH_FAST);
     $display("  rst_n to core reset in a switch, osc_lp (ns)     %10.3f %10.3f", max_reset_switch_lp, RESET_DELAY_LP);
     $display("  the same to its last assertion, osc_fast (ns)    %10.3f          -", max_lasting_switch_fast);
