@@ -69,12 +69,45 @@ def move_cell(source, pattern, x_um, y_um, target):
     return 1
 
 
+def slow_arc(source, pattern, from_pin, to_pin, added_ns, target):
+    """Copy of an SDF with one cell's delay arc made later by a fixed time."""
+    text = Path(source).read_text()
+    instance = re.compile(r"\(INSTANCE\s+([^)\s]+)\s*\)")
+    arc = re.compile(rf"\(IOPATH\s+{re.escape(from_pin)}\s+{re.escape(to_pin)}((?:\s*\([^()]*\))+)\s*\)")
+    cells = [match for match in instance.finditer(text) if re.fullmatch(pattern, match.group(1).replace("\\", ""))]
+    if len(cells) != 1:
+        print(f"break_input: {len(cells)} cells match {pattern} in {source}, one expected")
+        return 1
+    name = cells[0].group(1).replace("\\", "")
+    start = cells[0].end()
+    end = text.find("(CELL", start)
+    found = arc.search(text, start, end if end >= 0 else len(text))
+    if not found:
+        print(f"break_input: no IOPATH {from_pin} {to_pin} on {name} in {source}")
+        return 1
+    added = float(added_ns)
+
+    # Every number of each (min:typ:max) triple, an empty triple stays empty
+    def later(triple):
+        numbers = triple.group(1).split(":")
+        if not triple.group(1).strip():
+            return "()"
+        return "(" + ":".join(f"{float(number) + added:.4f}" if number.strip() else "" for number in numbers) + ")"
+
+    values = re.sub(r"\(([^()]*)\)", later, found.group(1))
+    Path(target).write_text(text[:found.start(1)] + values + text[found.end(1):])
+    print(f"break_input: {target}: {name} {from_pin} to {to_pin} {added_ns} ns later")
+    return 0
+
+
 def main():
     if len(sys.argv) == 7 and sys.argv[1] == "move":
         return move_cell(*sys.argv[2:])
+    if len(sys.argv) == 8 and sys.argv[1] == "delay":
+        return slow_arc(*sys.argv[2:])
     if len(sys.argv) != 5 or sys.argv[1] not in ("reset", "chain"):
         sys.exit("usage: break_input.py reset RTL SIGNAL OUT | chain CHAIN_FILE CHAIN OUT"
-                 " | move DEF CELL_PATTERN X_UM Y_UM OUT")
+                 " | move DEF CELL_PATTERN X_UM Y_UM OUT | delay SDF CELL_PATTERN FROM TO NS OUT")
     kind, source, what, target = sys.argv[1:]
     if kind == "reset":
         return drop_reset(source, what, target)

@@ -30,6 +30,10 @@ TIMED_FIRST_STAGES := u_clkmux.*_meta?_DFF_* u_core_rstsync.stage1?_DFF_*
 # recovery or removal miss there leaves it at 0
 TIMED_CLEAR_RELEASE := u_clkmux.fast_may_give?_DFF_*
 
+# One delay arc of the cut made later, as break_input.py delay takes it
+# (cell pattern, from pin, to pin, ns), for the self-test only
+TIMED_SDF_DELAY ?=
+
 TIMED_RTL_BUILD ?= build/clkmux_timed_rtl
 TIMED_RTL_MUX   ?= rtl/seq_clkmux.sv
 TIMED_RTL_SEEDS ?= 1 2 3
@@ -66,6 +70,8 @@ define timed_sdf
 	grep -q '^timed: wrote' $(TIMED_BUILD)/sdf_$(1).log || { echo "clkmux-timed: no SDF at $(1)"; exit 1; }
 	python3 tests/clkmux_cells.py sdf $(TIMED_BUILD)/seq_top_$(1).sdf --cells $(TIMED_BUILD)/cells.txt \
 	  --out $(TIMED_BUILD)/cells_$(1).sdf > $(TIMED_BUILD)/cells_$(1).rpt || { cat $(TIMED_BUILD)/cells_$(1).rpt; exit 1; }
+	$(if $(TIMED_SDF_DELAY),python3 tests/break_input.py delay $(TIMED_BUILD)/cells_$(1).sdf $(TIMED_SDF_DELAY) \
+	  $(TIMED_BUILD)/cells_$(1).sdf >> $(TIMED_BUILD)/cells_$(1).rpt || { cat $(TIMED_BUILD)/cells_$(1).rpt; exit 1; })
 
 endef
 
@@ -155,12 +161,26 @@ clkmux-timed-rtl:
 	if [ $$failed -eq 0 ]; then echo "CLKMUX TIMED PASS" >> $$record; else echo "CLKMUX TIMED FAIL" >> $$record; fi; \
 	exit $$failed
 
-# The frozen release 1.1 top lets both second enables of its mux overlap
-# after a toggle back, so the timed bench must fail on its routed cells and
-# name the overlap
+# The osc_fast enable flip-flop of the layout under test made 4 ns slower,
+# so that fast_en changes inside the high phase of osc_fast. Every run must
+# fail and name both the late enable and a pulse that it cuts at the root.
+TIMED_SELFTEST_DELAY := 'u_clkmux[.]fast_en._DFF_.*' CLK Q 4.0
+TIMED_SELFTEST_LOGS   = $(foreach corner,$(TIMED_CORNERS),$(foreach run,$(TIMED_RUNS),\
+                          $(TIMED_SELFTEST)/$(corner)_$(word 1,$(subst :, ,$(run))).log))
+
 clkmux-timed-selftest:
 	rm -rf $(TIMED_SELFTEST)
-	! $(MAKE) --no-print-directory clkmux-timed TIMED_LAYOUT=$(LAYOUT_BUILD)/seq_top TIMED_BUILD=$(TIMED_SELFTEST) \
-	  > $(TIMED_SELFTEST).log 2>&1
-	grep -l 'both second enable flip-flops set' $(TIMED_SELFTEST)/*_*.log
-	@echo "clkmux-timed-selftest: the timed bench failed on the release 1.1 top with its enables overlapping"
+	! $(MAKE) --no-print-directory clkmux-timed TIMED_BUILD=$(TIMED_SELFTEST) \
+	  TIMED_SDF_DELAY="$(TIMED_SELFTEST_DELAY)" > $(TIMED_SELFTEST).log 2>&1
+	@for corner in $(TIMED_CORNERS); do \
+	  grep -q 'fast_en.* CLK to Q 4.0 ns later' $(TIMED_SELFTEST)/cells_$$corner.rpt \
+	    || { echo "clkmux-timed-selftest: no delay added to the $$corner SDF"; exit 1; }; \
+	done
+	@missed=0; for log in $(TIMED_SELFTEST_LOGS); do \
+	  if [ ! -f $$log ]; then echo "clkmux-timed-selftest: no run log $$log"; missed=1; \
+	  elif ! grep -q '^FAIL at .*fast_en changed .* with osc_fast high' $$log \
+	       || ! grep -q '^FAIL at .*pulse of [0-9.]* ns at the clock root' $$log; then \
+	    echo "clkmux-timed-selftest: $$log does not name the late enable and a cut pulse"; missed=1; \
+	  fi; \
+	done; exit $$missed
+	@echo "clkmux-timed-selftest: every timed run failed on the late osc_fast enable with cut pulses"
