@@ -26,6 +26,7 @@ help:
 	@echo "make bench        testbench runs in the simulator"
 	@echo "make clkmux       clock-switch bench and its record"
 	@echo "make clkmux-ratio clock-switch bench at random period ratios"
+	@echo "make drive-bounds reset, reset_lp and switch runs, drive figures against the grade's bounds"
 	@echo "make mutant-proofs  proofs that surviving mutants change no output"
 	@echo "make clkmux-timed timed bench of the routed mux cells (TIMED_LAYOUT=folder)"
 	@echo "make eco-layout ECO=NAME  an ECO on the routed top, from patched sources"
@@ -69,6 +70,7 @@ own-checks: seq_plane-layout seq_top-layout
 	$(MAKE) seq_plane-check-floorplan seq_top-check-floorplan zone-selftest
 	$(MAKE) scan-shift-seq_plane scan-shift-seq_top mutant-proofs
 	$(MAKE) clkmux clkmux-ratio
+	$(MAKE) drive-bounds drive-bounds-selftest
 	$(MAKE) fourstate fourstate-netlist
 	$(MAKE) flat-timing clock-targets
 	$(MAKE) clkmux-timed clkmux-timed-selftest

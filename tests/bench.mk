@@ -26,7 +26,7 @@ VERILATOR_JOBS  ?= 2
 VERILATOR_FLAGS := --binary --timing -j $(VERILATOR_JOBS) --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
                    -Wno-SPECIFYIGN -DFUNCTIONAL -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O0 OPT_GLOBAL=-O1"
 
-.PHONY: bench bench-verilator clkmux clkmux-ratio cases
+.PHONY: bench bench-verilator clkmux clkmux-ratio drive-bounds drive-bounds-selftest cases
 
 # A run passes when its last BENCH line is BENCH PASS and the simulator
 # exits 0, which it does not after a failed assertion.
@@ -120,6 +120,43 @@ clkmux-ratio:
 	done; \
 	echo "$$(grep -c '^CLKMUX RATIO PASS' $(RATIO_BUILD)/record.txt) of $(words $(RATIO_SEEDS)) seeds passed"; \
 	exit $$failed
+
+# ----------------------------------------------------------------------------
+# Drive bounds of the grade
+# ----------------------------------------------------------------------------
+
+# The testbench is locked with the drive bounds of 7.142 ns, so the tighter
+# osc_fast bound of 6.25 ns is judged here, on the figures that it prints.
+# The runs' own verdict is that of make bench and does not stop the check.
+DRIVE_RUNS     := reset reset_lp switch
+DRIVE_BOUNDS   := osc_fast:34 osc_lp:169 switch:49
+DRIVE_SELFTEST := build/drive_bounds_selftest
+drive_check     = python3 tests/drive_bounds.py --logs $(1) --runs $(DRIVE_RUNS) \
+                  $(foreach bound,$(DRIVE_BOUNDS),--bound $(bound))
+
+drive-bounds:
+	-$(MAKE) --no-print-directory bench BENCH_RUNS="$(DRIVE_RUNS)"
+	$(call drive_check,$(BENCH_BUILD))
+
+# Copies of the logs with one osc_fast figure over its bound, and with the
+# figures of the switch run taken out. The check must pass on the plain
+# copies and fail on each bad one with the fault named.
+drive-bounds-selftest:
+	rm -rf $(DRIVE_SELFTEST)
+	mkdir -p $(DRIVE_SELFTEST)/plain $(DRIVE_SELFTEST)/over $(DRIVE_SELFTEST)/missing
+	cp $(foreach run,$(DRIVE_RUNS),$(BENCH_BUILD)/$(run).log) $(DRIVE_SELFTEST)/plain
+	cp $(DRIVE_SELFTEST)/plain/*.log $(DRIVE_SELFTEST)/over
+	cp $(DRIVE_SELFTEST)/plain/*.log $(DRIVE_SELFTEST)/missing
+	sed -E -i '0,/drive outputs 0 after [0-9.]+ ns at osc_fast/s//drive outputs 0 after 34.6 ns at osc_fast/' \
+	  $(DRIVE_SELFTEST)/over/reset.log
+	sed -i '/^switch: drive outputs 0 after/d' $(DRIVE_SELFTEST)/missing/switch.log
+	$(call drive_check,$(DRIVE_SELFTEST)/plain) > $(DRIVE_SELFTEST)/plain.txt
+	! $(call drive_check,$(DRIVE_SELFTEST)/over) > $(DRIVE_SELFTEST)/over.txt
+	grep -q '^FAIL  reset: drive 0 after 34.6 ns at osc_fast, bound 34 ns' $(DRIVE_SELFTEST)/over.txt
+	! $(call drive_check,$(DRIVE_SELFTEST)/missing) > $(DRIVE_SELFTEST)/missing.txt
+	grep -q '^FAIL  .*switch.log: 2 resets in a switch, 0 drive figures for them' $(DRIVE_SELFTEST)/missing.txt
+	grep -q '^FAIL  no switch figure' $(DRIVE_SELFTEST)/missing.txt
+	@echo "drive-bounds-selftest: the check failed on a figure over its bound and on missing figures"
 
 # ----------------------------------------------------------------------------
 # Cases from the reference model
