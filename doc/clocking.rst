@@ -159,22 +159,22 @@ the next rising osc_lp edge, 20 ns later, or osc_lp runs one more period.
 The round trip takes at most two osc_fast periods and both crossings, each
 held to 1.5 ns by the ECO's constraints, which leaves about 2.4 ns after
 setup and the skew between the oscillators, with osc_lp's low phase at
-20 ns. The switch times at the specified periods, before gate delays, are
-listed below.
+20 ns. The switch times with osc_fast at 6.25 ns and osc_lp at 40 ns,
+before gate delays, are listed below.
 
 =============================================== ===========================================
 Sequence                                        Worst case
 =============================================== ===========================================
 Switch to osc_lp, restart                       2 T_fast to ``fast_give``, T_lp to its
                                                 rising edge, T_lp / 2 to ``lp_en`` and
-                                                T_lp / 2 to the first rise: 94.3 ns
+                                                T_lp / 2 to the first rise: 92.5 ns
 Switch to osc_fast, restart                     2 T_fast to the withdrawal, 1.5 T_lp to the
                                                 fall of ``lp_en``, 2.5 T_fast to the first
-                                                rise: 92.1 ns
-Select back just after the hand-over            7.1 ns to ``fast_give``, 1.5 T_lp to
+                                                rise: 88.1 ns
+Select back just after the hand-over            T_fast to ``fast_give``, 1.5 T_lp to
                                                 ``lp_en``, T_lp to its fall, 2.5 T_fast to
-                                                the first rise: about 125 ns
-``rst_n`` rise to restart, osc_fast / osc_lp    3.5 T_fast (25 ns) / 3.5 T_lp (140 ns)
+                                                the first rise: about 122 ns
+``rst_n`` rise to restart, osc_fast / osc_lp    3.5 T_fast (21.9 ns) / 3.5 T_lp (140 ns)
 =============================================== ===========================================
 
 In run 018_top_route the ``osc_fast`` flip-flops were clocked 0.160 ns after
@@ -490,20 +490,23 @@ Edge   Time           Action on the osc_fast side
 The side that is off has been quiet since its last switch, so the input of
 the core reset synchronizer falls at edge 4, through the gate that combines
 ``rst_n`` with both quiet flags. The delay is 3T + d, above three periods
-and at most four: 28.568 ns at osc_fast. ``fast_may_give`` clears at once
-and ``fast_give`` with the second stage, so no hand-over starts after the
-fall.
+and at most four: 25.0 ns at osc_fast (6.25 ns). ``fast_may_give`` clears
+at once and ``fast_give`` with the second stage, so no hand-over starts
+after the fall.
 
 At osc_lp the osc_fast side withdraws ``fast_give`` at its third falling
-edge after the fall, at most 21.4 ns later. ``lp_give_meta`` takes the
-withdrawal at the next rising osc_lp edge, ``lp_en`` clears at the falling
-edge after that, and ``lp_quiet`` sets at the next rising edge. With the
-fall just after an osc_lp falling edge and the withdrawal just after the
-following rising edge, the delay is at most two and a half osc_lp periods,
-100 ns, before gates. The osc_lp side's own synchronizer would clear
-``lp_en`` at its third falling edge and set ``lp_quiet`` half a period later,
-at most three and a half periods, which bounds the delay if osc_fast does
-not run. Both stay inside the bound of four periods.
+edge after the fall, at most three osc_fast periods (18.75 ns) later.
+``lp_give_meta`` takes the withdrawal at the next rising osc_lp edge,
+``lp_en`` clears at the falling edge after that, and ``lp_quiet`` sets at
+the next rising edge. The delay is longest when the withdrawal comes just
+after a rising osc_lp edge and the fall just after the osc_fast edge three
+periods before it: two osc_lp and three osc_fast periods, 98.75 ns, before
+gates. Three osc_fast periods are shorter than half an osc_lp period, so a
+fall just after an osc_lp falling edge, the worst phase at 7.142 ns, gives
+only one and a half osc_lp periods. The osc_lp side's own synchronizer
+would clear ``lp_en`` at its third falling edge and set ``lp_quiet`` half a
+period later, at most three and a half periods, which bounds the delay if
+osc_fast does not run. Both stay inside the bound of four periods.
 
 The gates add the path from the oscillator edge that sets the quiet flag.
 It passes the clock inverter, the quiet flip-flop, the gate with ``rst_n``
@@ -535,13 +538,14 @@ Drive flip-flop of ``u_plane3`` cleared       8.143      8.163
 The worst drive port of the other partitions is reached earlier, after
 7.228 ns (``u_plane0``), 7.912 ns and 8.496 ns at osc_fast and after
 7.248 ns, 7.933 ns and 8.516 ns at osc_lp. The bounds are four periods
-plus these paths, rounded up to whole nanoseconds, as listed below.
+plus these paths, rounded up to whole nanoseconds. They are listed below
+for osc_fast at 6.25 ns. The osc_lp rows do not depend on osc_fast.
 
 ========================= ============ ========== ========== ========
 Quantity                  Four periods Gate path  Sum        Bound
 ========================= ============ ========== ========== ========
-Core reset, osc_fast      28.568 ns    1.517 ns   30.085 ns  31 ns
-``drive`` at 0, osc_fast  28.568 ns    8.606 ns   37.174 ns  38 ns
+Core reset, osc_fast      25.000 ns    1.517 ns   26.517 ns  27 ns
+``drive`` at 0, osc_fast  25.000 ns    8.606 ns   33.606 ns  34 ns
 Core reset, osc_lp        160 ns       1.537 ns   161.537 ns 162 ns
 ``drive`` at 0, osc_lp    160 ns       8.626 ns   168.626 ns 169 ns
 ========================= ============ ========== ========== ========
@@ -555,13 +559,26 @@ The gate path above was measured on the release 1.1 layout, where the quiet
 flags were falling-edge flip-flops. Since ECO 1 ``lp_quiet`` is clocked on
 the rising osc_lp edge through ``u_buf_lp``, and the timed run of the
 routed cells measures the whole delay at both corners (section 8). The
-drive outputs follow the core reset by up to 7.1 ns. The 30 ns stated
-at osc_fast before run 041_switch_bounds covered the quiet flip-flop, the
-clock inverter and the gate but not the synchronizer and the test mux, so
-it was corrected to 31 ns. The interface document states these bounds (*Array
-Operation Sequencer: Interfaces*, section 6.1). The clock switch bench
-judges the core reset bounds at the input of the synchronizer (section
-7.4), and the top-level testbench judges the drive bounds.
+drive outputs follow the core reset by up to 7.1 ns. At 7.142 ns the same
+sums gave 31 ns and 38 ns. The 30 ns stated at osc_fast before run
+041_switch_bounds covered the quiet flip-flop, the clock inverter and the
+gate but not the synchronizer and the test mux. The interface document
+states these bounds (*Array Operation Sequencer: Interfaces*, section 6.1).
+The clock switch bench judges the core reset bounds at the input of the
+synchronizer (section 7.4). The top-level testbench is locked with the
+drive bounds of 7.142 ns (38, 169 and 49 ns), so ``make drive-bounds``
+judges its drive figures against 34, 169 and 49 ns (*Array Operation
+Sequencer: Verification*, section 6.3).
+
+The gate path counts from the oscillator edge, but ``rst_n`` reaches the
+first synchronizer stage later than the oscillator reaches its clock pin.
+A fall shortly before an osc_fast edge at the ports is therefore still
+missed by that edge, and the whole delay can exceed four periods by more
+than the gate path. The timed bench at 6.25 ns on the routed release 1.2
+top measured 26.738 ns to the core reset at the slow corner, 1.738 ns
+above four periods and 0.221 ns above the sum, and run 048_release_1_2
+measured 30.310 ns at 7.142 ns. The rounding to 27 ns leaves 0.262 ns,
+and the drive bound of 34 ns rests on the same rounding.
 
 No core clock edge passes after the output has stopped, so the registers
 that feed the SRAMs clear with the clock stopped. Until run
@@ -592,7 +609,7 @@ osc_fast 1   t0 + d              First reset synchronizer stage low. ``fast_may_
                                  already clear, so ``fast_give`` cannot set again
 osc_fast 2   t0 + d + T_fast     Second stage low. ``fast_en`` can still set, for one cycle
 osc_fast 3   t0 + d + 2 T_fast   ``fast_en`` cleared
-osc_fast 4   t0 + d + 3 T_fast   ``fast_quiet`` set, at most 28.568 ns after the fall
+osc_fast 4   t0 + d + 3 T_fast   ``fast_quiet`` set, at most 25.0 ns after the fall
 osc_lp rise  t0 - e + T_lp / 2   ``lp_quiet`` set, and the core reset asserts
 ============ =================== ==============================================================
 
@@ -600,7 +617,7 @@ osc_lp cannot start again, because ``fast_give`` is low and cannot set
 after the fall, also when the select returns to osc_lp (design review
 finding E3), and osc_fast is quiet after 4 T_fast at the latest, so no
 other edge delays the reset. The core reset asserts at most half an osc_lp
-period after the fall, or 4 T_fast, 28.6 ns. During a switch to osc_lp at
+period after the fall, or 4 T_fast, 25.0 ns. During a switch to osc_lp at
 the osc_fast rate the osc_lp side is still quiet, and the first assertion
 follows section 7.1. The bound of 42 ns stays, as derived below for release
 1.1.
@@ -629,7 +646,8 @@ Drive flip-flop of ``u_plane3`` cleared       8.163
 ============================================= =======
 
 The core reset bound is 40 + 1.538 = 41.538 ns, rounded up to 42 ns, and
-the drive bound is 40 + 8.625 = 48.625 ns, rounded up to 49 ns. The
+the drive bound is 40 + 8.625 = 48.625 ns, rounded up to 49 ns. Neither
+depends on osc_fast, and both hold at 6.25 ns. The
 interface document states both (*Array Operation Sequencer: Interfaces*,
 section 6.1). The clock switch bench judges 42 ns at the input of the core
 reset synchronizer, and the top-level testbench judges 49 ns at the drive
@@ -673,24 +691,26 @@ enable of the mux, and the switch from the select against the oscillator
 that the output last ran on, until two cycles of the new clock after its
 restart (the window of CLKSTAT bit 2). The bench sees the input of the
 synchronizer without gate delays and judges it against the core reset
-bounds of sections 7.1 and 7.2. The reset limits are listed below.
+bounds of sections 7.1 and 7.2, with osc_fast at 6.25 ns. The reset limits
+are listed below.
 
 ============================================== =================================
 Quantity                                       Limit
 ============================================== =================================
-``rst_n`` fall to core reset, osc_fast         31 ns
+``rst_n`` fall to core reset, osc_fast         27 ns
 ``rst_n`` fall to core reset, osc_lp           162 ns
 The same during a switch, osc_fast             42 ns
 The same during a switch, osc_lp               162 ns
 Largest delay of a seed outside a switch       within 1 ns of four periods at
-                                               osc_fast and of two and a half
-                                               at osc_lp
+                                               osc_fast, and within 2.25 ns of
+                                               2 T_lp + 3 T_fast (98.75 ns) at
+                                               osc_lp
 Second enables ``fast_en`` and ``lp_en``       never set together
 Core reset input pulse                         none of no width
 Core reset release                             only after ``rst_n`` rises, at
                                                the third core clock edge after
                                                the restart
-Restart after ``rst_n`` rises                  33 ns at osc_fast, 181 ns at
+Restart after ``rst_n`` rises                  23 ns at osc_fast, 181 ns at
                                                osc_lp
 ``rst_n`` pulse of 240 ns or more              core in reset when it ends
 ``clk_out`` edge before the core reset asserts none within 5.1 ns, at the input and
@@ -701,15 +721,19 @@ Restart after ``rst_n`` rises                  33 ns at osc_fast, 181 ns at
 Every judged reset is between 240 and 640 ns long: 24 at random phase after
 switches, 16 of 240 to 250 ns at both rates, 40 during switches (each way in
 turn, falling 0 to 130 ns after the select changes), two after the short
-pulses and eight at the worst phase. The last fall 1 to 500 ps after a
-falling edge of the running oscillator, four at each rate, so that the next
-edge is almost a full period away and the delay comes within 0.5 ns of its
-longest on every seed. At osc_lp the bench waits for an osc_lp falling edge
-at least 6 ns before the next osc_fast one, so that ``fast_give`` is
-withdrawn just after the next rising osc_lp edge. A fall on the edge itself
-would race the synchronizer's sample and is not used. Since ECO 1 six more
-resets a seed fall just after ``lp_en`` clears, with the select back to
-osc_lp just after the fall (design review finding E3).
+pulses and eight at the worst phase, four at each rate. These fall 1 to
+500 ps after an osc_fast falling edge, so that the next edge is almost a
+full period away. At osc_fast the delay then comes within 0.5 ns of four
+periods on every seed. At osc_lp the bench takes the osc_fast edge, of the
+next 64, whose third successor, where ``fast_give`` is withdrawn, follows a
+rising osc_lp edge most closely but by at least 50 ps. At 6.25 and 40 ns
+the phases of the two oscillators repeat every five osc_lp periods in steps
+of 1.25 ns, the largest common divisor of the periods, so that edge comes
+up to 1.25 ns after the rise and the limit allows that step beside the
+1 ns. A fall on an edge itself would race the synchronizer's sample and is
+not used. Since ECO 1 six more resets a seed fall just after ``lp_en``
+clears, with the select back to osc_lp just after the fall (design review
+finding E3).
 
 The select is also toggled back before a switch completes. Six toggles
 return 5 to 60 ns after the change, and eight more (four from each
@@ -720,7 +744,7 @@ osc_fast falling edge after that one, or at the osc_lp falling edge that
 follows the first rising osc_lp edge, one and a half osc_lp periods after
 the last rising edge before the opening. A new edge at the same instant as
 the opening edge still sees the old enable set and does not count. The
-window lasts 20 to 60 ns towards osc_lp and 7.142 to 14.284 ns towards
+window lasts 20 to 60 ns towards osc_lp and 6.25 to 12.5 ns towards
 osc_fast. Since ECO 1 six more toggles a seed return 0 to 7 ns after
 ``fast_give`` rises, and six more selects return to osc_fast just after a
 reset at osc_lp (design review findings E5 and E1). The bench returns the select at a random point
@@ -762,7 +786,9 @@ The following is not measured or not yet shown:
   Sequencer: Verification*, section 6.1) runs the routed cells of the mux
   with the layout's delays to the core reset behind the test mux, in
   ``make signoff`` on the ECO's layout, and judges the core reset bounds
-  there (run 048_release_1_2). The drive bounds are not timed by any
+  there (run 048_release_1_2). At 6.25 ns it has run on the routed release
+  1.2 top only, whose mux is the same RTL, because no routed top of the
+  160 MHz grade exists yet. The drive bounds are not timed by any
   gate-level run, because the cut leaves out the reset network and the
   partitions.
 * The overlap of the two second enables of release 1.1 (runs
@@ -776,8 +802,11 @@ The following is not measured or not yet shown:
   rising path from the port to the root is faster than the falling one.
   The specification states neither the oscillators' duty cycle nor the
   distortion allowed to the clock path. The timed bench judges the pulses
-  that the mux shapes against 3.571 ns and records the oscillator's own
-  phases (run 045_timed_clkmux).
+  that the mux shapes against half the osc_fast period and records the
+  oscillator's own phases (run 045_timed_clkmux). At 6.25 ns the low phase
+  reached the root at 3.037 ns at the slow corner and 3.087 ns at the fast
+  one, against 3.125 ns (the timed bench at 6.25 ns on the routed release
+  1.2 top).
 * A fall of ``rst_n`` within about 0.8 ns before an enable rises lets the
   core reset input pulse for a time that depends on that distance, which
   can be shorter than the clear pulse width of the synchronizer's

@@ -395,12 +395,12 @@ domain (falling edges) and stops its output. One full oscillator cycle after
 the output has stopped, the core and partition registers are reset
 asynchronously, so that no register that feeds an SRAM changes near a clock
 edge. The delay from the fall of ``rst_n`` to the core reset is four cycles of
-osc_fast plus gate delays when it runs (at most 31 ns). At osc_lp the
+osc_fast plus gate delays when it runs (at most 27 ns at 6.25 ns). At osc_lp the
 osc_fast side withdraws the clock from osc_lp within three osc_fast cycles,
 and the delay is at most two and a half osc_lp cycles plus gate delays
 while osc_fast runs, and four with osc_fast stopped (at most 162 ns). ``drive`` reaches 0 up to 7.1 ns after the core reset, because
 the reset still passes the partition's reset synchronizer and reset network,
-which assert asynchronously (at most 38 ns at osc_fast and 169 ns at osc_lp
+which assert asynchronously (at most 34 ns at osc_fast and 169 ns at osc_lp
 after the fall). While a switch is in progress (CLKSTAT bit 2) the side that
 is stopping may take one more osc_lp cycle to become quiet, so the core reset
 can take 42 ns at osc_fast and ``drive`` 49 ns.
@@ -430,9 +430,11 @@ selects. osc_fast starts at its third falling edge (two in the reset
 synchronizer and one for the enable), so its first rising edge comes at
 most three and a half periods after ``rst_n`` rises. osc_lp starts once the
 osc_fast side has seen it out of reset, at most three and a half osc_lp
-periods after the rise at the specified periods. The bounds are 33 ns at
-osc_fast and 181 ns at osc_lp, with 1 ns for the gates, and the core reset is
-released three core cycles after the clock restarts. Each partition releases its
+periods after the rise at the specified periods. The bound at osc_fast is
+three and a half periods and 1 ns for the gates, 23 ns at 6.25 ns. The bound
+at osc_lp stays at 181 ns (four and a half periods and 1 ns), one osc_lp
+period more than the restart needs. The core reset is released three core cycles after the clock
+restarts. Each partition releases its
 own registers two cycles after that, and raises ``op_ready``.
 
 While the core is in reset, the register port acknowledges only DSTAT. Every
