@@ -264,3 +264,75 @@ The review also noted, and the patch does not change, that a fall of
 ``rst_n`` within about 0.8 ns before an enable rises lets the core reset
 input pulse for a time that depends on that distance. Release 1.1 shares
 it. It is listed in the clock tree document, section 8.
+
+4. The 160 MHz grade
+====================
+
+The plan of the 160 MHz grade (*Array Operation Sequencer: Specification*,
+sections 7.1 and 7.2) was reviewed before its RTL and flow changes, with
+only the requirements, the specification and the other plan documents, by
+recomputing the budget table at 6.25 ns, working the time base cycle by
+cycle at both rates and across a switch, and working a reset during a pulse
+and during a switch, scan shift, the mux hand-back race and the outline.
+The review stopped at five serious faults. The findings are listed below
+with the fix now in the plan and what covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 27
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - G1
+     - serious
+     - The strip SRAM reads do not close with the figures given: the profile row's parts sum to -0.51 ns, removing the buffer and the skew leaves +0.04 ns before 0.13 ns of tree OCV, and moving the SRAM clock 0.58 ns earlier to reach +0.25 ns leaves the address path at -0.157 ns. Registers at the pin edge move the read's wire into the decision
+     - The address, the read and the decision are budgeted as one chain over two cycles; the read registers are held over the SRAM's data pins through global placement, and the placer draws the decision logic to them; setup is repaired at placement. The SRAM clock may be moved earlier only by the address path's slack
+     - Path classes at placement of run 050_grade_place: address +0.526, profile read +0.166, queue read +0.122, decision +0.162 ns; sign-off's slack check on the routed top
+   * - G2
+     - serious
+     - Across a switch the time base is off by more than the 47.25 ticks stated: ``rate_lp`` reaches the engine one cycle after the top, the stopped clock counts nothing, and a hold that spans a switch to osc_fast ends up to 78.1 ns early, one that spans a switch to osc_lp up to 144.4 ns late (110.6 ns at the ramp timer)
+     - The time base is kept, as in the 140 MHz grade. The bounds across a switch are derived from the edge sequence and stated once, and "never short" is stated for holds without a switch
+     - The testbench's ``switch`` run, which judges every pulse that spans a switch against its switch tolerance of 273.7 ns
+   * - G3
+     - serious
+     - The reset, restart and switch figures are those of 7.142 ns: four periods are 25.0 ns, so the core reset bound is 27 ns and not 31 ns, ``drive`` 34 ns and not 38 ns, the restart after reset 23 ns and not 33 ns, and the timed bench judges pulses against 3.571 ns
+     - Every bound derived again at 6.25 ns in the interface and clock tree documents (27, 162, 42 ns to the core reset; 34, 169, 49 ns to ``drive``; restart 23 and 181 ns), and the benches judge them
+     - Clock switch bench at 6.25 ns, ``make drive-bounds`` on the testbench's figures, and the timed run of the routed mux cells at both corners (run 052_switch_160)
+   * - G4
+     - serious
+     - The constraints document still works every budget at 7.142 ns and names a 7.0 ns crossing bound, against the 6.0 ns of the requirement; the pump request's 80% no longer adds up with the document's own figures
+     - The SDCs set 6.25 ns and 6.0 ns; the constraints document derives every budget again at 6.25 ns, the pump request's share from the measured paths of both levels
+     - Sign-off's constrained, exceptions and slack checks; path classes of both levels (runs 049_grade_plan, 050_grade_place)
+   * - G5
+     - serious
+     - The floorplan stage sizes the core for 52% and rounds up to whole rows, so a netlist 0.21% larger gives 170 rows and an outline 3.78 um taller, and the grade no longer drops into the place of release 1.2
+     - Both levels take the release 1.2 outline as a setting; the floorplan check holds it exactly and records the utilization
+     - Floorplan check in CI; the hand-off's comparison of both releases' abstracts and pin orders
+   * - G6
+     - minor
+     - Tree OCV between the top and a partition is charged at 0.13 ns, but the root splits at the test mux, so the unshared branches of 0.5 to 2.8 ns cost about 0.24 ns
+     - 0.24 ns stated for paths between the levels and 0.13 ns for paths inside one
+     - Sign-off's slack check, which times every path with the derates
+   * - G7
+     - minor
+     - The top-to-plane row gives 39.8% of the period over 3.2 mm, while the link budget gives the top 60.2%
+     - The row states the top's 60.2% (3.76 ns) over up to about 3 mm
+     - Path classes (top to plane links)
+   * - G8
+     - minor
+     - The error bound of a hold leaves out the shortest hold: a WAIT of one tick is held 6 cycles, 37.5 ns at osc_fast
+     - The bound is stated as at least W ticks, and at most the longer of W ticks plus one cycle and the shortest hold
+     - The testbench's ``spacing`` run, which judges the shortest holds and the WAIT holds
+   * - G9
+     - minor
+     - osc_fast's low phase reaches the root 0.091 ns short of half the period, under the 3.125 ns promised for pulses
+     - Not changed: the specification states no duty cycle for the oscillators, and the pulses that the mux shapes are judged. Listed as open
+     - Timed run of the routed mux cells records the oscillators' phases at the root
+   * - G10
+     - minor
+     - The plan does not take up the ``dclk_reset`` failure seen with an integer time base at 5.714 ns, a 5-cycle hold under the 6-cycle minimum
+     - To be diagnosed at 6.25 ns; the outcome is recorded in the README's list of open items
+     - Testbench run ``dclk_reset`` at 6.25 ns, in the simulator and in sign-off's bench

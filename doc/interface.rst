@@ -629,5 +629,18 @@ and the output restarts within 4 osc_lp cycles (160 ns) of the change of
 That bound needs a low phase of osc_lp of at least 17 ns. The two enables
 of the mux are never set together. Both oscillators must run until the switch completes, which
 CLKSTAT bit 2 shows. ``rate_lp`` follows the new oscillator within two core
-cycles of the restart, so a switch moves the time base by at most two cycles
-counted at the other rate, 2 x (28 - 4.375) = 47.25 ticks.
+cycles of the restart, and the partition's input register adds one more.
+The clock stops for the switch and the time base counts nothing while it
+is stopped, and the cycles before ``rate_lp`` follows are counted at the
+old rate. A hold or a ramp that spans a switch therefore ends within the
+bounds below, worked edge by edge from the mux sequence at 6.25 ns and
+40 ns. Without a switch a hold of W ticks is never shorter than W ticks.
+
+============================== ================== ==================
+Switch                         Engine hold        Arbiter ramp
+============================== ================== ==================
+To osc_fast                    up to 78.1 ns      up to 44.4 ns
+                               early              early
+To osc_lp                      up to 144.4 ns     up to 110.6 ns
+                               late               late
+============================== ================== ==================

@@ -400,11 +400,8 @@ Across a switch the error is larger, as it was in the 140 MHz grade. The
 clock stops for the switch, and each cycle is counted at the rate that
 ``rate_lp`` gives, which follows the mux through the rate synchronizer and
 reaches the engine one cycle later through the partition's input register.
-Worked edge by edge from the mux sequence, a hold that spans a switch to
-osc_fast ends up to 78.1 ns (54.7 ticks) early at the engine, and one that
-spans a switch to osc_lp up to 144.4 ns (101 ticks) late at the engine and
-110.6 ns (77.4 ticks) at the arbiter's ramp timer. These bounds are stated
-once, in *Array Operation Sequencer: Interfaces*, section 9.
+The bounds across a switch are worked edge by edge from the mux sequence
+and stated in *Array Operation Sequencer: Interfaces*, section 9.
 
 The programming model is unchanged: the register map, the microcode and
 trim formats and every value in ticks stay as they are. The counters grow
