@@ -311,7 +311,7 @@ proc tree_arrival {pin clock corner} {
 # are its clk pin plus the clock tree path of that corner's view, at the
 # pin's slew there.
 proc report_clock_trees {stage corners} {
-  global build_dir TREE_LIMITS PARTITION_CELL
+  global build_dir TREE_LIMITS PARTITION_CELL TREE_EXCLUDE
   set block [ord::get_db_block]
   set libraries [split [string trim $::env(BLOCK_LIBS)]]
   if {[info exists PARTITION_CELL] && [llength $libraries] != 1} {
@@ -324,7 +324,18 @@ proc report_clock_trees {stage corners} {
   set faults {}
   foreach corner $corners {
     foreach {clock root insertion_limit skew_limit} $TREE_LIMITS {
-      set pins [get_pins [all_registers -rise_clock [get_clocks $clock] -clock_pins]]
+      set pins {}
+      foreach pin [get_pins [all_registers -rise_clock [get_clocks $clock] -clock_pins]] {
+        set outside 0
+        foreach pattern [expr {[info exists TREE_EXCLUDE] ? $TREE_EXCLUDE : {}}] {
+          if {[string match $pattern [get_full_name $pin]]} {
+            set outside 1
+          }
+        }
+        if {!$outside} {
+          lappend pins $pin
+        }
+      }
       set names [lmap pin $pins {get_full_name $pin}]
       foreach inst [block_instances] {
         set clock_pin "[$inst getName]/clk"

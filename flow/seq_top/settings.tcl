@@ -197,6 +197,11 @@ set TREE_LIMITS {
   dclk      u_dclk_testmux.u_mux/X  2.7  0.6
 }
 
+# The mux flip-flops are clocked by the raw oscillators ahead of the tree
+# root, the rising-edge ones through the side's clock buffer, and are no
+# sinks of the core tree
+set TREE_EXCLUDE        {u_clkmux.*}
+
 # --------------------------------------------------------------------------
 # Timing repair
 # --------------------------------------------------------------------------
