@@ -70,7 +70,7 @@ own-checks: seq_plane-layout seq_top-layout
 	$(MAKE) seq_plane-check-floorplan seq_top-check-floorplan zone-selftest
 	$(MAKE) scan-shift-seq_plane scan-shift-seq_top mutant-proofs
 	$(MAKE) clkmux clkmux-ratio
-	$(MAKE) drive-bounds drive-bounds-selftest
+	$(MAKE) drive-bounds drive-bounds-selftest spare-clock spare-clock-selftest
 	$(MAKE) fourstate fourstate-netlist
 	$(MAKE) flat-timing clock-targets
 	$(MAKE) clkmux-timed clkmux-timed-selftest

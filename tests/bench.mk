@@ -159,6 +159,33 @@ drive-bounds-selftest:
 	@echo "drive-bounds-selftest: the check failed on a figure over its bound and on missing figures"
 
 # ----------------------------------------------------------------------------
+# Spare spacing on the core clock
+# ----------------------------------------------------------------------------
+
+# The locked testbench counts core cycles on the oscillator it expects, so a
+# spacing that starts inside its switch window can be miscounted. This run
+# counts the same spacings on the core clock itself. Its self-test expects
+# one spacing too many and must fail.
+SPARE_BUILD := build/spare_clock
+SPARE_RUN    = $(call bench_sim,$(SPARE_BUILD)/files.f,spare_clock_tb,$(BENCH_SEED),+test=dclk_reset +period_ns=$(BENCH_PERIOD) $(2),$(1))
+.PHONY: spare-clock spare-clock-selftest
+
+$(SPARE_BUILD)/files.f: $(BENCH_BUILD)/files.f
+	mkdir -p $(SPARE_BUILD)
+	cat $< > $@
+	echo tests/spare_clock_tb.sv >> $@
+
+spare-clock: $(SPARE_BUILD)/files.f
+	$(call SPARE_RUN,$(SPARE_BUILD)/run.log,); status=$$?; \
+	grep '^SPARE ' $(SPARE_BUILD)/run.log | tail -3; \
+	[ $$status -eq 0 ] && [ "$$(grep '^SPARE \(PASS\|FAIL\)' $(SPARE_BUILD)/run.log | tail -1 | cut -d' ' -f2)" = PASS ]
+
+spare-clock-selftest: $(SPARE_BUILD)/files.f
+	$(call SPARE_RUN,$(SPARE_BUILD)/selftest.log,+spare_second_cycles=7); status=$$?; \
+	[ $$status -ne 0 ] && grep -q '^SPARE FAIL' $(SPARE_BUILD)/selftest.log
+	@echo "spare-clock-selftest: a wrong expected spacing fails"
+
+# ----------------------------------------------------------------------------
 # Cases from the reference model
 # ----------------------------------------------------------------------------
 
