@@ -257,3 +257,44 @@ proc check_macros {} {
   }
   puts "flow: [llength $macros] macros placed legally"
 }
+
+# Repair puts a new buffer into the group of the cell it was inserted
+# beside, and legalization then pulls it into that group's zone, up to
+# 2 mm from its wire (run 050_grade_place). A buffer, inverter or delay
+# cell that drives a cell outside its group, or a port, leaves the group.
+proc free_repair_buffers {} {
+  set block [ord::get_db_block]
+  set freed 0
+  set changed 1
+  while {$changed} {
+    set changed 0
+    foreach group [$block getGroups] {
+      foreach inst [$group getInsts] {
+        if {![regexp {^sg13g2_(buf|inv|dlygate)} [[$inst getMaster] getName]]} {
+          continue
+        }
+        set outside 0
+        foreach iterm [$inst getITerms] {
+          set net [$iterm getNet]
+          if {![$iterm isOutputSignal] || $net eq "NULL"} {
+            continue
+          }
+          if {[llength [$net getBTerms]] > 0} {
+            set outside 1
+          }
+          foreach load [$net getITerms] {
+            if {[[$load getInst] getGroup] ne $group} {
+              set outside 1
+            }
+          }
+        }
+        if {$outside} {
+          $group removeInst $inst
+          incr freed
+          set changed 1
+        }
+      }
+    }
+  }
+  puts "flow: $freed repair buffers freed from their zones"
+}

@@ -54,6 +54,7 @@ read_constraints_from $::env(SHIFT_SDC)
 repair_timing -hold -hold_margin $HOLD_MARGIN
 read_constraints_from $::env(SDC)
 
+free_repair_buffers
 detailed_placement
 check_placement -verbose -report_file_name $build_dir/7_cts.check_placement.rpt
 check_macros

@@ -5,7 +5,7 @@
 include tools/pnr.mk
 
 LAYOUT_BUILD   := build
-LAYOUT_THREADS := 6
+LAYOUT_THREADS := 8
 PLATFORM_DIR   ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_DIR       ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 VIEWER         ?= openroad

@@ -156,12 +156,14 @@ pad_input_hold
 estimate_parasitics -global_routing
 repair_design {*}[design_margins]
 global_route -start_incremental
+free_repair_buffers
 detailed_placement
 clear_congestion
 global_route -end_incremental -congestion_report_file $congestion
 
 repair_timing -setup -hold -setup_margin $SETUP_MARGIN -hold_margin $HOLD_MARGIN
 global_route -start_incremental
+free_repair_buffers
 detailed_placement
 clear_congestion
 global_route -end_incremental -congestion_report_file $congestion
@@ -172,6 +174,7 @@ estimate_parasitics -global_routing
 repair_timing -hold -hold_margin $HOLD_MARGIN
 read_constraints_from $::env(SDC)
 global_route -start_incremental
+free_repair_buffers
 detailed_placement
 clear_congestion
 global_route -end_incremental -congestion_report_file $congestion

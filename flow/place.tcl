@@ -118,6 +118,7 @@ repair_design
 # Setup repair on the placed wires, with the clocks still ideal, so that
 # placement is judged on the paths the later stages will start from
 repair_timing -setup -setup_margin $SETUP_MARGIN
+free_repair_buffers
 detailed_placement
 
 # The stitch stage connects the scan inputs to these wires

@@ -81,6 +81,7 @@ if {$setup < $ROUTE_SETUP_MARGIN || $hold < $ROUTE_HOLD_MARGIN || $limits > 0} {
   read_constraints_from $::env(SHIFT_SDC)
   repair_timing -hold -hold_margin $HOLD_MARGIN
   read_constraints_from $::env(SDC)
+  free_repair_buffers
   detailed_placement
   set touched 0
   foreach inst [$block getInsts] {

@@ -217,8 +217,6 @@ foreach {side gate_name port} $MUX_SIDES {
   }
 
   foreach inst [concat $inverters $flops] {
-    $inst setLocation $gate_x $gate_y
-    $inst setPlacementStatus PLACED
     lappend mux_cells [list $inst $gate]
   }
   foreach inverter $inverters {
@@ -226,7 +224,119 @@ foreach {side gate_name port} $MUX_SIDES {
   }
   set_dont_touch [get_nets [$osc_net getName]]
 }
+
+# Each mux cell takes the free row slot nearest its gate and is held there,
+# and the legalizer moves the other cells out of its way. Left to the
+# legalizer, the last of the 20 or so cells landed 31 um from its gate
+# when the strip around the gates was full.
+proc row_slots {block window} {
+  lassign $window wx0 wy0 wx1 wy1
+  set slots {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMax] > $wy0 && [$box yMin] < $wy1 && [$box xMax] > $wx0 && [$box xMin] < $wx1} {
+      dict set slots [$row getName] [list [$box yMin] [$box xMin] [$box xMax] [$row getOrient] {}]
+    }
+  }
+  return $slots
+}
+proc in_window {box window} {
+  lassign $window wx0 wy0 wx1 wy1
+  expr {[$box xMax] > $wx0 && [$box xMin] < $wx1 && [$box yMax] > $wy0 && [$box yMin] < $wy1}
+}
+proc occupy {slots_name x0 y0 x1 y1} {
+  upvar $slots_name slots
+  dict for {name row} $slots {
+    lassign $row y row_x0 row_x1 orient used
+    if {$y < $y1 && $y >= $y0 - [dbu 3.78] + 1 && $x0 < $row_x1 && $row_x0 < $x1} {
+      lappend used [list $x0 $x1]
+      dict set slots $name [list $y $row_x0 $row_x1 $orient $used]
+    }
+  }
+}
+proc interval_free {used x0 x1} {
+  foreach interval $used {
+    lassign $interval a b
+    if {$x0 < $b && $a < $x1} {
+      return 0
+    }
+  }
+  return 1
+}
+
+set window {}
+foreach entry $mux_cells {
+  set box [[lindex $entry 1] getBBox]
+  set margin [dbu [expr {$MUX_FLOP_REACH + 20.0}]]
+  set corners [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+    [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+  if {$window eq {}} {
+    set window $corners
+  } else {
+    set window [list [expr {min([lindex $window 0], [lindex $corners 0])}] [expr {min([lindex $window 1], [lindex $corners 1])}] \
+      [expr {max([lindex $window 2], [lindex $corners 2])}] [expr {max([lindex $window 3], [lindex $corners 3])}]]
+  }
+}
+set slots [row_slots $block $window]
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  if {![$blockage isSoft] && [$blockage getMaxDensity] == 0 && [in_window $box $window]} {
+    occupy slots [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+  }
+}
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  if {[$inst getPlacementStatus] in {FIRM LOCKED FIXED COVER} && [in_window $box $window]} {
+    occupy slots [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+  }
+}
+set gates [lsort -unique [lmap entry $mux_cells {lindex $entry 1}]]
+foreach gate $gates {
+  set box [$gate getBBox]
+  occupy slots [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+  $gate setPlacementStatus FIRM
+}
+set site_width [dbu 0.48]
+foreach entry $mux_cells {
+  lassign $entry inst gate
+  lassign [$gate getLocation] gate_x gate_y
+  set width [[$inst getMaster] getWidth]
+  set best {}
+  dict for {name row} $slots {
+    lassign $row y row_x0 row_x1 orient used
+    set dy [expr {abs($y - $gate_y)}]
+    if {$dy > [dbu $MUX_FLOP_REACH]} {
+      continue
+    }
+    set start [expr {$row_x0 + $site_width * round(double($gate_x - $row_x0) / $site_width)}]
+    for {set step 0} {$step * $site_width + $dy <= [dbu $MUX_FLOP_REACH]} {incr step} {
+      foreach x [list [expr {$start + $step * $site_width}] [expr {$start - $step * $site_width}]] {
+        if {$x < $row_x0 || $x + $width > $row_x1 || ![interval_free $used $x [expr {$x + $width}]]} {
+          continue
+        }
+        set cost [expr {abs($x - $gate_x) + $dy}]
+        if {$best eq {} || $cost < [lindex $best 0]} {
+          set best [list $cost $x $y $orient]
+        }
+      }
+      if {$best ne {} && [lindex $best 0] <= $step * $site_width + $dy} {
+        break
+      }
+    }
+  }
+  if {$best eq {}} {
+    error "no free slot within $MUX_FLOP_REACH um of [$gate getName] for [$inst getName]"
+  }
+  lassign $best cost x y orient
+  $inst setOrient $orient
+  $inst setLocation $x $y
+  $inst setPlacementStatus FIRM
+  occupy slots $x $y [expr {$x + $width}] [expr {$y + 1}]
+}
 detailed_placement
+foreach inst [concat [lmap entry $mux_cells {lindex $entry 0}] $gates] {
+  $inst setPlacementStatus PLACED
+}
 
 # --------------------------------------------------------------------------
 # Core root split
@@ -567,6 +677,80 @@ foreach name $::PARTITIONS {
   }
 }
 puts "flow: $array_nets array nets kept dont_touch"
+
+# --------------------------------------------------------------------------
+# SRAM clocks
+# --------------------------------------------------------------------------
+
+# An SRAM's read takes most of the period, so the SRAM is clocked no later
+# than its read registers. While its clock pin is later than their mean
+# arrival at the slow corner, the pin moves up the tree past the buffer
+# that drives it, to a net with room under the fanout limit. Its address
+# and data inputs have the slack to lose. Delaying the read registers
+# instead cost their links to the partitions twice what the read gained,
+# and 0.2 ns of the tree's skew (run 051_grade_layout).
+proc read_register_pins {macro} {
+  set pins {}
+  foreach iterm [$macro getITerms] {
+    if {![string match A_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach load [[$iterm getNet] getITerms] {
+      if {[$load isInputSignal] && [[$load getMTerm] getName] eq "D"} {
+        lappend pins [get_pins "[get_full_name [get_cells [[$load getInst] getName]]]/CLK"]
+      }
+    }
+  }
+  return $pins
+}
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+proc net_loads {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr count
+    }
+  }
+  return $count
+}
+foreach macro_name $SRAM_CAPTURE_AT_PINS {
+  set macro [$block findInst $macro_name]
+  set clock_term [$macro findITerm A_CLK]
+  set register_pins [read_register_pins $macro]
+  if {[llength $register_pins] == 0} {
+    error "no read registers on $macro_name"
+  }
+  while {1} {
+    trial_parasitics
+    set sram_late [lindex [clock_arrival [get_pins $macro_name/A_CLK] $CORE_CLOCK slow] 0]
+    set register_mean [lindex [group_arrivals $register_pins $CORE_CLOCK slow] 3]
+    puts [format "flow: %s clocked at %.3f ns, its read registers at %.3f ns on average" \
+      $macro_name $sram_late $register_mean]
+    if {$sram_late <= $register_mean} {
+      break
+    }
+    set driver [net_driver [$clock_term getNet]]
+    if {$driver eq "NULL" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+      puts "flow: $macro_name stays, its clock is not driven by a tree buffer"
+      break
+    }
+    set parent [[$driver findITerm A] getNet]
+    if {[net_loads $parent] >= $CLOCK_FANOUT} {
+      puts "flow: $macro_name stays, [$parent getName] has no room under the fanout limit"
+      break
+    }
+    $clock_term disconnect
+    $clock_term connect $parent
+    puts "flow: $macro_name clock moved ahead of [$driver getName]"
+  }
+}
 
 # --------------------------------------------------------------------------
 # dclk zone

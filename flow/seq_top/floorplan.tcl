@@ -110,6 +110,16 @@ foreach inst [block_instances] {
   create_blockage -inst [$inst getName] -region $region
 }
 
+# Mouth of the south pin gap. Above the queue SRAM's east end the strip's
+# east-west links meet the gap's north-south nets, the SRAM's last read
+# registers and its tie cells, and placement packed a 30 um bin to 99%.
+# Global routing then left one track of overflow there in each of four
+# runs, on Metal3, Metal5 or over the SRAM (run 051_grade_layout).
+lassign $GAP_MOUTH_DENSITY mouth_macro mouth_reach mouth_density
+set box [[[ord::get_db_block] findInst $mouth_macro] getBBox]
+create_blockage -region [list [expr {[microns [$box xMax]] - $mouth_reach}] [microns [$box yMax]] \
+  [expr {[microns [$box xMax]] + $mouth_reach}] [expr {$strip_top - $PARTITION_HALO}]] -max_density $mouth_density
+
 # Rows in the channels and under the partition halo
 set block [ord::get_db_block]
 foreach row [$block getRows] {

@@ -61,6 +61,10 @@ set SRAM_LIFT           3.78
 set MACRO_HALO_SIDE     10.0
 set MACRO_HALO_PINS     15.0
 
+# Queue SRAM, reach either side of its east end and highest cell density
+# in percent over the mouth of the south pin gap
+set GAP_MOUTH_DENSITY   {u_opq.u_sram.u_macro 60.0 50}
+
 # dclk zone at the west end of the strip: both bus stages, the register
 # port's dclk side, the dclk reset synchronizer and test mux
 set DCLK_ZONE_WIDTH     300.0
@@ -230,13 +234,18 @@ set CAP_MARGIN          15
 # emptier than the partition's, and its links and bus run east to west over
 # the arbiter, so the horizontal Metal3 and Metal5 keep back much less.
 # Metal2 keeps back a little less for the pins at the corners of the
-# profile SRAM.
+# profile SRAM. Metal5 and TopMetal1 keep nothing back, because they have
+# no pins in the strip. With 0.05 kept back, the band between the SRAMs and
+# the partitions' south edges overflowed by one Metal5 track of 27, and
+# with 0.15 two TopMetal1 edges over the queue SRAM held one track for two
+# nets. Metal3 keeps back 0.05, since with 0.1 the register file zone's
+# east edge overflowed by one track of 28. Free tracks were left in all.
 set ROUTING_ADJUSTMENTS {
   Metal2          0.5
-  Metal3          0.1
+  Metal3          0.05
   Metal4          0.1
-  Metal5          0.05
-  TopMetal1       0.15
+  Metal5          0.0
+  TopMetal1       0.0
 }
 set ANTENNA_DIODE       sg13g2_antennanp
 set ANTENNA_MARGIN      20
