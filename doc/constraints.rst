@@ -27,15 +27,16 @@ the partition's clock port ``clk`` carries ``core_clk``.
 ========== ============ ========== ========== ========== ==============
 Level      Clock        func_fast  func_lp    scan_shift Uncertainty
 ========== ============ ========== ========== ========== ==============
-seq_plane  core_clk     7.142 ns   40 ns      40 ns      0.2 or 1.0 / 0.05 ns
-seq_top    osc_fast     7.142 ns   7.142 ns   7.142 ns   0.2 / 0.05 ns
+seq_plane  core_clk     6.25 ns    40 ns      40 ns      0.2 or 1.0 / 0.05 ns
+seq_top    osc_fast     6.25 ns    6.25 ns    6.25 ns    0.2 / 0.05 ns
 seq_top    osc_lp       40 ns      40 ns      40 ns      1.0 / 0.05 ns
 seq_top    dclk         10 ns      10 ns      10 ns      0.3 / 0.05 ns
 seq_top    scan_clk                           40 ns      1.0 / 0.05 ns
 ========== ============ ========== ========== ========== ==============
 
-The setup uncertainty of ``core_clk`` is 0.2 ns at 7.142 ns and 1.0 ns at
-40 ns. Every mode applies a derate of 5% early and late to cell and net
+The setup uncertainty of ``core_clk`` is 0.2 ns at 6.25 ns and 1.0 ns at
+40 ns. Releases 1.0 to 1.2 ran ``osc_fast`` at 7.142 ns with the same
+uncertainties. Every mode applies a derate of 5% early and late to cell and net
 delays. The SRAMs have slow, typical and fast views, so they take the same
 5% and not the 10% that a typical-only view would need.
 
@@ -61,7 +62,7 @@ five low-current mux flip-flops by ``osc_lp``, and the gating checks at
 both AND gates were reported, with setup slacks of 3.09 ns and 18.71 ns.
 func_lp gave the mirror image. With the ``set_sense`` line left out, every
 core register was clocked by both oscillators, and core paths fell under
-the 7.0 ns crossing bound.
+the crossing bound.
 
 No generated clocks are declared at the mux output, so the optional clocks
 ``core_fast`` and ``core_lp`` of the specification's limits are not used.
@@ -90,24 +91,24 @@ arrival at the partition's registers (``at_mean_arrival``). Every ``-min``
 delay is 0, which leaves all hold margin to the partition.
 
 ============ ============================================== ===== ======= ===========
-Group        Ports                                          Dir   Budget  At 7.142 ns
+Group        Ports                                          Dir   Budget  At 6.25 ns
 ============ ============================================== ===== ======= ===========
-Array        ``sense``                                      in    44.8%   3.20 ns
-Array        ``drive``                                      out   40.6%   2.90 ns
-Link in      ``op_valid``, ``op_data``, ``cfg_valid``,      in    60.2%   4.30 ns
+Array        ``sense``                                      in    44.8%   2.80 ns
+Array        ``drive``                                      out   40.6%   2.54 ns
+Link in      ``op_valid``, ``op_data``, ``cfg_valid``,      in    60.2%   3.76 ns
              ``cfg_we``, ``cfg_sel``, ``cfg_addr``,
              ``cfg_wdata``, ``pump_grant``, ``pump_deny``,
              ``rate_lp``
-Link out     ``op_credit``, ``op_ready``, ``st_busy``,      out   60.2%   4.30 ns
+Link out     ``op_credit``, ``op_ready``, ``st_busy``,      out   60.2%   3.76 ns
              ``st_full``, ``cfg_done``, ``cfg_refused``,
              ``cfg_rdata``
-Pump request ``pump_req``, ``pump_phase``, ``pump_trim``    out   80.0%   5.71 ns
-Scan         ``scan_in``                                    in    50.0%   3.57 ns
-Scan         ``scan_out``                                   out   50.0%   3.57 ns
+Pump request ``pump_req``, ``pump_phase``, ``pump_trim``    out   80.0%   5.00 ns
+Scan         ``scan_in``                                    in    50.0%   3.13 ns
+Scan         ``scan_out``                                   out   50.0%   3.13 ns
 ============ ============================================== ===== ======= ===========
 
 ``sense`` and ``drive`` take the top's north budgets unchanged. Their
-registers sit at the pins, so about 3.1 ns of the 7.142 ns period is left
+registers sit at the pins, so about 2.6 ns of the 6.25 ns period is left
 inside the partition on either path, after 0.6 ns from pin to register (or
 0.9 ns from register through the test AND gate to pin) and the 0.2 ns
 uncertainty. The top reaches the partition pins through its own port
@@ -147,10 +148,10 @@ Top register to partition pins, with fan-out                 0.70 ns
 1.8 mm of repeated wire with derate                          1.10 ns
 Buffering of the fan-out to four partitions                  0.30 ns
 Needed outside                                               2.10 ns
-Budget outside (input delay)                                 4.30 ns
+Budget outside (input delay)                                 3.76 ns
 Pin to register inside, with scan mux and setup              0.60 ns
 Setup uncertainty                                            0.20 ns
-Left inside of 7.142 ns                                      2.04 ns
+Left inside of 6.25 ns                                       1.69 ns
 ============================================================ ========
 
 The table below derives the budget of a status or configuration answer out
@@ -162,35 +163,32 @@ Part                                                         Time
 ============================================================ ========
 Partition register to pin                                    0.75 ns
 Setup uncertainty                                            0.20 ns
-Left inside of 7.142 ns                                      1.89 ns
+Left inside of 6.25 ns                                       1.54 ns
 1.8 mm of repeated wire with derate                          1.10 ns
 Scan mux and setup at the top register                       0.40 ns
 Needed outside                                               1.50 ns
-Budget outside (output delay)                                4.30 ns
+Budget outside (output delay)                                3.76 ns
 ============================================================ ========
 
 The pump request drives the profile SRAM address through the rotating
-four-way select in the same cycle. That select took 0.37 ns after the
-partition pin, and the SRAM's address setup is negative at the slow corner
-(-0.2 to -1.3 ns in its Liberty). The latest path behind ``pump_req`` is
-instead the release delta in ``u_pumparb``, which computes from the raw
-request. It took 3.85 ns after the pin, so it sets the budget. The address
-needs about 0.85 ns of hold at the fast corner, and the delay cells that
-repair it cost about 0.5 ns at the slow corner, which still leaves the
-address path shorter than the release path.
+four-way select in the same cycle, and the release delta in ``u_pumparb``
+computes from the raw request. The SRAM's address setup is negative at the
+slow corner (-0.2 to -1.3 ns in its Liberty). The table below gives the
+pump request path as measured on the routed layouts of the 160 MHz grade
+at the slow corner (run 051_grade_layout). The partition keeps 20% of the
+period, and the top's paths behind the pin fit the 80% share.
 
-============================================================ ========
+============================================================ ==========
 Part                                                         Time
-============================================================ ========
-Partition register to pin                                    0.75 ns
-Setup uncertainty                                            0.20 ns
-Left inside of 7.142 ns                                      0.48 ns
-1.8 mm of repeated wire with derate                          1.10 ns
-Release delta in the top after the pin                       3.85 ns
-Scan mux and setup at the top register                       0.40 ns
-Needed outside                                               5.35 ns
-Budget outside (output delay, 80.0%)                         5.71 ns
-============================================================ ========
+============================================================ ==========
+Budget inside (20% of 6.25 ns)                               1.25 ns
+Partition slack on its pump outputs                          +0.333 ns
+Top: pin to profile SRAM address, with a 0.69 ns hold cell   5.15 ns
+Top: profile SRAM address setup                              -0.56 ns
+Top: slack of the address path                               +0.479 ns
+Top: slack of the pump decision (release delta)              +0.147 ns
+Budget outside (output delay, 80.0%)                         5.00 ns
+============================================================ ==========
 
 Scan ports get half the period on either side, because the chains pass from
 partition to partition through the top with no logic.
@@ -247,10 +245,12 @@ which a view would otherwise add to every arc.
 5.1 Asynchronous inputs and crossings
 -------------------------------------
 
-Every crossing and asynchronous input is bounded by ``set_max_delay 7.0
+Every crossing and asynchronous input is bounded by ``set_max_delay 6.0
 -ignore_clock_latency`` with ``set_false_path -hold``, the specification's
-longest bound. There are no multicycle paths and no false paths inside one
-clock.
+longest bound for the 160 MHz grade (7.0 ns in releases 1.0 to 1.2). The
+two crossings of the mux hand-back are held tighter (Section 5.3). There
+are no multicycle paths, and the one false path inside a clock is the hold
+check of Section 5.4.
 
 ========== ============================== ============ ==========================================
 Level      From                           To           Crossing
@@ -282,6 +282,29 @@ of its mux side, which Section 1.1 confirms, and every path between the two
 clock trees ends in a synchronizer or carries data held across one. The
 synchronizer structure itself is judged by sign-off's crossing check
 against the schemes listed in the sign-off configuration.
+
+5.3 Mux hand-back
+-----------------
+
+After ``lp_en`` rises, the osc_fast side must withdraw ``fast_give``
+before the next rising osc_lp edge, 20 ns later. The round trip takes two
+osc_fast periods and both crossings, so the crossings into
+``u_clkmux.fast_lp_meta`` and ``u_clkmux.lp_give_meta`` are each bounded
+by ``set_max_delay 1.5 -ignore_clock_latency``. At 6.25 ns this leaves
+about 4.2 ns of the half osc_lp period once setup and the skew between the
+oscillators at the flip-flops are taken off. These bounds came with ECO 1
+and are part of the top's SDC from release 2.0 on.
+
+5.4 osc_lp quiet flag
+---------------------
+
+In func_lp, ``osc_lp`` clocks both ``u_clkmux.lp_quiet`` and the core reset
+synchronizer ``u_core_rstsync``, whose clear pins the flag drives. The flag
+falls only while ``lp_en`` is set, which holds the core reset gate, so its
+fall never releases the core reset, and its rise asserts it. The removal
+check of that path is therefore cut by ``set_false_path -hold`` in func_lp
+alone. The clock switch bench asserts that ``lp_en`` is set at every fall
+of ``lp_quiet``.
 
 5.2 Case analysis and clock sense
 ---------------------------------
