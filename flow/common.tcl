@@ -259,42 +259,71 @@ proc check_macros {} {
 }
 
 # Repair puts a new buffer into the group of the cell it was inserted
-# beside, and legalization then pulls it into that group's zone, up to
-# 2 mm from its wire (run 050_grade_place). A buffer, inverter or delay
-# cell that drives a cell outside its group, or a port, leaves the group.
+# beside, wherever it places the buffer, and legalization then pulls it
+# into that group's zone, up to 2 mm from its wire (run 050_grade_place).
+# A buffer, inverter or delay cell placed outside its zone leaves the
+# group. One placed inside stays, since the zones keep other cells out.
 proc free_repair_buffers {} {
   set block [ord::get_db_block]
   set freed 0
-  set changed 1
-  while {$changed} {
-    set changed 0
-    foreach group [$block getGroups] {
-      foreach inst [$group getInsts] {
-        if {![regexp {^sg13g2_(buf|inv|dlygate)} [[$inst getMaster] getName]]} {
-          continue
+  foreach group [$block getGroups] {
+    set region [$group getRegion]
+    if {$region eq "NULL"} {
+      continue
+    }
+    set boxes [$region getBoundaries]
+    foreach inst [$group getInsts] {
+      if {![regexp {^sg13g2_(buf|inv|dlygate)} [[$inst getMaster] getName]]} {
+        continue
+      }
+      set box [$inst getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      set inside 0
+      foreach zone $boxes {
+        if {$x >= [$zone xMin] && $x <= [$zone xMax] && $y >= [$zone yMin] && $y <= [$zone yMax]} {
+          set inside 1
         }
-        set outside 0
-        foreach iterm [$inst getITerms] {
-          set net [$iterm getNet]
-          if {![$iterm isOutputSignal] || $net eq "NULL"} {
-            continue
-          }
-          if {[llength [$net getBTerms]] > 0} {
-            set outside 1
-          }
-          foreach load [$net getITerms] {
-            if {[[$load getInst] getGroup] ne $group} {
-              set outside 1
-            }
-          }
-        }
-        if {$outside} {
-          $group removeInst $inst
-          incr freed
-          set changed 1
-        }
+      }
+      if {!$inside} {
+        $group removeInst $inst
+        incr freed
       }
     }
   }
-  puts "flow: $freed repair buffers freed from their zones"
+  puts "flow: $freed repair buffers outside their zones freed"
+}
+
+# A buffer, inverter or delay cell whose output reaches no pin is removed,
+# then any that this leaves without loads. Stitching takes the scan data
+# pins off the nets that placement had buffered, and such a buffer was
+# left on an open net that no extraction covers.
+proc remove_dangling_buffers {} {
+  set block [ord::get_db_block]
+  set removed 0
+  set changed 1
+  while {$changed} {
+    set changed 0
+    foreach inst [$block getInsts] {
+      if {![regexp {^sg13g2_(buf|inv|dlygate)} [[$inst getMaster] getName]]} {
+        continue
+      }
+      set output NULL
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set output [$iterm getNet]
+        }
+      }
+      if {$output ne "NULL" && ([llength [$output getBTerms]] > 0 || [llength [$output getITerms]] > 1)} {
+        continue
+      }
+      odb::dbInst_destroy $inst
+      if {$output ne "NULL" && [llength [$output getITerms]] == 0 && [llength [$output getBTerms]] == 0} {
+        odb::dbNet_destroy $output
+      }
+      incr removed
+      set changed 1
+    }
+  }
+  puts "flow: $removed buffers without loads removed"
 }

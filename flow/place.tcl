@@ -95,8 +95,18 @@ puts "flow: [llength $captured] SRAM read registers held over their data pins"
 
 global_placement -timing_driven -density $PLACE_DENSITY
 
+# Legalized where global placement left them, the read registers are then
+# held for the rest of the flow. Released, they were drawn up to 300 um
+# from their SRAM pins by the repairs' moves along the late links that
+# they feed, and the read lost 0.1 ns (run 051_grade_layout).
 foreach flop $captured {
   $flop setPlacementStatus PLACED
+}
+if {[llength $captured] > 0} {
+  detailed_placement
+  foreach flop $captured {
+    $flop setPlacementStatus FIRM
+  }
 }
 
 set moved 0
@@ -116,8 +126,11 @@ estimate_parasitics -placement
 repair_design
 
 # Setup repair on the placed wires, with the clocks still ideal, so that
-# placement is judged on the paths the later stages will start from
-repair_timing -setup -setup_margin $SETUP_MARGIN
+# placement is judged on the paths the later stages will start from. No
+# cell is sized down: the repair's closing pass sized 2,245 cells down for
+# area and took the top from +0.010 to -0.819 ns, while the strip's rows
+# were a third full (run 050_grade_place).
+repair_timing -setup -skip_size_down -setup_margin $SETUP_MARGIN
 free_repair_buffers
 detailed_placement
 

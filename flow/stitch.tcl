@@ -453,6 +453,7 @@ if {[info exists PARTITION_CHAINS]} {
   }
 }
 
+remove_dangling_buffers
 detailed_placement
 check_placement -verbose -report_file_name $build_dir/6_stitch.check_placement.rpt
 check_macros

@@ -204,7 +204,7 @@ foreach {side gate_name port} $MUX_SIDES {
       continue
     }
     set twin [odb::dbInst_create $block [$driver getMaster] "u_clkmux.${side}_clock_split"]
-    set twin_net [odb::dbNet_create $block "u_clkmux.${side}_clock_split"]
+    set twin_net [odb::dbNet_create $block "u_clkmux.${side}_split_clock"]
     $twin_net setSigType CLOCK
     [$twin findITerm A] connect $osc_net
     [clock_output $twin] connect $twin_net
@@ -751,6 +751,7 @@ foreach macro_name $SRAM_CAPTURE_AT_PINS {
     puts "flow: $macro_name clock moved ahead of [$driver getName]"
   }
 }
+remove_dangling_buffers
 
 # --------------------------------------------------------------------------
 # dclk zone
