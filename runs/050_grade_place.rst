@@ -10,7 +10,7 @@ Both levels were synthesized at 6.25 ns and placed in the release 1.2
 outlines, with scan flops, clock gates, the 5% derate and the setup
 uncertainty in, at the slow corner with ideal clocks. The aim was a placed
 worst slack within 5% of the period (-0.3125 ns) before the clock tree.
-Each attempt below changed one cause found in the paths of the one before.
+Each attempt below changed one cause found in the paths of an earlier one.
 Figures are those of the stage's own report (``5_place.slack.rpt``) and of
 ``make seq_top-path-classes`` and ``make seq_plane-path-classes`` at
 ``5_place``.
@@ -20,17 +20,19 @@ Figures are those of the stage's own report (``5_place.slack.rpt``) and of
 
 The table lists the top's placed setup slack in each attempt.
 
-=== ================================================================= ========= ===================================
-No. Change                                                            Top slack Worst class
-=== ================================================================= ========= ===================================
-1   Release 1.2 flow, no setup repair before the clock tree           -1.494    SRAM reads and links
-2   Setup repair on the placed wires (``repair_timing -setup``)        -0.248    Profile and queue SRAM reads
-3   Partition latency added to its clock pins by ``set_clock_latency`` discarded  none (the timer already takes it)
-4   SRAM read registers held over the SRAMs' data pins through        -0.672    Bus out (dclk)
-    global placement
-5   Attempt 4 again from a clean build                                -0.672    Bus out (dclk)
-6   Repair buffers freed from the dclk and register file zones        +0.121    Queue SRAM read
-=== ================================================================= ========= ===================================
+=== ============================================================ ========= ============================
+No. Change                                                       Top slack Worst class
+=== ============================================================ ========= ============================
+1   Release 1.2 flow, no setup repair before the clock tree      -1.494    SRAM reads and links
+2   Setup repair on the placed wires                             -0.248    Profile and queue SRAM reads
+3   Partition latency set on its clock pins                      discarded none, counted twice
+4   SRAM read registers held over their pins in global placement -0.672    Bus out (dclk)
+5   Attempt 4 again from a clean build                           -0.672    Bus out (dclk)
+6   Repair buffers that drive cells outside their zone freed     +0.121    Queue SRAM read
+7   SRAM read registers held at their pins for the whole flow    -1.033    Register file
+8   Only repair buffers placed outside their zone freed          -0.731    Plane to top links
+9   No cell sized down by the placement repair                   +0.172    Profile SRAM read
+=== ============================================================ ========= ============================
 
 Attempt 3 was wrong in principle. With ideal clocks the timer reads the
 partition's internal clock latency from its timing view on both ends of a
@@ -60,13 +62,38 @@ placement after repair moved cells by up to 2,190 um and raised the wire
 length by 11%, and 422 buffers ended more than 100 um outside the box of
 the pins they join.
 
-The fix, ``free_repair_buffers`` in the flow's common procedures, takes a
-buffer, inverter or delay cell out of its group when it drives a cell of
-another group or a port, and runs before every legalization that follows a
-repair. Attempt 6 freed 239 buffers. The placer's own clock buffers that
-feed only the register file zone keep their group.
+The fix, ``free_repair_buffers`` in the flow's common procedures, runs
+before every legalization that follows a repair. In attempt 6 it took a
+buffer, inverter or delay cell out of its group when it drove a cell of
+another group or a port, and freed 239 buffers. The zones keep other cells
+out, so a freed buffer that stood inside the register file zone was then
+pushed out of it. Since attempt 8 a buffer leaves its group only when
+repair placed it outside the zone.
 
-3. Result of attempt 6
+3. Later attempts
+=================
+
+Attempt 6 met the aim at placement, and its routed top met 6.25 ns by
++0.006 ns only (run 051_grade_layout). The queue SRAM's read registers had
+been drawn 190 to 220 um sideways and 100 um up from their data pins by
+the repairs' moves along the links that they feed. Attempt 7 holds them
+where global placement legalized them, for the rest of the flow. Its
+routed top gained 0.11 ns, but at placement the closing pass of the setup
+repair sized 2,245 cells down for area and 3,578 up, and took the repair's
+own figure from +0.010 to -0.819 ns.
+
+.. code-block:: text
+
+        26fx |  0 |  5779 |  0 | 0 | 398 | +0.9% |  0.010 | -31.9 | 132 | u_pumparb.headroom[16]
+       final |  0 |  5823 | 66 | 0 | 398 | +0.9% | -0.819 | -15.1 |  45 | u_pumparb.release_q[14]
+
+Attempt 8 changed the freeing rule alone and placed at -0.731 ns. Attempt
+9 keeps every cell at least its size during the placement repair, since
+the strip's rows are about a third full and area is not short there. It
+placed both levels within the aim, and the clock tree and routing started
+from it.
+
+4. Result of attempt 9
 ======================
 
 The placed slack of each class at the slow corner is given below.
@@ -74,28 +101,29 @@ The placed slack of each class at the slow corner is given below.
 ========================== ========== ========================== ==========
 Top class                  Slack      Partition class            Slack
 ========================== ========== ========================== ==========
-Profile SRAM read          +0.166     Microcode SRAM read        +0.312
-Queue SRAM read            +0.121     Trim SRAM read             +0.449
-SRAM inputs                +0.588     SRAM inputs                +4.753
-Pump decision              +0.164     Engine decode              +1.349
-Register file              +0.251     Lane counting and totals   +1.289
-Top to plane links         +1.155     Link inputs                +1.772
-Plane to top links         +0.588     Status outputs             +1.505
-Pump outputs               +1.430     Pump link outputs          +0.601
-Bus out                    +1.737     Array outputs              +2.385
-Mux hand-back, 1.5 ns      +0.824     Core reset                 +5.395
-Worst of the level         +0.121     Worst of the level         +0.312
+Profile SRAM read          +0.172     Microcode SRAM read        +0.312
+Queue SRAM read            +0.225     Trim SRAM read             +0.449
+SRAM inputs                +0.839     SRAM inputs                +4.754
+Pump decision              +0.295     Engine decode              +1.344
+Register file              +0.679     Lane counting and totals   +1.178
+Top to plane links         +0.933     Link inputs                +1.772
+Plane to top links         +0.603     Status outputs             +1.505
+Pump outputs               +1.673     Pump link outputs          +0.601
+Bus out                    +3.043     Array outputs              +2.385
+Mux hand-back, 1.5 ns      +0.904     Core reset                 +5.584
+Worst of the level         +0.172     Worst of the level         +0.312
 ========================== ========== ========================== ==========
 
-Both levels were within 5% of the period, so the clock tree and routing
-started from this placement (run 051_grade_layout). The partition's
-starting utilization is 52.10%, against 51.92% in release 1.2, in the same
-outline. Hold at placement (-0.486 ns at the top, -0.494 ns in the
+Both levels were within 5% of the period. The partition's starting
+utilization is 52.10%, against 51.92% in release 1.2, in the same
+outline. Hold at placement (-0.426 ns at the top, -0.494 ns in the
 partition) is left to the later stages' repair, as in release 1.2.
 
-4. Not done
+5. Not done
 ===========
 
-The detailed placement of attempt 6 still moved one cell by 515 um and
-raised the wire length by 8%. Its slack was positive, and the cause was
-not traced.
+The detailed placement after global placement still moves a few cells by
+up to 275 um, most of them beside the register file zone, whose rows keep
+other cells out. The slack was positive, and the moves were not traced
+further. The placement stage also moves a synchronizer's second stage
+900 um to its first, as the flow has done since release 1.0.
