@@ -449,11 +449,17 @@ Floorplan*, section 3.2).
 Layers         Kept back
 ============== ==========
 Metal2         50%
-Metal3         10%
+Metal3         5%
 Metal4         10%
-Metal5         5%
-TopMetal1      15%
+Metal5         0%
+TopMetal1      0%
 ============== ==========
+
+In the 160 MHz grade each of Metal3, Metal5 and TopMetal1 overflowed by
+one track within 150 um of the queue SRAM's east end, with free tracks
+beyond the capacity kept back (run 051_grade_layout). Metal5 and TopMetal1
+have no pins in the strip and keep nothing back, Metal3 keeps 5%, and the
+cell density within 60 um of that end is capped at 50%.
 
 The top's own abstract has the same blind spot at the partitions' pins.
 Besides a diode at each input port's first load, it puts one beside every
@@ -686,7 +692,36 @@ and other nets whose wires changed. Sign-off's frozen check counts the same
 figures, and the ECO's goals bound them (*Array Operation Sequencer:
 Specification*, section 11). The stage takes about 40 s on 8 threads.
 
-10. Open points
+10. The 160 MHz grade
+=====================
+
+The grade runs the same stages at 6.25 ns in the outlines of release 1.2.
+It added the steps below to the flow, each for a cause recorded in runs
+050_grade_place and 051_grade_layout.
+
+* Placement repairs setup on the placed wires with ideal clocks, and sizes
+  no cell down, so that placement is judged on the paths the tree starts
+  from.
+* The SRAM read registers of the top (``SRAM_CAPTURE_AT_PINS``) are placed
+  in the first row above their SRAM's data pins and held there for the
+  whole flow.
+* Repair puts a new buffer into the group of the cell beside which it is
+  inserted. A buffer, inverter or delay cell that repair placed outside its
+  group's zone leaves the group before each legalization, so that it is
+  not dragged into the zone.
+* The mux flip-flops and their clock inverters take the free row slots
+  nearest their gates in the top's tree script. The other cells make room,
+  and the tree stage fails a mux cell further than 30 um from its gate.
+* After the trees are built, the top moves an SRAM's clock pin past the
+  buffer that drives it while the SRAM is clocked later than the mean of
+  its read registers at the slow corner and the net above has room under
+  the fanout limit. The queue SRAM moves once.
+* Buffers left without loads by stitching or by the SRAM clock move are
+  removed.
+* The clock tree report leaves the mux flip-flops out of the core tree's
+  sinks (``TREE_EXCLUDE``), since the raw oscillators clock them.
+
+11. Open points
 ===============
 
 The following points are known and not yet resolved:

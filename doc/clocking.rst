@@ -574,11 +574,12 @@ The gate path counts from the oscillator edge, but ``rst_n`` reaches the
 first synchronizer stage later than the oscillator reaches its clock pin.
 A fall shortly before an osc_fast edge at the ports is therefore still
 missed by that edge, and the whole delay can exceed four periods by more
-than the gate path. The timed bench at 6.25 ns on the routed release 1.2
-top measured 26.738 ns to the core reset at the slow corner, 1.738 ns
-above four periods and 0.221 ns above the sum, and run 048_release_1_2
-measured 30.310 ns at 7.142 ns. The rounding to 27 ns leaves 0.262 ns,
-and the drive bound of 34 ns rests on the same rounding.
+than the gate path. The timed bench at 6.25 ns on the routed top of the
+160 MHz grade measured 26.517 ns to the core reset at the slow corner,
+1.517 ns above four periods, and on the routed release 1.2 top 26.738 ns.
+Run 048_release_1_2 measured 30.310 ns at 7.142 ns. The rounding to 27 ns
+leaves 0.483 ns on the grade's layout, and the drive bound of 34 ns rests
+on the same rounding.
 
 No core clock edge passes after the output has stopped, so the registers
 that feed the SRAMs clear with the clock stopped. Until run
@@ -778,19 +779,19 @@ The following is not measured or not yet shown:
 * Which pins sign-off takes for the partitions' registers in its figure of
   registers on port paths has not been read from its report.
 * The distance of each mux flip-flop from its gate is checked but not
-  written to the report. Since ECO 1 the new mux flip-flops may lie up to
-  60 um from their gate, twice the tree stage's distance.
+  written to the report. In release 1.2 the mux flip-flops that ECO 1 added
+  lay up to 60 um from their gate. In the 160 MHz grade every mux cell takes
+  the free row slot nearest its gate, and the tree stage holds each within
+  30 um.
 * The checks of section 3.6 marked "not shown" have not been seen to fail
   on a bad input.
 * The RTL benches have no gate delays. The timed bench (*Array Operation
   Sequencer: Verification*, section 6.1) runs the routed cells of the mux
   with the layout's delays to the core reset behind the test mux, in
-  ``make signoff`` on the ECO's layout, and judges the core reset bounds
-  there (run 048_release_1_2). At 6.25 ns it has run on the routed release
-  1.2 top only, whose mux is the same RTL, because no routed top of the
-  160 MHz grade exists yet. The drive bounds are not timed by any
-  gate-level run, because the cut leaves out the reset network and the
-  partitions.
+  ``make signoff`` on the routed top, and judges the core reset bounds
+  there, at 6.25 ns on the grade's layout (run 052_grade_signoff). The
+  drive bounds are not timed by any gate-level run, because the cut leaves
+  out the reset network and the partitions.
 * The overlap of the two second enables of release 1.1 (runs
   041_switch_bounds and 045_timed_clkmux) is removed by ECO 1 (runs
   046_eco1_mux and 047_eco1_layout). It reached 14.609 ns at the slow
@@ -804,9 +805,9 @@ The following is not measured or not yet shown:
   distortion allowed to the clock path. The timed bench judges the pulses
   that the mux shapes against half the osc_fast period and records the
   oscillator's own phases (run 045_timed_clkmux). At 6.25 ns the low phase
-  reached the root at 3.037 ns at the slow corner and 3.087 ns at the fast
-  one, against 3.125 ns (the timed bench at 6.25 ns on the routed release
-  1.2 top).
+  reached the root at 3.036 ns at the slow corner and 3.086 ns at the fast
+  one, against 3.125 ns (the timed bench on the routed top of the 160 MHz
+  grade, run 052_grade_signoff).
 * A fall of ``rst_n`` within about 0.8 ns before an enable rises lets the
   core reset input pulse for a time that depends on that distance, which
   can be shorter than the clear pulse width of the synchronizer's

@@ -59,6 +59,19 @@ Die                              783.36 x 653.94 um core and margins
 The margins are whole sites and rows, so that the cells, the tracks and the
 parent's grid share one origin.
 
+The 160 MHz grade keeps this outline and the top's (3203.52 x 975.24 um)
+as settings (``DIE_SIZE``), so that it drops into the place of release
+1.2. The floorplan check holds both outlines exactly and the partition's
+starting utilization at 53% at most. The grade's netlist gives the
+utilizations below (run 050_grade_place).
+
+=============================== ============ ============
+Level                           Release 1.2  160 MHz grade
+=============================== ============ ============
+seq_plane, start of placement   51.92%       52.10%
+seq_top, start of placement     74.83%       74.97%
+=============================== ============ ============
+
 2.2 SRAMs and keep-outs
 -----------------------
 
@@ -285,11 +298,14 @@ The core of section 2.1 is sized after this swap.
 Placement is timing-driven with the func_fast constraints at the slow
 corner (1.08 V, 125 C), with the wire capacitance that sign-off uses there
 (1.12 times nominal), 5% OCV from the constraints, ideal clocks, scan flops
-and clock gates. Only the electrical repair (slew, capacitance, fanout and
-wire length) runs at placement. Timing repair starts after the clock tree.
-The results of the layouts of run 036_top_margin are listed below. The
-top's figures rest on the partition's abstract and its timing view, so
-they are estimates.
+and clock gates. In releases 1.0 to 1.2 only the electrical repair (slew,
+capacitance, fanout and wire length) ran at placement, and timing repair
+started after the clock tree. The results of the layouts of run
+036_top_margin are listed below. The top's figures rest on the
+partition's abstract and its timing view, so they are estimates. The 160
+MHz grade also repairs setup at placement (*Array Operation Sequencer:
+Back End*, section 10), and placed at +0.312 ns (partition) and +0.172 ns
+(top) at 6.25 ns (run 050_grade_place).
 
 =========== ========= ========= ========== ================= ==============
 Level       WNS       TNS       Hold WNS   Cell area         Utilization
@@ -355,7 +371,7 @@ below.
 =================== ======================================================================
 Check               Rule
 =================== ======================================================================
-utilization         52% within 1 point at the start of placement (partition)
+utilization         at most 53% at the start of placement, in the kept outline (partition)
 keep-outs           blockage tied to each SRAM, no row and no cell in its halo
 macros              orientation MX, fixed, on the manufacturing grid, at their corner or gap,
                     the strip SRAMs lifted by ``SRAM_LIFT`` (top)

@@ -168,7 +168,7 @@ The clocks are listed below. Each is created on the port of its own name.
 ========== ====== ========= =============== ==================================
 Clock      Edge   Period    Uncertainty     Use
 ========== ====== ========= =============== ==================================
-osc_fast   south  7.142 ns  0.2 / 0.05 ns   Core clock in func_fast
+osc_fast   south  6.25 ns   0.2 / 0.05 ns   Core clock in func_fast
 osc_lp     south  40 ns     1.0 / 0.05 ns   Core clock in func_lp
 dclk       west   10 ns     0.3 / 0.05 ns   Register port and bus, asynchronous
 scan_clk   south  40 ns     1.0 / 0.05 ns   Both trees in scan_shift
@@ -194,8 +194,8 @@ Every SDC stands alone. It holds the clocks as propagated, the 5% derates
 early and late on cells and nets, the case analysis, the drivers and loads,
 the port delays as numbers, and every exception with its reason as a
 comment. Crossings and the asynchronous inputs ``rst_n``, ``dclk_rst_n`` and
-``osc_sel_lp`` are bounded by ``set_max_delay 7.0 -ignore_clock_latency``
-with no hold check. Sign-off times recovery, removal and clock gating checks
+``osc_sel_lp`` are bounded by ``set_max_delay 6.0 -ignore_clock_latency``
+with no hold check, and the two crossings of the mux hand-back by 1.5 ns. Sign-off times recovery, removal and clock gating checks
 besides setup and hold, with on-chip variation, and a timer that reads the
 SDC must enable them to reproduce its figures.
 
@@ -208,17 +208,17 @@ fractions of the core period, and every ``-min`` delay is 0.
 ===================================== ===== ======== ========== ========== ==========
 Ports                                 Dir   Budget   func_fast  func_lp    scan_shift
 ===================================== ===== ======== ========== ========== ==========
-``pl<p>_sense``                       in    44.8%    3.200 ns   17.920 ns  17.920 ns
-``pl<p>_drive``                       out   40.6%    2.900 ns   16.240 ns  16.240 ns
-``pump_ramp``, ``pump_ok``            in    44.8%    3.200 ns   17.920 ns  17.920 ns
-``pump_en``, ``pump_route``,          out   44.8%    3.200 ns   17.920 ns  17.920 ns
+``pl<p>_sense``                       in    44.8%    2.800 ns   17.920 ns  17.920 ns
+``pl<p>_drive``                       out   40.6%    2.538 ns   16.240 ns  16.240 ns
+``pump_ramp``, ``pump_ok``            in    44.8%    2.800 ns   17.920 ns  17.920 ns
+``pump_en``, ``pump_route``,          out   44.8%    2.800 ns   17.920 ns  17.920 ns
 ``pump_trim``
 ``reg_req``, ``reg_we``,              in    4.5 ns   4.500 ns   4.500 ns   4.500 ns
 ``reg_addr``, ``reg_wdata``
 ``reg_ack``, ``reg_rdata``            out   4.5 ns   4.500 ns   4.500 ns   4.500 ns
 ``bus_in_data``, ``bus_in_ctl``       in    5.0 ns   5.000 ns   5.000 ns   5.000 ns
 ``bus_out_data``, ``bus_out_ctl``     out   4.0 ns   4.000 ns   4.000 ns   4.000 ns
-``scan_in[6:0]``, ``scan_out[6:0]``   both  50%      3.571 ns   20.000 ns  20.000 ns
+``scan_in[6:0]``, ``scan_out[6:0]``   both  50%      3.125 ns   20.000 ns  20.000 ns
 ``scan_in[7]``, ``scan_out[7]``       both  50%      5.000 ns   5.000 ns   20.000 ns
 ===================================== ===== ======== ========== ========== ==========
 

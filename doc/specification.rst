@@ -59,29 +59,29 @@ at an instance, because the partition is hardened. It is 8, so a page of
 doubles the page time to 512 cycles.
 
 The block was estimated at about 76,000 placed cells, with 16,000 in each
-partition and 12,000 of the top's own. The layouts of release 1.1 (run
-044_release_1_1) hold 10,983 placed cells in the partition and 18,300 in
-the top, about 62,200 with four partitions. The design is neither padded
-nor cut to meet the estimate. The top exceeds its share because of its
-antenna diodes, repair buffers and port buffers. Without these three
-classes it has 6,728 cells, and the partition 8,393. The placed cells of
-both levels are listed below by class, as ``flow/cell_classes.py`` counts
-them in the final DEFs of run 044_release_1_1 (the method of run
-033_noticed_items). Fill cells, macros and partitions are not counted.
+partition and 12,000 of the top's own. The layouts of the 160 MHz grade
+(run 051_grade_layout) hold 10,978 placed cells in the partition and
+19,732 in the top, about 63,600 with four partitions, against 10,983 and
+18,300 in release 1.1. The design is neither padded nor cut to meet the
+estimate. The top exceeds its share because of its antenna diodes, repair
+buffers and port buffers. The placed cells of both levels are listed below
+by class, as ``flow/cell_classes.py`` counts them in the final DEFs (the
+method of run 033_noticed_items). Fill cells, macros and partitions are not
+counted.
 
-========================== ============ ============
-Class                      seq_plane    seq_top
-========================== ============ ============
-Logic                      5,578        3,853
-Logic remapped by repair   22           1,021
-Tie cells                  173          269
-Flip-flops                 1,943        1,301
-Clock tree                 677          284
-Repair buffers             1,238        3,614
-Port buffers               752          2,753
-Antenna diodes             600          5,205
-Placed cells               10,983       18,300
-========================== ============ ============
+======================== ========= =======
+Class                    seq_plane seq_top
+======================== ========= =======
+Logic                    5,665     3,467
+Logic remapped by repair 0         2,357
+Tie cells                174       269
+Flip-flops               1,952     1,311
+Clock tree               618       296
+Repair buffers           1,218     4,075
+Port buffers             751       2,753
+Antenna diodes           600       5,204
+Placed cells             10,978    19,732
+======================== ========= =======
 
 3. Memories
 ===========
@@ -479,19 +479,20 @@ drive outputs are 0, so shifting never reaches the pumps or the array.
 =========================
 
 A release is frozen: its RTL, scripts, constraints and sign-off
-configuration stay as they are, so that ``make`` rebuilds its database. A
-later change to the function is made as an ECO on that database. Every RTL
-or test change is a patch in ``eco/NAME/``, which ``make`` applies in order
-to a copy of the sources, and the ECO is a scripted stage of the flow on the
-routed database. It synthesizes the patched RTL, brings the changed
-registers' fan-in cones into the database with the registers' names, places
-the new cells beside the logic they replace with every other cell locked,
-redraws only the nets whose pins change and writes the final database,
-GDS and views. The ECO has its own sign-off configuration,
-``signoff/NAME.toml``, with the level's limits, the resynthesized netlist as
-its synthesis netlist and a ``[frozen]`` table whose start is the routed
-release. Its goals bound the cells added, removed, moved and resized and
-the nets redrawn, and its timing keeps the level's hand-off margins.
+configuration stay as they are, so that ``make`` rebuilds its database
+from the release's tag. A later change to the function of a release is
+made as an ECO on that database. Every RTL or test change is a patch in
+``eco/NAME/``, which ``make ECO=NAME`` applies in order to a copy of the
+sources, and the ECO is a scripted stage of the flow on the routed
+database. It synthesizes the patched RTL, brings the changed registers'
+fan-in cones into the database with the registers' names, places the new
+cells beside the logic they replace with every other cell locked, redraws
+only the nets whose pins change and writes the final database, GDS and
+views. The ECO has its own sign-off configuration, ``signoff/NAME.toml``,
+with the level's limits, the resynthesized netlist as its synthesis
+netlist and a ``[frozen]`` table whose start is the routed release. Its
+goals bound the cells added, removed, moved and resized and the nets
+redrawn, and its timing keeps the level's hand-off margins.
 
 The ECOs made so far are listed below.
 
@@ -503,7 +504,9 @@ ECO 1  top     The clock mux hands the clock to osc_lp by a     1.2
                together
 ====== ======= ================================================ ============
 
-ECO 1 adds its own constraints, ``constraints/eco1_mux.sdc``, read after
-every mode's. They hold the two crossings of the hand-back race to 1.5 ns
-and take the osc_lp quiet flag's clear path out of the removal check in
-func_lp, each with its reason.
+Release 2.0 starts from the function of release 1.2. ECO 1's RTL and test
+patches are part of its sources, and the constraints that ECO 1 added are
+part of the top's SDC: the two crossings of the hand-back race held to
+1.5 ns, and the osc_lp quiet flag's clear path out of the removal check in
+func_lp, each with its reason. The ECO stage stays in the flow for the
+next ECO, with no ECO of release 2.0 so far.
