@@ -61,7 +61,12 @@ parent's grid share one origin.
 
 The 160 MHz grade keeps this outline and the top's (3203.52 x 975.24 um)
 as settings (``DIE_SIZE``), so that it drops into the place of release
-1.2. The floorplan check holds both outlines exactly and the partition's
+1.2. Its pins stage places the pins by the rules below and then moves every
+signal pin to its shape in release 1.2's abstract, listed in
+``flow/pins/<level>_positions.txt``, which ``make release-pins`` writes
+from that release's hand-off. The pin placer alone had put 146 south pins
+of the partition and 171 pins of the top elsewhere for the new netlist.
+The floorplan check holds both outlines exactly and the partition's
 starting utilization at 53% at most. The grade's netlist gives the
 utilizations below (run 050_grade_place).
 

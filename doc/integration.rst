@@ -352,8 +352,51 @@ Chain     Registers                                    Domain
 7         the top's dclk registers                     dclk
 ========= ============================================ =========
 
-7. Changes in release 1.2
+7. Changes in release 2.0
 =========================
+
+Release 2.0 is the 160 MHz grade of the same function, laid out anew from
+the RTL, with ECO 1 folded into the sources. It drops into the place of
+release 1.2. The changes for the integrator are listed below.
+
+=========================== ==========================================================
+Item                        Change against release 1.2
+=========================== ==========================================================
+osc_fast                    6.25 ns (160 MHz) instead of 7.142 ns, uncertainties
+                            unchanged; osc_lp, dclk and scan_clk unchanged
+Port budgets                North and south budgets stay fractions of the core period
+                            and shrink with it; west budgets unchanged (section 5.2)
+Crossings                   Bounded by 6.0 ns instead of 7.0 ns, the hand-back
+                            crossings by 1.5 ns as in ECO 1
+Time base                   The engine and the arbiter's ramp timer count eighths of
+                            a tick, exact at both rates; the programming model and
+                            every pulse width in ticks are unchanged (*Array
+                            Operation Sequencer: Specification*, section 7.2)
+Reset and switch bounds     Derived again for 6.25 ns: core reset within 27 ns at
+                            osc_fast, ``drive`` at 0 within 34 ns, restart after
+                            ``rst_n`` within 23 ns (*Array Operation Sequencer:
+                            Interfaces*, section 6.1)
+Timing views                New Liberty views of both levels at every corner, new
+                            SPEF, netlists and stand-alone SDCs per mode and corner
+Outline, pins, pin order    Unchanged, compared by script on both releases' LEFs and
+                            pin orders (section 7.1)
+Cell count and area         See the README's table of both releases
+=========================== ==========================================================
+
+7.1 Outline and pins against release 1.2
+----------------------------------------
+
+``make handoff-compare RELEASE_HANDOFF=<folder>`` compares the abstracts
+and pin orders of this hand-off with those of an earlier release's, as
+``make handoff`` wrote them from that release's tag. It checks the outline
+of each level's abstract, the set of pins, each pin's direction, use and
+shapes (layer and rectangle), and every pin order file, and fails on any
+difference. Antenna figures and obstructions are not compared, since they
+follow the layout inside the block. ``make handoff-compare-selftest``
+fails it on a copy with one pin shape moved and on a cut abstract.
+
+7.2 Changes in release 1.2
+--------------------------
 
 Release 1.2 is ECO 1 on the routed top of release 1.1. It changes only cells
 and nets inside the top, beside the oscillator mux at the south edge, and

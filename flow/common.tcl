@@ -327,3 +327,34 @@ proc remove_dangling_buffers {} {
   }
   puts "flow: $removed buffers without loads removed"
 }
+
+# Every signal pin goes exactly where the released abstract has it, so that
+# a new layout drops into the release's place. A port missing from the
+# file, or a file entry that is no port, stops the stage.
+proc hold_release_pins {path} {
+  set block [ord::get_db_block]
+  set channel [open $path]
+  set listed {}
+  foreach line [split [read $channel] \n] {
+    set line [string trim $line]
+    if {$line eq "" || [string index $line 0] eq "#"} {
+      continue
+    }
+    lassign $line name layer x0 y0 x1 y1
+    if {[$block findBTerm $name] eq "NULL"} {
+      close $channel
+      error "$path: $name is not a port"
+    }
+    place_pin -pin_name $name -layer $layer \
+      -location [list [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]] \
+      -pin_size [list [expr {$x1 - $x0}] [expr {$y1 - $y0}]]
+    dict set listed $name 1
+  }
+  close $channel
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND} && ![dict exists $listed [$bterm getName]]} {
+      error "$path: port [$bterm getName] has no released position"
+    }
+  }
+  puts "flow: [dict size $listed] pins held at their released positions from [file tail $path]"
+}

@@ -101,7 +101,7 @@ LATE_INPUTS = flow/corners.tcl $(SDC_$(1)) $(wildcard constraints/$(1)*.sdc)
 define layout_level
 $(call layout_stage,$(1),1_floorplan,flow/$(1)/floorplan.tcl,$(NETLIST_$(1)) $(SDC_$(1)) $(wildcard constraints/$(1)*.sdc) $(BLOCK_VIEWS_$(1)))
 $(call layout_stage,$(1),2_scan,flow/scan.tcl,$(LAYOUT_BUILD)/$(1)/1_floorplan.odb)
-$(call layout_stage,$(1),3_pins,flow/$(1)/pins.tcl,$(LAYOUT_BUILD)/$(1)/2_scan.odb $(PIN_ORDERS))
+$(call layout_stage,$(1),3_pins,flow/$(1)/pins.tcl,$(LAYOUT_BUILD)/$(1)/2_scan.odb $(PIN_ORDERS) flow/pins/$(1)_positions.txt)
 $(call layout_stage,$(1),4_pdn,flow/$(1)/pdn.tcl,$(LAYOUT_BUILD)/$(1)/3_pins.odb)
 $(call layout_stage,$(1),5_place,flow/place.tcl,$(LAYOUT_BUILD)/$(1)/4_pdn.odb $(SDC_$(1)) $(wildcard constraints/$(1)*.sdc))
 $(call layout_stage,$(1),6_stitch,flow/stitch.tcl,$(LAYOUT_BUILD)/$(1)/5_place.odb $(SDC_$(1)) $(wildcard constraints/$(1)*.sdc) flow/check_scan.py,scan_check)

@@ -201,3 +201,12 @@ handoff-compare-selftest:
 	head -c 2000 $(HANDOFF)/seq_plane/seq_plane.lef > $(COMPARE_SELFTEST)/cut/seq_plane/seq_plane.lef
 	python3 flow/compare_lef.py $(HANDOFF) $(COMPARE_SELFTEST)/cut > $(COMPARE_SELFTEST)/cut.txt; test $$? -eq 2
 	@echo "handoff-compare-selftest: a moved pin fails and a cut abstract is unreadable"
+
+# The pin shapes that the pins stage holds, written again from the
+# hand-off of the release whose place the levels keep
+RELEASE_NAME ?= 1.2
+.PHONY: release-pins
+release-pins:
+	@test -n "$(RELEASE_HANDOFF)" || { echo "name the release's hand-off: RELEASE_HANDOFF=folder"; exit 1; }
+	$(foreach level,$(HANDOFF_LEVELS),python3 flow/pin_positions.py $(RELEASE_HANDOFF)/$(level)/$(level).lef \
+	  --release $(RELEASE_NAME) --out flow/pins/$(level)_positions.txt &&) true

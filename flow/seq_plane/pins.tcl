@@ -83,6 +83,10 @@ set_io_pin_constraint -pin_names $south -region bottom:[format %.2f-%.2f $gap_le
 place_pins -hor_layers $PIN_LAYER_HORIZONTAL -ver_layers $SOUTH_PIN_LAYERS \
   -exclude left:* -exclude right:* -exclude top:*
 
+# The pins placed above by rule or by the pin placer then take the shapes
+# of the release whose place the level keeps
+hold_release_pins $flow_dir/pins/$RELEASE_PIN_FILE
+
 set report [open $build_dir/3_pins.rpt w]
 puts $report [format "north pins      %d, %.3f um apart" [llength $north] $step]
 puts $report [format "south gap       %.2f to %.2f um" $gap_left $gap_right]

@@ -70,6 +70,9 @@ set PIN_LAYER_VERTICAL   Metal2
 set PIN_LAYER_HORIZONTAL Metal3
 set SOUTH_PIN_LAYERS    {Metal2 Metal4}
 set NORTH_PIN_FILE      seq_plane_north.txt
+
+# Pin shapes of release 1.2, whose place on the die the 160 MHz grade keeps
+set RELEASE_PIN_FILE    seq_plane_positions.txt
 set CLOCK_PORT          clk
 
 # --------------------------------------------------------------------------
@@ -143,9 +146,11 @@ set ROUTE_HOLD_MARGIN   0.05
 # --------------------------------------------------------------------------
 
 # Global route capacity kept back on each layer, most on Metal2 and Metal3
-# where the rows' pin access crowds the detailed router
+# where the rows' pin access crowds the detailed router. With the pins held
+# at release 1.2's shapes, 0.65 on Metal2 left one edge at the south pin gap
+# one track over, with free tracks (run 051_grade_layout).
 set ROUTING_ADJUSTMENTS {
-  Metal2        0.65
+  Metal2        0.6
   Metal3        0.5
   Metal4-Metal5 0.15
 }

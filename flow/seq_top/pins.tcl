@@ -125,6 +125,10 @@ set_io_pin_constraint -pin_names $south_ports \
 place_pins -hor_layers $PIN_LAYER_HORIZONTAL -ver_layers $SOUTH_PIN_LAYERS \
   -exclude top:* -exclude right:*
 
+# The pins placed above by rule or by the pin placer then take the shapes
+# of the release whose place the level keeps
+hold_release_pins $flow_dir/pins/$RELEASE_PIN_FILE
+
 set report [open $build_dir/3_pins.rpt w]
 puts $report [format "north pins      %d over the partitions" [expr {[llength $placed] - 2 * [llength $west]}]]
 puts $report [format "bus pins        %d a side, %.3f um apart" [llength $west] $step]

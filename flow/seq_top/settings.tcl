@@ -145,6 +145,9 @@ set PIN_LAYER_HORIZONTAL Metal3
 set SOUTH_PIN_LAYERS    {Metal2 Metal4}
 set BUS_PIN_FILE        seq_top_bus.txt
 
+# Pin shapes of release 1.2, whose place on the die the 160 MHz grade keeps
+set RELEASE_PIN_FILE    seq_top_positions.txt
+
 # The bus takes the lower part of the west and east edges of the strip,
 # the register port and dclk pins the west edge above it
 set BUS_PIN_SPAN        180.0
