@@ -157,15 +157,19 @@ chain 2 one flop longer than the copy lists.
 4. Results
 ==========
 
-The results of the first runs are listed below.
+The results on the 160 MHz grade are listed below (run 052_grade_signoff).
+The four-state runs use the synthesized netlists, which the grade did not
+change after run 050_grade_place, and the scan shift runs use the final
+netlists of the layouts of run 051_grade_layout.
 
-============================== ======================================= ===================
-Check                          Result                                  Run
-============================== ======================================= ===================
-Four-state, RTL                6 of 6 pass, drive outputs known 45.6   014_fourstate
-                               to 104.3 ns after the reset pins fell
-Four-state, netlists           6 of 6 pass, 0 to 144.3 ns              014_fourstate
-Scan shift, partition          4 chains of 485, 486, 486 and 486       015_scan_shift
-                               flops, all intact, drive held at 0
-Scan shift, top                not run: the top is not yet stitched    015_scan_shift
-============================== ======================================= ===================
+===================== ================================================================================================ =================
+Check                 Result                                                                                           Run
+===================== ================================================================================================ =================
+Four-state, RTL       6 of 6 pass, seeds 1 to 3 at both rates                                                          052_grade_signoff
+Four-state, netlists  6 of 6 pass, seeds 1 to 3 at both rates                                                          052_grade_signoff
+Scan shift, partition 4 chains of 488 flops, all intact                                                                052_grade_signoff
+Scan shift, top       chains 0 to 3 of 1,952 flops through the four partitions, 4 to 6 of 364 and 7 of 202, all intact 052_grade_signoff
+===================== ================================================================================================ =================
+
+The first runs of both checks were runs 014_fourstate and 015_scan_shift,
+on release 1.0's design.

@@ -575,10 +575,10 @@ first synchronizer stage later than the oscillator reaches its clock pin.
 A fall shortly before an osc_fast edge at the ports is therefore still
 missed by that edge, and the whole delay can exceed four periods by more
 than the gate path. The timed bench at 6.25 ns on the routed top of the
-160 MHz grade measured 26.517 ns to the core reset at the slow corner,
-1.517 ns above four periods, and on the routed release 1.2 top 26.738 ns.
+160 MHz grade measured 26.500 ns to the core reset at the slow corner,
+1.500 ns above four periods, and on the routed release 1.2 top 26.738 ns.
 Run 048_release_1_2 measured 30.310 ns at 7.142 ns. The rounding to 27 ns
-leaves 0.483 ns on the grade's layout, and the drive bound of 34 ns rests
+leaves 0.500 ns on the grade's layout, and the drive bound of 34 ns rests
 on the same rounding.
 
 No core clock edge passes after the output has stopped, so the registers
@@ -805,7 +805,7 @@ The following is not measured or not yet shown:
   distortion allowed to the clock path. The timed bench judges the pulses
   that the mux shapes against half the osc_fast period and records the
   oscillator's own phases (run 045_timed_clkmux). At 6.25 ns the low phase
-  reached the root at 3.036 ns at the slow corner and 3.086 ns at the fast
+  reached the root at 3.037 ns at the slow corner and 3.089 ns at the fast
   one, against 3.125 ns (the timed bench on the routed top of the 160 MHz
   grade, run 052_grade_signoff).
 * A fall of ``rst_n`` within about 0.8 ns before an enable rises lets the
