@@ -144,14 +144,14 @@ Signals of the block stay at or below TopMetal1.
 The specification's static drop limit of 3% per rail is given in full to
 the block, as 2.0% inside each partition and 1.0% at the top, both measured
 from the TopMetal2 pins. No share of it is left to the chip's grid, whose
-drop to the pins adds to the block's. The figures are given below (run
-044_release_1_1, at the workload's power).
+drop to the pins adds to the block's. The figures are given below, the
+worse rail of each level (run 052_grade_signoff, at the workload's power).
 
 ============ ========= ===========
 Level        Limit     Static drop
 ============ ========= ===========
-seq_plane    2.0%      0.035%
-seq_top      1.0%      0.038%
+seq_plane    2.0%      0.048%
+seq_top      1.0%      0.045%
 ============ ========= ===========
 
 The top's figure takes the partitions' current from their Liberty views, and
@@ -230,19 +230,19 @@ without the partitions' registers, the SRAMs and the clock gates. The SDC
 of each corner adds that arrival to every input delay and takes it from
 every output delay, the late arrival in ``-max`` delays and the early one in
 ``-min`` delays, and lists the register whose arrival it uses. The arrivals
-are given below as early / late (run 044_release_1_1).
+are given below as early / late (run 054_release_2_0).
 
-========== ===================== ===================== =====================
-Clock      slow                  typ                   fast
-========== ===================== ===================== =====================
-osc_fast   2.499 / 2.772 ns      1.564 / 1.737 ns      1.048 / 1.161 ns
-osc_lp     2.498 / 2.772 ns      1.564 / 1.736 ns      1.047 / 1.161 ns
-dclk       0.748 / 0.834 ns      0.464 / 0.520 ns      0.303 / 0.338 ns
-scan_clk   2.730 / 3.027 ns      1.656 / 1.837 ns      1.068 / 1.183 ns
-========== ===================== ===================== =====================
+======== ================ ================ ================
+Clock    slow             typ              fast
+======== ================ ================ ================
+osc_fast 2.540 / 2.814 ns 1.604 / 1.779 ns 1.085 / 1.201 ns
+osc_lp   2.538 / 2.813 ns 1.603 / 1.778 ns 1.084 / 1.201 ns
+dclk     0.864 / 0.962 ns 0.533 / 0.597 ns 0.344 / 0.384 ns
+scan_clk 2.668 / 2.954 ns 1.651 / 1.831 ns 1.095 / 1.213 ns
+======== ================ ================ ================
 
-A sense bit presented at the port 3.2 ns after the osc_fast edge as the
-registers see it is therefore given as an input delay of 5.972 ns at the
+A sense bit presented at the port 2.8 ns after the osc_fast edge as the
+registers see it is therefore given as an input delay of 5.614 ns at the
 slow corner. The partition's SDCs count from the arrival at its own
 registers behind its ``clk`` pin in the same way.
 
@@ -433,9 +433,10 @@ The following figures rest on an estimate:
 * The top's sign-off timing takes each partition as its Liberty view, so
   its slack leaves out the paths inside the partitions, which the
   partition's own sign-off covers. Flat timing of the four copies and the
-  top on sign-off's extraction gave a setup slack of +0.594 ns at the slow
-  corner against +0.603 ns from the views, and a hold slack of +0.079 ns
-  at the fast corner against +0.076 ns in func_fast (run 044_release_1_1). A view
+  top on sign-off's extraction gave a setup slack of +0.116 ns at the slow
+  corner against +0.117 ns from the views, and a hold slack of +0.075 ns
+  at the fast corner, which is the partition's own, against +0.105 ns at
+  the top in func_fast (run 052_grade_signoff). A view
   carries only the first cell's capacitance behind each input pin, not the
   partition's wire to it (run 035_flow_correlation).
 * The top's static drop and power take the partitions' current from their
@@ -461,13 +462,13 @@ Hold, fast corner      +0.026 ns    -0.040 ns    scan data input of
 The partition keeps positive slack with revision 0.1.4 (+0.613 ns setup,
 +0.072 ns hold), but its timing views were written with revision 0.1.3.
 
-Both levels are signed off, also under ``--release`` (run
-044_release_1_1). In the top's gate-level runs each partition copy is
+Both levels of release 2.0 are signed off, also under ``--release`` (run
+054_release_2_0). In the top's gate-level runs each partition copy is
 simulated as its routed netlist, the model named in the partition's macro
 entry, so that the top's runs see the power-on behaviour of the cells and
 not the partition's RTL (run 039_partition_netlists). The top's bench,
-coverage and mutants still run the partition's RTL. ``signoff/pending`` is
-empty.
+coverage and mutants still run the partition's RTL. The project's list of
+open items, ``tb/pending``, is empty.
 
 9. Read-back
 ============

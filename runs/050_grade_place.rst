@@ -32,6 +32,7 @@ No. Change                                                       Top slack Worst
 7   SRAM read registers held at their pins for the whole flow    -1.033    Register file
 8   Only repair buffers placed outside their zone freed          -0.731    Plane to top links
 9   No cell sized down by the placement repair                   +0.172    Profile SRAM read
+10  Every pin held at its shape in release 1.2's abstract        +0.123    Arbiter registers
 === ============================================================ ========= ============================
 
 Attempt 3 was wrong in principle. With ideal clocks the timer reads the
@@ -90,8 +91,13 @@ own figure from +0.010 to -0.819 ns.
 Attempt 8 changed the freeing rule alone and placed at -0.731 ns. Attempt
 9 keeps every cell at least its size during the placement repair, since
 the strip's rows are about a third full and area is not short there. It
-placed both levels within the aim, and the clock tree and routing started
-from it.
+placed both levels within the aim. Attempt 10 holds every pin at its
+shape in release 1.2's abstract (run 051_grade_layout), which the pin
+placer had moved for the new netlist. It placed the partition at +0.310 ns
+and the top at +0.123 ns, and the released layouts start from it. The
+class figures below are those of attempt 9; in attempt 10 the top's worst
+class is the arbiter's registers (+0.123 ns) and the partition's the
+microcode read (+0.310 ns).
 
 4. Result of attempt 9
 ======================

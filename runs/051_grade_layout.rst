@@ -8,15 +8,17 @@ Run 051_grade_layout: clock tree and routing at 6.25 ns
 
 From the placements of run 050_grade_place, both levels went through the
 clock tree, global and detailed routing and the finish stage. The
-partition routed at the first attempt. The top took ten, each started from
-the stage whose inputs had changed. The figures are the flow's own timing
+partition routed at the first attempt until its pins were held at release
+1.2's shapes, and then at the second. The top took sixteen attempts, each
+started from the stage whose inputs had changed. The figures are the flow's own timing
 on extracted wires at the slow corner (setup) and the fast corner (hold),
 from ``10_finish.metrics``.
 
-1. Attempts at the top
-======================
+1. Attempts
+===========
 
-The table lists each attempt at the top, with its change and result.
+The table lists each attempt, with its change and result, at the top
+unless the result names the partition.
 
 === ================================================================= =========================================================
 No. Change                                                            Result
@@ -35,6 +37,8 @@ No. Change                                                            Result
 12  Placement attempt 7, read registers held at their pins            Routed, setup +0.118 ns
 13  Placement attempt 8                                               Routed, setup +0.071 ns
 14  Placement attempt 9                                               Routed, setup +0.126 ns, hold +0.112 ns
+15  Placement attempt 10, every pin held at release 1.2's shape       Partition: one Metal2 overflow at its south pin gap
+16  Partition keeps back 0.6 of Metal2 instead of 0.65                Both levels routed, see section 4
 === ================================================================= =========================================================
 
 2. Causes and fixes
@@ -92,10 +96,15 @@ inverters. From placement attempt 7 on, the read registers are held where
 global placement legalized them. The queue read then had +0.118 ns in
 attempt 12 and the profile read +0.138 ns.
 
+Attempt 15 held every pin of both levels at its shape in release 1.2's
+abstract (run 050_grade_place, attempt 10). The partition's global route
+then left one Metal2 edge at its south pin gap one track over, with free
+tracks beyond the 65% kept back, and keeps back 60% since.
+
 4. Result
 =========
 
-The table gives the flow's own figures of attempt 14 for both levels, on
+The table gives the flow's own figures of attempt 16 for both levels, on
 extracted wires, setup and tree at the slow corner and hold at the fast
 one (``10_finish.metrics``). Sign-off's figures of the same layouts are in
 run 052_grade_signoff.
@@ -103,10 +112,8 @@ run 052_grade_signoff.
 ====================== ============ ============
 Figure                 seq_plane    seq_top
 ====================== ============ ============
-Setup slack            +0.282 ns    +0.126 ns
-Hold slack             +0.087 ns    +0.112 ns
-Core tree insertion    1.097 ns     2.971 ns
-Core tree skew         0.156 ns     0.452 ns
+Setup slack            +0.180 ns    +0.127 ns
+Hold slack             +0.076 ns    +0.109 ns
 DRC markers            0            0
 Antenna violations     0            0
 ====================== ============ ============

@@ -53,3 +53,10 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,commit
 048_release_1_2,seq_top_eco1,release from a clean checkout (SIGNOFF PASS),0.603,0.000,0.070,0,0,224501,7852b30
 049_grade_plan,seq_plane,release 1.2 layout timed at 6.25 ns,0.252,0.000,not run,0,not run,209681,on the layout of 7852b30
 049_grade_plan,seq_top,release 1.2 ECO top timed at 6.25 ns,-0.301,not run,not run,0,not run,224501,on the layout of 7852b30
+050_grade_place,seq_plane,place (attempt 10),0.310,0.000,-0.475,not run,not run,not run,a5dfb36
+050_grade_place,seq_top,place (attempt 10),0.123,0.000,-0.426,not run,not run,not run,a5dfb36
+051_grade_layout,seq_plane,finish (flow timing),0.180,0.000,0.076,0,0,not run,a5dfb36
+051_grade_layout,seq_top,finish (flow timing),0.127,0.000,0.109,0,0,not run,a5dfb36
+052_grade_signoff,seq_plane_160,sign-off with --record (SIGNOFF PASS),0.267,0.000,0.075,0,0,210580,a5dfb36
+052_grade_signoff,seq_top_160,sign-off with --record (SIGNOFF PASS),0.117,0.000,0.105,0,0,240310,a5dfb36
+053_dclk_reset,seq_top,dclk_reset spare spacing diagnosis (bench count),not run,not run,not run,not run,not run,not run,1e721ce
