@@ -74,5 +74,6 @@ own-checks: seq_plane-layout seq_top-layout
 	$(MAKE) fourstate fourstate-netlist
 	$(MAKE) flat-timing clock-targets
 	$(MAKE) clkmux-timed clkmux-timed-selftest
+	$(MAKE) correlation
 
 signoff: signoff-full own-checks

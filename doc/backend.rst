@@ -519,44 +519,41 @@ Sequencer: Integration*, section 2.
 7. Results
 ==========
 
-The layouts of both levels of release 1.1 (run 044_release_1_1, commit
-4dbc422) are summarized below. The flow's slack is its final timing on its
+The layouts of both levels of release 2.0 (run 054_release_2_0, commit
+acba68e) are summarized below. The flow's slack is its final timing on its
 own extraction, scaled by corner, one corner a session as ``make
 correlation`` reads it. Sign-off's slack is that of the release's sign-off
 run on the same layouts. The top's figures rest on the finished
-partition's views. The partition's layout is the same as in release 1.0.
+partition's views.
 
-=================================== ==================== ====================
-Quantity                            seq_plane            seq_top
-=================================== ==================== ====================
-Setup, slow corner, flow            +0.567 ns            +0.591 ns
-Setup, slow corner, sign-off        +0.630 ns            +0.603 ns
-Hold, fast corner, flow             +0.085 ns            +0.079 ns
-Hold, fast corner, sign-off         +0.083 ns            +0.076 ns
-Scan shift hold, fast, flow         +0.085 ns            +0.080 ns
-Scan shift hold, fast, sign-off     +0.083 ns            +0.070 ns
-TNS                                 0                    0
-Standard cells after finish         209,681 um2          224,109 um2
-Utilization at the end              58.1%                78.1%
-Placed cells                        10,983               18,300
-Global route overflow               0                    0
-Router markers, antenna violations  0, 0                 0, 0
-=================================== ==================== ====================
+================================== =========== ===========
+Quantity                           seq_plane   seq_top
+================================== =========== ===========
+Setup, slow corner, flow           +0.203 ns   +0.127 ns
+Setup, slow corner, sign-off       +0.267 ns   +0.117 ns
+Hold, fast corner, flow            +0.076 ns   +0.110 ns
+Hold, fast corner, sign-off        +0.075 ns   +0.105 ns
+Scan shift hold, fast, flow        +0.076 ns   +0.079 ns
+Scan shift hold, fast, sign-off    +0.075 ns   +0.109 ns
+TNS                                0           0
+Standard cells, sign-off           210,580 um2 240,310 um2
+Placed cells                       10,978      19,732
+Global route overflow              0           0
+Router markers, antenna violations 0, 0        0, 0
+================================== =========== ===========
 
 Setup and hold are those of func_fast unless the row names scan shift.
-The utilization counts the cells, diodes and SRAMs, and at the top the
-partitions.
 ``make correlation`` holds every figure of the flow to sign-off's within
-0.12 ns. On these layouts every hold figure agreed within 0.025 ns and every
-setup figure under 2.5 ns of slack within 0.08 ns. The largest gap,
-0.080 ns, is the top's setup at the fast corner with 2.6 ns of slack. The
-partition's setup reads 0.06 ns low in the flow, on its pump output ports,
-whose budget counts from the register nearest the mean clock arrival, and
-the two sessions pick different registers (run 035_flow_correlation).
+0.12 ns. On these layouts the largest gaps were the top's scan shift hold
+at the slow corner (0.074 ns, with 0.3 ns of slack) and the partition's
+func_fast setup at the slow corner (0.063 ns), where the flow reads low on
+the pump output ports as in earlier releases (run 035_flow_correlation).
 
 Flat timing of the four partition copies and the top on sign-off's
-extraction gave +0.594 ns of setup at the slow corner and +0.079 ns of hold
-at the fast one, and a core skew of 0.515 ns (run 044_release_1_1).
+extraction gave +0.116 ns of setup at the slow corner and +0.075 ns of hold
+at the fast one, and a core skew of 0.574 ns (run 054_release_2_0). Release
+1.1's layouts had +0.594 ns and a skew of 0.515 ns at 7.142 ns (run
+044_release_1_1).
 
 8. Checks
 =========

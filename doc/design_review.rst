@@ -334,5 +334,5 @@ with the fix now in the plan and what covers it.
    * - G10
      - minor
      - The plan does not take up the ``dclk_reset`` failure seen with an integer time base at 5.714 ns, a 5-cycle hold under the 6-cycle minimum
-     - To be diagnosed at 6.25 ns; the outcome is recorded in the README's list of open items
-     - Testbench run ``dclk_reset`` at 6.25 ns, in the simulator and in sign-off's bench
+     - Diagnosed after the time base change: the engine kept its six core cycles, and the bench counted a spacing that began inside its own switch window on the oscillator it expected. It passes at 6.25 ns and fails at 5.50 to 5.85 ns, with any time base. The bench is locked, so the weakness is listed as open
+     - Run 053_dclk_reset; ``dclk_reset`` in sign-off's bench at 6.25 ns; ``make spare-clock``, which counts the spacings on the core clock

@@ -473,13 +473,14 @@ open items, ``tb/pending``, is empty.
 9. Read-back
 ============
 
-The read-back of release 1.1 (run 044_release_1_1) found the 40 files as
+The read-back of release 2.0 (run 054_release_2_0) found the 41 files as
 listed, the LEF and GDS of both levels in agreement (757 and 2,766 pins),
 every Liberty view loadable, and every delivered SDC free of warnings. Timed
 on the same parasitics, every endpoint slack under the delivered SDC lies
 within 0.05 ps of the project's own constraints, and all 36 worst slacks of
 both levels in every mode and corner agree with sign-off's within 0.1 ps,
-against a tolerance of 10 ps. The delivered SPEF is OpenROAD's extraction
+against a tolerance of 10 ps. Release 1.1's read-back (run
+044_release_1_1) had found the same agreement. The delivered SPEF is OpenROAD's extraction
 of the final DEF with sign-off's rules and scale by corner. The layout
 flow's own extraction reads 1.7% (top) to 5.4% (partition) more wire
 capacitance, and gave gaps of up to 47.7 ps (run 032_handoff_readback).
