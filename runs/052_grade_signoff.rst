@@ -54,10 +54,12 @@ crossing and asynchronous input and 1.5 ns on the two hand-back crossings
 of the mux. The partition sets only 6.0 ns and reads 6. The top reads 7.5,
 the sum of its two distinct values and not the longest one, just as the
 ECO configuration of release 1.2 read 8.5 with 7.0 and 1.5 ns. No path or
-exception of 7.5 ns exists. A copy of the project with the hand-back bounds
-set to 1.4 ns was checked with ``--only sdc`` to confirm the reading (see
-section 5). The limit ``max_delay_ns`` of 6.0 ns, which the sdc check
-judges against the longest ``set_max_delay``, passes at both levels.
+exception of 7.5 ns exists. A scratch copy of the project with the two
+hand-back bounds set to 1.4 ns, checked on the same layout with ``signoff
+run --only exceptions,constrained``, read ``max_delays_ns=7.4``, which
+confirms the reading. The copy was not committed. The limit
+``max_delay_ns`` of 6.0 ns, which the sdc check judges against the longest
+``set_max_delay``, passes at both levels.
 
 4. Own checks
 =============
