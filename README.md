@@ -86,7 +86,7 @@ flat timing of the four partitions and the top on sign-off's extraction.
 
 * osc_fast runs at 6.25 ns. Both levels were laid out anew from the RTL in
   the outlines of release 1.2, placed within 5% of the period before the
-  clock tree (run 050_grade_place, nine attempts) and routed to SIGNOFF PASS
+  clock tree (run 050_grade_place, ten attempts) and routed to SIGNOFF PASS
   in every mode and corner (runs 051_grade_layout, 052_grade_signoff,
   054_release_2_0).
 * The engine and the arbiter's ramp timer count time in eighths of a tick
