@@ -2,7 +2,7 @@
 # seq_plane_160.toml : sign-off of the plane partition, 160 MHz grade
 # ============================================================================
 
-include = "signoff/seq_plane_160.limits.toml"
+include = ["signoff/seq_plane_160.limits.toml", "signoff/seq_plane_160_power.limits.toml"]
 design  = "designs/seq_plane.json"
 
 # The layout folder; a run on another database may name it with -D

@@ -2,7 +2,7 @@
 # seq_top_160.toml : sign-off of the sequencer top, 160 MHz grade
 # ============================================================================
 
-include = "signoff/seq_top_160.limits.toml"
+include = ["signoff/seq_top_160.limits.toml", "signoff/seq_top_160_power.limits.toml"]
 design  = "designs/seq_top.json"
 
 [vars]
