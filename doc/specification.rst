@@ -510,3 +510,112 @@ part of the top's SDC: the two crossings of the hand-back race held to
 1.5 ns, and the osc_lp quiet flag's clear path out of the removal check in
 func_lp, each with its reason. The ECO stage stays in the flow for the
 next ECO, with no ECO of release 2.0 so far.
+
+12. Power at the workload
+=========================
+
+12.1 Where the power goes
+-------------------------
+
+Power is measured at the typical corner on the testbench's workload, with
+the final netlist and its extracted parasitics. Release 2.0 reads 9.23 mW a
+partition and 49.7 mW at the top with its four partitions (run
+054_release_2_0). Its per-instance figures are grouped below by kind.
+
+==================================== ========= ==============
+Kind                                 seq_plane seq_top (own)
+==================================== ========= ==============
+Flip-flops, clock pins included      6.16 mW   7.09 mW
+Clock tree buffers and their wires   2.61 mW   3.77 mW
+Repair buffers                       0.01 mW   1.40 mW
+SRAMs                                0.24 mW   0.13 mW
+Clock gates                          0.10 mW   0.03 mW
+Logic, port buffers and the rest     0.10 mW   0.41 mW
+Total                                9.23 mW   12.83 mW
+==================================== ========= ==============
+
+Two thirds of the partition's power is in its flip-flops, and most of that
+is drawn by their clock pins. A flip-flop whose clock runs every cycle
+takes about 6.6 uW at 160 MHz whatever its data does, while one behind a
+closed clock gate takes almost nothing. In the workload, 1,440 of the
+partition's 1,952 flip-flops are clocked every cycle, and many of them hold
+their value for hundreds of cycles. The tree's leaf buffers that feed them
+toggle every cycle too.
+
+12.2 Clock gates of release 2.1
+-------------------------------
+
+Release 2.1 gates the partition's largest groups of registers that the
+workload leaves idle. Each gate is a ``seq_clkgate`` instance, whose
+``scan_en`` opens it in shift, so that the gated registers stay on their
+chains. The enable of each gate is a register output or a few gates from
+registers, so that it settles early in the cycle. A gated register keeps
+its asynchronous reset, and its D input loses the hold mux that the enable
+replaces. The registers behind each gate and the enable's duty in the
+workload are listed below, with the saving estimated from release 2.0's
+per-instance figures.
+
+===================== ========================== ====== ================================== ====== ========
+Gate                  Registers                  Flops  Enable                             Duty   Saving
+===================== ========================== ====== ================================== ====== ========
+u_fbc stage 1         group_count_q              160    pass_valid_q                       21%    0.87 mW
+u_fbc stage 2         lane_count_q               56     valid1_q                           21%    0.30 mW
+u_fbc stage 3         pass_count_q               10     valid2_q                           21%    0.05 mW
+u_fbc accumulate      unit_q, first_unit_q,      27     start_q or valid3_q                21%    0.14 mW
+                      accumulator_q, sector_q
+u_engine product      product_sum_q,             48     operand_stage_q[1], or             0.9%   0.32 mW
+                      product_carry_q                   operand_stage_q[2] of a pair
+u_engine level        base_q, level_*_q          59     base arrival                       0.9%   0.37 mW
+u_engine microcode    microcode_wdata_q          32     microcode write                    0.3%   0.21 mW
+write data
+u_engine trim write   trim_wdata_q               16     trim write                         0.1%   0.11 mW
+data
+u_if read data        cfg_rdata_q                32     stage_valid_q[2]                   1.2%   0.21 mW
+===================== ========================== ====== ================================== ====== ========
+
+The flip-flops save about 2.6 mW. The leaf buffers behind the new gates,
+about a fifth of the partition's leaves, save roughly 0.3 mW more, and the
+nine gates add about 0.03 mW. The partition is then estimated at 6.4 mW,
+and the top at 12.8 + 4 x 6.4 = 38.4 mW, against 8.30 mW and 44.7 mW. The
+estimate is checked at placement with the flow's power analysis before the
+trees are built.
+
+Each enable leaves a register and reaches a gate whose clock arrives before
+the registers' own, by about the gate's delay plus one tree level. With
+about 5 ns of the 6.25 ns period left on every enable path, the gates cost
+no setup slack. Removing the hold muxes shortens the D paths of the gated
+registers. The tree builder balances each gated branch against the free
+ones, so that the partition's insertion stays within its budget of
+section 9.
+
+12.3 Candidates left out
+------------------------
+
+The candidates below were judged from the same figures and are not taken
+in release 2.1. Both goals are met without them, and each would spend
+timing margin or change a path that the flow holds.
+
+================================== ========= ==================================================
+Candidate                          Estimate  Reason left out
+================================== ========= ==================================================
+Top: pump arbiter's held demand,   2.0 mW    The load enables come from the one-cycle grant
+ramp, trim and route registers               decision, whose path sets the top's setup slack
+Top: queue's drop counters,        0.8 mW    Enables from the dispatch decision, in the same
+head, tail and free counts                   cycle as the ring's SRAM access
+Top: register file                 0.5 mW    Its zone and timing were fixed in release 2.0;
+                                             its write enables would need a review of their own
+Partition: port registers of the   0.4 mW    The enables are input ports, so the gates would
+op and configuration links                   spend the port budgets of section 7.1
+Partition: wait target register    0.2 mW    A load enable would put the wait decision in front
+                                             of all 34 bits
+Partition: SRAM output registers   0.3 mW    The flow holds them at the SRAM data pins, and
+                                             their read paths set the partition's slack
+Smaller leaf buffers in the trees  unknown   The tree targets of section 9 are met with the
+                                             tree builder's own choice of buffers
+Top: setup repair buffers          1.4 mW    The flow adds them where setup needs them, and
+                                             run 055_power_breakdown gives their slack
+================================== ========= ==================================================
+
+Power in the low-current mode is recorded with the flow's power analysis
+and the workload's activity a cycle at 40 ns, before and after the change.
+Sign-off does not measure it.
