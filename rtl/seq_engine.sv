@@ -7,6 +7,7 @@ module seq_engine
 (
   input  logic                    clk,
   input  logic                    rst_n,
+  input  logic                    scan_en,
   input  logic                    rate_lp,
 
   input  logic                    op_pending,
@@ -131,11 +132,9 @@ module seq_engine
       microcode_enable_q  <= 1'b0;
       microcode_write_q   <= 1'b0;
       microcode_address_q <= '0;
-      microcode_wdata_q   <= '0;
       trim_enable_q       <= 1'b0;
       trim_write_q        <= 1'b0;
       trim_address_q      <= '0;
-      trim_wdata_q        <= '0;
     end else begin
       microcode_enable_q <= microcode_cfg | fetch_issue;
       microcode_write_q  <= microcode_cfg & cfg_write;
@@ -146,17 +145,45 @@ module seq_engine
       end else if (fetch_issue) begin
         microcode_address_q <= fetch_address;
       end
-      if (microcode_cfg & cfg_write) begin
-        microcode_wdata_q <= cfg_data;
-      end
       if (trim_cfg) begin
         trim_address_q <= cfg_address;
       end else if (trim_issue) begin
         trim_address_q <= trim_address;
       end
-      if (trim_cfg & cfg_write) begin
-        trim_wdata_q <= cfg_data[15:0];
-      end
+    end
+  end
+
+  // Write data registers, clocked only for a configuration write
+  logic microcode_wdata_clk;
+  logic trim_wdata_clk;
+
+  seq_clkgate u_microcode_wdata_gate (
+    .clk    (clk),
+    .en     (microcode_cfg & cfg_write),
+    .scan_en(scan_en),
+    .gclk   (microcode_wdata_clk)
+  );
+
+  seq_clkgate u_trim_wdata_gate (
+    .clk    (clk),
+    .en     (trim_cfg & cfg_write),
+    .scan_en(scan_en),
+    .gclk   (trim_wdata_clk)
+  );
+
+  always_ff @(posedge microcode_wdata_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      microcode_wdata_q <= '0;
+    end else begin
+      microcode_wdata_q <= cfg_data;
+    end
+  end
+
+  always_ff @(posedge trim_wdata_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      trim_wdata_q <= '0;
+    end else begin
+      trim_wdata_q <= cfg_data[15:0];
     end
   end
 
@@ -363,11 +390,41 @@ module seq_engine
   assign high_sum               = base_sum[23:16] + base_carry[23:16];
   assign high_sum_plus          = base_sum[23:16] + base_carry[23:16] + 8'd1;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The product and the level are clocked only in the operand cycles that
+  // load them
+  logic product_clk;
+  logic level_clk;
+
+  seq_clkgate u_product_gate (
+    .clk    (clk),
+    .en     (operand_stage_q[1] | (operand_stage_q[2] & operand_pair_q)),
+    .scan_en(scan_en),
+    .gclk   (product_clk)
+  );
+
+  seq_clkgate u_level_gate (
+    .clk    (clk),
+    .en     (base_arrival),
+    .scan_en(scan_en),
+    .gclk   (level_clk)
+  );
+
+  always_ff @(posedge product_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      product_sum_q   <= '0;
+      product_carry_q <= '0;
+    end else if (operand_stage_q[1]) begin
+      product_sum_q   <= '0;
+      product_carry_q <= '0;
+    end else begin
+      product_sum_q   <= tree_sum[5];
+      product_carry_q <= tree_carry[5];
+    end
+  end
+
+  always_ff @(posedge level_clk or negedge rst_n) begin
     if (!rst_n) begin
       base_q              <= '0;
-      product_sum_q       <= '0;
-      product_carry_q     <= '0;
       level_low_q         <= '0;
       level_low_carry_q   <= 1'b0;
       level_middle_q      <= '0;
@@ -375,22 +432,13 @@ module seq_engine
       level_high_q        <= '0;
       level_high_plus_q   <= '0;
     end else begin
-      if (operand_stage_q[1]) begin
-        product_sum_q   <= '0;
-        product_carry_q <= '0;
-      end else if (operand_stage_q[2] && operand_pair_q) begin
-        product_sum_q   <= tree_sum[5];
-        product_carry_q <= tree_carry[5];
-      end
-      if (base_arrival) begin
-        base_q              <= trim_q;
-        level_low_q         <= low_sum[7:0];
-        level_low_carry_q   <= low_sum[8];
-        level_middle_q      <= middle_sum;
-        level_middle_plus_q <= middle_sum_plus;
-        level_high_q        <= high_sum;
-        level_high_plus_q   <= high_sum_plus;
-      end
+      base_q              <= trim_q;
+      level_low_q         <= low_sum[7:0];
+      level_low_carry_q   <= low_sum[8];
+      level_middle_q      <= middle_sum;
+      level_middle_plus_q <= middle_sum_plus;
+      level_high_q        <= high_sum;
+      level_high_plus_q   <= high_sum_plus;
     end
   end
 

@@ -112,8 +112,36 @@ module seq_fbc
   logic                                                   valid2_q;
   logic                                                   valid3_q;
 
+  // Stages 1 to 3 load only for a pass in flight. Their clocks are gated by
+  // the valid bit that travels beside the data, so an idle counter draws no
+  // clock power. What they hold between passes is never read.
+  logic stage1_clk;
+  logic stage2_clk;
+  logic stage3_clk;
+
+  seq_clkgate u_stage1_gate (
+    .clk    (clk),
+    .en     (|pass_valid_q),
+    .scan_en(scan_en),
+    .gclk   (stage1_clk)
+  );
+
+  seq_clkgate u_stage2_gate (
+    .clk    (clk),
+    .en     (valid1_q),
+    .scan_en(scan_en),
+    .gclk   (stage2_clk)
+  );
+
+  seq_clkgate u_stage3_gate (
+    .clk    (clk),
+    .en     (valid2_q),
+    .scan_en(scan_en),
+    .gclk   (stage3_clk)
+  );
+
   // Stage 1: 16-bit groups
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage1_clk) begin
     for (int l = 0; l < FBC_LANES; l++) begin
       for (int g = 0; g < GROUPS; g++) begin
         group_count_q[l][g] <= popcount16(lane_data[l][g*GROUP_BITS +: GROUP_BITS]);
@@ -122,7 +150,7 @@ module seq_fbc
   end
 
   // Stage 2: lane sums
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage2_clk) begin
     for (int l = 0; l < FBC_LANES; l++) begin
       lane_count_q[l] <= (LANE_COUNT_BITS'(group_count_q[l][0]) + LANE_COUNT_BITS'(group_count_q[l][1]))
                        + (LANE_COUNT_BITS'(group_count_q[l][2]) + LANE_COUNT_BITS'(group_count_q[l][3]));
@@ -144,7 +172,7 @@ module seq_fbc
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage3_clk) begin
     pass_count_q <= lane_tree[TREE_LEVELS][0];
   end
 
@@ -190,22 +218,37 @@ module seq_fbc
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      sector_done_q <= 1'b0;
+    end else begin
+      sector_done_q <= valid3_q && last_unit;
+    end
+  end
+
+  // The unit count and the accumulator move only at a start or a count, so
+  // their clock runs for those cycles alone
+  logic accumulate_clk;
+
+  seq_clkgate u_accumulate_gate (
+    .clk    (clk),
+    .en     (start_q | valid3_q),
+    .scan_en(scan_en),
+    .gclk   (accumulate_clk)
+  );
+
+  always_ff @(posedge accumulate_clk or negedge rst_n) begin
+    if (!rst_n) begin
       unit_q        <= '0;
       first_unit_q  <= 1'b1;
       accumulator_q <= '0;
       sector_q      <= '0;
-      sector_done_q <= 1'b0;
+    end else if (start_q) begin
+      unit_q       <= '0;
+      first_unit_q <= 1'b1;
     end else begin
-      sector_done_q <= valid3_q && last_unit;
-      if (start_q) begin
-        unit_q       <= '0;
-        first_unit_q <= 1'b1;
-      end else if (valid3_q) begin
-        unit_q        <= unit_q + UNIT_BITS'(1);
-        first_unit_q  <= last_unit;
-        sector_q      <= unit_q[UNIT_BITS-1 -: SECTOR_INDEX];
-        accumulator_q <= (first_unit_q ? '0 : accumulator_q) + SECTOR_BITS'(pass_count_q);
-      end
+      unit_q        <= unit_q + UNIT_BITS'(1);
+      first_unit_q  <= last_unit;
+      sector_q      <= unit_q[UNIT_BITS-1 -: SECTOR_INDEX];
+      accumulator_q <= (first_unit_q ? '0 : accumulator_q) + SECTOR_BITS'(pass_count_q);
     end
   end
 

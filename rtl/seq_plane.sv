@@ -159,6 +159,7 @@ module seq_plane
   seq_engine u_engine (
     .clk          (clk),
     .rst_n        (plane_rst_n),
+    .scan_en      (scan_en),
     .rate_lp      (rate_lp_q),
     .op_pending   (op_pending),
     .op_kind      (op_kind),

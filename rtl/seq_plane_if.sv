@@ -365,13 +365,27 @@ module seq_plane_if
     if (!rst_n) begin
       cfg_done_q    <= 1'b0;
       cfg_refused_q <= 1'b0;
-      cfg_rdata_q   <= '0;
     end else begin
       cfg_done_q    <= stage_valid_q[2];
       cfg_refused_q <= stage_valid_q[2] && stage_refused_q[2];
-      if (stage_valid_q[2]) begin
-        cfg_rdata_q <= read_data;
-      end
+    end
+  end
+
+  // Read data is clocked only for an answer
+  logic rdata_clk;
+
+  seq_clkgate u_rdata_gate (
+    .clk    (clk),
+    .en     (stage_valid_q[2]),
+    .scan_en(scan_en),
+    .gclk   (rdata_clk)
+  );
+
+  always_ff @(posedge rdata_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cfg_rdata_q <= '0;
+    end else begin
+      cfg_rdata_q <= read_data;
     end
   end
 
