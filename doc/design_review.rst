@@ -300,7 +300,7 @@ with the fix now in the plan and what covers it.
      - serious
      - The reset, restart and switch figures are those of 7.142 ns: four periods are 25.0 ns, so the core reset bound is 27 ns and not 31 ns, ``drive`` 34 ns and not 38 ns, the restart after reset 23 ns and not 33 ns, and the timed bench judges pulses against 3.571 ns
      - Every bound derived again at 6.25 ns in the interface and clock tree documents (27, 162, 42 ns to the core reset; 34, 169, 49 ns to ``drive``; restart 23 and 181 ns), and the benches judge them
-     - Clock switch bench at 6.25 ns, ``make drive-bounds`` on the testbench's figures, and the timed run of the routed mux cells at both corners (run 052_switch_160)
+     - Clock switch bench at 6.25 ns, ``make drive-bounds`` on the testbench's figures, and the timed run of the routed mux cells at both corners (runs 052_grade_signoff and 054_release_2_0, whose record gives the figures)
    * - G4
      - serious
      - The constraints document still works every budget at 7.142 ns and names a 7.0 ns crossing bound, against the 6.0 ns of the requirement; the pump request's 80% no longer adds up with the document's own figures
