@@ -176,16 +176,56 @@ handoff-readback:
 	  --timer $(READBACK_TIMER) --jobs $(HANDOFF_JOBS) --reference $(HANDOFF_WORK)
 
 # ----------------------------------------------------------------------------
+# An earlier release's hand-off, built from its commit
+# ----------------------------------------------------------------------------
+# RELEASE_COMMIT=commit builds that commit's hand-off in a clone of this
+# repository under build/release/, with make signoff and make handoff in the
+# clone's own build folder, or reuses it once built. RELEASE_HANDOFF=folder
+# names a hand-off folder instead.
+RELEASE_COMMIT  ?=
+RELEASE_HANDOFF ?=
+RELEASE_CLONES  := build/release
+RELEASE_BOTH    := $(and $(RELEASE_COMMIT),$(RELEASE_HANDOFF))
+
+ifneq ($(RELEASE_COMMIT),)
+RELEASE_SHA     := $(shell git rev-parse --verify --quiet '$(RELEASE_COMMIT)^{commit}')
+RELEASE_SOURCE  := $(shell git rev-parse --path-format=absolute --git-common-dir 2>/dev/null)
+RELEASE_CLONE   := $(RELEASE_CLONES)/$(or $(RELEASE_SHA),unknown)
+RELEASE_HANDOFF := $(RELEASE_CLONE)/build/handoff
+endif
+
+# The clone's make starts without this make's flags and variables, so the
+# release builds as it would from its own checkout. It is called by name
+# and not as $(MAKE), so that make -n prints it and runs nothing.
+RELEASE_MAKE := env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL make
+
+.PHONY: release-handoff
+release-handoff:
+	@test -z "$(RELEASE_BOTH)" || { echo "release-handoff: name the release by RELEASE_COMMIT or RELEASE_HANDOFF, not both"; exit 1; }
+	@test -n "$(RELEASE_COMMIT)" || { echo "release-handoff: name the release: RELEASE_COMMIT=commit"; exit 1; }
+	@test -n "$(RELEASE_SHA)" || { echo "release-handoff: $(RELEASE_COMMIT) is not a commit of this repository"; exit 1; }
+	@test -n "$(RELEASE_SOURCE)" || { echo "release-handoff: no git repository to clone"; exit 1; }
+	@if test -f $(RELEASE_CLONE)/handoff.done; then \
+	  echo "release-handoff: reusing $(RELEASE_HANDOFF), built from $(RELEASE_SHA)"; \
+	else \
+	  echo "release-handoff: building the hand-off of $(RELEASE_SHA) in $(RELEASE_CLONE), about an hour" && \
+	  rm -rf $(RELEASE_CLONE) && \
+	  git clone --quiet --no-checkout $(RELEASE_SOURCE) $(RELEASE_CLONE) && \
+	  git -C $(RELEASE_CLONE) checkout --quiet --detach $(RELEASE_SHA) && \
+	  cd $(RELEASE_CLONE) && \
+	  { $(RELEASE_MAKE) signoff > signoff.log 2>&1 || { tail -40 signoff.log; exit 1; }; } && \
+	  { $(RELEASE_MAKE) handoff > handoff.log 2>&1 || { tail -40 handoff.log; exit 1; }; } && \
+	  touch handoff.done; \
+	fi
+
+# ----------------------------------------------------------------------------
 # Outline, pins and pin order against an earlier release's hand-off
 # ----------------------------------------------------------------------------
-# RELEASE_HANDOFF names the hand-off folder of the release to compare with,
-# as make handoff wrote it from that release's tag.
-RELEASE_HANDOFF ?=
 COMPARE_SELFTEST := $(HANDOFF_WORK)/compare_selftest
 .PHONY: handoff-compare handoff-compare-selftest
 
-handoff-compare:
-	@test -n "$(RELEASE_HANDOFF)" || { echo "name the earlier hand-off: RELEASE_HANDOFF=folder"; exit 1; }
+handoff-compare: $(if $(RELEASE_COMMIT),release-handoff)
+	@test -n "$(RELEASE_HANDOFF)" || { echo "name the earlier release: RELEASE_COMMIT=commit or RELEASE_HANDOFF=folder"; exit 1; }
 	python3 flow/compare_lef.py $(RELEASE_HANDOFF) $(HANDOFF) --out $(HANDOFF)/release_compare.txt
 
 # A copy of this hand-off with one pin shape moved must fail, and one with
@@ -206,7 +246,7 @@ handoff-compare-selftest:
 # hand-off of the release whose place the levels keep
 RELEASE_NAME ?= 1.2
 .PHONY: release-pins
-release-pins:
-	@test -n "$(RELEASE_HANDOFF)" || { echo "name the release's hand-off: RELEASE_HANDOFF=folder"; exit 1; }
+release-pins: $(if $(RELEASE_COMMIT),release-handoff)
+	@test -n "$(RELEASE_HANDOFF)" || { echo "name the release: RELEASE_COMMIT=commit or RELEASE_HANDOFF=folder"; exit 1; }
 	$(foreach level,$(HANDOFF_LEVELS),python3 flow/pin_positions.py $(RELEASE_HANDOFF)/$(level)/$(level).lef \
 	  --release $(RELEASE_NAME) --out flow/pins/$(level)_positions.txt &&) true
