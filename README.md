@@ -196,12 +196,34 @@ folder. `make help` lists the targets:
 | `make release-pins RELEASE_HANDOFF=folder` | Writes the pin shapes that the pins stage holds from a release's hand-off |
 | `make eco-layout ECO=NAME` | An ECO on the routed top, from the patched and synthesized sources, to GDS |
 
-Releases 1.0 to 1.2 are built from their tags: `git checkout v1.2`, then
-`make signoff` and `make handoff` in a clean build folder, as each tag's
-own README describes. A tag's sign-off compares its configuration with the
-locked limits installed today, which still hold the 140 MHz limits of
-those releases unchanged. The hand-off of release 1.2 built so is the one
-`make handoff-compare` and `make release-pins` read.
+A clone of the repository holds no tags, so each release is built by its
+commit. The releases are listed in the table below.
+
+| Release | Grade | Commit | Configurations |
+|---|---|---|---|
+| 1.0 | 140 MHz (7.142 ns) | e72860c | `seq_plane`, `seq_top` |
+| 1.1 | 140 MHz (7.142 ns) | 4dbc422 | `seq_plane`, `seq_top` |
+| 1.2 | 140 MHz (7.142 ns) | 7852b30 | `seq_plane`, `seq_top_eco1` (ECO 1 on the routed top of release 1.1) |
+| 2.0 | 160 MHz (6.25 ns) | acba68e | `seq_plane_160`, `seq_top_160` |
+
+A release is built with `git checkout <commit>`, then `make signoff` and
+`make handoff` in a clean build folder. This takes about an hour (`make signoff` alone took 54 minutes for release
+2.0 in run 054_release_2_0). The sign-off of a 140 MHz release compares its
+configuration with the locked limits installed today, which still hold the
+limits of those releases unchanged.
+
+`make handoff-compare` and `make release-pins` take the earlier release by
+its commit, for example `RELEASE_COMMIT=7852b30` for release 1.2, whose
+outline and pins release 2.0 keeps. The first call clones the repository at
+that commit under `build/release/` and runs `make signoff` and `make
+handoff` there, in the clone's own build folder and with that commit's
+thread settings, which takes about an hour. Later calls reuse that
+hand-off, and an unknown commit stops the target before anything is
+cloned. `RELEASE_HANDOFF=folder` names a hand-off folder built otherwise.
+Unlike a checkout in the project's work area, a release built in such a
+clone finds no lock to compare, so its sign-off reads the lock check as not
+applicable, as the release run of 2.0 did (run 054_release_2_0). CI
+compares the lock on every landing.
 
 `.ci/run` is what CI runs on every landing, in about 20 minutes: the
 sign-off lock, design, bench, coverage and mutant checks of both 160 MHz
