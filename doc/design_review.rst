@@ -336,3 +336,52 @@ with the fix now in the plan and what covers it.
      - The plan does not take up the ``dclk_reset`` failure seen with an integer time base at 5.714 ns, a 5-cycle hold under the 6-cycle minimum
      - Diagnosed after the time base change: the engine kept its six core cycles, and the bench counted a spacing that began inside its own switch window on the oscillator it expected. It passes at 6.25 ns and fails at 5.50 to 5.85 ns, with any time base. The bench is locked, so the weakness is listed as open
      - Run 053_dclk_reset; ``dclk_reset`` in sign-off's bench at 6.25 ns; ``make spare-clock``, which counts the spacings on the core clock
+
+5. The power recovery of release 2.1
+====================================
+
+The plan of release 2.1 (*Array Operation Sequencer: Specification*,
+section 12) was reviewed before its layout, with only the requirements, the
+specification, the interface and the clock documents, by working a pass of
+the fail-bit counter with single and back-to-back slices, a start during a
+pass, a page's last unit, configuration writes and reads, a core reset in
+mid-pass, scan shift and capture, the low-current rate, the enable paths at
+both corners, the tree budget and the estimates. It found no serious
+fault. The findings are listed below with the fix now in the plan and what
+covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 27
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - P1
+     - minor
+     - 1,440 flip-flops clocked every cycle at 6.6 uW each would take 9.5 mW, more than the 6.16 mW of all flip-flops, so the per-flop figure or the count is wrong and the saving may be overstated by 1.6 times
+     - The count was wrong: 808 flip-flops are clocked every cycle and take 5.33 mW, 6.6 uW each in sign-off's per-instance figures. Each group's saving is its own per-instance power times the closed share of its gate
+     - Run 055_power_breakdown, which adds the parts up to sign-off's figure; sign-off's power check on the routed partition
+   * - P2
+     - minor
+     - At placement the clocks are ideal, so the flow's power figure has no tree and reads low whether or not the estimate is right
+     - The placed estimate is judged against the same analysis of release 2.0's placed database with the same activity; the goals are judged by sign-off on the routed database
+     - Run 056_power_estimate (calibration on release 2.0's placement); sign-off's power check
+   * - P3
+     - minor
+     - The counter's first two stages span all eight lanes, so their gates lead the registers by most of the tree, not one level; the partition's insertion grows and the top must balance to new views
+     - The lead and the gate's delay are stated; the top is laid out again on the views of release 2.1 and its own power measured again
+     - Tree stage figures of the partition (insertion against the 1.5 ns budget); flat timing with the tree targets in both rates; sign-off's slack check on both levels
+   * - P4
+     - minor
+     - Two reasons for leaving candidates out are unsound: a clock gate takes one enable, not one in front of 34 bits, and the pump arbiter's registers could take a coarse enable from pending requests
+     - Both reasons restated: the candidates are left out because the goals are met without them
+     - No test: the candidates are not built
+   * - P5
+     - minor
+     - Removing about 440 hold muxes at the fixed outline lowers the starting utilization below the 52% that sized the outline, and the plan does not say how it is judged
+     - The expected figure (about 51.6%) is stated, and the floorplan check holds the utilization at no more than 53% of the fixed outline
+     - Floorplan check in CI and on the final layout
+

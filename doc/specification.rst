@@ -535,12 +535,11 @@ Total                                9.23 mW   12.83 mW
 ==================================== ========= ==============
 
 Two thirds of the partition's power is in its flip-flops, and most of that
-is drawn by their clock pins. A flip-flop whose clock runs every cycle
-takes about 6.6 uW at 160 MHz whatever its data does, while one behind a
-closed clock gate takes almost nothing. In the workload, 1,440 of the
-partition's 1,952 flip-flops are clocked every cycle, and many of them hold
-their value for hundreds of cycles. The tree's leaf buffers that feed them
-toggle every cycle too.
+is drawn by their clock pins. In the workload, 808 of the partition's 1,952
+flip-flops are clocked every cycle. They take 5.33 mW together, 6.6 uW
+each at 160 MHz whatever their data does, while one behind a closed clock
+gate takes almost nothing. Many of them hold their value for hundreds of
+cycles. The tree's leaf buffers that feed them toggle every cycle too.
 
 12.2 Clock gates of release 2.1
 -------------------------------
@@ -552,8 +551,9 @@ chains. The enable of each gate is a register output or a few gates from
 registers, so that it settles early in the cycle. A gated register keeps
 its asynchronous reset, and its D input loses the hold mux that the enable
 replaces. The registers behind each gate and the enable's duty in the
-workload are listed below, with the saving estimated from release 2.0's
-per-instance figures.
+workload are listed below. The saving of each group is its flip-flops'
+power in release 2.0's per-instance figures, times the share of cycles in
+which its gate is closed.
 
 ===================== ========================== ====== ================================== ====== ========
 Gate                  Registers                  Flops  Enable                             Duty   Saving
@@ -576,38 +576,50 @@ u_if read data        cfg_rdata_q                32     stage_valid_q[2]        
 The flip-flops save about 2.6 mW. The leaf buffers behind the new gates,
 about a fifth of the partition's leaves, save roughly 0.3 mW more, and the
 nine gates add about 0.03 mW. The partition is then estimated at 6.4 mW,
-and the top at 12.8 + 4 x 6.4 = 38.4 mW, against 8.30 mW and 44.7 mW. The
-estimate is checked at placement with the flow's power analysis before the
-trees are built.
+and the top at 12.8 + 4 x 6.4 = 38.4 mW, against 8.30 mW and 44.7 mW. Before
+the trees are built the clocks are ideal, so the flow's power analysis at
+placement is judged against the same analysis of release 2.0's placed
+database, with the same activity, and the goals are judged on the routed
+database by sign-off. Should sign-off read more than estimated, the port
+registers of section 12.3 are the reserve.
 
-Each enable leaves a register and reaches a gate whose clock arrives before
-the registers' own, by about the gate's delay plus one tree level. With
-about 5 ns of the 6.25 ns period left on every enable path, the gates cost
-no setup slack. Removing the hold muxes shortens the D paths of the gated
-registers. The tree builder balances each gated branch against the free
-ones, so that the partition's insertion stays within its budget of
-section 9.
+A gate sits near the root of the subtree that it feeds. The fail-bit
+counter's first two stages span all eight lanes, so their gates lead their
+registers by most of the partition's tree, about 0.7 ns at the slow corner,
+and the gate adds its own delay of about 0.3 ns to those branches. Every
+enable path still keeps about 4 ns of the 6.25 ns period, so the gates
+cost no setup slack. Removing the hold muxes shortens the D paths of the
+gated registers. The tree builder balances each gated branch against the
+free ones, so that the partition's insertion stays within its budget of
+section 9. The partition's timing views change with its tree, so the top
+is laid out again and balances its tree to the views of release 2.1.
+
+The hold muxes that the gates replace take about 2,600 um2 of cells. The
+outline of release 2.0 is kept, so the starting utilization of the
+partition falls from 52.1% to about 51.6%. The floorplan check holds it
+at no more than 53%.
 
 12.3 Candidates left out
 ------------------------
 
 The candidates below were judged from the same figures and are not taken
-in release 2.1. Both goals are met without them, and each would spend
-timing margin or change a path that the flow holds.
+in release 2.1, because both goals are met without them. Each would also
+spend timing margin or change a path that the flow holds.
 
 ================================== ========= ==================================================
 Candidate                          Estimate  Reason left out
 ================================== ========= ==================================================
-Top: pump arbiter's held demand,   2.0 mW    The load enables come from the one-cycle grant
-ramp, trim and route registers               decision, whose path sets the top's setup slack
+Top: pump arbiter's held demand,   2.0 mW    An enable from the one-cycle grant decision
+ramp, trim and route registers               would miss, and a coarse enable from the
+                                             pending requests needs a review of its own
 Top: queue's drop counters,        0.8 mW    Enables from the dispatch decision, in the same
 head, tail and free counts                   cycle as the ring's SRAM access
 Top: register file                 0.5 mW    Its zone and timing were fixed in release 2.0;
                                              its write enables would need a review of their own
 Partition: port registers of the   0.4 mW    The enables are input ports, so the gates would
 op and configuration links                   spend the port budgets of section 7.1
-Partition: wait target register    0.2 mW    A load enable would put the wait decision in front
-                                             of all 34 bits
+Partition: wait target register    0.2 mW    Its load decision is the engine's execute state,
+                                             whose paths are the partition's closest
 Partition: SRAM output registers   0.3 mW    The flow holds them at the SRAM data pins, and
                                              their read paths set the partition's slack
 Smaller leaf buffers in the trees  unknown   The tree targets of section 9 are met with the
