@@ -11,6 +11,7 @@ include tests/bench.mk
 include tests/checks.mk
 include flow/flow.mk
 include flow/timing.mk
+include flow/power.mk
 include flow/handoff.mk
 include tests/timed.mk
 include tests/formal/formal.mk
@@ -34,6 +35,7 @@ help:
 	@echo "make signoff      both levels from the sources to GDS, sign-off and own checks"
 	@echo "make handoff      GDS, LEF, Liberty, netlists, SPEF and SDC of both levels"
 	@echo "make handoff-readback  the hand-off folder read back against sign-off"
+	@echo "make power-breakdown  sign-off's workload power by level, unit and kind (POWER_BUILD=folder)"
 	@echo "make ci           what CI runs (.ci/run)"
 
 # ----------------------------------------------------------------------------

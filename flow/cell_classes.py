@@ -175,10 +175,11 @@ def reaches_port(layout, liberty, inst, steps=4):
     return False
 
 
-def classify(layout, lef_class, liberty, clocks, levels):
+def instance_classes(layout, lef_class, liberty, clocks, levels):
+    """Class of every component by name, and the details of the count."""
     design = layout.design
     on_clock = clock_cells(layout, liberty, clocks)
-    classes, detail = Counter(), Counter()
+    found_by_inst, detail = {}, Counter()
     for inst, component in design["components"].items():
         master = component["master"]
         if component["status"] not in ("PLACED", "FIXED"):
@@ -235,8 +236,13 @@ def classify(layout, lef_class, liberty, clocks, levels):
                 raise Fault(f"clock tree name {inst} is on no traced clock net")
             else:
                 raise Fault(f"{inst} ({master}) fits no class")
-        classes[found] += 1
-    return classes, detail
+        found_by_inst[inst] = found
+    return found_by_inst, detail
+
+
+def classify(layout, lef_class, liberty, clocks, levels):
+    found_by_inst, detail = instance_classes(layout, lef_class, liberty, clocks, levels)
+    return Counter(found_by_inst.values()), detail
 
 
 # --------------------------------------------------------------------------
