@@ -425,7 +425,7 @@ def report(levels, source):
         for kind in KINDS:
             if kind == "partitions" and not level_copies:
                 continue
-            rows.append([kind, mw(dynamic[kind]), f"{100 * dynamic[kind] / parts:.1f}"])
+            rows.append([kind, mw(dynamic[kind]), f"{abs(100 * dynamic[kind] / parts):.1f}"])
         rows.append(["sum of the parts", mw(parts), "100.0"])
         rows.append(["gap to sign-off", mw(signoff - parts), f"{100 * (signoff - parts) / parts:+.1f}"])
         rows.append(["sign-off power_mw", mw(signoff), ""])
