@@ -191,6 +191,7 @@ folder. `make help` lists the targets:
 | `make mutant-proofs` | Proofs that top mutant 97 changes no output (`mutant-proofs-selftest` fails them on bad inputs) |
 | `make signoff` | Both levels from the sources to GDS, the sign-off of `seq_plane_160` and `seq_top_160`, and the project's own checks (floorplan, scan shift, mutant proofs, four-state, clock switch benches, drive bounds, spare spacing, flat timing and clock tree targets, the timed run of the routed mux cells and its self-test, and the flow-to-sign-off correlation); `SIGNOFF_RECORD=--record` renews `runs/signoff.csv` |
 | `make correlation` | The flow's final slack in every mode and corner against the last sign-off run |
+| `make power-breakdown` | Power of both levels at the workload of the last sign-off, on its extraction, by level, unit and kind, the registers' clock pins, the clock gates' off share and the cells added after synthesis, from the build folder `POWER_BUILD` (`power-breakdown-selftest` fails it on bad tables) |
 | `make handoff`, `make handoff-readback` | GDS, LEF, netlists, Liberty and SPEF per corner, stand-alone SDC per mode and corner, pin orders and both switch records in `build/handoff/`, and their read-back against sign-off |
 | `make handoff-compare RELEASE_HANDOFF=folder` | Outline, pins and pin order against an earlier release's hand-off (`handoff-compare-selftest` fails it on a moved pin) |
 | `make release-pins RELEASE_HANDOFF=folder` | Writes the pin shapes that the pins stage holds from a release's hand-off |
