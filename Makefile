@@ -35,7 +35,7 @@ help:
 	@echo "make signoff      both levels from the sources to GDS, sign-off and own checks"
 	@echo "make handoff      GDS, LEF, Liberty, netlists, SPEF and SDC of both levels"
 	@echo "make handoff-readback  the hand-off folder read back against sign-off"
-	@echo "make power-breakdown  sign-off's workload power by level, unit and kind (POWER_BUILD=folder)"
+	@echo "make power-breakdown  power at the last sign-off's workload by level, unit and kind (POWER_BUILD=folder)"
 	@echo "make ci           what CI runs (.ci/run)"
 
 # ----------------------------------------------------------------------------
