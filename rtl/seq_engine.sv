@@ -153,20 +153,22 @@ module seq_engine
     end
   end
 
-  // Write data registers, clocked only for a configuration write
+  // Write data registers, clocked only for a configuration write. The
+  // gates of the engine stay open in reset, so that the registers behind
+  // them see clock edges there.
   logic microcode_wdata_clk;
   logic trim_wdata_clk;
 
   seq_clkgate u_microcode_wdata_gate (
     .clk    (clk),
-    .en     (microcode_cfg & cfg_write),
+    .en     ((microcode_cfg & cfg_write) | ~rst_n),
     .scan_en(scan_en),
     .gclk   (microcode_wdata_clk)
   );
 
   seq_clkgate u_trim_wdata_gate (
     .clk    (clk),
-    .en     (trim_cfg & cfg_write),
+    .en     ((trim_cfg & cfg_write) | ~rst_n),
     .scan_en(scan_en),
     .gclk   (trim_wdata_clk)
   );
@@ -397,14 +399,14 @@ module seq_engine
 
   seq_clkgate u_product_gate (
     .clk    (clk),
-    .en     (operand_stage_q[1] | (operand_stage_q[2] & operand_pair_q)),
+    .en     (operand_stage_q[1] | (operand_stage_q[2] & operand_pair_q) | ~rst_n),
     .scan_en(scan_en),
     .gclk   (product_clk)
   );
 
   seq_clkgate u_level_gate (
     .clk    (clk),
-    .en     (base_arrival),
+    .en     (base_arrival | ~rst_n),
     .scan_en(scan_en),
     .gclk   (level_clk)
   );

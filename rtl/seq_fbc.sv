@@ -225,12 +225,16 @@ module seq_fbc
   end
 
   // The unit count and the accumulator move only at a start or a count, so
-  // their clock runs for those cycles alone
+  // their clock runs for those cycles alone. Like every gate in front of
+  // registers with a reset, it stays open while the reset is asserted, so
+  // that they see clock edges in reset as the free-running registers do
+  // (a simulation that starts with the reset already low gives them no
+  // reset edge).
   logic accumulate_clk;
 
   seq_clkgate u_accumulate_gate (
     .clk    (clk),
-    .en     (start_q | valid3_q),
+    .en     (start_q | valid3_q | ~rst_n),
     .scan_en(scan_en),
     .gclk   (accumulate_clk)
   );

@@ -371,12 +371,12 @@ module seq_plane_if
     end
   end
 
-  // Read data is clocked only for an answer
+  // Read data is clocked only for an answer, and in reset
   logic rdata_clk;
 
   seq_clkgate u_rdata_gate (
     .clk    (clk),
-    .en     (stage_valid_q[2]),
+    .en     (stage_valid_q[2] | ~rst_n),
     .scan_en(scan_en),
     .gclk   (rdata_clk)
   );
