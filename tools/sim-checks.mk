@@ -27,6 +27,16 @@ fourstate_netlist = $(CHECK_SIM) $(CHECK_SIM_GATE) -f $(1) --top fourstate_tb --
   --two-state=random:$(2) $$(sed 's/^/--two-state-scope /' $(5)) $(3) > $(4) 2>&1
 
 # ----------------------------------------------------------------------------
+# Reset held from a random start
+# ----------------------------------------------------------------------------
+
+# The case module alone, from X and from a random two-state start of the seed
+# $(1) file list, $(2) top, $(3) seed, $(4) log
+reset_case_fourstate = $(CHECK_SIM) -f $(1) --top $(2) --seed $(3) > $(4) 2>&1
+reset_case_random    = $(CHECK_SIM) -f $(1) --top $(2) --seed $(3) \
+  --two-state=random:$(3) --two-state-module $(2) > $(4) 2>&1
+
+# ----------------------------------------------------------------------------
 # Scan shift simulation
 # ----------------------------------------------------------------------------
 
