@@ -27,6 +27,8 @@ help:
 	@echo "make clkmux       clock-switch bench and its record"
 	@echo "make clkmux-ratio clock-switch bench at random period ratios"
 	@echo "make drive-bounds reset, reset_lp and switch runs, drive figures against the grade's bounds"
+	@echo "make first-reset-trace  dclk_reset in Verilator from random starts, first reset traced"
+	@echo "make reset-start-case   an asynchronous reset held from a random start, on its own"
 	@echo "make mutant-proofs  proofs that surviving mutants change no output"
 	@echo "make clkmux-timed timed bench of the routed mux cells (TIMED_LAYOUT=folder)"
 	@echo "make eco-layout ECO=NAME  an ECO on the routed top, from patched sources"

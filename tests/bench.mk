@@ -84,6 +84,59 @@ bench-verilator: $(VERILATOR_BUILD)/seq_top_tb
 	exit $$failed
 
 # ----------------------------------------------------------------------------
+# First reset from random starts in Verilator
+# ----------------------------------------------------------------------------
+
+# The bench as sign-off builds it, with tests/first_reset_probe.sv bound in.
+# Every register starts at random from the seed. The trace classes each
+# plane at the first-reset check and fails on any drive left on that a reset
+# net held low from the start does not explain (run 057_dclk_reset_trace).
+TRACE_BUILD    := build/first_reset
+TRACE_SELFTEST := build/first_reset_selftest
+TRACE_SEEDS    := $(shell seq 1 10)
+TRACE_TEST     := dclk_reset
+TRACE_PARALLEL := 2
+first_reset_trace = python3 tests/first_reset_trace.py --logs $(1) --seeds $(TRACE_SEEDS)
+
+.PHONY: first-reset-trace first-reset-trace-selftest
+
+$(TRACE_BUILD)/seq_top_tb: $(BENCH_FILES) $(BENCH_RTL) tests/first_reset_probe.sv tests/bench.mk
+	mkdir -p $(TRACE_BUILD)
+	verilator $(VERILATOR_FLAGS) --x-initial unique --x-assign unique --top-module seq_top_tb --Mdir $(TRACE_BUILD) \
+	  -o seq_top_tb $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_FILES) tests/first_reset_probe.sv > $(TRACE_BUILD)/build.log 2>&1 \
+	  || { grep '%Error' $(TRACE_BUILD)/build.log | head -20; exit 1; }
+
+# The bench's own verdict does not stop the trace
+first-reset-trace: $(TRACE_BUILD)/seq_top_tb
+	rm -f $(TRACE_BUILD)/seed*.log
+	printf '%s\n' $(TRACE_SEEDS) | xargs -P $(TRACE_PARALLEL) -I{} sh -c '$(TRACE_BUILD)/seq_top_tb +test=$(TRACE_TEST) \
+	  +period_ns=$(BENCH_PERIOD) +verilator+seed+{} +verilator+rand+reset+2 > $(TRACE_BUILD)/seed{}.log 2>&1; true'
+	$(call first_reset_trace,$(TRACE_BUILD))
+
+# Copies of the logs in which every plane's reset net rises and falls again
+# before the check, in which it rises only, and without the probe lines.
+# The trace must pass on the plain copies and fail on each bad one.
+first-reset-trace-selftest:
+	rm -rf $(TRACE_SELFTEST)
+	mkdir -p $(TRACE_SELFTEST)/plain $(TRACE_SELFTEST)/fell $(TRACE_SELFTEST)/high $(TRACE_SELFTEST)/bare
+	cp $(foreach seed,$(TRACE_SEEDS),$(TRACE_BUILD)/seed$(seed).log) $(TRACE_SELFTEST)/plain
+	for folder in fell high bare; do cp $(TRACE_SELFTEST)/plain/*.log $(TRACE_SELFTEST)/$$folder; done
+	for log in $(TRACE_SELFTEST)/fell/*.log $(TRACE_SELFTEST)/high/*.log; do \
+	  printf 'PROBE   100.000 plane %s reset 1\n' 0 1 2 3 >> $$log; \
+	done
+	for log in $(TRACE_SELFTEST)/fell/*.log; do printf 'PROBE   150.000 plane %s reset 0\n' 0 1 2 3 >> $$log; done
+	sed -i '/^PROBE /d' $(TRACE_SELFTEST)/bare/*.log
+	$(call first_reset_trace,$(TRACE_SELFTEST)/plain) > $(TRACE_SELFTEST)/plain.txt
+	! $(call first_reset_trace,$(TRACE_SELFTEST)/fell) > $(TRACE_SELFTEST)/fell.txt
+	grep -q '^FAIL  seed [0-9]* plane [0-3]: drive not 0 after its reset net fell' $(TRACE_SELFTEST)/fell.txt
+	grep -q '^FAIL  seed [0-9]* plane [0-3]: drive not 0 with its reset net fell 150' $(TRACE_SELFTEST)/fell.txt
+	! $(call first_reset_trace,$(TRACE_SELFTEST)/high) > $(TRACE_SELFTEST)/high.txt
+	grep -q '^FAIL  seed 1 plane 0: reset net high at 300.1 ns' $(TRACE_SELFTEST)/high.txt
+	! $(call first_reset_trace,$(TRACE_SELFTEST)/bare) > $(TRACE_SELFTEST)/bare.txt
+	grep -q '^FAIL  seed 1 plane 0: no power-up or settled probe line' $(TRACE_SELFTEST)/bare.txt
+	@echo "first-reset-trace-selftest: the trace failed on a drive left on after a fall, on a reset net high and on missing probe lines"
+
+# ----------------------------------------------------------------------------
 # Clock switch bench and its record
 # ----------------------------------------------------------------------------
 

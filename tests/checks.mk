@@ -16,7 +16,7 @@ CHECK_SRAM_MODELS  = $(CHECK_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavio
 
 check_design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
 
-.PHONY: fourstate fourstate-netlist scan-shift scan-shift-seq_plane scan-shift-seq_top checks-selftest
+.PHONY: fourstate fourstate-netlist reset-start-case scan-shift scan-shift-seq_plane scan-shift-seq_top checks-selftest
 
 # $(1) file list, then the files, each of which must exist
 define check_file_list
@@ -72,6 +72,48 @@ fourstate-netlist: $(FOURSTATE_NETLISTS)
 	python3 tests/flop_scopes.py $(firstword $(FOURSTATE_NETLISTS)) seq_top u_clkmux. \
 	  --scope fourstate_tb.dut --expect $(FOURSTATE_MUX_FLOPS) --out $(CHECK_BUILD)/fourstate/netlist/clkmux_flops.txt
 	$(call fourstate_runs,$(CHECK_BUILD)/fourstate/netlist,$(call fourstate_netlist,$(CHECK_BUILD)/fourstate/netlist/files.f,$$seed,$$plusargs,$$log,$(CHECK_BUILD)/fourstate/netlist/clkmux_flops.txt))
+
+# ----------------------------------------------------------------------------
+# Reset held from a random start
+# ----------------------------------------------------------------------------
+
+# A register behind a synchronizer stage whose reset pin is low from the
+# start. Silicon clears it by level, and the four-state run, where the stage
+# falls from X, does too. From a random two-state start a stage that starts
+# at 0 makes no falling edge, as in the locked testbench's random start runs
+# (run 057_dclk_reset_trace). The target fails while any run keeps the
+# random value.
+RESET_CASE_BUILD := $(CHECK_BUILD)/reset_start_case
+RESET_CASE_SEEDS := $(shell seq 1 10)
+
+# $(1) label, $(2) log. Reads seed and code, and sets status.
+define reset_case_verdict
+	line=$$(grep -m1 '^CASE ' $(2)); \
+	printf '%-22s seed %-3s %s\n' '$(1)' $$seed "$${line:-no CASE line, exit $$code}"; \
+	[ $$code -eq 0 ] && [ "$${line:0:9}" = "CASE PASS" ] || status=1
+endef
+
+reset-start-case:
+	rm -rf $(RESET_CASE_BUILD)
+	$(call check_file_list,$(RESET_CASE_BUILD)/files.f,tests/reset_start_case.sv)
+	verilator --binary --timing --x-initial unique --x-assign unique -j 2 --top-module reset_start_case \
+	  --Mdir $(RESET_CASE_BUILD)/verilator tests/reset_start_case.sv > $(RESET_CASE_BUILD)/verilator.log 2>&1 \
+	  || { grep '%Error' $(RESET_CASE_BUILD)/verilator.log | head -20; exit 1; }
+	@status=0; \
+	seed=1; log=$(RESET_CASE_BUILD)/fourstate.log; \
+	$(call reset_case_fourstate,$(RESET_CASE_BUILD)/files.f,reset_start_case,$$seed,$$log); code=$$?; \
+	$(call reset_case_verdict,simulator four-state,$$log); \
+	for seed in $(RESET_CASE_SEEDS); do \
+	  log=$(RESET_CASE_BUILD)/random_$$seed.log; \
+	  $(call reset_case_random,$(RESET_CASE_BUILD)/files.f,reset_start_case,$$seed,$$log); code=$$?; \
+	  $(call reset_case_verdict,simulator two-state,$$log); \
+	done; \
+	for seed in $(RESET_CASE_SEEDS); do \
+	  log=$(RESET_CASE_BUILD)/verilator_$$seed.log; \
+	  $(RESET_CASE_BUILD)/verilator/Vreset_start_case +verilator+seed+$$seed +verilator+rand+reset+2 > $$log 2>&1; code=$$?; \
+	  $(call reset_case_verdict,Verilator two-state,$$log); \
+	done; \
+	exit $$status
 
 # ----------------------------------------------------------------------------
 # Scan shift simulation
