@@ -83,6 +83,27 @@ the run misses it. The clocks start after the reset pins have fallen to
 keep that case out of the reset synchronizers, and the netlist run, whose
 cell models are not optimistic in this way, is the binding result.
 
+1.4 Random two-state start
+--------------------------
+
+A flip-flop whose asynchronous reset pin is low from power-up is cleared by
+level. The RTL models the reset as a falling edge, so a run that starts
+every register at a random two-state value clears such a register only if
+its reset net falls after the start or a clock edge reaches it. A reset
+synchronizer stage that starts at 0 gives neither, and the registers behind
+it keep their random values through the reset. In the four-state run the
+same stage falls from X to 0, which counts as a falling edge.
+
+``tests/reset_start_case.sv`` holds this case alone: one synchronizer stage
+and a 16-bit register behind it, a clock that never runs and a reset pin
+that falls at 0.5 ns. The register must read 0 after 10 ns. The run prints
+``CASE PASS`` or ``CASE FAIL`` with the stage's start value. It is run once
+four-state, from ten random two-state starts in the simulator, and from ten
+random starts in Verilator built as sign-off builds the bench. Every
+two-state run whose stage starts at 0 fails, so the target fails as long as
+the simulators model the reset this way, and it is listed as an open
+result in *Array Operation Sequencer: Verification*, section 10.
+
 2. Scan shift simulation
 ========================
 
@@ -143,6 +164,8 @@ Target                   Run
 ``scan-shift-seq_plane`` Finished partition (``build/seq_plane/final.v``)
 ``scan-shift-seq_top``   Finished top with the finished partition
 ``scan-shift``           Both levels
+``reset-start-case``     Reset held from a random start, four-state once, two-state from
+                         seeds 1 to 10 in the simulator and in Verilator (Section 1.4)
 ``checks-selftest``      Both checks on bad inputs, which must fail
 ======================== ===============================================================
 
@@ -169,6 +192,7 @@ Four-state, RTL       6 of 6 pass, seeds 1 to 3 at both rates                   
 Four-state, netlists  6 of 6 pass, seeds 1 to 3 at both rates                                                          052_grade_signoff
 Scan shift, partition 4 chains of 488 flops, all intact                                                                052_grade_signoff
 Scan shift, top       chains 0 to 3 of 1,952 flops through the four partitions, 4 to 6 of 364 and 7 of 202, all intact 052_grade_signoff
+Reset start case      four-state passes; fails from 2 of 10 two-state starts in the simulator and 7 of 10 in Verilator 057_dclk_reset_trace
 ===================== ================================================================================================ =================
 
 The first runs of both checks were runs 014_fourstate and 015_scan_shift,

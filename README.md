@@ -122,10 +122,14 @@ flat timing of the four partitions and the top on sign-off's extraction.
   053_dclk_reset). The bench is locked, so the item is listed here, and
   `make spare-clock` judges the spacings on the core clock.
 * In Verilator with a random start (`+verilator+rand+reset+2`) six of ten
-  seeds of `dclk_reset` fail in the first reset with `drive` not 0 (run
-  053_dclk_reset); the simulator's four-state runs and sign-off's bench
-  pass. Not traced; the likely cause is an asynchronous reset that starts
-  low and gives the event-driven model no falling edge.
+  seeds of `dclk_reset` fail in the first reset with `drive` not 0, and
+  every run shares that reset. In each, one plane's reset synchronizer
+  started at 0, so its reset net never fell, and the drive group registers
+  behind their stopped clock gates kept their random start (run
+  057_dclk_reset_trace, `make first-reset-trace`). Silicon and the
+  four-state runs clear them by level, so the design is not changed.
+  `make reset-start-case` shows the fault on one register, in Verilator and
+  in the simulator's two-state random start, and fails while it stands.
 * The osc_lp side's mux flip-flops lie up to 29.6 um from their gate,
   close to the 30 um rule, because the tree stage gives the osc_fast
   side's cells the nearest slots first.
@@ -165,7 +169,7 @@ flat timing of the four partitions and the top on sign-off's extraction.
 | Folder | Content |
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file |
-| `tb/`, `tests/`, `model/` | Testbench (locked) and its open items (`tb/pending`), clock-switch, spare spacing, four-state and scan shift benches, test cases and the Python reference model |
+| `tb/`, `tests/`, `model/` | Testbench (locked) and its open items (`tb/pending`), clock-switch, spare spacing, four-state, scan shift and reset start benches, the first reset probe, test cases and the Python reference model |
 | `constraints/` | SDC of each level and mode |
 | `flow/` | Floorplan, pin, grid, scan, placement, clock tree, routing and finishing stages, the released pin shapes, the flat timing check and the floorplan, scan and release comparison checks |
 | `signoff/`, `designs/` | Sign-off configurations and locked limits of both grades, and the design files |
