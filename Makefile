@@ -11,6 +11,7 @@ include tests/bench.mk
 include tests/checks.mk
 include flow/flow.mk
 include flow/timing.mk
+include flow/clock_phase.mk
 include flow/handoff.mk
 include tests/timed.mk
 include tests/formal/formal.mk
@@ -29,6 +30,7 @@ help:
 	@echo "make drive-bounds reset, reset_lp and switch runs, drive figures against the grade's bounds"
 	@echo "make mutant-proofs  proofs that surviving mutants change no output"
 	@echo "make clkmux-timed timed bench of the routed mux cells (TIMED_LAYOUT=folder)"
+	@echo "make clock-phase  core clock phases against the pulse widths (PHASE_LAYOUT=folder)"
 	@echo "make eco-layout ECO=NAME  an ECO on the routed top, from patched sources"
 	@echo "make cases        regenerate tests/cases from the model"
 	@echo "make signoff      both levels from the sources to GDS, sign-off and own checks"
@@ -73,6 +75,7 @@ own-checks: seq_plane-layout seq_top-layout
 	$(MAKE) drive-bounds drive-bounds-selftest spare-clock spare-clock-selftest
 	$(MAKE) fourstate fourstate-netlist
 	$(MAKE) flat-timing clock-targets
+	$(MAKE) clock-phase clock-phase-selftest
 	$(MAKE) clkmux-timed clkmux-timed-selftest
 	$(MAKE) correlation
 
