@@ -157,9 +157,10 @@ half-period paths from the second stages to ``fast_give`` and ``fast_en``
 are timed. After ``lp_en`` rises, ``fast_give`` must be withdrawn before
 the next rising osc_lp edge, 20 ns later, or osc_lp runs one more period.
 The round trip takes at most two osc_fast periods and both crossings, each
-held to 1.5 ns by the ECO's constraints, which leaves about 2.4 ns after
-setup and the skew between the oscillators, with osc_lp's low phase at
-20 ns. The switch times with osc_fast at 6.25 ns and osc_lp at 40 ns,
+held to 1.5 ns by the ECO's constraints, which leaves about 4.2 ns after
+setup and the skew between the oscillators at 6.25 ns, with osc_lp's low
+phase at 20 ns (2.4 ns at 7.142 ns). Section 8.1 gives the figure at other
+low phases. The switch times with osc_fast at 6.25 ns and osc_lp at 40 ns,
 before gate delays, are listed below.
 
 =============================================== ===========================================
@@ -755,7 +756,215 @@ edge of the last unbroken run of the selected oscillator, and is judged
 against the 160 ns of a switch. A seed fails if no toggle lands inside the
 window.
 
-8. Not measured
+8. Duty cycle and clock phases
+==============================
+
+8.1 Oscillator duty cycle
+-------------------------
+
+The constraints create ``osc_fast`` and ``osc_lp`` without a waveform, so
+each rises at 0 and falls at half its period, and every timing figure of
+this document assumes a duty cycle of 50%. The block keeps its timing for a
+duty cycle of 45 to 55% at both oscillators, as section 8.5 shows. A duty
+error moves only the falling edge. It therefore acts on the half-cycle
+paths of the mux flip-flops, on the gating checks of the mux's AND gates
+and on every pulse width, while a path between two rising edges keeps its
+slack. The assumptions are listed below.
+
+========== ======== ============== ========== ============= =============
+Clock      Period   Constraints,   Tolerance  Phase lost at Shortest
+                    rise / fall                45/55%        low phase
+========== ======== ============== ========== ============= =============
+osc_fast   6.25 ns  0 / 3.125 ns   45 to 55%  0.3125 ns     2.8125 ns
+osc_lp     40 ns    0 / 20 ns      45 to 55%  2.0 ns        18.0 ns
+========== ======== ============== ========== ============= =============
+
+osc_lp must also keep the low phase of at least 17 ns that the interface
+document asks for (*Array Operation Sequencer: Interfaces*, section 9).
+After ``lp_en`` rises, the hand-back of section 3.1 takes two osc_fast
+periods and two crossings of 1.5 ns, 15.5 ns of the osc_lp low phase. That
+leaves about 4.2 ns at 20 ns once setup and the skew between the
+oscillators are taken off, 2.2 ns at 45% and 1.2 ns at 17 ns.
+
+8.2 Distortion on the clock path
+--------------------------------
+
+Each cell on the clock path delays the rising and the falling edge by
+different amounts, and the difference widens one phase and narrows the
+other. From its port the oscillator passes its AND gate, the OR gate
+``u_merge`` and the test mux to the root. The AND gate falls faster than
+it rises and lengthens the low phase, while the OR gate and the test mux
+fall more slowly than they rise and shorten it. The delays on the routed
+release 2.0 top without derates, with the flow's extraction, are listed
+below for osc_fast (run 058_clock_phase). The low phase changes by the
+rise delay less the fall delay.
+
+===================================== ============== ======= ============== =======
+Stage                                 Slow, rise /   Low     Fast, rise /   Low
+                                      fall (ns)      (ns)    fall (ns)      (ns)
+===================================== ============== ======= ============== =======
+Port net to ``u_gate_fast``           0.024 / 0.021  +0.003  0.010 / 0.009  +0.001
+``u_gate_fast.u_and``, sg13g2_and2_2  0.161 / 0.131  +0.031  0.066 / 0.053  +0.013
+``u_merge.u_or``, sg13g2_or2_2        0.129 / 0.201  -0.072  0.052 / 0.083  -0.031
+``u_core_testmux.u_mux``,             0.177 / 0.225  -0.048  0.072 / 0.094  -0.021
+sg13g2_mux2_2
+Port to the root                      0.491 / 0.578  -0.087  0.201 / 0.239  -0.038
+===================================== ============== ======= ============== =======
+
+The osc_lp path has its own AND gate and enters the OR gate at its other
+input, and loses 0.087 ns of its low phase at the slow corner and 0.037 ns
+at the fast one. Behind the root the large buffers of the trunk and the
+trees change a phase by a few picoseconds each. The delay cell in front of
+``clk_top_root`` (sg13g2_dlygate4sd3_1) and the three buffers after it take
+a further 0.047 ns off the low phase of the top's sinks at the slow corner.
+A clock gate (sg13g2_slgcp_1) takes 0.032 to 0.038 ns off the high phase
+of its branch, and each sg13g2_buf_4 behind it up to 0.029 ns. The
+shortest low phase is therefore found at the top's clock gates and the
+shortest high phase at registers behind a clock gate.
+``build/clock_phase/<mode>_<corner>.chains.rpt`` lists every stage to both
+pins.
+
+8.3 Shortest phases
+-------------------
+
+The shortest phases at the root and over every register, clock gate and
+SRAM clock pin of the core, without derates, are listed below (run
+058_clock_phase). The last two columns take off the phase lost at a duty
+cycle of 45/55%.
+
+========= ======= ================ ================ ================
+Clock     Corner  Root, high /     Sinks, high /    Sinks at 45/55%,
+                  low (ns)         low (ns)         high / low (ns)
+========= ======= ================ ================ ================
+osc_fast  slow    3.212 / 3.038    3.142 / 2.995    2.829 / 2.683
+osc_fast  fast    3.163 / 3.087    3.137 / 3.065    2.824 / 2.752
+osc_lp    slow    20.087 / 19.913  20.017 / 19.870  18.017 / 17.870
+osc_lp    fast    20.037 / 19.963  20.011 / 19.940  18.011 / 17.940
+========= ======= ================ ================ ================
+
+The timed bench measured the low phase at the root as 3.037 ns at the
+slow corner and 3.089 ns at the fast one (run 052_grade_signoff), within
+2 ps of these figures. Sign-off's extraction gives 3.037 ns and 3.087 ns
+at the root and 2.992 ns and 3.063 ns at the sinks. At the output of the
+mux (``u_merge``) the low phase is 3.087 ns at the slow corner and
+3.108 ns at the fast one. The interface document's 3.125 ns for every
+pulse at the mux output thus holds for the pulses that the mux shapes at a
+stop, a start or a change of source, which the timed bench judges, but not
+for the oscillator's own phases, even at 50%.
+
+8.4 Minimum pulse widths
+------------------------
+
+The kit's Liberty gives the clock pin of each register, latch, clock gate
+and SRAM a minimum pulse width, for the cells as a table over the pin's
+slew and for the SRAMs as one figure for the high phase. No cell has a
+minimum period. The timer checks every clock pin against the table at the
+pin's own slew, with the derates of the constraints and without the
+pessimism common to both edges. The cells and their tightest checks in
+func_fast are listed below (run 058_clock_phase). The Liberty columns give
+the width at the table's smallest slew (0.0186 ns) from
+sg13g2_stdcell_slow_1p08V_125C and sg13g2_stdcell_fast_1p32V_m40C,
+revision 0.1.4 of the kit, whose tables for these cells equal those of
+revision 0.1.3 that the flow reads. The SRAM figures come from
+RM_IHPSG13_1P_256x16_c2_bm_bist and RM_IHPSG13_1P_256x32_c2_bm_bist,
+revision 1.0.0, and RM_IHPSG13_1P_256x48_c2_bm_bist, revision 1.0.4, at
+slow_1p08V_125C and fast_1p32V_m55C.
+
+================================ ===== ============== ======== ======== ======== ========
+Cell                             Side  Liberty,       Slow,    Slow,    Slow     Fast
+                                       slow / fast    required actual   margin   margin
+                                       (ns)           (ns)     (ns)     (ns)     (ns)
+================================ ===== ============== ======== ======== ======== ========
+sg13g2_sdfrbpq_1                 high  0.121 / 0.054  0.215    3.179    2.964    3.070
+sg13g2_sdfrbpq_1                 low   0.208 / 0.086  0.293    3.025    2.732    2.959
+sg13g2_sdfrbpq_2                 high  0.147 / 0.064  0.221    3.174    2.954    3.068
+sg13g2_sdfrbpq_2                 low   0.208 / 0.083  0.286    3.020    2.735    2.963
+sg13g2_dfrbpq_1 (mux)            high  0.144 / 0.064  0.327    3.102    2.775    2.980
+sg13g2_dfrbpq_1 (mux)            low   0.214 / 0.086  0.449    3.146    2.697    2.944
+sg13g2_dfrbpq_2 (mux)            high  0.144 / 0.061  0.194    3.115    2.921    3.055
+sg13g2_dfrbpq_2 (mux)            low   0.214 / 0.086  0.273    3.134    2.861    3.029
+sg13g2_slgcp_1                   high  0.362 / 0.150  0.464    3.241    2.778    2.957
+sg13g2_slgcp_1                   low   0.160 / 0.067  0.320    2.996    2.675    2.934
+RM_IHPSG13_1P_256x32_c2_bm_bist  high  0.400 / 0.120  0.400    3.211    2.811    3.042
+RM_IHPSG13_1P_256x16_c2_bm_bist  high  0.400 / 0.120  0.400    3.180    2.780    3.041
+RM_IHPSG13_1P_256x48_c2_bm_bist  high  0.400 / 0.120  0.400    3.187    2.787    3.033
+================================ ===== ============== ======== ======== ======== ========
+
+The tightest margin is 2.675 ns, on the low phase of the clock gate
+``u_regfile.g_rdata[3].u_cg_rdata.u_icg`` at the slow corner, whose clock
+arrives with 0.134 ns of slew. With sign-off's extraction that pin's slew
+is larger and the margin is 2.627 ns. The timer found no violation among
+the 18,560 checks of each mode and corner. In func_lp the core's checks
+have about 19.5 ns of margin, and the tightest are those of the osc_fast
+mux flip-flops, as in func_fast, and of dclk.
+
+Release 2.0 holds no lockup latch (sg13g2_dllrq_1) and no clock gate
+without a test input (sg13g2_lgcp_1). Their Liberty widths and their
+margins against the shortest phase of any sink, taken at the largest slew
+of any sink (0.202 ns slow, 0.087 ns fast), are listed below.
+
+=============== ========== ============ ============ ============ ============
+Cell            Side       Liberty,     At the slew, Slow margin  Fast margin
+                           slow / fast  slow / fast  (ns)         (ns)
+                           (ns)         (ns)
+=============== ========== ============ ============ ============ ============
+sg13g2_dllrq_1  low        0.166 /      0.418 /      2.577        2.888
+                (GATE_N)   0.070        0.177
+sg13g2_lgcp_1   high       0.362 /      0.542 /      2.600        2.891
+                           0.150        0.246
+sg13g2_lgcp_1   low        0.160 /      0.414 /      2.581        2.890
+                           0.067        0.174
+=============== ========== ============ ============ ============ ============
+
+8.5 Duty cycle tolerance
+------------------------
+
+The check moves the falling edge of both oscillators by 5% of each period
+as source latency, once earlier and once later, and reads the worst pulse
+width slack and the worst slack of the paths from one edge of an
+oscillator to its other edge. The figures in func_fast are listed below
+(run 058_clock_phase). func_lp gives the same half-cycle figures, because
+they lie in the mux, and pulse width slacks no smaller.
+
+========= ======= ============ ============== ==============
+Corner    High    Pulse width  osc_fast, rise osc_lp, rise
+          phase   slack (ns)   to fall / fall to fall / fall
+                               to rise (ns)   to rise (ns)
+========= ======= ============ ============== ==============
+slow      50%     2.675        1.997 / 2.301  18.278 / 18.316
+slow      45%     2.385        1.685 / 2.613  16.278 / 20.316
+slow      55%     2.363        2.310 / 1.988  20.278 / 16.316
+fast      50%     2.934        2.564 / 2.673  18.711 / 18.730
+fast      45%     2.631        2.252 / 2.985  16.711 / 20.730
+fast      55%     2.621        2.877 / 2.360  20.711 / 16.730
+========= ======= ============ ============== ==============
+
+The tightest half-cycle path runs from the second synchronizer stages on
+the rising edge to ``fast_en`` on the falling edge, with 1.685 ns left at a
+high phase of 45%. From the osc_fast falling edge to the rising edge the
+tightest are ``fast_ready_seen`` and the gating check of ``u_gate_fast``.
+
+8.6 Check
+---------
+
+``make clock-phase`` writes the netlists of the routed databases
+``seq_top/final.odb`` and ``seq_plane/final.odb`` below ``PHASE_LAYOUT``
+(``build`` by default) and times the top flat with all four partition
+copies, one session for each mode (func_fast, func_lp) and corner (slow,
+fast). Each session reads the flow's extraction of each corner beside the
+databases, or sign-off's with ``PHASE_PARASITICS=signoff``, and writes its
+figures, its pulse width report and the stages to its shortest sinks into
+``build/clock_phase/``. ``flow/clock_phase.py`` judges the four figure
+files and writes ``report.txt``. The check fails on a missing figure file,
+a line that it cannot read, a pulse width report line that the session
+cannot read, a net without parasitics, a partition or the top without
+sinks, a missing half-cycle path, and any negative pulse width or
+half-cycle slack at 50% or at either end of the tolerance, whose lower end
+is ``PHASE_DUTY`` (45). ``make clock-phase-selftest`` takes out one figure
+file, spoils one line and puts a negative pulse width slack into a third,
+and fails unless the judgement fails on each. ``make signoff`` runs both.
+
+9. Not measured
 ===============
 
 The following is not measured or not yet shown:
@@ -797,26 +1006,36 @@ The following is not measured or not yet shown:
   046_eco1_mux and 047_eco1_layout). It reached 14.609 ns at the slow
   corner on the routed cells, 0.325 ns longer than the 2 T_fast that this
   document gave as its longest.
-* On the routed cells every low phase of osc_fast reaches the core clock
-  root 0.091 ns shorter than half the period at the slow corner (3.480 ns
-  on release 1.1) and 0.041 ns shorter at the fast corner, because the
-  rising path from the port to the root is faster than the falling one.
-  The specification states neither the oscillators' duty cycle nor the
-  distortion allowed to the clock path. The timed bench judges the pulses
-  that the mux shapes against half the osc_fast period and records the
-  oscillator's own phases (run 045_timed_clkmux). At 6.25 ns the low phase
-  reached the root at 3.037 ns at the slow corner and 3.089 ns at the fast
-  one, against 3.125 ns (the timed bench on the routed top of the 160 MHz
-  grade, run 052_grade_signoff).
+* The oscillator's own low phase reaches the core clock root 0.087 ns
+  short of half the period at the slow corner and 0.038 ns at the fast
+  one (section 8.3), and 0.091 ns on release 1.1. The timed bench judges
+  the pulses that the mux shapes against half the osc_fast period and
+  records the oscillator's own phases (run 045_timed_clkmux). The
+  interface document's 3.125 ns for every pulse at the mux output is not
+  held by the oscillator's own phases, whose low phase leaves the mux at
+  3.087 ns at the slow corner with a duty cycle of 50%.
 * A fall of ``rst_n`` within about 0.8 ns before an enable rises lets the
   core reset input pulse for a time that depends on that distance, which
   can be shorter than the clear pulse width of the synchronizer's
   flip-flops. Release 1.1 had it too, and the bench's short ``rst_n`` pulses
   showed one such pulse of 0.326 ns (run 045_timed_clkmux). It is not
   changed.
-* The hand-back race of section 3.1 keeps about 2.4 ns when osc_lp's low
-  phase is 20 ns. The interface document asks for at least 17 ns. The
-  oscillators' duty cycle is not varied in any bench.
+* The hand-back race of section 3.1 keeps about 4.2 ns when osc_lp's low
+  phase is 20 ns and 1.2 ns at the 17 ns of the interface document. These
+  are sums over the constraints' bounds (section 8.1), not a measurement.
+  No bench varies the oscillators' duty cycle, and the timed bench runs
+  both at 50%.
+* The duty cycle tolerance of section 8.5 is checked by the timer alone,
+  with ideal oscillator edges. Jitter, crosstalk and a duty error of dclk
+  or ``scan_clk`` are not included, and scan_shift is not timed by the
+  clock phase check.
+* The phases of section 8.3 carry no derate, and the pulse width checks of
+  section 8.4 carry the constraints' 5% derates. Both rest on the flow's
+  extraction, and sign-off's was read once for comparison (run
+  058_clock_phase).
+* The margins of the lockup latch and of sg13g2_lgcp_1 in section 8.4 are
+  estimates from the Liberty at the largest slew of any sink, because
+  release 2.0 holds neither cell.
 * The reset release during a switch to osc_lp (section 7.2) is seen in the
   bench only. It has not been simulated in the top-level testbench or on a
   netlist.

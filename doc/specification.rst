@@ -119,6 +119,9 @@ dclk      west   100 MHz, asynchronous 0.3 ns          0.05 ns
 scan_clk  south  25 MHz, shift only    1.0 ns          0.05 ns
 ========= ====== ===================== =============== ===============
 
+Both oscillators are timed at a duty cycle of 50% and may run at 45 to 55%
+(*Array Operation Sequencer: Clock Trees*, section 8).
+
 osc_fast and osc_lp meet in ``seq_clkmux``. The osc_fast side alone decides
 which side may run and hands the clock to osc_lp by a four-phase handshake
 (ECO 1, section 11). It synchronizes the select, the osc_lp enable and the

@@ -62,3 +62,4 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,commit
 053_dclk_reset,seq_top,dclk_reset spare spacing diagnosis (bench count),not run,not run,not run,not run,not run,not run,1e721ce
 054_release_2_0,seq_plane_160,release from a clean checkout (SIGNOFF PASS also under --release),0.267,0.000,0.075,0,0,210580,acba68e
 054_release_2_0,seq_top_160,release from a clean checkout (SIGNOFF PASS also under --release),0.117,0.000,0.105,0,0,240310,acba68e
+058_clock_phase,seq_top,clock phases and pulse widths of release 2.0 (clock phase PASS),not run,not run,not run,not run,not run,not run,2a0098b

@@ -62,6 +62,7 @@ flat timing of the four partitions and the top on sign-off's extraction.
 | Placed slack within 5% of the period before the tree | -0.3125 ns | +0.310 ns (partition), +0.123 ns (top) | 050_grade_place |
 | Core tree insertion, all partitions and the top, both rates | 5.1 ns | 3.03 ns slow, 1.28 ns fast | flat timing, 054_release_2_0 |
 | Core tree skew | 0.7 ns | 0.574 ns slow, 0.242 ns fast | flat timing, 054_release_2_0 |
+| Clock pulse widths at an oscillator duty cycle of 45 to 55% | the cells' Liberty widths | 2.675 ns margin at 50%, 2.363 ns at 45/55%, slow corner | `make clock-phase`, 058_clock_phase |
 | dclk tree insertion / skew | 2.7 / 0.6 ns | 0.980 / 0.125 ns | flat timing, 054_release_2_0 |
 | Outline, pins, pin order of release 1.2 | unchanged | unchanged, `make handoff-compare` PASS | 054_release_2_0 |
 | Utilization at the start of placement | recorded beside 51.92% | 52.10% (partition) | 050_grade_place |
@@ -189,8 +190,9 @@ folder. `make help` lists the targets:
 | `make drive-bounds`, `make spare-clock` | The drive figures against the grade's bounds, and the spare spacings counted on the core clock, each with a self-test |
 | `make clkmux-timed` | The clock-switch bench on the mux cells of the routed top (`TIMED_LAYOUT`) with its delays at the slow and fast corners, and its record |
 | `make mutant-proofs` | Proofs that top mutant 97 changes no output (`mutant-proofs-selftest` fails them on bad inputs) |
-| `make signoff` | Both levels from the sources to GDS, the sign-off of `seq_plane_160` and `seq_top_160`, and the project's own checks (floorplan, scan shift, mutant proofs, four-state, clock switch benches, drive bounds, spare spacing, flat timing and clock tree targets, the timed run of the routed mux cells and its self-test, and the flow-to-sign-off correlation); `SIGNOFF_RECORD=--record` renews `runs/signoff.csv` |
+| `make signoff` | Both levels from the sources to GDS, the sign-off of `seq_plane_160` and `seq_top_160`, and the project's own checks (floorplan, scan shift, mutant proofs, four-state, clock switch benches, drive bounds, spare spacing, flat timing and clock tree targets, clock phases and pulse widths, the timed run of the routed mux cells and its self-test, and the flow-to-sign-off correlation); `SIGNOFF_RECORD=--record` renews `runs/signoff.csv` |
 | `make correlation` | The flow's final slack in every mode and corner against the last sign-off run |
+| `make clock-phase` | The core clock's shortest phases on the routed top (`PHASE_LAYOUT`), its pulse width checks and the oscillator duty tolerance, with `clock-phase-selftest` |
 | `make handoff`, `make handoff-readback` | GDS, LEF, netlists, Liberty and SPEF per corner, stand-alone SDC per mode and corner, pin orders and both switch records in `build/handoff/`, and their read-back against sign-off |
 | `make handoff-compare RELEASE_HANDOFF=folder` | Outline, pins and pin order against an earlier release's hand-off (`handoff-compare-selftest` fails it on a moved pin) |
 | `make release-pins RELEASE_HANDOFF=folder` | Writes the pin shapes that the pins stage holds from a release's hand-off |
