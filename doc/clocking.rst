@@ -783,8 +783,8 @@ osc_lp must also keep the low phase of at least 17 ns that the interface
 document asks for (*Array Operation Sequencer: Interfaces*, section 9).
 After ``lp_en`` rises, the hand-back of section 3.1 takes two osc_fast
 periods and two crossings of 1.5 ns, 15.5 ns of the osc_lp low phase. That
-leaves about 4.2 ns at 20 ns once setup and the skew between the
-oscillators are taken off, 2.2 ns at 45% and 1.2 ns at 17 ns.
+leaves about 4.2 ns at a low phase of 20 ns once setup and the skew
+between the oscillators are taken off, 2.2 ns at 45% and 1.2 ns at 17 ns.
 
 8.2 Distortion on the clock path
 --------------------------------
@@ -808,7 +808,7 @@ Port net to ``u_gate_fast``           0.024 / 0.021  +0.003  0.010 / 0.009  +0.0
 ``u_merge.u_or``, sg13g2_or2_2        0.129 / 0.201  -0.072  0.052 / 0.083  -0.031
 ``u_core_testmux.u_mux``,             0.177 / 0.225  -0.048  0.072 / 0.094  -0.021
 sg13g2_mux2_2
-Port to the root                      0.491 / 0.578  -0.087  0.201 / 0.239  -0.038
+Port to the root                      0.491 / 0.578  -0.087  0.200 / 0.239  -0.038
 ===================================== ============== ======= ============== =======
 
 The osc_lp path has its own AND gate and enters the OR gate at its other
@@ -829,7 +829,7 @@ pins.
 
 The shortest phases at the root and over every register, clock gate and
 SRAM clock pin of the core, without derates, are listed below (run
-058_clock_phase). The last two columns take off the phase lost at a duty
+058_clock_phase). The last column takes off the phase lost at a duty
 cycle of 45/55%.
 
 ========= ======= ================ ================ ================
