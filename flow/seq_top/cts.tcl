@@ -22,6 +22,7 @@ set CLOCK_FANOUT           8
 set ROOT_BUFFER            sg13g2_buf_8
 set TRUNK_BUFFER           sg13g2_buf_8
 set TRUNK_SEGMENT          210.0
+set TRUNK_REACH            40.0
 set DELAY_CELL             sg13g2_dlygate4sd3_1
 set DELAY_BUFFER           sg13g2_buf_2
 
@@ -400,6 +401,91 @@ set placed_pins [lsort -real -index 1 $placed_pins]
 set trunk_y [expr {[tcl::mathfunc::min {*}[lmap entry $placed_pins {lindex $entry 2}]] - $::PARTITION_HALO - 3.78}]
 set trunk_cells [list $partition_root]
 
+# Every trunk cell is held at its own place until the trees are built, and
+# the legalizer moves the other cells out of its way. Left to the legalizer, a leaf buffer whose
+# row was full of repair buffers landed 677 um away, north of the
+# partitions, and its partition took its clock 2 ns late.
+set trunk_targets {}
+proc hold_trunk_cell {inst location} {
+  global trunk_targets
+  lappend trunk_targets [list $inst $location]
+}
+proc place_trunk_cells {block} {
+  global trunk_targets TRUNK_REACH
+  set site_width [dbu 0.48]
+  set fixed {}
+  foreach other [$block getInsts] {
+    if {[$other getPlacementStatus] in {FIRM LOCKED FIXED COVER}} {
+      lappend fixed [$other getBBox]
+    }
+  }
+  # A held cell may not stand under any placement blockage but a soft one,
+  # partial ones included
+  foreach blockage [$block getBlockages] {
+    if {![$blockage isSoft]} {
+      lappend fixed [$blockage getBBox]
+    }
+  }
+  set held {}
+  foreach entry $trunk_targets {
+    lassign $entry inst location
+    set cell [[ord::get_db_block] findInst [get_full_name $inst]]
+    lassign $location x y
+    set x [dbu $x]
+    set y [dbu $y]
+    set width [[$cell getMaster] getWidth]
+    set height [[$cell getMaster] getHeight]
+    # The nearest free place in the rows that span the line, since the
+    # trunk's line may lie in a partition's halo, where rows are cut, or on
+    # a cell that is already held
+    set candidates {}
+    foreach row [$block getRows] {
+      set box [$row getBBox]
+      if {$x < [$box xMin] || $x + $width > [$box xMax]} {
+        continue
+      }
+      set dy [expr {$y < [$box yMin] ? [$box yMin] - $y : ($y >= [$box yMax] ? $y - [$box yMax] + 1 : 0)}]
+      if {$dy > [dbu $TRUNK_REACH]} {
+        continue
+      }
+      set start [expr {[$box xMin] + $site_width * int(($x - [$box xMin]) / $site_width)}]
+      for {set step 0} {$step * $site_width + $dy <= [dbu $TRUNK_REACH]} {incr step} {
+        foreach cell_x [list [expr {$start + $step * $site_width}] [expr {$start - $step * $site_width}]] {
+          if {$cell_x >= [$box xMin] && $cell_x + $width <= [$box xMax]} {
+            lappend candidates [list [expr {$step * $site_width + $dy}] $cell_x [$box yMin] [$row getOrient]]
+          }
+        }
+      }
+    }
+    set chosen {}
+    foreach candidate [lsort -integer -index 0 $candidates] {
+      lassign $candidate cost cell_x cell_y orient
+      set free 1
+      foreach box $fixed {
+        if {$cell_x < [$box xMax] && [$box xMin] < $cell_x + $width && $cell_y < [$box yMax] && [$box yMin] < $cell_y + $height} {
+          set free 0
+          break
+        }
+      }
+      if {$free} {
+        set chosen $candidate
+        break
+      }
+    }
+    if {$chosen eq {}} {
+      error "trunk cell [$cell getName]: no free place within $TRUNK_REACH um of ([microns $x], [microns $y])"
+    }
+    lassign $chosen cost cell_x cell_y orient
+    $cell setOrient $orient
+    $cell setLocation $cell_x $cell_y
+    $cell setPlacementStatus FIRM
+    lappend fixed [$cell getBBox]
+    lappend held $cell
+  }
+  detailed_placement
+  return $held
+}
+
 proc middle_x {entries} {
   return [expr {[tcl::mathop::+ {*}[lmap entry $entries {lindex $entry 1}]] / [llength $entries]}]
 }
@@ -413,10 +499,11 @@ proc repeat_towards {pin from to name} {
   set count [expr {int(ceil((abs($x1 - $x0) + abs($y1 - $y0)) / $TRUNK_SEGMENT)) - 1}]
   for {set step $count} {$step >= 1} {incr step -1} {
     set share [expr {double($step) / ($count + 1)}]
+    set location [list [expr {$x0 + $share * ($x1 - $x0)}] [expr {$y0 + $share * ($y1 - $y0)}]]
     set inst [insert_buffer -buffer_cell $TRUNK_BUFFER -load_pins [list $pin] \
-      -location [list [expr {$x0 + $share * ($x1 - $x0)}] [expr {$y0 + $share * ($y1 - $y0)}]] \
-      -buffer_name $name -net_name $name]
+      -location $location -buffer_name $name -net_name $name]
     lappend trunk_cells $inst
+    hold_trunk_cell $inst $location
     set pin "[get_full_name $inst]/A"
   }
   return $pin
@@ -431,19 +518,23 @@ foreach {side pairs} [list west [lrange $placed_pins 0 1] east [lrange $placed_p
     set leaf [insert_buffer -buffer_cell $TRUNK_BUFFER -load_pins [list [lindex $entry 0]] \
       -location [list [lindex $entry 1] $trunk_y] -buffer_name clk_part_leaf -net_name clk_part_leaf]
     lappend trunk_cells $leaf
+    hold_trunk_cell $leaf [list [lindex $entry 1] $trunk_y]
     lappend leaf_inputs [repeat_towards "[get_full_name $leaf]/A" $branch \
       [list [lindex $entry 1] $trunk_y] clk_part_$side]
   }
   set branch_cell [insert_buffer -buffer_cell $TRUNK_BUFFER -load_pins $leaf_inputs \
     -location $branch -buffer_name clk_part_$side -net_name clk_part_$side]
   lappend trunk_cells $branch_cell
+  hold_trunk_cell $branch_cell $branch
   lappend branch_inputs [repeat_towards "[get_full_name $branch_cell]/A" $middle $branch clk_part_$side]
 }
 set middle_cell [insert_buffer -buffer_cell $TRUNK_BUFFER -load_pins $branch_inputs \
   -location $middle -buffer_name clk_part_middle -net_name clk_part_middle]
 lappend trunk_cells $middle_cell
+hold_trunk_cell $middle_cell $middle
 repeat_towards "[get_full_name $middle_cell]/A" $root_location $middle clk_part_root
-puts "flow: partition trunk of [llength $trunk_cells] buffers"
+set held_trunk [place_trunk_cells $block]
+puts "flow: partition trunk of [llength $trunk_cells] buffers, [llength $held_trunk] held at their places"
 foreach inst $trunk_cells {
   set cell [get_cells [get_full_name $inst]]
   set_dont_touch $cell
@@ -683,9 +774,11 @@ puts "flow: $array_nets array nets kept dont_touch"
 # --------------------------------------------------------------------------
 
 # An SRAM's read takes most of the period, so the SRAM is clocked no later
-# than its read registers. While its clock pin is later than their mean
-# arrival at the slow corner, the pin moves up the tree past the buffer
-# that drives it, to a net with room under the fanout limit. Its address
+# than its read registers. While its clock pin is later than the earliest
+# of them at the slow corner, the pin moves up the tree past the buffer
+# that drives it, to a net with room under the fanout limit. Against their
+# mean, the queue SRAM stayed 0.35 ns behind its earliest read register and
+# missed setup by 0.039 ns after routing (run 059_power_layout). Its address
 # and data inputs have the slack to lose. Delaying the read registers
 # instead cost their links to the partitions twice what the read gained,
 # and 0.2 ns of the tree's skew (run 051_grade_layout).
@@ -730,10 +823,10 @@ foreach macro_name $SRAM_CAPTURE_AT_PINS {
   while {1} {
     trial_parasitics
     set sram_late [lindex [clock_arrival [get_pins $macro_name/A_CLK] $CORE_CLOCK slow] 0]
-    set register_mean [lindex [group_arrivals $register_pins $CORE_CLOCK slow] 3]
-    puts [format "flow: %s clocked at %.3f ns, its read registers at %.3f ns on average" \
-      $macro_name $sram_late $register_mean]
-    if {$sram_late <= $register_mean} {
+    lassign [group_arrivals $register_pins $CORE_CLOCK slow] register_first - - register_mean
+    puts [format "flow: %s clocked at %.3f ns, its read registers from %.3f ns, %.3f ns on average" \
+      $macro_name $sram_late $register_first $register_mean]
+    if {$sram_late <= $register_first} {
       break
     }
     set driver [net_driver [$clock_term getNet]]
@@ -1048,5 +1141,9 @@ close $report
 
 if {[llength $faults] > 0} {
   error "clock tree faults: [join [lrange $faults 0 9] {; }]"
+}
+# The trunk stays where the tree put it through the rest of the stage
+foreach cell $held_trunk {
+  $cell setPlacementStatus PLACED
 }
 puts "flow: clock trees built, see $::build_dir/7_cts.clock_groups.rpt"
