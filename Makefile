@@ -11,6 +11,7 @@ include tests/bench.mk
 include tests/checks.mk
 include flow/flow.mk
 include flow/timing.mk
+include flow/power.mk
 include flow/handoff.mk
 include tests/timed.mk
 include tests/formal/formal.mk
@@ -32,6 +33,7 @@ help:
 	@echo "make eco-layout ECO=NAME  an ECO on the routed top, from patched sources"
 	@echo "make cases        regenerate tests/cases from the model"
 	@echo "make signoff      both levels from the sources to GDS, sign-off and own checks"
+	@echo "make power-estimate-seq_plane STAGE=5_place  workload power of a placed level (also seq_top)"
 	@echo "make handoff      GDS, LEF, Liberty, netlists, SPEF and SDC of both levels"
 	@echo "make handoff-readback  the hand-off folder read back against sign-off"
 	@echo "make ci           what CI runs (.ci/run)"
