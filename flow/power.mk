@@ -5,7 +5,13 @@
 POWER_BUILD      := build/power
 POWER_SCOPE      := seq_top_tb.dut
 POWER_THREADS    := 4
-PLANE_SCOPES     := $(foreach plane,0 1 2 3,$(POWER_SCOPE).u_plane$(plane))
+
+# The partition's activity is that of u_plane0, as sign-off's is: of the
+# 1442 flops whose counts differ between the four instances, 1441 carry
+# u_plane0's counts in sign-off's activity of release 2.0. POWER_PLANES
+# names the instances to average instead.
+POWER_PLANES     ?= 0
+PLANE_SCOPES     := $(foreach plane,$(POWER_PLANES),$(POWER_SCOPE).u_plane$(plane))
 
 # The estimate reads <level>/$(STAGE).def under ESTIMATE_LAYOUT, which may
 # be another build such as a release's. ESTIMATE_SIGNOFF names a folder of
@@ -33,8 +39,11 @@ $(POWER_BUILD)/workload.saif: $(BENCH_BUILD)/files.f $(BENCH_RTL) $(BENCH_FILES)
 	exit $$failed
 	mv $@.tmp $@
 
-# The partition's activity is the average over its four instances
-$(POWER_BUILD)/seq_plane.activity: $(POWER_BUILD)/workload.saif flow/activity.py
+$(POWER_BUILD)/planes.inputs: layout-force
+	@mkdir -p $(@D)
+	@python3 flow/stamp.py $@ 'planes=$(POWER_PLANES)'
+
+$(POWER_BUILD)/seq_plane.activity: $(POWER_BUILD)/workload.saif flow/activity.py $(POWER_BUILD)/planes.inputs
 	python3 flow/activity.py $< $(foreach scope,$(PLANE_SCOPES),--scope $(scope)) --out $@
 
 $(POWER_BUILD)/seq_top.activity: $(POWER_BUILD)/workload.saif flow/activity.py

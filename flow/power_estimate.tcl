@@ -55,6 +55,9 @@ if {[llength $tree_cells] > 0} {
 read_constraints
 estimate_parasitics -placement
 
+# Ideal clocks reach their pins at the tree leaves' slew, not at none
+set_clock_transition $TREE_SINK_SLEW [all_clocks]
+
 # --------------------------------------------------------------------------
 # Workload activity
 # --------------------------------------------------------------------------

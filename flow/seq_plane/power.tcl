@@ -14,6 +14,6 @@
 # energy is that of release 2.0's tree at sign-off over its sinks'
 # transitions in the workload, and the slew its mean at the typical corner
 # (run 056_power_estimate).
-set TREE_SINK_ENERGY    8.59
+set TREE_SINK_ENERGY    8.54
 set TREE_SINK_SLEW      0.04
 set TREE_CELL_PATTERNS  {clkbuf_* clkload* clk_*}
