@@ -332,10 +332,11 @@ proc clock_walk {net values} {
     if {[get_property $cell is_buffer] || $inverting} {
       set output [get_pins -of_objects $inst -filter "direction==output"]
       annotate $output $values $inverting
+      set below $values
       if {$inverting} {
-        lset values 1 [expr {1.0 - [lindex $values 1]}]
+        lset below 1 [expr {1.0 - [lindex $values 1]}]
       }
-      lappend sinks {*}[clock_walk [get_nets -of_objects $output] $values]
+      lappend sinks {*}[clock_walk [get_nets -of_objects $output] $below]
     } else {
       lappend sinks $load
     }
