@@ -718,7 +718,64 @@ It added the steps below to the flow, each for a cause recorded in runs
 * The clock tree report leaves the mux flip-flops out of the core tree's
   sinks (``TREE_EXCLUDE``), since the raw oscillators clock them.
 
-11. Open points
+11. Power estimate
+==================
+
+The power at the workload is estimated on a placed level, before the clock
+tree, so that a change such as a new clock gate can be judged at
+placement. The estimate reads the stage's DEF at the typical corner with
+the func_fast SDC and wires estimated from placement, in OpenROAD, whose
+power engine reads the kit's flops as sign-off's does. Its activity comes
+from the RTL run of the locked testbench with ``+test=workload``, and for
+the partition from ``u_plane0``, as sign-off's does. Each flop's output
+takes the activity of the register bit that names it, each input port
+that of its port, and each SRAM pin that of its wrapper's signal. Every
+clock gate and every other clock cell that the RTL places takes its
+wrapper output's activity, which is carried down to the clock pins of its
+sinks. The timer propagates the rest. A flop, gate, clock cell, port or
+SRAM pin without its signal, a layout that already has a tree, and an
+unreadable line of the activity stop the estimate. The targets are listed
+below.
+
+================================================ =================================================
+Target                                           Result
+================================================ =================================================
+``make power-estimate-seq_plane STAGE=5_place``  ``build/seq_plane/power_estimate.rpt``
+``make power-estimate-seq_top STAGE=5_place``    the partition's report, then
+                                                 ``build/seq_top/power_estimate.rpt``
+``make power-estimate-selftest``                 the partition's estimate on four bad inputs,
+                                                 each of which must fail
+``make tree-slew-<level>``                       mean slew at the sinks of the finished level
+================================================ =================================================
+
+``ESTIMATE_LAYOUT`` names another build folder to read, such as a
+release's, and ``ESTIMATE_SIGNOFF`` a folder of sign-off results of the
+same layouts, beside which the report then sets its figures. The top
+counts each partition instance with the partition's estimate.
+
+The tree is added as an energy for each clock transition at a sink, so a
+gated sink counts at its gate's rate. The switching power of the placed
+net from a gate or clock mux to its sinks, which the tree takes over, is
+taken off. The energies, and the slew that every clock pin is given in
+place of the placed net's, are set in ``flow/<level>/power.tcl`` from
+release 2.0, as listed below (run 056_power_estimate).
+
+===================================== =========== ===========
+Figure                                seq_plane   seq_top
+===================================== =========== ===========
+Energy for each transition at a sink  8.54 fJ     11.53 fJ
+Slew at the sinks                     0.04 ns     0.04 ns
+Estimate of release 2.0 at placement  9.276 mW    50.43 mW
+Sign-off of release 2.0               9.229 mW    49.74 mW
+===================================== =========== ===========
+
+The estimate's error on release 2.0 is +0.52% for the partition and
++1.37% for the top, and most of it lies in the logic, whose propagated
+activity is high. A design change is best judged by the estimate's change
+from its figure of release 2.0. The estimate's limits are listed in run
+056_power_estimate.
+
+12. Open points
 ===============
 
 The following points are known and not yet resolved:

@@ -167,7 +167,7 @@ flat timing of the four partitions and the top on sign-off's extraction.
 | `rtl/` | SystemVerilog RTL, one module per file |
 | `tb/`, `tests/`, `model/` | Testbench (locked) and its open items (`tb/pending`), clock-switch, spare spacing, four-state and scan shift benches, test cases and the Python reference model |
 | `constraints/` | SDC of each level and mode |
-| `flow/` | Floorplan, pin, grid, scan, placement, clock tree, routing and finishing stages, the released pin shapes, the flat timing check and the floorplan, scan and release comparison checks |
+| `flow/` | Floorplan, pin, grid, scan, placement, clock tree, routing and finishing stages, the released pin shapes, the flat timing check, the power estimate at placement and the floorplan, scan and release comparison checks |
 | `signoff/`, `designs/` | Sign-off configurations and locked limits of both grades, and the design files |
 | `eco/` | The ECO stage's make include; an ECO adds its patches and settings under `eco/NAME/` |
 | `doc/` | Specification, interfaces, constraints, floorplan, back end, clocking, verification, checks, review and integration notes |
@@ -191,6 +191,7 @@ folder. `make help` lists the targets:
 | `make mutant-proofs` | Proofs that top mutant 97 changes no output (`mutant-proofs-selftest` fails them on bad inputs) |
 | `make signoff` | Both levels from the sources to GDS, the sign-off of `seq_plane_160` and `seq_top_160`, and the project's own checks (floorplan, scan shift, mutant proofs, four-state, clock switch benches, drive bounds, spare spacing, flat timing and clock tree targets, the timed run of the routed mux cells and its self-test, and the flow-to-sign-off correlation); `SIGNOFF_RECORD=--record` renews `runs/signoff.csv` |
 | `make correlation` | The flow's final slack in every mode and corner against the last sign-off run |
+| `make power-estimate-seq_plane STAGE=5_place`, `make power-estimate-seq_top STAGE=5_place` | Power at the workload on the placed level, before the clock tree, in `build/<level>/power_estimate.rpt`, with the tree added from release 2.0 (`power-estimate-selftest` fails it on bad inputs); 9.276 and 50.43 mW on release 2.0's layouts against sign-off's 9.229 and 49.74 mW (run 056_power_estimate) |
 | `make handoff`, `make handoff-readback` | GDS, LEF, netlists, Liberty and SPEF per corner, stand-alone SDC per mode and corner, pin orders and both switch records in `build/handoff/`, and their read-back against sign-off |
 | `make handoff-compare RELEASE_HANDOFF=folder` | Outline, pins and pin order against an earlier release's hand-off (`handoff-compare-selftest` fails it on a moved pin) |
 | `make release-pins RELEASE_HANDOFF=folder` | Writes the pin shapes that the pins stage holds from a release's hand-off |
@@ -207,7 +208,8 @@ those releases unchanged. The hand-off of release 1.2 built so is the one
 sign-off lock, design, bench, coverage and mutant checks of both 160 MHz
 configurations, the partition's layout with its floorplan checks and
 views, the top's placement with its floorplan and register file zone checks
-and the zone's self-test, the equivalence of the placed partition netlist
+and the zone's self-test, the power estimate of both placed levels and its
+self-test, the equivalence of the placed partition netlist
 with its RTL, the early sign-off of both levels, and a parse of every
 document. The top's function checks need the partition's routed netlist,
 its model in the gate-level runs, so they start once the partition is laid
