@@ -11,7 +11,7 @@ gates that it adds are judged on the placed layout, before the clock tree
 is built. This run builds that estimate and calibrates it on release 2.0,
 whose sign-off read 9.228 mW for the partition and 49.74 mW for the top
 (12.83 mW of the top's own cells and 9.228 mW for each partition). The
-figures are those of commit b78d3da. Release 2.0's layouts were read from
+figures are those of commit 2032120. Release 2.0's layouts were read from
 a clean build of commit acba68e, and the estimate was also run on this
 branch's own placement, whose DEFs are byte-identical to release 2.0's.
 
@@ -197,7 +197,7 @@ four failed as below.
 
    Error: power_estimate.tcl, 184 1 of 1952 registers have no activity in
      build/power/selftest/register.activity: u_engine.wait_target_q[3]$_DFF_PP0_
-   Error: power_estimate.tcl, 369 1 clock cells have no clock activity in
+   Error: power_estimate.tcl, 370 1 clock cells have no clock activity in
      build/power/selftest/gate.activity: u_fbc.g_total[0].u_gate.u_icg
    Error: power_estimate.tcl, 84 build/power/selftest/line.activity:10:
      unreadable line 'cfg_addr[3]  86.00'

@@ -62,5 +62,5 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,commit
 053_dclk_reset,seq_top,dclk_reset spare spacing diagnosis (bench count),not run,not run,not run,not run,not run,not run,1e721ce
 054_release_2_0,seq_plane_160,release from a clean checkout (SIGNOFF PASS also under --release),0.267,0.000,0.075,0,0,210580,acba68e
 054_release_2_0,seq_top_160,release from a clean checkout (SIGNOFF PASS also under --release),0.117,0.000,0.105,0,0,240310,acba68e
-056_power_estimate,seq_plane,power estimate at placement (9.276 mW; sign-off 9.229 mW),not run,not run,not run,not run,not run,not read,b78d3da
-056_power_estimate,seq_top,power estimate at placement (50.43 mW; sign-off 49.74 mW),not run,not run,not run,not run,not run,not read,b78d3da
+056_power_estimate,seq_plane,power estimate at placement (9.276 mW; sign-off 9.229 mW),not run,not run,not run,not run,not run,not read,2032120
+056_power_estimate,seq_top,power estimate at placement (50.43 mW; sign-off 49.74 mW),not run,not run,not run,not run,not run,not read,2032120
