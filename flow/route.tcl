@@ -81,6 +81,26 @@ if {$setup < $ROUTE_SETUP_MARGIN || $hold < $ROUTE_HOLD_MARGIN || $limits > 0} {
   read_constraints_from $::env(SHIFT_SDC)
   repair_timing -hold -hold_margin $HOLD_MARGIN
   read_constraints_from $::env(SDC)
+
+  # A small buffer with a slow edge on a path under the margin takes the
+  # next size that drives its load, where the level sets a slew limit
+  if {[info exists ROUTE_SLEW_LIMIT]} {
+    set sized 0
+    foreach inst [get_cells *] {
+      if {![regexp {^sg13g2_(buf|inv)_[12]$} [get_property $inst ref_name] -> function]} {
+        continue
+      }
+      set output [get_pins -of_objects $inst -filter "direction==output"]
+      if {[get_property $output slew_max] <= $ROUTE_SLEW_LIMIT ||
+          [get_property $output slack_max] >= $ROUTE_SETUP_MARGIN} {
+        continue
+      }
+      set cell [$block findInst [get_full_name $inst]]
+      $cell swapMaster [[ord::get_db] findMaster sg13g2_${function}_4]
+      incr sized
+    }
+    puts "flow: $sized small buffers and inverters with edges over $ROUTE_SLEW_LIMIT ns sized up"
+  }
   free_repair_buffers
   detailed_placement
   set touched 0

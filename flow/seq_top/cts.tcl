@@ -23,6 +23,8 @@ set ROOT_BUFFER            sg13g2_buf_8
 set TRUNK_BUFFER           sg13g2_buf_8
 set TRUNK_SEGMENT          210.0
 set TRUNK_REACH            40.0
+set SRAM_CLOCK_LEAD        0.0
+set SRAM_CLOCK_DRIVER      sg13g2_buf_8
 set DELAY_CELL             sg13g2_dlygate4sd3_1
 set DELAY_BUFFER           sg13g2_buf_2
 
@@ -773,12 +775,15 @@ puts "flow: $array_nets array nets kept dont_touch"
 # SRAM clocks
 # --------------------------------------------------------------------------
 
-# An SRAM's read takes most of the period, so the SRAM is clocked no later
-# than its read registers. While its clock pin is later than the earliest
-# of them at the slow corner, the pin moves up the tree past the buffer
-# that drives it, to a net with room under the fanout limit. Against their
-# mean, the queue SRAM stayed 0.35 ns behind its earliest read register and
-# missed setup by 0.039 ns after routing (run 059_power_layout). Its address
+# An SRAM's read takes most of the period, so the SRAM is clocked ahead of
+# its read registers. While its clock pin is not SRAM_CLOCK_LEAD ahead of
+# the earliest of them at the slow corner, the pin moves up the tree past
+# the buffer that drives it, to a net with room under the fanout limit.
+# Against the registers' mean the queue SRAM stayed 0.35 ns behind its
+# earliest read register and missed setup by 0.039 ns after routing. A
+# lead of 0.3 ns took both SRAMs two levels up and the core skew to
+# 0.884 ns, over its limit, since the SRAMs count among the tree's sinks
+# (run 059_power_layout). Its address
 # and data inputs have the slack to lose. Delaying the read registers
 # instead cost their links to the partitions twice what the read gained,
 # and 0.2 ns of the tree's skew (run 051_grade_layout).
@@ -826,7 +831,7 @@ foreach macro_name $SRAM_CAPTURE_AT_PINS {
     lassign [group_arrivals $register_pins $CORE_CLOCK slow] register_first - - register_mean
     puts [format "flow: %s clocked at %.3f ns, its read registers from %.3f ns, %.3f ns on average" \
       $macro_name $sram_late $register_first $register_mean]
-    if {$sram_late <= $register_first} {
+    if {$sram_late <= $register_first - $SRAM_CLOCK_LEAD} {
       break
     }
     set driver [net_driver [$clock_term getNet]]
@@ -841,6 +846,15 @@ foreach macro_name $SRAM_CAPTURE_AT_PINS {
     }
     $clock_term disconnect
     $clock_term connect $parent
+
+    # The net that the pin joins now also drives the macro's clock pin over
+    # a longer wire, so its driver is sized up to keep its edge. Left at
+    # the tree builder's size 2, the queue SRAM's clock edge was 0.31 ns and
+    # its read missed by 0.005 ns at sign-off (run 059_power_layout).
+    set parent_driver [net_driver $parent]
+    if {$parent_driver ne "NULL" && [regexp {^sg13g2_buf_[124]$} [[$parent_driver getMaster] getName]]} {
+      $parent_driver swapMaster [[ord::get_db] findMaster $SRAM_CLOCK_DRIVER]
+    }
     puts "flow: $macro_name clock moved ahead of [$driver getName]"
   }
 }

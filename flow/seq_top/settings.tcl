@@ -225,6 +225,14 @@ set HOLD_MARGIN         0.1
 set ROUTE_SETUP_MARGIN  0.30
 set ROUTE_HOLD_MARGIN   0.05
 
+# Repair buffers of the smallest sizes are left driving long strip links
+# with edges of 1.0 to 1.2 ns, whose delay reads about 0.06 ns worse at
+# sign-off than on the flow's extraction. A register file link to the east
+# partition read +0.038 ns in the flow and -0.024 ns at sign-off. After
+# routing, such buffers on paths under the margin are sized up (run
+# 059_power_layout).
+set ROUTE_SLEW_LIMIT    0.75
+
 # At sign-off's slow-corner capacitance a repair buffer on a 1.8 mm net went
 # from under the 300 fF limit to 320 fF. The estimates carry that scale now,
 # and repair_design still keeps 15% of each limit for the routes' detours.
