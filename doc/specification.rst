@@ -15,8 +15,9 @@ per plane, dispatches each to its plane, grants the shared charge pumps and
 regulators by current and ramp demand, and counts fail bits during verify. It
 is built in IHP SG13G2 and runs at 160 MHz (6.25 ns) on the fast oscillator,
 or at 25 MHz on the low-current oscillator when the package current is capped.
-This is the 160 MHz grade, release 2.0. Releases 1.0 to 1.2 are the 140 MHz
-grade (7.142 ns) of the same function, with the same outline, pins and pin
+This is the 160 MHz grade, release 2.1, which cuts release 2.0's power at
+the workload by gating the partition's idle registers (section 12).
+Releases 1.0 to 1.2 are the 140 MHz grade (7.142 ns) of the same function, with the same outline, pins and pin
 order, so that either grade drops into the same place on the die.
 
 The block has two levels. ``seq_plane`` holds one plane's microcoded engine
@@ -59,10 +60,10 @@ at an instance, because the partition is hardened. It is 8, so a page of
 doubles the page time to 512 cycles.
 
 The block was estimated at about 76,000 placed cells, with 16,000 in each
-partition and 12,000 of the top's own. The layouts of the 160 MHz grade
-(run 051_grade_layout) hold 10,978 placed cells in the partition and
-19,732 in the top, about 63,600 with four partitions, against 10,983 and
-18,300 in release 1.1. The design is neither padded nor cut to meet the
+partition and 12,000 of the top's own. The layouts of release 2.1 (run
+059_power_layout) hold 10,739 placed cells in the partition and 19,949 in
+the top, about 62,900 with four partitions, against 11,044 and 19,845 in
+release 2.0 and 10,983 and 18,300 in release 1.1. The design is neither padded nor cut to meet the
 estimate. The top exceeds its share because of its antenna diodes, repair
 buffers and port buffers. The placed cells of both levels are listed below
 by class, as ``flow/cell_classes.py`` counts them in the final DEFs (the
@@ -72,15 +73,15 @@ counted.
 ======================== ========= =======
 Class                    seq_plane seq_top
 ======================== ========= =======
-Logic                    5,665     3,467
-Logic remapped by repair 0         2,357
+Logic                    5,340     3,317
+Logic remapped by repair 7         2,479
 Tie cells                174       269
 Flip-flops               1,952     1,311
-Clock tree               618       296
-Repair buffers           1,218     4,075
-Port buffers             751       2,753
-Antenna diodes           600       5,204
-Placed cells             10,978    19,732
+Clock tree               730       356
+Repair buffers           1,184     4,264
+Port buffers             752       2,753
+Antenna diodes           600       5,200
+Placed cells             10,739    19,949
 ======================== ========= =======
 
 3. Memories

@@ -16,19 +16,19 @@ seq_plane,timed_endpoints,15962
 seq_plane,wire_length_um,459382
 seq_plane_160,bench_page_verify_cycles,256
 seq_plane_160,bench_verify_latency_cycles,12
-seq_plane_160,cell_area_um2,210583
+seq_plane_160,cell_area_um2,208883
 seq_plane_160,core_area_um2,494293
 seq_plane_160,die_area_um2,512270
-seq_plane_160,excepted_endpoints,2446
+seq_plane_160,excepted_endpoints,2458
 seq_plane_160,exceptions,6
-seq_plane_160,hold_slack_ns,0.075101
+seq_plane_160,hold_slack_ns,0.077323
 seq_plane_160,max_delays_ns,6
 seq_plane_160,period_ns,6.25
-seq_plane_160,power_mw,9.22863
-seq_plane_160,setup_slack_ns,0.266499
-seq_plane_160,synth_cells,7851
-seq_plane_160,timed_endpoints,16034
-seq_plane_160,wire_length_um,432600
+seq_plane_160,power_mw,5.89074
+seq_plane_160,setup_slack_ns,0.31612
+seq_plane_160,synth_cells,7512
+seq_plane_160,timed_endpoints,16043
+seq_plane_160,wire_length_um,459873
 seq_top,bench_page_verify_cycles,256
 seq_top,bench_verify_latency_cycles,12
 seq_top,cell_area_um2,224109
@@ -46,19 +46,19 @@ seq_top,timed_endpoints,19653
 seq_top,wire_length_um,1.79848e+06
 seq_top_160,bench_page_verify_cycles,256
 seq_top_160,bench_verify_latency_cycles,12
-seq_top_160,cell_area_um2,240314
+seq_top_160,cell_area_um2,238978
 seq_top_160,core_area_um2,3.06655e+06
 seq_top_160,die_area_um2,3.1242e+06
 seq_top_160,excepted_endpoints,2573
 seq_top_160,exceptions,26
-seq_top_160,hold_slack_ns,0.104705
+seq_top_160,hold_slack_ns,0.070342
 seq_top_160,max_delays_ns,7.5
 seq_top_160,period_ns,6.25
-seq_top_160,power_mw,49.7444
-seq_top_160,setup_slack_ns,0.117417
+seq_top_160,power_mw,36.681
+seq_top_160,setup_slack_ns,0.100973
 seq_top_160,synth_cells,6295
 seq_top_160,timed_endpoints,19704
-seq_top_160,wire_length_um,1.85507e+06
+seq_top_160,wire_length_um,1.87908e+06
 seq_top_eco1,bench_page_verify_cycles,256
 seq_top_eco1,bench_verify_latency_cycles,12
 seq_top_eco1,cell_area_um2,224501
