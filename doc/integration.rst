@@ -145,13 +145,14 @@ The specification's static drop limit of 3% per rail is given in full to
 the block, as 2.0% inside each partition and 1.0% at the top, both measured
 from the TopMetal2 pins. No share of it is left to the chip's grid, whose
 drop to the pins adds to the block's. The figures are given below, the
-worse rail of each level (run 052_grade_signoff, at the workload's power).
+worse rail of each level (run 060_power_signoff, at the workload's power
+of release 2.1).
 
 ============ ========= ===========
 Level        Limit     Static drop
 ============ ========= ===========
-seq_plane    2.0%      0.048%
-seq_top      1.0%      0.045%
+seq_plane    2.0%      0.037%
+seq_top      1.0%      0.069%
 ============ ========= ===========
 
 The top's figure takes the partitions' current from their Liberty views, and
@@ -352,7 +353,49 @@ Chain     Registers                                    Domain
 7         the top's dclk registers                     dclk
 ========= ============================================ =========
 
-7. Changes in release 2.0
+7. Changes in release 2.1
+=========================
+
+Release 2.1 is the 160 MHz grade of release 2.0 at less power. Nine clock
+gates in the partition stop the clocks of register groups that the
+workload leaves idle (*Array Operation Sequencer: Specification*, section
+12), and both levels are laid out anew from the RTL in release 2.0's
+outlines with its pins held. The function, the programming model, the
+clocks, the constraints and every port budget are those of release 2.0.
+The changes for the integrator are listed below.
+
+=========================== ==========================================================
+Item                        Change against release 2.0
+=========================== ==========================================================
+Power at the workload       5.89 mW a partition instead of 9.23 mW, 36.7 mW at the top
+                            with its partitions instead of 49.7 mW (typical corner,
+                            the testbench's workload; run 060_power_signoff)
+Power in func_lp            0.67 mW a partition and 4.24 mW at the top, against 0.99
+                            and 5.50 mW, by the flow's power analysis a cycle at
+                            40 ns; not a sign-off figure
+Timing views                New Liberty views of both levels at every corner, new
+                            SPEF, netlists and stand-alone SDCs per mode and corner;
+                            the partition's clock latency is 1.11 ns at the slow
+                            corner instead of 1.05 ns, and the top's tree is
+                            balanced to it
+Slack                       Partition setup +0.316 ns, hold +0.077 ns; top setup
+                            +0.101 ns, hold +0.070 ns (scan_shift); flat core skew
+                            0.655 ns against 0.7 ns
+Outline, pins, pin order    Unchanged, compared by script on both releases' LEFs and
+                            pin orders (section 8.1)
+Cell count and area         See the README's table of both releases
+Scan                        The same four chains in each partition and eight at the
+                            top; the new gates are open while ``scan_en`` is 1
+=========================== ==========================================================
+
+The partition's registers behind a new gate hold their value while the
+gate is closed, where release 2.0 loaded the same value again. Nothing at
+the ports changes, and the equivalence check proves each level's netlist
+equal to its RTL. Each new gate is open while the partition's reset is
+asserted, so that the registers behind it are cleared by the clock edges
+of the reset synchronizer as the others are.
+
+8. Changes in release 2.0
 =========================
 
 Release 2.0 is the 160 MHz grade of the same function, laid out anew from
@@ -379,11 +422,11 @@ Reset and switch bounds     Derived again for 6.25 ns: core reset within 27 ns a
 Timing views                New Liberty views of both levels at every corner, new
                             SPEF, netlists and stand-alone SDCs per mode and corner
 Outline, pins, pin order    Unchanged, compared by script on both releases' LEFs and
-                            pin orders (section 7.1)
+                            pin orders (section 8.1)
 Cell count and area         See the README's table of both releases
 =========================== ==========================================================
 
-7.1 Outline and pins against release 1.2
+8.1 Outline and pins against release 1.2
 ----------------------------------------
 
 ``make handoff-compare RELEASE_HANDOFF=<folder>`` compares the abstracts
@@ -395,7 +438,7 @@ difference. Antenna figures and obstructions are not compared, since they
 follow the layout inside the block. ``make handoff-compare-selftest``
 fails it on a copy with one pin shape moved and on a cut abstract.
 
-7.2 Changes in release 1.2
+8.2 Changes in release 1.2
 --------------------------
 
 Release 1.2 is ECO 1 on the routed top of release 1.1. It changes only cells
@@ -425,7 +468,7 @@ Behaviour at the ports      The clock switch and reset figures of the interface
                             ``rst_n`` is stated for other oscillator periods
 =========================== ==========================================================
 
-8. Estimates and open items
+9. Estimates and open items
 ===========================
 
 The following figures rest on an estimate:
@@ -433,10 +476,11 @@ The following figures rest on an estimate:
 * The top's sign-off timing takes each partition as its Liberty view, so
   its slack leaves out the paths inside the partitions, which the
   partition's own sign-off covers. Flat timing of the four copies and the
-  top on sign-off's extraction gave a setup slack of +0.116 ns at the slow
-  corner against +0.117 ns from the views, and a hold slack of +0.075 ns
-  at the fast corner, which is the partition's own, against +0.105 ns at
-  the top in func_fast (run 052_grade_signoff). A view
+  top on sign-off's extraction gave a setup slack of +0.100 ns at the slow
+  corner against +0.101 ns from the views, and a hold slack of +0.062 ns
+  at the fast corner, inside a partition, against +0.077 ns in the
+  partition's own sign-off and +0.105 ns at the top in func_fast (run
+  060_power_signoff). A view
   carries only the first cell's capacitance behind each input pin, not the
   partition's wire to it (run 035_flow_correlation).
 * The top's static drop and power take the partitions' current from their
@@ -470,8 +514,8 @@ not the partition's RTL (run 039_partition_netlists). The top's bench,
 coverage and mutants still run the partition's RTL. The project's list of
 open items, ``tb/pending``, is empty.
 
-9. Read-back
-============
+10. Read-back
+=============
 
 The read-back of release 2.0 (run 054_release_2_0) found the 41 files as
 listed, the LEF and GDS of both levels in agreement (757 and 2,766 pins),

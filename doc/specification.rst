@@ -635,3 +635,20 @@ Top: setup repair buffers          1.4 mW    The flow adds them where setup need
 Power in the low-current mode is recorded with the flow's power analysis
 and the workload's activity a cycle at 40 ns, before and after the change.
 Sign-off does not measure it.
+
+12.4 Result
+-----------
+
+The routed layouts of release 2.1 give the power below at the workload
+(run 060_power_signoff), against the plan's estimate and the goals.
+
+=================== ========= ========= ========= =========
+Level               2.0       Estimate  2.1       Goal
+=================== ========= ========= ========= =========
+Partition           9.23 mW   6.4 mW    5.89 mW   8.30 mW
+Top with partitions 49.7 mW   38.4 mW   36.7 mW   44.7 mW
+=================== ========= ========= ========= =========
+
+The partition's registers save 2.56 mW and its tree 0.80 mW. The top's own
+cells take 0.29 mW more than in release 2.0, in its new tree and repair
+buffers.
