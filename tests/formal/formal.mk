@@ -5,12 +5,17 @@
 FORMAL_BUILD    := build/formal
 FORMAL_SOURCES  := tests/formal/mutant97.sby tests/formal/mutant97_env.sv tests/formal/plane_cut.ys \
                    tests/formal/mutant97_top.sby tests/formal/mutant97_top_env.sv tests/formal/top_link.sv \
-                   tests/formal/cells.sv
-FORMAL_VARIANTS := $(foreach variant,original mutant held,$(FORMAL_BUILD)/variants/seq_plane_if_$(variant).sv)
+                   tests/formal/fbc_start_gate.sby tests/formal/fbc_start_gate_env.sv tests/formal/cells.sv
+FORMAL_VARIANTS := $(foreach variant,original mutant held,$(FORMAL_BUILD)/variants/seq_plane_if_$(variant).sv) \
+                   $(foreach variant,original start_gate,$(FORMAL_BUILD)/variants/seq_fbc_$(variant).sv)
 
 .PHONY: mutant-proofs mutant-proofs-selftest
 
 $(FORMAL_BUILD)/variants/seq_plane_if_%.sv: rtl/seq_plane_if.sv tests/formal/variant.py
+	mkdir -p $(dir $@)
+	python3 tests/formal/variant.py $* $< $@
+
+$(FORMAL_BUILD)/variants/seq_fbc_%.sv: rtl/seq_fbc.sv tests/formal/variant.py
 	mkdir -p $(dir $@)
 	python3 tests/formal/variant.py $* $< $@
 
@@ -28,11 +33,13 @@ start=$$(date +%s); \
 	[ $$status -eq 0 ] && [ "$$result" = $(3) ] || { echo "$(1) $(2): not $(3), see $(FORMAL_BUILD)/$(1)_$(2).log"; exit 1; }
 endef
 
-# The partition against mutant 97, and the top's side of its environment
+# The partition against mutant 97, the top's side of its environment, and
+# the partition against the stuck start term of the accumulate gate
 mutant-proofs: $(FORMAL_VARIANTS) $(FORMAL_SOURCES)
 	@mkdir -p $(FORMAL_BUILD)
 	@$(call sby_task,mutant97,mutant,PASS)
 	@$(call sby_task,mutant97_top,top,PASS)
+	@$(call sby_task,fbc_start_gate,start_gate,PASS)
 
 # The same proof on an unmutated copy, then inputs that must fail each proof
 mutant-proofs-selftest: $(FORMAL_VARIANTS) $(FORMAL_SOURCES)
@@ -44,3 +51,6 @@ mutant-proofs-selftest: $(FORMAL_VARIANTS) $(FORMAL_SOURCES)
 	@$(call sby_task,mutant97,reset_clock,FAIL)
 	@$(call sby_task,mutant97_top,long_window,FAIL)
 	@$(call sby_task,mutant97_top,test_mode,FAIL)
+	@$(call sby_task,fbc_start_gate,original,PASS)
+	@$(call sby_task,fbc_start_gate,scan_lemmas,FAIL)
+	@$(call sby_task,fbc_start_gate,scan_shift,FAIL)

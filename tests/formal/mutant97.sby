@@ -32,6 +32,8 @@ smtbmc yices
 read_verilog -sv cells.sv
 read_slang --top seq_plane --ignore-assertions --ignore-timing seq_pkg.sv seq_rstsync.sv seq_clkgate.sv seq_sram_256x32.sv seq_sram_256x16.sv seq_plane_if.sv seq_engine.sv seq_fbc.sv seq_plane.sv
 script plane_cut.ys
+# Every named register but the mutated one, for the miter's correspondence
+expose -dff seq_plane/w:* seq_plane/w:u_if.cfg_valid_q %d
 rename seq_plane plane_original
 design -stash original
 
@@ -40,6 +42,7 @@ original_rtl: read_slang --top seq_plane --ignore-assertions --ignore-timing seq
 mutant_rtl:   read_slang --top seq_plane --ignore-assertions --ignore-timing seq_pkg.sv seq_rstsync.sv seq_clkgate.sv seq_sram_256x32.sv seq_sram_256x16.sv seq_plane_if_mutant.sv seq_engine.sv seq_fbc.sv seq_plane.sv
 held_rtl:     read_slang --top seq_plane --ignore-assertions --ignore-timing seq_pkg.sv seq_rstsync.sv seq_clkgate.sv seq_sram_256x32.sv seq_sram_256x16.sv seq_plane_if_held.sv seq_engine.sv seq_fbc.sv seq_plane.sv
 script plane_cut.ys
+expose -dff seq_plane/w:* seq_plane/w:u_if.cfg_valid_q %d
 rename seq_plane plane_variant
 design -stash variant
 

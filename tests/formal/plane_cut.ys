@@ -25,6 +25,3 @@ expose -input w:code_rdata w:trim_rdata
 expose w:code_ce w:code_we w:code_addr w:code_wdata w:trim_ce w:trim_we w:trim_addr w:trim_wdata
 cd ..
 opt_clean
-
-# Every named register but the mutated one, for the miter's correspondence
-expose -dff seq_plane/w:* seq_plane/w:u_if.cfg_valid_q %d
