@@ -66,3 +66,4 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,commit
 056_power_estimate,seq_top,power estimate at placement (50.43 mW; sign-off 49.74 mW),not run,not run,not run,not run,not run,not read,2032120
 057_dclk_reset_trace,seq_top,dclk_reset random start trace (Verilator; no design change),not run,not run,not run,not run,not run,not run,e22f9f3
 058_clock_phase,seq_top,clock phases and pulse widths of release 2.0 (clock phase PASS),not run,not run,not run,not run,not run,not run,2a0098b
+061_mutant_start,seq_top,proof that top mutant 101 changes no output (k-induction PASS; no design change),not run,not run,not run,not run,not run,not run,e7cd0c6
