@@ -180,18 +180,19 @@ chain 2 one flop longer than the copy lists.
 4. Results
 ==========
 
-The results on the 160 MHz grade are listed below (run 052_grade_signoff).
-The four-state runs use the synthesized netlists, which the grade did not
-change after run 050_grade_place, and the scan shift runs use the final
-netlists of the layouts of run 051_grade_layout.
+The results on release 2.1 are listed below (run 060_power_signoff, and
+again in run 062_release_2_1). The four-state runs use the synthesized
+netlists, and the scan shift runs use the final netlists of the layouts of
+run 059_power_layout. The runs of release 2.0 (run 052_grade_signoff) gave
+the same counts.
 
 ===================== ================================================================================================ =================
 Check                 Result                                                                                           Run
 ===================== ================================================================================================ =================
-Four-state, RTL       6 of 6 pass, seeds 1 to 3 at both rates                                                          052_grade_signoff
-Four-state, netlists  6 of 6 pass, seeds 1 to 3 at both rates                                                          052_grade_signoff
-Scan shift, partition 4 chains of 488 flops, all intact                                                                052_grade_signoff
-Scan shift, top       chains 0 to 3 of 1,952 flops through the four partitions, 4 to 6 of 364 and 7 of 202, all intact 052_grade_signoff
+Four-state, RTL       6 of 6 pass, seeds 1 to 3 at both rates                                                          060_power_signoff
+Four-state, netlists  6 of 6 pass, seeds 1 to 3 at both rates                                                          060_power_signoff
+Scan shift, partition 4 chains of 488 flops, all intact                                                                060_power_signoff
+Scan shift, top       chains 0 to 3 of 1,952 flops through the four partitions, 4 to 6 of 364 and 7 of 202, all intact 060_power_signoff
 Reset start case      four-state passes; fails from 2 of 10 two-state starts in the simulator and 7 of 10 in Verilator 057_dclk_reset_trace
 ===================== ================================================================================================ =================
 

@@ -506,8 +506,8 @@ Hold, fast corner      +0.026 ns    -0.040 ns    scan data input of
 The partition keeps positive slack with revision 0.1.4 (+0.613 ns setup,
 +0.072 ns hold), but its timing views were written with revision 0.1.3.
 
-Both levels of release 2.0 are signed off, also under ``--release`` (run
-054_release_2_0). In the top's gate-level runs each partition copy is
+Both levels of release 2.1 are signed off, also under ``--release`` (run
+062_release_2_1), as were those of release 2.0 (run 054_release_2_0). In the top's gate-level runs each partition copy is
 simulated as its routed netlist, the model named in the partition's macro
 entry, so that the top's runs see the power-on behaviour of the cells and
 not the partition's RTL (run 039_partition_netlists). The top's bench,
@@ -517,14 +517,15 @@ open items, ``tb/pending``, is empty.
 10. Read-back
 =============
 
-The read-back of release 2.0 (run 054_release_2_0) found the 41 files as
+The read-back of release 2.1 (run 062_release_2_1) found the 41 files as
 listed, the LEF and GDS of both levels in agreement (757 and 2,766 pins),
 every Liberty view loadable, and every delivered SDC free of warnings. Timed
 on the same parasitics, every endpoint slack under the delivered SDC lies
 within 0.05 ps of the project's own constraints, and all 36 worst slacks of
 both levels in every mode and corner agree with sign-off's within 0.1 ps,
-against a tolerance of 10 ps. Release 1.1's read-back (run
-044_release_1_1) had found the same agreement. The delivered SPEF is OpenROAD's extraction
+against a tolerance of 10 ps. The read-backs of release 2.0 (run
+054_release_2_0) and release 1.1 (run 044_release_1_1) had found the same
+agreement. The delivered SPEF is OpenROAD's extraction
 of the final DEF with sign-off's rules and scale by corner. The layout
 flow's own extraction reads 1.7% (top) to 5.4% (partition) more wire
 capacitance, and gave gaps of up to 47.7 ps (run 032_handoff_readback).

@@ -147,6 +147,6 @@ Correlation                         every gap within 0.12 ns
 Sign-off's mutant check on the top counts 18 of 20 in its control draw
 (release 2.0: 19 of 20, with the same bar of 14). The new survivor is the
 start term of the accumulate gate's enable in ``u_plane0.u_fbc``, whose
-only effect is to clear the unit count at a start. It is taken up in run
-061_mutant_start. The top's coverage misses the same five lines of
+only effect is to clear the unit count at a start. Run 061_mutant_start
+proves it changes no output with ``scan_en`` at 0. The top's coverage misses the same five lines of
 ``seq_regfile.sv`` as in release 2.0.

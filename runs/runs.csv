@@ -66,4 +66,11 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,commit
 056_power_estimate,seq_top,power estimate at placement (50.43 mW; sign-off 49.74 mW),not run,not run,not run,not run,not run,not read,2032120
 057_dclk_reset_trace,seq_top,dclk_reset random start trace (Verilator; no design change),not run,not run,not run,not run,not run,not run,e22f9f3
 058_clock_phase,seq_top,clock phases and pulse widths of release 2.0 (clock phase PASS),not run,not run,not run,not run,not run,not run,2a0098b
+059_power_layout,seq_plane,place P2 (power estimate 5.736 mW),0.311,0.000,not read,0,not run,not read,ac286fd
+059_power_layout,seq_plane,finish P2 (flow's extraction),0.260,0.000,0.081,0,0,208883,ac286fd
+059_power_layout,seq_top,finish T11 (flow's extraction; placed estimate 36.28 mW),0.110,0.000,0.110,0,0,238978,0c9f410
+060_power_signoff,seq_plane_160,sign-off (SIGNOFF PASS; power 5.891 mW),0.316,0.000,0.077,0,0,208883,0c9f410
+060_power_signoff,seq_top_160,sign-off (SIGNOFF PASS; power 36.681 mW),0.101,0.000,0.070,0,0,238978,0c9f410
 061_mutant_start,seq_top,proof that top mutant 101 changes no output (k-induction PASS; no design change),not run,not run,not run,not run,not run,not run,e7cd0c6
+062_release_2_1,seq_plane_160,release from a clean checkout (SIGNOFF PASS also under --release),0.316,0.000,0.077,0,0,208883,9ada497
+062_release_2_1,seq_top_160,release from a clean checkout (SIGNOFF PASS also under --release),0.101,0.000,0.070,0,0,238978,9ada497

@@ -12,108 +12,127 @@ bus pipeline in a strip below them.
 
 ![Routed top with its four partitions](doc/img/seq_top_routed.png)
 
-**Release 2.0 is the 160 MHz grade (osc_fast at 6.25 ns), commit acba68e,
-tagged `v2.0`. Both configurations, `seq_plane_160` and `seq_top_160`, give
-SIGNOFF PASS, also under `--release`, in the outline, pins and pin order of
-release 1.2.** The figures below come from run 054_release_2_0, made from a clean
-checkout of acba68e, unless another run is named. Release 2.0 starts from
-release 1.2's function with ECO 1 folded into the sources, and is a new
-layout from the RTL.
+The picture is drawn by the flow's picture stage (`flow/picture.tcl`) from the final DEF of run 060_power_signoff.
 
-Releases 1.0 to 1.2 are the 140 MHz grade (7.142 ns). Release 1.2 is commit
-7852b30, tagged `v1.2` (ECO 1 on the routed top of release 1.1), release 1.1
-is commit 4dbc422, tagged `v1.1`, and release 1.0 is commit e72860c, tagged
-`v1.0`. Their limits stay in `signoff/` (`seq_plane.limits.toml`,
-`seq_top.limits.toml`) beside those of the 160 MHz grade.
+**Release 2.1 is the 160 MHz grade (osc_fast at 6.25 ns) at 36% less power
+a partition and 26% less at the top, commit 9ada497. Both configurations,
+`seq_plane_160` and `seq_top_160`, give SIGNOFF PASS with the power goals
+of release 2.1 (8.30 mW a partition, 44.7 mW at the top), in the outline,
+pins and pin order of release 2.0.** Nine clock gates in the partition stop
+the clocks of register groups that the workload leaves idle, and both
+levels are laid out anew from the RTL. The figures below come from run
+060_power_signoff on the layouts of run 059_power_layout, unless another
+run is named. Run 062_release_2_1 rebuilt both levels from a clean
+checkout of 9ada497 in the work area, with byte-identical final DEFs and
+the same figures, and gave SIGNOFF PASS also under `--release`, with the
+lock check passing.
 
-## Release 1.2 against release 2.0
+Release 2.0 (commit acba68e) is the same grade at release 2.0's power,
+and releases 1.0 to 1.2 are the 140 MHz grade (7.142 ns). Every release is
+listed by its commit under Building. Their limits stay in `signoff/` beside
+those of release 2.1.
 
-Each figure of release 2.0 comes from run 054_release_2_0 and each of
-release 1.2 from run 048_release_1_2 (the top of 1.2 is ECO 1,
-`seq_top_eco1`), except that the slack of release 1.2 by mode was read by
-sign-off's slack check on the layouts rebuilt from tag `v1.2` in run
-054_release_2_0. Slack is sign-off's worst over the corners, setup at the
+## Release 2.0 against release 2.1
+
+Each figure of release 2.0 comes from run 054_release_2_0 (its power by
+kind from run 055_power_breakdown) and each of release 2.1 from run
+060_power_signoff. Slack is sign-off's worst over the corners, setup at the
 slow corner and hold at the fast one; the tree figures are those of the
 flat timing of the four partitions and the top on sign-off's extraction.
+Power is sign-off's `power_mw` at the typical corner on the testbench's
+workload, split by kind from sign-off's own instance table. Power in
+func_lp is the flow's own power analysis with the workload a cycle at
+40 ns, which sign-off does not measure.
 
-| Figure | Release 1.2 (7.142 ns) | Release 2.0 (6.25 ns) |
+| Figure | Release 2.0 | Release 2.1 |
 |---|---|---|
-| Setup slack, partition, func_fast / func_lp / scan_shift | +0.630 / +6.402 / +3.227 ns | +0.267 / +5.444 / +1.989 ns |
-| Hold slack, partition, func_fast / func_lp / scan_shift | +0.083 / +0.083 / +0.083 ns | +0.075 / +0.075 / +0.075 ns |
-| Setup slack, top, func_fast / func_lp / scan_shift | +0.603 / +0.801 / +0.801 ns | +0.117 / +0.717 / +0.717 ns |
-| Hold slack, top, func_fast / func_lp / scan_shift | +0.076 / +0.076 / +0.070 ns | +0.105 / +0.105 / +0.109 ns |
-| Core tree insertion, slow / fast | 3.04 / 1.27 ns | 3.03 / 1.28 ns |
-| Core tree skew, slow / fast | 0.515 / 0.233 ns | 0.574 / 0.242 ns |
-| dclk tree insertion / skew | 0.887 / 0.156 ns | 0.980 / 0.125 ns |
-| Placed cells, partition / top | 10,983 / 18,314 | 10,978 / 19,732 |
-| Cell area, partition / top | 209,681 / 224,501 um2 | 210,580 / 240,310 um2 |
-| Power at the workload, partition / top | 8.23 / 44.4 mW | 9.23 / 49.7 mW |
-| Utilization at the start of placement, partition / top | 51.92% / 74.83% | 52.10% / 74.97% |
+| Power at the workload, partition / top with four partitions | 9.229 / 49.744 mW | 5.891 / 36.681 mW |
+| Partition: registers / clock tree / clock gates / SRAMs / logic, repair and port buffers / leakage | 6.162 / 2.614 / 0.100 / 0.243 / 0.107 / 0.003 mW | 3.600 / 1.816 / 0.128 / 0.243 / 0.101 / 0.003 mW |
+| Top's own cells: registers / clock tree / clock gates / SRAMs / repair buffers / port buffers / logic / leakage | 7.093 / 3.796 / 0.026 / 0.131 / 1.473 / 0.257 / 0.052 / 0.004 mW | 7.073 / 4.035 / 0.027 / 0.131 / 1.527 / 0.274 / 0.050 / 0.003 mW |
+| Power in func_lp (flow's analysis), partition / top | 0.993 / 5.497 mW | 0.667 / 4.237 mW |
+| Setup slack, partition, func_fast / func_lp / scan_shift | +0.267 / +5.444 / +1.989 ns | +0.316 / +5.534 / +1.741 ns |
+| Hold slack, partition, every mode | +0.075 ns | +0.077 ns |
+| Setup slack, top, func_fast / func_lp / scan_shift | +0.117 / +0.717 / +0.717 ns | +0.101 / +0.733 / +0.733 ns |
+| Hold slack, top, func_fast / func_lp / scan_shift | +0.105 / +0.105 / +0.109 ns | +0.105 / +0.105 / +0.070 ns |
+| Core tree insertion, slow / fast | 3.03 / 1.28 ns | 3.07 / 1.27 ns |
+| Core tree skew, slow / fast | 0.574 / 0.242 ns | 0.655 / 0.279 ns |
+| dclk tree insertion / skew | 0.980 / 0.125 ns | 0.951 / 0.080 ns |
+| Partition's own tree latency (slow) | 1.05 ns | 1.11 ns |
+| Synthesized cells, partition / top | 7,851 / 6,295 | 7,512 / 6,295 |
+| Placed cells, partition / top (sign-off's count) | 11,044 / 19,845 | 10,739 / 19,949 |
+| Added cells, partition: port buffers / tree / setup repair / hold repair / design rules / diodes / ties | 752 / 635 / 946 / 215 / 65 / 600 / 172 | 752 / 684 / 952 / 164 / 68 / 600 / 172 |
+| Added cells, top: port buffers / tree / setup repair / hold repair / design rules / diodes / ties | 2,753 / 281 / 3,146 / 330 / 386 / 5,204 / 268 | 2,753 / 339 / 3,564 / 326 / 374 / 5,200 / 268 |
+| Cell area, partition / top | 210,583 / 240,314 um2 | 208,883 / 238,978 um2 |
+| Utilization at the start of placement, partition / top | 52.10% / 74.97% | 51.55% / 74.97% |
 | Outline, partition / top | 783.36 x 653.94 / 3203.52 x 975.24 um | the same |
 | Pins and pin order | | the same, compared on both releases' LEFs and pin orders |
 
-## Targets and results of release 2.0
+## Targets and results of release 2.1
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock, partition (slow corner, 5% OCV, setup uncertainty 0.2 ns) | 6.25 ns | setup +0.267 ns, hold +0.075 ns (fast), all 60 slack items pass | 054_release_2_0 |
-| Clock, top with four partitions, every mode and corner | 6.25 ns | setup +0.117 ns, hold +0.105 ns, all 87 slack items pass | 054_release_2_0 |
+| Power at the workload, partition | 8.30 mW | 5.891 mW | 060_power_signoff |
+| Power at the workload, top with four partitions | 44.7 mW | 36.681 mW | 060_power_signoff |
+| Power estimate at placement, partition / top | 8.30 / 44.7 mW | 5.736 / 36.28 mW (release 2.0: 9.276 / 50.43 mW) | 059_power_layout |
+| Clock, partition (slow corner, 5% OCV, setup uncertainty 0.2 ns) | 6.25 ns | setup +0.316 ns, hold +0.077 ns (fast), all 60 slack items pass | 060_power_signoff |
+| Clock, top with four partitions, every mode and corner | 6.25 ns | setup +0.101 ns, hold +0.070 ns, all 87 slack items pass | 060_power_signoff |
 | Crossings and asynchronous inputs | 6.0 ns | bounded by `set_max_delay 6.0`, the mux hand-back by 1.5 ns | constraints |
-| Placed slack within 5% of the period before the tree | -0.3125 ns | +0.310 ns (partition), +0.123 ns (top) | 050_grade_place |
-| Core tree insertion, all partitions and the top, both rates | 5.1 ns | 3.03 ns slow, 1.28 ns fast | flat timing, 054_release_2_0 |
-| Core tree skew | 0.7 ns | 0.574 ns slow, 0.242 ns fast | flat timing, 054_release_2_0 |
-| Clock pulse widths at an oscillator duty cycle of 45 to 55% | the cells' Liberty widths | 2.675 ns margin at 50%, 2.363 ns at 45/55%, slow corner | `make clock-phase`, 058_clock_phase |
-| dclk tree insertion / skew | 2.7 / 0.6 ns | 0.980 / 0.125 ns | flat timing, 054_release_2_0 |
-| Outline, pins, pin order of release 1.2 | unchanged | unchanged, `make handoff-compare` PASS | 054_release_2_0 |
-| Utilization at the start of placement | recorded beside 51.92% | 52.10% (partition) | 050_grade_place |
-| Static IR drop, partition / top | 2.0% / 1.0% | 0.048% / 0.045% | 054_release_2_0 |
-| Page verify | 256 cycles | 256 cycles | sign-off bench, 054_release_2_0 |
+| Placed slack within 5% of the period before the tree | -0.3125 ns | +0.311 ns (partition), +0.172 ns (top) | 059_power_layout |
+| Core tree insertion, all partitions and the top, both rates | 5.1 ns | 3.07 ns slow, 1.27 ns fast | flat timing, 060_power_signoff |
+| Core tree skew | 0.7 ns | 0.655 ns slow, 0.279 ns fast | flat timing, 060_power_signoff |
+| Clock pulse widths at an oscillator duty cycle of 45 to 55% | the cells' Liberty widths | 2.682 ns margin at 50%, 2.370 ns at 45/55%, slow corner | `make clock-phase`, 060_power_signoff |
+| dclk tree insertion / skew | 2.7 / 0.6 ns | 0.951 / 0.080 ns | flat timing, 060_power_signoff |
+| Outline, pins, pin order of release 2.0 | unchanged | unchanged, `make handoff-compare` against release 2.0's hand-off (built from acba68e) PASS | 062_release_2_1 |
+| Utilization at the start of placement | 52% sized, at most 53% in the kept outline | 51.55% (partition) | floorplan check, 060_power_signoff |
+| Static IR drop, partition / top | 2.0% / 1.0% | 0.037% / 0.069% | 060_power_signoff |
+| Page verify | 256 cycles | 256 cycles | sign-off bench, 060_power_signoff |
 | Request to grant | 4 cycles | 4, RTL assertion | bench and RTL assertion |
-| Clock switch pulses, RTL and routed cells | 3.125 ns | no shaped pulse under 9.6 ns on the routed cells; 3.125 ns minimum in the RTL bench | `make clkmux`, `make clkmux-timed`, 054_release_2_0 |
-| Clock switch restart, also after a toggle-back | 160 ns | 91.1 ns, 106.8 ns after a toggle-back, on the routed cells | `make clkmux-timed`, 054_release_2_0 |
-| `rst_n` to core reset, osc_fast / osc_lp / in a switch | 27 / 162 / 42 ns | 26.500 / 99.458 / 26.302 ns on the routed cells, slow corner | `make clkmux-timed`, 054_release_2_0 |
-| Restart after `rst_n` rises, osc_fast / osc_lp | 23 / 181 ns | 22.432 / 140.593 ns on the routed cells | `make clkmux-timed`, 054_release_2_0 |
-| `rst_n` to `drive` at 0, osc_fast / osc_lp / in a switch | 34 / 169 / 49 ns | 24.0 / 89.4 / 24.6 ns (RTL) | `make drive-bounds`, 054_release_2_0 |
-| Mux flip-flops beside their gates | 30 um | 17.7 um (osc_fast side), 29.6 um (osc_lp side, whose cells take their slots after the osc_fast side's) | tree stage check, final DEF of 054_release_2_0 |
-| Cells, placed | estimate 16,000 a partition, 12,000 of the top's own | 10,978 a partition, 19,732 at the top, about 63,600 in all, neither padded nor cut | 051_grade_layout |
-| Mutants, all / control | 85% / 70% | partition 100% / 100%, top 100% / 95% (mutant 97 proved equal, see below) | 054_release_2_0 |
-| Coverage, lines / branches | 90% / 90% | 100% / 99.56% (partition), 99.58% / 99.13% (top) | 054_release_2_0 |
-| DRC and LVS | clean | clean at both levels | 054_release_2_0 |
-| Scan shift, every chain | shifts end to end | 4 chains (partition), 8 chains (top) | 054_release_2_0 |
-| Flow against sign-off, every mode and corner | 0.12 ns | largest gap 0.074 ns (top, scan shift hold) | `make correlation`, on the layouts of 052_grade_signoff, byte-identical to 054_release_2_0 |
-| Hand-off read back against sign-off | 10 ps | within 0.1 ps, 36 figures of both levels in every mode and corner | `make handoff-readback`, 054_release_2_0 |
+| Clock switch pulses, RTL and routed cells | 3.125 ns | no shaped pulse under the limit on the routed cells; 3.125 ns minimum in the RTL bench | `make clkmux`, `make clkmux-timed`, 060_power_signoff |
+| Clock switch restart, also after a toggle-back | 160 ns | 91.1 ns, 106.8 ns after a toggle-back, on the routed cells | `make clkmux-timed`, 060_power_signoff |
+| `rst_n` to core reset, osc_fast / osc_lp / in a switch | 27 / 162 / 42 ns | 26.482 / 99.424 / 26.284 ns on the routed cells, slow corner | `make clkmux-timed`, 060_power_signoff |
+| Restart after `rst_n` rises, osc_fast / osc_lp | 23 / 181 ns | 22.428 / 140.597 ns on the routed cells | `make clkmux-timed`, 060_power_signoff |
+| `rst_n` to `drive` at 0, osc_fast / osc_lp / in a switch | 34 / 169 / 49 ns | 24.0 / 89.4 / 24.6 ns (RTL) | `make drive-bounds`, 060_power_signoff |
+| Mux flip-flops beside their gates | 30 um | 18.2 um (osc_fast side), 22.4 um (osc_lp side), cell origins | final DEF of 060_power_signoff |
+| Cells, placed | estimate 16,000 a partition, 12,000 of the top's own | 10,739 a partition, 19,949 at the top, about 62,900 in all, neither padded nor cut | 059_power_layout |
+| Mutants, all / control | 85% / 70% | partition 100% / 100%, top 100% / 90% (see the open items) | 060_power_signoff |
+| Coverage, lines / branches | 90% / 90% | 100% / 99.56% (partition), 99.58% / 99.13% (top) | 060_power_signoff |
+| DRC and LVS | clean | clean at both levels | 060_power_signoff |
+| Scan shift, every chain | shifts end to end | 4 chains (partition), 8 chains (top) | 060_power_signoff |
+| Flow against sign-off, every mode and corner | 0.12 ns | every gap within 0.12 ns | `make correlation`, 060_power_signoff |
+| Hand-off read back against sign-off | 10 ps | within 0.1 ps, 36 figures of both levels in every mode and corner | `make handoff-readback`, 062_release_2_1 |
 
 ## Closed in this revision
 
-* osc_fast runs at 6.25 ns. Both levels were laid out anew from the RTL in
-  the outlines of release 1.2, placed within 5% of the period before the
-  clock tree (run 050_grade_place, ten attempts) and routed to SIGNOFF PASS
-  in every mode and corner (runs 051_grade_layout, 052_grade_signoff,
-  054_release_2_0).
-* The engine and the arbiter's ramp timer count time in eighths of a tick
-  of 1/700 us, exact at 160 MHz (35 eighths a cycle) and at 25 MHz (224),
-  with the programming model unchanged (*Array Operation Sequencer:
-  Specification*, section 7.2).
-* The pins of both levels are held at their shapes in release 1.2's
-  abstracts, and `make handoff-compare` finds the outline, every pin shape
-  and the pin orders of both levels equal to release 1.2's.
-* ECO 1 is folded into the sources and the top's SDC. The ECO stage stays
-  in the flow for the next ECO (`make ECO=NAME eco-layout`).
-* The reset bounds are derived again for 6.25 ns and judged in the RTL
-  bench, by `make drive-bounds` and in the timed run of the routed mux
-  cells at both corners, whose self-test fails it on a late enable.
-* The mux flip-flops take the free row slots nearest their gates and lie
-  within 29.6 um of them (release 1.2 let them lie up to 60 um away).
-* `dclk_reset` failure of the 5.714 ns probe: the bench's cycle count, not
-  the design. The locked testbench counts a spare spacing that starts inside
-  its own switch window on the oscillator it expected, and the engine kept
-  its six core cycles (run 053_dclk_reset). It does not fail at 6.25 ns.
-  `make spare-clock` counts the same spacings on the core clock.
-* Sign-off's figure `max_delays_ns` is the sum of the distinct
-  `set_max_delay` values, 6.0 + 1.5 = 7.5 ns at the top (8.5 ns in the ECO
-  configuration of release 1.2, from 7.0 + 1.5 ns); no path or exception
-  of that length exists, and a scratch copy with the hand-back bounds at
-  1.4 ns read 7.4 (run 052_grade_signoff).
+* Power at the workload: release 2.0's power was broken down by level,
+  unit and kind, with each clock gate's off share and the cells that the
+  flow adds (run 055_power_breakdown). Nine clock gates in the partition
+  (*Array Operation Sequencer: Specification*, section 12) take it from
+  9.23 to 5.89 mW, and the top from 49.7 to 36.7 mW. The plan was reviewed
+  before the layout (*Array Operation Sequencer: Design Review*, section 5,
+  five minor findings). The flow estimates power at placement on the
+  workload's activity (run 056_power_estimate), and each layout attempt is
+  recorded in run 059_power_layout.
+* The gates are open while the partition's reset is asserted, since
+  sign-off's bench starts with the reset already low and a closed gate
+  left its registers at their random start (run 059_power_layout, P1).
+* The top's tree stage holds the partition trunk at its places, clocks an
+  SRAM no later than its first read register and sizes up the driver of
+  the net that its clock pin joins, and the route stage sizes up weak
+  buffers with slow edges on paths under its margin (run 059_power_layout).
+* The releases are listed by commit, and `make handoff-compare` and `make
+  release-pins` can start from a commit (`RELEASE_COMMIT`).
+* The excerpts in `runs/excerpts/` give sign-off's figures: slack by mode
+  and corner with the worst path, the tree figures, static drop, power,
+  DRC and LVS counts and cells, written from `report.json` by
+  `runs/excerpt.py`.
+* Review row G3 cites the runs that hold its checks at 6.25 ns.
+* The random start failure of `dclk_reset` in Verilator is traced to the
+  signal and the cycle (run 057_dclk_reset_trace, see the open items).
+* The block assumes an oscillator duty cycle of 45 to 55%, and the core
+  clock's shortest phases at the root and the registers are derived from
+  the mux and tree cells and checked against the Liberty pulse widths
+  (*Array Operation Sequencer: Clocking*, section 8; runs 058_clock_phase
+  and 060_power_signoff).
 
 ## Open items
 
@@ -131,29 +150,38 @@ flat timing of the four partitions and the top on sign-off's extraction.
   four-state runs clear them by level, so the design is not changed.
   `make reset-start-case` shows the fault on one register, in Verilator and
   in the simulator's two-state random start, and fails while it stands.
-* The osc_lp side's mux flip-flops lie up to 29.6 um from their gate,
-  close to the 30 um rule, because the tree stage gives the osc_fast
-  side's cells the nearest slots first.
-* The timed bench holds the core reset at osc_fast by 0.500 ns and the
-  restart after `rst_n` by 0.568 ns at the slow corner (bounds 27 and
+* Sign-off's mutant check on the top counts 18 of 20 in its control draw
+  (bar 14, release 2.0: 19), since it cannot decide two survivors. `make
+  mutant-proofs` proves that both change no output: the mutant that leaves
+  `cfg_valid_q` without its reset (number 97 in release 2.0, 98 now), with
+  `test_mode` at 0, and mutant 101, the start term of the fail-bit
+  counter's accumulate gate, with `scan_en` at 0 (run 061_mutant_start).
+  With `scan_en` at 1 in a functional mode, or a shift that no reset
+  follows, mutant 101 would differ; the integration notes hold `scan_en`
+  at 0 in the functional modes and ask for a reset after test mode.
+* The timed bench holds the core reset at osc_fast by 0.518 ns and the
+  restart after `rst_n` by 0.572 ns at the slow corner (bounds 27 and
   23 ns).
-* Sign-off's mutant check cannot decide mutant 97 and still lists it as a
-  survivor; the project's proof holds `test_mode` at 0, and only the
-  integration notes exclude a reset released in test mode with `scan_clk`
-  stopped.
-* The specification states no duty cycle for the oscillators or the core
-  clock. On the routed cells every osc_fast low phase reaches the core clock
-  root at 3.037 ns, 0.088 ns short of half the period, at the slow corner.
-  The timed run judges the pulses that the mux shapes and records the
-  oscillators' own phases.
+* The core tree's skew over the four partitions and the top is 0.655 ns
+  at the slow corner, against 0.7 ns (0.574 ns in release 2.0); the
+  partition's own tree grew by 0.06 ns with the gates.
+* The flow's own power analysis reads the registers' clock-pin power about
+  30% lower than sign-off on the same activity, so its figures, the func_lp
+  power among them, compare with each other and not with sign-off's (runs
+  055_power_breakdown and 056_power_estimate). The estimate at placement
+  runs in OpenROAD, which agrees with sign-off within 1.4% on release 2.0.
+* The top's candidates for power left out of release 2.1 (the pump
+  arbiter's held registers, the queue's counters, the register file) are
+  listed with their estimates in the specification, section 12.3.
 * A hold that spans a clock switch is off by up to 78.1 ns early (to
   osc_fast) or 144.4 ns late (to osc_lp), as stated in the interface
   document, section 9; the time base is exact only between switches.
 * The test cases keep the 140 MHz ratio of five ticks a cycle in one bound
   of their generator (R2), which the locked cases hold.
-* The detailed placement after global placement moves a few cells by up to
-  275 um beside the register file zone, and the placement stage moves a
-  synchronizer's second stage 900 um to its first (run 050_grade_place).
+* In release 2.0 the detailed placement after global placement moved a few
+  cells by up to 275 um beside the register file zone, and the placement
+  stage moved a synchronizer's second stage 900 um to its first (run
+  050_grade_place). The moves were not measured again on release 2.1.
 * A fall of `rst_n` within about 0.8 ns before a mux enable rises lets the
   core reset input pulse for a time that depends on that distance, as in
   release 1.1. Not changed.
@@ -193,7 +221,7 @@ folder. `make help` lists the targets:
 | `make bench`, `make clkmux`, `make clkmux-ratio` | Testbench runs, the clock-switch bench with its record, and the mux at random period ratios |
 | `make drive-bounds`, `make spare-clock` | The drive figures against the grade's bounds, and the spare spacings counted on the core clock, each with a self-test |
 | `make clkmux-timed` | The clock-switch bench on the mux cells of the routed top (`TIMED_LAYOUT`) with its delays at the slow and fast corners, and its record |
-| `make mutant-proofs` | Proofs that top mutant 97 changes no output (`mutant-proofs-selftest` fails them on bad inputs) |
+| `make mutant-proofs` | Proofs that the top's surviving mutants change no output (`mutant-proofs-selftest` fails them on bad inputs) |
 | `make signoff` | Both levels from the sources to GDS, the sign-off of `seq_plane_160` and `seq_top_160`, and the project's own checks (floorplan, scan shift, mutant proofs, four-state, clock switch benches, drive bounds, spare spacing, flat timing and clock tree targets, clock phases and pulse widths, the timed run of the routed mux cells and its self-test, and the flow-to-sign-off correlation); `SIGNOFF_RECORD=--record` renews `runs/signoff.csv` |
 | `make correlation` | The flow's final slack in every mode and corner against the last sign-off run |
 | `make power-breakdown` | Power of both levels at the workload of the last sign-off, on its extraction, by level, unit and kind, the registers' clock pins, the clock gates' off share and the cells added after synthesis, from the build folder `POWER_BUILD` (`power-breakdown-selftest` fails it on bad tables) |
@@ -213,6 +241,7 @@ commit. The releases are listed in the table below.
 | 1.1 | 140 MHz (7.142 ns) | 4dbc422 | `seq_plane`, `seq_top` |
 | 1.2 | 140 MHz (7.142 ns) | 7852b30 | `seq_plane`, `seq_top_eco1` (ECO 1 on the routed top of release 1.1) |
 | 2.0 | 160 MHz (6.25 ns) | acba68e | `seq_plane_160`, `seq_top_160` |
+| 2.1 | 160 MHz (6.25 ns), power goals | 9ada497 | `seq_plane_160`, `seq_top_160` with `seq_*_160_power.limits.toml` |
 
 A release is built with `git checkout <commit>`, then `make signoff` and
 `make handoff` in a clean build folder. This takes about an hour (`make signoff` alone took 54 minutes for release
@@ -221,8 +250,8 @@ configuration with the locked limits installed today, which still hold the
 limits of those releases unchanged.
 
 `make handoff-compare` and `make release-pins` take the earlier release by
-its commit, for example `RELEASE_COMMIT=7852b30` for release 1.2, whose
-outline and pins release 2.0 keeps. The first call clones the repository at
+its commit, for example `RELEASE_COMMIT=acba68e` for release 2.0, whose
+outline and pins release 2.1 keeps. The first call clones the repository at
 that commit under `build/release/` and runs `make signoff` and `make
 handoff` there, in the clone's own build folder and with that commit's
 thread settings, which takes about an hour. Later calls reuse that
@@ -230,8 +259,10 @@ hand-off, and an unknown commit stops the target before anything is
 cloned. `RELEASE_HANDOFF=folder` names a hand-off folder built otherwise.
 Unlike a checkout in the project's work area, a release built in such a
 clone finds no lock to compare, so its sign-off reads the lock check as not
-applicable, as the release run of 2.0 did (run 054_release_2_0). CI
-compares the lock on every landing.
+applicable, as the release run of 2.0 did (run 054_release_2_0). The
+release run of 2.1 cloned the repository into the work area, and its lock
+check passed at both levels (run 062_release_2_1). CI compares the lock on
+every landing.
 
 `.ci/run` is what CI runs on every landing, in about 20 minutes: the
 sign-off lock, design, bench, coverage and mutant checks of both 160 MHz
