@@ -227,7 +227,12 @@ and the trunk's delay is mostly that of cells, so it scales with the corner
 like the top's own tree. The tree builder's trunk had given ``u_plane3`` its
 clock 0.06 ns before ``u_plane0`` at both corners (run
 017_top_sense_hold). The H has 19 buffers, and the four partitions' flat
-insertion lies within 0.017 ns (run 018_top_route).
+insertion lies within 0.017 ns (run 018_top_route). Each trunk cell takes
+the free row place nearest its point on the H, within 40 um and never
+under a placement blockage that is not soft, and is held there until the
+trees are built. Left to the legalizer, a leaf buffer whose row was full of
+repair buffers landed 677 um away, north of the partitions (run
+059_power_layout).
 
 The top trunk's delay is chosen by the hold of the array ports. Their nets
 reach the partition pins through the port buffer alone, and the partition
@@ -373,9 +378,13 @@ Hold           0.05 ns   0.05 ns
 Slack under either margin, or any violation, gets one round of electrical
 and timing repair with the margins of section 4.2, in func_fast and then
 for scan_shift hold. Cells that the repair adds or moves lose the wires of
-their nets, which are routed again, and the design is extracted again. The
-round is not repeated, and slack that stays under the hand-off margins
-after it is printed but does not stop the stage. In the layouts of run 036_top_margin
+their nets, which are routed again, and the design is extracted again. In
+the top's round, a buffer or inverter of size 1 or 2 whose edge is slower
+than 0.75 ns (``ROUTE_SLEW_LIMIT``) on a path under the setup margin takes
+size 4, since such edges read about 0.06 ns worse at sign-off than on the
+flow's extraction (run 059_power_layout). The round is not repeated, and
+slack that stays under the hand-off margins after it is printed but does
+not stop the stage. In the layouts of run 036_top_margin
 the partition read +0.544 ns setup and +0.085 ns hold and took no round.
 The top read -0.124 ns setup, and its round redrew 75 nets and left
 +0.472 ns setup and +0.107 ns hold. The stage loads both corners, and its
@@ -710,9 +719,11 @@ It added the steps below to the flow, each for a cause recorded in runs
   nearest their gates in the top's tree script. The other cells make room,
   and the tree stage fails a mux cell further than 30 um from its gate.
 * After the trees are built, the top moves an SRAM's clock pin past the
-  buffer that drives it while the SRAM is clocked later than the mean of
-  its read registers at the slow corner and the net above has room under
-  the fanout limit. The queue SRAM moves once.
+  buffer that drives it while the SRAM is clocked later than the earliest
+  of its read registers at the slow corner and the net above has room under
+  the fanout limit, and the driver of the net that the pin joins becomes a
+  size-8 buffer (run 059_power_layout). The queue SRAM moves once. Two
+  levels up, both SRAMs took the core skew over its limit.
 * Buffers left without loads by stitching or by the SRAM clock move are
   removed.
 * The clock tree report leaves the mux flip-flops out of the core tree's
