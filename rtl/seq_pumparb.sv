@@ -25,6 +25,7 @@ module seq_pumparb
   input  logic [7:0]   prof_addr,
   input  logic [47:0]  prof_wdata,
   output logic         prof_done,
+  output logic         prof_write,
   output logic [47:0]  prof_rdata,
   input  logic [7:0]   pump_ramp_q,
   output logic [7:0]   pump_en_q,
@@ -125,6 +126,7 @@ module seq_pumparb
   assign window_go = prof_req & ~prof_done & ~window_read_wait & ~lookup_any;
   assign sram_ce   = lookup_any | window_go;
   assign sram_we   = window_go & prof_we;
+  assign prof_write = sram_we;
   assign sram_addr = lookup_any ? lookup_phase : prof_addr;
 
   seq_sram_256x48 u_profile (

@@ -14,6 +14,7 @@ module seq_regfile
   input  logic [7:0]       acc_addr,
   input  logic [15:0]      acc_wdata,
   output logic             acc_finish,
+  output logic             acc_take,
   output logic [15:0]      acc_rdata,
 
   input  logic             rate_lp,
@@ -50,6 +51,7 @@ module seq_regfile
   output logic [7:0]       prof_addr,
   output logic [47:0]      prof_wdata,
   input  logic             prof_done,
+  input  logic             prof_write,
   input  logic [47:0]      prof_rdata,
 
   input  logic [7:0]       pump_en_q,
@@ -105,6 +107,7 @@ module seq_regfile
   logic [3:0][31:0] cfg_rdata_q;
   logic [3:0]       cfg_rdata_clk;
   logic [3:0]       cfg_wait;
+  logic [1:0]       cfg_age;
   logic             refused_seen;
 
   logic             do_write;
@@ -410,6 +413,31 @@ module seq_regfile
   assign prof_we    = acc_we;
   assign prof_addr  = ld_addr;
   assign prof_wdata = {ldd2, ldd1, ldd0};
+
+  // --------------------------------------------------------------------------
+  // Edge at which an access takes effect
+  // --------------------------------------------------------------------------
+
+  // A core reset clears all that an access changes before this edge, and
+  // the register port performs the access again after the reset only if
+  // the edge has not passed. A register access takes effect at its start,
+  // a read when its data are loaded, a plane commit when the planes' SRAMs
+  // take the word, at the third edge after the request leaves (partition
+  // input register, SRAM input registers, SRAM), and a profile commit when
+  // the profile SRAM takes it.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cfg_age <= '0;
+    end else if ((state == S_IDLE) && acc_start && plane_access) begin
+      cfg_age <= 2'd1;
+    end else if ((state == S_CFG) && (cfg_age != 2'd3)) begin
+      cfg_age <= cfg_age + 2'd1;
+    end
+  end
+
+  assign acc_take = (acc_start && (state == S_IDLE) && !plane_access && !commit_profile && !read_profile)
+                  || ((state == S_CFG) && (acc_we ? (cfg_age == 2'd3) : (wait_next == 4'd0)))
+                  || ((state == S_PROF) && (acc_we ? prof_write : prof_done));
 
   // --------------------------------------------------------------------------
   // Read data to the crossing

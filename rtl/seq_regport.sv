@@ -20,6 +20,7 @@ module seq_regport (
   output logic [7:0]  acc_addr,
   output logic [15:0] acc_wdata,
   input  logic        acc_finish,
+  input  logic        acc_take,
   input  logic [15:0] acc_rdata
 );
 
@@ -50,6 +51,7 @@ module seq_regport (
   flush_state_t flush_state;
   logic         req_level;
   logic         flush_level;
+  logic         held_tag;
   logic         held_we;
   logic [7:0]   held_addr;
   logic [15:0]  held_wdata;
@@ -66,11 +68,17 @@ module seq_regport (
   core_state_t  core_state;
   logic         req_seen;
   logic         flush_seen;
+  logic         flush_take;
+  logic         flush_echo;
   logic         done_level;
   logic         busy_level;
   logic         alive;
   logic         capture;
   logic         capture_clk;
+  logic         start_q;
+  logic         acc_tag;
+  logic         served_tag;
+  logic         served_q;
 
   // --------------------------------------------------------------------------
   // Synchronizers into dclk
@@ -94,7 +102,7 @@ module seq_regport (
   seq_sync #(.RESET_VALUE(1'b0)) u_sync_flush_echo (
     .clk  (dclk),
     .rst_n(dclk_rst_n),
-    .d    (flush_seen),
+    .d    (flush_echo),
     .q    (echo_seen)
   );
 
@@ -203,6 +211,16 @@ module seq_regport (
     held_wdata <= reg_wdata;
   end
 
+  // Each access carries a tag, so that the core can tell it from the last
+  // one that took effect
+  always_ff @(posedge held_clk or negedge dclk_rst_n) begin
+    if (!dclk_rst_n) begin
+      held_tag <= 1'b0;
+    end else begin
+      held_tag <= !held_tag;
+    end
+  end
+
   // --------------------------------------------------------------------------
   // Synchronizers into the core
   // --------------------------------------------------------------------------
@@ -230,13 +248,13 @@ module seq_regport (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       core_state <= C_IDLE;
-      acc_start  <= 1'b0;
+      start_q    <= 1'b0;
       done_level <= 1'b0;
       busy_level <= 1'b0;
       alive      <= 1'b0;
     end else begin
-      alive     <= 1'b1;
-      acc_start <= capture;
+      alive   <= 1'b1;
+      start_q <= capture;
       case (core_state)
         C_IDLE: begin
           if (req_seen) begin
@@ -245,7 +263,7 @@ module seq_regport (
           end
         end
         C_EXEC: begin
-          if (acc_finish) begin
+          if ((start_q && served_q) || acc_finish) begin
             done_level <= 1'b1;
             core_state <= C_DONE;
           end
@@ -271,9 +289,41 @@ module seq_regport (
   );
 
   always_ff @(posedge capture_clk) begin
+    acc_tag   <= held_tag;
+    served_q  <= (held_tag == served_tag);
     acc_we    <= held_we;
     acc_addr  <= held_addr;
     acc_wdata <= held_wdata;
+  end
+
+  // --------------------------------------------------------------------------
+  // Access performed once across a core reset
+  // --------------------------------------------------------------------------
+
+  // served_tag has no reset, so that it keeps through a core reset the tag
+  // of the last access that took effect. A request found again after the
+  // reset with that tag is acknowledged without being performed again.
+  assign acc_start = start_q && !served_q;
+
+  // The tags start again after a dclk reset. The core takes the new held
+  // tag as performed only once it is idle, and echoes the flush only then,
+  // so that no access still running can record an old tag after it.
+  assign flush_take = flush_seen && (core_state == C_IDLE) && !req_seen;
+
+  always_ff @(posedge clk) begin
+    if (acc_take) begin
+      served_tag <= acc_tag;
+    end else if (flush_take) begin
+      served_tag <= held_tag;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      flush_echo <= 1'b0;
+    end else begin
+      flush_echo <= flush_seen && (flush_echo || flush_take);
+    end
   end
 
   // --------------------------------------------------------------------------
@@ -288,5 +338,8 @@ module seq_regport (
 
   a_finish_in_exec : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     acc_finish |-> (core_state == C_EXEC));
+
+  a_take_in_exec : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    acc_take |-> (core_state == C_EXEC));
 
 endmodule

@@ -58,6 +58,7 @@ module seq_top
   logic [7:0]       acc_addr;
   logic [15:0]      acc_wdata;
   logic             acc_finish;
+  logic             acc_take;
   logic [15:0]      acc_rdata;
 
   // Queue and dispatch
@@ -85,6 +86,7 @@ module seq_top
   logic [7:0]       prof_addr;
   logic [47:0]      prof_wdata;
   logic             prof_done;
+  logic             prof_write;
   logic [47:0]      prof_rdata;
   logic [7:0]       pump_ramp_q;
   logic [7:0]       pump_ok_q;
@@ -207,6 +209,7 @@ module seq_top
     .acc_addr  (acc_addr),
     .acc_wdata (acc_wdata),
     .acc_finish(acc_finish),
+    .acc_take  (acc_take),
     .acc_rdata (acc_rdata)
   );
 
@@ -219,6 +222,7 @@ module seq_top
     .acc_addr    (acc_addr),
     .acc_wdata   (acc_wdata),
     .acc_finish  (acc_finish),
+    .acc_take    (acc_take),
     .acc_rdata   (acc_rdata),
     .rate_lp     (rate_lp),
     .sel_lp_seen (sel_lp_seen),
@@ -250,6 +254,7 @@ module seq_top
     .prof_addr   (prof_addr),
     .prof_wdata  (prof_wdata),
     .prof_done   (prof_done),
+    .prof_write  (prof_write),
     .prof_rdata  (prof_rdata),
     .pump_en_q   (pump_en_q),
     .pump_ok_q   (pump_ok_q),
@@ -330,6 +335,7 @@ module seq_top
     .prof_addr    (prof_addr),
     .prof_wdata   (prof_wdata),
     .prof_done    (prof_done),
+    .prof_write   (prof_write),
     .prof_rdata   (prof_rdata),
     .pump_ramp_q  (pump_ramp_q),
     .pump_en_q    (pump_en_q),

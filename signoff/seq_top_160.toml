@@ -165,13 +165,13 @@ reason   = "the osc_fast side's hand-over of the clock, resolved by u_clkmux.lp_
 # Register port
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_regport.req_level", "u_regport.flush_level", "u_regport.done_level", "u_regport.busy_level", "u_regport.u_sync_flush.q", "u_regport.alive"]
+from   = ["u_regport.req_level", "u_regport.flush_level", "u_regport.done_level", "u_regport.busy_level", "u_regport.flush_echo", "u_regport.alive"]
 reason = "four-phase request, flush and echo levels and the core's busy and alive levels, each through seq_sync"
 
 [[crossing]]
 scheme = "qualified"
-from   = ["u_regport.held_we", "u_regport.held_addr", "u_regport.held_wdata", "u_regfile.acc_rdata"]
-reason = "the request is held in dclk and copied by the core under the synchronized request, and the read data are held in the core and taken by dclk under the synchronized done"
+from   = ["u_regport.held_tag", "u_regport.held_we", "u_regport.held_addr", "u_regport.held_wdata", "u_regfile.acc_rdata"]
+reason = "the request and its tag are held in dclk and copied by the core under the synchronized request, the tag also under the synchronized flush, and the read data are held in the core and taken by dclk under the synchronized done"
 
 # ----------------------------------------------------------------------------
 # Scan
