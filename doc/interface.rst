@@ -441,9 +441,14 @@ While the core is in reset, the register port acknowledges only DSTAT. Every
 other access waits until the core reset has been released and then completes
 once. A dclk access in progress when ``rst_n`` falls either completes before
 the core reset or waits and is performed after it, on the cleared registers.
-A window commit performed after the reset therefore finds an empty plane mask
-and writes nothing, and an OPHI finds the first-half flag clear and sets ERR
-bit 0.
+It completes before the reset if it has taken effect by the last core edge
+before the clock stops. A register access takes effect at its first core
+edge, a read of the load window or of a result when its data are loaded, and
+a commit when the SRAM takes the word. Such an access is acknowledged after
+the reset, with its read data, and is not performed again. Any other access
+is performed after the reset. A window commit performed after the reset
+therefore finds an empty plane mask and writes nothing, and an OPHI finds the
+first-half flag clear and sets ERR bit 0.
 
 6.2 dclk reset (``dclk_rst_n``)
 -------------------------------
@@ -453,9 +458,10 @@ clears the bus control bits in both stages and starts a *flush*. The core
 keeps running. An access whose request the core has already seen completes
 once, with the address and data held at the time (the held request registers
 have no reset), and its result is discarded. The flush is a level sent through
-the same synchronizer depth as the request and echoed back. The register port
-accepts a new request only once the echo of the flush has returned, the flush
-has been withdrawn and its echo has fallen, and the core's busy level reads 0.
+the same synchronizer depth as the request and echoed back once the core has
+no access in progress. The register port accepts a new request only once the
+echo of the flush has returned, the flush has been withdrawn and its echo has
+fallen, and the core's busy level reads 0.
 DSTAT bit 1 is 1 until then, and a request raised earlier waits.
 
 The I/O block may therefore raise ``reg_req`` in the first cycle after the

@@ -220,6 +220,17 @@ flip-flop after its second stage holds the release until the mux asserts
 the reset again, so that a fall of ``rst_n`` never asserts the core reset at
 a clock edge.
 
+A register access in progress at the core reset must take effect once.
+Each access carries a tag bit, held in dclk with its address and data,
+which alternates from one access to the next. The core copies the tag in
+a register without reset at the edge at which the access takes effect:
+the first core edge of a register access, the edge that loads a read's
+data, and the edge at which the SRAM takes a committed word (the third
+after the request leaves for the planes, or the profile SRAM's write).
+All that an access changes before that edge is cleared by the core reset.
+The dclk side still holds the request after the reset, and the core
+acknowledges a request whose tag it holds without performing it again.
+
 The oscillator that runs must keep running for the four cycles of this
 sequence. The drive outputs reach 0 after the plane's reset, within the
 bounds of *Array Operation Sequencer: Interfaces*, section 6.1.
@@ -235,7 +246,11 @@ starts a flush when its reset ends: a level that crosses through the same
 synchronizer depth as the request and is echoed back. New requests are
 accepted only once the echo has risen, the flush has been withdrawn, the echo
 has fallen and the core's busy level reads 0. A request already seen by the
-core completes once with the held data and its result is discarded.
+core completes once with the held data and its result is discarded. The
+dclk reset clears the held tag, so the core echoes the flush only once it
+has no access in progress, and copies the cleared tag as the last one that
+took effect at the same edge. No access still running can then copy an
+older tag after it.
 
 5.3 Half operations
 -------------------
