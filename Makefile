@@ -16,6 +16,7 @@ include flow/clock_phase.mk
 include flow/power_estimate.mk
 include flow/handoff.mk
 include tests/timed.mk
+include tests/regport_reset.mk
 include tests/formal/formal.mk
 include eco/eco.mk
 
@@ -32,6 +33,7 @@ help:
 	@echo "make drive-bounds reset, reset_lp and switch runs, drive figures against the grade's bounds"
 	@echo "make first-reset-trace  dclk_reset in Verilator from random starts, first reset traced"
 	@echo "make reset-start-case   an asynchronous reset held from a random start, on its own"
+	@echo "make regport-reset      core reset swept across a load window commit, every mode"
 	@echo "make mutant-proofs  proofs that surviving mutants change no output"
 	@echo "make clkmux-timed timed bench of the routed mux cells (TIMED_LAYOUT=folder)"
 	@echo "make clock-phase  core clock phases against the pulse widths (PHASE_LAYOUT=folder)"

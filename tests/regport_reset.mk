@@ -1,0 +1,117 @@
+# ============================================================================
+# regport_reset.mk : core reset swept across a load window commit
+# ============================================================================
+
+REGPORT_BUILD    := build/regport_reset
+REGPORT_JOBS_DIR := $(REGPORT_BUILD)/jobs
+REGPORT_SELFTEST := build/regport_reset_selftest
+REGPORT_FILES    := tests/regport_reset_tb.sv
+REGPORT_STEP     := 1.0
+REGPORT_PARALLEL := 4
+REGPORT_TIMEOUT  := 300
+
+# Sweeps as PHASE:LEAD. Commits at five dclk edges of the 200 ns grid meet
+# osc_fast at five phases 1.25 ns apart and osc_lp at all four of its
+# phases. LEAD is the count of ID reads between the reset of both domains
+# and the set-up, which moved the acknowledge at osc_lp by two cycles.
+REGPORT_SWEEPS := 0:0 1:1 2:0 3:1 4:0
+
+# Modes, their plusargs and the parallel parts of each sweep
+REGPORT_MODES           := fast lp dclk_fast dclk_lp
+REGPORT_ARGS_fast       := +rate=fast
+REGPORT_ARGS_lp         := +rate=lp
+REGPORT_ARGS_dclk_fast  := +rate=fast +case=dclk
+REGPORT_ARGS_dclk_lp    := +rate=lp +case=dclk
+REGPORT_PARTS_fast      := 1
+REGPORT_PARTS_lp        := 2
+REGPORT_PARTS_dclk_fast := 1
+REGPORT_PARTS_dclk_lp   := 2
+
+# Jobs are named MODE.PHASE.LEAD.PART
+REGPORT_JOBS := $(foreach mode,$(REGPORT_MODES),$(foreach sweep,$(subst :,.,$(REGPORT_SWEEPS)),\
+                  $(foreach part,$(wordlist 1,$(REGPORT_PARTS_$(mode)),0 1 2 3 4 5 6 7),$(mode).$(sweep).$(part))))
+
+regport_field = $(word $(2),$(subst ., ,$(1)))
+regport_judge = python3 tests/regport_reset_summary.py --sweeps $(REGPORT_SWEEPS) \
+                --parts $(foreach mode,$(REGPORT_MODES),$(mode)=$(REGPORT_PARTS_$(mode)))
+
+.PHONY: regport-reset regport-reset-jobs regport-reset-selftest
+
+$(REGPORT_BUILD)/files.f: designs/seq_top.json tests/bench.mk tests/regport_reset.mk
+	mkdir -p $(REGPORT_BUILD)
+	printf '%s\n' $(BENCH_RTL) $(REGPORT_FILES) > $@
+	printf -- '$(BENCH_LIBRARY) %s\n' $(BENCH_MODELS) >> $@
+
+# ----------------------------------------------------------------------------
+# Sweep jobs
+# ----------------------------------------------------------------------------
+
+# A job never stops make. Its exit code and wall time go to NAME.status,
+# which the summary judges, so a crash or a time-out fails there.
+$(REGPORT_JOBS_DIR)/%.log: $(REGPORT_BUILD)/files.f
+	@start=$$(date +%s.%N); \
+	timeout -k 10 $(REGPORT_TIMEOUT) $(call bench_sim,$<,regport_reset_tb,1,$(REGPORT_ARGS_$(call regport_field,$*,1)) \
+	  +phase=$(call regport_field,$*,2) +lead=$(call regport_field,$*,3) \
+	  +part=$(call regport_field,$*,4)/$(REGPORT_PARTS_$(call regport_field,$*,1)) \
+	  +step_ns=$(REGPORT_STEP),$@); \
+	status=$$?; \
+	wall=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+	echo "$$status $$wall" > $(REGPORT_JOBS_DIR)/$*.status; \
+	printf '%-16s exit %3s %6.1f s  %s\n' $* $$status $$wall "$$(grep '^BENCH ' $@ | tail -1)"
+
+regport-reset-jobs: $(addprefix $(REGPORT_JOBS_DIR)/,$(addsuffix .log,$(REGPORT_JOBS)))
+
+# ----------------------------------------------------------------------------
+# Every mode, summary and verdict
+# ----------------------------------------------------------------------------
+
+regport-reset: $(REGPORT_BUILD)/files.f
+	rm -rf $(REGPORT_JOBS_DIR) $(REGPORT_BUILD)/summary.txt
+	mkdir -p $(REGPORT_JOBS_DIR)
+	@start=$$(date +%s.%N); \
+	$(MAKE) --no-print-directory -j $(REGPORT_PARALLEL) regport-reset-jobs; \
+	wall=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+	$(regport_judge) --jobs $(REGPORT_JOBS_DIR) --wall $$wall --out $(REGPORT_BUILD)/summary.txt; \
+	status=$$?; \
+	sed -n '/^Mode /,/^$$/p' $(REGPORT_BUILD)/summary.txt; \
+	tail -1 $(REGPORT_BUILD)/summary.txt; \
+	exit $$status
+
+# ----------------------------------------------------------------------------
+# Summary on edited copies of the jobs
+# ----------------------------------------------------------------------------
+
+# Copies of the last run's jobs in which every point and verdict reads as
+# passed, and from those: one log without its BENCH line, one point line
+# missing, a job that timed out, one that crashed before its BENCH line and
+# one status file missing. The summary must pass the first copy and fail
+# each of the others with the fault named.
+regport-reset-selftest:
+	rm -rf $(REGPORT_SELFTEST)
+	mkdir -p $(REGPORT_SELFTEST)/passed
+	cp $(REGPORT_JOBS_DIR)/*.log $(REGPORT_JOBS_DIR)/*.status $(REGPORT_SELFTEST)/passed
+	sed -i -E -e 's/^(POINT .*ns  )FAIL( .* ns).*/\1A   \2/' -e 's/^BENCH FAIL (.*): A .*/BENCH PASS \1/' \
+	  $(REGPORT_SELFTEST)/passed/*.log
+	sed -i -E 's/^[0-9]+ /0 /' $(REGPORT_SELFTEST)/passed/*.status
+	for variant in bare short timeout crash unfinished; do \
+	  cp -r $(REGPORT_SELFTEST)/passed $(REGPORT_SELFTEST)/$$variant; \
+	done
+	sed -i '/^BENCH /d' $(REGPORT_SELFTEST)/bare/fast.0.0.0.log
+	sed -i '/^POINT .* point   20 /d' $(REGPORT_SELFTEST)/short/lp.1.1.0.log
+	echo "124 300.0" > $(REGPORT_SELFTEST)/timeout/dclk_fast.2.0.0.status
+	sed -i '/^BENCH /d' $(REGPORT_SELFTEST)/crash/dclk_lp.3.1.1.log
+	echo "139 4.0" > $(REGPORT_SELFTEST)/crash/dclk_lp.3.1.1.status
+	rm $(REGPORT_SELFTEST)/unfinished/fast.4.0.0.status
+	$(regport_judge) --jobs $(REGPORT_SELFTEST)/passed --out $(REGPORT_SELFTEST)/passed.txt
+	! $(regport_judge) --jobs $(REGPORT_SELFTEST)/bare --out $(REGPORT_SELFTEST)/bare.txt
+	grep -q '^fast.0.0.0 .* FAIL no BENCH line' $(REGPORT_SELFTEST)/bare.txt
+	! $(regport_judge) --jobs $(REGPORT_SELFTEST)/short --out $(REGPORT_SELFTEST)/short.txt
+	grep -q '^lp.1.1.0 .* FAIL .* point lines, expected points 0 to' $(REGPORT_SELFTEST)/short.txt
+	grep -q '^ *FAIL [0-9]* of [0-9]* points run' $(REGPORT_SELFTEST)/short.txt
+	! $(regport_judge) --jobs $(REGPORT_SELFTEST)/timeout --out $(REGPORT_SELFTEST)/timeout.txt
+	grep -q '^dclk_fast.2.0.0 .* FAIL timed out (exit 124)' $(REGPORT_SELFTEST)/timeout.txt
+	! $(regport_judge) --jobs $(REGPORT_SELFTEST)/crash --out $(REGPORT_SELFTEST)/crash.txt
+	grep -q '^dclk_lp.3.1.1 .* FAIL crashed (exit 139); no BENCH line' $(REGPORT_SELFTEST)/crash.txt
+	! $(regport_judge) --jobs $(REGPORT_SELFTEST)/unfinished --out $(REGPORT_SELFTEST)/unfinished.txt
+	grep -q '^fast.4.0.0 .* FAIL no status file' $(REGPORT_SELFTEST)/unfinished.txt
+	@echo "regport-reset-selftest: the summary failed on a missing BENCH line, a missing point, a time-out, a crash and an unfinished job"
