@@ -132,6 +132,27 @@ repair_design
 # were a third full (run 050_grade_place).
 repair_timing -setup -skip_size_down -setup_margin $SETUP_MARGIN
 free_repair_buffers
+
+# The band's blockage is soft, and the legalizer takes the nearest free
+# row, so repair buffers on a net from the strip to all four partitions
+# ended in the band over them. Every cell above the strip's rows is moved
+# down to its top row at the same x before legalizing (run
+# 064_regport_signoff).
+if {[info exists STRIP_HEIGHT]} {
+  set strip_limit [expr {[$core yMin] + [dbu [expr {$STRIP_HEIGHT - $PARTITION_HALO}]]}]
+  set lowered 0
+  foreach inst [$block getInsts] {
+    if {![string match CORE* [[$inst getMaster] getType]] || [$inst isFixed]} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {[$box yMax] > $strip_limit} {
+      $inst setLocation [$box xMin] [expr {$strip_limit - [[$inst getMaster] getHeight]}]
+      incr lowered
+    }
+  }
+  puts "flow: $lowered cells moved down from above the strip"
+}
 detailed_placement
 
 # The stitch stage connects the scan inputs to these wires
