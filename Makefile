@@ -18,7 +18,6 @@ include flow/handoff.mk
 include tests/timed.mk
 include tests/regport_reset.mk
 include tests/formal/formal.mk
-include eco/eco.mk
 
 SIGNOFF_CORES ?= 8
 
@@ -37,7 +36,6 @@ help:
 	@echo "make mutant-proofs  proofs that surviving mutants change no output"
 	@echo "make clkmux-timed timed bench of the routed mux cells (TIMED_LAYOUT=folder)"
 	@echo "make clock-phase  core clock phases against the pulse widths (PHASE_LAYOUT=folder)"
-	@echo "make eco-layout ECO=NAME  an ECO on the routed top, from patched sources"
 	@echo "make cases        regenerate tests/cases from the model"
 	@echo "make signoff      both levels from the sources to GDS, sign-off and own checks"
 	@echo "make power-estimate-seq_plane STAGE=5_place  workload power of a placed level (also seq_top)"
@@ -81,7 +79,7 @@ own-checks: seq_plane-layout seq_top-layout
 	$(MAKE) scan-shift-seq_plane scan-shift-seq_top mutant-proofs
 	$(MAKE) clkmux clkmux-ratio
 	$(MAKE) drive-bounds drive-bounds-selftest spare-clock spare-clock-selftest
-	$(MAKE) fourstate fourstate-netlist
+	$(MAKE) fourstate fourstate-netlist regport-reset
 	$(MAKE) flat-timing clock-targets
 	$(MAKE) clock-phase clock-phase-selftest
 	$(MAKE) clkmux-timed clkmux-timed-selftest

@@ -499,8 +499,9 @@ drive outputs are 0, so shifting never reaches the pumps or the array.
 
 A release is frozen: its RTL, scripts, constraints and sign-off
 configuration stay as they are, so that ``make`` rebuilds its database
-from the release's tag. A later change to the function of a release is
-made as an ECO on that database. Every RTL or test change is a patch in
+from the release's commit. A later change to the function of a release is
+made either as a new layout of the changed level from the changed sources,
+or as an ECO on the release's database. In an ECO, every RTL or test change is a patch in
 ``eco/NAME/``, which ``make ECO=NAME`` applies in order to a copy of the
 sources, and the ECO is a scripted stage of the flow on the routed
 database. It synthesizes the patched RTL, brings the changed registers'
@@ -527,8 +528,16 @@ Release 2.0 starts from the function of release 1.2. ECO 1's RTL and test
 patches are part of its sources, and the constraints that ECO 1 added are
 part of the top's SDC: the two crossings of the hand-back race held to
 1.5 ns, and the osc_lp quiet flag's clear path out of the removal check in
-func_lp, each with its reason. The ECO stage stays in the flow for the
-next ECO, with no ECO of release 2.0 so far.
+func_lp, each with its reason.
+
+After release 2.1 the register port was changed so that an access in
+progress at a core reset takes effect once (section 5.1). The top was laid
+out anew from the changed sources, because its layout closes in minutes
+from the sources, and the partition's layout did not change. The ECO stage
+(``eco/eco.mk``, ``flow/eco.tcl``, ``flow/eco_cone.py`` and
+``flow/eco_compare.py``) is therefore no longer part of the build or of
+CI. It is kept in the tree and runs at commit 2d4a02b, on release 2.1's
+routed top.
 
 12. Power at the workload
 =========================

@@ -5,8 +5,10 @@
 # An ECO lives in eco/NAME/: its patches to the released sources in order
 # (*.patch), settings.tcl for the layout stage and eco.mk with ECO_SCOPE,
 # the instance prefix of the changed logic, and ECO_SDC, any constraints
-# that the ECO adds. It is run as `make eco-layout ECO=NAME`. Release 2.0
-# has no ECO, and the folder holds none.
+# that the ECO adds. It is run as `make eco-layout ECO=NAME` from a
+# Makefile that includes this file, as the one of commit 2d4a02b does, on
+# release 2.1's routed top. The build and CI no longer include it, and the
+# folder holds no ECO.
 ECO          ?=
 ECO_DIR      := eco/$(ECO)
 ECO_BUILD    := build/eco/$(ECO)
