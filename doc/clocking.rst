@@ -620,9 +620,10 @@ after the fall, also when the select returns to osc_lp (design review
 finding E3), and osc_fast is quiet after 4 T_fast at the latest, so no
 other edge delays the reset. The core reset asserts at most half an osc_lp
 period after the fall, or 4 T_fast, 25.0 ns. During a switch to osc_lp at
-the osc_fast rate the osc_lp side is still quiet, and the first assertion
-follows section 7.1. The bound of 42 ns stays, as derived below for release
-1.1.
+the osc_fast rate the osc_lp side is still quiet until it takes
+``fast_give``, and the first assertion follows section 7.1. For falls before
+the osc_lp side takes the clock, the figures derived below for release 1.1
+hold.
 
 The gates add the path of section 7.1 from the ``osc_lp`` edge through
 ``u_clkmux.lp_quiet``. The timing engine of the router measured it as
@@ -647,13 +648,14 @@ Drive flip-flop of ``u_plane3`` cleared       8.163
 ``pl3_drive[43]`` port                        8.625
 ============================================= =======
 
-The core reset bound is 40 + 1.538 = 41.538 ns, rounded up to 42 ns, and
-the drive bound is 40 + 8.625 = 48.625 ns, rounded up to 49 ns. Neither
-depends on osc_fast, and both hold at 6.25 ns. The
-interface document states both (*Array Operation Sequencer: Interfaces*,
-section 6.1). The clock switch bench judges 42 ns at the input of the core
-reset synchronizer, and the top-level testbench judges 49 ns at the drive
-outputs.
+For these falls the core reset comes within 40 + 1.538 = 41.538 ns and
+the drive outputs within 40 + 8.625 = 48.625 ns, at any osc_fast period.
+The clock switch bench judges its falls during a switch with the osc_lp
+enable low against 42 ns at the input of the core reset synchronizer, and
+``make drive-bounds`` judges the drive figures of the testbench's
+``switch`` run against 49 ns. These are limits of the benches for the falls
+that they make, which come before the osc_lp side takes the clock, and not
+bounds of the block.
 
 During a switch to osc_lp the starting side can have set its first enable
 flip-flop when ``rst_n`` falls. Its second enable flip-flop still sees the
@@ -671,7 +673,13 @@ reset input asserts, so that a fall of ``rst_n`` reaches the core only
 through the mux, after the output has stopped (run 043_reset_assertion).
 The input of the synchronizer can still rise during such a reset, and the
 bench records how often (6 to 12 times a seed in run 034_reset_release),
-but the core stays in reset.
+but the core stays in reset. Where the osc_lp side has taken ``fast_give``
+before the fall, or sets its enable before the osc_fast side is quiet, the
+core reset first asserts only after osc_lp has stopped, at its next falling
+edge but one. A reset during a switch is therefore bounded as one at
+osc_lp, by 162 ns to the core reset and 169 ns to ``drive`` (section 7.1),
+which the interface document states (*Array Operation Sequencer:
+Interfaces*, section 6.1).
 
 7.3 Width of rst_n
 ------------------
@@ -692,9 +700,10 @@ in progress are taken at the fall of ``rst_n``: the rate from the osc_lp
 enable of the mux, and the switch from the select against the oscillator
 that the output last ran on, until two cycles of the new clock after its
 restart (the window of CLKSTAT bit 2). The bench sees the input of the
-synchronizer without gate delays and judges it against the core reset
-bounds of sections 7.1 and 7.2, with osc_fast at 6.25 ns. The reset limits
-are listed below.
+synchronizer without gate delays and judges it against the limits below,
+those of sections 7.1 and 7.2 with osc_fast at 6.25 ns. The limit during a
+switch at the osc_fast rate holds for falls before the osc_lp side takes
+the clock.
 
 ============================================== =================================
 Quantity                                       Limit

@@ -275,28 +275,12 @@ They survive every later reset.
 6.2 Reset
 ---------
 
-The reset times are listed below. The core reset figures come from the
-timed run of the routed mux cells at the slow corner and the drive figures
-from the top-level testbench on the RTL without gate delays (run
-048_release_1_2). The limits include the gate paths measured on the layout
-(*Array Operation Sequencer: Clock Trees*, sections 7.1 and 7.2).
-
-============================================== ================== ==========
-Quantity                                       Limit              Measured
-============================================== ================== ==========
-``rst_n`` low                                  at least 240 ns,   --
-                                               six osc_lp and
-                                               three osc_fast
-                                               periods
-``rst_n`` fall to core reset, osc_fast         31 ns              30.31 ns
-``rst_n`` fall to core reset, osc_lp           162 ns             102.4 ns
-``rst_n`` fall to core reset during a switch   42 ns at osc_fast  30.06 ns
-``rst_n`` fall to ``drive`` at 0, osc_fast     38 ns              27.4 ns
-``rst_n`` fall to ``drive`` at 0, osc_lp       169 ns             89.4 ns
-``rst_n`` fall to ``drive`` at 0 in a switch   49 ns at osc_fast  28.4 ns
-``rst_n`` rise to first core edge, osc_fast    33 ns              25.7 ns
-``rst_n`` rise to first core edge, osc_lp      181 ns             140.6 ns
-============================================== ================== ==========
+The bounds of the reset times are given once, in *Array Operation
+Sequencer: Interfaces*, section 6.1: the shortest ``rst_n`` pulse, the delay
+from the fall of ``rst_n`` to the core reset and to ``drive`` at 0 at each
+rate and during a switch, and the restart after ``rst_n`` rises. *Array
+Operation Sequencer: Clock Trees*, sections 7.1 and 7.2, derives them with
+the gate paths of the layout.
 
 The oscillator that runs must keep running until the core reset has
 asserted. The core reset is released three core cycles after the first edge,
@@ -314,22 +298,11 @@ edges after its release.
 
 ``osc_sel_lp`` may change at any time. Both oscillators must run until the
 switch is complete, which CLKSTAT bit 2 shows, and osc_lp's low phase must
-last at least 17 ns. The limits are listed below with the figures of the
-clock switch bench on the RTL (40 switches each way per seed, three seeds)
-and of the timed run of the routed cells at the slow corner (run
-048_release_1_2).
-
-============================================ ========== ========== ==========
-Quantity                                     Limit      RTL        Routed
-============================================ ========== ========== ==========
-Shortest pulse (RTL: any, routed: one that   3.571 ns   3.571 ns   10.885 ns
-a switch shapes)
-Restart after a change of ``osc_sel_lp``     160 ns     92.8 ns    127.0 ns
-Restart after a change that reverses a       160 ns     120.5 ns   106.8 ns
-switch in progress
-Both mux enables set together                never      never      never
-``rate_lp`` after the restart                2 cycles   --         --
-============================================ ========== ========== ==========
+last at least 17 ns. The shortest pulse at the mux output, the restart
+after a change of ``osc_sel_lp``, also one that reverses a switch in
+progress, the delay of ``rate_lp`` and the error of the time base across a
+switch are given in *Array Operation Sequencer: Interfaces*, section 9.
+The two enables of the mux are never set together.
 
 6.4 Test mode
 -------------

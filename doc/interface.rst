@@ -158,7 +158,8 @@ drive          out   96    Timing and bias outputs
 The dispatcher sends an operation as a one-cycle ``op_valid`` with
 ``op_data``. The partition holds two slots, one executing and one buffered,
 and returns a one-cycle ``op_credit`` pulse for each operation that it
-completes, in the cycle after its result is written into the result buffer.
+completes, in the cycle in which ``st_full`` rises, when its result has been
+written into the result buffer.
 The dispatcher starts with two credits per plane after a core reset and never
 sends without a credit. ``op_ready`` is a level that is 1 once the partition's
 own reset has been released. An ``op_valid`` with no free slot is a protocol
@@ -175,6 +176,9 @@ op_ready       out   1     Level: the partition is out of reset
 
 3.4 Status link
 ---------------
+
+The status levels are listed below. ``st_busy`` stays 1 until the result of
+the operation that ended has been written.
 
 ============== ===== ===== ==============================================================
 Port           Dir   Width Description
@@ -232,6 +236,8 @@ The outcomes are as follows.
 * A result read returns the buffer word whether or not the buffer is full.
   Reading word 17 while ``st_full`` is 1 clears ``st_full``. A write to the
   result buffer is ignored and answered.
+* ``cfg_rdata`` bits above the width of the word read are 0: bits 31..16 of
+  a trim or result read.
 
 4. Register map
 ===============
@@ -308,8 +314,12 @@ LDADDR increments in either case.
 
 A read of LDD0 reads the target SRAM at LDADDR (for microcode and trim, from
 the lowest plane whose mask bit is 1) and returns bits 15..0. The same read
-loads bits 31..16 and 47..32 into LDD1 and LDD2, which later reads return. A
-read does not change LDADDR. A refused read returns 0 and sets ERR bit 1.
+loads bits 31..16 and 47..32 into LDD1 and LDD2, which later reads return.
+Bits above the target's width load as 0, so LDD1 and LDD2 read 0 after a
+read of trim and LDD2 reads 0 after a read of microcode. The read leaves the
+LDD0 register as written and does not change LDADDR. A refused read returns
+0 and sets ERR bit 1. With an empty plane mask, a read of microcode or trim
+returns 0 and sets no ERR bit.
 
 A profile commit takes the profile SRAM in the first cycle in which the
 arbiter does not read it. The access is acknowledged after the write. A lookup
@@ -401,9 +411,8 @@ and the delay is at most two and a half osc_lp cycles plus gate delays
 while osc_fast runs, and four with osc_fast stopped (at most 162 ns). ``drive`` reaches 0 up to 7.1 ns after the core reset, because
 the reset still passes the partition's reset synchronizer and reset network,
 which assert asynchronously (at most 34 ns at osc_fast and 169 ns at osc_lp
-after the fall). While a switch is in progress (CLKSTAT bit 2) the side that
-is stopping may take one more osc_lp cycle to become quiet, so the core reset
-can take 42 ns at osc_fast and ``drive`` 49 ns.
+after the fall). While a switch is in progress (CLKSTAT bit 2), the bounds at
+osc_lp apply.
 The oscillator that runs must keep running until then. ``rst_n`` must stay
 low for at least the longest of 240 ns, six osc_lp periods and three
 osc_fast periods, which is 240 ns at the specified periods. A shorter pulse
@@ -421,16 +430,19 @@ undefined in that window. The pump outputs are 0 from the fall of ``rst_n``,
 so nothing in that window reaches a pump.
 
 A core reset empties the queue, sets every plane idle, withdraws every pump
-grant, clears the running total, BUDGET, ERR, the drop counts, the first-half
-flag, LDCTL, LDADDR, LDD0 to LDD2 and the result buffers, and restores two
-credits per plane. SRAM contents survive it.
+grant, clears the running total, BUDGET, the ramp timer, ERR, the drop
+counts, the first-half flag, LDCTL, LDADDR, LDD0 to LDD2 and the result
+buffers, and restores two credits per plane. SRAM contents survive it.
 
 After ``rst_n`` rises, the mux starts the oscillator that ``osc_sel_lp``
 selects. osc_fast starts at its third falling edge (two in the reset
 synchronizer and one for the enable), so its first rising edge comes at
 most three and a half periods after ``rst_n`` rises. osc_lp starts once the
 osc_fast side has seen it out of reset, at most three and a half osc_lp
-periods after the rise at the specified periods. The bound at osc_fast is
+periods after the rise at the specified periods. After a core reset in
+func_lp with osc_fast stopped, the osc_fast side keeps its hand-over to
+osc_lp through the reset, and the core restarts on osc_lp alone once the
+osc_lp side has left reset. The bound at osc_fast is
 three and a half periods and 1 ns for the gates, 23 ns at 6.25 ns. The bound
 at osc_lp stays at 181 ns (four and a half periods and 1 ns), one osc_lp
 period more than the restart needs. The core reset is released three core cycles after the clock
@@ -462,7 +474,9 @@ the same synchronizer depth as the request and echoed back once the core has
 no access in progress. The register port accepts a new request only once the
 echo of the flush has returned, the flush has been withdrawn and its echo has
 fallen, and the core's busy level reads 0.
-DSTAT bit 1 is 1 until then, and a request raised earlier waits.
+DSTAT bit 1 is 1 until then, and a request for any other register raised
+earlier waits. DSTAT itself is answered at once, during the flush and
+during a core reset as well, with both bits as they stand.
 
 The I/O block may therefore raise ``reg_req`` in the first cycle after the
 dclk reset ends. The access is acknowledged once the flush is complete and is
@@ -525,8 +539,14 @@ BUDGET below TOTAL makes the headroom negative, and no request is granted
 until releases bring it back above the demand.
 
 A grant that turns on a resource loads the ramp timer with the profile's ramp
-time, and the timer counts down by 4.375 or 28 ticks per core cycle, in
-eighths of a tick.
+time at the edge at which the top's grant register rises, and the timer
+counts down by 4.375 or 28 ticks per core cycle, in eighths of a tick.
+``pump_en`` rises one cycle after the grant register, so at the pins a ramp
+runs from one ``pump_en`` rise to the next. The next turn-on's grant
+register rises in the cycle after the timer reads 0, so without a switch two
+turn-ons are the ramp time in whole core cycles, rounded up, and one more
+cycle apart (2006.25 ns at osc_fast and 2040 ns at osc_lp for a ramp of
+2000 ns).
 ``pump_trim`` of a resource is the effective trim of the requests that hold it,
 ``pump_route`` the mask of those planes, and ``pump_en`` is 1 while any plane
 holds it.
@@ -597,15 +617,19 @@ grant is held first releases it. At the end of every operation, also on a
 denial or an undefined opcode, all drive groups return to 0 and then the pump
 is released. The sector totals, the pass flag and the loop count are cleared
 at the start of every operation, so an operation without SENSE reports zero
-totals. An instruction without a trim read takes 3 cycles, one with a trim
-read 7 and one with two trim reads 8.
+totals. Bits that an opcode does not name are ignored. An instruction
+without a trim read takes 3 cycles, one with a trim read 7 and one with two
+trim reads 8. PUMP, PREL and SENSE act one cycle after that time, when
+``pump_req`` rises or falls or the first slice strobe comes. The
+instruction after a granted PUMP takes effect 4 cycles after the
+partition's ``pump_grant`` flip-flop captures 1, and a PREL with no grant
+held takes 4 cycles.
 
 WAIT counts ticks of the time base from the end of the previous instruction,
 so its own fetch counts, and the next instruction is fetched during the wait
 and takes effect at the edge at which the count reaches n << s. A drive group
 written before a WAIT and changed after it is therefore held for the waited
-time, to within one core cycle, whatever the rate, also across a clock
-switch. The shortest hold is 6 cycles with an immediate count and 10 with a
+time, to within one core cycle, whatever the rate. The shortest hold is 6 cycles with an immediate count and 10 with a
 count from trim, so shorter waits are rounded up to these.
 
 8.3 Sense and fail-bit count
@@ -632,7 +656,9 @@ clocks are low, and restarts it on the selected oscillator. No high or low
 pulse at the mux output is shorter than half the osc_fast period (3.125 ns),
 and the output restarts within 4 osc_lp cycles (160 ns) of the change of
 ``osc_sel_lp``, also when the change reverses a switch still in progress.
-That bound needs a low phase of osc_lp of at least 17 ns. The two enables
+That bound needs a low phase of osc_lp of at least 17 ns. After such a
+reversal the core may run on the oscillator of the earlier change until it
+stops and restarts on the selected one. The two enables
 of the mux are never set together. Both oscillators must run until the switch completes, which
 CLKSTAT bit 2 shows. ``rate_lp`` follows the new oscillator within two core
 cycles of the restart, and the partition's input register adds one more.
@@ -640,13 +666,15 @@ The clock stops for the switch and the time base counts nothing while it
 is stopped, and the cycles before ``rate_lp`` follows are counted at the
 old rate. A hold or a ramp that spans a switch therefore ends within the
 bounds below, worked edge by edge from the mux sequence at 6.25 ns and
-40 ns. Without a switch a hold of W ticks is never shorter than W ticks.
+40 ns and duty cycles of 45 to 55%. The end then falls on the next edge of
+the new clock, up to one of its cycles later. Without a switch a hold of W
+ticks is never shorter than W ticks.
 
 ============================== ================== ==================
 Switch                         Engine hold        Arbiter ramp
 ============================== ================== ==================
-To osc_fast                    up to 78.1 ns      up to 44.4 ns
+To osc_fast                    up to 80.4 ns      up to 46.7 ns
                                early              early
-To osc_lp                      up to 144.4 ns     up to 110.6 ns
+To osc_lp                      up to 144.7 ns     up to 110.9 ns
                                late               late
 ============================== ================== ==================
