@@ -16,16 +16,25 @@ REGPORT_TIMEOUT  := 300
 # and the set-up, which moved the acknowledge at osc_lp by two cycles.
 REGPORT_SWEEPS := 0:0 1:1 2:0 3:1 4:0
 
-# Modes, their plusargs and the parallel parts of each sweep
-REGPORT_MODES           := fast lp dclk_fast dclk_lp
-REGPORT_ARGS_fast       := +rate=fast
-REGPORT_ARGS_lp         := +rate=lp
-REGPORT_ARGS_dclk_fast  := +rate=fast +case=dclk
-REGPORT_ARGS_dclk_lp    := +rate=lp +case=dclk
-REGPORT_PARTS_fast      := 1
-REGPORT_PARTS_lp        := 2
-REGPORT_PARTS_dclk_fast := 1
-REGPORT_PARTS_dclk_lp   := 2
+# Modes, their plusargs and the parallel parts of each sweep. The trim
+# sweeps at osc_lp are as long as the microcode ones and run in two parts.
+REGPORT_MODES              := fast lp dclk_fast dclk_lp trim_fast trim_lp profile_fast profile_lp
+REGPORT_ARGS_fast          := +rate=fast
+REGPORT_ARGS_lp            := +rate=lp
+REGPORT_ARGS_dclk_fast     := +rate=fast +case=dclk
+REGPORT_ARGS_dclk_lp       := +rate=lp +case=dclk
+REGPORT_ARGS_trim_fast     := +rate=fast +access=trim
+REGPORT_ARGS_trim_lp       := +rate=lp +access=trim
+REGPORT_ARGS_profile_fast  := +rate=fast +access=profile
+REGPORT_ARGS_profile_lp    := +rate=lp +access=profile
+REGPORT_PARTS_fast         := 1
+REGPORT_PARTS_lp           := 2
+REGPORT_PARTS_dclk_fast    := 1
+REGPORT_PARTS_dclk_lp      := 2
+REGPORT_PARTS_trim_fast    := 1
+REGPORT_PARTS_trim_lp      := 2
+REGPORT_PARTS_profile_fast := 1
+REGPORT_PARTS_profile_lp   := 1
 
 # Jobs are named MODE.PHASE.LEAD.PART
 REGPORT_JOBS := $(foreach mode,$(REGPORT_MODES),$(foreach sweep,$(subst :,.,$(REGPORT_SWEEPS)),\
@@ -57,7 +66,7 @@ $(REGPORT_JOBS_DIR)/%.log: $(REGPORT_BUILD)/files.f
 	status=$$?; \
 	wall=$$(echo "$$(date +%s.%N) - $$start" | bc); \
 	echo "$$status $$wall" > $(REGPORT_JOBS_DIR)/$*.status; \
-	printf '%-16s exit %3s %6.1f s  %s\n' $* $$status $$wall "$$(grep '^BENCH ' $@ | tail -1)"
+	printf '%-20s exit %3s %6.1f s  %s\n' $* $$status $$wall "$$(grep '^BENCH ' $@ | tail -1)"
 
 regport-reset-jobs: $(addprefix $(REGPORT_JOBS_DIR)/,$(addsuffix .log,$(REGPORT_JOBS)))
 
@@ -83,9 +92,10 @@ regport-reset: $(REGPORT_BUILD)/files.f
 
 # Copies of the last run's jobs in which every point and verdict reads as
 # passed, and from those: one log without its BENCH line, one point line
-# missing, a job that timed out, one that crashed before its BENCH line and
-# one status file missing. The summary must pass the first copy and fail
-# each of the others with the fault named.
+# missing, a job that timed out, one that crashed before its BENCH line,
+# one status file missing and one point line that does not parse. The
+# summary must pass the first copy and fail each of the others with the
+# fault named.
 regport-reset-selftest:
 	rm -rf $(REGPORT_SELFTEST)
 	mkdir -p $(REGPORT_SELFTEST)/passed
@@ -93,7 +103,7 @@ regport-reset-selftest:
 	sed -i -E -e 's/^(POINT .*ns  )FAIL( .* ns).*/\1A   \2/' -e 's/^BENCH FAIL (.*): A .*/BENCH PASS \1/' \
 	  $(REGPORT_SELFTEST)/passed/*.log
 	sed -i -E 's/^[0-9]+ /0 /' $(REGPORT_SELFTEST)/passed/*.status
-	for variant in bare short timeout crash unfinished; do \
+	for variant in bare short timeout crash unfinished garbled; do \
 	  cp -r $(REGPORT_SELFTEST)/passed $(REGPORT_SELFTEST)/$$variant; \
 	done
 	sed -i '/^BENCH /d' $(REGPORT_SELFTEST)/bare/fast.0.0.0.log
@@ -102,6 +112,7 @@ regport-reset-selftest:
 	sed -i '/^BENCH /d' $(REGPORT_SELFTEST)/crash/dclk_lp.3.1.1.log
 	echo "139 4.0" > $(REGPORT_SELFTEST)/crash/dclk_lp.3.1.1.status
 	rm $(REGPORT_SELFTEST)/unfinished/fast.4.0.0.status
+	sed -i '/^POINT .* point    7 /s/ LDD2 / LDD2: /' $(REGPORT_SELFTEST)/garbled/profile_lp.3.1.0.log
 	$(regport_judge) --jobs $(REGPORT_SELFTEST)/passed --out $(REGPORT_SELFTEST)/passed.txt
 	! $(regport_judge) --jobs $(REGPORT_SELFTEST)/bare --out $(REGPORT_SELFTEST)/bare.txt
 	grep -q '^fast.0.0.0 .* FAIL no BENCH line' $(REGPORT_SELFTEST)/bare.txt
@@ -114,4 +125,6 @@ regport-reset-selftest:
 	grep -q '^dclk_lp.3.1.1 .* FAIL crashed (exit 139); no BENCH line' $(REGPORT_SELFTEST)/crash.txt
 	! $(regport_judge) --jobs $(REGPORT_SELFTEST)/unfinished --out $(REGPORT_SELFTEST)/unfinished.txt
 	grep -q '^fast.4.0.0 .* FAIL no status file' $(REGPORT_SELFTEST)/unfinished.txt
-	@echo "regport-reset-selftest: the summary failed on a missing BENCH line, a missing point, a time-out, a crash and an unfinished job"
+	! $(regport_judge) --jobs $(REGPORT_SELFTEST)/garbled --out $(REGPORT_SELFTEST)/garbled.txt
+	grep -q '^profile_lp.3.1.0 .* FAIL unparsed line: POINT .* LDD2: ' $(REGPORT_SELFTEST)/garbled.txt
+	@echo "regport-reset-selftest: the summary failed on a missing BENCH line, a missing point, a time-out, a crash, an unfinished job and an unparsed point line"

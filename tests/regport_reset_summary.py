@@ -9,7 +9,8 @@ import sys
 from pathlib import Path
 
 POINT = re.compile(r"^POINT (\S+)\s+phase (\d+) lead (\d+) point\s+(\d+) offset\s+([\d.]+) ns\s+(A|B|FAIL)\s+"
-                   r"LDADDR (\S+) word (\S+) acks (\d+) ack\s+([-\d.]+) ns\s*(.*)$")
+                   r"LDADDR (0x[0-9a-fxzXZ]{4}) word (0x[0-9a-fxzXZ]+)((?: LDD[0-2] 0x[0-9a-fxzXZ]{4})*) "
+                   r"acks (\d+) ack\s+([-\d.]+) ns\s*(.*)$")
 SWEEP = re.compile(r"^SWEEP (\S+) phase (\d+) lead (\d+): (\d+) points, step ([\d.]+) ns, part (\d+)/(\d+) "
                    r"runs points (-?\d+) to (-?\d+)$")
 ACK = re.compile(r"^ACK (\S+) phase (\d+) lead (\d+): ([\d.]+) ns ")
@@ -45,7 +46,7 @@ def read_job(folder, name):
                 job["faults"].append(f"unparsed line: {line}")
                 continue
             job["points"].append({"index": int(match[4]), "offset": float(match[5]), "outcome": match[6],
-                                  "reason": match[11], "line": line})
+                                  "reason": match[12], "line": line})
         elif line.startswith("SWEEP"):
             match = SWEEP.match(line)
             if not match:
@@ -156,17 +157,17 @@ def main():
     failed_groups = [group for group in groups if group["faults"]]
     lines = ["Register port reset sweep", ""]
 
-    lines.append(f"{'Job':<16} {'Exit':>4} {'Wall s':>7}  Verdict")
+    lines.append(f"{'Job':<20} {'Exit':>4} {'Wall s':>7}  Verdict")
     for name, job in jobs.items():
         exit_text = "-" if job["exit"] is None else str(job["exit"])
         wall_text = "-" if job["wall"] is None else f"{job['wall']:.1f}"
         verdict = "PASS" if not job["faults"] else "FAIL " + "; ".join(job["faults"][:3])
-        lines.append(f"{name:<16} {exit_text:>4} {wall_text:>7}  {verdict}")
+        lines.append(f"{name:<20} {exit_text:>4} {wall_text:>7}  {verdict}")
     if args.wall is not None:
         lines.append(f"All jobs together: {args.wall:.1f} s wall")
     lines.append("")
 
-    lines.append(f"{'Mode':<10} {'Phase':>5} {'Lead':>4} {'Ack ns':>7} {'Points':>6} {'A':>5} {'B':>5} {'Fail':>5}  "
+    lines.append(f"{'Mode':<12} {'Phase':>5} {'Lead':>4} {'Ack ns':>7} {'Points':>6} {'A':>5} {'B':>5} {'Fail':>5}  "
                  "Failing offsets")
     reasons = []
     for group in groups:
@@ -181,10 +182,10 @@ def main():
             runs_text.append(f"{span} ({number})")
         ack_text = "-" if group["ack"] is None else f"{group['ack']:.1f}"
         total_text = "-" if group["total"] is None else str(group["total"])
-        lines.append(f"{group['mode']:<10} {group['phase']:>5} {group['lead']:>4} {ack_text:>7} {total_text:>6} "
+        lines.append(f"{group['mode']:<12} {group['phase']:>5} {group['lead']:>4} {ack_text:>7} {total_text:>6} "
                      f"{counts['A']:>5} {counts['B']:>5} {counts['FAIL']:>5}  {', '.join(runs_text) or 'none'}")
         for fault in group["faults"]:
-            lines.append(f"{'':<10} FAIL {fault}")
+            lines.append(f"{'':<12} FAIL {fault}")
     lines.append("")
     for number, reason in enumerate(reasons, 1):
         lines.append(f"({number}) {reason}")

@@ -31,15 +31,29 @@ module regport_reset_tb;
 
   // Registers
   localparam logic [7:0] A_ID     = 8'h00;
+  localparam logic [7:0] A_ERR    = 8'h03;
   localparam logic [7:0] A_PLSTAT = 8'h06;
   localparam logic [7:0] A_LDCTL  = 8'h14;
   localparam logic [7:0] A_LDADDR = 8'h15;
   localparam logic [7:0] A_LDD0   = 8'h16;
   localparam logic [7:0] A_LDD1   = 8'h17;
+  localparam logic [7:0] A_LDD2   = 8'h18;
 
   localparam logic [15:0] ID_VALUE       = 16'h5EC4;
   localparam logic [15:0] LDCTL_PLANE0   = 16'h0010;
+  localparam logic [15:0] LDCTL_TRIM0    = 16'h0011;
+  localparam logic [15:0] LDCTL_PROFILE  = 16'h0002;
   localparam int          ADDRESS_BASE   = 8'h40;
+
+  // Accesses under the reset
+  localparam int ACCESS_MICROCODE = 0;
+  localparam int ACCESS_TRIM      = 1;
+  localparam int ACCESS_PROFILE   = 2;
+
+  // Expected states of a point
+  localparam int STATE_NO_RESET = 0;
+  localparam int STATE_BEFORE   = 1;
+  localparam int STATE_AFTER    = 2;
 
   // ==========================================================================
   // Design under test
@@ -119,6 +133,7 @@ module regport_reset_tb;
 
   string rate_name = "fast";
   string case_name = "commit";
+  string access_name = "microcode";
   real   step_ns = 1.0;
   real   from_ns = 0.0;
   real   to_ns = 1.0e9;
@@ -128,12 +143,14 @@ module regport_reset_tb;
   int    lead = 0;
   bit    rate_lp;
   bit    after_dclk_reset;
+  int    access_kind;
   string mode_name;
 
   initial begin
     string part_text;
     void'($value$plusargs("rate=%s", rate_name));
     void'($value$plusargs("case=%s", case_name));
+    void'($value$plusargs("access=%s", access_name));
     void'($value$plusargs("step_ns=%f", step_ns));
     void'($value$plusargs("from_ns=%f", from_ns));
     void'($value$plusargs("to_ns=%f", to_ns));
@@ -143,12 +160,20 @@ module regport_reset_tb;
       void'($sscanf(part_text, "%d/%d", part_index, part_count));
     rate_lp = (rate_name == "lp");
     after_dclk_reset = (case_name == "dclk");
+    access_kind = (access_name == "trim")    ? ACCESS_TRIM :
+                  (access_name == "profile") ? ACCESS_PROFILE : ACCESS_MICROCODE;
     mode_name = after_dclk_reset ? {rate_name, "/dclk"} : rate_name;
+    if (access_kind != ACCESS_MICROCODE)
+      mode_name = {rate_name, "/", access_name};
+
+    // The dclk reset case is kept to the microcode commit
     if (!(rate_name inside {"fast", "lp"}) || !(case_name inside {"commit", "dclk"}) ||
+        !(access_name inside {"microcode", "trim", "profile"}) ||
+        (after_dclk_reset && access_kind != ACCESS_MICROCODE) ||
         step_ns <= 0.0 || step_ns > 2.0 || part_count < 1 || part_index < 0 ||
         part_index >= part_count || phase < 0 || phase >= GRID_CYCLES || lead < 0) begin
-      $display("BENCH FAIL bad options: rate %s case %s step %0.3f part %0d/%0d phase %0d lead %0d",
-               rate_name, case_name, step_ns, part_index, part_count, phase, lead);
+      $display("BENCH FAIL bad options: rate %s case %s access %s step %0.3f part %0d/%0d phase %0d lead %0d",
+               rate_name, case_name, access_name, step_ns, part_index, part_count, phase, lead);
       $fatal(1, "bad options");
     end
     osc_sel_lp = rate_lp;
@@ -360,38 +385,229 @@ module regport_reset_tb;
   // ==========================================================================
 
   typedef struct {
-    bit          ok;
-    real         ack_time;
-    int          acks;
-    logic [15:0] ldaddr;
-    logic [15:0] ldctl;
-    logic [31:0] word;
+    bit                ok;
+    real               ack_time;
+    int                acks;
+    logic [15:0]       ldaddr;
+    logic [15:0]       ldctl;
+    logic [15:0]       err;
+    logic [2:0][15:0]  data;
+    logic [47:0]       word;
   } point_result_t;
 
   function automatic logic [7:0] point_address(input int index);
     return 8'(ADDRESS_BASE + index);
   endfunction
 
-  function automatic logic [31:0] old_word(input int index);
-    return {16'hC000 | 16'(index), 16'h3000 | 16'(index)};
+  function automatic logic [47:0] word_mask();
+    case (access_kind)
+      ACCESS_TRIM:    return 48'h0000_0000_FFFF;
+      ACCESS_PROFILE: return 48'hFFFF_FFFF_FFFF;
+      default:        return 48'h0000_FFFF_FFFF;
+    endcase
   endfunction
 
-  function automatic logic [31:0] new_word(input int index);
-    return {16'h9000 | 16'(index), 16'h6000 | 16'(index)};
+  function automatic logic [47:0] old_word(input int index);
+    return {16'hE000 | 16'(index), 16'hC000 | 16'(index), 16'h3000 | 16'(index)} & word_mask();
   endfunction
+
+  function automatic logic [47:0] new_word(input int index);
+    return {16'hB000 | 16'(index), 16'h9000 | 16'(index), 16'h6000 | 16'(index)} & word_mask();
+  endfunction
+
+  function automatic logic [15:0] probe_high(input int index);
+    return 16'h7000 | 16'(index);
+  endfunction
+
+  function automatic logic [15:0] target_ldctl();
+    case (access_kind)
+      ACCESS_TRIM:    return LDCTL_TRIM0;
+      ACCESS_PROFILE: return LDCTL_PROFILE;
+      default:        return LDCTL_PLANE0;
+    endcase
+  endfunction
+
+  // The committing register is the target's highest data word
+  function automatic int commit_slot();
+    case (access_kind)
+      ACCESS_TRIM:    return 0;
+      ACCESS_PROFILE: return 2;
+      default:        return 1;
+    endcase
+  endfunction
+
+  // Data registers read back after the commit. The trim mode shows the
+  // clearing of LDD0 and the profile mode that of LDD1 and LDD2.
+  function automatic bit [2:0] read_slots();
+    case (access_kind)
+      ACCESS_TRIM:    return 3'b001;
+      ACCESS_PROFILE: return 3'b110;
+      default:        return 3'b000;
+    endcase
+  endfunction
+
+  // Registers of a point that is not reset, completed before the reset, or
+  // performed after it on the cleared registers
+  function automatic point_result_t expected_result(input int index, input int state);
+    point_result_t expected;
+    logic [47:0]   fresh;
+    fresh = new_word(index);
+    expected.ok = 1'b1;
+    expected.ack_time = 0.0;
+    expected.acks = 1;
+    expected.err = 16'h0000;
+    expected.data = '0;
+    expected.word = (state == STATE_AFTER) ? old_word(index) : fresh;
+    expected.ldctl = (state == STATE_NO_RESET) ? target_ldctl() : 16'h0000;
+    expected.ldaddr = (state == STATE_NO_RESET) ? {8'h00, point_address(index) + 8'd1} : 16'h0000;
+    case (access_kind)
+      ACCESS_MICROCODE:
+        if (state == STATE_AFTER)
+          expected.ldaddr = 16'h0001;
+      ACCESS_TRIM:
+        if (state != STATE_BEFORE)
+          expected.data[0] = fresh[15:0];
+      ACCESS_PROFILE:
+        if (state == STATE_NO_RESET)
+          expected.data = fresh;
+        else if (state == STATE_AFTER)
+          expected.data[2] = fresh[47:32];
+    endcase
+    return expected;
+  endfunction
+
+  // Completion before the reset and performance after it differ in LDADDR
+  // for a microcode commit and in the written data register for the others
+  function automatic logic [15:0] telltale(input point_result_t result);
+    return (access_kind == ACCESS_MICROCODE) ? result.ldaddr : result.data[commit_slot()];
+  endfunction
+
+  function automatic string telltale_name();
+    return (access_kind == ACCESS_MICROCODE) ? "LDADDR" : $sformatf("LDD%0d", commit_slot());
+  endfunction
+
+  function automatic bit same_result(input point_result_t result, input point_result_t expected);
+    if (result.word !== expected.word || result.ldaddr !== expected.ldaddr || result.ldctl !== expected.ldctl)
+      return 1'b0;
+    if (access_kind == ACCESS_MICROCODE)
+      return 1'b1;
+    if (result.err !== expected.err)
+      return 1'b0;
+    for (int slot = 0; slot < 3; slot++)
+      if (read_slots()[slot] && result.data[slot] !== expected.data[slot])
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  function automatic string word_text(input logic [47:0] word);
+    case (access_kind)
+      ACCESS_TRIM:    return $sformatf("0x%04h", word[15:0]);
+      ACCESS_PROFILE: return $sformatf("0x%012h", word);
+      default:        return $sformatf("0x%08h", word[31:0]);
+    endcase
+  endfunction
+
+  function automatic string data_text(input point_result_t result);
+    string text;
+    text = "";
+    for (int slot = 0; slot < 3; slot++)
+      if (read_slots()[slot])
+        text = {text, $sformatf(" LDD%0d 0x%04h", slot, result.data[slot])};
+    return text;
+  endfunction
+
+  // Old word of the point at its address, and the data registers of the
+  // new word below the committing one
+  task automatic set_up_words(input int index, inout bit ok);
+    logic [7:0]  address;
+    logic [47:0] previous;
+    logic [47:0] fresh;
+    address = point_address(index);
+    previous = old_word(index);
+    fresh = new_word(index);
+    write_register(A_LDCTL, target_ldctl(), ok);
+    write_register(A_LDADDR, {8'h00, address}, ok);
+    case (access_kind)
+      ACCESS_MICROCODE: begin
+        write_register(A_LDD0, previous[15:0], ok);
+        write_register(A_LDD1, previous[31:16], ok);
+        write_register(A_LDADDR, {8'h00, address}, ok);
+        write_register(A_LDD0, fresh[15:0], ok);
+      end
+      ACCESS_TRIM: begin
+        write_register(A_LDD0, previous[15:0], ok);
+        write_register(A_LDADDR, {8'h00, address}, ok);
+      end
+      ACCESS_PROFILE: begin
+        write_register(A_LDD0, previous[15:0], ok);
+        write_register(A_LDD1, previous[31:16], ok);
+        write_register(A_LDD2, previous[47:32], ok);
+        write_register(A_LDADDR, {8'h00, address}, ok);
+        write_register(A_LDD0, fresh[15:0], ok);
+        write_register(A_LDD1, fresh[31:16], ok);
+      end
+    endcase
+  endtask
+
+  // Registers and word after the commit. LDD1 and LDD2 are read as
+  // registers before any LDD0 read, which would load them from an SRAM.
+  // The LDD0 register cannot be read, so the trim mode commits a microcode
+  // word at the point's address in plane 0 with a known LDD1 and reads its
+  // low half back through LDD0. The target's word is read last.
+  task automatic read_back(input int index, inout point_result_t result, inout bit ok);
+    logic [7:0]  address;
+    logic [15:0] part;
+    address = point_address(index);
+    read_register(A_LDADDR, result.ldaddr, ok);
+    read_register(A_LDCTL, result.ldctl, ok);
+    if (access_kind != ACCESS_MICROCODE)
+      read_register(A_ERR, result.err, ok);
+    if (read_slots()[1])
+      read_register(A_LDD1, result.data[1], ok);
+    if (read_slots()[2])
+      read_register(A_LDD2, result.data[2], ok);
+    wait_ready(ok);
+
+    // LDD0 register
+    if (read_slots()[0]) begin
+      write_register(A_LDCTL, LDCTL_PLANE0, ok);
+      write_register(A_LDADDR, {8'h00, address}, ok);
+      write_register(A_LDD1, probe_high(index), ok);
+      write_register(A_LDADDR, {8'h00, address}, ok);
+      read_register(A_LDD0, result.data[0], ok);
+      read_register(A_LDD1, part, ok);
+      if (ok && part !== probe_high(index)) begin
+        note_fault($sformatf("LDD0 probe word read back with high half 0x%04h, not 0x%04h",
+                             part, probe_high(index)));
+        ok = 1'b0;
+      end
+    end
+
+    // Target word
+    result.word = '0;
+    write_register(A_LDCTL, target_ldctl(), ok);
+    if (!read_slots()[0])
+      write_register(A_LDADDR, {8'h00, address}, ok);
+    read_register(A_LDD0, part, ok);
+    result.word[15:0] = part;
+    if (access_kind != ACCESS_TRIM) begin
+      read_register(A_LDD1, part, ok);
+      result.word[31:16] = part;
+    end
+    if (access_kind == ACCESS_PROFILE) begin
+      read_register(A_LDD2, part, ok);
+      result.word[47:32] = part;
+    end
+  endtask
 
   // Both domains are reset and lead ID reads made, so that every point
   // starts from the same state with the same count of accesses. The port's
-  // outcome was seen to depend on the accesses before it. The old word is
-  // committed at the point's address, LDADDR and LDD0 are set up for the
-  // new one, and the LDD1 commit is raised on the grid or in the first
-  // cycle after a dclk reset. rst_n falls offset ns after the start (the
-  // request, or the release of the dclk reset) unless offset is negative.
-  // Then LDADDR, LDCTL and the word are read back.
+  // outcome was seen to depend on the accesses before it. The commit is
+  // raised on the grid or in the first cycle after a dclk reset, and rst_n
+  // falls offset ns after the start (the request, or the release of the
+  // dclk reset) unless offset is negative.
   task automatic run_point(input int index, input real offset, output point_result_t result);
-    logic [7:0]  address;
-    logic [31:0] previous;
-    logic [31:0] fresh;
+    logic [47:0] fresh;
     logic [15:0] unused;
     logic [15:0] part;
     real         start;
@@ -399,14 +615,14 @@ module regport_reset_tb;
     bit          ok;
     bit          commit_ok;
 
-    address = point_address(index);
-    previous = old_word(index);
     fresh = new_word(index);
     result.ok = 1'b0;
     result.ack_time = -1.0;
     result.acks = 0;
     result.ldaddr = 'x;
     result.ldctl = 'x;
+    result.err = 'x;
+    result.data = 'x;
     result.word = 'x;
 
     // Known state
@@ -420,13 +636,7 @@ module regport_reset_tb;
       end
     end
 
-    // Old word, then the low half of the new one
-    write_register(A_LDCTL, LDCTL_PLANE0, ok);
-    write_register(A_LDADDR, {8'h00, address}, ok);
-    write_register(A_LDD0, previous[15:0], ok);
-    write_register(A_LDD1, previous[31:16], ok);
-    write_register(A_LDADDR, {8'h00, address}, ok);
-    write_register(A_LDD0, fresh[15:0], ok);
+    set_up_words(index, ok);
     if (!ok) return;
 
     // Commit with the reset
@@ -442,7 +652,7 @@ module regport_reset_tb;
       begin
         if (after_dclk_reset)
           dclk_cycle();
-        handshake(1'b1, A_LDD1, fresh[31:16], unused, commit_ok);
+        handshake(1'b1, A_LDD0 + 8'(commit_slot()), fresh[16 * commit_slot() +: 16], unused, commit_ok);
         if (ack_rises > rises_before)
           result.ack_time = ack_rise_at - start;
       end
@@ -460,17 +670,8 @@ module regport_reset_tb;
     repeat (QUIET_CYCLES) dclk_cycle();
     result.acks = ack_rises - rises_before;
 
-    // Read back
     ok = 1'b1;
-    read_register(A_LDADDR, result.ldaddr, ok);
-    read_register(A_LDCTL, result.ldctl, ok);
-    wait_ready(ok);
-    write_register(A_LDCTL, LDCTL_PLANE0, ok);
-    write_register(A_LDADDR, {8'h00, address}, ok);
-    read_register(A_LDD0, part, ok);
-    result.word[15:0] = part;
-    read_register(A_LDD1, part, ok);
-    result.word[31:16] = part;
+    read_back(index, result, ok);
     result.ok = ok && commit_ok;
   endtask
 
@@ -486,8 +687,9 @@ module regport_reset_tb;
     string note;
     string counts;
     note = reason;
-    counts = $sformatf("rate %s case %s phase %0d lead %0d part %0d/%0d: A %0d, B %0d, failures %0d",
-                       rate_name, case_name, phase, lead, part_index, part_count, count_a, count_b, count_fail);
+    counts = $sformatf("rate %s case %s access %s phase %0d lead %0d part %0d/%0d: A %0d, B %0d, failures %0d",
+                       rate_name, case_name, access_name, phase, lead, part_index, part_count, count_a, count_b,
+                       count_fail);
     if (count_a + count_b + count_fail == 0 && note == "")
       note = ", no point run";
     if (count_fail == 0 && note == "") begin
@@ -509,6 +711,8 @@ module regport_reset_tb;
   // Outcome of one point: A, B, or FAIL with its reason
   task automatic judge_point(input int index, input real offset, input point_result_t result,
                              output string outcome, output string reason);
+    point_result_t completed;
+    point_result_t performed;
     outcome = "FAIL";
     reason = fault;
     if (reason == "" && !result.ok)
@@ -517,19 +721,35 @@ module regport_reset_tb;
       reason = $sformatf("%0d acknowledges of the commit", result.acks);
     if (reason == "" && result.ldctl !== 16'h0000)
       reason = $sformatf("LDCTL 0x%04h after the reset", result.ldctl);
+
+    // Registers that read 0 after the reset whichever way it went
+    if (access_kind != ACCESS_MICROCODE) begin
+      if (reason == "" && result.err !== 16'h0000)
+        reason = $sformatf("ERR 0x%04h after the reset", result.err);
+      if (reason == "" && result.ldaddr !== 16'h0000)
+        reason = $sformatf("LDADDR 0x%04h after the reset", result.ldaddr);
+      for (int slot = 0; slot < 3; slot++)
+        if (reason == "" && read_slots()[slot] && slot != commit_slot() && result.data[slot] !== 16'h0000)
+          reason = $sformatf("LDD%0d 0x%04h after the reset", slot, result.data[slot]);
+    end
     if (reason != "")
       return;
 
-    if (result.word === new_word(index) && result.ldaddr === 16'h0000)
+    completed = expected_result(index, STATE_BEFORE);
+    performed = expected_result(index, STATE_AFTER);
+    if (same_result(result, completed))
       outcome = "A";
-    else if (result.word === old_word(index) && result.ldaddr === 16'h0001)
+    else if (same_result(result, performed))
       outcome = "B";
-    else if (result.word === new_word(index) && result.ldaddr === 16'h0001)
+    else if (result.word === completed.word && telltale(result) === telltale(performed) &&
+             access_kind == ACCESS_MICROCODE)
       reason = "both effects: word committed and LDADDR stepped after the reset";
-    else if (result.word === old_word(index) && result.ldaddr === 16'h0000)
+    else if (result.word === completed.word && telltale(result) === telltale(performed))
+      reason = {"both effects: word committed and ", telltale_name(), " written after the reset"};
+    else if (result.word === performed.word && telltale(result) === telltale(completed))
       reason = "neither effect: commit lost";
     else
-      reason = "wrong word or LDADDR";
+      reason = {"wrong word or ", telltale_name()};
 
     // An access performed after the reset waits with reg_ack low until the
     // core reset has been released, which is after rst_n rises
@@ -557,10 +777,11 @@ module regport_reset_tb;
     fault = "";
     run_point(0, -1.0, result);
     ack_time = result.ack_time;
-    if (!result.ok || fault != "" || result.acks != 1 || result.word !== new_word(0) ||
-        result.ldaddr !== {8'h00, point_address(0) + 8'd1} || result.ldctl !== LDCTL_PLANE0 || ack_time <= 0.0) begin
-      $display("SETUP FAIL commit without reset: ack %0.1f ns, %0d acks, LDADDR 0x%04h, LDCTL 0x%04h, word 0x%08h %s",
-               ack_time, result.acks, result.ldaddr, result.ldctl, result.word, fault);
+    if (!result.ok || fault != "" || result.acks != 1 || ack_time <= 0.0 ||
+        !same_result(result, expected_result(0, STATE_NO_RESET))) begin
+      $display("SETUP FAIL commit without reset: ack %0.1f ns, %0d acks, LDADDR 0x%04h, LDCTL 0x%04h, ERR 0x%04h, word %s%s %s",
+               ack_time, result.acks, result.ldaddr, result.ldctl, result.err, word_text(result.word),
+               data_text(result), fault);
       finish_bench(", no sweep");
     end
     $display("ACK %s phase %0d lead %0d: %0.1f ns from the %s to reg_ack", mode_name, phase, lead, ack_time,
@@ -598,9 +819,9 @@ module regport_reset_tb;
         count_fail++;
       if (reason != "")
         reason = {"  ", reason};
-      $display("POINT %s phase %0d lead %0d point %4d offset %6.1f ns  %s LDADDR 0x%04h word 0x%08h acks %0d ack %6.1f ns%s",
-               padded(mode_name, 7), phase, lead, index, offset, padded(outcome, 4), result.ldaddr, result.word,
-               result.acks, result.ack_time, reason);
+      $display("POINT %s phase %0d lead %0d point %4d offset %6.1f ns  %s LDADDR 0x%04h word %s%s acks %0d ack %6.1f ns%s",
+               padded(mode_name, 7), phase, lead, index, offset, padded(outcome, 4), result.ldaddr,
+               word_text(result.word), data_text(result), result.acks, result.ack_time, reason);
     end
     finish_bench("");
   end
