@@ -36,8 +36,10 @@ REGPORT_PARTS_trim_lp      := 2
 REGPORT_PARTS_profile_fast := 1
 REGPORT_PARTS_profile_lp   := 1
 
-# Jobs are named MODE.PHASE.LEAD.PART
-REGPORT_JOBS := $(foreach mode,$(REGPORT_MODES),$(foreach sweep,$(subst :,.,$(REGPORT_SWEEPS)),\
+# Jobs are named MODE.PHASE.LEAD.PART. The longest sweeps start first, so
+# that the last jobs to start are short ones.
+REGPORT_ORDER := dclk_lp dclk_fast profile_lp trim_lp lp trim_fast fast profile_fast
+REGPORT_JOBS  := $(foreach mode,$(REGPORT_ORDER),$(foreach sweep,$(subst :,.,$(REGPORT_SWEEPS)),\
                   $(foreach part,$(wordlist 1,$(REGPORT_PARTS_$(mode)),0 1 2 3 4 5 6 7),$(mode).$(sweep).$(part))))
 
 regport_field = $(word $(2),$(subst ., ,$(1)))
