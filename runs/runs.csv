@@ -74,4 +74,4 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,commit
 061_mutant_start,seq_top,proof that top mutant 101 changes no output (k-induction PASS; no design change),not run,not run,not run,not run,not run,not run,e7cd0c6
 062_release_2_1,seq_plane_160,release from a clean checkout (SIGNOFF PASS also under --release),0.316,0.000,0.077,0,0,208883,9ada497
 062_release_2_1,seq_top_160,release from a clean checkout (SIGNOFF PASS also under --release),0.101,0.000,0.070,0,0,238978,9ada497
-063_regport_reset,seq_top,core reset across a load window commit (FAIL in all four modes; no design change),not run,not run,not run,not run,not run,not run,7e224b7
+063_regport_reset,seq_top,core reset across a load window commit (FAIL in all four modes and in the trim and profile modes of dd79025; no design change),not run,not run,not run,not run,not run,not run,7e224b7

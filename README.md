@@ -136,13 +136,16 @@ func_lp is the flow's own power analysis with the workload a cycle at
 
 ## Open items
 
-* A microcode commit that `rst_n` interrupts inside a window of its
-  handshake is performed before the core reset and again after it, so the
-  word is written and LDADDR reads 1. *Array Operation Sequencer:
-  Interfaces*, section 6.1, allows one of the two only. `make
-  regport-reset` fails in all four modes: `rst_n` falling 43 to 78 ns after
-  the request at osc_fast and 219 to 489 ns at osc_lp, or 143 to 185 ns and
-  413 to 642 ns after the release of a dclk reset (run 063_regport_reset).
+* A load window commit that `rst_n` interrupts inside a window of its
+  handshake is performed before the core reset and again after it. A
+  microcode word is written and LDADDR reads 1, and a trim or profile word
+  is written and LDD0 or LDD2 holds the written value. *Array Operation
+  Sequencer: Interfaces*, section 6.1, allows one of the two only. `make
+  regport-reset` fails in all eight modes: for microcode and trim, `rst_n`
+  falling 43 to 78 ns after the request at osc_fast and 219 to 489 ns at
+  osc_lp, for profile 30 to 47 ns and 128 to 255 ns, and for microcode
+  143 to 185 ns and 413 to 642 ns after the release of a dclk reset (run
+  063_regport_reset).
 * The locked testbench's spare spacing check can miscount a spacing that
   begins inside its switch window. At 6.25 ns the schedule keeps 28.3 ns
   clear of it, but it fails at 5.50, 5.55, 5.65 and 5.85 ns (run
@@ -227,7 +230,7 @@ folder. `make help` lists the targets:
 | `make layout` | Both levels from the floorplan to GDS, the partition first |
 | `make bench`, `make clkmux`, `make clkmux-ratio` | Testbench runs, the clock-switch bench with its record, and the mux at random period ratios |
 | `make drive-bounds`, `make spare-clock` | The drive figures against the grade's bounds, and the spare spacings counted on the core clock, each with a self-test |
-| `make regport-reset` | The core reset swept in 1 ns steps across a load window commit and across the first commit after a dclk reset, at both rates, in 30 jobs four at a time, into `build/regport_reset/summary.txt` (`regport-reset-selftest` fails its summary on edited jobs) |
+| `make regport-reset` | The core reset swept in 1 ns steps across microcode, trim and profile commits and across the first microcode commit after a dclk reset, at both rates, in 55 jobs four at a time, into `build/regport_reset/summary.txt` (`regport-reset-selftest` fails its summary on edited jobs) |
 | `make clkmux-timed` | The clock-switch bench on the mux cells of the routed top (`TIMED_LAYOUT`) with its delays at the slow and fast corners, and its record |
 | `make mutant-proofs` | Proofs that the top's surviving mutants change no output (`mutant-proofs-selftest` fails them on bad inputs) |
 | `make signoff` | Both levels from the sources to GDS, the sign-off of `seq_plane_160` and `seq_top_160`, and the project's own checks (floorplan, scan shift, mutant proofs, four-state, clock switch benches, drive bounds, spare spacing, flat timing and clock tree targets, clock phases and pulse widths, the timed run of the routed mux cells and its self-test, and the flow-to-sign-off correlation); `SIGNOFF_RECORD=--record` renews `runs/signoff.csv` |
