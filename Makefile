@@ -79,7 +79,7 @@ own-checks: seq_plane-layout seq_top-layout
 	$(MAKE) scan-shift-seq_plane scan-shift-seq_top mutant-proofs
 	$(MAKE) clkmux clkmux-ratio
 	$(MAKE) drive-bounds drive-bounds-selftest spare-clock spare-clock-selftest
-	$(MAKE) fourstate fourstate-netlist regport-reset
+	$(MAKE) fourstate fourstate-netlist regport-reset regport-reset-mutant
 	$(MAKE) flat-timing clock-targets
 	$(MAKE) clock-phase clock-phase-selftest
 	$(MAKE) clkmux-timed clkmux-timed-selftest

@@ -46,7 +46,7 @@ regport_field = $(word $(2),$(subst ., ,$(1)))
 regport_judge = python3 tests/regport_reset_summary.py --sweeps $(REGPORT_SWEEPS) \
                 --parts $(foreach mode,$(REGPORT_MODES),$(mode)=$(REGPORT_PARTS_$(mode)))
 
-.PHONY: regport-reset regport-reset-jobs regport-reset-selftest
+.PHONY: regport-reset regport-reset-jobs regport-reset-selftest regport-reset-mutant
 
 $(REGPORT_BUILD)/files.f: designs/seq_top.json tests/bench.mk tests/regport_reset.mk
 	mkdir -p $(REGPORT_BUILD)
@@ -130,3 +130,32 @@ regport-reset-selftest:
 	! $(regport_judge) --jobs $(REGPORT_SELFTEST)/garbled --out $(REGPORT_SELFTEST)/garbled.txt
 	grep -q '^profile_lp.3.1.0 .* FAIL unparsed line: POINT .* LDD2: ' $(REGPORT_SELFTEST)/garbled.txt
 	@echo "regport-reset-selftest: the summary failed on a missing BENCH line, a missing point, a time-out, a crash, an unfinished job and an unparsed point line"
+
+# ----------------------------------------------------------------------------
+# Sign-off's surviving mutant of the access age
+# ----------------------------------------------------------------------------
+
+# Top mutant 94 loads the plane access age with 3 at its start, so that a
+# commit counts as taken two edges before the SRAM write. The locked
+# testbench has no core reset inside a commit and misses it. The microcode
+# sweep at osc_fast, phase 0, must fail on it with a commit lost to the
+# reset: the old word and LDADDR 0.
+REGPORT_MUTANT := build/regport_reset_mutant
+
+$(REGPORT_MUTANT)/seq_regfile.sv: rtl/seq_regfile.sv tests/formal/variant.py
+	mkdir -p $(@D)
+	python3 tests/formal/variant.py take_early $< $@
+
+$(REGPORT_MUTANT)/files.f: $(REGPORT_MUTANT)/seq_regfile.sv designs/seq_top.json tests/bench.mk tests/regport_reset.mk
+	printf '%s\n' $(subst rtl/seq_regfile.sv,$(REGPORT_MUTANT)/seq_regfile.sv,$(BENCH_RTL)) $(REGPORT_FILES) > $@
+	printf -- '$(BENCH_LIBRARY) %s\n' $(BENCH_MODELS) >> $@
+
+regport-reset-mutant: $(REGPORT_MUTANT)/files.f
+	@grep -q '^$(REGPORT_MUTANT)/seq_regfile.sv$$' $< || { echo "regport-reset-mutant: the mutant is not in the file list"; exit 1; }
+	@timeout -k 10 $(REGPORT_TIMEOUT) $(call bench_sim,$<,regport_reset_tb,1,+rate=fast +phase=0 +lead=0 +part=0/1 \
+	  +step_ns=$(REGPORT_STEP),$(REGPORT_MUTANT)/fast.log); \
+	status=$$?; \
+	lost=$$(grep -c '^POINT .* FAIL .* neither effect: commit lost' $(REGPORT_MUTANT)/fast.log); \
+	echo "regport-reset-mutant: exit $$status, $$(grep '^BENCH ' $(REGPORT_MUTANT)/fast.log | tail -1), $$lost points with the commit lost"; \
+	[ $$status -ne 0 ] && [ $$status -ne 124 ] && grep -q '^BENCH FAIL' $(REGPORT_MUTANT)/fast.log && [ $$lost -gt 0 ] \
+	  || { echo "regport-reset-mutant: the sweep did not kill mutant 94"; exit 1; }

@@ -18,6 +18,10 @@ PLAIN_FLOP = (
     "\n"
 )
 
+# seq_regfile.sv
+AGE_START = "      cfg_age <= 2'd1;\n"
+AGE_START_STUCK = "      cfg_age <= 2'd3;\n"
+
 # seq_fbc.sv
 GATE_ENABLE = "    .en     (start_q | valid3_q | ~rst_n),\n"
 GATE_ENABLE_STUCK = "    .en     (1'b0 | valid3_q | ~rst_n),\n"
@@ -27,11 +31,17 @@ GATE_ENABLE_STUCK = "    .en     (1'b0 | valid3_q | ~rst_n),\n"
 # mutant      mutant 97: cfg_valid_q loses its reset and loads at every edge
 # held        cfg_valid_q keeps its value through the reset
 # start_gate  start_q stuck at 0 in the enable of the accumulate gate
+# take_early  bit 1 of the plane access age stuck at 1 at its start, so a
+#             plane commit counts as taken two edges before the SRAM write
 EDITS = {
     "seq_plane_if.sv": {
         "original": [],
         "mutant": [(RESET_LINE, ""), (LOAD_LINE, ""), (ANCHOR, PLAIN_FLOP + ANCHOR)],
         "held": [(RESET_LINE, "")],
+    },
+    "seq_regfile.sv": {
+        "original": [],
+        "take_early": [(AGE_START, AGE_START_STUCK)],
     },
     "seq_fbc.sv": {
         "original": [],
