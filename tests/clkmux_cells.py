@@ -390,6 +390,39 @@ def cut(design):
     reset_cell = candidates[0]
     core_reset = design.output(reset_cell)
 
+    # Clear pins of the core's registers reached from a net through buffers
+    def clears_reached(net):
+        count = 0
+        queue = [net]
+        seen = set()
+        while queue:
+            current = queue.pop()
+            if current.key() in seen:
+                continue
+            seen.add(current.key())
+            for name, pin in design.loads.get(current.key(), []):
+                if role(name) == "register" and pin == "RESET_B" and not name.startswith((MUX_PREFIX, SYNC_PREFIX)):
+                    count += 1
+                elif role(name) == "logic" and "_buf_" in instances[name][0]:
+                    queue.append(design.output(name))
+        return count
+
+    # Synthesis can put the inversion of the active-low core reset after
+    # the test mux, in one or more inverters that each drive a part of the
+    # reset network. The inverter with the most clear pins then ends the
+    # cut, so that the bench sees the core reset active low.
+    inverted_from = None
+    if clears_reached(core_reset) == 0:
+        inverters = sorted((clears_reached(design.output(name)), name)
+                           for name, pin in design.loads.get(core_reset.key(), [])
+                           if role(name) == "logic" and "_inv_" in instances[name][0])
+        inverters = [(count, name) for count, name in inverters if count > 0]
+        if not inverters:
+            raise Fault(f"core reset: {reset_cell} reaches no register clear, directly or through one inverter")
+        inverted_from = reset_cell
+        reset_cell = max(inverters)[1]
+        core_reset = design.output(reset_cell)
+
     # Fan-in cones back to the ports. A scan data pin of a register driven
     # from outside the cut is fed from the scan data port instead.
     starts = registers + [TEST_MUX, reset_cell] + tree_cells
@@ -434,6 +467,7 @@ def cut(design):
         "registers": registers,
         "tree_cells": tree_cells,
         "reset_cell": reset_cell,
+        "inverted_from": inverted_from,
         "ports": reached,
         "cut_nets": cut_nets,
         "outputs": {
@@ -533,6 +567,8 @@ def summary(design, result):
     lines.append(f"      ports reached: {' '.join(sorted(result['ports']))}")
     lines.append(f"      registers: {' '.join(result['registers'])}")
     lines.append(f"      core reset cell: {result['reset_cell']}")
+    if result["inverted_from"]:
+        lines.append(f"      after the test mux {result['inverted_from']}, whose output is active high")
     for port, net in result["outputs"].items():
         lines.append(f"      {port:<12s} {net.key()}")
     return "\n".join(lines)
