@@ -75,3 +75,6 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,commit
 062_release_2_1,seq_plane_160,release from a clean checkout (SIGNOFF PASS also under --release),0.316,0.000,0.077,0,0,208883,9ada497
 062_release_2_1,seq_top_160,release from a clean checkout (SIGNOFF PASS also under --release),0.101,0.000,0.070,0,0,238978,9ada497
 063_regport_reset,seq_top,core reset across a load window commit (FAIL in all four modes and in the trim and profile modes of dd79025; no design change),not run,not run,not run,not run,not run,not run,7e224b7
+064_regport_signoff,seq_top_160,first top layout on da2f318 (flow's figures; floorplan check FAIL: four repair buffers in the band),0.140,0.000,0.107,0,0,233007,da2f318
+064_regport_signoff,seq_plane_160,sign-off of release 2.1's partition layout (SIGNOFF PASS),0.316,0.000,0.077,0,0,208883,5bce570
+064_regport_signoff,seq_top_160,top laid out anew with the register port change (SIGNOFF PASS),0.117,0.000,0.102,0,0,233796,5bce570

@@ -46,19 +46,19 @@ seq_top,timed_endpoints,19653
 seq_top,wire_length_um,1.79848e+06
 seq_top_160,bench_page_verify_cycles,256
 seq_top_160,bench_verify_latency_cycles,12
-seq_top_160,cell_area_um2,238978
+seq_top_160,cell_area_um2,233796
 seq_top_160,core_area_um2,3.06655e+06
 seq_top_160,die_area_um2,3.1242e+06
-seq_top_160,excepted_endpoints,2573
+seq_top_160,excepted_endpoints,2593
 seq_top_160,exceptions,26
-seq_top_160,hold_slack_ns,0.070342
+seq_top_160,hold_slack_ns,0.101976
 seq_top_160,max_delays_ns,7.5
 seq_top_160,period_ns,6.25
-seq_top_160,power_mw,36.681
-seq_top_160,setup_slack_ns,0.100973
-seq_top_160,synth_cells,6295
-seq_top_160,timed_endpoints,19704
-seq_top_160,wire_length_um,1.87908e+06
+seq_top_160,power_mw,36.2957
+seq_top_160,setup_slack_ns,0.117157
+seq_top_160,synth_cells,6320
+seq_top_160,timed_endpoints,19758
+seq_top_160,wire_length_um,1.84582e+06
 seq_top_eco1,bench_page_verify_cycles,256
 seq_top_eco1,bench_verify_latency_cycles,12
 seq_top_eco1,cell_area_um2,224501

@@ -12,7 +12,20 @@ bus pipeline in a strip below them.
 
 ![Routed top with its four partitions](doc/img/seq_top_routed.png)
 
-The picture is drawn by the flow's picture stage (`flow/picture.tcl`) from the final DEF of run 060_power_signoff.
+The picture is drawn by the flow's picture stage (`flow/picture.tcl`) from the final DEF of run 064_regport_signoff.
+
+**This revision changes the register port of release 2.1 so that a
+register access in progress when `rst_n` falls takes effect once, either
+before the core reset or after it on the cleared registers, and lays the
+top out anew. Both configurations give SIGNOFF PASS with the power goals
+(run 064_regport_signoff, on the sources of commit 5bce570; later commits
+change tests, checks and documents only).** Release 2.1 could perform a
+load window commit before the core reset and again after it (run
+063_regport_reset). Each access now carries a tag that the core records
+when the access takes effect (*Array Operation Sequencer: Specification*,
+section 5.1). The partition's layout is release 2.1's. The tables below
+give this revision's figures from run 064_regport_signoff and its own
+checks, and release 2.1's from its own runs.
 
 **Release 2.1 is the 160 MHz grade (osc_fast at 6.25 ns) at 36% less power
 a partition and 26% less at the top, commit 9ada497. Both configurations,
@@ -20,9 +33,9 @@ a partition and 26% less at the top, commit 9ada497. Both configurations,
 of release 2.1 (8.30 mW a partition, 44.7 mW at the top), in the outline,
 pins and pin order of release 2.0.** Nine clock gates in the partition stop
 the clocks of register groups that the workload leaves idle, and both
-levels are laid out anew from the RTL. The figures below come from run
-060_power_signoff on the layouts of run 059_power_layout, unless another
-run is named. Run 062_release_2_1 rebuilt both levels from a clean
+levels are laid out anew from the RTL. Release 2.1's figures come from
+run 060_power_signoff on the layouts of run 059_power_layout, unless
+another run is named. Run 062_release_2_1 rebuilt both levels from a clean
 checkout of 9ada497 in the work area, with byte-identical final DEFs and
 the same figures, and gave SIGNOFF PASS also under `--release`, with the
 lock check passing.
@@ -31,6 +44,23 @@ Release 2.0 (commit acba68e) is the same grade at release 2.0's power,
 and releases 1.0 to 1.2 are the 140 MHz grade (7.142 ns). Every release is
 listed by its commit under Building. Their limits stay in `signoff/` beside
 those of release 2.1.
+
+## Release 2.1 against this revision
+
+The partition is unchanged. The top's figures are listed below, release
+2.1's from run 060_power_signoff and this revision's from run
+064_regport_signoff and its own checks.
+
+| Figure | Release 2.1 | This revision |
+|---|---|---|
+| Power at the workload, top with four partitions | 36.681 mW | 36.296 mW |
+| Setup slack, top, func_fast / func_lp / scan_shift | +0.101 / +0.733 / +0.733 ns | +0.117 / +0.721 / +0.721 ns |
+| Hold slack, top, func_fast / func_lp / scan_shift | +0.105 / +0.105 / +0.070 ns | +0.110 / +0.110 / +0.102 ns |
+| Core tree insertion / skew, slow corner, flat | 3.071 / 0.655 ns | 3.049 / 0.600 ns |
+| dclk tree insertion / skew, flat | 0.951 / 0.080 ns | 0.923 / 0.119 ns |
+| Synthesized cells / placed cells, top | 6,295 / 19,949 | 6,320 / 19,313 |
+| Cell area, top | 238,978 um2 | 233,796 um2 |
+| Register port sweep, points failing of 13,125 / 13,585 | 3,931 (run 063_regport_reset) | 0 |
 
 ## Release 2.0 against release 2.1
 
@@ -67,41 +97,71 @@ func_lp is the flow's own power analysis with the workload a cycle at
 | Outline, partition / top | 783.36 x 653.94 / 3203.52 x 975.24 um | the same |
 | Pins and pin order | | the same, compared on both releases' LEFs and pin orders |
 
-## Targets and results of release 2.1
+## Targets and results
+
+Each figure is this revision's, from run 064_regport_signoff and its own
+checks, unless another run is named.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Power at the workload, partition | 8.30 mW | 5.891 mW | 060_power_signoff |
-| Power at the workload, top with four partitions | 44.7 mW | 36.681 mW | 060_power_signoff |
-| Power estimate at placement, partition / top | 8.30 / 44.7 mW | 5.736 / 36.28 mW (release 2.0: 9.276 / 50.43 mW) | 059_power_layout |
-| Clock, partition (slow corner, 5% OCV, setup uncertainty 0.2 ns) | 6.25 ns | setup +0.316 ns, hold +0.077 ns (fast), all 60 slack items pass | 060_power_signoff |
-| Clock, top with four partitions, every mode and corner | 6.25 ns | setup +0.101 ns, hold +0.070 ns, all 87 slack items pass | 060_power_signoff |
+| Power at the workload, partition | 8.30 mW | 5.891 mW | 064_regport_signoff |
+| Power at the workload, top with four partitions | 44.7 mW | 36.296 mW | 064_regport_signoff |
+| Power estimate at placement, partition / top | 8.30 / 44.7 mW | 5.736 / 36.27 mW (release 2.0: 9.276 / 50.43 mW) | 059_power_layout (partition), 064_regport_signoff (top) |
+| Clock, partition (slow corner, 5% OCV, setup uncertainty 0.2 ns) | 6.25 ns | setup +0.316 ns, hold +0.077 ns (fast), all 60 slack items pass | 064_regport_signoff |
+| Clock, top with four partitions, every mode and corner | 6.25 ns | setup +0.117 ns, hold +0.102 ns, all 87 slack items pass | 064_regport_signoff |
 | Crossings and asynchronous inputs | 6.0 ns | bounded by `set_max_delay 6.0`, the mux hand-back by 1.5 ns | constraints |
-| Placed slack within 5% of the period before the tree | -0.3125 ns | +0.311 ns (partition), +0.172 ns (top) | 059_power_layout |
-| Core tree insertion, all partitions and the top, both rates | 5.1 ns | 3.07 ns slow, 1.27 ns fast | flat timing, 060_power_signoff |
-| Core tree skew | 0.7 ns | 0.655 ns slow, 0.279 ns fast | flat timing, 060_power_signoff |
-| Clock pulse widths at an oscillator duty cycle of 45 to 55% | the cells' Liberty widths | 2.682 ns margin at 50%, 2.370 ns at 45/55%, slow corner | `make clock-phase`, 060_power_signoff |
-| dclk tree insertion / skew | 2.7 / 0.6 ns | 0.951 / 0.080 ns | flat timing, 060_power_signoff |
-| Outline, pins, pin order of release 2.0 | unchanged | unchanged, `make handoff-compare` against release 2.0's hand-off (built from acba68e) PASS | 062_release_2_1 |
-| Utilization at the start of placement | 52% sized, at most 53% in the kept outline | 51.55% (partition) | floorplan check, 060_power_signoff |
-| Static IR drop, partition / top | 2.0% / 1.0% | 0.037% / 0.069% | 060_power_signoff |
-| Page verify | 256 cycles | 256 cycles | sign-off bench, 060_power_signoff |
+| Placed slack within 5% of the period before the tree | -0.3125 ns | +0.311 ns (partition), +0.173 ns (top) | 059_power_layout (partition), 064_regport_signoff (top) |
+| Core tree insertion, all partitions and the top, both rates | 5.1 ns | 3.05 ns slow, 1.27 ns fast | flat timing, 064_regport_signoff |
+| Core tree skew | 0.7 ns | 0.600 ns slow, 0.231 ns fast | flat timing, 064_regport_signoff |
+| Clock pulse widths at an oscillator duty cycle of 45 to 55% | the cells' Liberty widths | 2.655 ns margin at 50%, 2.342 ns at 45/55%, slow corner | `make clock-phase`, 064_regport_signoff |
+| dclk tree insertion / skew | 2.7 / 0.6 ns | 0.923 / 0.119 ns | flat timing, 064_regport_signoff |
+| Outline, pins, pin order of release 2.1 | unchanged | HANDOFF_COMPARE | 065_regport_handoff |
+| Utilization at the start of placement | 52% sized, at most 53% in the kept outline | 51.55% (partition) | floorplan check, 064_regport_signoff |
+| Static IR drop, partition / top | 2.0% / 1.0% | 0.037% / 0.067% | 064_regport_signoff |
+| Page verify | 256 cycles | 256 cycles | sign-off bench, 064_regport_signoff |
 | Request to grant | 4 cycles | 4, RTL assertion | bench and RTL assertion |
-| Clock switch pulses, RTL and routed cells | 3.125 ns | no shaped pulse under the limit on the routed cells; 3.125 ns minimum in the RTL bench | `make clkmux`, `make clkmux-timed`, 060_power_signoff |
-| Clock switch restart, also after a toggle-back | 160 ns | 91.1 ns, 106.8 ns after a toggle-back, on the routed cells | `make clkmux-timed`, 060_power_signoff |
-| `rst_n` to core reset, osc_fast / osc_lp / in a switch | 27 / 162 / 42 ns | 26.482 / 99.424 / 26.284 ns on the routed cells, slow corner | `make clkmux-timed`, 060_power_signoff |
-| Restart after `rst_n` rises, osc_fast / osc_lp | 23 / 181 ns | 22.428 / 140.597 ns on the routed cells | `make clkmux-timed`, 060_power_signoff |
-| `rst_n` to `drive` at 0, osc_fast / osc_lp / in a switch | 34 / 169 / 49 ns | 24.0 / 89.4 / 24.6 ns (RTL) | `make drive-bounds`, 060_power_signoff |
-| Mux flip-flops beside their gates | 30 um | 18.2 um (osc_fast side), 22.4 um (osc_lp side), cell origins | final DEF of 060_power_signoff |
-| Cells, placed | estimate 16,000 a partition, 12,000 of the top's own | 10,739 a partition, 19,949 at the top, about 62,900 in all, neither padded nor cut | 059_power_layout |
-| Mutants, all / control | 85% / 70% | partition 100% / 100%, top 100% / 90% (see the open items) | 060_power_signoff |
-| Coverage, lines / branches | 90% / 90% | 100% / 99.56% (partition), 99.58% / 99.13% (top) | 060_power_signoff |
-| DRC and LVS | clean | clean at both levels | 060_power_signoff |
-| Scan shift, every chain | shifts end to end | 4 chains (partition), 8 chains (top) | 060_power_signoff |
-| Flow against sign-off, every mode and corner | 0.12 ns | every gap within 0.12 ns | `make correlation`, 060_power_signoff |
-| Hand-off read back against sign-off | 10 ps | within 0.1 ps, 36 figures of both levels in every mode and corner | `make handoff-readback`, 062_release_2_1 |
+| Register access across a core reset | performed once (*Interfaces*, section 6.1) | 13,585 swept points of microcode, trim and profile commits at both rates, none failing | `make regport-reset`, 064_regport_signoff |
+| Clock switch pulses, RTL and routed cells | 3.125 ns | no shaped pulse under the limit on the routed cells; 3.125 ns minimum in the RTL bench | `make clkmux`, `make clkmux-timed`, 064_regport_signoff |
+| Clock switch restart, also after a toggle-back | 160 ns | 91.1 ns, 106.8 ns after a toggle-back, on the routed cells | `make clkmux-timed`, 064_regport_signoff |
+| `rst_n` to core reset, osc_fast / osc_lp / in a switch | 27 / 162 / 42 ns | 26.512 / 99.486 / 26.264 ns on the routed cells, slow corner | `make clkmux-timed`, 064_regport_signoff |
+| Restart after `rst_n` rises, osc_fast / osc_lp | 23 / 181 ns | 22.217 / 140.589 ns on the routed cells | `make clkmux-timed`, 064_regport_signoff |
+| `rst_n` to `drive` at 0, osc_fast / osc_lp / in a switch | 34 / 169 / 49 ns | 24.0 / 89.4 / 24.6 ns (RTL) | `make drive-bounds`, 064_regport_signoff |
+| Mux flip-flops beside their gates | 30 um | 19.6 um on both sides, cell origins | final DEF of 064_regport_signoff |
+| Cells, placed | estimate 16,000 a partition, 12,000 of the top's own | 10,739 a partition, 19,313 at the top, about 62,300 in all, neither padded nor cut | 064_regport_signoff |
+| Mutants, all / control | 85% / 70% | partition 100% / 100%, top 100% / 85% (see the open items) | 064_regport_signoff |
+| Coverage, lines / branches | 90% / 90% | 100% / 99.56% (partition), 99.59% / 98.94% (top) | 064_regport_signoff |
+| DRC and LVS | clean | clean at both levels | 064_regport_signoff |
+| Scan shift, every chain | shifts end to end | 4 chains (partition), 8 chains (top) | 064_regport_signoff |
+| Flow against sign-off, every mode and corner | 0.12 ns | every gap within 0.12 ns | `make correlation`, 064_regport_signoff |
+| Hand-off read back against sign-off | 10 ps | HANDOFF_READBACK | `make handoff-readback`, 065_regport_handoff |
 
 ## Closed in this revision
+
+* A register access in progress when `rst_n` falls takes effect once. Each
+  access carries a tag held with its data, and the core records the tag
+  in a register without reset at the edge at which the access takes
+  effect, so that a request found again after the core reset is
+  acknowledged without being performed. `make regport-reset` sweeps the
+  fall of `rst_n` in 1 ns steps across microcode, trim and profile commits
+  at both rates and across the first commit after a dclk reset; it failed
+  at 3,931 of 13,125 points before the change (run 063_regport_reset) and
+  at none of 13,585 after it (run 064_regport_signoff). It runs in CI and
+  in `make signoff`.
+* The top was laid out anew from the changed sources. The place stage
+  moves cells that repair leaves above the strip down to it, after four
+  repair buffers landed in the band over the partitions and failed the
+  floorplan check (run 064_regport_signoff).
+* Sign-off's new survivor in the top's control draw, mutant 94 (the plane
+  access age loaded with 3), is killed by the sweep, `make
+  regport-reset-mutant`, which loses the commit at 13 of 110 points.
+* The timed mux bench follows the core reset through the inverter that
+  synthesis now places after its test mux.
+* The ECO stage is no longer part of the build or of CI, since the top is
+  laid out from its sources. Its scripts (`eco/eco.mk`, `flow/eco.tcl`,
+  `flow/eco_cone.py`, `flow/eco_compare.py`) stay in the tree and run at
+  commit 2d4a02b, on release 2.1's routed top.
+
+## Closed in release 2.1
 
 * Power at the workload: release 2.0's power was broken down by level,
   unit and kind, with each clock gate's off share and the cells that the
@@ -136,16 +196,6 @@ func_lp is the flow's own power analysis with the workload a cycle at
 
 ## Open items
 
-* A load window commit that `rst_n` interrupts inside a window of its
-  handshake is performed before the core reset and again after it. A
-  microcode word is written and LDADDR reads 1, and a trim or profile word
-  is written and LDD0 or LDD2 holds the written value. *Array Operation
-  Sequencer: Interfaces*, section 6.1, allows one of the two only. `make
-  regport-reset` fails in all eight modes: for microcode and trim, `rst_n`
-  falling 43 to 78 ns after the request at osc_fast and 219 to 489 ns at
-  osc_lp, for profile 30 to 47 ns and 128 to 255 ns, and for microcode
-  143 to 185 ns and 413 to 642 ns after the release of a dclk reset (run
-  063_regport_reset).
 * The locked testbench's spare spacing check can miscount a spacing that
   begins inside its switch window. At 6.25 ns the schedule keeps 28.3 ns
   clear of it, but it fails at 5.50, 5.55, 5.65 and 5.85 ns (run
@@ -160,21 +210,26 @@ func_lp is the flow's own power analysis with the workload a cycle at
   four-state runs clear them by level, so the design is not changed.
   `make reset-start-case` shows the fault on one register, in Verilator and
   in the simulator's two-state random start, and fails while it stands.
-* Sign-off's mutant check on the top counts 18 of 20 in its control draw
-  (bar 14, release 2.0: 19), since it cannot decide two survivors. `make
-  mutant-proofs` proves that both change no output: the mutant that leaves
-  `cfg_valid_q` without its reset (number 97 in release 2.0, 98 now), with
-  `test_mode` at 0, and mutant 101, the start term of the fail-bit
-  counter's accumulate gate, with `scan_en` at 0 (run 061_mutant_start).
-  With `scan_en` at 1 in a functional mode, or a shift that no reset
-  follows, mutant 101 would differ; the integration notes hold `scan_en`
-  at 0 in the functional modes and ask for a reset after test mode.
-* The timed bench holds the core reset at osc_fast by 0.518 ns and the
-  restart after `rst_n` by 0.572 ns at the slow corner (bounds 27 and
-  23 ns).
-* The core tree's skew over the four partitions and the top is 0.655 ns
-  at the slow corner, against 0.7 ns (0.574 ns in release 2.0); the
-  partition's own tree grew by 0.06 ns with the gates.
+* Sign-off's mutant check on the top counts 17 of 20 in its control draw
+  (bar 14; release 2.1: 18), since the locked testbench does not kill
+  three survivors. Mutant 94, the plane access age loaded with 3 at its
+  start, is killed by `make regport-reset-mutant`. `make mutant-proofs`
+  proves that the other two change no output: 98, which leaves
+  `cfg_valid_q` without its reset, with `test_mode` at 0, and 102 (101 in
+  release 2.1), the start term of the fail-bit counter's accumulate gate,
+  with `scan_en` at 0 (run 061_mutant_start). With `scan_en` at 1 in a
+  functional mode, or a shift that no reset follows, mutant 102 would
+  differ; the integration notes hold `scan_en` at 0 in the functional
+  modes and ask for a reset after test mode.
+* The register port reset sweep does not cover an OPHI, a register access
+  or a read across the reset, other plane masks, or the port's history
+  before a point, and runs on the RTL only (*Array Operation Sequencer:
+  Verification*, section 11.3).
+* The timed bench holds the core reset at osc_fast by 0.488 ns and the
+  restart after `rst_n` by 0.783 ns at the slow corner (bounds 27 and
+  23 ns, run 064_regport_signoff).
+* The core tree's skew over the four partitions and the top is 0.600 ns
+  at the slow corner, against 0.7 ns (0.655 ns in release 2.1).
 * The flow's own power analysis reads the registers' clock-pin power about
   30% lower than sign-off on the same activity, so its figures, the func_lp
   power among them, compare with each other and not with sign-off's (runs
@@ -212,7 +267,7 @@ func_lp is the flow's own power analysis with the workload a cycle at
 | `constraints/` | SDC of each level and mode |
 | `flow/` | Floorplan, pin, grid, scan, placement, clock tree, routing and finishing stages, the released pin shapes, the flat timing check, the power estimate at placement and the floorplan, scan and release comparison checks |
 | `signoff/`, `designs/` | Sign-off configurations and locked limits of both grades, and the design files |
-| `eco/` | The ECO stage's make include; an ECO adds its patches and settings under `eco/NAME/` |
+| `eco/` | The ECO stage's make include, outside the build and CI; it runs at commit 2d4a02b, where the Makefile includes it |
 | `doc/` | Specification, interfaces, constraints, floorplan, back end, clocking, verification, checks, review and integration notes |
 | `runs/` | Run table, sign-off record, report excerpts and run records |
 | `tools/` | Everything that names the team's synthesis, layout, simulation and equivalence tools, with their versions |
@@ -230,10 +285,10 @@ folder. `make help` lists the targets:
 | `make layout` | Both levels from the floorplan to GDS, the partition first |
 | `make bench`, `make clkmux`, `make clkmux-ratio` | Testbench runs, the clock-switch bench with its record, and the mux at random period ratios |
 | `make drive-bounds`, `make spare-clock` | The drive figures against the grade's bounds, and the spare spacings counted on the core clock, each with a self-test |
-| `make regport-reset` | The core reset swept in 1 ns steps across microcode, trim and profile commits and across the first microcode commit after a dclk reset, at both rates, in 55 jobs four at a time, into `build/regport_reset/summary.txt` (`regport-reset-selftest` fails its summary on edited jobs) |
+| `make regport-reset` | The core reset swept in 1 ns steps across microcode, trim and profile commits and across the first microcode commit after a dclk reset, at both rates, in 55 jobs four at a time, into `build/regport_reset/summary.txt` (`regport-reset-selftest` fails its summary on edited jobs, and `regport-reset-mutant` must fail on top mutant 94) |
 | `make clkmux-timed` | The clock-switch bench on the mux cells of the routed top (`TIMED_LAYOUT`) with its delays at the slow and fast corners, and its record |
 | `make mutant-proofs` | Proofs that the top's surviving mutants change no output (`mutant-proofs-selftest` fails them on bad inputs) |
-| `make signoff` | Both levels from the sources to GDS, the sign-off of `seq_plane_160` and `seq_top_160`, and the project's own checks (floorplan, scan shift, mutant proofs, four-state, clock switch benches, drive bounds, spare spacing, flat timing and clock tree targets, clock phases and pulse widths, the timed run of the routed mux cells and its self-test, and the flow-to-sign-off correlation); `SIGNOFF_RECORD=--record` renews `runs/signoff.csv` |
+| `make signoff` | Both levels from the sources to GDS, the sign-off of `seq_plane_160` and `seq_top_160`, and the project's own checks (floorplan, scan shift, mutant proofs, four-state, the register port reset sweep and its mutant, clock switch benches, drive bounds, spare spacing, flat timing and clock tree targets, clock phases and pulse widths, the timed run of the routed mux cells and its self-test, and the flow-to-sign-off correlation); `SIGNOFF_RECORD=--record` renews `runs/signoff.csv` |
 | `make correlation` | The flow's final slack in every mode and corner against the last sign-off run |
 | `make power-breakdown` | Power of both levels at the workload of the last sign-off, on its extraction, by level, unit and kind, the registers' clock pins, the clock gates' off share and the cells added after synthesis, from the build folder `POWER_BUILD` (`power-breakdown-selftest` fails it on bad tables) |
 | `make clock-phase` | The core clock's shortest phases on the routed top (`PHASE_LAYOUT`), its pulse width checks and the oscillator duty tolerance, with `clock-phase-selftest` |
@@ -241,7 +296,6 @@ folder. `make help` lists the targets:
 | `make handoff`, `make handoff-readback` | GDS, LEF, netlists, Liberty and SPEF per corner, stand-alone SDC per mode and corner, pin orders and both switch records in `build/handoff/`, and their read-back against sign-off |
 | `make handoff-compare RELEASE_HANDOFF=folder` | Outline, pins and pin order against an earlier release's hand-off (`handoff-compare-selftest` fails it on a moved pin) |
 | `make release-pins RELEASE_HANDOFF=folder` | Writes the pin shapes that the pins stage holds from a release's hand-off |
-| `make eco-layout ECO=NAME` | An ECO on the routed top, from the patched and synthesized sources, to GDS |
 
 A clone of the repository holds no tags, so each release is built by its
 commit. The releases are listed in the table below.
