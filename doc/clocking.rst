@@ -679,7 +679,9 @@ core reset first asserts only after osc_lp has stopped, at its next falling
 edge but one. A reset during a switch is therefore bounded as one at
 osc_lp, by 162 ns to the core reset and 169 ns to ``drive`` (section 7.1),
 which the interface document states (*Array Operation Sequencer:
-Interfaces*, section 6.1).
+Interfaces*, section 6.1). The timed run of the routed mux cells measured
+up to 98.684 ns from the fall to the core reset's last assertion during a
+switch at the slow corner (run 064_regport_signoff).
 
 7.3 Width of rst_n
 ------------------

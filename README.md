@@ -123,9 +123,9 @@ checks, unless another run is named.
 | Register access across a core reset | performed once (*Interfaces*, section 6.1) | 13,585 swept points of microcode, trim and profile commits at both rates, none failing | `make regport-reset`, 064_regport_signoff |
 | Clock switch pulses, RTL and routed cells | 3.125 ns | no shaped pulse under the limit on the routed cells; 3.125 ns minimum in the RTL bench | `make clkmux`, `make clkmux-timed`, 064_regport_signoff |
 | Clock switch restart, also after a toggle-back | 160 ns | 91.1 ns, 106.8 ns after a toggle-back, on the routed cells | `make clkmux-timed`, 064_regport_signoff |
-| `rst_n` to core reset, osc_fast / osc_lp / in a switch | 27 / 162 / 42 ns | 26.512 / 99.486 / 26.264 ns on the routed cells, slow corner | `make clkmux-timed`, 064_regport_signoff |
+| `rst_n` to core reset, osc_fast / osc_lp / in a switch | 27 / 162 / 162 ns (in a switch the bound at osc_lp) | 26.512 / 99.486 ns on the routed cells, slow corner; in a switch 26.264 ns for falls before the osc_lp side takes the clock, and 98.684 ns to the core reset's last assertion | `make clkmux-timed`, 064_regport_signoff |
 | Restart after `rst_n` rises, osc_fast / osc_lp | 23 / 181 ns | 22.217 / 140.589 ns on the routed cells | `make clkmux-timed`, 064_regport_signoff |
-| `rst_n` to `drive` at 0, osc_fast / osc_lp / in a switch | 34 / 169 / 49 ns | 24.0 / 89.4 / 24.6 ns (RTL) | `make drive-bounds`, 064_regport_signoff |
+| `rst_n` to `drive` at 0, osc_fast / osc_lp / in a switch | 34 / 169 / 169 ns (in a switch the bound at osc_lp) | 24.0 / 89.4 ns (RTL); in a switch 24.6 ns, for falls before the osc_lp side takes the clock | `make drive-bounds`, 064_regport_signoff |
 | Mux flip-flops beside their gates | 30 um | 19.6 um on both sides, cell origins | final DEF of 064_regport_signoff |
 | Cells, placed | estimate 16,000 a partition, 12,000 of the top's own | 10,739 a partition, 19,313 at the top, about 62,300 in all, neither padded nor cut | 064_regport_signoff |
 | Mutants, all / control | 85% / 70% | partition 100% / 100%, top 100% / 85% (see the open items) | 064_regport_signoff |
@@ -160,6 +160,18 @@ checks, unless another run is named.
   laid out from its sources. Its scripts (`eco/eco.mk`, `flow/eco.tcl`,
   `flow/eco_cone.py`, `flow/eco_compare.py`) stay in the tree and run at
   commit 2d4a02b, on release 2.1's routed top.
+
+* Documents: a reset during a switch is bounded as one at osc_lp, and the
+  42 and 49 ns figures are limits of the benches for falls before the
+  osc_lp side takes the clock; the time base's error across a switch is
+  worked over duty cycles of 45 to 55%, and the end of a hold or ramp then
+  falls on the next edge of the new clock; the integration notes refer to
+  the interface document for every reset and switch figure instead of
+  repeating those of release 1.2; and the interface document states the
+  port behaviour that it left open (PREL, PUMP and SENSE timing, unnamed
+  opcode bits, `op_credit` and `st_busy`, bits above a word's width, LDD0
+  reads, the ramp timer in a core reset, the restart on osc_lp alone,
+  DSTAT during a flush or a core reset, and a reversed switch).
 
 ## Closed in release 2.1
 
@@ -238,9 +250,18 @@ checks, unless another run is named.
 * The top's candidates for power left out of release 2.1 (the pump
   arbiter's held registers, the queue's counters, the register file) are
   listed with their estimates in the specification, section 12.3.
-* A hold that spans a clock switch is off by up to 78.1 ns early (to
-  osc_fast) or 144.4 ns late (to osc_lp), as stated in the interface
-  document, section 9; the time base is exact only between switches.
+* A hold that spans a clock switch ends up to 80.4 ns early (to osc_fast)
+  or 144.7 ns late (to osc_lp) at oscillator duty cycles of 45 to 55%, and
+  then on the next edge of the new clock, as stated in *Array Operation
+  Sequencer: Interfaces*, section 9; the time base is exact only between
+  switches.
+* The benches judge a reset during a switch against the figures for falls
+  before the osc_lp side takes the clock: the clock switch bench 42 ns to
+  the core reset's first assertion with the osc_lp enable low, and `make
+  drive-bounds` 49 ns to `drive` at 0. The block's bound there is the one
+  at osc_lp. A fall after the osc_lp side has taken `fast_give` but before
+  its enable sets would exceed the clock switch bench's 42 ns while within
+  the bound; the bench passes on its three seeds.
 * The test cases keep the 140 MHz ratio of five ticks a cycle in one bound
   of their generator (R2), which the locked cases hold.
 * In release 2.0 the detailed placement after global placement moved a few
