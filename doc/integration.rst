@@ -326,7 +326,38 @@ Chain     Registers                                    Domain
 7         the top's dclk registers                     dclk
 ========= ============================================ =========
 
-7. Changes in release 2.1
+7. Changes after release 2.1
+============================
+
+This revision changes the register port so that a register access in
+progress when ``rst_n`` falls takes effect once (*Array Operation
+Sequencer: Interfaces*, section 6.1), and lays the top out anew. The
+partition, the programming model, the clocks, the constraints and every
+port budget are those of release 2.1. The changes for the integrator are
+listed below.
+
+=========================== ==========================================================
+Item                        Change against release 2.1
+=========================== ==========================================================
+Register access in a core   Performed once, before the core reset or after it on the
+reset                       cleared registers, where release 2.1 could perform a load
+                            window commit both before and after it
+First access after a dclk   Acknowledged about one dclk cycle later at osc_fast and
+reset                       two osc_lp cycles later at osc_lp (10 and 80 ns, run
+                            064_regport_signoff), because the flush echo waits until
+                            the core has no access in progress
+Timing views of the top     New Liberty views, SPEF, netlist and stand-alone SDCs of
+                            ``seq_top``; the partition's views are unchanged
+Slack                       Top setup +0.117 ns, hold +0.102 ns (scan_shift); flat
+                            core skew 0.600 ns against 0.7 ns (run
+                            064_regport_signoff)
+Power at the workload       36.3 mW at the top with its partitions instead of
+                            36.7 mW (run 064_regport_signoff)
+Outline, pins, pin order    Unchanged, compared by script on both hand-offs' LEFs and
+                            pin orders (section 9.1, run 065_regport_handoff)
+=========================== ==========================================================
+
+8. Changes in release 2.1
 =========================
 
 Release 2.1 is the 160 MHz grade of release 2.0 at less power. Nine clock
@@ -355,7 +386,7 @@ Slack                       Partition setup +0.316 ns, hold +0.077 ns; top setup
                             +0.101 ns, hold +0.070 ns (scan_shift); flat core skew
                             0.655 ns against 0.7 ns
 Outline, pins, pin order    Unchanged, compared by script on both releases' LEFs and
-                            pin orders (section 8.1)
+                            pin orders (section 9.1)
 Cell count and area         See the README's table of both releases
 Scan                        The same four chains in each partition and eight at the
                             top; the new gates are open while ``scan_en`` is 1
@@ -368,7 +399,7 @@ equal to its RTL. Each new gate is open while the partition's reset is
 asserted, so that the registers behind it are cleared by the clock edges
 of the reset synchronizer as the others are.
 
-8. Changes in release 2.0
+9. Changes in release 2.0
 =========================
 
 Release 2.0 is the 160 MHz grade of the same function, laid out anew from
@@ -395,11 +426,11 @@ Reset and switch bounds     Derived again for 6.25 ns: core reset within 27 ns a
 Timing views                New Liberty views of both levels at every corner, new
                             SPEF, netlists and stand-alone SDCs per mode and corner
 Outline, pins, pin order    Unchanged, compared by script on both releases' LEFs and
-                            pin orders (section 8.1)
+                            pin orders (section 9.1)
 Cell count and area         See the README's table of both releases
 =========================== ==========================================================
 
-8.1 Outline and pins against release 1.2
+9.1 Outline and pins against release 1.2
 ----------------------------------------
 
 ``make handoff-compare RELEASE_HANDOFF=<folder>`` compares the abstracts
@@ -411,7 +442,7 @@ difference. Antenna figures and obstructions are not compared, since they
 follow the layout inside the block. ``make handoff-compare-selftest``
 fails it on a copy with one pin shape moved and on a cut abstract.
 
-8.2 Changes in release 1.2
+9.2 Changes in release 1.2
 --------------------------
 
 Release 1.2 is ECO 1 on the routed top of release 1.1. It changes only cells
@@ -441,19 +472,18 @@ Behaviour at the ports      The clock switch and reset figures of the interface
                             ``rst_n`` is stated for other oscillator periods
 =========================== ==========================================================
 
-9. Estimates and open items
-===========================
+10. Estimates and open items
+============================
 
 The following figures rest on an estimate:
 
 * The top's sign-off timing takes each partition as its Liberty view, so
   its slack leaves out the paths inside the partitions, which the
   partition's own sign-off covers. Flat timing of the four copies and the
-  top on sign-off's extraction gave a setup slack of +0.100 ns at the slow
-  corner against +0.101 ns from the views, and a hold slack of +0.062 ns
-  at the fast corner, inside a partition, against +0.077 ns in the
-  partition's own sign-off and +0.105 ns at the top in func_fast (run
-  060_power_signoff). A view
+  top on sign-off's extraction gave a setup slack of +0.116 ns at the slow
+  corner against +0.117 ns from the views, and a hold slack of +0.078 ns
+  at the fast corner, against +0.077 ns in the partition's own sign-off
+  and +0.110 ns at the top in func_fast (run 064_regport_signoff). A view
   carries only the first cell's capacitance behind each input pin, not the
   partition's wire to it (run 035_flow_correlation).
 * The top's static drop and power take the partitions' current from their
@@ -479,18 +509,23 @@ Hold, fast corner      +0.026 ns    -0.040 ns    scan data input of
 The partition keeps positive slack with revision 0.1.4 (+0.613 ns setup,
 +0.072 ns hold), but its timing views were written with revision 0.1.3.
 
-Both levels of release 2.1 are signed off, also under ``--release`` (run
-062_release_2_1), as were those of release 2.0 (run 054_release_2_0). In the top's gate-level runs each partition copy is
+Both levels of this revision are signed off (run 064_regport_signoff),
+and those of release 2.1 also under ``--release`` (run 062_release_2_1),
+as were those of release 2.0 (run 054_release_2_0). In the top's gate-level runs each partition copy is
 simulated as its routed netlist, the model named in the partition's macro
 entry, so that the top's runs see the power-on behaviour of the cells and
 not the partition's RTL (run 039_partition_netlists). The top's bench,
 coverage and mutants still run the partition's RTL. The project's list of
 open items, ``tb/pending``, is empty.
 
-10. Read-back
+11. Read-back
 =============
 
-The read-back of release 2.1 (run 062_release_2_1) found the 41 files as
+The read-back of this revision's hand-off (run 065_regport_handoff) found
+the 41 files as listed, the LEF and GDS of both levels in agreement (757
+and 2,766 pins) and all 36 worst slacks of both levels in every mode and
+corner within 0.1 ps of sign-off's. The read-back of release 2.1 (run
+062_release_2_1) found the 41 files as
 listed, the LEF and GDS of both levels in agreement (757 and 2,766 pins),
 every Liberty view loadable, and every delivered SDC free of warnings. Timed
 on the same parasitics, every endpoint slack under the delivered SDC lies
