@@ -223,11 +223,12 @@ a clock edge.
 A register access in progress at the core reset must take effect once.
 Each access carries a tag bit, held in dclk with its address and data,
 which alternates from one access to the next. The core copies the tag in
-a register without reset at the edge at which the access takes effect:
-the first core edge of a register access, the edge that loads a read's
-data, and the edge at which the SRAM takes a committed word (the third
-after the request leaves for the planes, or the profile SRAM's write).
-All that an access changes before that edge is cleared by the core reset.
+a register without reset at the edge at which the access takes effect
+(*Array Operation Sequencer: Interfaces*, section 6.1). For a plane commit
+the register file counts that edge as the third after the request leaves
+for the planes, where the partitions' SRAMs take the word, and for a
+profile commit it takes the arbiter's write strobe. All that an access
+changes before that edge is cleared by the core reset.
 The dclk side still holds the request after the reset, and the core
 acknowledges a request whose tag it holds without performing it again.
 
