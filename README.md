@@ -115,7 +115,7 @@ checks, unless another run is named.
 | Core tree skew | 0.7 ns | 0.600 ns slow, 0.231 ns fast | flat timing, 064_regport_signoff |
 | Clock pulse widths at an oscillator duty cycle of 45 to 55% | the cells' Liberty widths | 2.655 ns margin at 50%, 2.342 ns at 45/55%, slow corner | `make clock-phase`, 064_regport_signoff |
 | dclk tree insertion / skew | 2.7 / 0.6 ns | 0.923 / 0.119 ns | flat timing, 064_regport_signoff |
-| Outline, pins, pin order of release 2.1 | unchanged | HANDOFF_COMPARE | 065_regport_handoff |
+| Outline, pins, pin order of release 2.1 | unchanged | unchanged, `make handoff-compare` against release 2.1's hand-off (rebuilt from 9ada497) PASS | 065_regport_handoff |
 | Utilization at the start of placement | 52% sized, at most 53% in the kept outline | 51.55% (partition) | floorplan check, 064_regport_signoff |
 | Static IR drop, partition / top | 2.0% / 1.0% | 0.037% / 0.067% | 064_regport_signoff |
 | Page verify | 256 cycles | 256 cycles | sign-off bench, 064_regport_signoff |
@@ -133,7 +133,7 @@ checks, unless another run is named.
 | DRC and LVS | clean | clean at both levels | 064_regport_signoff |
 | Scan shift, every chain | shifts end to end | 4 chains (partition), 8 chains (top) | 064_regport_signoff |
 | Flow against sign-off, every mode and corner | 0.12 ns | every gap within 0.12 ns | `make correlation`, 064_regport_signoff |
-| Hand-off read back against sign-off | 10 ps | HANDOFF_READBACK | `make handoff-readback`, 065_regport_handoff |
+| Hand-off read back against sign-off | 10 ps | within 0.1 ps, 36 figures of both levels in every mode and corner | `make handoff-readback`, 065_regport_handoff |
 
 ## Closed in this revision
 
