@@ -168,6 +168,6 @@ of the core's clears (commit cf28433).
 ==========
 
 The hand-off of this revision and its comparison with release 2.1's were
-built after this record (see the README). The flow's func_lp power and the
+built after this record (run 065_regport_handoff). The flow's func_lp power and the
 power breakdown were not run again. The sweep bench runs in the simulator
 on the RTL only.
