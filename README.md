@@ -160,7 +160,8 @@ checks, unless another run is named.
   laid out from its sources. Its scripts (`eco/eco.mk`, `flow/eco.tcl`,
   `flow/eco_cone.py`, `flow/eco_compare.py`) stay in the tree and run at
   commit 2d4a02b, on release 2.1's routed top.
-
+* This revision's hand-off reads back within 0.1 ps of sign-off and keeps
+  release 2.1's outlines, pins and pin orders (run 065_regport_handoff).
 * Documents: a reset during a switch is bounded as one at osc_lp, and the
   42 and 49 ns figures are limits of the benches for falls before the
   osc_lp side takes the clock; the time base's error across a switch is
