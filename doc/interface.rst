@@ -621,9 +621,10 @@ totals. Bits that an opcode does not name are ignored. An instruction
 without a trim read takes 3 cycles, one with a trim read 7 and one with two
 trim reads 8. PUMP, PREL and SENSE act one cycle after that time, when
 ``pump_req`` rises or falls or the first slice strobe comes. The
-instruction after a granted PUMP takes effect 4 cycles after the
-partition's ``pump_grant`` flip-flop captures 1, and a PREL with no grant
-held takes 4 cycles.
+instruction after a granted PUMP is fetched in the cycle after the
+partition's ``pump_grant`` flip-flop captures 1 and then takes its
+instruction time, so one without a trim read takes effect 4 cycles after
+that edge, and a PREL with no grant held takes 4 cycles.
 
 WAIT counts ticks of the time base from the end of the previous instruction,
 so its own fetch counts, and the next instruction is fetched during the wait
