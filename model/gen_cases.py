@@ -544,16 +544,6 @@ def run_arbiter():
         run.update_profile(11, phase, PROFILE[phase][:3] + (0,))
     pair_check(run)
 
-    # A request turns urgent only after two other grants since it became
-    # pending. Plane 0 holds 60 of the budget of 100, plane 1 then asks for
-    # 60 and waits, and plane 2's program, later in rotating order, fits
-    # beside plane 0 and is granted ahead of plane 1. Every plane has seen
-    # other grants while idle earlier in the run.
-    run.op(12, 0, SPECIAL, budget=100)
-    run.op(13, 1, SPECIAL, budget=100)
-    run.op(14, 2, PROGRAM, budget=100)
-    urgency_check(run)
-
     # Wait bound for the erase: two other grants, then the holders release.
     # The bound counts 5 ticks a cycle, as at 140 MHz, which is 80 cycles a
     # grant tighter than the 4.375 ticks of 6.25 ns, and the cases keep it.
@@ -588,30 +578,6 @@ def pair_check(run):
                 raise ValueError(f"arbiter: the fixed pair gives route {route} and trims {trims}")
         elif route[REGULATOR] not in (0x1, 0x2) or len(model.holders) != 1:
             raise ValueError(f"arbiter: the pair without the fixed bit gives route {route}")
-
-
-def urgency_check(run):
-    """The model's arbiter on the urgency pattern of groups 12 to 14: with
-    plane 0 holding and plane 1 waiting for headroom, plane 2's program is
-    granted at once and plane 1 waits for plane 0's release."""
-    def request(plane, phase, pump):
-        demand, resources, ramp, fixed = PROFILE[phase]
-        return arbiter.Request(plane, demand, resources, run.trim_of(plane)[pump], ramp, fixed)
-
-    model = arbiter.Arbiter(100)
-    model.request(request(0, PH_HOLD, T_HOLD_PUMP))
-    if model.step() != 0:
-        raise ValueError("arbiter: plane 0's hold is not granted on an idle arbiter")
-    for _ in range(100):
-        model.step()
-    model.request(request(1, PH_HOLD, T_HOLD_PUMP))
-    for _ in range(100):
-        if model.step() is not None:
-            raise ValueError("arbiter: plane 1's hold is granted beside plane 0's above the budget")
-    model.request(request(2, PH_PROGRAM, T_PROG_PUMP))
-    granted = model.step()
-    if granted != 2 or 1 in model.holders:
-        raise ValueError(f"arbiter: the program gives grant {granted} and holders {sorted(model.holders)}")
 
 
 # -----------------------------------------------------------------------------

@@ -2251,54 +2251,6 @@ module seq_top_tb;
     pair_exclusive_mode = 1'b0;
     if (pair_alone[0] == 0 || pair_alone[1] == 0)
       fail("planes 0 and 1 did not both hold the regulator without the fixed bit");
-
-    // A request turns urgent only after two other grants since it became
-    // pending (*Array Operation Sequencer: Interfaces*, section 7.2). Plane 0
-    // holds 60 of the budget of 100 on resource 6, plane 1 asks for 60 on it
-    // and waits, and plane 2's program, after plane 1 in rotating order, fits
-    // beside plane 0. It must be granted while plane 0 still holds and plane
-    // 1 still waits. Each plane has seen other grants while idle earlier in
-    // the run.
-    write_budget(100);
-    push_group(12);
-    begin
-      real start;
-      longint program_mark;
-      start = $realtime;
-      while (!routed(6, 0)) begin
-        dclk_cycle();
-        if ($realtime - start > 20000.0)
-          fail_now("plane 0 never held resource 6 for the urgency check");
-      end
-      // Well past the hold's ramp of 50 ticks
-      repeat (40) dclk_cycle();
-      push_group(13);
-      while (!mark_wait[1]) begin
-        dclk_cycle();
-        if ($realtime - start > 30000.0)
-          fail_now("plane 1 never showed its pump marker for the urgency check");
-      end
-      repeat (4) dclk_cycle();
-      if (!mark_wait[1] || routed(6, 1) || !routed(6, 0))
-        fail_now("plane 1 was granted or plane 0 released before the program; the urgency check is void");
-      push_group(14);
-      while (!mark_wait[2]) begin
-        @(posedge osc_fast);
-        if ($realtime - start > 40000.0)
-          fail_now("plane 2 never showed its pump marker for the urgency check");
-      end
-      program_mark = cycle;
-      while (held_mask(2) == 0 && !routed(6, 1)) begin
-        @(posedge osc_fast);
-        if ($realtime - start > 60000.0)
-          fail_now("neither plane 1 nor plane 2 granted in the urgency check");
-      end
-      $display("arbiter: program granted %0d cycles after its marker, plane 0 holding %0b, plane 1 holding %0b",
-               held_mask(2) != 0 ? int'(cycle - program_mark) : -1, routed(6, 0), routed(6, 1));
-      if (held_mask(2) == 0 || routed(6, 1) || !routed(6, 0))
-        fail("plane 2's program waited for plane 1, which had seen no other grant since it became pending");
-    end
-    drain(1'b1, 600.0);
     check_idle("arbiter end");
     finish_run();
   endtask

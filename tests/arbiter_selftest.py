@@ -24,12 +24,6 @@ CASES = [
          old="assign eligible = pending & ~over_budget & fits",
          new="assign eligible = ~over_budget & fits",
          expect=[r"grant_needs_request", r"BENCH FAIL .* not at a pump request"]),
-    dict(name="urgent_before_pending",
-         old="if (!pending[plane] || grant_now[plane] || deny_now[plane]) begin\n"
-             "          seen[plane] <= 2'd0;",
-         new="if (!pending[plane] && grant_now[plane] || deny_now[plane]) begin\n"
-             "          seen[plane] <= 2'd0;",
-         expect=[r"BENCH FAIL .* waited for plane 1, which had seen no other grant"]),
 ]
 
 

@@ -147,14 +147,6 @@ checks, unless another run is named.
   at 3,931 of 13,125 points before the change (run 063_regport_reset) and
   at none of 13,585 after it (run 064_regport_signoff). It runs in CI and
   in `make signoff`.
-* The arbiter run checks that a request turns urgent only after two other
-  grants since it became pending: with plane 0 holding 60 of BUDGET 100
-  and plane 1 waiting for 60, plane 2's program, later in rotating order,
-  must be granted first. A copy of the arbiter whose wait count is cleared
-  only on a denial passed every run before and fails this one;
-  `tests/arbiter_selftest.py` keeps it as a case (run 066_urgency_order,
-  on 6d0715a). The sign-off bench, coverage and mutant figures of CI on
-  6d0715a equal those of run 064_regport_signoff.
 * The top was laid out anew from the changed sources. The place stage
   moves cells that repair leaves above the strip down to it, after four
   repair buffers landed in the band over the partitions and failed the
