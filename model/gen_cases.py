@@ -491,8 +491,10 @@ def run_dclk_reset():
     return run
 
 
-def run_arbiter():
-    run = Run("arbiter", 404, constant=True)
+def run_arbiter(name="arbiter", urgency=False):
+    """The arbiter run. The urgency run of tests/seq_urgency_tb.sv is the
+    same run with the urgency groups 12 to 14 after group 11."""
+    run = Run(name, 404, constant=True)
     run.constant_senses([3, 3, 3, 1])
     run.set_trim(ALL_PLANES, T_PROG_WIDTH, 2800)
     run.set_trim(ALL_PLANES, 0x02, 0)
@@ -544,6 +546,17 @@ def run_arbiter():
         run.update_profile(11, phase, PROFILE[phase][:3] + (0,))
     pair_check(run)
 
+    # A request turns urgent only after two other grants since it became
+    # pending. Plane 0 holds 60 of the budget of 100, plane 1 then asks for
+    # 60 and waits, and plane 2's program, later in rotating order, fits
+    # beside plane 0 and is granted ahead of plane 1. Every plane has seen
+    # other grants while idle earlier in the run.
+    if urgency:
+        run.op(12, 0, SPECIAL, budget=100)
+        run.op(13, 1, SPECIAL, budget=100)
+        run.op(14, 2, PROGRAM, budget=100)
+        urgency_check(run)
+
     # Wait bound for the erase: two other grants, then the holders release.
     # The bound counts 5 ticks a cycle, as at 140 MHz, which is 80 cycles a
     # grant tighter than the 4.375 ticks of 6.25 ns, and the cases keep it.
@@ -578,6 +591,30 @@ def pair_check(run):
                 raise ValueError(f"arbiter: the fixed pair gives route {route} and trims {trims}")
         elif route[REGULATOR] not in (0x1, 0x2) or len(model.holders) != 1:
             raise ValueError(f"arbiter: the pair without the fixed bit gives route {route}")
+
+
+def urgency_check(run):
+    """The model's arbiter on the urgency pattern of groups 12 to 14: with
+    plane 0 holding and plane 1 waiting for headroom, plane 2's program is
+    granted at once and plane 1 waits for plane 0's release."""
+    def request(plane, phase, pump):
+        demand, resources, ramp, fixed = PROFILE[phase]
+        return arbiter.Request(plane, demand, resources, run.trim_of(plane)[pump], ramp, fixed)
+
+    model = arbiter.Arbiter(100)
+    model.request(request(0, PH_HOLD, T_HOLD_PUMP))
+    if model.step() != 0:
+        raise ValueError("arbiter: plane 0's hold is not granted on an idle arbiter")
+    for _ in range(100):
+        model.step()
+    model.request(request(1, PH_HOLD, T_HOLD_PUMP))
+    for _ in range(100):
+        if model.step() is not None:
+            raise ValueError("arbiter: plane 1's hold is granted beside plane 0's above the budget")
+    model.request(request(2, PH_PROGRAM, T_PROG_PUMP))
+    granted = model.step()
+    if granted != 2 or 1 in model.holders:
+        raise ValueError(f"arbiter: the program gives grant {granted} and holders {sorted(model.holders)}")
 
 
 # -----------------------------------------------------------------------------
@@ -846,7 +883,8 @@ def run_testmode():
 def all_runs():
     return [run_workload(), run_reset("reset", 202, False), run_reset("reset_lp", 212, True),
             run_dclk_reset(), run_arbiter(), run_rings(), run_readout(), run_spacing(),
-            run_profile(), run_switch(), run_testmode(), run_fixed_level()]
+            run_profile(), run_switch(), run_testmode(), run_fixed_level(),
+            run_arbiter("urgency", urgency=True)]
 
 
 # -----------------------------------------------------------------------------

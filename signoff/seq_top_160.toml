@@ -181,3 +181,15 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "the top's chains 4 to 7 are stitched after placement, and chains 0 to 3 pass the partitions' own"
+
+# ----------------------------------------------------------------------------
+# Benches beyond the locked one
+# ----------------------------------------------------------------------------
+# The arbiter run with the urgency groups 12 to 14: a request is urgent only
+# after two other grants since it became pending (Interfaces, section 7.2).
+# The bench and its cases are locked, so the run stands in a bench of its
+# own, generated from the locked one by tests/gen_urgency_tb.py.
+[[extra_bench]]
+top      = "seq_urgency_tb"
+files    = ["tests/seq_urgency_tb.sv"]
+plusargs = ["+test=urgency"]

@@ -239,6 +239,77 @@ spare-clock-selftest: $(SPARE_BUILD)/files.f
 	@echo "spare-clock-selftest: a wrong expected spacing fails"
 
 # ----------------------------------------------------------------------------
+# Urgency bench
+# ----------------------------------------------------------------------------
+
+# The arbiter run with the urgency groups 12 to 14 (Interfaces, section 7.2)
+# stands in a bench of its own, since the bench and its cases are locked.
+# tests/seq_urgency_tb.sv is generated from the locked bench by
+# tests/gen_urgency_tb.py; urgency-tb-check fails when the committed file
+# is not what the generator writes, and its self-test shows that it does.
+URGENCY_BUILD    := build/urgency
+URGENCY_SELFTEST := build/urgency_selftest
+URGENCY_FILES    := tests/seq_urgency_tb.sv
+URGENCY_VERILATOR = $(URGENCY_BUILD)/verilator
+urgency_tb_check  = python3 tests/gen_urgency_tb.py --source $(1) --out $(2) && cmp -s $(2) $(3) \
+                    || { echo "urgency-tb-check: $(3) is not what tests/gen_urgency_tb.py writes from $(1)"; exit 1; }
+.PHONY: urgency urgency-verilator urgency-tb urgency-tb-check urgency-tb-selftest
+
+urgency-tb:
+	python3 tests/gen_urgency_tb.py
+
+urgency-tb-check:
+	@mkdir -p $(URGENCY_BUILD)
+	@$(call urgency_tb_check,$(BENCH_FILES),$(URGENCY_BUILD)/seq_urgency_tb.sv,$(URGENCY_FILES))
+	@echo "urgency-tb-check: $(URGENCY_FILES) is what the generator writes from $(BENCH_FILES)"
+
+# A committed copy with one line changed must fail the check, and a source
+# without the arbiter run's end must stop the generator
+urgency-tb-selftest:
+	rm -rf $(URGENCY_SELFTEST)
+	mkdir -p $(URGENCY_SELFTEST)
+	sed 's/plane 0 never held resource 6/plane 0 held no resource/' $(URGENCY_FILES) > $(URGENCY_SELFTEST)/edited.sv
+	! cmp -s $(URGENCY_SELFTEST)/edited.sv $(URGENCY_FILES)
+	! ( $(call urgency_tb_check,$(BENCH_FILES),$(URGENCY_SELFTEST)/out.sv,$(URGENCY_SELFTEST)/edited.sv) ) \
+	  > $(URGENCY_SELFTEST)/edited.txt
+	grep -q 'is not what tests/gen_urgency_tb.py writes' $(URGENCY_SELFTEST)/edited.txt
+	sed 's/check_idle("arbiter end");/check_idle("end");/' $(BENCH_FILES) > $(URGENCY_SELFTEST)/source.sv
+	! python3 tests/gen_urgency_tb.py --source $(URGENCY_SELFTEST)/source.sv --out $(URGENCY_SELFTEST)/none.sv \
+	  2> $(URGENCY_SELFTEST)/source.txt
+	grep -q "arbiter run's end: the text to replace occurs 0 times" $(URGENCY_SELFTEST)/source.txt
+	[ ! -e $(URGENCY_SELFTEST)/none.sv ]
+	@echo "urgency-tb-selftest: the check failed on an edited bench and the generator on a source without the arbiter run's end"
+
+$(URGENCY_BUILD)/files.f: designs/seq_top.json tests/bench.mk
+	mkdir -p $(URGENCY_BUILD)
+	printf '%s\n' $(BENCH_RTL) $(URGENCY_FILES) > $@
+	printf -- '$(BENCH_LIBRARY) %s\n' $(BENCH_MODELS) >> $@
+
+urgency: $(URGENCY_BUILD)/files.f
+	@failed=0; run=urgency; log=$(URGENCY_BUILD)/urgency.log; \
+	$(call bench_sim,$(URGENCY_BUILD)/files.f,seq_urgency_tb,$(BENCH_SEED),+test=urgency +period_ns=$(BENCH_PERIOD),$$log); \
+	status=$$?; \
+	$(call judge_run,$$log); \
+	grep '^urgency: ' $$log; \
+	exit $$failed
+
+$(URGENCY_VERILATOR)/seq_urgency_tb: $(URGENCY_FILES) $(BENCH_RTL) tests/bench.mk
+	mkdir -p $(URGENCY_VERILATOR)
+	verilator $(VERILATOR_FLAGS) --top-module seq_urgency_tb --Mdir $(URGENCY_VERILATOR) -o seq_urgency_tb \
+	  $(BENCH_RTL) $(BENCH_MODELS) $(URGENCY_FILES) > $(URGENCY_VERILATOR)/build.log 2>&1 \
+	  || { grep '%Error' $(URGENCY_VERILATOR)/build.log | head -20; exit 1; }
+
+urgency-verilator: $(URGENCY_VERILATOR)/seq_urgency_tb
+	@failed=0; run=urgency; log=$(URGENCY_VERILATOR)/urgency.log; \
+	start=$$(date +%s.%N); \
+	$(URGENCY_VERILATOR)/seq_urgency_tb +test=urgency +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
+	status=$$?; \
+	printf '%6.2f s  ' $$(echo "$$(date +%s.%N) - $$start" | bc); \
+	$(call judge_run,$$log); \
+	grep '^urgency: ' $$log; \
+	exit $$failed
+
+# ----------------------------------------------------------------------------
 # Cases from the reference model
 # ----------------------------------------------------------------------------
 
