@@ -79,3 +79,4 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,commit
 064_regport_signoff,seq_plane_160,sign-off of release 2.1's partition layout (SIGNOFF PASS),0.316,0.000,0.077,0,0,208883,5bce570
 064_regport_signoff,seq_top_160,top laid out anew with the register port change (SIGNOFF PASS),0.117,0.000,0.102,0,0,233796,5bce570
 065_regport_handoff,seq_top_160,hand-off read back and compared with release 2.1's (PASS; no design change),0.117,0.000,0.102,0,0,233796,5bce570
+067_urgency_bench,seq_top,urgency bench beside the locked one (RTL PASS; the copy with the wait count cleared only on a denial FAIL; no design change),not run,not run,not run,not run,not run,not run,0d26fe0

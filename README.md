@@ -147,6 +147,18 @@ checks, unless another run is named.
   at 3,931 of 13,125 points before the change (run 063_regport_reset) and
   at none of 13,585 after it (run 064_regport_signoff). It runs in CI and
   in `make signoff`.
+* A request turns urgent only after two other grants since it became
+  pending. The urgency bench, `tests/seq_urgency_tb.sv`, runs the arbiter
+  run with three more groups: with plane 0 holding 60 of BUDGET 100 and
+  plane 1 waiting for 60, plane 2's program, later in rotating order, must
+  be granted first. A copy of the arbiter whose wait count is cleared only
+  on a denial passed every run before and fails this one;
+  `tests/arbiter_selftest.py` keeps it as a case (run 067_urgency_bench).
+  The bench and its cases are locked, so `tests/gen_urgency_tb.py` writes
+  this bench from the locked one and `make urgency-tb-check` holds the
+  two together. CI runs the bench, and the top's sign-off configuration
+  counts it in coverage and mutants; the figures of run 067 equal those of
+  run 064_regport_signoff.
 * The top was laid out anew from the changed sources. The place stage
   moves cells that repair leaves above the strip down to it, after four
   repair buffers landed in the band over the partitions and failed the
@@ -276,6 +288,12 @@ checks, unless another run is named.
   and the core reset only.
 * Review finding L2 (the urgent rule can hold other planes for a whole
   pulse) is stated, not changed.
+* The benches compare pin events plane by plane, so the order of grants
+  across planes is judged only in the erase wait bound, the fixed-level
+  cases and the urgency bench, whose request is held back by headroom and
+  not by a ramp or a trim (run 067_urgency_bench). Sign-off runs the
+  urgency bench in its coverage and mutant checks but not in its bench
+  check, and not at a release.
 * The hand-off requires revision 0.1.3 of the kit's cell Liberty, which the
   flow and sign-off use.
 * Not measured: IR drop at the real pads (the sources are the block pins).
@@ -285,7 +303,7 @@ checks, unless another run is named.
 | Folder | Content |
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file |
-| `tb/`, `tests/`, `model/` | Testbench (locked) and its open items (`tb/pending`), clock-switch, spare spacing, four-state, scan shift, reset start and register port reset benches, the first reset probe, test cases and the Python reference model |
+| `tb/`, `tests/`, `model/` | Testbench (locked) and its open items (`tb/pending`), the urgency bench written from it, clock-switch, spare spacing, four-state, scan shift, reset start and register port reset benches, the first reset probe, test cases and the Python reference model |
 | `constraints/` | SDC of each level and mode |
 | `flow/` | Floorplan, pin, grid, scan, placement, clock tree, routing and finishing stages, the released pin shapes, the flat timing check, the power estimate at placement and the floorplan, scan and release comparison checks |
 | `signoff/`, `designs/` | Sign-off configurations and locked limits of both grades, and the design files |
