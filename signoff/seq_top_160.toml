@@ -186,7 +186,8 @@ reason = "the top's chains 4 to 7 are stitched after placement, and chains 0 to 
 # Benches beyond the locked one
 # ----------------------------------------------------------------------------
 # The arbiter run with the urgency groups 12 to 14: a request is urgent only
-# after two other grants since it became pending (Interfaces, section 7.2).
+# after two other grants since it became pending (*Array Operation
+# Sequencer: Interfaces*, section 7.2).
 # The bench and its cases are locked, so the run stands in a bench of its
 # own, generated from the locked one by tests/gen_urgency_tb.py.
 [[extra_bench]]

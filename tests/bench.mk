@@ -242,8 +242,9 @@ spare-clock-selftest: $(SPARE_BUILD)/files.f
 # Urgency bench
 # ----------------------------------------------------------------------------
 
-# The arbiter run with the urgency groups 12 to 14 (Interfaces, section 7.2)
-# stands in a bench of its own, since the bench and its cases are locked.
+# The arbiter run with the urgency groups 12 to 14 (*Array Operation
+# Sequencer: Interfaces*, section 7.2) stands in a bench of its own, since
+# the bench and its cases are locked.
 # tests/seq_urgency_tb.sv is generated from the locked bench by
 # tests/gen_urgency_tb.py; urgency-tb-check fails when the committed file
 # is not what the generator writes, and its self-test shows that it does.
